@@ -1,0 +1,133 @@
+Port budgets of the search partition
+====================================
+
+Every input and output of ``me_search`` is a flip-flop beside its pin, and
+the top drives and captures these ports from flip-flops in its stripe. A
+partition budget therefore covers only the top's side of each path: the
+stripe register, the wire between the stripe and the partition pin, and the
+clock skew between the two levels. The partition keeps the rest of the
+6.25 ns period for the few tens of microns between its pin and its port
+register.
+
+The budgets stand in ``constraints/budgets.tcl``, which both partition SDC
+files read, and as ``[[timing.port]]`` entries in
+``signoff/me_search.toml``. Like the top's own port delays they count from
+the mean clock arrival at the partition's registers.
+
+Figures
+-------
+
+We timed a stripe register (``sg13g2_sdfrbpq_1``) driving a port register of
+the same cell through repeated wire in OpenSTA at the slow corner
+(1.08 V, 125 C) and at the fast corner (1.32 V, -40 C). The wire is the
+platform's average signal layer, 2.07 ohm and 0.173 fF per micron, split
+into 0.5 mm segments, each driven by an ``sg13g2_buf_8``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - slow (ns)
+     - fast (ns)
+   * - clock to output of the stripe register
+     - 0.36
+     - 0.15
+   * - three repeaters for 1.5 mm
+     - 0.56
+     - 0.23
+   * - wire resistance, 1.5 mm (Elmore, three segments)
+     - 0.17
+     - 0.07
+   * - setup time of the capturing register
+     - 0.37
+     - 0.14
+   * - hold time of the capturing register
+     -
+     - -0.10
+
+Inputs
+------
+
+The latest arrival at a partition input is the stripe register's clock to
+output plus the wire, 0.36 + 0.56 + 0.17 = 1.09 ns, or 1.14 ns with the 5%
+late derate. Between the stripe register and the partition's port registers
+we allow 0.5 ns of clock skew, the offset from the mean that the sign-off
+clock check accepts at port registers beside macros. That gives 1.64 ns. We
+round it up to 2.0 ns, which also covers a route of 2 mm (four segments,
+1.90 ns) around a bank pair.
+
+The earliest arrival is the fast corner's clock to output and one repeater,
+0.15 + 0.08 = 0.23 ns, less 5% and less the skew. At the fast corner the
+tree's skew is about 0.2 ns, so the earliest arrival is about zero, and the
+minimum input delay is 0.
+
+Outputs
+-------
+
+A partition output must reach the stripe register a setup time before the
+edge. The top's share is the wire and the setup, 0.56 + 0.17 + 0.37 =
+1.10 ns, or 1.14 ns with derate, and with the same 0.5 ns of skew 1.64 ns.
+The output delay is 2.0 ns as for the inputs.
+
+For hold, the top needs the output to stay until the skew plus the
+capturing register's hold time, less the shortest wire:
+0.2 - 0.10 - 0.08 = 0.02 ns. We take a minimum output delay of 0, so a
+partition output must not change before the mean clock arrival.
+
+Check of the sum
+~~~~~~~~~~~~~~~~
+
+With 2.0 ns given to the top, a partition input has 6.25 - 0.19 - 2.0 =
+4.06 ns from its pin to its port register, and an output has as much from
+its register to its pin. Both need well under 1 ns, so the budgets hold
+margin on both sides. The top sees no budget at the partition pins: it times
+them through the partition's timing views, and flat timing over both levels
+checks the sum.
+
+Scan ports
+----------
+
+In shift mode the top gives its scan pins 10 ns on each side of the 40 ns
+shift clock, a quarter of the period for the tester and the board. A
+partition's scan pins face the south edge, and the wire from the top's
+south pins through the top is taken as at most 2 ns. Partition scan inputs
+therefore get 12 ns of input delay and scan outputs 12 ns of output delay.
+In functional mode the scan ports take the functional budget of 2.0 ns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - mode
+     - input (min, max) ns
+     - output (min, max) ns
+   * - ``rst_n``, ``strap_*``, ``tok_*``, ``row_*``, ``win_*``
+     - func, shift
+     - 0, 2.0
+     -
+   * - ``best_*``, ``pred_*``
+     - func, shift
+     -
+     - 0, 2.0
+   * - ``scan_en``, ``scan_in``
+     - func
+     - 0, 2.0
+     -
+   * - ``scan_out``
+     - func
+     -
+     - 0, 2.0
+   * - ``scan_en``, ``scan_in``
+     - shift
+     - 0, 12.0
+     -
+   * - ``scan_out``
+     - shift
+     -
+     - 0, 12.0
+
+The reset ``rst_n`` of the partition leaves the top's reset synchronizer on
+``clk``, so it is timed as an ordinary input with the same budget.
+``strap_field`` and ``strap_half`` are tied at the top and are timed like
+the other inputs, so that one partition implementation fits every
+placement.
