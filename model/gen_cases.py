@@ -85,7 +85,10 @@ def beyond_range(rng, mbx, mby, config):
     y0 = BLOCK * mby
     columns = config.columns
     field = int(rng.integers(0, 2))
-    for vx, vy in ((4 * columns - 1, 0), (-4 * columns - 1, 0), (0, 33), (0, -33)):
+    options = ((4 * columns - 1, 0), (-4 * columns - 1, 0), (0, 33), (0, -33))
+    start = int(rng.integers(0, len(options)))
+    for index in range(len(options)):
+        vx, vy = options[(start + index) % len(options)]
         if inside(vx, vy, x0, y0, config):
             return Plant("copy", field=field, v=(vx, vy), noise=1)
     return Plant("copy", field=field, v=edge_vector(x0, y0, config, 1, 1, 0), noise=1)
