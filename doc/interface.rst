@@ -4,7 +4,9 @@ ganges-me interface
 This document gives what is seen at the ports and registers of both levels,
 cycle by cycle where it matters. Every link is valid/ready unless noted: a
 transfer happens on a rising edge of its clock where valid and ready are both
-high. Pixels are 8 bits, and pixel j of a word lies in bits 8j+7 to 8j.
+high. A source that raises valid keeps it high, with its data unchanged,
+until the transfer, and the estimator does the same on ``req_*`` and
+``res_*``. Pixels are 8 bits, and pixel j of a word lies in bits 8j+7 to 8j.
 
 Top ports
 ---------
@@ -83,7 +85,7 @@ Top ports
      - in
      - 16
      - clk
-     - marker, field, slot and window line of the beat
+     - marker, field, slot, window line and epoch of the beat
    * - north
      - ``fill_data``
      - in
@@ -146,6 +148,36 @@ Top ports
      - chains 0 to 15 through the partitions (four each, partition p
        owns chains 4p to 4p+3), 16 to 18 the top's core, 19 the ring
 
+Current macroblock
+------------------
+
+The source sends each macroblock of the second field as 16 beats, rows 0
+to 15, and the macroblocks of a field in raster order. ``cur_sof`` is set on
+beat 0 of the first macroblock of a field.
+
+The top stores the beats in its current buffer, which has four slots of one
+macroblock each. The buffer is read by the broadcast on the edge after a
+search or refine token is registered, and a beat is written only on an edge
+that no token reads, so an accepted beat may wait a few cycles before it is
+written. ``cur_ready`` is low while all four slots are taken. It may also be
+low for a few cycles while earlier beats wait for a free edge. No accepted
+beat is lost. A slot is freed after the last read of its macroblock, which
+is the dual-prime evaluation during the next macroblock period.
+
+The core applies the configuration that it holds when the ``cur_sof`` beat
+is accepted to the whole field that this beat starts.
+
+Results
+-------
+
+One result leaves per macroblock, in raster order of the field, in the
+format that the specification gives. ``res_ready`` may stay low for any
+time. The top holds finished results in a results queue, and the sequencer
+starts a macroblock only when the queue has room for its result besides
+those of the macroblocks already started. No result is dropped, and while
+``res_ready`` is low the estimator slows down instead. The stated throughput
+holds with ``res_ready`` high.
+
 Fetch requests
 --------------
 
@@ -168,7 +200,9 @@ Fetch requests
      - strip: field pixels 16 s to 16 s + 15
    * - 23:14
      - field line of the first line, 0 to 16H - 1
-   * - 13:0
+   * - 13:11
+     - epoch on a marker, zero otherwise
+   * - 10:0
      - zero
 
 A request never names a pixel outside the field. The memory controller
@@ -189,12 +223,125 @@ first line first. Beat k of a request carries the tag of window line
      - slot
    * - 10:5
      - window line, 0 to 48
-   * - 4:0
+   * - 4:2
+     - epoch, from ``req_data[13:11]``
+   * - 1:0
      - zero
+
+The tag of a beat is therefore ``req_data[47:37]`` with the window line
+advanced by k, then ``req_data[13:11]`` and two zero bits. A marker has bits
+46:14 and 10:0 at zero, and its beat's data is ignored.
+
+Credits
+~~~~~~~
 
 The memory controller sends a beat only while it holds a credit, and spends
 one per beat. The estimator issues eight credits after a core reset ends,
 one per cycle, and returns one for every beat that it writes or discards.
+The controller's count is therefore eight after the initial credits, and at
+most eight beats are in flight at any time. Each cycle with ``fill_credit``
+high returns one credit. The delay from a beat to its credit is free.
+Eight credits must carry up to 98 beats in 1280 cycles, so to keep the
+throughput a credit should come back as a written beat within about 100
+cycles on average, our own part of the round trip included.
+
+The first request after a core reset is a marker. Every beat before the
+marker's beat of the current epoch is discarded, with its credit returned
+(the reset rules below give the reason). The marker's own beat is discarded
+too and returns its credit. Requests after the marker may follow at once,
+since beats return in request order.
+
+Fill timing
+~~~~~~~~~~~
+
+Every beat is written into the banks of both partitions of its field at the
+edge that ends cycle t+4, where t is its cycle on the top's pins. The table
+shows a back-to-back pair of beats, a on the pins in cycle t and b in cycle
+t+1, at the top's pins and at the partition pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cycle
+     - ``fill_*`` (top)
+     - ``win_*`` (partition)
+     - ``tok_*`` (partition)
+     - banks
+   * - t
+     - a
+     -
+     -
+     -
+   * - t+1
+     - b
+     -
+     -
+     -
+   * - t+2
+     -
+     - a
+     -
+     -
+   * - t+3
+     -
+     - b
+     - pause, ``tok_pair``
+     -
+   * - t+4
+     -
+     -
+     -
+     - a and b written at the edge that ends this cycle
+
+A single beat a gets a pause without ``tok_pair`` in cycle t+3 and is
+written at the same edge. No read token is on the ``tok_*`` pins in cycle
+t+3, so no bank is read on the write edge.
+
+First-field row count
+---------------------
+
+``ffrow_count`` is the number of macroblock rows of field A that the
+first-field encoder has written through ``thru_in``, from 1 to H, one count
+per row in order. The encoder presents the count of a row no earlier than
+the cycle in which the row's last write is on ``thru_in``. The gate takes a
+count three cycles after the edge that accepted it, so a field A request
+that the count allows leaves ``req_data`` after the row's last write has
+left ``thru_out``. The memory controller orders a read after every earlier
+write to the same line.
+
+The encoder may start the next frame's field A, and its counts, while we
+still search the old one. The specification's gate keeps those counts apart.
+The encoder must not be more than one field ahead, so no count of the field
+after next arrives before we have started the next field.
+
+``ffrow_ready`` is high whenever the core is out of reset and holds a
+configuration.
+
+Pass-through
+------------
+
+``thru_out`` equals ``thru_in`` three ``clk`` cycles earlier, in every cycle,
+whatever ``rst_n`` does. The three stages have no reset and no flow control,
+and they do not interpret the bus. The first-field encoder and the frame
+store use this format, which the testbench follows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``thru_in`` bits
+     - field
+   * - 143
+     - valid
+   * - 142
+     - start of field, with the first beat of a field
+   * - 141:128
+     - zero
+   * - 127:0
+     - 16 pixels
+
+The beats of a field are written in raster order, W beats per line and 16H
+lines, from the beat with start of field. Since the field is a whole number
+of macroblocks, the frame store holds lines 540 to 543 of a 1080i field.
 
 Partition ports
 ---------------
@@ -365,3 +512,167 @@ data byte.
 The configuration reaches the core through a four-phase handshake whose
 data register has no reset. The core takes a new configuration at the next
 ``cur_sof``.
+
+Addresses 0x27 to 0x2f read as 0 and ignore writes. ``COMMIT`` reads as 0.
+A write of 1 to ``COMMIT`` starts a transfer of ``WIDTH``, ``HEIGHT``,
+``FLAGS``, ``BIAS_16X8`` and ``BIAS_DP`` as they are at that moment, and is
+ignored while ``STATUS`` bit 0 is set, so software waits for bit 0 to clear
+before it commits again. Bit 0 is set from the ``COMMIT`` until the core's
+acknowledge has fallen, which takes a few ``ring_clk`` cycles. Bit 1 is 0
+from a core reset until the core has taken a transfer, and follows the core
+by a few ``ring_clk`` cycles through a synchronizer. After a core reset the
+core asks the ring for a transfer, and the ring starts one with its
+registers as they are, as if ``COMMIT`` had been written.
+
+Resets
+------
+
+Both resets are low active and asserted asynchronously. Each is released
+through a two-flop synchronizer on its own clock, so its logic leaves reset
+after the second or third rising edge of that clock after the pin rises,
+depending on where the rise falls. In ``scan_mode`` the pins drive the
+resets directly. A reset of one domain alone leaves the other domain
+running.
+
+Core reset
+~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - from ``rst_n`` falling
+     - after the release
+   * - ``cur_ready``
+     - low
+     - low until the core holds a configuration, then as usual; beats are
+       discarded until one with ``cur_sof``
+   * - ``ffrow_ready``
+     - low
+     - low until the core holds a configuration
+   * - ``fill_credit``
+     - low
+     - eight credits once the core holds a configuration, then one per beat
+   * - ``req_valid``
+     - low
+     - a marker first, then strip requests
+   * - ``res_valid``
+     - low
+     - results of the new field only
+   * - ``thru_out``
+     - ``thru_in`` three cycles earlier
+     - ``thru_in`` three cycles earlier
+   * - ring ports
+     - as usual
+     - as usual
+
+A core reset drops the results queue, the strips in the banks, the
+current buffer and the row-count gate. The ring keeps its registers and
+answers accesses throughout, the first ring cycle after the release
+included. After the release the core takes the first complete transfer, so
+it ends with the ring's values whether a transfer was under way or not.
+
+The marker carries the epoch, a 3-bit count without reset that advances at
+every release of the core reset. Its value at power-up is arbitrary. Beats
+that arrive before the marker's beat of the current epoch, older markers
+included, are discarded with their credit returned. The memory controller
+must reset its credit counter with our core reset and should discard the
+requests it holds. If it keeps them, their beats are discarded as above,
+as long as no request is kept across eight core resets.
+
+Ring reset
+~~~~~~~~~~
+
+From ``ring_rst_n`` falling until the ring leaves reset, ``ring_out_valid``
+is low and bytes on ``ring_in`` are dropped. A packet whose first byte is
+sampled by one of the first three ``ring_clk`` edges after ``ring_rst_n``
+rises may therefore be lost, and from the fourth edge on every packet is
+taken. The ring registers return to their reset values, and ``COMMIT`` and
+``STATUS`` bit 0 read as 0. The core keeps running on the configuration it
+holds, and ``STATUS`` bit 1 shows it again a few ``ring_clk`` cycles after
+the release.
+
+The handshake's data register has no reset, so a core that samples it
+during a ring reset sees stable data and takes either the transfer whole or
+nothing. After the release the ring starts no transfer until the core's
+acknowledge has fallen.
+
+Where requests meet
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - outcome
+   * - fill write and a search, refine or readout read on one bank
+     - The pause holds the write edge in all four partitions and no read
+       token is issued on it. The write always lands at its edge.
+   * - two beats in one pause
+     - They form a pair only when they use different banks, so both are
+       written.
+   * - two fills to one slot and line
+     - The later one wins. The fetch rule never refills a slot while a
+       macroblock still needs its old strip, so this does not occur in
+       operation.
+   * - fill beats and requests after a core reset
+     - Beats before the marker beat of the current epoch are discarded and
+       their credits returned. No beat of an earlier request is written,
+       even after a second reset before the first marker returns.
+   * - first-field row count and the pass-through writes of that row
+     - The count is taken three cycles after it is accepted, and the memory
+       controller orders the read after the write, so a request never reads
+       a line before its write.
+   * - row counts of the next field A while we search the old one
+     - The gate holds them in ``count_next`` until we start the next field.
+   * - credits at reset and in steady state
+     - The controller's count is 0 at a core reset, eight after the initial
+       credits, and one comes back per beat written or discarded, so at most
+       eight beats are in flight.
+   * - configuration transfer and a ring reset
+     - The core keeps its old configuration or takes the new one whole,
+       never a mix. The ring starts no transfer until the acknowledge falls.
+   * - configuration transfer and a core reset
+     - After the release the core takes the transfer under way or the one
+       it asks for, and holds ``cur_ready`` low until it has it.
+   * - ``COMMIT`` while a transfer is busy
+     - Ignored.
+   * - register write while a transfer is busy
+     - The transfer carries the values of its start, and the write waits
+       for the next ``COMMIT``.
+   * - new configuration and ``cur_sof``
+     - The configuration held when the ``cur_sof`` beat is accepted applies
+       to the whole field. A transfer that ends within a few cycles of that
+       edge may apply to this field or the next, so the order is free there.
+   * - results and ``res_ready`` low
+     - Results wait in the queue. No macroblock starts without room for its
+       result, and no result is dropped or reordered.
+   * - current-macroblock input and the broadcast on the current buffer
+     - Beats are written only on edges that no token reads. ``cur_ready``
+       falls when the four slots are taken. No beat is lost.
+   * - current-macroblock beats after a core reset
+     - Discarded until a beat with ``cur_sof``. The abandoned field gives no
+       further results.
+   * - pass-through and either reset
+     - Unaffected. ``thru_out`` follows ``thru_in`` by three cycles.
+
+Neighbours
+----------
+
+The memory controller must:
+
+- return the beats of every request in request order, the first line
+  first, with the tag given above, and exactly one beat for a marker,
+- send a beat only while it holds a credit,
+- reset its credit counter to 0 with our ``rst_n``, and should discard the
+  requests it holds at that reset,
+- order a read after every earlier write to the same line, the writes that
+  leave our ``thru_out`` included.
+
+The first-field encoder must:
+
+- write field A through ``thru_in`` in the format above, a whole number of
+  macroblock rows per field,
+- present the count of a row no earlier than the row's last write,
+- count 1 to H once per field, and stay at most one field ahead of our
+  search.

@@ -278,7 +278,8 @@ Schedule
 
 All four partitions run in lockstep under tokens from the sequencer. A
 token is a pause, search, refine or readout. Search, refine and readout
-read banks. A pause reads none, which frees every bank for a fill write.
+read banks. A pause reads none, which frees every bank for a fill write, and
+no other token is issued on an edge that a fill write holds.
 
 .. list-table::
    :header-rows: 1
@@ -296,10 +297,433 @@ read banks. A pause reads none, which frees every bank for a fill write.
    * - turnarounds (best after search, best after refinement)
      - about 50
 
-The total is about 1212 cycles, and 1260 when no two beats arrive together,
-against a budget of 1280 (1080i at 29.97 Hz allows 1308). Readout tokens
-of macroblock n are interleaved with the search tokens of macroblock n+1,
-so their three-cycle spacing costs no bank cycles.
+When the fill beats arrive in pairs, a macroblock takes
+1056 + 38 + 18 + 50 + 50 = 1212 cycles. When every beat arrives alone, the
+pauses grow to 98 and the total to 1056 + 38 + 18 + 98 + 50 = 1260. The
+budget is 1280 cycles, so 68 cycles are left in the usual case and 20 in the
+worst. 1080i at 29.97 Hz brings 120 x 34 = 4080 second-field macroblocks per
+frame, or about 122,300 a second, which at 160 MHz allows 1308 cycles each.
+
+Readout tokens of macroblock n are interleaved with the search tokens of
+macroblock n+1, so their three-cycle spacing costs no bank cycles. The cycle
+count does not depend on C within 8 to 12.
 
 The sustained workload of the testbench reports ``FIGURE mb_cycles N``, the
-mean number of ``clk`` cycles per result over its steady state.
+mean number of ``clk`` cycles per result over its steady state. The top's
+limits hold it to at most 1280.
+
+Fill path
+---------
+
+A fill beat must be in the banks of both partitions of its field by the
+fifth ``clk`` edge after the cycle in which it is on the pins. The beat and
+its pause token take separate paths of fixed length, so the write lands at
+that edge in all four partitions whatever the sequencer is doing. Edge t+k
+is the rising edge that begins cycle t+k.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - fill beat
+     - pause token
+   * - t (cycle)
+     - on the ``fill_*`` pins
+     -
+   * - t+1
+     - pin register, seen by the sequencer
+     -
+   * - t+2
+     - stripe stage
+     - token register in the sequencer
+   * - t+3
+     - partition input register
+     - stripe stage
+   * - t+4
+     - held (moved aside when the next beat follows it)
+     - partition token register
+   * - t+5
+     - bank write
+     - bank write
+
+The bank's write address, enables and data are driven straight from the
+partition's input, hold and token registers, with no logic beyond the bank
+select. The second beat of a back-to-back pair reaches the input register
+at edge t+4 and is written in the same pause from there, so the sequencer
+issues no pause of its own for it. Field A beats run west from the north
+centre to partitions 0 and 1, field B beats east to partitions 2 and 3, and
+each stripe stage sits about halfway along its run.
+
+The credit for a beat is returned after the beat is written or discarded.
+
+Window fetch
+------------
+
+The fetch unit requests one strip of 49 window lines per field per
+macroblock. The lines are clipped to the field, so a request names 1 to 49
+lines and never a pixel outside the field. The two partitions of a field
+need strips ``mbx - 2`` to ``mbx + 2`` of the current macroblock row (five
+strips, those outside the field excepted), and each new macroblock adds
+exactly one.
+
+Strip s of macroblock row r goes to slot::
+
+    slot = (field_base + r W + s) mod 8
+
+and ``field_base`` advances by ``W H mod 8`` at each new field (it is 0
+after a core reset). The ring offset of row r is then
+``off = (field_base + r W) mod 8``, which is the ``tok_off`` of its
+macroblocks. The first strips of row r+1 land in the slots that strips W,
+W+1 and W+2 of row r would have used, which lie outside the field, so the
+last macroblocks of row r never read them. The first strips of a new field
+follow the last row of the old one in the same way.
+
+A slot is fetched again only when every macroblock that needs its old strip
+has issued its last readout token. The readout of macroblock n runs during
+the search of macroblock n+1, so a slot holds its strip for about one
+macroblock longer than the search needs it. Six slots are in use at any
+time and the seventh receives the next strip, which leaves one slot spare.
+
+First-field row count
+~~~~~~~~~~~~~~~~~~~~~
+
+Field A is written through our pass-through while we search it, and
+``ffrow_count`` tells how many of its macroblock rows are written. The
+count carries no field identity, and the first-field encoder starts the next
+frame's count while our last rows still read the old field. The gate
+therefore keeps three registers (all 0 after a core reset):
+
+.. list-table::
+   :header-rows: 1
+
+   * - register
+     - meaning
+   * - ``count_this``
+     - rows of the field A that we search now known to be written
+   * - ``complete``
+     - that field A is written in full
+   * - ``count_next``
+     - rows of the following field A, counted while ``complete`` is set
+
+A count is acted on three cycles after it is accepted, because the last
+write of its row may still be in the pass-through until then. An arriving
+count goes to ``count_next`` while ``complete`` is set, and to
+``count_this`` otherwise. A count equal to H sets ``complete``.
+
+The fetch unit starts a new field after its last request of the old field
+and after the new field's ``cur_sof`` beat was accepted. If ``complete`` is
+set at that point, ``count_this`` takes ``count_next`` and ``complete``
+becomes ``count_next == H``. In either case ``count_next`` is then cleared.
+
+A field A request may be issued only when every line y that it names has
+``16 count_this > y``, or when ``complete`` is set. Field B requests are not
+gated.
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - port
+     - func
+     - shift
+     - levels
+   * - ``clk``
+     - ``clk``
+     - 6.25 ns (160 MHz)
+     - 40 ns (25 MHz)
+     - top and partition
+   * - ``ring_clk``
+     - ``ring_clk``
+     - 25 ns (40 MHz), asynchronous to ``clk``
+     - 40 ns (25 MHz)
+     - top only
+
+In ``func`` the two clocks are asynchronous, and every crossing between
+them goes through a synchronizer wrapper. The case analysis sets
+``scan_en`` and ``scan_mode`` to 0. In ``shift`` it sets both to 1, and the
+tester drives one 25 MHz shift clock into both clock ports, so the two
+clocks are in phase and timed together. Clock gates are open and the reset
+synchronizers are bypassed in that mode. Implementation reads the ``func``
+constraints with the two scan inputs left free, so that shift paths are also
+timed and repaired at the core clock. Uncertainty is 190 ps for setup and
+50 ps for hold in both modes, with 5% derate for on-chip variation.
+
+Timing budgets
+--------------
+
+SRAM read
+~~~~~~~~~
+
+The read of every SRAM is the tightest path of the design. The kit's slow
+Liberty (1.08 V, 125 C) gives ``RM_IHPSG13_1P_256x64_c2_bm_bist`` a clock
+to read data of 5.15 to 5.3 ns over the likely clock slews and loads, and
+the 64x64 macro the same within 0.01 ns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - ns
+   * - period
+     - 6.25
+   * - setup uncertainty
+     - -0.19
+   * - clock to read data, 5.3 ns with 5% derate
+     - -5.57
+   * - setup of the capture flop (``sg13g2_dfrbp_1``, sharp slews)
+     - -0.19
+   * - left for wire and clock skew
+     - 0.30
+
+A clock tree of about 3 ns to each side costs about 0.3 ns of that under
+5% derate, which leaves nothing. We therefore place the capture flops beside
+the SRAM's data pins, put no logic between pin and flop, and let the clock
+reach each SRAM about 0.5 ns before the flops around it. The address and
+write side has several nanoseconds to spare and pays for the advance. The
+SRAM asks for about 0.85 ns of hold on its inputs at the slow corner, and
+the advance works in its favour there. This applies to all twenty SRAMs,
+the top's four included.
+
+Fill and pass-through
+~~~~~~~~~~~~~~~~~~~~~
+
+Each register-to-register segment of the fill and of the tokens spans at
+most about 1 mm of buffered wire in one cycle. The pass-through's stages
+stand at a quarter, a half and three quarters of the width, so its four
+segments are about 0.93 mm each, the first and last sharing their cycle
+with the 2.8 ns port budgets.
+
+Partition boundary
+~~~~~~~~~~~~~~~~~~
+
+Every partition input and output is a flop beside its pin, and the top
+drives and captures them from flops in the stripe. The partition's port
+budgets are derived in the port budgets document of the search partition.
+
+Sizing
+------
+
+C is 12. Only the horizontal range scales with it, and this organization
+holds C from 8 to 12, inside the accepted 6 to 14.
+
+A group needs ``16 + C - 1`` pixels of a line, starting at pixel offset
+``(base + g C) mod 8`` inside an 8-pixel word, and a search cycle reads four
+words (32 pixels). At C = 12 the offsets are 0 and 4, and 4 + 27 = 31
+pixels fit. At C = 13 one group starts at offset 6 and needs 6 + 28 = 34
+pixels, and at C = 14 offset 6 needs 35, so both would need a fifth word.
+If C above 12 were ever needed, each reference line would be read over two
+cycles into a double-buffered row register.
+
+Refinement interpolates the eight half-pel neighbours in eight columns.
+Below C = 8 it needs two passes, 76 cycles instead of 38, and the worst
+case grows from 1260 to 1298 cycles, beyond the 1280 budget.
+
+Floorplan
+---------
+
+The figures in this section are planned from the kit's views and the
+estimates of the requirements. The flow has not measured any of them yet.
+
+Outline
+~~~~~~~
+
+The die is 2:1, wide west to east. At 7.0 mm2 that allows at most
+3.7417 mm by 1.8708 mm. 3.742 mm by 1.871 mm would come to 7.001 mm2, so we
+plan 3.740 mm by 1.870 mm (6.99 mm2). The four
+partitions stand in one row along the south edge, west to east in index
+order, 20 um apart (30 um is allowed). The top's stripe runs along the
+whole north edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - width (mm)
+     - height (mm)
+   * - partition
+     - 0.910
+     - 1.520
+   * - four partitions and three 20 um channels
+     - 3.700
+     - 1.520
+   * - stripe
+     - 3.740
+     - 0.310
+   * - die
+     - 3.740 (20 um margin each side)
+     - 1.870 (40 um of margin)
+
+Partition
+~~~~~~~~~
+
+The partition's utilization is the placed cell area over the core area less
+the banks and their halos. At about 22 um2 a cell, 27,000 cells need
+0.594 mm2, or 0.958 mm2 of placeable area at 62%.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - area (mm2)
+   * - four banks, 784.48 x 118.78 um each
+     - 0.373
+   * - halos, 10 um on the three closed sides of each bank
+     - 0.042
+   * - placeable area at 62%
+     - 0.958
+   * - total
+     - 1.373
+   * - core of 0.904 x 1.514 mm (3 um margin, the kit needs no taps)
+     - 1.369
+
+The core leaves 0.954 mm2 to place in, which gives 62.2%. The four banks
+form two face-to-face pairs, the lower bank mirrored (MX) and the upper one
+in R0, so the pins of both open into a channel of about 60 um between
+them. A pair with its halos is about 318 um high and 805 um wide, which
+leaves about 100 um of the core's width beside the banks. The two channels
+(0.094 mm2) hold the banks' read-data and address registers, about 300
+flops or 0.02 mm2. The column array and control fill the rest of the core.
+Every port but scan is on the north edge, about 600 pins on 904 um, and the
+scan pins face the south edge.
+
+Top
+~~~
+
+The stripe is 3.740 mm by 0.310 mm. The two current-buffer SRAMs sit side
+by side in its north-west corner and the two dual-prime SRAMs in its
+north-east corner, each 784.48 um by 64.36 um (0.202 mm2 for four), in R0
+with their pins facing south into the stripe. A pair is 1.569 mm wide, so
+about 0.5 mm is left between the pairs at the centre of the north edge for
+the request and fill pins (about 200 pins at 2.5 um). The top's 22,000
+cells (about 0.48 mm2) take about 52% of the stripe that the SRAMs leave.
+
+The pass-through, the broadcast and the fill run inside the stripe on
+Metal3 and Metal5 and never cross a partition. The SRAMs block Metal1 to
+Metal4 only, so Metal5 also passes over them. The busiest cut is just west
+of the centre, where the pass-through (144), the tokens and current row
+(215), the field A fill (145) and the readout rows and bests that
+partitions 0 and 1 send to the dual-prime and mode logic in the east half
+(478) make about 980 wires, against about 1470 Metal3 and Metal5 tracks
+in 310 um. The west edge of the stripe carries 285 signal pins and
+the east edge 210.
+
+The ring and the top's scan pins reach the stripe through the channel
+between partitions 1 and 2, and each partition's scan pins face the south
+edge directly.
+
+Routing and power grid
+~~~~~~~~~~~~~~~~~~~~~~
+
+The partitions route on Metal1 to TopMetal1. The top routes signals up to
+TopMetal1 and adds TopMetal2 for power.
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - partition
+     - top
+   * - Metal1
+     - cell rails
+     - cell rails in the stripe
+   * - Metal4
+     - SRAM supply pins (from the macro)
+     - SRAM supply pins (from the macro)
+   * - Metal5
+     - horizontal straps, crossing the banks' Metal4 supply pins
+     - horizontal straps in the stripe
+   * - TopMetal1
+     - vertical straps, which are the partition's supply pins
+     - vertical straps in the stripe
+   * - TopMetal2
+     -
+     - horizontal straps over the whole die, joined to every TopMetal1
+       strap below, fed at their west and east ends
+
+The 3% static drop allowed per rail is shared out as 1.5% inside a
+partition and 1.5% in the top, because the drops of the two levels add.
+The top's drop is computed with the supply fed at the west and east ends of
+the TopMetal2 straps, where a chip grid would meet ours. The SRAMs'
+``VDDARRAY!`` joins ``VDD``.
+
+Clock structure
+~~~~~~~~~~~~~~~
+
+The ``clk`` pin is at the centre of the north edge, beside the fill pins.
+The top's tree reaches the four partition clock pins, the top's flops and
+its SRAMs, and allows for each partition's own insertion delay from its
+timing view, so that flops on both sides of the boundary see about the same
+clock. The SRAM clocks are advanced as given above. Flat timing over both
+levels checks the result. ``ring_clk`` enters on the south edge through the
+channel between partitions 1 and 2 and clocks only the ring.
+
+Resets
+------
+
+``rst_n`` resets the core and ``ring_rst_n`` the ring. Each is asserted
+asynchronously and released through a two-flop synchronizer on its own
+clock (``me_reset_sync``), so the logic leaves reset after the second or
+third rising edge of its clock after the pin rises. In ``scan_mode`` the
+synchronizers are bypassed and the pins drive the resets directly. The
+partitions receive the top's synchronized core reset.
+
+No port accepts a transfer while the logic behind it is in reset. A reset
+of one domain alone leaves the other running, as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - during reset
+     - kept
+     - after release
+   * - ``rst_n``
+     - every core ready and valid low, ``fill_credit`` low
+     - the ring and its registers, the pass-through, the epoch
+     - configuration, then credits and the marker, then fields from the
+       next ``cur_sof``
+   * - ``ring_rst_n``
+     - ``ring_out_valid`` low, ``ring_in`` ignored
+     - the core and the configuration it holds, the handshake data
+     - ring registers at their reset values
+
+Core reset alone
+~~~~~~~~~~~~~~~~
+
+While ``rst_n`` is low, ``cur_ready``, ``ffrow_ready``, ``req_valid``,
+``res_valid`` and ``fill_credit`` are low. The pass-through keeps running,
+because its three stages have no reset, so ``thru_out`` follows ``thru_in``
+by three cycles whatever ``rst_n`` does. Results waiting in the results
+queue and strips in the banks are lost. The ring keeps its registers.
+
+After the release the core asks the ring for the whole configuration and
+keeps ``cur_ready`` and ``ffrow_ready`` low until it holds it. It then
+returns eight credits, one per cycle, and its first request is a marker.
+The marker carries a 3-bit epoch from a register without reset, which
+advances at every release of the core reset. The memory controller returns
+beats in request order, so every beat that arrives before the marker's beat
+belongs to a request from before the reset. Every beat before the marker
+beat of the current epoch, older markers included, is discarded with its
+credit returned and never written. Because the epoch changes at every
+release, a second reset before the first marker returns cannot let the old
+marker open the window to old beats. The
+memory controller must reset its credit counter with our core reset, and it
+should discard the requests it holds.
+
+Current-macroblock beats after the release are accepted and discarded until
+a beat with ``cur_sof``, which starts a new field. The field abandoned by
+the reset gives no results for its remaining macroblocks. The row-count
+gate restarts with all its registers at 0, and counts accepted before the
+new field starts count for the field A that the encoder is writing then.
+
+Ring reset alone
+~~~~~~~~~~~~~~~~
+
+The core keeps running on the configuration it holds. The ring registers
+return to their reset values, and the handshake's data register, which has
+no reset, keeps its value, so a core that samples it during the reset sees
+stable data. After the release the ring waits for the core's acknowledge to
+fall before it starts a transfer.
