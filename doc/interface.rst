@@ -2,7 +2,7 @@ ganges-me interface
 ===================
 
 This document gives what is seen at the ports and registers of both levels,
-cycle by cycle where it matters. Every link is valid/ready unless noted: a
+cycle by cycle where it matters. Every link is valid/ready unless noted. A
 transfer happens on a rising edge of its clock where valid and ready are both
 high. A source that raises valid keeps it high, with its data unchanged,
 until the transfer, and the estimator does the same on ``req_*`` and
@@ -320,8 +320,8 @@ configuration.
 Pass-through
 ------------
 
-``thru_out`` equals ``thru_in`` three ``clk`` cycles earlier, in every cycle,
-whatever ``rst_n`` does. The three stages have no reset and no flow control,
+``thru_out`` equals ``thru_in`` three ``clk`` cycles earlier, in every
+cycle of function mode, whatever ``rst_n`` does. The three stages have no reset and no flow control,
 and they do not interpret the bus. The first-field encoder and the frame
 store use this format, which the testbench follows:
 
@@ -522,7 +522,8 @@ acknowledge has fallen, which takes a few ``ring_clk`` cycles. Bit 1 is 0
 from a core reset until the core has taken a transfer, and follows the core
 by a few ``ring_clk`` cycles through a synchronizer. After a core reset the
 core asks the ring for a transfer, and the ring starts one with its
-registers as they are, as if ``COMMIT`` had been written.
+registers as they are, as if ``COMMIT`` had been written. When the ring is
+in reset at that time, it starts the transfer after its own release.
 
 Resets
 ------
@@ -567,7 +568,8 @@ Core reset
      - as usual
 
 A core reset drops the results queue, the strips in the banks, the
-current buffer and the row-count gate. The ring keeps its registers and
+current buffer and the row-count gate. Fill beats that arrive while the core
+is in reset are ignored and return no credit. The ring keeps its registers and
 answers accesses throughout, the first ring cycle after the release
 included. After the release the core takes the first complete transfer, so
 it ends with the ring's values whether a transfer was under way or not.

@@ -257,21 +257,23 @@ eight neighbours into eight columns and hands their sums to the lanes.
 Top
 ~~~
 
-- Current buffer: two ``RM_IHPSG13_1P_64x64_c2_bm_bist`` hold four
-  macroblocks, left and right 8 pixels of each row. They broadcast one row
-  (128 bits) per search or refine token.
-- Sequencer: issues the tokens, inserts a pause for every fill beat or
+- The current buffer, two ``RM_IHPSG13_1P_64x64_c2_bm_bist``, holds four
+  macroblocks as the left and right 8 pixels of each row. It broadcasts one
+  row (128 bits) per search or refine token.
+- The sequencer issues the tokens, inserts a pause for every fill beat or
   back-to-back pair, spaces readout tokens at least three cycles apart and
   starts a macroblock only when both fields' strips for it have landed.
-- Fetch and fill: one strip request per field per macroblock, credits,
-  the marker after a core reset and the first-field row-count gate.
-- Dual-prime: stages the same-parity block and the opposite-parity region
-  (18 by 18 pixels each) from readout rows into two more 64x64 SRAMs and
-  evaluates the nine differentials during the next macroblock period.
-- Mode decision and results.
-- Pass-through: three register stages on ``clk`` with no reset and no flow
-  control.
-- Register ring on ``ring_clk`` with the configuration handshake.
+- The fetch unit requests one strip per field per macroblock, keeps the
+  credits, sends the marker after a core reset and gates field A requests
+  on the first-field row count.
+- The dual-prime unit stages the same-parity block and the opposite-parity
+  region (18 by 18 pixels each) from readout rows into two more 64x64 SRAMs
+  and evaluates the nine differentials during the next macroblock period.
+- The mode decision picks the mode and queues the results.
+- The pass-through is three register stages on ``clk`` with no reset and no
+  flow control.
+- The register ring on ``ring_clk`` holds the configuration and hands it to
+  the core.
 
 Schedule
 --------
@@ -701,7 +703,7 @@ queue and strips in the banks are lost. The ring keeps its registers.
 
 After the release the core asks the ring for the whole configuration and
 keeps ``cur_ready`` and ``ffrow_ready`` low until it holds it. It then
-returns eight credits, one per cycle, and its first request is a marker.
+issues eight credits, one per cycle, and its first request is a marker.
 The marker carries a 3-bit epoch from a register without reset, which
 advances at every release of the core reset. The memory controller returns
 beats in request order, so every beat that arrives before the marker's beat
