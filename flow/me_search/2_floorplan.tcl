@@ -1,0 +1,199 @@
+source flow/common.tcl
+source flow/me_search/scan.tcl
+
+read_physical
+read_timing slow
+read_verilog $build/1_synth.v
+link_design $level
+read_sdc $::env(SDC)
+read_wire_values
+
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set site 0.48
+set row 3.78
+
+# OUTLINE
+# The width is fixed by four partitions in a row of the top, and the height
+# follows from the cell area after scan and the growth of repair and tree.
+set die_width 909.6
+set margin_x 2.88
+set margin_y 3.78
+set target_utilization 0.62
+set growth 1.15
+
+set synth_area [cell_area]
+set scan_growth 0.0
+foreach inst [[ord::get_db_block] getInsts] {
+    set plain [[$inst getMaster] getName]
+    if {[dict exists $scan_twins $plain]} {
+        set twin [[ord::get_db] findMaster [dict get $scan_twins $plain]]
+        set scan_growth [expr {$scan_growth + [master_area $twin] - [master_area [$inst getMaster]]}]
+    }
+}
+set final_area [expr {($synth_area + $scan_growth) * $growth}]
+
+# BANK STACK
+# Two face-to-face pairs from the south edge: the lower bank of a pair is
+# mirrored so that both banks open into the channel between them. A
+# channel-facing edge stands 0.5 um off a row edge, so that the channel
+# keeps whole rows and their rails clear the bank's obstruction.
+set bank_master RM_IHPSG13_1P_256x64_c2_bm_bist
+set master [[ord::get_db] findMaster $bank_master]
+set bank_width [expr {[$master getWidth] / double($dbu)}]
+set bank_height [expr {[$master getHeight] / double($dbu)}]
+set halo 10.0
+set channel_rows 16
+set pair_gap 20.0
+
+set core_width [expr {$die_width - 2 * $margin_x}]
+set bank_x [expr {$margin_x + round(($core_width - $bank_width) / 2 / $site) * $site}]
+set clear 0.5
+set lower0 $margin_y
+set upper0 [expr {ceil(($lower0 + $bank_height + $clear) / $row) * $row + $channel_rows * $row + $clear}]
+set lower1_top [expr {ceil(($upper0 + 2 * $bank_height + $pair_gap + $clear) / $row) * $row}]
+set lower1 [expr {$lower1_top - $clear - $bank_height}]
+set upper1 [expr {$lower1_top + $channel_rows * $row + $clear}]
+set banks [list [list $lower0 MX] [list $upper0 R0] [list $lower1 MX] [list $upper1 R0]]
+
+# Halo boxes: west, east and the closed side of each bank
+set halo_boxes {}
+foreach bank $banks {
+    lassign $bank y orient
+    set x1 [expr {$bank_x - $halo}]
+    set x2 [expr {$bank_x + $bank_width + $halo}]
+    if {$orient eq "MX"} {
+        lappend halo_boxes [list $x1 [expr {$y - $halo}] $x2 [expr {$y + $bank_height}]]
+    } else {
+        lappend halo_boxes [list $x1 $y $x2 [expr {$y + $bank_height + $halo}]]
+    }
+}
+set blocked [union_area [lmap box $halo_boxes {
+    lassign $box x1 y1 x2 y2
+    list $x1 [expr {max($y1, $margin_y)}] $x2 $y2
+}]]
+
+set core_rows [expr {int(ceil(($final_area / $target_utilization + $blocked) / $core_width / $row))}]
+set die_height [expr {($core_rows + 2) * $row}]
+puts [format "OUTLINE synthesized %.0f um2, scan %.0f um2, final %.0f um2 at growth %.2f" \
+    $synth_area $scan_growth $final_area $growth]
+puts [format "OUTLINE banks and halos %.0f um2, core %.2f x %.2f um, die %.2f x %.2f um" \
+    $blocked $core_width [expr {$core_rows * $row}] $die_width $die_height]
+
+initialize_floorplan -site CoreSite \
+    -die_area [list 0 0 $die_width $die_height] \
+    -core_area [list $margin_x $margin_y [expr {$die_width - $margin_x}] [expr {$die_height - $margin_y}]]
+make_level_tracks
+set_layers
+
+# BANKS
+set bank_insts [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} \
+    [lmap inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] getName] ne $bank_master} continue
+        set inst
+    }]]
+foreach inst $bank_insts bank $banks {
+    lassign $bank y orient
+    place_macro -macro_name [$inst getName] -location [list $bank_x $y] -orientation $orient -exact
+    $inst setPlacementStatus FIRM
+    puts "BANK [$inst getName] at $bank_x $y $orient"
+}
+
+foreach box $halo_boxes {
+    lassign $box x1 y1 x2 y2
+    odb::dbBlockage_create [ord::get_db_block] [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}] \
+        [expr {round($x2 * $dbu)}] [expr {round($y2 * $dbu)}]
+}
+cut_rows -halo_width_x $halo -halo_width_y 0
+
+# PINS
+# North edge, west to east in the order of the top's stripe: tokens,
+# current row, fill, results and readout, with the clock, reset and straps
+# in the middle. Scan stays on the south edge beside the banks.
+proc bus_order {a b} {
+    regexp {^([^\[]*)(\[(\d+)\])?$} $a all name_a bus_a bit_a
+    regexp {^([^\[]*)(\[(\d+)\])?$} $b all name_b bus_b bit_b
+    if {$name_a ne $name_b} {
+        return [string compare $name_a $name_b]
+    }
+    expr {($bit_a eq "" ? 0 : $bit_a) - ($bit_b eq "" ? 0 : $bit_b)}
+}
+
+set ports [lsort -command bus_order [lmap bterm [[ord::get_db_block] getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} continue
+    $bterm getName
+}]]
+set north {}
+foreach group {tok_* row_* win_* best_* pred_*} {
+    foreach port $ports {
+        if {[string match $group $port]} {
+            lappend north $port
+        }
+    }
+}
+set middle {}
+foreach port $ports {
+    if {$port ni $north && ![string match scan_* $port]} {
+        lappend middle $port
+    }
+}
+set middle [concat [lsearch -all -inline -not $middle clk] clk]
+set half [expr {[llength $north] / 2}]
+set north [concat [lrange $north 0 [expr {$half - 1}]] $middle [lrange $north $half end]]
+
+set pin_edge 12.0
+set pitch [expr {($die_width - 2 * $pin_edge) / ([llength $north] - 1)}]
+set index 0
+foreach port $north {
+    set x [expr {round(($pin_edge + $index * $pitch) / $site) * $site}]
+    place_pin -pin_name $port -layer Metal4 -location [list $x [expr {$die_height - 0.5}]] \
+        -pin_size {0.28 1.0} -force_to_die_boundary
+    incr index
+}
+puts [format "PINS %d on the north edge at %.2f um" [llength $north] $pitch]
+
+set west [concat [lsearch -all -inline $ports scan_en] [lsearch -all -inline $ports scan_in*]]
+set east [lsearch -all -inline $ports scan_out*]
+set strip_west [expr {($margin_x + $bank_x - $halo) / 2}]
+set strip_east [expr {$die_width - $strip_west}]
+foreach side [list $west $east] center [list $strip_west $strip_east] {
+    set index 0
+    foreach port $side {
+        set x [expr {round(($center + ($index - ([llength $side] - 1) / 2.0) * 4.8) / $site) * $site}]
+        place_pin -pin_name $port -layer Metal4 -location [list $x 0.5] -pin_size {0.28 1.0} -force_to_die_boundary
+        incr index
+    }
+}
+
+# SCAN FLIP-FLOPS
+# Swapped before the grid, since the flops move to cells of their own.
+swap_scan_flops scan_en
+
+# POWER GRID
+# Metal1 rails and TopMetal1 straps, which are the partition's supply pins.
+# Metal5 straps cross the banks' Metal4 supply pins and reach TopMetal1.
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VDD -pin_pattern {^VDD!$}
+add_global_connection -net VDD -pin_pattern {^VDDARRAY!$}
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+add_global_connection -net VSS -pin_pattern {^VSS!$}
+global_connect
+
+set_voltage_domain -name CORE -power VDD -ground VSS
+define_pdn_grid -name core -voltage_domains CORE -pins TopMetal1
+add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
+add_pdn_stripe -grid core -layer TopMetal1 -width 2.2 -pitch 50.4 -offset 12.6 -extend_to_boundary
+add_pdn_connect -grid core -layers {Metal1 TopMetal1}
+
+define_pdn_grid -name bank -macro -cells $bank_master -voltage_domains CORE
+add_pdn_stripe -grid bank -layer Metal5 -width 2.0 -pitch 14.0 -offset 5.0
+add_pdn_connect -grid bank -layers {Metal4 Metal5}
+add_pdn_connect -grid bank -layers {Metal5 TopMetal1}
+pdngen
+
+foreach net {VDD VSS} {
+    check_power_grid -net $net -floorplanning -error_file $build/reports/2_floorplan.grid_$net.txt
+}
+
+# SAVE
+write_db $build/2_floorplan.odb
+report_stage 2_floorplan

@@ -1,0 +1,40 @@
+source flow/common.tcl
+source flow/me_search/scan.tcl
+
+read_timing slow
+read_stage 2_floorplan
+
+set density 0.65
+
+# PORT BUFFERS
+buffer_ports
+
+# FIRST PLACEMENT
+# Only to find where the flops land, so that the chains follow them.
+global_placement -density $density
+stitch_scan_chains 4
+
+# TIMED PLACEMENT
+global_placement -timing_driven -incremental -density $density
+
+# REPAIR
+estimate_parasitics -placement
+repair_design
+repair_timing -setup
+detailed_placement
+improve_placement
+check_placement -report_file_name $build/reports/3_place.check.txt
+
+# SAVE
+estimate_parasitics -placement
+write_db $build/3_place.odb
+write_def $build/3_place.def
+report_stage 3_place
+
+# TRIAL GLOBAL ROUTE
+# Congestion only; the placed database is saved before it. The adjustments
+# keep room on Metal2 and Metal3 for the pins and their access.
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.5
+set_global_routing_layer_adjustment Metal4-TopMetal1 0.15
+global_route -allow_congestion -congestion_report_file $build/reports/3_place.congestion.rpt
