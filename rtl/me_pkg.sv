@@ -10,7 +10,7 @@ package me_pkg;
   localparam logic [1:0] TOK_READOUT = 2'd3;
 
   // Cycles from the last search token to the first refine token
-  localparam int SEARCH_TO_REFINE = 32;
+  localparam int SEARCH_TO_REFINE = 19;
 
   localparam int CREDITS = 8;
 

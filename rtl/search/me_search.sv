@@ -1,0 +1,336 @@
+// Search partition: window banks, candidate columns and best-candidate lanes.
+module me_search
+  import me_pkg::*;
+(
+  input  logic          clk,
+  input  logic          rst_n,
+  input  logic          strap_field,
+  input  logic          strap_half,
+
+  // TOKENS
+  input  logic          tok_valid,
+  input  logic [1:0]    tok_kind,
+  input  logic          tok_pair,
+  input  logic          tok_first,
+  input  logic          tok_group,
+  input  logic [5:0]    tok_vpos,
+  input  logic [4:0]    tok_row,
+  input  logic [1:0]    tok_lane,
+  input  logic [6:0]    tok_mbx,
+  input  logic [5:0]    tok_mby,
+  input  logic [6:0]    tok_width,
+  input  logic [5:0]    tok_height,
+  input  logic [2:0]    tok_off,
+  input  logic [11:0]   tok_rx_a,
+  input  logic [5:0]    tok_rl_a,
+  input  logic [11:0]   tok_rx_b,
+  input  logic [5:0]    tok_rl_b,
+  input  logic [2:0]    tok_roff,
+
+  // CURRENT ROW
+  input  logic [127:0]  row_data,
+
+  // FILL
+  input  logic          win_valid,
+  input  logic [15:0]   win_tag,
+  input  logic [127:0]  win_data,
+
+  // RESULTS
+  output logic          best_valid,
+  output logic [92:0]   best_data,
+  output logic          pred_valid,
+  output logic [143:0]  pred_data,
+
+  // SCAN
+  input  logic          scan_en,
+  input  logic [3:0]    scan_in,
+  output logic [3:0]    scan_out
+);
+
+  localparam int PIXELS = 16 + COLUMNS - 1;
+
+  // TOKEN REGISTER AND DECODE
+  logic        field;
+  logic        half;
+  logic [6:0]  mbx;
+  logic [5:0]  mby;
+  logic [6:0]  width;
+  logic [5:0]  height;
+  logic [2:0]  offset;
+  logic        pause;
+  logic        pair;
+  logic        search;
+  logic        refine;
+  logic        readout;
+  logic        first;
+  logic        group;
+  logic [5:0]  vpos;
+  logic [4:0]  row;
+  logic [1:0]  lane;
+  logic [11:0] region_x;
+  logic [5:0]  region_line;
+  logic [2:0]  region_offset;
+  logic        read_2;
+  logic        row_load_2;
+  logic        sample_3;
+  logic        refine_3;
+  logic        readout_3;
+  logic        sample_4;
+  logic        refine_4;
+  logic        accumulate_a_5;
+  logic        upper_a_5;
+  logic        first_a_5;
+  logic        accumulate_b_5;
+  logic        upper_b_5;
+  logic        first_b_5;
+  logic        handover_6;
+  logic        block_refine;
+  logic        block_group;
+  logic [5:0]  block_vpos;
+  logic [1:0]  block_lane;
+
+  ms_token u_token (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .scan_en        (scan_en),
+    .strap_field    (strap_field),
+    .strap_half     (strap_half),
+    .tok_valid      (tok_valid),
+    .tok_kind       (tok_kind),
+    .tok_pair       (tok_pair),
+    .tok_first      (tok_first),
+    .tok_group      (tok_group),
+    .tok_vpos       (tok_vpos),
+    .tok_row        (tok_row),
+    .tok_lane       (tok_lane),
+    .tok_mbx        (tok_mbx),
+    .tok_mby        (tok_mby),
+    .tok_width      (tok_width),
+    .tok_height     (tok_height),
+    .tok_off        (tok_off),
+    .tok_rx_a       (tok_rx_a),
+    .tok_rl_a       (tok_rl_a),
+    .tok_rx_b       (tok_rx_b),
+    .tok_rl_b       (tok_rl_b),
+    .tok_roff       (tok_roff),
+    .field          (field),
+    .half           (half),
+    .mbx            (mbx),
+    .mby            (mby),
+    .width          (width),
+    .height         (height),
+    .offset         (offset),
+    .pause          (pause),
+    .pair           (pair),
+    .search         (search),
+    .refine         (refine),
+    .readout        (readout),
+    .first          (first),
+    .group          (group),
+    .vpos           (vpos),
+    .row            (row),
+    .lane           (lane),
+    .region_x       (region_x),
+    .region_line    (region_line),
+    .region_offset  (region_offset),
+    .read_2         (read_2),
+    .row_load_2     (row_load_2),
+    .sample_3       (sample_3),
+    .refine_3       (refine_3),
+    .readout_3      (readout_3),
+    .sample_4       (sample_4),
+    .refine_4       (refine_4),
+    .accumulate_a_5 (accumulate_a_5),
+    .upper_a_5      (upper_a_5),
+    .first_a_5      (first_a_5),
+    .accumulate_b_5 (accumulate_b_5),
+    .upper_b_5      (upper_b_5),
+    .first_b_5      (first_b_5),
+    .handover_6     (handover_6),
+    .block_refine   (block_refine),
+    .block_group    (block_group),
+    .block_vpos     (block_vpos),
+    .block_lane     (block_lane)
+  );
+
+  // FILL WRITE PATH
+  logic [3:0]       write_enable;
+  logic [1:0][7:0]  write_address;
+  logic [3:0][63:0] write_data;
+
+  ms_fill u_fill (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .scan_en       (scan_en),
+    .field         (field),
+    .win_valid     (win_valid),
+    .win_tag       (win_tag),
+    .win_data      (win_data),
+    .pause         (pause),
+    .pair          (pair),
+    .write_enable  (write_enable),
+    .write_address (write_address),
+    .write_data    (write_data)
+  );
+
+  // READ ADDRESSES
+  logic [2:0]       best_ok;
+  logic [2:0][6:0]  best_x;
+  logic [2:0][6:0]  best_y;
+  logic [2:0][15:0] best_cost;
+  logic [3:0][7:0]  read_address;
+  logic [4:0]       shift_3;
+
+  ms_address u_address (
+    .clk           (clk),
+    .half          (half),
+    .mbx           (mbx),
+    .offset        (offset),
+    .search        (search),
+    .refine        (refine),
+    .group         (group),
+    .vpos          (vpos),
+    .row           (row),
+    .lane          (lane),
+    .region_x      (region_x),
+    .region_line   (region_line),
+    .region_offset (region_offset),
+    .best_x        (best_x),
+    .best_y        (best_y),
+    .read_address  (read_address),
+    .shift_3       (shift_3)
+  );
+
+  // WINDOW BANKS
+  logic [3:0][63:0] bank_data;
+
+  ms_banks u_banks (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .scan_en       (scan_en),
+    .read          (search | refine | readout),
+    .read_address  (read_address),
+    .write_enable  (write_enable),
+    .write_address (write_address),
+    .write_data    (write_data),
+    .read_2        (read_2),
+    .bank_data     (bank_data)
+  );
+
+  // ALIGNER
+  logic [8*PIXELS-1:0] aligned;
+  logic [8*PIXELS-1:0] line_4;
+
+  ms_aligner u_aligner (
+    .clk       (clk),
+    .scan_en   (scan_en),
+    .bank_data (bank_data),
+    .shift_3   (shift_3),
+    .sample_3  (sample_3),
+    .aligned   (aligned),
+    .line_4    (line_4)
+  );
+
+  // READOUT
+  ms_readout u_readout (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .scan_en    (scan_en),
+    .readout_3  (readout_3),
+    .aligned    (aligned[143:0]),
+    .pred_valid (pred_valid),
+    .pred_data  (pred_data)
+  );
+
+  // CURRENT ROW
+  logic [127:0] current_4;
+  logic [127:0] previous_4;
+
+  ms_current u_current (
+    .clk        (clk),
+    .scan_en    (scan_en),
+    .row_data   (row_data),
+    .row_load_2 (row_load_2),
+    .sample_3   (sample_3),
+    .refine_4   (refine_4),
+    .current_4  (current_4),
+    .previous_4 (previous_4)
+  );
+
+  // HALF-PEL INTERPOLATION
+  logic [COLUMNS-1:0][127:0] column_pred;
+  logic [COLUMNS-1:0][127:0] column_current;
+
+  ms_interp u_interp (
+    .clk            (clk),
+    .scan_en        (scan_en),
+    .aligned        (aligned),
+    .line_4         (line_4),
+    .refine_3       (refine_3),
+    .refine_4       (refine_4),
+    .current_4      (current_4),
+    .previous_4     (previous_4),
+    .column_pred    (column_pred),
+    .column_current (column_current)
+  );
+
+  // COLUMNS
+  // Columns 5 to 7 take the neighbours below the best, whose rows lag
+  logic [COLUMNS-1:0][14:0] upper_sum;
+  logic [COLUMNS-1:0][14:0] lower_sum;
+
+  for (genvar c = 0; c < COLUMNS; c++) begin : g_column
+    logic below;
+
+    assign below = (c >= 5) && (c < 8);
+
+    ms_column u_column (
+      .clk          (clk),
+      .scan_en      (scan_en),
+      .pred         (column_pred[c]),
+      .current      (column_current[c]),
+      .sample_4     (sample_4),
+      .accumulate_5 (below ? accumulate_b_5 : accumulate_a_5),
+      .upper_5      (below ? upper_b_5 : upper_a_5),
+      .first_5      (below ? first_b_5 : first_a_5),
+      .handover_6   (handover_6),
+      .upper_sum    (upper_sum[c]),
+      .lower_sum    (lower_sum[c])
+    );
+  end
+
+  // BEST-CANDIDATE LANES
+  ms_best u_best (
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .half         (half),
+    .mbx          (mbx),
+    .mby          (mby),
+    .width        (width),
+    .height       (height),
+    .first        (first),
+    .handover_6   (handover_6),
+    .block_refine (block_refine),
+    .block_group  (block_group),
+    .block_vpos   (block_vpos),
+    .block_lane   (block_lane),
+    .upper_sum    (upper_sum),
+    .lower_sum    (lower_sum),
+    .best_ok      (best_ok),
+    .best_x       (best_x),
+    .best_y       (best_y),
+    .best_cost    (best_cost),
+    .best_valid   (best_valid)
+  );
+
+  // RESULT
+  // The lanes are the result register and hold until the next macroblock
+  for (genvar n = 0; n < 3; n++) begin : g_result
+    assign best_data[31*n +: 31] = {best_ok[n], best_y[n], best_x[n], best_cost[n]};
+  end
+
+  // SCAN
+  // Chains are stitched in the layout
+  assign scan_out = 4'b0000;
+
+endmodule
