@@ -23,18 +23,8 @@ source /opt/signoff/sdc.tcl
 set core [at_mean_arrival clk]
 set ring [at_mean_arrival ring_clk]
 
-# Functional ports are idle in shift. They keep the widest functional
-# budgets (those of the fill link) so that every path stays timed.
-set core_inputs [get_ports {cur_valid cur_sof cur_data[*] ffrow_valid ffrow_count[*] thru_in[*] req_ready fill_valid fill_tag[*] fill_data[*] res_ready}]
-set core_outputs [get_ports {cur_ready ffrow_ready req_valid req_data[*] fill_credit res_valid res_data[*] thru_out[*]}]
-set_input_delay {*}$core -max $top_input_delay(fill) $core_inputs
-set_input_delay {*}$core -min 0 $core_inputs
-set_output_delay {*}$core -max $top_output_delay(fill) $core_outputs
-set_output_delay {*}$core -min 0 $core_outputs
-set_input_delay {*}$ring -max $ring_input_delay [get_ports {ring_in_valid ring_in[*]}]
-set_input_delay {*}$ring -min 0 [get_ports {ring_in_valid ring_in[*]}]
-set_output_delay {*}$ring -max $ring_output_delay [get_ports {ring_out_valid ring_out[*]}]
-set_output_delay {*}$ring -min 0 [get_ports {ring_out_valid ring_out[*]}]
+# Functional ports keep their functional budgets against the shift clock
+source constraints/ganges_me.ports.tcl
 
 # Scan chains 0 to 18 on the core clock and 19 on the ring clock
 set core_scan_in {scan_en scan_mode}

@@ -1,0 +1,58 @@
+{
+  "top": "me_search",
+  "files": [
+    "rtl/me_pkg.sv",
+    "rtl/common/me_clock_gate.sv",
+    "rtl/common/me_sram_256x64.sv",
+    "rtl/search/me_search.sv",
+    "rtl/search/ms_address.sv",
+    "rtl/search/ms_aligner.sv",
+    "rtl/search/ms_banks.sv",
+    "rtl/search/ms_best.sv",
+    "rtl/search/ms_column.sv",
+    "rtl/search/ms_current.sv",
+    "rtl/search/ms_fill.sv",
+    "rtl/search/ms_interp.sv",
+    "rtl/search/ms_mask.sv",
+    "rtl/search/ms_readout.sv",
+    "rtl/search/ms_token.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "clk", "period_ns": 6.25, "target_ns": 6.25}
+  ],
+  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "bench": {
+    "top": "ganges_me_tb",
+    "files": [
+      "rtl/common/me_sram_64x64.sv",
+      "rtl/common/me_sync.sv",
+      "rtl/common/me_reset_sync.sv",
+      "tb/ganges_me_tb.sv"
+    ],
+    "inc": [],
+    "instance": "dut.u_search0",
+    "data": ["tests/cases"],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload",
+      "+test=singles",
+      "+test=edges",
+      "+test=odd",
+      "+test=bias",
+      "+test=ties",
+      "+test=frames",
+      "+test=backpressure",
+      "+test=core_reset",
+      "+test=ring_reset",
+      "+test=core_config"
+    ]
+  },
+  "spec": "doc/spec.rst",
+  "model": "model/ganges_model.py",
+  "macros": ["RM_IHPSG13_1P_256x64_c2_bm_bist"],
+  "platform": "ihp-sg13g2",
+  "flow": {"config": "Makefile", "sdc": ["constraints/me_search.func.sdc"]},
+  "goal": {"figure": "bench_mb_cycles", "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}

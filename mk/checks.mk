@@ -1,0 +1,58 @@
+SIGNOFF ?= signoff
+SIGNOFF_JOBS ?= 4
+CHECKS = build/checks
+
+.PHONY: bench check-signoff-front early check-floorplan ci
+
+# BENCH
+bench:
+	THREADS=$(SIGNOFF_JOBS) scripts/run_bench.sh
+
+# SIGN-OFF FRONT AND EARLY SIGN-OFF OF ONE LEVEL
+# Mutants are drawn only once every run of the bench passes on the RTL,
+# since a failing bench would catch them all.
+define LEVEL_CHECKS
+.PHONY: front-$(1) early-$(1)
+
+front-$(1):
+	@mkdir -p $(CHECKS)
+	$(SIGNOFF) run signoff/$(1).toml -j $(SIGNOFF_JOBS) --only lock,design,bench --out $(CHECKS)/$(1).front
+	@if $(PYTHON) -c 'import json, sys; sys.exit(json.load(open(sys.argv[1]))["checks"]["bench"]["status"] != "pass")' \
+		$(CHECKS)/$(1).front/report.json; then \
+		echo "$(1): bench passes, drawing mutants"; \
+		$(SIGNOFF) run signoff/$(1).toml -j $(SIGNOFF_JOBS) --only mutants --out $(CHECKS)/$(1).mutants; \
+	else \
+		echo "$(1): bench does not pass yet, no mutants drawn"; \
+	fi
+
+early-$(1): place-$(1)
+	@mkdir -p $(CHECKS)
+	$(SIGNOFF) run signoff/$(1).toml -j $(SIGNOFF_JOBS) --early build/$(1)/3_place.def --out $(CHECKS)/$(1).early
+endef
+
+$(foreach level,$(LEVELS),$(eval $(call LEVEL_CHECKS,$(level))))
+
+check-signoff-front: $(foreach level,$(LEVELS),front-$(level))
+
+early: $(foreach level,$(LEVELS),early-$(level))
+
+# FLOORPLAN AND SCAN TARGETS
+check-floorplan: place
+	$(PYTHON) scripts/check_floorplan.py build/me_search/3_place.def build/ganges_me/3_place.def
+
+# CONTINUOUS INTEGRATION
+# Every step runs even after one fails, and build/checks/ci.txt keeps a
+# line for each, which .ci/run counts.
+CI_STEPS = bench check-signoff-front place early check-floorplan
+
+ci:
+	@mkdir -p $(CHECKS)
+	@rm -f $(CHECKS)/ci.txt
+	@for step in $(CI_STEPS); do \
+		echo "=== $$step"; \
+		start=$$(date +%s); \
+		if $(MAKE) --no-print-directory $$step; then result=pass; else result=fail; fi; \
+		echo "$$step $$result $$(( $$(date +%s) - start ))" >> $(CHECKS)/ci.txt; \
+		echo "=== $$step $$result"; \
+	done
+	@! grep -q ' fail ' $(CHECKS)/ci.txt

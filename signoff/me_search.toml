@@ -1,0 +1,82 @@
+include = "signoff/me_search.limits.toml"
+design = "designs/me_search.json"
+
+[files]
+synth = "build/me_search/1_synth.v"
+def = "build/me_search/6_final.def"
+gds = "build/me_search/6_final.gds"
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/me_search.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/me_search.shift.sdc"]
+
+# PORT BUDGETS
+# Derived from the top's stripe registers and wires in doc/budgets.rst
+[[timing.port]]
+name = "*"
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+[[timing.port]]
+name = "rst_n"
+input_ns = [0.0, 2.0]
+
+[[timing.port]]
+name = "strap_*"
+input_ns = [0.0, 2.0]
+
+[[timing.port]]
+name = "tok_*"
+input_ns = [0.0, 2.0]
+
+[[timing.port]]
+name = "row_*"
+input_ns = [0.0, 2.0]
+
+[[timing.port]]
+name = "win_*"
+input_ns = [0.0, 2.0]
+
+[[timing.port]]
+name = "best_*"
+output_ns = [0.0, 2.0]
+
+[[timing.port]]
+name = "pred_*"
+output_ns = [0.0, 2.0]
+
+[[timing.port]]
+name = "scan_in*"
+modes = ["func"]
+input_ns = [0.0, 2.0]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_ns = [0.0, 2.0]
+
+[[timing.port]]
+name = "scan_in*"
+modes = ["shift"]
+input_ns = [0.0, 12.0]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["shift"]
+output_ns = [0.0, 12.0]
+
+# MACROS
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after global placement"
