@@ -25,10 +25,26 @@
   "bench": {
     "top": "ganges_me_tb",
     "files": [
+      "rtl/common/me_reset_sync.sv",
       "rtl/common/me_sram_64x64.sv",
       "rtl/common/me_sync.sv",
-      "rtl/common/me_reset_sync.sv",
-      "tb/ganges_me_tb.sv"
+      "rtl/top/ganges_me.sv",
+      "rtl/top/me_config_shadow.sv",
+      "rtl/top/me_current.sv",
+      "rtl/top/me_dual_prime.sv",
+      "rtl/top/me_fetch.sv",
+      "rtl/top/me_fill.sv",
+      "rtl/top/me_mode.sv",
+      "rtl/top/me_ring_node.sv",
+      "rtl/top/me_sequencer.sv",
+      "rtl/top/me_thru.sv",
+      "tb/ganges_me_tb.sv",
+      "tb/tb_current_source.sv",
+      "tb/tb_first_encoder.sv",
+      "tb/tb_frame_store.sv",
+      "tb/tb_memory_controller.sv",
+      "tb/tb_result_checker.sv",
+      "tb/tb_ring_master.sv"
     ],
     "inc": [],
     "instance": "dut.u_search0",

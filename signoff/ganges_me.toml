@@ -116,3 +116,18 @@ scheme = "other"
 from = ["rst_n", "ring_rst_n"]
 modes = ["shift"]
 reason = "test mode bypasses the reset synchronizers, so the pins reset every flop directly while the tester holds them"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring.transfer_request"]
+reason = "four-phase request of the configuration handshake, into two flops on clk"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_config.acknowledge", "u_config.holds_configuration"]
+reason = "acknowledge and configuration status of the core, into two flops each on ring_clk"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.transfer_data"]
+reason = "held configuration word, loaded into the core only once the synchronized request is seen and unchanged until the acknowledge returns"

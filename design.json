@@ -1,0 +1,81 @@
+{
+  "top": "ganges_me",
+  "files": [
+    "rtl/me_pkg.sv",
+    "rtl/common/me_clock_gate.sv",
+    "rtl/common/me_reset_sync.sv",
+    "rtl/common/me_sram_256x64.sv",
+    "rtl/common/me_sram_64x64.sv",
+    "rtl/common/me_sync.sv",
+    "rtl/search/me_search.sv",
+    "rtl/search/ms_address.sv",
+    "rtl/search/ms_aligner.sv",
+    "rtl/search/ms_banks.sv",
+    "rtl/search/ms_best.sv",
+    "rtl/search/ms_column.sv",
+    "rtl/search/ms_current.sv",
+    "rtl/search/ms_fill.sv",
+    "rtl/search/ms_interp.sv",
+    "rtl/search/ms_mask.sv",
+    "rtl/search/ms_readout.sv",
+    "rtl/search/ms_token.sv",
+    "rtl/top/ganges_me.sv",
+    "rtl/top/me_config_shadow.sv",
+    "rtl/top/me_current.sv",
+    "rtl/top/me_dual_prime.sv",
+    "rtl/top/me_fetch.sv",
+    "rtl/top/me_fill.sv",
+    "rtl/top/me_mode.sv",
+    "rtl/top/me_ring_node.sv",
+    "rtl/top/me_sequencer.sv",
+    "rtl/top/me_thru.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "clk", "period_ns": 6.25, "target_ns": 6.25},
+    {"port": "ring_clk", "period_ns": 25.0, "target_ns": 25.0}
+  ],
+  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "more_resets": [
+    {"port": "ring_rst_n", "active": "low", "sync": false}
+  ],
+  "bench": {
+    "top": "ganges_me_tb",
+    "files": [
+      "tb/ganges_me_tb.sv",
+      "tb/tb_current_source.sv",
+      "tb/tb_first_encoder.sv",
+      "tb/tb_frame_store.sv",
+      "tb/tb_memory_controller.sv",
+      "tb/tb_result_checker.sv",
+      "tb/tb_ring_master.sv"
+    ],
+    "inc": [],
+    "data": ["tests/cases"],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload",
+      "+test=singles",
+      "+test=edges",
+      "+test=odd",
+      "+test=bias",
+      "+test=ties",
+      "+test=frames",
+      "+test=backpressure",
+      "+test=core_reset",
+      "+test=ring_reset",
+      "+test=core_config"
+    ]
+  },
+  "spec": "doc/spec.rst",
+  "model": "model/ganges_model.py",
+  "macros": [
+    "RM_IHPSG13_1P_64x64_c2_bm_bist",
+    "RM_IHPSG13_1P_256x64_c2_bm_bist",
+    "me_search"
+  ],
+  "platform": "ihp-sg13g2",
+  "flow": {"config": "Makefile", "sdc": ["constraints/ganges_me.func.sdc"]},
+  "goal": {"figure": "bench_mb_cycles", "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}
