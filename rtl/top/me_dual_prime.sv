@@ -1,0 +1,571 @@
+// Dual-prime staging and evaluation of the nine differentials.
+module me_dual_prime (
+  input  logic         clk,
+  input  logic         rst_n,
+
+  // Refined same-parity 16x16 bests of partitions 2 and 3
+  input  logic         best_event,
+  input  logic [30:0]  same_parity_2,
+  input  logic [30:0]  same_parity_3,
+
+  // Macroblock whose bests arrived
+  input  logic [6:0]   mb_x,
+  input  logic [5:0]   mb_y,
+  input  logic [29:0]  mb_configuration,
+
+  // Readout region for the sequencer
+  output logic         region_ready,
+  output logic [11:0]  region_x_a,
+  output logic [5:0]   region_line_a,
+  output logic [11:0]  region_x_b,
+  output logic [5:0]   region_line_b,
+
+  // Readout rows of partitions 0 (field A) and 2 (field B)
+  input  logic         pred_valid,
+  input  logic [143:0] pred_a,
+  input  logic [143:0] pred_b,
+
+  // Current rows as the buffer broadcasts them
+  input  logic         mb_start,
+  input  logic [7:0]   mb_index,
+  input  logic [7:0]   decided_count,
+  input  logic         row_snoop,
+  input  logic [3:0]   row_index,
+  input  logic [127:0] row_data,
+  output logic         snoop_done,
+
+  // Result
+  output logic         dual_done,
+  output logic         dual_valid,
+  output logic [15:0]  dual_cost,
+  output logic [1:0]   dual_dmx,
+  output logic [1:0]   dual_dmy,
+  output logic         mv_valid,
+  output logic [6:0]   mv_x,
+  output logic [6:0]   mv_y,
+  output logic [6:0]   opposite_x,
+  output logic [6:0]   opposite_y
+);
+
+  typedef enum logic [2:0] {
+    IDLE,
+    SELECT,
+    REGION,
+    STAGE,
+    EVALUATE,
+    DRAIN,
+    COMPARE,
+    FINISH
+  } state_t;
+
+  state_t state;
+
+  // INTERPOLATION
+  // One 16-pixel half-pel predictor, shared by staging (block B) and
+  // evaluation (region A); (a + b + c + d + 2) >> 2 with repeated samples
+  // gives every case of the half-pel table.
+  function automatic logic [127:0] interpolate(
+    input logic [143:0] top,
+    input logic [143:0] bottom,
+    input logic         offset,
+    input logic         half_x,
+    input logic         half_y
+  );
+    logic [127:0] result;
+    logic [7:0]   a;
+    logic [7:0]   b;
+    logic [7:0]   c;
+    logic [7:0]   d;
+    logic [9:0]   sum;
+    int           left;
+    for (int j = 0; j < 16; j++) begin
+      left = j + (offset ? 1 : 0);
+      a = top[8*left +: 8];
+      b = half_x ? top[8*(left+1) +: 8] : a;
+      c = half_y ? bottom[8*left +: 8] : a;
+      d = half_y ? (half_x ? bottom[8*(left+1) +: 8] : c) : b;
+      sum = {2'b00, a} + {2'b00, b} + {2'b00, c} + {2'b00, d} + 10'd2;
+      result[8*j +: 8] = sum[9:2];
+    end
+    return result;
+  endfunction
+
+  // VECTORS
+  logic signed [7:0] mvx;
+  logic signed [7:0] mvy;
+  logic signed [7:0] ax;
+  logic signed [7:0] ay;
+  logic        [6:0] x_position;
+  logic        [5:0] y_position;
+  logic        [6:0] width;
+  logic        [5:0] height;
+  logic              second_bottom;
+
+  logic signed [7:0] mvx_rounded;
+  logic signed [7:0] mvy_rounded;
+  logic signed [7:0] ax_next;
+  logic signed [7:0] ay_next;
+
+  // ISO/IEC 13818-2 section 7.6.3.6, field pictures
+  assign mvx_rounded = mvx + ((mvx > 8'sd0) ? 8'sd1 : 8'sd0);
+  assign mvy_rounded = mvy + ((mvy > 8'sd0) ? 8'sd1 : 8'sd0);
+  assign ax_next = mvx_rounded >>> 1;
+  assign ay_next = (mvy_rounded >>> 1) + (second_bottom ? 8'sd1 : -8'sd1);
+
+  // STAGING
+  logic [143:0] hold_a;
+  logic [143:0] hold_b;
+  logic [143:0] previous_b;
+  logic [4:0]   stage_row;
+  logic [1:0]   stage_step;
+  logic         stage_busy;
+
+  // EVALUATION
+  logic [143:0] window [3];
+  logic [127:0] same_row;
+  logic [127:0] current_row;
+  logic [4:0]   load_row;
+  logic [3:0]   step;
+  logic [3:0]   issue;
+  logic [3:0]   compare_index;
+
+  // SRAM PORTS
+  logic        a_enable;
+  logic        a_write;
+  logic [5:0]  a_address;
+  logic [63:0] a_write_data;
+  logic [63:0] a_read_data;
+  logic        b_enable;
+  logic        b_write;
+  logic [5:0]  b_address;
+  logic [63:0] b_write_data;
+  logic [63:0] b_read_data;
+
+  me_sram_64x64 u_region_a (
+    .clk        (clk),
+    .enable     (a_enable),
+    .write      (a_write),
+    .address    (a_address),
+    .write_data (a_write_data),
+    .read_data  (a_read_data)
+  );
+
+  me_sram_64x64 u_block_b (
+    .clk        (clk),
+    .enable     (b_enable),
+    .write      (b_write),
+    .address    (b_address),
+    .write_data (b_write_data),
+    .read_data  (b_read_data)
+  );
+
+  // DIFFERENTIAL OF EACH ISSUE
+  // Order (dmy, dmx) from (-1, -1) to (1, 1); the region starts at
+  // ((ax - 1) >> 1, (ay - 1) >> 1), so each vector sits 0 or 1 pixel into it.
+  logic [1:0] issue_x;
+  logic [1:0] issue_y;
+  logic       offset_x;
+  logic       half_x;
+  logic       offset_y;
+  logic       half_y;
+
+  always_comb begin
+    issue_x = 2'(issue % 3);
+    issue_y = 2'(issue / 3);
+    case (issue_x)
+      2'd0: begin
+        offset_x = 1'b0;
+        half_x = ~ax[0];
+      end
+      2'd1: begin
+        offset_x = ~ax[0];
+        half_x = ax[0];
+      end
+      default: begin
+        offset_x = 1'b1;
+        half_x = ~ax[0];
+      end
+    endcase
+    case (issue_y)
+      2'd0: begin
+        offset_y = 1'b0;
+        half_y = ~ay[0];
+      end
+      2'd1: begin
+        offset_y = ~ay[0];
+        half_y = ay[0];
+      end
+      default: begin
+        offset_y = 1'b1;
+        half_y = ~ay[0];
+      end
+    endcase
+  end
+
+  // PIPELINE STAGE 1: interpolation
+  logic         issue_valid;
+  logic [143:0] interpolate_top;
+  logic [143:0] interpolate_bottom;
+  logic         interpolate_offset;
+  logic         interpolate_half_x;
+  logic         interpolate_half_y;
+  logic [127:0] predicted;
+  logic         predicted_valid;
+  logic [3:0]   predicted_index;
+
+  always_comb begin
+    if (state == STAGE) begin
+      interpolate_top = previous_b;
+      interpolate_bottom = hold_b;
+      interpolate_offset = 1'b0;
+      interpolate_half_x = mvx[0];
+      interpolate_half_y = mvy[0];
+    end else begin
+      interpolate_top = offset_y ? window[1] : window[0];
+      interpolate_bottom = offset_y ? window[2] : window[1];
+      interpolate_offset = offset_x;
+      interpolate_half_x = half_x;
+      interpolate_half_y = half_y;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    predicted <= interpolate(interpolate_top, interpolate_bottom, interpolate_offset, interpolate_half_x, interpolate_half_y);
+    predicted_index <= issue;
+  end
+
+  // PIPELINE STAGE 2: average and absolute difference
+  logic [127:0] difference;
+  logic         difference_valid;
+  logic [3:0]   difference_index;
+
+  always_ff @(posedge clk) begin
+    for (int j = 0; j < 16; j++) begin
+      logic [8:0] average;
+      logic [8:0] delta;
+      average = ({1'b0, same_row[8*j +: 8]} + {1'b0, predicted[8*j +: 8]} + 9'd1) >> 1;
+      delta = average - {1'b0, current_row[8*j +: 8]};
+      difference[8*j +: 8] <= delta[8] ? 8'(-delta) : delta[7:0];
+    end
+    difference_index <= predicted_index;
+  end
+
+  // PIPELINE STAGE 3: row sum
+  logic [11:0] row_sum;
+  logic        row_sum_valid;
+  logic [3:0]  row_sum_index;
+
+  always_ff @(posedge clk) begin
+    logic [11:0] total;
+    total = 12'd0;
+    for (int j = 0; j < 16; j++) begin
+      total = total + {4'd0, difference[8*j +: 8]};
+    end
+    row_sum <= total;
+    row_sum_index <= difference_index;
+  end
+
+  // PIPELINE STAGE 4: accumulate
+  logic [15:0] accumulated [9];
+
+  always_ff @(posedge clk) begin
+    if ((state == STAGE) & (stage_row == 5'd0)) begin
+      for (int d = 0; d < 9; d++) begin
+        accumulated[d] <= 16'd0;
+      end
+    end else if (row_sum_valid) begin
+      accumulated[row_sum_index] <= accumulated[row_sum_index] + {4'd0, row_sum};
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      predicted_valid <= 1'b0;
+      difference_valid <= 1'b0;
+      row_sum_valid <= 1'b0;
+    end else begin
+      predicted_valid <= issue_valid;
+      difference_valid <= predicted_valid;
+      row_sum_valid <= difference_valid;
+    end
+  end
+
+  // DIFFERENTIAL MASK
+  // The opposite vector must keep its whole prediction inside the field
+  logic signed [7:0]  compare_x;
+  logic signed [7:0]  compare_y;
+  logic signed [11:0] compare_left;
+  logic signed [11:0] compare_right;
+  logic signed [11:0] compare_top;
+  logic signed [11:0] compare_bottom;
+  logic               compare_inside;
+
+  always_comb begin
+    compare_x = ax + 8'(signed'({1'b0, 2'(compare_index % 3)})) - 8'sd1;
+    compare_y = ay + 8'(signed'({1'b0, 2'(compare_index / 3)})) - 8'sd1;
+    compare_left = signed'({1'b0, x_position, 4'd0}) + 12'(compare_x >>> 1);
+    compare_right = compare_left + 12'sd15 + {11'd0, compare_x[0]};
+    compare_top = signed'({2'b00, y_position, 4'd0}) + 12'(compare_y >>> 1);
+    compare_bottom = compare_top + 12'sd15 + {11'd0, compare_y[0]};
+    compare_inside = (compare_left >= 12'sd0) & (compare_right <= signed'({1'b0, width, 4'd0}) - 12'sd1) & (compare_top >= 12'sd0) & (compare_bottom <= signed'({2'b00, height, 4'd0}) - 12'sd1);
+  end
+
+  // SRAM CONTROL
+  // Region A rows are three words at 3k; block B rows, already
+  // interpolated, two words at 2k; current rows two words at 32 + 2k.
+  logic [3:0] evaluate_row;
+  logic       snoop_write;
+  logic       snoop_high;
+  logic [3:0] snoop_row;
+
+  assign evaluate_row = 4'(load_row - 5'd2);
+
+  always_comb begin
+    a_enable = 1'b0;
+    a_write = 1'b0;
+    a_address = 6'(stage_row * 3 + {3'd0, stage_step});
+    a_write_data = 64'd0;
+    b_enable = 1'b0;
+    b_write = 1'b0;
+    b_address = 6'd0;
+    b_write_data = 64'd0;
+    if (state == STAGE) begin
+      a_enable = stage_busy;
+      a_write = 1'b1;
+      case (stage_step)
+        2'd0: a_write_data = hold_a[63:0];
+        2'd1: a_write_data = hold_a[127:64];
+        default: a_write_data = {48'd0, hold_a[143:128]};
+      endcase
+      b_enable = stage_busy & (stage_step != 2'd0) & (stage_row != 5'd0) & (stage_row <= 5'd16);
+      b_write = 1'b1;
+      b_address = {(stage_row[3:0] - 4'd1), 1'b0} + {5'd0, stage_step == 2'd2};
+      b_write_data = (stage_step == 2'd1) ? predicted[63:0] : predicted[127:64];
+    end else if (state == EVALUATE) begin
+      a_enable = (step < 4'd3);
+      a_address = 6'(load_row * 3 + {1'b0, step});
+      b_enable = (load_row >= 5'd2) & (step < 4'd4);
+      b_address = step[1] ? {1'b1, evaluate_row, step[0]} : {1'b0, evaluate_row, step[0]};
+    end else if (snoop_write) begin
+      b_enable = 1'b1;
+      b_write = 1'b1;
+      b_address = {1'b1, snoop_row, snoop_high};
+      b_write_data = snoop_high ? current_row[127:64] : current_row[63:0];
+    end
+  end
+
+  // SNOOP
+  // The current rows of the macroblock in search are taken from the
+  // broadcast once the previous macroblock is decided, so the buffer gives
+  // the dual-prime no cycles of its own.
+  logic [15:0] snoop_mask;
+  logic        snoop_active;
+  logic        snoop_take;
+
+  assign snoop_done = (snoop_mask == 16'hffff);
+  assign snoop_active = (decided_count == mb_index) & ~snoop_done & (state == IDLE);
+  assign snoop_take = snoop_active & row_snoop & ~snoop_mask[row_index] & ~snoop_write;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      snoop_mask <= 16'd0;
+      snoop_write <= 1'b0;
+      snoop_high <= 1'b0;
+      snoop_row <= 4'd0;
+    end else begin
+      if (mb_start) begin
+        snoop_mask <= 16'd0;
+      end
+      if (snoop_take) begin
+        snoop_write <= 1'b1;
+        snoop_high <= 1'b0;
+        snoop_row <= row_index;
+      end else if (snoop_write & ~snoop_high) begin
+        snoop_high <= 1'b1;
+      end else if (snoop_write) begin
+        snoop_write <= 1'b0;
+        snoop_mask[snoop_row] <= 1'b1;
+      end
+    end
+  end
+
+  // CAPTURE OF READ DATA AND ROWS
+  // SRAM read data goes straight into these registers
+  always_ff @(posedge clk) begin
+    if (pred_valid) begin
+      hold_a <= pred_a;
+      hold_b <= pred_b;
+      previous_b <= hold_b;
+    end
+
+    if (snoop_take) begin
+      current_row <= row_data;
+    end
+
+    if (state == EVALUATE) begin
+      case (step)
+        4'd1: begin
+          window[0] <= window[1];
+          window[1] <= window[2];
+          window[2][63:0] <= a_read_data;
+        end
+        4'd2: window[2][127:64] <= a_read_data;
+        4'd3: window[2][143:128] <= a_read_data[15:0];
+        default: ;
+      endcase
+      if (load_row >= 5'd2) begin
+        case (step)
+          4'd1: same_row[63:0] <= b_read_data;
+          4'd2: same_row[127:64] <= b_read_data;
+          4'd3: current_row[63:0] <= b_read_data;
+          4'd4: current_row[127:64] <= b_read_data;
+          default: ;
+        endcase
+      end
+    end
+  end
+
+  // CONTROL
+  assign issue_valid = (state == EVALUATE) & (load_row >= 5'd2) & (step >= 4'd5);
+  assign issue = (state == EVALUATE) ? step - 4'd5 : 4'd0;
+
+  logic       best_found;
+  logic [3:0] best_index;
+  logic [6:0] mv_x_2;
+  logic [6:0] mv_y_2;
+  logic [6:0] mv_x_3;
+  logic [6:0] mv_y_3;
+
+  assign mv_x_2 = same_parity_2[22:16];
+  assign mv_y_2 = same_parity_2[29:23];
+  assign mv_x_3 = same_parity_3[22:16];
+  assign mv_y_3 = same_parity_3[29:23];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      state <= IDLE;
+      region_ready <= 1'b0;
+      stage_row <= 5'd0;
+      stage_step <= 2'd0;
+      stage_busy <= 1'b0;
+      load_row <= 5'd0;
+      step <= 4'd0;
+      compare_index <= 4'd0;
+      dual_done <= 1'b0;
+      dual_valid <= 1'b0;
+      mv_valid <= 1'b0;
+      best_found <= 1'b0;
+    end else begin
+      dual_done <= 1'b0;
+      case (state)
+        IDLE: begin
+          if (best_event) begin
+            state <= SELECT;
+          end
+        end
+        SELECT: begin
+          // Partition 2 wins a tie
+          if (same_parity_2[30] & (!same_parity_3[30] | (same_parity_2[15:0] <= same_parity_3[15:0]))) begin
+            mv_valid <= 1'b1;
+            mvx <= 8'(signed'(mv_x_2));
+            mvy <= 8'(signed'(mv_y_2));
+          end else begin
+            mv_valid <= same_parity_3[30];
+            mvx <= 8'(signed'(mv_x_3));
+            mvy <= 8'(signed'(mv_y_3));
+          end
+          x_position <= mb_x;
+          y_position <= mb_y;
+          width <= mb_configuration[6:0];
+          height <= mb_configuration[12:7];
+          second_bottom <= mb_configuration[13];
+          state <= REGION;
+        end
+        REGION: begin
+          ax <= ax_next;
+          ay <= ay_next;
+          region_x_a <= {1'b0, x_position, 4'd0} + 12'(signed'((ax_next - 8'sd1) >>> 1));
+          region_line_a <= 6'(8'sd16 + ((ay_next - 8'sd1) >>> 1));
+          region_x_b <= {1'b0, x_position, 4'd0} + 12'(signed'(mvx >>> 1));
+          region_line_b <= 6'(8'sd16 + (mvy >>> 1));
+          region_ready <= 1'b1;
+          stage_row <= 5'd0;
+          stage_step <= 2'd0;
+          stage_busy <= 1'b0;
+          state <= STAGE;
+        end
+        STAGE: begin
+          // Each readout row takes three write cycles, and the next row
+          // may arrive in the last of them.
+          if (stage_busy) begin
+            if (stage_step == 2'd2) begin
+              stage_busy <= 1'b0;
+              stage_row <= stage_row + 5'd1;
+              if (stage_row == 5'd17) begin
+                region_ready <= 1'b0;
+                load_row <= 5'd0;
+                step <= 4'd0;
+                state <= EVALUATE;
+              end
+            end else begin
+              stage_step <= stage_step + 2'd1;
+            end
+          end
+          if (pred_valid) begin
+            stage_busy <= 1'b1;
+            stage_step <= 2'd0;
+          end
+        end
+        EVALUATE: begin
+          if (((load_row < 5'd2) & (step == 4'd3)) | (step == 4'd13)) begin
+            step <= 4'd0;
+            load_row <= load_row + 5'd1;
+            if (load_row == 5'd17) begin
+              state <= DRAIN;
+            end
+          end else begin
+            step <= step + 4'd1;
+          end
+        end
+        DRAIN: begin
+          // Last sums still in the pipeline
+          step <= step + 4'd1;
+          if (step == 4'd4) begin
+            compare_index <= 4'd0;
+            best_found <= 1'b0;
+            state <= COMPARE;
+          end
+        end
+        COMPARE: begin
+          // The first differential in order wins a tie
+          if (mv_valid & compare_inside & (!best_found | (accumulated[compare_index] < dual_cost))) begin
+            best_found <= 1'b1;
+            best_index <= compare_index;
+            dual_cost <= accumulated[compare_index];
+          end
+          compare_index <= compare_index + 4'd1;
+          if (compare_index == 4'd8) begin
+            state <= FINISH;
+          end
+        end
+        default: begin
+          dual_done <= 1'b1;
+          dual_valid <= best_found;
+          state <= IDLE;
+        end
+      endcase
+    end
+  end
+
+  // Differential and opposite vector of the winner
+  always_comb begin
+    dual_dmx = 2'(best_index % 3) - 2'd1;
+    dual_dmy = 2'(best_index / 3) - 2'd1;
+    opposite_x = 7'(ax + 8'(signed'(dual_dmx)));
+    opposite_y = 7'(ay + 8'(signed'(dual_dmy)));
+  end
+
+  assign mv_x = mvx[6:0];
+  assign mv_y = mvy[6:0];
+
+endmodule

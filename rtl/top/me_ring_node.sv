@@ -1,0 +1,181 @@
+// Register ring node with the ring side of the configuration handshake.
+module me_ring_node (
+  input  logic        ring_clk,
+  input  logic        ring_rst_n,
+  input  logic [7:0]  ring_in,
+  input  logic        ring_in_valid,
+  output logic [7:0]  ring_out,
+  output logic        ring_out_valid,
+
+  // Handshake to the core
+  output logic        transfer_request,
+  output logic [29:0] transfer_data,
+  input  logic        core_acknowledge_low,
+  input  logic        core_wants_configuration,
+  input  logic        core_holds_configuration
+);
+
+  localparam logic [6:0] ADDRESS_WIDTH = 7'h20;
+  localparam logic [6:0] ADDRESS_HEIGHT = 7'h21;
+  localparam logic [6:0] ADDRESS_FLAGS = 7'h22;
+  localparam logic [6:0] ADDRESS_BIAS_16X8 = 7'h23;
+  localparam logic [6:0] ADDRESS_BIAS_DP = 7'h24;
+  localparam logic [6:0] ADDRESS_COMMIT = 7'h25;
+  localparam logic [6:0] ADDRESS_STATUS = 7'h26;
+
+  typedef enum logic [1:0] {
+    IDLE,
+    LOADED,
+    REQUEST,
+    RELEASE
+  } transfer_state_t;
+
+  logic [6:0] width;
+  logic [5:0] height;
+  logic       second_bottom;
+  logic [7:0] bias_16x8;
+  logic [7:0] bias_dp;
+  logic       commit_pending;
+
+  logic       expect_data;
+  logic       header_write;
+  logic [6:0] header_address;
+
+  transfer_state_t state;
+
+  logic acknowledge_low;
+  logic wants_configuration;
+  logic holds_configuration;
+
+  // SYNCHRONIZERS FROM THE CORE
+  // Each resets to 0, so the ring waits until it has seen the core's real state
+  me_sync #(.WIDTH(3)) u_core_sync (
+    .clk   (ring_clk),
+    .rst_n (ring_rst_n),
+    .d     ({core_acknowledge_low, core_wants_configuration, core_holds_configuration}),
+    .q     ({acknowledge_low, wants_configuration, holds_configuration})
+  );
+
+  // PACKET DECODE
+  logic data_cycle;
+  logic owned;
+  logic read_hit;
+  logic write_hit;
+  logic [7:0] read_value;
+  logic       busy;
+
+  assign busy = (state != IDLE) | commit_pending;
+
+  assign data_cycle = ring_in_valid & expect_data;
+  assign owned = (header_address[6:4] == 3'b010);
+  assign write_hit = data_cycle & owned & header_write;
+  assign read_hit = data_cycle & owned & ~header_write;
+
+  always_comb begin
+    case (header_address)
+      ADDRESS_WIDTH: read_value = {1'b0, width};
+      ADDRESS_HEIGHT: read_value = {2'b00, height};
+      ADDRESS_FLAGS: read_value = {7'd0, second_bottom};
+      ADDRESS_BIAS_16X8: read_value = bias_16x8;
+      ADDRESS_BIAS_DP: read_value = bias_dp;
+      ADDRESS_STATUS: read_value = {6'd0, holds_configuration, busy};
+      default: read_value = 8'd0;
+    endcase
+  end
+
+  always_ff @(posedge ring_clk or negedge ring_rst_n) begin
+    if (!ring_rst_n) begin
+      expect_data <= 1'b0;
+      header_write <= 1'b0;
+      header_address <= 7'd0;
+      ring_out_valid <= 1'b0;
+      ring_out <= 8'd0;
+    end else begin
+      expect_data <= ring_in_valid & ~expect_data;
+      if (ring_in_valid & ~expect_data) begin
+        header_write <= ring_in[7];
+        header_address <= ring_in[6:0];
+      end
+      ring_out_valid <= ring_in_valid;
+      ring_out <= read_hit ? read_value : ring_in;
+    end
+  end
+
+  // CONFIGURATION REGISTERS
+  logic start_transfer;
+
+  assign start_transfer = (state == IDLE) & acknowledge_low & (commit_pending | wants_configuration);
+
+  always_ff @(posedge ring_clk or negedge ring_rst_n) begin
+    if (!ring_rst_n) begin
+      width <= 7'd120;
+      height <= 6'd34;
+      second_bottom <= 1'b1;
+      bias_16x8 <= 8'd0;
+      bias_dp <= 8'd0;
+      commit_pending <= 1'b0;
+    end else begin
+      if (write_hit & (header_address == ADDRESS_WIDTH)) begin
+        width <= ring_in[6:0];
+      end
+      if (write_hit & (header_address == ADDRESS_HEIGHT)) begin
+        height <= ring_in[5:0];
+      end
+      if (write_hit & (header_address == ADDRESS_FLAGS)) begin
+        second_bottom <= ring_in[0];
+      end
+      if (write_hit & (header_address == ADDRESS_BIAS_16X8)) begin
+        bias_16x8 <= ring_in;
+      end
+      if (write_hit & (header_address == ADDRESS_BIAS_DP)) begin
+        bias_dp <= ring_in;
+      end
+      // A commit while the last one is busy is ignored
+      if (write_hit & (header_address == ADDRESS_COMMIT) & ring_in[0] & ~busy) begin
+        commit_pending <= 1'b1;
+      end else if (start_transfer) begin
+        commit_pending <= 1'b0;
+      end
+    end
+  end
+
+  // HANDSHAKE
+  // The data register has no reset, so a ring reset in mid-transfer never
+  // changes what the core may be sampling.
+  always_ff @(posedge ring_clk) begin
+    if (start_transfer) begin
+      transfer_data <= {bias_dp, bias_16x8, second_bottom, height, width};
+    end
+  end
+
+  always_ff @(posedge ring_clk or negedge ring_rst_n) begin
+    if (!ring_rst_n) begin
+      state <= IDLE;
+      transfer_request <= 1'b0;
+    end else begin
+      case (state)
+        IDLE: begin
+          if (start_transfer) begin
+            state <= LOADED;
+          end
+        end
+        LOADED: begin
+          transfer_request <= 1'b1;
+          state <= REQUEST;
+        end
+        REQUEST: begin
+          if (!acknowledge_low) begin
+            transfer_request <= 1'b0;
+            state <= RELEASE;
+          end
+        end
+        default: begin
+          if (acknowledge_low) begin
+            state <= IDLE;
+          end
+        end
+      endcase
+    end
+  end
+
+endmodule
