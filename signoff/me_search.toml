@@ -74,6 +74,10 @@ output_ns = [0.0, 12.0]
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 
+# The top's SRAM, for the bench that tests the partition in place
+[[macro]]
+name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
+
 # SCAN
 [[inserted]]
 hold = { scan_en = 0 }
