@@ -1,22 +1,58 @@
-source flow/ganges_me/settings.tcl
+source flow/common.tcl
+source flow/ganges_me/scan.tcl
 
-# LIBRARIES AND NETLIST
-
-read_top_views slow
-read_verilog $netlist
-link_design ganges_me
-read_sdc $sdc
+read_physical
+read_timing slow
+read_verilog $build/1_synth.v
+link_design $level
+read_sdc $::env(SDC)
+read_wire_values
 
 set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set site 0.48
+
+proc snap_up {value pitch} {
+    expr {ceil($value / $pitch - 1e-6) * $pitch}
+}
+
+proc instances_of {master} {
+    set found {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] getName] eq $master} {
+            lappend found [list [$inst getName] $inst]
+        }
+    }
+    lmap pair [lsort -dictionary -index 0 $found] { lindex $pair 1 }
+}
+
+proc ports_matching {patterns} {
+    set found {}
+    foreach bterm [[ord::get_db_block] getBTerms] {
+        set name [$bterm getName]
+        foreach pattern $patterns {
+            if {[string match $pattern $name]} {
+                lappend found $name
+                break
+            }
+        }
+    }
+    lsort -dictionary $found
+}
+
+proc place_fixed {inst x y} {
+    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+    $inst setOrient R0
+    $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+    $inst setPlacementStatus FIRM
+}
 
 # OUTLINE
-
-# The outline follows from the partition: four in a row with 20 um channels,
-# a 2:1 die, and what is left above them is the top's stripe. Partition
-# corners sit on the Metal2 and Metal3 track grid, so their pins meet our
-# tracks.
-set partitions [instances_of_master me_search]
+# Four partitions stand in a row along the south edge with 20 um channels,
+# the die is twice as wide as it is high, and what is left above the
+# partitions is the top's stripe. Partition corners sit on the 0.48 um
+# column grid and on whole rows, so that their pins meet our tracks.
+set partitions [instances_of me_search]
 if {[llength $partitions] != 4} {
     error "expected four partitions, found [llength $partitions]"
 }
@@ -31,228 +67,310 @@ set partition_x {}
 set x $margin
 foreach partition $partitions {
     lappend partition_x $x
-    set x [snap_up [expr {$x + $partition_width + $channel}] $x_pitch]
+    set x [snap_up [expr {$x + $partition_width + $channel}] $site]
 }
 set die_width [snap_up [expr {[lindex $partition_x end] + $partition_width + $margin}] 0.01]
 set die_height [expr {$die_width / 2.0}]
-if {$die_width > 3742.0 || $die_height > 1871.0} {
-    error "die $die_width x $die_height um exceeds 3742 x 1871 um"
+if {$die_width > 3742.0} {
+    error "die of $die_width x $die_height um is over 3742 x 1871 um"
 }
-
-# Rows start on a multiple of their height, so the bottom margin is six rows
 initialize_floorplan -site CoreSite \
     -die_area [list 0 0 $die_width $die_height] \
     -core_area [list $margin $bottom_margin [expr {$die_width - $margin}] [expr {$die_height - $margin}]]
-set core_top [expr {[[$block getCoreArea] yMax] / double($dbu)}]
+make_level_tracks
+
+set core [$block getCoreArea]
+set core_top [expr {[$core yMax] / double($dbu)}]
 set stripe_bottom [expr {$bottom_margin + $partition_height}]
-puts "die $die_width x $die_height um, stripe [format %.2f [expr {$core_top - $stripe_bottom}]] um high"
-
-# TRACKS
-
-foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
-    make_tracks $layer -x_offset 0 -x_pitch $x_pitch -y_offset 0 -y_pitch $y_pitch
-}
-make_tracks TopMetal1 -x_offset 1.64 -x_pitch 3.28 -y_offset 1.64 -y_pitch 3.28
-make_tracks TopMetal2 -x_offset 2.0 -x_pitch 4.0 -y_offset 2.0 -y_pitch 4.0
+puts [format "OUTLINE die %.2f x %.2f um, partitions %.2f x %.2f um, stripe %.2f um high" \
+    $die_width $die_height $partition_width $partition_height [expr {$core_top - $stripe_bottom}]]
 
 # PARTITIONS
-
 foreach partition $partitions x $partition_x {
     place_fixed $partition $x $bottom_margin
 }
 set channel_west [expr {[lindex $partition_x 1] + $partition_width}]
 set channel_east [lindex $partition_x 2]
+set anchor [expr {($channel_west + $channel_east) / 2.0}]
 
 # SRAMS
+# The current buffer is the pair that the west input reaches in the fewest
+# levels of logic; the other pair stages the dual-prime blocks. Both pairs
+# stand against the north edge in R0, whose pins face south into the stripe.
+proc reach_depth {nets targets} {
+    set depth {}
+    foreach target $targets {
+        dict set depth $target 999
+    }
+    set seen {}
+    for {set level 1} {$level <= 16 && [llength $nets]} {incr level} {
+        set next {}
+        foreach net $nets {
+            foreach iterm [$net getITerms] {
+                if {[$iterm getIoType] ne "INPUT"} continue
+                set inst [$iterm getInst]
+                if {[dict exists $depth $inst] && [dict get $depth $inst] > $level} {
+                    dict set depth $inst $level
+                }
+                if {[[$inst getMaster] isBlock] || [dict exists $seen $inst]} continue
+                dict set seen $inst 1
+                foreach output [$inst getITerms] {
+                    if {[$output getIoType] eq "OUTPUT" && [$output getNet] ne "NULL"} {
+                        lappend next [$output getNet]
+                    }
+                }
+            }
+        }
+        set nets $next
+    }
+    return $depth
+}
 
-# The current buffer is the pair of SRAMs that the west input reaches first.
-# Both pairs stand against the north edge with their pins facing south.
-set srams [instances_of_master RM_IHPSG13_1P_64x64_c2_bm_bist]
+set srams [instances_of RM_IHPSG13_1P_64x64_c2_bm_bist]
 if {[llength $srams] != 4} {
     error "expected four 64x64 SRAMs, found [llength $srams]"
 }
-set depth [reach_depth [lmap port [ports_matching cur_data*] { [$block findBTerm $port] getNet }] $srams]
+set depth [reach_depth [lmap port [ports_matching cur_data*] { port_net $port }] $srams]
 set ranked [lsort -integer -index 1 [lmap sram $srams { list $sram [dict get $depth $sram] }]]
-set current_buffer [sort_by_name [lmap pair [lrange $ranked 0 1] { lindex $pair 0 }]]
-set dual_prime [sort_by_name [lmap pair [lrange $ranked 2 3] { lindex $pair 0 }]]
 foreach pair $ranked {
-    puts "SRAM [[lindex $pair 0] getName] reached from cur_data at depth [lindex $pair 1]"
+    puts "SRAM [[lindex $pair 0] getName] is [lindex $pair 1] levels from cur_data"
+}
+set limit [lindex $ranked 1 1]
+if {[lindex $ranked 2 1] == $limit} {
+    error "the current buffer is not told apart from the dual-prime SRAMs"
+}
+set current_buffer {}
+set dual_prime {}
+foreach sram $srams {
+    if {[dict get $depth $sram] <= $limit} {
+        lappend current_buffer $sram
+    } else {
+        lappend dual_prime $sram
+    }
 }
 
 set sram_master [[lindex $srams 0] getMaster]
 set sram_width [expr {[$sram_master getWidth] / double($dbu)}]
 set sram_height [expr {[$sram_master getHeight] / double($dbu)}]
 set sram_gap 10.0
-set sram_y [snap_down [expr {$core_top - $sram_height}] 0.01]
+set sram_y [expr {floor(($core_top - $sram_height) * 100) / 100}]
 set x $margin
 foreach sram $current_buffer {
     place_fixed $sram $x $sram_y
     set x [expr {$x + $sram_width + $sram_gap}]
 }
-set north_gap_west [expr {$x - $sram_gap}]
-set x [expr {$die_width - $margin - $sram_width}]
-foreach sram [lreverse $dual_prime] {
+set north_west [expr {$x - $sram_gap}]
+set x [expr {$die_width - $margin - 2 * $sram_width - $sram_gap}]
+set north_east $x
+foreach sram $dual_prime {
     place_fixed $sram $x $sram_y
-    set x [expr {$x - $sram_width - $sram_gap}]
+    set x [expr {$x + $sram_width + $sram_gap}]
 }
-set north_gap_east [expr {$x + $sram_width + $sram_gap}]
 
 # ROWS
-
-# Rows stay only in the stripe. Pieces left in the partition channels are
-# narrower than the minimum width and go too.
+# Rows stay only in the stripe, clear of the SRAMs by a halo. The pieces
+# left in the channels between partitions are narrower than the minimum and
+# go too, so the top's cells never sit beside or over a partition.
 set halo 6.0
 cut_rows -halo_width_x $halo -halo_width_y $halo -row_min_width 40
 
 # PINS
-
 set pin_bottom [expr {$stripe_bottom + $halo}]
 set pin_top [expr {$sram_y - $halo}]
 
 # Core clock at the centre of the north edge
-place_pin -pin_name clk -layer Metal4 -location [list [expr {$die_width / 2.0}] $die_height] -force_to_die_boundary
+place_pin -pin_name clk -layer Metal4 -location [list [expr {$die_width / 2.0}] [expr {$die_height - 0.5}]] \
+    -pin_size {0.28 1.0} -force_to_die_boundary
 
-# Partition chains leave the die straight below each partition's own pins
+# Partition chains 0 to 15 leave the die straight below each partition's
+# own scan pins, which the netlist wires to these ports directly.
 foreach partition $partitions index {0 1 2 3} {
     foreach direction {in out} {
         foreach bit {0 1 2 3} {
-            set iterm [$partition findITerm scan_$direction\[$bit\]]
-            set port scan_$direction\[[expr {4 * $index + $bit}]\]
+            set iterm [$partition findITerm "scan_$direction\[$bit\]"]
+            set port "scan_$direction\[[expr {4 * $index + $bit}]\]"
             set net [$iterm getNet]
-            if {$net eq "NULL" || [lsearch -exact [lmap bterm [$net getBTerms] { $bterm getName }] $port] < 0} {
+            if {$net eq "NULL" || $port ni [lmap bterm [$net getBTerms] { $bterm getName }]} {
                 error "[$partition getName]/scan_$direction\[$bit\] is not wired straight to $port"
             }
             set box [$iterm getBBox]
             set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
-            place_pin -pin_name $port -layer Metal4 -location [list $x 0] -force_to_die_boundary
+            place_pin -pin_name $port -layer Metal4 -location [list $x 0.5] -pin_size {0.28 1.0} \
+                -force_to_die_boundary
         }
     }
 }
 
+# West and east pins face the stripe, north pins the gap between the SRAM
+# pairs, and the south pins of the ring and the top's own scan the channel
+# between partitions 1 and 2.
 set west [ports_matching {cur_* ffrow_* thru_in*}]
 set east [ports_matching {res_* thru_out*}]
 set north [ports_matching {req_* fill_* rst_n}]
-set south [concat [ports_matching {ring_* scan_en scan_mode}] \
-    [lmap bit {16 17 18 19} { string cat scan_in\[$bit\] }] \
-    [lmap bit {16 17 18 19} { string cat scan_out\[$bit\] }]]
+set south [ports_matching {ring_* scan_en scan_mode scan_in\[1[6-9]\] scan_out\[1[6-9]\]}]
 set_io_pin_constraint -pin_names $west -region left:$pin_bottom-$pin_top
 set_io_pin_constraint -pin_names $east -region right:$pin_bottom-$pin_top
-set_io_pin_constraint -pin_names $north -region top:[expr {$north_gap_west + $halo}]-[expr {$north_gap_east - $halo}]
+set_io_pin_constraint -pin_names $north -region top:[expr {$north_west + $halo}]-[expr {$north_east - $halo}]
 set_io_pin_constraint -pin_names $south -region bottom:[expr {$channel_west + 2}]-[expr {$channel_east - 2}]
 place_pins -hor_layers {Metal3 Metal5} -ver_layers {Metal2 Metal4} -min_distance 1 -min_distance_in_tracks
 
 # SCAN FLOPS
-
-# The scan twin has two more pins, so each flop is made anew under its own
-# name with the same connections, and its scan enable is wired now.
-set scan_enable [[$block findBTerm scan_en] getNet]
-set swapped 0
-foreach inst [lsort [$block getInsts]] {
-    set name [[$inst getMaster] getName]
-    if {![dict exists $scan_twin $name]} continue
-    set scan_flop [replace_register $inst [dict get $scan_twin $name]]
-    [$scan_flop findITerm SCE] connect $scan_enable
-    incr swapped
-}
-puts "scan flops swapped: $swapped"
+swap_scan_flops scan_en
 
 # PASS-THROUGH STAGES
+# The three stages of the 144-bit bus are found by tracing from thru_in
+# and held in fences at a quarter, a half and three quarters of the width,
+# so that each of the four wire segments is a quarter of the die.
+proc next_registers {nets} {
+    set found {}
+    foreach net $nets {
+        set pending [list $net]
+        while {[llength $pending]} {
+            set pending [lassign $pending net]
+            foreach iterm [$net getITerms] {
+                if {[$iterm getIoType] ne "INPUT"} continue
+                set inst [$iterm getInst]
+                if {[is_register $inst] && [[$iterm getMTerm] getName] eq "D"} {
+                    lappend found $inst
+                } elseif {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+                    lappend pending [[$inst findITerm X] getNet]
+                }
+            }
+        }
+    }
+    lsort -unique $found
+}
 
-# The three stages of the 144-bit bus are found by tracing from thru_in and
-# held in fences at a quarter, half and three quarters of the width, so
-# each of the four wire segments is a quarter of the die.
 set fence_bottom $pin_bottom
 set fence_top [expr {$sram_y - $halo}]
-set stage_nets [lmap port [ports_matching thru_in*] { [$block findBTerm $port] getNet }]
+set fence_density 0.5
+set stage_nets [lmap port [ports_matching thru_in*] { port_net $port }]
 foreach stage {1 2 3} {
     set registers [next_registers $stage_nets]
     if {[llength $registers] != [llength $stage_nets]} {
-        error "pass-through stage $stage has [llength $registers] registers for [llength $stage_nets] bits"
+        error "pass-through stage $stage has [llength $registers] flops for [llength $stage_nets] bits"
     }
-    set area 0.0
-    foreach register $registers {
-        set master [$register getMaster]
-        set area [expr {$area + [$master getWidth] * [$master getHeight] / double($dbu) / $dbu}]
-    }
-    set width [snap_up [expr {$area / 0.5 / ($fence_top - $fence_bottom)}] $x_pitch]
-    set centre [snap_up [expr {$die_width * $stage / 4.0}] $x_pitch]
-    set region [odb::dbRegion_create $block thru_stage$stage]
+    set area [tcl::mathop::+ {*}[lmap register $registers { master_area [$register getMaster] }]]
+    set width [snap_up [expr {$area / $fence_density / ($fence_top - $fence_bottom)}] $site]
+    set centre [snap_up [expr {$die_width * $stage / 4.0}] $site]
+    set region [odb::dbRegion_create $block thru_stage_$stage]
     $region setRegionType EXCLUSIVE
-    odb::dbBox_create $region [to_dbu [expr {$centre - $width / 2}]] [to_dbu $fence_bottom] \
-        [to_dbu [expr {$centre + $width / 2}]] [to_dbu $fence_top]
-    set group [odb::dbGroup_create $region thru_stage$stage]
+    odb::dbBox_create $region [expr {round(($centre - $width / 2) * $dbu)}] [expr {round($fence_bottom * $dbu)}] \
+        [expr {round(($centre + $width / 2) * $dbu)}] [expr {round($fence_top * $dbu)}]
+    set group [odb::dbGroup_create $region thru_stage_$stage]
     foreach register $registers {
         $group addInst $register
     }
-    puts "pass-through stage $stage: [llength $registers] registers in a fence $width um wide at x = $centre um"
+    puts [format "PASS-THROUGH stage %d: %d flops in a fence %.2f um wide at x = %.2f um" \
+        $stage [llength $registers] $width $centre]
     set stage_nets [lmap register $registers { [$register findITerm Q] getNet }]
 }
-set ending [concat {*}[lmap net $stage_nets { lmap bterm [$net getBTerms] { $bterm getName } }]]
-if {[llength [lsearch -all -inline $ending thru_out*]] != [llength $stage_nets]} {
+set ends [concat {*}[lmap net $stage_nets { lmap bterm [$net getBTerms] { $bterm getName } }]]
+if {[llength [lsearch -all -inline $ends thru_out*]] != [llength $stage_nets]} {
     error "the third pass-through stage does not drive thru_out"
 }
 
-# POWER GRID
+# SRAM READ FLOPS
+# An SRAM's read data takes most of the cycle, so the flops that capture it
+# are held in a strip under its pins. Other cells may share the strip.
+set strip_height [expr {3 * 3.78}]
+foreach sram $srams {
+    set outputs {}
+    foreach iterm [$sram getITerms] {
+        if {[$iterm getIoType] eq "OUTPUT" && [$iterm getNet] ne "NULL"} {
+            lappend outputs [$iterm getNet]
+        }
+    }
+    set registers [next_registers $outputs]
+    set box [$sram getBBox]
+    set name "read_[string map {. _} [$sram getName]]"
+    set region [odb::dbRegion_create $block $name]
+    $region setRegionType INCLUSIVE
+    odb::dbBox_create $region [$box xMin] [expr {round(($sram_y - $halo - $strip_height) * $dbu)}] \
+        [$box xMax] [expr {round(($sram_y - $halo) * $dbu)}]
+    set group [odb::dbGroup_create $region $name]
+    foreach register $registers {
+        $group addInst $register
+    }
+    puts "SRAM [$sram getName]: [llength $registers] read flops held under its pins"
+}
 
+# POWER GRID
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
-add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 add_global_connection -net VDD -pin_pattern {^VDD!$}
 add_global_connection -net VDD -pin_pattern {^VDDARRAY!$}
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 add_global_connection -net VSS -pin_pattern {^VSS!$}
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
-# Stripe rails, TopMetal1 pairs and TopMetal2 over the whole die. The
-# TopMetal1 pairs repeat 24 times per partition pitch, and one pair
-# stands in the middle of each channel, where it runs the full height and
-# joins the TopMetal2 straps over the partitions to those over the stripe.
-# TopMetal2 runs out to the west and east edges, where the supply is fed.
-set core_x [expr {[[$block getCoreArea] xMin] / double($dbu)}]
-set core_y [expr {[[$block getCoreArea] yMin] / double($dbu)}]
+# Metal1 rails and TopMetal1 pairs in the stripe, TopMetal2 over the whole
+# die. The TopMetal1 pairs repeat 24 times per partition pitch, so that one
+# pair stands in the middle of each channel, where it runs the full height
+# and joins the TopMetal2 straps over the partitions to those over the
+# stripe. Elsewhere they stop at the partitions' edge. The strap pair next
+# to that edge lies wholly on one side of it, and TopMetal2 runs out to the
+# west and east edges, where the supply is fed.
+set core_x [expr {[$core xMin] / double($dbu)}]
+set core_y [expr {[$core yMin] / double($dbu)}]
 set pair_pitch [expr {([lindex $partition_x 1] - [lindex $partition_x 0]) / 24.0}]
-set pair_offset [expr {fmod(($channel_west + $channel_east) / 2.0 - 3.5 - $core_x, $pair_pitch)}]
-
-# The strap pair nearest the partitions' top edge lies wholly above or below it
-set strap_offset [expr {fmod($stripe_bottom + 20.0 - $core_y, $strap_pitch / 2.0)}]
+set pair_offset [expr {fmod($anchor - 3.5 - $core_x, $pair_pitch)}]
+set strap_width 10.0
+set strap_pitch 60.0
+set strap_offset [expr {fmod($stripe_bottom + 20.0 - $core_y, $strap_pitch / 2)}]
 
 define_pdn_grid -name top -voltage_domains CORE -pins TopMetal2
 add_pdn_stripe -grid top -layer Metal1 -width 0.44 -followpins
 add_pdn_stripe -grid top -layer TopMetal1 -width 4.0 -spacing 3.0 -pitch $pair_pitch -offset $pair_offset
-add_pdn_stripe -grid top -layer TopMetal2 -width $strap_width -pitch $strap_pitch -offset $strap_offset -extend_to_boundary
+add_pdn_stripe -grid top -layer TopMetal2 -width $strap_width -pitch $strap_pitch -offset $strap_offset \
+    -extend_to_boundary
 add_pdn_connect -grid top -layers {Metal1 TopMetal1}
 add_pdn_connect -grid top -layers {TopMetal1 TopMetal2}
 
 # SRAM supply pins run upright on Metal4 and are crossed on Metal5
-define_pdn_grid -name sram -macro -cells {RM_IHPSG13_1P_64x64_c2_bm_bist} -voltage_domains CORE
+define_pdn_grid -name sram -macro -cells RM_IHPSG13_1P_64x64_c2_bm_bist -voltage_domains CORE
 add_pdn_stripe -grid sram -layer Metal5 -width 2.0 -pitch 8.0 -offset 2.0
 add_pdn_connect -grid sram -layers {Metal4 Metal5}
 add_pdn_connect -grid sram -layers {Metal5 TopMetal1}
 
-# Partitions bring their own TopMetal1 supply pins
-define_pdn_grid -name partition -macro -cells {me_search} -voltage_domains CORE
+# Partitions bring their supply on TopMetal1 pins
+define_pdn_grid -name partition -macro -cells me_search -voltage_domains CORE
 add_pdn_connect -grid partition -layers {TopMetal1 TopMetal2}
-
 pdngen
 
 check_power_grid -net VDD -floorplanning
 check_power_grid -net VSS -floorplanning
 
-# REPORTS
+# REPORT
+proc strap_centres {net} {
+    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+    set ys {}
+    foreach swire [[[ord::get_db_block] findNet $net] getSWires] {
+        foreach wire [$swire getWires] {
+            if {![$wire isVia] && [[$wire getTechLayer] getName] eq "TopMetal2"} {
+                lappend ys [format %.2f [expr {([$wire yMin] + [$wire yMax]) / 2.0 / $dbu}]]
+            }
+        }
+    }
+    lsort -real -unique $ys
+}
 
 set report [open $build/reports/2_floorplan.txt w]
-puts $report "die $die_width x $die_height um, core margin $margin um, $bottom_margin um at the south"
-puts $report "stripe from y = $stripe_bottom to $core_top um"
+puts $report [format "die %.2f x %.2f um, margin %.2f um, %.2f um at the south" $die_width $die_height $margin $bottom_margin]
+puts $report [format "stripe from y = %.2f to %.2f um" $stripe_bottom $core_top]
+puts $report [format "channels %s um" [lmap a [lrange $partition_x 0 2] b [lrange $partition_x 1 3] {
+    format %.2f [expr {$b - $a - $partition_width}]
+}]]
+puts $report [format "north pin gap from x = %.2f to %.2f um" $north_west $north_east]
 foreach inst [concat $partitions $current_buffer $dual_prime] {
     set box [$inst getBBox]
-    puts $report [format "%-40s %-32s %9.2f %9.2f %9.2f %9.2f %s" [$inst getName] [[$inst getMaster] getName] \
+    puts $report [format "%-32s %-32s %8.2f %8.2f %8.2f %8.2f %s" [$inst getName] [[$inst getMaster] getName] \
         [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}] \
         [expr {[$box xMax] / double($dbu)}] [expr {[$box yMax] / double($dbu)}] [$inst getOrient]]
 }
-puts $report "channels [lmap a [lrange $partition_x 0 2] b [lrange $partition_x 1 3] { format %.2f [expr {$b - $a - $partition_width}] }] um"
-puts $report "north pin gap from x = $north_gap_west to $north_gap_east um"
-puts $report "scan flops swapped: $swapped"
 foreach net {VDD VSS} {
-    puts $report "$net fed on TopMetal2 at x = 1.0 and [expr {$die_width - 1.0}] um, y = [strap_ends $net]"
+    puts $report [format "%s fed on TopMetal2 at x = 1.00 and %.2f um, y = %s" $net [expr {$die_width - 1.0}] \
+        [strap_centres $net]]
 }
 close $report
 
