@@ -6,4 +6,4 @@ SYNTH = gatesyn $(SYNTH_SCRIPT)
 PNR = laypnr -exit
 
 # Pictures: OpenROAD's own GUI renders without a display.
-PICTURE = QT_QPA_PLATFORM=offscreen openroad -gui -exit -no_init
+PICTURE = QT_QPA_PLATFORM=offscreen openroad -exit -no_init
