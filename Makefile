@@ -56,7 +56,7 @@ place-$(1): build/$(1)/3_place.odb
 
 build/$(1)/stamps/synth: FORCE
 	@$$(PYTHON) scripts/stamp.py $$@ $$(RTL_$(1)) $$(SDC_$(1)) $$(BLOCK_LIBS_$(1)) $$(SYNTH_SCRIPT) \
-		--value "$$(MACROS_$(1)) $$(RESETS_$(1))"
+		--value '$$(ENV_$(1))'
 
 build/$(1)/1_synth.v: build/$(1)/stamps/synth
 	@mkdir -p build/$(1)/reports build/$(1)/logs
@@ -64,7 +64,7 @@ build/$(1)/1_synth.v: build/$(1)/stamps/synth
 
 build/$(1)/stamps/floorplan: build/$(1)/1_synth.v FORCE
 	@$$(PYTHON) scripts/stamp.py $$@ build/$(1)/1_synth.v $$(SDC_$(1)) $$(BLOCK_LEFS_$(1)) $$(BLOCK_LIBS_$(1)) \
-		flow/common.tcl $$(wildcard flow/$(1)/2_*.tcl flow/$(1)/2_*.py flow/$(1)/scan.tcl)
+		flow/common.tcl $$(wildcard flow/$(1)/2_*.tcl flow/$(1)/2_*.py flow/$(1)/scan.tcl) --value '$$(ENV_$(1))'
 
 build/$(1)/2_floorplan.odb: build/$(1)/stamps/floorplan
 	@mkdir -p build/$(1)/reports build/$(1)/logs
@@ -72,7 +72,7 @@ build/$(1)/2_floorplan.odb: build/$(1)/stamps/floorplan
 
 build/$(1)/stamps/place: build/$(1)/2_floorplan.odb FORCE
 	@$$(PYTHON) scripts/stamp.py $$@ build/$(1)/2_floorplan.odb $$(SDC_$(1)) $$(BLOCK_LIBS_$(1)) \
-		flow/common.tcl $$(wildcard flow/$(1)/3_*.tcl flow/$(1)/3_*.py flow/$(1)/scan.tcl)
+		flow/common.tcl $$(wildcard flow/$(1)/3_*.tcl flow/$(1)/3_*.py flow/$(1)/scan.tcl) --value '$$(ENV_$(1))'
 
 build/$(1)/3_place.odb: build/$(1)/stamps/place
 	@mkdir -p build/$(1)/reports build/$(1)/logs
