@@ -10,11 +10,6 @@ import sys
 # TARGETS OF THE SPECIFICATION
 UTILIZATION_PCT = 62.0
 UTILIZATION_ABOVE = 3.0
-
-# Placement comes before the clock tree and hold repair, which the flow
-# plans at up to 15% of the cell area, so a placed partition may sit up to
-# 5 points under the target.
-UTILIZATION_BELOW = 5.0
 CHANNEL_MAX_UM = 30.0
 OUTLINE_MAX_MM2 = 7.0
 ASPECT = 2.0
@@ -500,12 +495,20 @@ def check_utilization(results, level, design, sizes, flow):
         width, height = sizes[master]
         cells += width * height
     utilization = 100.0 * cells / free
-    low = UTILIZATION_PCT - UTILIZATION_BELOW
+
+    # Placement comes before the clock tree and hold repair, for which the
+    # flow sizes the core with a growth factor, so a placed partition may sit
+    # as low as the target divided by that growth.
+    growth, _ = flow_setting(flow, level, "growth")
+    if growth is None or growth < 1.0:
+        results.report(level, "utilization", False, "no growth factor of 1 or more in the flow's settings")
+        return
+    low = UTILIZATION_PCT / growth
     high = UTILIZATION_PCT + UTILIZATION_ABOVE
     settings_ok = abs(target * 100.0 - UTILIZATION_PCT) < 1e-6
     results.report(level, "utilization", settings_ok and low <= utilization <= high,
-                   f"{utilization:.1f}% of {free:.0f} um2 free core (allowed {low:.0f} to {high:.0f}%), "
-                   f"flow target {target * 100:.0f}%")
+                   f"{utilization:.1f}% of {free:.0f} um2 free core (allowed {low:.1f} to {high:.0f}% before "
+                   f"the tree at growth {growth:g}), flow target {target * 100:.0f}%")
 
 
 def pin_side(design, pin):
