@@ -43,7 +43,7 @@ check-floorplan: place
 # CONTINUOUS INTEGRATION
 # Every step runs even after one fails, and build/checks/ci.txt keeps a
 # line for each, which .ci/run counts.
-CI_STEPS = bench check-signoff-front place early check-floorplan
+CI_STEPS ?= bench check-signoff-front place early check-floorplan
 
 ci:
 	@mkdir -p $(CHECKS)
