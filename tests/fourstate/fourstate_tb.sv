@@ -247,7 +247,8 @@ module fourstate_tb;
       idle_unknown = 1'b1;
     end
 
-    // Both resets from power-up, then idle inputs
+    // Both resets from power-up, then idle inputs. The core takes the ring's
+    // reset values first, so the small field is committed after that.
     wait_cycles(2);
     assert_reset(1'b1, 1'b1, 12);
     wait_cycles(200);
@@ -285,6 +286,7 @@ module fourstate_tb;
     start_field();
     wait_cycles(600);
     assert_reset(1'b1, 1'b1, 12);
+    wait_cycles(200);
     configure();
     wait_cycles(50);
     start_field();
