@@ -89,6 +89,20 @@ puts [format "OUTLINE die %.2f x %.2f um, partitions %.2f x %.2f um, stripe %.2f
 foreach partition $partitions x $partition_x {
     place_fixed $partition $x $bottom_margin
 }
+
+# The partitions own Metal1 to TopMetal1 over their whole area, but their
+# abstracts block only what they use below TopMetal1. Our own blockages keep
+# the top's wires off them, clear of the pins along the north and south
+# edges.
+set pin_clearance 2.0
+foreach partition $partitions {
+    set box [$partition getBBox]
+    foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
+        odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] \
+            [$box xMin] [expr {[$box yMin] + round($pin_clearance * $dbu)}] \
+            [$box xMax] [expr {[$box yMax] - round($pin_clearance * $dbu)}]
+    }
+}
 set channel_west [expr {[lindex $partition_x 1] + $partition_width}]
 set channel_east [lindex $partition_x 2]
 set anchor [expr {($channel_west + $channel_east) / 2.0}]
@@ -153,18 +167,18 @@ set sram_master [[lindex $srams 0] getMaster]
 set sram_width [expr {[$sram_master getWidth] / double($dbu)}]
 set sram_height [expr {[$sram_master getHeight] / double($dbu)}]
 set sram_gap 10.0
-set sram_y [expr {floor(($core_top - $sram_height) * 100) / 100}]
+set sram_y [expr {floor(($core_top - $sram_height) / 0.42 + 1e-6) * 0.42}]
 set x $margin
 foreach sram $current_buffer {
     place_fixed $sram $x $sram_y
-    set x [expr {$x + $sram_width + $sram_gap}]
+    set x [snap_up [expr {$x + $sram_width + $sram_gap}] $site]
 }
-set north_west [expr {$x - $sram_gap}]
-set x [expr {$die_width - $margin - 2 * $sram_width - $sram_gap}]
+set north_west [expr {[[[lindex $current_buffer end] getBBox] xMax] / double($dbu)}]
+set x [expr {floor(($die_width - $margin - 2 * $sram_width - $sram_gap) / $site) * $site}]
 set north_east $x
 foreach sram $dual_prime {
     place_fixed $sram $x $sram_y
-    set x [expr {$x + $sram_width + $sram_gap}]
+    set x [snap_up [expr {$x + $sram_width + $sram_gap}] $site]
 }
 
 # ROWS
@@ -207,7 +221,19 @@ foreach partition $partitions index {0 1 2 3} {
 set west [ports_matching {cur_* ffrow_* thru_in*}]
 set east [ports_matching {res_* thru_out*}]
 set north [ports_matching {req_* fill_* rst_n}]
-set south [ports_matching {ring_* scan_en scan_mode scan_in\[1[6-9]\] scan_out\[1[6-9]\]}]
+set south [ports_matching {ring_* scan_en scan_mode}]
+foreach chain {16 17 18 19} {
+    lappend south "scan_in\[$chain\]" "scan_out\[$chain\]"
+}
+set sided [concat $west $east $north $south clk]
+for {set chain 0} {$chain < 16} {incr chain} {
+    lappend sided "scan_in\[$chain\]" "scan_out\[$chain\]"
+}
+foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] ni {POWER GROUND} && [$bterm getName] ni $sided} {
+        error "port [$bterm getName] has no side in the pin plan"
+    }
+}
 set_io_pin_constraint -pin_names $west -region left:$pin_bottom-$pin_top
 set_io_pin_constraint -pin_names $east -region right:$pin_bottom-$pin_top
 set_io_pin_constraint -pin_names $north -region top:[expr {$north_west + $halo}]-[expr {$north_east - $halo}]
@@ -368,6 +394,23 @@ foreach inst [concat $partitions $current_buffer $dual_prime] {
         [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}] \
         [expr {[$box xMax] / double($dbu)}] [expr {[$box yMax] / double($dbu)}] [$inst getOrient]]
 }
+foreach side {left right top bottom} {
+    set names [lsort -dictionary [lmap bterm [$block getBTerms] {
+        set box [$bterm getBBox]
+        set at [expr {[$box xMin] == 0 ? "left" : [$box xMax] == [[$block getDieArea] xMax] ? "right" :
+            [$box yMin] == 0 ? "bottom" : "top"}]
+        if {$at ne $side || [$bterm getSigType] in {POWER GROUND}} continue
+        regsub {\[[0-9]+\]$} [$bterm getName] {} name
+        set name
+    }]]
+    set counts {}
+    foreach name $names {
+        dict incr counts $name
+    }
+    puts $report "$side pins: $counts"
+}
+set clock_box [[$block findBTerm clk] getBBox]
+puts $report [format "clk pin at x = %.2f um of %.2f" [expr {([$clock_box xMin] + [$clock_box xMax]) / 2.0 / $dbu}] $die_width]
 foreach net {VDD VSS} {
     puts $report [format "%s fed on TopMetal2 at x = 1.00 and %.2f um, y = %s" $net [expr {$die_width - 1.0}] \
         [strap_centres $net]]

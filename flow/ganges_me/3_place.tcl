@@ -59,7 +59,7 @@ puts $report [format "stripe_utilization_pct %.1f" [expr {100.0 * [cell_area] / 
 close $report
 
 # Congestion from a trial global route, which is not saved
-global_route -allow_congestion -congestion_report_file $build/reports/3_place.congestion.rpt
+global_route -allow_congestion -verbose -congestion_report_file $build/reports/3_place.congestion.rpt
 estimate_parasitics -global_routing
 report_worst_slack -max -digits 3 > $build/reports/3_place.global_route.txt
 report_tns -digits 3 >> $build/reports/3_place.global_route.txt
