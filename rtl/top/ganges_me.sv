@@ -570,8 +570,9 @@ module ganges_me
 `ifndef SYNTHESIS
   // CHECKS
   // A written beat reaches the bank pair of its slot and line in both
-  // partitions of its field at the edge that ends cycle t+4, where t is its
-  // cycle on the pins and the pin register sees it in t+1.
+  // partitions of its field by the edge that ends cycle t+4, where t is its
+  // cycle on the pins and the pin register holds it in t+1. The second beat
+  // of a pair lands one edge earlier, with the first.
   logic [2:0] check_keep;
   logic       check_field [3];
   logic [2:0] check_slot [3];
@@ -596,22 +597,32 @@ module ganges_me
     end
   end
 
-  logic       landing_pair;
-  logic [7:0] landing_address;
+  function automatic logic lands(input logic [3:0] write_enable, input logic [1:0][7:0] write_address,
+                                 input logic [2:0] slot, input logic [5:0] line);
+    logic pair;
+    pair = slot[0] ^ line[0];
+    return write_enable[2*pair] & (write_address[pair] == {line, slot[2:1]});
+  endfunction
 
-  assign landing_pair = check_slot[2][0] ^ check_line[2][0];
-  assign landing_address = {check_line[2], check_slot[2][2:1]};
+  logic [3:0] landed_early;
+  logic [3:0] landed_now;
 
-  property beat_written(logic [3:0] write_enable, logic [1:0][7:0] write_address, logic field);
-    @(posedge clk) disable iff (!core_rst_n)
-      (check_keep[2] & (check_field[2] == field)) |->
-        (write_enable[2*landing_pair] & (write_address[landing_pair] == landing_address));
-  endproperty
+  assign landed_now[0] = lands(u_search0.write_enable, u_search0.write_address, check_slot[2], check_line[2]);
+  assign landed_now[1] = lands(u_search1.write_enable, u_search1.write_address, check_slot[2], check_line[2]);
+  assign landed_now[2] = lands(u_search2.write_enable, u_search2.write_address, check_slot[2], check_line[2]);
+  assign landed_now[3] = lands(u_search3.write_enable, u_search3.write_address, check_slot[2], check_line[2]);
 
-  assert property (beat_written(u_search0.write_enable, u_search0.write_address, 1'b0));
-  assert property (beat_written(u_search1.write_enable, u_search1.write_address, 1'b0));
-  assert property (beat_written(u_search2.write_enable, u_search2.write_address, 1'b1));
-  assert property (beat_written(u_search3.write_enable, u_search3.write_address, 1'b1));
+  always_ff @(posedge clk) begin
+    landed_early[0] <= lands(u_search0.write_enable, u_search0.write_address, check_slot[1], check_line[1]);
+    landed_early[1] <= lands(u_search1.write_enable, u_search1.write_address, check_slot[1], check_line[1]);
+    landed_early[2] <= lands(u_search2.write_enable, u_search2.write_address, check_slot[1], check_line[1]);
+    landed_early[3] <= lands(u_search3.write_enable, u_search3.write_address, check_slot[1], check_line[1]);
+  end
+
+  for (genvar p = 0; p < 4; p++) begin : g_check
+    assert property (@(posedge clk) disable iff (!core_rst_n)
+      (check_keep[2] & (check_field[2] == p[1])) |-> (landed_now[p] | landed_early[p]));
+  end
 
   // Readout tokens at least three cycles apart
   logic readout_token;

@@ -189,10 +189,11 @@ module me_fetch (
       strip_write <= 1'b0;
       case (state)
         MARKER: begin
-          if (!req_valid) begin
+          // The epoch has advanced by the time the core holds a configuration
+          if (!req_valid & holds_configuration) begin
             req_valid <= 1'b1;
             req_data <= {1'b1, 33'd0, epoch, 11'd0};
-          end else if (req_ready) begin
+          end else if (request_done) begin
             req_valid <= 1'b0;
             state <= FIELD;
           end
