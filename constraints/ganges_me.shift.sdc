@@ -26,7 +26,9 @@ set ring [at_mean_arrival ring_clk]
 # Functional ports keep their functional budgets against the shift clock
 source constraints/ganges_me.ports.tcl
 
-# Scan chains 0 to 18 on the core clock and 19 on the ring clock
+# Scan chains 0 to 18 on the core clock and 19 on the ring clock. The scan
+# pins get 10 ns each way, a quarter of the shift period, for the tester and
+# the board.
 set core_scan_in {scan_en scan_mode}
 set core_scan_out {}
 for {set chain 0} {$chain < 19} {incr chain} {
