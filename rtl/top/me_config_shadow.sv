@@ -22,6 +22,15 @@ module me_config_shadow (
 
   // Data is sampled only once the synchronized request is high, so it has
   // been stable for at least two core cycles.
+  // The request for a configuration rises only after the reset's release
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      wants_configuration <= 1'b0;
+    end else begin
+      wants_configuration <= ~holds_configuration & ~(request_seen & ~acknowledge);
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       acknowledge <= 1'b0;
@@ -39,6 +48,5 @@ module me_config_shadow (
   end
 
   assign acknowledge_low = ~acknowledge;
-  assign wants_configuration = ~holds_configuration;
 
 endmodule
