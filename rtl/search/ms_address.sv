@@ -45,8 +45,8 @@ module ms_address
     end
   end
 
-  assign lane_x = best_x[lane];
-  assign lane_y = best_y[lane];
+  assign lane_x = lane[1] ? best_x[2] : (lane[0] ? best_x[1] : best_x[0]);
+  assign lane_y = lane[1] ? best_y[2] : (lane[0] ? best_y[1] : best_y[0]);
 
   // Refinement reads 18 pixels from bx - 1 and lines from by - 1 + b
   always_comb begin

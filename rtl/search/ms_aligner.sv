@@ -13,13 +13,36 @@ module ms_aligner
   output logic [8*PIXELS-1:0]   line_4
 );
 
-  // Pixel q of the token is pixel (q + shift) mod 32 of the banks in order
-  logic [511:0] doubled;
-  logic [511:0] rotated;
+  // Search groups start on a half word when C is a multiple of four, so only
+  // the 18 pixels of refine and readout rows need the single-pixel steps.
+  localparam int FINE = (COLUMNS % 4 == 0) ? 18 : PIXELS;
 
-  assign doubled = {bank_data, bank_data};
-  assign rotated = doubled >> {shift_3, 3'b000};
-  assign aligned = rotated[8*PIXELS-1:0];
+  // Pixel q of the token is pixel (q + shift) mod 32 of the banks in order
+  logic [31:0][7:0]     bank_pixels;
+  logic [PIXELS+2:0][7:0] coarse;
+  logic [PIXELS-1:0][7:0] fine;
+
+  assign bank_pixels = bank_data;
+
+  // STEPS OF FOUR PIXELS
+  always_comb begin
+    for (int q = 0; q < PIXELS + 3; q++) begin
+      coarse[q] = bank_pixels[(q + 4 * int'(shift_3[4:2])) % 32];
+    end
+  end
+
+  // SINGLE PIXELS
+  always_comb begin
+    for (int q = 0; q < PIXELS; q++) begin
+      if (q < FINE) begin
+        fine[q] = coarse[q + int'(shift_3[1:0])];
+      end else begin
+        fine[q] = coarse[q];
+      end
+    end
+  end
+
+  assign aligned = fine;
 
   // LINE REGISTER
   logic line_clk;

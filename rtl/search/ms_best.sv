@@ -64,8 +64,8 @@ module ms_best
       stream_group <= block_group;
       stream_vpos <= block_vpos;
       stream_lane <= block_lane;
-      centre_x <= best_x[block_lane];
-      centre_y <= best_y[block_lane];
+      centre_x <= block_lane[1] ? best_x[2] : (block_lane[0] ? best_x[1] : best_x[0]);
+      centre_y <= block_lane[1] ? best_y[2] : (block_lane[0] ? best_y[1] : best_y[0]);
     end
   end
 
@@ -108,19 +108,53 @@ module ms_best
   assign vector_x = stream_refine ? centre_x + {{5{step_x[1]}}, step_x} : search_x;
   assign vector_y = stream_refine ? centre_y + {{5{step_y[1]}}, step_y} : search_y;
 
+  // ROOM TO THE FIELD EDGES
+  // Taken from the descriptor, which holds for at least six cycles after
+  // the first search token before the first hand-over.
+  logic signed [7:0] room_left;
+  logic signed [7:0] room_right;
+  logic signed [7:0] room_top;
+  logic signed [7:0] room_bottom;
+  logic signed [7:0] columns_right;
+  logic signed [7:0] rows_below;
+
+  assign columns_right = $signed({1'b0, width}) - 8'sd1 - $signed({1'b0, mbx});
+  assign rows_below = $signed({2'b00, height}) - 8'sd1 - $signed({2'b00, mby});
+
+  always_ff @(posedge clk) begin
+    room_left <= (mbx >= 7'd4) ? 8'sd64 : $signed({2'b00, mbx[1:0], 4'b0000});
+    room_top <= (mby >= 6'd4) ? 8'sd64 : $signed({2'b00, mby[1:0], 4'b0000});
+
+    if (columns_right < 0) begin
+      room_right <= -8'sd1;
+    end else if (columns_right >= 8'sd4) begin
+      room_right <= 8'sd64;
+    end else begin
+      room_right <= $signed({2'b00, columns_right[1:0], 4'b0000});
+    end
+
+    if (rows_below < 0) begin
+      room_bottom <= -8'sd1;
+    end else if (rows_below >= 8'sd4) begin
+      room_bottom <= 8'sd64;
+    end else begin
+      room_bottom <= $signed({2'b00, rows_below[1:0], 4'b0000});
+    end
+  end
+
   // MASK
   logic in_field;
   logic in_range;
 
   ms_mask u_mask (
-    .vector_x (vector_x),
-    .vector_y (vector_y),
-    .mbx      (mbx),
-    .mby      (mby),
-    .width    (width),
-    .height   (height),
-    .in_field   (in_field),
-    .in_range (in_range)
+    .vector_x    (vector_x),
+    .vector_y    (vector_y),
+    .room_left   (room_left),
+    .room_right  (room_right),
+    .room_top    (room_top),
+    .room_bottom (room_bottom),
+    .in_field    (in_field),
+    .in_range    (in_range)
   );
 
   // CANDIDATE REGISTER
@@ -133,8 +167,22 @@ module ms_best
   logic [2:0][15:0] candidate_cost;
   logic        candidate_final;
 
-  assign upper = upper_sum[index];
-  assign lower = lower_sum[index];
+  // Indexes past the last column never reach a lane
+  always_comb begin
+    upper = upper_sum[0];
+    lower = lower_sum[0];
+    for (int c = 1; c < COLUMNS; c++) begin
+      if (index == 4'(c)) begin
+        upper = upper_sum[c];
+        lower = lower_sum[c];
+      end
+    end
+  end
+
+  // The refinement of lane 1 sums its rows in the lower half
+  logic upper_only;
+
+  assign upper_only = stream_refine & (stream_lane == 2'd1);
 
   // A lane with no integer best takes no neighbour
   always_comb begin
@@ -161,7 +209,7 @@ module ms_best
     candidate_x <= vector_x;
     candidate_y <= vector_y;
     candidate_cost[0] <= {1'b0, upper} + {1'b0, lower};
-    candidate_cost[1] <= {1'b0, upper};
+    candidate_cost[1] <= {1'b0, upper_only ? lower : upper};
     candidate_cost[2] <= {1'b0, lower};
   end
 

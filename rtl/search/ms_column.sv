@@ -25,17 +25,14 @@ module ms_column (
     end
   end
 
-  // FIRST LEVELS OF THE TREE
-  logic [1:0][10:0] half_sum;
-  logic [1:0][10:0] half_sum_5;
-  logic             sum_clk;
+  // FIRST LEVEL OF THE TREE
+  logic [7:0][8:0] pair_sum;
+  logic [7:0][8:0] pair_sum_5;
+  logic            sum_clk;
 
   always_comb begin
-    for (int h = 0; h < 2; h++) begin
-      half_sum[h] = '0;
-      for (int j = 0; j < 8; j++) begin
-        half_sum[h] = half_sum[h] + {3'b000, difference[8*h + j]};
-      end
+    for (int h = 0; h < 8; h++) begin
+      pair_sum[h] = {1'b0, difference[2*h]} + {1'b0, difference[2*h + 1]};
     end
   end
 
@@ -47,43 +44,51 @@ module ms_column (
   );
 
   always_ff @(posedge sum_clk) begin
-    half_sum_5 <= half_sum;
+    pair_sum_5 <= pair_sum;
   end
 
-  // ACCUMULATORS
+  // ACCUMULATOR
+  // One sum runs over the upper rows and then the lower rows. The first
+  // lower row moves the upper sum aside.
   logic [11:0] row_sum;
+  logic [14:0] total;
   logic [14:0] upper;
-  logic [14:0] lower;
+  logic        total_clk;
   logic        upper_clk;
-  logic        lower_clk;
 
-  assign row_sum = {1'b0, half_sum_5[0]} + {1'b0, half_sum_5[1]};
+  always_comb begin
+    row_sum = '0;
+    for (int h = 0; h < 8; h++) begin
+      row_sum = row_sum + {3'b000, pair_sum_5[h]};
+    end
+  end
+
+  me_clock_gate u_total_gate (
+    .clk         (clk),
+    .enable      (accumulate_5),
+    .test_enable (scan_en),
+    .gated_clk   (total_clk)
+  );
 
   me_clock_gate u_upper_gate (
     .clk         (clk),
-    .enable      (accumulate_5 & upper_5),
+    .enable      (accumulate_5 & first_5 & ~upper_5),
     .test_enable (scan_en),
     .gated_clk   (upper_clk)
   );
 
-  me_clock_gate u_lower_gate (
-    .clk         (clk),
-    .enable      (accumulate_5 & ~upper_5),
-    .test_enable (scan_en),
-    .gated_clk   (lower_clk)
-  );
-
-  always_ff @(posedge upper_clk) begin
-    upper <= (first_5 ? 15'd0 : upper) + {3'b000, row_sum};
+  always_ff @(posedge total_clk) begin
+    total <= (first_5 ? 15'd0 : total) + {3'b000, row_sum};
   end
 
-  always_ff @(posedge lower_clk) begin
-    lower <= (first_5 ? 15'd0 : lower) + {3'b000, row_sum};
+  always_ff @(posedge upper_clk) begin
+    upper <= total;
   end
 
   // HAND-OVER REGISTER
-  // Loaded the cycle after the last row, while the next block's first row
-  // only overwrites the upper sum.
+  // Loaded the cycle after the last row, before the next block's first row
+  // reaches the accumulator. A refinement of the upper rows alone leaves its
+  // sum in the lower half.
   logic handover_clk;
 
   me_clock_gate u_handover_gate (
@@ -95,7 +100,7 @@ module ms_column (
 
   always_ff @(posedge handover_clk) begin
     upper_sum <= upper;
-    lower_sum <= lower;
+    lower_sum <= total;
   end
 
 endmodule
