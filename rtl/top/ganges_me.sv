@@ -153,7 +153,7 @@ module ganges_me
   logic         field_taken;
   logic [7:0]   written_count;
   logic [7:0]   started_count;
-  logic [7:0]   released_count;
+  logic         release_slot;
   logic         next_sof;
   logic [29:0]  next_configuration;
   logic         buffer_read;
@@ -178,7 +178,7 @@ module ganges_me
     .field_taken         (field_taken),
     .written_count       (written_count),
     .started_count       (started_count),
-    .released_count      (released_count),
+    .release_slot        (release_slot),
     .next_sof            (next_sof),
     .next_configuration  (next_configuration),
     .token_read          (buffer_read),
@@ -258,7 +258,7 @@ module ganges_me
     .next_sof           (next_sof),
     .next_configuration (next_configuration),
     .started_count      (started_count),
-    .released_count     (released_count),
+    .release_slot       (release_slot),
     .results_left       (results_left),
     .decided_count      (decided_count),
     .snoop_done         (snoop_done),

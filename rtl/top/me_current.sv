@@ -20,7 +20,7 @@ module me_current (
   // Macroblocks written, and the next one for the sequencer
   output logic [7:0]   written_count,
   input  logic [7:0]   started_count,
-  input  logic [7:0]   released_count,
+  input  logic         release_slot,
   output logic         next_sof,
   output logic [29:0]  next_configuration,
 
@@ -99,7 +99,7 @@ module me_current (
   logic         port_free;
   logic         write_now;
   logic         discard_now;
-  logic [7:0]   slots_used;
+  logic [2:0]   slots_used;
 
   assign head_full = entry_full[read_pointer];
   assign head_sof = entry_sof[read_pointer];
@@ -113,8 +113,7 @@ module me_current (
   // After a core reset beats are dropped until one that starts a field
   assign discard_now = head_full & ~in_field & ~head_sof;
 
-  assign slots_used = written_count - released_count;
-  assign slot_open = (slots_used < 8'd4);
+  assign slot_open = ~slots_used[2];
   assign port_free = ~token_read;
 
   // A field start flag inside a macroblock is ignored
@@ -135,8 +134,11 @@ module me_current (
       in_field <= 1'b0;
       write_row <= 4'd0;
       written_count <= 8'd0;
+      slots_used <= 3'd0;
       field_pending <= 1'b0;
     end else begin
+      // A slot is taken by the first row and freed after the last refine read
+      slots_used <= slots_used + {2'd0, write_now & (write_row == 4'd0)} - {2'd0, release_slot};
       if (field_taken) begin
         field_pending <= 1'b0;
       end

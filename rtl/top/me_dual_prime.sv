@@ -162,42 +162,46 @@ module me_dual_prime (
   // DIFFERENTIAL OF EACH ISSUE
   // Order (dmy, dmx) from (-1, -1) to (1, 1); the region starts at
   // ((ax - 1) >> 1, (ay - 1) >> 1), so each vector sits 0 or 1 pixel into it.
-  logic [1:0] issue_x;
-  logic [1:0] issue_y;
+  logic [3:0] upcoming;
+  logic [1:0] upcoming_x;
+  logic [1:0] upcoming_y;
   logic       offset_x;
   logic       half_x;
   logic       offset_y;
   logic       half_y;
 
-  always_comb begin
-    issue_x = 2'(issue % 3);
-    issue_y = 2'(issue / 3);
-    case (issue_x)
+  // Controls are registered one cycle ahead of their issue
+  assign upcoming = step - 4'd4;
+  assign upcoming_x = 2'(upcoming % 3);
+  assign upcoming_y = 2'(upcoming / 3);
+
+  always_ff @(posedge clk) begin
+    case (upcoming_x)
       2'd0: begin
-        offset_x = 1'b0;
-        half_x = ~ax[0];
+        offset_x <= 1'b0;
+        half_x <= ~ax[0];
       end
       2'd1: begin
-        offset_x = ~ax[0];
-        half_x = ax[0];
+        offset_x <= ~ax[0];
+        half_x <= ax[0];
       end
       default: begin
-        offset_x = 1'b1;
-        half_x = ~ax[0];
+        offset_x <= 1'b1;
+        half_x <= ~ax[0];
       end
     endcase
-    case (issue_y)
+    case (upcoming_y)
       2'd0: begin
-        offset_y = 1'b0;
-        half_y = ~ay[0];
+        offset_y <= 1'b0;
+        half_y <= ~ay[0];
       end
       2'd1: begin
-        offset_y = ~ay[0];
-        half_y = ay[0];
+        offset_y <= ~ay[0];
+        half_y <= ay[0];
       end
       default: begin
-        offset_y = 1'b1;
-        half_y = ~ay[0];
+        offset_y <= 1'b1;
+        half_y <= ~ay[0];
       end
     endcase
   end
@@ -431,6 +435,8 @@ module me_dual_prime (
 
   logic       best_found;
   logic [3:0] best_index;
+  logic       compare_second;
+  logic       inside_now;
   logic [6:0] mv_x_2;
   logic [6:0] mv_y_2;
   logic [6:0] mv_x_3;
@@ -451,6 +457,7 @@ module me_dual_prime (
       load_row <= 5'd0;
       step <= 4'd0;
       compare_index <= 4'd0;
+      compare_second <= 1'b0;
       dual_done <= 1'b0;
       dual_valid <= 1'b0;
       mv_valid <= 1'b0;
@@ -532,20 +539,26 @@ module me_dual_prime (
           step <= step + 4'd1;
           if (step == 4'd4) begin
             compare_index <= 4'd0;
+            compare_second <= 1'b0;
             best_found <= 1'b0;
             state <= COMPARE;
           end
         end
         COMPARE: begin
-          // The first differential in order wins a tie
-          if (mv_valid & compare_inside & (!best_found | (accumulated[compare_index] < dual_cost))) begin
-            best_found <= 1'b1;
-            best_index <= compare_index;
-            dual_cost <= accumulated[compare_index];
-          end
-          compare_index <= compare_index + 4'd1;
-          if (compare_index == 4'd8) begin
-            state <= FINISH;
+          // Two cycles a differential: the field test, then the cost. The
+          // first differential in order wins a tie.
+          compare_second <= ~compare_second;
+          inside_now <= mv_valid & compare_inside;
+          if (compare_second) begin
+            if (inside_now & (!best_found | (accumulated[compare_index] < dual_cost))) begin
+              best_found <= 1'b1;
+              best_index <= compare_index;
+              dual_cost <= accumulated[compare_index];
+            end
+            compare_index <= compare_index + 4'd1;
+            if (compare_index == 4'd8) begin
+              state <= FINISH;
+            end
           end
         end
         default: begin

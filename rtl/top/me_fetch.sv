@@ -37,7 +37,8 @@ module me_fetch (
     FIELD,
     PREPARE,
     CHECK,
-    REQUEST
+    REQUEST,
+    ADVANCE
   } state_t;
 
   state_t state;
@@ -220,25 +221,29 @@ module me_fetch (
             state <= REQUEST;
           end
         end
-        default: begin
+        REQUEST: begin
+          // The transfer edge only drops valid; the counts move a cycle later
           if (request_done) begin
             req_valid <= 1'b0;
-            if (!field_b) begin
-              field_b <= 1'b1;
+            state <= ADVANCE;
+          end
+        end
+        default: begin
+          if (!field_b) begin
+            field_b <= 1'b1;
+            state <= CHECK;
+          end else begin
+            field_b <= 1'b0;
+            strip_count <= strip_count + 8'd1;
+            if (strip != width - 7'd1) begin
+              strip <= strip + 7'd1;
               state <= CHECK;
+            end else if (row != height - 6'd1) begin
+              strip <= 7'd0;
+              row <= row + 6'd1;
+              state <= PREPARE;
             end else begin
-              field_b <= 1'b0;
-              strip_count <= strip_count + 8'd1;
-              if (strip != width - 7'd1) begin
-                strip <= strip + 7'd1;
-                state <= CHECK;
-              end else if (row != height - 6'd1) begin
-                strip <= 7'd0;
-                row <= row + 6'd1;
-                state <= PREPARE;
-              end else begin
-                state <= FIELD;
-              end
+              state <= FIELD;
             end
           end
         end

@@ -68,9 +68,10 @@ module me_mode (
   // BEST OF THE FOUR PARTITIONS
   // One partition per cycle for the three lanes; a strict compare keeps the
   // lower partition on a tie.
-  typedef enum logic [1:0] {
+  typedef enum logic [2:0] {
     IDLE,
     SCAN,
+    SUM,
     CHOOSE,
     PACK
   } state_t;
@@ -121,8 +122,11 @@ module me_mode (
           end
           partition <= partition + 2'd1;
           if (partition == 2'd3) begin
-            state <= CHOOSE;
+            state <= SUM;
           end
+        end
+        SUM: begin
+          state <= CHOOSE;
         end
         CHOOSE: begin
           state <= PACK;
@@ -156,10 +160,13 @@ module me_mode (
         end
       end
     end
-    if (state == CHOOSE) begin
+    if (state == SUM) begin
       field_cost <= {1'b0, lane_cost[0]};
-      split_cost <= {1'b0, lane_cost[1]} + {1'b0, lane_cost[2]} + {9'd0, bias_16x8};
+      split_cost <= {1'b0, lane_cost[1]} + {1'b0, lane_cost[2]};
       dual_total <= {1'b0, dual_sad} + {9'd0, bias_dp};
+    end
+    if (state == CHOOSE) begin
+      split_cost <= split_cost + {9'd0, bias_16x8};
     end
   end
 

@@ -18,7 +18,7 @@ module me_sequencer (
   input  logic        next_sof,
   input  logic [29:0] next_configuration,
   output logic [7:0]  started_count,
-  output logic [7:0]  released_count,
+  output logic        release_slot,
 
   // Results and dual-prime
   input  logic [7:0]  results_left,
@@ -70,6 +70,7 @@ module me_sequencer (
 
   typedef enum logic [2:0] {
     WAIT,
+    NEED,
     CHECK,
     SEARCH,
     GAP,
@@ -133,6 +134,9 @@ module me_sequencer (
   logic [7:0] outstanding;
   logic [6:0] next_width;
   logic [6:0] right_strip;
+  logic [6:0] chosen_x;
+  logic [5:0] chosen_y;
+  logic [6:0] chosen_right;
 
   assign next_width = next_configuration[6:0];
   assign margin_a = landed_a - strips_needed;
@@ -158,7 +162,7 @@ module me_sequencer (
     if (!rst_n) begin
       phase <= WAIT;
       started_count <= 8'd0;
-      released_count <= 8'd0;
+      release_slot <= 1'b0;
       done_count <= 8'd0;
       mb_start <= 1'b0;
       mb_index <= 8'd0;
@@ -167,6 +171,9 @@ module me_sequencer (
       mb_configuration <= 30'd0;
       tok_off <= 3'd0;
       strips_needed <= 8'd0;
+      chosen_x <= 7'd0;
+      chosen_y <= 6'd0;
+      chosen_right <= 7'd0;
       search_first <= 1'b0;
       group <= 1'b0;
       vpos <= 6'd0;
@@ -180,23 +187,30 @@ module me_sequencer (
       readout_off <= 3'd0;
     end else begin
       mb_start <= 1'b0;
+      release_slot <= 1'b0;
 
       case (phase)
         WAIT: begin
           if (written_count != started_count) begin
-            strips_needed <= started_count - {1'b0, candidate_x} + {1'b0, right_strip} + 8'd1;
-            phase <= CHECK;
+            chosen_x <= candidate_x;
+            chosen_y <= candidate_y;
+            chosen_right <= right_strip;
+            phase <= NEED;
           end
+        end
+        NEED: begin
+          strips_needed <= started_count - {1'b0, chosen_x} + {1'b0, chosen_right} + 8'd1;
+          phase <= CHECK;
         end
         CHECK: begin
           if (!margin_a[7] & !margin_b[7] & (outstanding < 8'd3)) begin
             mb_start <= 1'b1;
             mb_index <= started_count;
             started_count <= started_count + 8'd1;
-            mb_x <= candidate_x;
-            mb_y <= candidate_y;
+            mb_x <= chosen_x;
+            mb_y <= chosen_y;
             mb_configuration <= next_configuration;
-            tok_off <= 3'(started_count - {1'b0, candidate_x});
+            tok_off <= 3'(started_count - {1'b0, chosen_x});
             search_first <= 1'b1;
             group <= 1'b0;
             vpos <= 6'd0;
@@ -232,7 +246,7 @@ module me_sequencer (
         REFINE: begin
           if (work_go) begin
             if (last_refine) begin
-              released_count <= released_count + 8'd1;
+              release_slot <= 1'b1;
               phase <= BEST;
             end else if ((lane == 2'd0) & (refine_row == 5'd17)) begin
               lane <= 2'd1;
