@@ -8,6 +8,10 @@ link_design $level
 read_sdc $::env(SDC)
 read_wire_values
 
+# Synthesis strings buffers into chains before cells have places, and
+# placement builds better trees.
+remove_buffers
+
 set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set site 0.48
@@ -247,24 +251,41 @@ swap_scan_flops scan_en
 # The three stages of the 144-bit bus are found by tracing from thru_in
 # and held in fences at a quarter, a half and three quarters of the width,
 # so that each of the four wire segments is a quarter of the die.
-proc next_registers {nets} {
-    set found {}
-    foreach net $nets {
-        set pending [list $net]
-        while {[llength $pending]} {
-            set pending [lassign $pending net]
-            foreach iterm [$net getITerms] {
-                if {[$iterm getIoType] ne "INPUT"} continue
-                set inst [$iterm getInst]
-                if {[is_register $inst] && [[$iterm getMTerm] getName] eq "D"} {
-                    lappend found $inst
-                } elseif {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
-                    lappend pending [[$inst findITerm X] getNet]
+# Registers whose D input each net reaches through buffers, inverters and at
+# most the given number of other gates, with the gates on the way
+proc trace_registers {nets {gates 0}} {
+    set registers {}
+    set passed {}
+    set pending [lmap net $nets { list $net 0 }]
+    while {[llength $pending]} {
+        set pending [lassign $pending item]
+        lassign $item net level
+        foreach iterm [$net getITerms] {
+            if {[$iterm getIoType] ne "INPUT"} continue
+            set inst [$iterm getInst]
+            set master [$inst getMaster]
+            if {[is_register $inst]} {
+                if {[[$iterm getMTerm] getName] eq "D"} {
+                    lappend registers $inst
+                }
+                continue
+            }
+            if {[$master isBlock]} continue
+            set step [expr {[regexp {^sg13g2_(buf|inv)_} [$master getName]] ? 0 : 1}]
+            if {$level + $step > $gates} continue
+            lappend passed $inst
+            foreach output [$inst getITerms] {
+                if {[$output getIoType] eq "OUTPUT" && [$output getNet] ne "NULL"} {
+                    lappend pending [list [$output getNet] [expr {$level + $step}]]
                 }
             }
         }
     }
-    lsort -unique $found
+    dict create registers [lsort -unique $registers] passed [lsort -unique $passed]
+}
+
+proc next_registers {nets} {
+    dict get [trace_registers $nets] registers
 }
 
 set fence_bottom $pin_bottom
@@ -297,28 +318,39 @@ if {[llength [lsearch -all -inline $ends thru_out*]] != [llength $stage_nets]} {
 }
 
 # SRAM READ FLOPS
-# An SRAM's read data takes most of the cycle, so the flops that capture it
-# are held in a strip under its pins. Other cells may share the strip.
-set strip_height [expr {3 * 3.78}]
+# An SRAM's read data takes most of the cycle, so the flops that capture it,
+# behind at most two gates of load enable and select, are held in a strip
+# under its pins, deep enough for half of its rows. Other cells may share
+# the strip. Each flop and gate also keeps the x of its read data pin, where
+# placement puts it.
 foreach sram $srams {
-    set outputs {}
+    set registers {}
     foreach iterm [$sram getITerms] {
-        if {[$iterm getIoType] eq "OUTPUT" && [$iterm getNet] ne "NULL"} {
-            lappend outputs [$iterm getNet]
+        if {[$iterm getIoType] ne "OUTPUT" || [$iterm getNet] eq "NULL"} continue
+        set box [$iterm getBBox]
+        set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set cone [trace_registers [list [$iterm getNet]] 2]
+        foreach inst [concat [dict get $cone registers] [dict get $cone passed]] {
+            if {[odb::dbIntProperty_find $inst read_pin_x] eq "NULL"} {
+                odb::dbIntProperty_create $inst read_pin_x $pin_x
+            }
         }
+        lappend registers {*}[dict get $cone registers]
     }
-    set registers [next_registers $outputs]
+    set registers [lsort -unique $registers]
+    set area [tcl::mathop::+ 0.0 {*}[lmap register $registers { master_area [$register getMaster] }]]
+    set rows [expr {max(3, int(ceil($area / $fence_density / $sram_width / 3.78)))}]
     set box [$sram getBBox]
     set name "read_[string map {. _} [$sram getName]]"
     set region [odb::dbRegion_create $block $name]
     $region setRegionType INCLUSIVE
-    odb::dbBox_create $region [$box xMin] [expr {round(($sram_y - $halo - $strip_height) * $dbu)}] \
+    odb::dbBox_create $region [$box xMin] [expr {round(($sram_y - $halo - $rows * 3.78) * $dbu)}] \
         [$box xMax] [expr {round(($sram_y - $halo) * $dbu)}]
     set group [odb::dbGroup_create $region $name]
     foreach register $registers {
         $group addInst $register
     }
-    puts "SRAM [$sram getName]: [llength $registers] read flops held under its pins"
+    puts "SRAM [$sram getName]: [llength $registers] read flops held in $rows rows under its pins"
 }
 
 # POWER GRID

@@ -30,6 +30,18 @@ stitch_scan_chains {16 17 18} 19 [expr {($channel_west + $channel_east) / 2.0 / 
 
 # TIMING-DRIVEN PLACEMENT
 global_placement -timing_driven -incremental -density $density
+
+# SRAM read flops and their gates go straight below their read data pins,
+# in the rows they were given; legalization follows the repairs.
+set moved 0
+foreach inst [$block getInsts] {
+    set property [odb::dbIntProperty_find $inst read_pin_x]
+    if {$property eq "NULL"} continue
+    lassign [$inst getLocation] x y
+    $inst setLocation [expr {[$property getValue] - [[$inst getMaster] getWidth] / 2}] $y
+    incr moved
+}
+puts "PLACE $moved cells moved under the SRAM read pins"
 estimate_parasitics -placement
 
 # REPAIR

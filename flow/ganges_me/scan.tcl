@@ -183,8 +183,36 @@ proc scan_order {flops chains anchor} {
 
 # STITCHING
 
-# The netlist ties a chain's scan_out low. The tie goes, and a buffer drives
-# the port from the chain's last flop.
+# Constant that drives a net, through buffers; the cells on the way are
+# returned, the tie last, or nothing if the net carries a signal
+proc constant_driver {net} {
+    set cells {}
+    while {$net ne "NULL"} {
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm getIoType] eq "OUTPUT"} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq ""} {
+            return {}
+        }
+        lappend cells $driver
+        set master [[$driver getMaster] getName]
+        if {[string match sg13g2_tie* $master]} {
+            return $cells
+        }
+        if {![string match sg13g2_buf_* $master]} {
+            return {}
+        }
+        set net [[$driver findITerm A] getNet]
+    }
+    return {}
+}
+
+# The netlist ties a chain's scan_out low. The port leaves the constant,
+# whose cells go once nothing else uses them, and a buffer drives it from
+# the chain's last flop.
 proc connect_chain {path chain} {
     set block [ord::get_db_block]
     set previous [port_net "scan_in\[$chain\]"]
@@ -193,14 +221,27 @@ proc connect_chain {path chain} {
         set previous [pin_net $inst Q]
     }
 
-    set out [port_net "scan_out\[$chain\]"]
-    foreach iterm [$out getITerms] {
-        set driver [$iterm getInst]
-        if {![string match sg13g2_tie* [[$driver getMaster] getName]]} {
-            error "scan_out\[$chain\] is driven by [$driver getName], not by a constant"
+    set bterm [$block findBTerm "scan_out\[$chain\]"]
+    set old [$bterm getNet]
+    if {$old ne "NULL"} {
+        set constant [constant_driver $old]
+        if {![llength $constant]} {
+            error "scan_out\[$chain\] is not driven by a constant"
         }
-        odb::dbInst_destroy $driver
+        $bterm disconnect
+        foreach cell $constant {
+            foreach iterm [$cell getITerms] {
+                if {[$iterm getIoType] eq "OUTPUT"} {
+                    set net [$iterm getNet]
+                }
+            }
+            if {[llength [$net getITerms]] > 1 || [llength [$net getBTerms]]} break
+            odb::dbInst_destroy $cell
+            odb::dbNet_destroy $net
+        }
     }
+    set out [odb::dbNet_create $block "scan_out_chain_$chain"]
+    $bterm connect $out
     set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_2] "scan_out_buffer_$chain"]
     [$buffer findITerm A] connect $previous
     [$buffer findITerm X] connect $out
