@@ -113,6 +113,7 @@ proc blocked_boxes {} {
     lassign [core_box] cx1 cy1 cx2 cy2
     set boxes {}
     foreach blockage [[ord::get_db_block] getBlockages] {
+        if {[$blockage isSoft] || [$blockage getMaxDensity] > 0} continue
         set box [$blockage getBBox]
         lappend boxes [list [expr {max($cx1, [$box xMin] / double($dbu))}] \
             [expr {max($cy1, [$box yMin] / double($dbu))}] \

@@ -168,6 +168,54 @@ foreach side [list $west $east] center [list $strip_west $strip_east] {
 # Swapped before the grid, since the flops move to cells of their own.
 swap_scan_flops scan_en
 
+# READ REGISTERS
+# A bank's read data leaves it about 0.5 ns before the edge, so each bit
+# goes straight into a flop under its pin, in the two channel rows next to
+# the bank, and its net gets no buffer.
+proc row_at {y} {
+    foreach row [[ord::get_db_block] getRows] {
+        set box [$row getBBox]
+        if {abs([$box yMin] - $y) < 2} {
+            return $row
+        }
+    }
+    error "no row at $y"
+}
+
+proc read_flop {net} {
+    foreach iterm [$net getITerms] {
+        if {[[$iterm getMTerm] getName] eq "D"} {
+            return [$iterm getInst]
+        }
+    }
+    error "no read flop on [$net getName]"
+}
+
+set site_dbu [expr {round($site * $dbu)}]
+set row_dbu [expr {round($row * $dbu)}]
+foreach inst $bank_insts bank $banks {
+    lassign $bank y orient
+    if {$orient eq "MX"} {
+        set first [expr {int(ceil((($y + $bank_height) * $dbu) / double($row_dbu))) * $row_dbu}]
+        set rows [list [row_at $first] [row_at [expr {$first + $row_dbu}]]]
+    } else {
+        set last [expr {int(floor(($y * $dbu) / double($row_dbu))) * $row_dbu}]
+        set rows [list [row_at [expr {$last - $row_dbu}]] [row_at [expr {$last - 2 * $row_dbu}]]]
+    }
+    for {set bit 0} {$bit < 64} {incr bit} {
+        set pin [$inst findITerm "A_DOUT\[$bit\]"]
+        set net [$pin getNet]
+        set flop [read_flop $net]
+        set row [lindex $rows [expr {$bit % 2}]]
+        set width [[$flop getMaster] getWidth]
+        set x [expr {round(([lindex [$pin getAvgXY] 1] - $width / 2.0) / $site_dbu) * $site_dbu}]
+        $flop setOrient [$row getOrient]
+        $flop setLocation $x [[$row getBBox] yMin]
+        $flop setPlacementStatus FIRM
+        $net setDoNotTouch 1
+    }
+}
+
 # POWER GRID
 # Metal1 rails and TopMetal1 straps, which are the partition's supply pins.
 # Metal5 straps cross the banks' Metal4 supply pins and reach TopMetal1.

@@ -6,8 +6,11 @@ read_stage 2_floorplan
 
 set density 0.65
 
-# PORT BUFFERS
+# PORT BUFFERS AND TIES
+# Every tied pin gets a tie cell of its own beside it, since the banks'
+# constant mask and test pins would else share two nets along every channel.
 buffer_ports
+repair_tie_fanout -separation 1
 
 # FIRST PLACEMENT
 # Only to find where the flops land, so that the chains follow them.
