@@ -27,7 +27,10 @@ module ms_aligner
   // STEPS OF FOUR PIXELS
   always_comb begin
     for (int q = 0; q < PIXELS + 3; q++) begin
-      coarse[q] = bank_pixels[(q + 4 * int'(shift_3[4:2])) % 32];
+      logic [4:0] source;
+
+      source = 5'(q) + {shift_3[4:2], 2'b00};
+      coarse[q] = bank_pixels[source];
     end
   end
 

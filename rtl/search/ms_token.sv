@@ -265,4 +265,15 @@ module ms_token
     end
   end
 
+  // Refinement reads the integer bests, which settle SEARCH_TO_REFINE cycles
+  // after the last search token
+  for (genvar n = 1; n < SEARCH_TO_REFINE; n++) begin : g_settled
+    property bests_settled;
+      @(posedge clk) disable iff (!rst_n)
+        refine |-> !$past(search, n);
+    endproperty
+
+    assert property (bests_settled);
+  end
+
 endmodule
