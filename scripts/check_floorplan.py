@@ -58,7 +58,6 @@ PASS_CELLS = [
     (re.compile(r"sg13g2_inv_\d+$"), "A", "Y", True),
 ]
 CLOCK_GATES = re.compile(r"sg13g2_s?lgcp_\d+$")
-OUTPUT_PINS = {"X", "Y", "Q", "Q_N", "GCLK", "L_HI", "L_LO"}
 SCAN_FLOP = re.compile(r"sg13g2_sdf\w+$")
 TIE_HIGH = re.compile(r"sg13g2_tiehi$")
 
@@ -90,10 +89,11 @@ def tokens(path):
         yield words
 
 
-def read_lef_sizes(paths, sizes):
-    """Sizes of the macros and sites of LEF files."""
+def read_lef(paths, sizes, directions):
+    """Sizes of the macros and sites, and the directions of macro pins, of LEF files."""
     for path in paths:
         current = None
+        pin = None
         for statement in tokens(path):
             if not statement:
                 continue
@@ -101,10 +101,15 @@ def read_lef_sizes(paths, sizes):
                 current = statement[1]
             elif statement[0] == "END" and len(statement) > 1 and statement[1] == current:
                 current = None
-            if current and "SIZE" in statement:
+            if current is None:
+                continue
+            if statement[0] == "PIN" and len(statement) > 1:
+                pin = statement[1]
+            if "DIRECTION" in statement and pin is not None:
+                directions.setdefault(current, {})[pin] = statement[statement.index("DIRECTION") + 1]
+            if "SIZE" in statement:
                 index = statement.index("SIZE")
                 sizes[current] = (float(statement[index + 1]), float(statement[index + 3]))
-    return sizes
 
 
 class Design:
@@ -200,12 +205,14 @@ class Design:
 
     def read_pin(self, statement):
         name = statement[1]
-        pin = {"layers": [], "location": None, "boxes": [], "direction": None}
+        pin = {"layers": [], "location": None, "boxes": [], "direction": None, "use": "SIGNAL"}
         index = 2
         while index < len(statement):
             word = statement[index]
             if word == "DIRECTION":
                 pin["direction"] = statement[index + 1]
+            elif word == "USE":
+                pin["use"] = statement[index + 1]
             elif word == "LAYER":
                 pin["layers"].append(statement[index + 1])
                 numbers = []
@@ -330,8 +337,9 @@ def routing_layer_settings(flow, level):
 
 # CONNECTIVITY
 class Netlist:
-    def __init__(self, design):
+    def __init__(self, design, directions):
         self.design = design
+        self.directions = directions
         self.net_of = {}
         self.driver = {}
         self.loads = {}
@@ -344,10 +352,14 @@ class Netlist:
                         self.driver[net] = (component, pin)
                     else:
                         self.loads.setdefault(net, []).append((component, pin))
-                elif pin in OUTPUT_PINS and component in design.components:
+                elif component in design.components and self.is_output(component, pin):
                     self.driver[net] = (component, pin)
                 else:
                     self.loads.setdefault(net, []).append((component, pin))
+
+    def is_output(self, component, pin):
+        pins = self.directions.get(self.design.components[component]["master"], {})
+        return pins.get(pin, "INPUT") == "OUTPUT"
 
     def is_input_port(self, name):
         return self.design.pins[name]["direction"] == "INPUT"
@@ -522,7 +534,7 @@ def check_pin_sides(results, level, design):
     wrong = []
     unplaced = []
     for name, pin in sorted(design.pins.items()):
-        if name in ("VDD", "VSS") or not pin["layers"] and pin["location"] is None:
+        if pin["use"] in ("POWER", "GROUND") or not pin["layers"] and pin["location"] is None:
             continue
         if pin["location"] is None:
             unplaced.append(name)
@@ -603,17 +615,20 @@ def check_layers(results, level, design, flow):
     for bottom, top, path in settings:
         if top not in LAYERS or LAYERS.index(top) > limit:
             problems.append(f"{os.path.basename(path)} routes signals up to {top}")
-    pin_layers = {layer for pin in design.pins.values() for layer in pin["layers"]}
+    pin_layers = {layer for pin in design.pins.values() if pin["use"] not in ("POWER", "GROUND")
+                  for layer in pin["layers"]}
+    supply_layers = design.special_layers | {layer for pin in design.pins.values()
+                                              if pin["use"] in ("POWER", "GROUND") for layer in pin["layers"]}
     for layer in sorted(pin_layers | design.routed_layers):
         if layer in LAYERS and LAYERS.index(layer) > limit:
             problems.append(f"signal pin or wire on {layer}")
     supply_limit = LAYERS.index(TOP_SUPPLY_LAYER[level])
-    for layer in sorted(design.special_layers):
+    for layer in sorted(supply_layers):
         if LAYERS.index(layer) > supply_limit:
             problems.append(f"supply on {layer}")
     results.report(level, "routing_layers", not problems,
                    "signals " + ", ".join(f"{bottom}-{top}" for bottom, top, _ in settings)
-                   + f", supply up to {max(design.special_layers, key=LAYERS.index, default='none')}"
+                   + f", supply up to {max(supply_layers, key=LAYERS.index, default='none')}"
                    + (f"; {'; '.join(problems)}" if problems else ""))
 
 
@@ -633,13 +648,14 @@ def synchronizer_first_stage(netlist, component, domain):
     return False
 
 
-def check_scan(results, level, design):
-    netlist = Netlist(design)
+def check_scan(results, level, design, directions):
+    netlist = Netlist(design, directions)
     flops = [name for name, component in design.components.items() if SCAN_FLOP.match(component["master"])]
     domain = {name: clock_port(netlist, name) for name in flops}
     count = PARTITION_CHAINS if level == "me_search" else TOP_CHAINS
     chained = {}
     lengths = []
+    through = 0
     problems = []
     for chain in range(count):
         start = f"scan_in[{chain}]"
@@ -656,7 +672,8 @@ def check_scan(results, level, design):
             steps += 1
             loads = [load for load in netlist.forward(net)
                      if (load[0] == "PIN" and load[1].startswith("scan_out")) or load[1] in ("SCD", "SI") or
-                     (load[0] in design.components and netlist.master(load[0]) == PARTITION)]
+                     (load[0] in design.components and netlist.master(load[0]) == PARTITION and
+                      load[1].startswith("scan_in"))]
             if len(loads) != 1:
                 problems.append(f"chain {chain} splits or stops after {len(members)} flops "
                                 f"({len(loads)} scan loads)")
@@ -692,7 +709,10 @@ def check_scan(results, level, design):
         if inverted:
             problems.append(f"chain {chain} is inverted")
         flops_in_chain = [member for member in members if "/" not in member]
-        lengths.append(len(flops_in_chain))
+        if len(flops_in_chain) < len(members):
+            through += 1
+        else:
+            lengths.append(len(flops_in_chain))
         wanted = "ring_clk" if level == "ganges_me" and chain == RING_CHAIN else "clk"
         foreign = [member for member in flops_in_chain if domain.get(member) != wanted]
         if foreign:
@@ -706,9 +726,10 @@ def check_scan(results, level, design):
     unenabled = [name for name in flops if name not in enable_loads]
     if unenabled:
         problems.append(f"{len(unenabled)} scan flops without scan_en, such as {unenabled[0]}")
-    summary = (f"{len(lengths)} of {count} chains from scan_in to scan_out, {len(flops)} scan flops"
+    summary = (f"{len(lengths) + through} of {count} chains from scan_in to scan_out, {len(flops)} scan flops"
+               + (f", {through} through the partitions" if through else "")
                + (f", {min(lengths)} to {max(lengths)} flops a chain" if lengths else ""))
-    results.report(level, "scan_chains", not problems and len(lengths) == count,
+    results.report(level, "scan_chains", not problems and len(lengths) + through == count,
                    summary + (f"; {'; '.join(problems[:6])}" if problems else ""))
 
 
@@ -724,7 +745,9 @@ def main():
     lefs = [os.path.join(kit, "sg13g2_stdcell", "lef", "sg13g2_stdcell.lef"),
             os.path.join(kit, "sg13g2_sram", "lef", f"{BANK}.lef"),
             os.path.join(kit, "sg13g2_sram", "lef", f"{TOP_SRAM}.lef")]
-    sizes = read_lef_sizes(lefs + arguments.lef, {})
+    sizes = {}
+    directions = {}
+    read_lef(lefs + arguments.lef, sizes, directions)
 
     results = Results()
     designs = []
@@ -737,6 +760,7 @@ def main():
         if design.name == PARTITION:
             x1, y1, x2, y2 = design.die_um()
             sizes[PARTITION] = (x2 - x1, y2 - y1)
+            directions[PARTITION] = {name: pin["direction"] for name, pin in design.pins.items()}
 
     for design in designs:
         level = design.name
@@ -754,7 +778,7 @@ def main():
             check_bank_orientation(results, level, design, sizes)
         else:
             check_top_macros(results, level, design, sizes)
-        check_scan(results, level, design)
+        check_scan(results, level, design, directions)
 
     print(f"check_floorplan: {results.passed} of {results.passed + results.failed} checks passed")
     return 1 if results.failed or not designs else 0
