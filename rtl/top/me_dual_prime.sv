@@ -126,8 +126,8 @@ module me_dual_prime (
   logic [127:0] current_row;
   logic [4:0]   load_row;
   logic [3:0]   step;
-  logic [3:0]   issue;
   logic [3:0]   compare_index;
+  logic         compare_second;
 
   // SRAM PORTS
   logic        a_enable;
@@ -215,7 +215,6 @@ module me_dual_prime (
   logic         interpolate_half_y;
   logic [127:0] predicted;
   logic         predicted_valid;
-  logic [3:0]   predicted_index;
 
   always_comb begin
     if (state == STAGE) begin
@@ -235,29 +234,35 @@ module me_dual_prime (
 
   always_ff @(posedge clk) begin
     predicted <= interpolate(interpolate_top, interpolate_bottom, interpolate_offset, interpolate_half_x, interpolate_half_y);
-    predicted_index <= issue;
   end
 
-  // PIPELINE STAGE 2: average and absolute difference
-  logic [127:0] difference;
-  logic         difference_valid;
-  logic [3:0]   difference_index;
+  // PIPELINE STAGE 2: average with the same-parity prediction
+  logic [127:0] averaged;
+  logic         averaged_valid;
 
   always_ff @(posedge clk) begin
     for (int j = 0; j < 16; j++) begin
-      logic [8:0] average;
-      logic [8:0] delta;
-      average = ({1'b0, same_row[8*j +: 8]} + {1'b0, predicted[8*j +: 8]} + 9'd1) >> 1;
-      delta = average - {1'b0, current_row[8*j +: 8]};
-      difference[8*j +: 8] <= delta[8] ? 8'(-delta) : delta[7:0];
+      logic [8:0] total;
+      total = {1'b0, same_row[8*j +: 8]} + {1'b0, predicted[8*j +: 8]} + 9'd1;
+      averaged[8*j +: 8] <= total[8:1];
     end
-    difference_index <= predicted_index;
   end
 
-  // PIPELINE STAGE 3: row sum
+  // PIPELINE STAGE 3: absolute difference
+  logic [127:0] difference;
+  logic         difference_valid;
+
+  always_ff @(posedge clk) begin
+    for (int j = 0; j < 16; j++) begin
+      logic [8:0] delta;
+      delta = {1'b0, averaged[8*j +: 8]} - {1'b0, current_row[8*j +: 8]};
+      difference[8*j +: 8] <= delta[8] ? 8'(-delta) : delta[7:0];
+    end
+  end
+
+  // PIPELINE STAGE 4: row sum
   logic [11:0] row_sum;
   logic        row_sum_valid;
-  logic [3:0]  row_sum_index;
 
   always_ff @(posedge clk) begin
     logic [11:0] total;
@@ -266,30 +271,40 @@ module me_dual_prime (
       total = total + {4'd0, difference[8*j +: 8]};
     end
     row_sum <= total;
-    row_sum_index <= difference_index;
   end
 
-  // PIPELINE STAGE 4: accumulate
+  // PIPELINE STAGE 5: accumulate
   logic [15:0] accumulated [9];
+
+  // The nine sums rotate, so the one of the next differential is always
+  // at the head: nine issues a row and nine compares bring them round.
+  logic rotate;
+
+  assign rotate = row_sum_valid | ((state == COMPARE) & compare_second);
 
   always_ff @(posedge clk) begin
     if ((state == STAGE) & (stage_row == 5'd0)) begin
       for (int d = 0; d < 9; d++) begin
         accumulated[d] <= 16'd0;
       end
-    end else if (row_sum_valid) begin
-      accumulated[row_sum_index] <= accumulated[row_sum_index] + {4'd0, row_sum};
+    end else if (rotate) begin
+      for (int d = 0; d < 8; d++) begin
+        accumulated[d] <= accumulated[d+1];
+      end
+      accumulated[8] <= row_sum_valid ? accumulated[0] + {4'd0, row_sum} : accumulated[0];
     end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       predicted_valid <= 1'b0;
+      averaged_valid <= 1'b0;
       difference_valid <= 1'b0;
       row_sum_valid <= 1'b0;
     end else begin
       predicted_valid <= issue_valid;
-      difference_valid <= predicted_valid;
+      averaged_valid <= predicted_valid;
+      difference_valid <= averaged_valid;
       row_sum_valid <= difference_valid;
     end
   end
@@ -303,6 +318,13 @@ module me_dual_prime (
   logic signed [11:0] compare_top;
   logic signed [11:0] compare_bottom;
   logic               compare_inside;
+  logic signed [11:0] right_limit;
+  logic signed [11:0] bottom_limit;
+
+  always_ff @(posedge clk) begin
+    right_limit <= signed'({1'b0, width, 4'd0}) - 12'sd1;
+    bottom_limit <= signed'({2'b00, height, 4'd0}) - 12'sd1;
+  end
 
   always_comb begin
     compare_x = ax + 8'(signed'({1'b0, 2'(compare_index % 3)})) - 8'sd1;
@@ -311,7 +333,7 @@ module me_dual_prime (
     compare_right = compare_left + 12'sd15 + {11'd0, compare_x[0]};
     compare_top = signed'({2'b00, y_position, 4'd0}) + 12'(compare_y >>> 1);
     compare_bottom = compare_top + 12'sd15 + {11'd0, compare_y[0]};
-    compare_inside = (compare_left >= 12'sd0) & (compare_right <= signed'({1'b0, width, 4'd0}) - 12'sd1) & (compare_top >= 12'sd0) & (compare_bottom <= signed'({2'b00, height, 4'd0}) - 12'sd1);
+    compare_inside = (compare_left >= 12'sd0) & (compare_right <= right_limit) & (compare_top >= 12'sd0) & (compare_bottom <= bottom_limit);
   end
 
   // SRAM CONTROL
@@ -431,11 +453,9 @@ module me_dual_prime (
 
   // CONTROL
   assign issue_valid = (state == EVALUATE) & (load_row >= 5'd2) & (step >= 4'd5);
-  assign issue = (state == EVALUATE) ? step - 4'd5 : 4'd0;
 
   logic       best_found;
   logic [3:0] best_index;
-  logic       compare_second;
   logic       inside_now;
   logic [6:0] mv_x_2;
   logic [6:0] mv_y_2;
@@ -537,7 +557,7 @@ module me_dual_prime (
         DRAIN: begin
           // Last sums still in the pipeline
           step <= step + 4'd1;
-          if (step == 4'd4) begin
+          if (step == 4'd5) begin
             compare_index <= 4'd0;
             compare_second <= 1'b0;
             best_found <= 1'b0;
@@ -550,10 +570,10 @@ module me_dual_prime (
           compare_second <= ~compare_second;
           inside_now <= mv_valid & compare_inside;
           if (compare_second) begin
-            if (inside_now & (!best_found | (accumulated[compare_index] < dual_cost))) begin
+            if (inside_now & (!best_found | (accumulated[0] < dual_cost))) begin
               best_found <= 1'b1;
               best_index <= compare_index;
-              dual_cost <= accumulated[compare_index];
+              dual_cost <= accumulated[0];
             end
             compare_index <= compare_index + 4'd1;
             if (compare_index == 4'd8) begin
