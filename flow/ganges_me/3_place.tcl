@@ -45,8 +45,12 @@ puts "PLACE $moved cells moved under the SRAM read pins"
 estimate_parasitics -placement
 
 # REPAIR
-repair_design
+# Slews and loads keep 15% in hand for the wires that routing adds
+repair_design -slew_margin 15 -cap_margin 15
 repair_timing -setup -setup_margin 0.05
+
+# Setup repair can leave slews and loads over their limits again
+repair_design -slew_margin 15 -cap_margin 15
 detailed_placement
 improve_placement
 check_placement
