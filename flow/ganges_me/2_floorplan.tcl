@@ -16,6 +16,7 @@ set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set site 0.48
 
+# QUERIES
 proc snap_up {value pitch} {
     expr {ceil($value / $pitch - 1e-6) * $pitch}
 }
@@ -49,6 +50,88 @@ proc place_fixed {inst x y} {
     $inst setOrient R0
     $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
     $inst setPlacementStatus FIRM
+}
+
+# Levels of logic from the given nets to each target instance, without
+# passing through a block
+proc reach_depth {nets targets} {
+    set depth {}
+    foreach target $targets {
+        dict set depth $target 999
+    }
+    set seen {}
+    for {set level 1} {$level <= 16 && [llength $nets]} {incr level} {
+        set next {}
+        foreach net $nets {
+            foreach iterm [$net getITerms] {
+                if {[$iterm getIoType] ne "INPUT"} continue
+                set inst [$iterm getInst]
+                if {[dict exists $depth $inst] && [dict get $depth $inst] > $level} {
+                    dict set depth $inst $level
+                }
+                if {[[$inst getMaster] isBlock] || [dict exists $seen $inst]} continue
+                dict set seen $inst 1
+                foreach output [$inst getITerms] {
+                    if {[$output getIoType] eq "OUTPUT" && [$output getNet] ne "NULL"} {
+                        lappend next [$output getNet]
+                    }
+                }
+            }
+        }
+        set nets $next
+    }
+    return $depth
+}
+
+# Registers whose D input each net reaches through buffers, inverters and at
+# most the given number of other gates, with the gates on the way
+proc trace_registers {nets {gates 0}} {
+    set registers {}
+    set passed {}
+    set pending [lmap net $nets { list $net 0 }]
+    while {[llength $pending]} {
+        set pending [lassign $pending item]
+        lassign $item net level
+        foreach iterm [$net getITerms] {
+            if {[$iterm getIoType] ne "INPUT"} continue
+            set inst [$iterm getInst]
+            set master [$inst getMaster]
+            if {[is_register $inst]} {
+                if {[[$iterm getMTerm] getName] eq "D"} {
+                    lappend registers $inst
+                }
+                continue
+            }
+            if {[$master isBlock]} continue
+            set step [expr {[regexp {^sg13g2_(buf|inv)_} [$master getName]] ? 0 : 1}]
+            if {$level + $step > $gates} continue
+            lappend passed $inst
+            foreach output [$inst getITerms] {
+                if {[$output getIoType] eq "OUTPUT" && [$output getNet] ne "NULL"} {
+                    lappend pending [list [$output getNet] [expr {$level + $step}]]
+                }
+            }
+        }
+    }
+    dict create registers [lsort -unique $registers] passed [lsort -unique $passed]
+}
+
+proc next_registers {nets} {
+    dict get [trace_registers $nets] registers
+}
+
+# Centre lines of a supply net's TopMetal2 straps
+proc strap_centres {net} {
+    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+    set ys {}
+    foreach swire [[[ord::get_db_block] findNet $net] getSWires] {
+        foreach wire [$swire getWires] {
+            if {![$wire isVia] && [[$wire getTechLayer] getName] eq "TopMetal2"} {
+                lappend ys [format %.2f [expr {([$wire yMin] + [$wire yMax]) / 2.0 / $dbu}]]
+            }
+        }
+    }
+    lsort -real -unique $ys
 }
 
 # OUTLINE
@@ -115,35 +198,6 @@ set anchor [expr {($channel_west + $channel_east) / 2.0}]
 # The current buffer is the pair that the west input reaches in the fewest
 # levels of logic; the other pair stages the dual-prime blocks. Both pairs
 # stand against the north edge in R0, whose pins face south into the stripe.
-proc reach_depth {nets targets} {
-    set depth {}
-    foreach target $targets {
-        dict set depth $target 999
-    }
-    set seen {}
-    for {set level 1} {$level <= 16 && [llength $nets]} {incr level} {
-        set next {}
-        foreach net $nets {
-            foreach iterm [$net getITerms] {
-                if {[$iterm getIoType] ne "INPUT"} continue
-                set inst [$iterm getInst]
-                if {[dict exists $depth $inst] && [dict get $depth $inst] > $level} {
-                    dict set depth $inst $level
-                }
-                if {[[$inst getMaster] isBlock] || [dict exists $seen $inst]} continue
-                dict set seen $inst 1
-                foreach output [$inst getITerms] {
-                    if {[$output getIoType] eq "OUTPUT" && [$output getNet] ne "NULL"} {
-                        lappend next [$output getNet]
-                    }
-                }
-            }
-        }
-        set nets $next
-    }
-    return $depth
-}
-
 set srams [instances_of RM_IHPSG13_1P_64x64_c2_bm_bist]
 if {[llength $srams] != 4} {
     error "expected four 64x64 SRAMs, found [llength $srams]"
@@ -251,43 +305,6 @@ swap_scan_flops scan_en
 # The three stages of the 144-bit bus are found by tracing from thru_in
 # and held in fences at a quarter, a half and three quarters of the width,
 # so that each of the four wire segments is a quarter of the die.
-# Registers whose D input each net reaches through buffers, inverters and at
-# most the given number of other gates, with the gates on the way
-proc trace_registers {nets {gates 0}} {
-    set registers {}
-    set passed {}
-    set pending [lmap net $nets { list $net 0 }]
-    while {[llength $pending]} {
-        set pending [lassign $pending item]
-        lassign $item net level
-        foreach iterm [$net getITerms] {
-            if {[$iterm getIoType] ne "INPUT"} continue
-            set inst [$iterm getInst]
-            set master [$inst getMaster]
-            if {[is_register $inst]} {
-                if {[[$iterm getMTerm] getName] eq "D"} {
-                    lappend registers $inst
-                }
-                continue
-            }
-            if {[$master isBlock]} continue
-            set step [expr {[regexp {^sg13g2_(buf|inv)_} [$master getName]] ? 0 : 1}]
-            if {$level + $step > $gates} continue
-            lappend passed $inst
-            foreach output [$inst getITerms] {
-                if {[$output getIoType] eq "OUTPUT" && [$output getNet] ne "NULL"} {
-                    lappend pending [list [$output getNet] [expr {$level + $step}]]
-                }
-            }
-        }
-    }
-    dict create registers [lsort -unique $registers] passed [lsort -unique $passed]
-}
-
-proc next_registers {nets} {
-    dict get [trace_registers $nets] registers
-}
-
 set fence_bottom $pin_bottom
 set fence_top [expr {$sram_y - $halo}]
 set fence_density 0.5
@@ -400,19 +417,6 @@ check_power_grid -net VDD -floorplanning
 check_power_grid -net VSS -floorplanning
 
 # REPORT
-proc strap_centres {net} {
-    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
-    set ys {}
-    foreach swire [[[ord::get_db_block] findNet $net] getSWires] {
-        foreach wire [$swire getWires] {
-            if {![$wire isVia] && [[$wire getTechLayer] getName] eq "TopMetal2"} {
-                lappend ys [format %.2f [expr {([$wire yMin] + [$wire yMax]) / 2.0 / $dbu}]]
-            }
-        }
-    }
-    lsort -real -unique $ys
-}
-
 set report [open $build/reports/2_floorplan.txt w]
 puts $report [format "die %.2f x %.2f um, margin %.2f um, %.2f um at the south" $die_width $die_height $margin $bottom_margin]
 puts $report [format "stripe from y = %.2f to %.2f um" $stripe_bottom $core_top]
