@@ -9,8 +9,11 @@ package me_pkg;
   localparam logic [1:0] TOK_REFINE = 2'd2;
   localparam logic [1:0] TOK_READOUT = 2'd3;
 
-  // Cycles from the last search token to the first refine token
-  localparam int SEARCH_TO_REFINE = 19;
+  // Cycles from the last search token to the first refine token. The last
+  // block reaches the lanes six cycles after its token, they judge one column
+  // a cycle and settle one cycle later, and refinement reads them one cycle
+  // after its token.
+  localparam int SEARCH_TO_REFINE = COLUMNS + 7;
 
   localparam int CREDITS = 8;
 
