@@ -63,7 +63,7 @@ write_def $build/3_place.def
 estimate_parasitics -placement
 report_stage 3_place
 
-# Utilization of the stripe: cell area over the area of its rows
+# Stripe utilization counts the cell area over the area of its rows
 set row_area 0.0
 foreach row [$block getRows] {
     set box [$row getBBox]
@@ -75,7 +75,9 @@ puts $report [format "stripe_utilization_pct %.1f" [expr {100.0 * [cell_area] / 
 close $report
 
 # Congestion from a trial global route, which is not saved
-global_route -allow_congestion -verbose -congestion_report_file $build/reports/3_place.congestion.rpt
+tee -file $build/reports/3_place.global_route.txt {
+    global_route -allow_congestion -verbose -congestion_report_file $build/reports/3_place.congestion.rpt
+}
 estimate_parasitics -global_routing
-report_worst_slack -max -digits 3 > $build/reports/3_place.global_route.txt
+report_worst_slack -max -digits 3 >> $build/reports/3_place.global_route.txt
 report_tns -digits 3 >> $build/reports/3_place.global_route.txt
