@@ -303,6 +303,7 @@ module me_search
   ms_best u_best (
     .clk          (clk),
     .rst_n        (rst_n),
+    .scan_en      (scan_en),
     .half         (half),
     .mbx          (mbx),
     .mby          (mby),

@@ -4,6 +4,7 @@ module ms_best
 (
   input  logic                       clk,
   input  logic                       rst_n,
+  input  logic                       scan_en,
   input  logic                       half,
   input  logic [6:0]                 mbx,
   input  logic [5:0]                 mby,
@@ -205,7 +206,16 @@ module ms_best
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic candidate_clk;
+
+  me_clock_gate u_candidate_gate (
+    .clk         (clk),
+    .enable      (busy),
+    .test_enable (scan_en),
+    .gated_clk   (candidate_clk)
+  );
+
+  always_ff @(posedge candidate_clk) begin
     candidate_x <= vector_x;
     candidate_y <= vector_y;
     candidate_cost[0] <= {1'b0, upper} + {1'b0, lower};
