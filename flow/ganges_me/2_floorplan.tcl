@@ -52,9 +52,9 @@ proc place_fixed {inst x y} {
     $inst setPlacementStatus FIRM
 }
 
-# Levels of logic from the given nets to each target instance, without
-# passing through a block
-proc reach_depth {nets targets} {
+# Levels of logic from the given nets to each target instance, through
+# its pins that match the pattern, without passing through a block
+proc reach_depth {nets targets {pins *}} {
     set depth {}
     foreach target $targets {
         dict set depth $target 999
@@ -66,7 +66,8 @@ proc reach_depth {nets targets} {
             foreach iterm [$net getITerms] {
                 if {[$iterm getIoType] ne "INPUT"} continue
                 set inst [$iterm getInst]
-                if {[dict exists $depth $inst] && [dict get $depth $inst] > $level} {
+                if {[dict exists $depth $inst] && [dict get $depth $inst] > $level
+                    && [string match $pins [[$iterm getMTerm] getName]]} {
                     dict set depth $inst $level
                 }
                 if {[[$inst getMaster] isBlock] || [dict exists $seen $inst]} continue
@@ -221,6 +222,34 @@ foreach sram $srams {
     }
 }
 
+# Each dual-prime SRAM stages the readout rows (pred_data) of one
+# partition. Of the two orders in the north-east corner, the one with the
+# shorter readout wires from those partitions is taken.
+set source {}
+foreach sram $dual_prime {
+    dict set source $sram {999 0}
+}
+foreach partition $partitions index {0 1 2 3} {
+    set readout {}
+    foreach iterm [$partition getITerms] {
+        if {[string match pred_data* [[$iterm getMTerm] getName]] && [$iterm getNet] ne "NULL"} {
+            lappend readout [$iterm getNet]
+        }
+    }
+    dict for {sram levels} [reach_depth $readout $dual_prime A_DIN*] {
+        if {$levels < [lindex [dict get $source $sram] 0]} {
+            dict set source $sram [list $levels $index]
+        }
+    }
+}
+foreach sram $dual_prime {
+    lassign [dict get $source $sram] levels index
+    if {$levels == 999} {
+        error "no partition's readout reaches [$sram getName]"
+    }
+    puts "SRAM [$sram getName] stages the readout of [[lindex $partitions $index] getName], $levels levels on"
+}
+
 set sram_master [[lindex $srams 0] getMaster]
 set sram_width [expr {[$sram_master getWidth] / double($dbu)}]
 set sram_height [expr {[$sram_master getHeight] / double($dbu)}]
@@ -234,6 +263,20 @@ foreach sram $current_buffer {
 set north_west [expr {[[[lindex $current_buffer end] getBBox] xMax] / double($dbu)}]
 set x [expr {floor(($die_width - $margin - 2 * $sram_width - $sram_gap) / $site) * $site}]
 set north_east $x
+
+set slots [list [expr {$x + $sram_width / 2}] [expr {$die_width - $margin - $sram_width / 2}]]
+set best {}
+foreach order [list $dual_prime [lreverse $dual_prime]] {
+    set length 0.0
+    foreach sram $order slot $slots {
+        set partition [lindex $partitions [lindex [dict get $source $sram] 1]]
+        set length [expr {$length + abs($slot - ([[$partition getBBox] xCenter]) / double($dbu))}]
+    }
+    if {![llength $best] || $length < [lindex $best 0]} {
+        set best [list $length $order]
+    }
+}
+set dual_prime [lindex $best 1]
 foreach sram $dual_prime {
     place_fixed $sram $x $sram_y
     set x [snap_up [expr {$x + $sram_width + $sram_gap}] $site]
