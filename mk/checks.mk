@@ -42,8 +42,9 @@ check-floorplan: place
 
 # CONTINUOUS INTEGRATION
 # Every step runs even after one fails, and build/checks/ci.txt keeps a
-# line for each, which .ci/run counts.
-CI_STEPS ?= bench check-signoff-front place early check-floorplan
+# line for each, which .ci/run counts. Each step is a make of its own, so
+# the top's stages see the partition views that the step before wrote.
+CI_STEPS ?= bench check-signoff-front place-me_search views place-ganges_me early check-floorplan
 
 ci:
 	@mkdir -p $(CHECKS)
