@@ -27,7 +27,7 @@ class Config:
     second_bottom: int = 1
     bias_16x8: int = 0
     bias_dp: int = 0
-    columns: int = 12
+    columns: int = 10
     tie_rule: str = "first"
 
 

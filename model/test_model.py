@@ -78,10 +78,11 @@ def test_half_pel_rounding():
 def test_range_masks_the_half_pel_past_the_end():
     config = Config(width=3, height=2)
     field_a = textured(9, config)
-    cur = predict(field_a, 0, 0, 47, 0)
+    end = 4 * config.columns - 2
+    cur = predict(field_a, 0, 0, end + 1, 0)
     lanes = search_partition(1, cur, field_a, 0, 0, config)
     assert lanes[0].valid
-    assert lanes[0].vx == 46
+    assert lanes[0].vx == end
 
 
 def test_left_partition_is_empty_at_the_left_edge():

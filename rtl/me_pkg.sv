@@ -1,7 +1,7 @@
 // Constants shared by the search partition and the top.
 package me_pkg;
 
-  localparam int COLUMNS = 12;
+  localparam int COLUMNS = 10;
 
   // TOKEN KINDS
   localparam logic [1:0] TOK_PAUSE = 2'd0;
