@@ -1,0 +1,32 @@
+Runs
+====
+
+Each row is a run that decided something. Figures are at the slow corner
+unless the record says otherwise. A dash means the stage did not produce
+the figure.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - level
+     - stage reached
+     - WNS ns
+     - TNS ns
+     - hold ns
+     - overflow
+     - DRC
+     - cell area um2
+     - record
+   * - r01
+     - d521fbe
+     - me_search
+     - synthesis, C = 9 to 12
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 367,000 at C = 10
+     - r01-columns.rst
