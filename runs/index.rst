@@ -28,5 +28,5 @@ the figure.
      - \-
      - \-
      - \-
-     - 367,000 at C = 10
+     - 390,763 at C = 10
      - r01-columns.rst
