@@ -1,12 +1,27 @@
 #!/usr/bin/env bash
 set -euo pipefail
 
-# A database (.odb) gives its netlist first. The exit status is eqcheck's
-# own, and only 0 passes.
-level=${1:?usage: tools/eqcheck/run.sh LEVEL NETLIST_OR_DATABASE}
-netlist=${2:?usage: tools/eqcheck/run.sh LEVEL NETLIST_OR_DATABASE}
+# Without a second word the level's last database is checked, else its
+# synthesized netlist. A database (.odb) gives its netlist first. The exit
+# status is eqcheck's own, and only 0 passes.
+level=${1:?usage: tools/eqcheck/run.sh LEVEL [NETLIST_OR_DATABASE]}
 root=$(cd "$(dirname "$0")/../.." && pwd -P)
 cd "$root"
+
+netlist=${2:-}
+if [ -z "$netlist" ]; then
+  for stage in 6_final.odb 5_route.odb 4_cts.odb 3_place.odb 1_synth.v; do
+    if [ -f "build/$level/$stage" ]; then
+      netlist=build/$level/$stage
+      break
+    fi
+  done
+fi
+if [ ! -f "$netlist" ]; then
+  echo "eqcheck: no netlist of $level" >&2
+  exit 5
+fi
+echo "eqcheck: $level from $netlist"
 
 platform=${PLATFORM:-$FLOW_HOME/platforms/ihp-sg13g2}
 threads=${EQCHECK_THREADS:-${THREADS:-8}}
