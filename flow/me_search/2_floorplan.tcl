@@ -35,8 +35,9 @@ set final_area [expr {($synth_area + $scan_growth) * $growth}]
 # BANK STACK
 # Two face-to-face pairs from the south edge: the lower bank of a pair is
 # mirrored so that both banks open into the channel between them. A
-# channel-facing edge stands 0.5 um off a row edge, so that the channel
-# keeps whole rows and their rails clear the bank's obstruction.
+# channel-facing edge stands 2 um off a row edge, so that the channel keeps
+# whole rows and the grid's vias on the nearest rail leave room for access
+# to the bank pins.
 set bank_master RM_IHPSG13_1P_256x64_c2_bm_bist
 set master [[ord::get_db] findMaster $bank_master]
 set bank_width [expr {[$master getWidth] / double($dbu)}]
@@ -47,7 +48,7 @@ set pair_gap 20.0
 
 set core_width [expr {$die_width - 2 * $margin_x}]
 set bank_x [expr {$margin_x + round(($core_width - $bank_width) / 2 / $site) * $site}]
-set clear 0.5
+set clear 2.0
 set lower0 $margin_y
 set upper0 [expr {ceil(($lower0 + $bank_height + $clear) / $row) * $row + $channel_rows * $row + $clear}]
 set lower1_top [expr {ceil(($upper0 + 2 * $bank_height + $pair_gap + $clear) / $row) * $row}]
@@ -103,7 +104,9 @@ foreach box $halo_boxes {
     odb::dbBlockage_create [ord::get_db_block] [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}] \
         [expr {round($x2 * $dbu)}] [expr {round($y2 * $dbu)}]
 }
-cut_rows -halo_width_x $halo -halo_width_y 0
+# Rows within 1 um of a bank go too, so that no rail touches its closed
+# edges; the channel's rows stand 2 um off the pin edges and stay.
+cut_rows -halo_width_x $halo -halo_width_y 1.0
 
 # PINS
 # North edge, west to east in the order of the top's stripe: tokens,
@@ -206,15 +209,65 @@ foreach inst $bank_insts bank $banks {
         set pin [$inst findITerm "A_DOUT\[$bit\]"]
         set net [$pin getNet]
         set flop [read_flop $net]
-        set row [lindex $rows [expr {$bit % 2}]]
+        set place_row [lindex $rows [expr {$bit % 2}]]
         set width [[$flop getMaster] getWidth]
         set x [expr {round(([lindex [$pin getAvgXY] 1] - $width / 2.0) / $site_dbu) * $site_dbu}]
-        $flop setOrient [$row getOrient]
-        $flop setLocation $x [[$row getBBox] yMin]
+        $flop setOrient [$place_row getOrient]
+        $flop setLocation $x [[$place_row getBBox] yMin]
         $flop setPlacementStatus FIRM
         $net setDoNotTouch 1
     }
 }
+
+# PORT REGISTERS
+# Every port is registered beside its pin. The flops of neighbouring pins
+# take turns over the top rows, so that each stands under its own pin.
+set port_rows 20
+set row_ends {}
+for {set index 0} {$index < $port_rows} {incr index} {
+    set y [expr {round(($die_height - $margin_y - ($index + 1) * $row) * $dbu)}]
+    lappend row_ends [list [row_at $y] [expr {round($margin_x * $dbu)}]]
+}
+
+proc port_flops {bterm} {
+    set net [$bterm getNet]
+    if {$net eq "NULL"} {
+        return {}
+    }
+    set pin [expr {[$bterm getIoType] eq "INPUT" ? "D" : "Q"}]
+    set flops {}
+    foreach iterm [$net getITerms] {
+        if {[[$iterm getMTerm] getName] eq $pin && [dict exists $::scan_twins_of [[[$iterm getInst] getMaster] getName]]} {
+            lappend flops [$iterm getInst]
+        }
+    }
+    return $flops
+}
+
+set scan_twins_of {}
+foreach {plain twin} $scan_twins {
+    dict set scan_twins_of $twin $plain
+}
+set placed 0
+set turn 0
+foreach port $north {
+    set bterm [[ord::get_db_block] findBTerm $port]
+    set box [[lindex [$bterm getBPins] 0] getBBox]
+    set pin_x [expr {([$box xMin] + [$box xMax]) / 2.0}]
+    foreach flop [port_flops $bterm] {
+        if {[$flop getPlacementStatus] eq "FIRM"} continue
+        lassign [lindex $row_ends $turn] place_row row_end
+        set width [[$flop getMaster] getWidth]
+        set x [expr {max($row_end, round(($pin_x - $width / 2.0) / $site_dbu) * $site_dbu)}]
+        $flop setOrient [$place_row getOrient]
+        $flop setLocation $x [[$place_row getBBox] yMin]
+        $flop setPlacementStatus FIRM
+        lset row_ends $turn 1 [expr {$x + $width}]
+        set turn [expr {($turn + 1) % $port_rows}]
+        incr placed
+    }
+}
+puts "PORT REGISTERS $placed placed beside their pins"
 
 # POWER GRID
 # Metal1 rails and TopMetal1 straps, which are the partition's supply pins.
