@@ -574,12 +574,15 @@ answers accesses throughout, the first ring cycle after the release
 included. After the release the core takes the first complete transfer, so
 it ends with the ring's values whether a transfer was under way or not.
 
-The marker carries the epoch, a 3-bit count without reset that advances at
-every release of the core reset. Its value at power-up is arbitrary. Beats
-that arrive before the marker's beat of the current epoch, older markers
-included, are discarded with their credit returned. The memory controller
-must reset its credit counter with our core reset and should discard the
-requests it holds. If it keeps them, their beats are discarded as above,
+The marker carries the epoch, a 3-bit count that advances at every release
+of the core reset. It is cleared to 0 only while ``rst_n`` and
+``ring_rst_n`` are low together, as at power-up, and leaves that reset
+through its own synchronizer on ``clk``, so a reset of either domain alone
+keeps it. The memory controller must hold no requests across such a reset
+of both domains. Beats that arrive before the marker's beat of the current
+epoch, older markers included, are discarded with their credit returned.
+The memory controller must reset its credit counter with our core reset and
+should discard the requests it holds. If it keeps them, their beats are discarded as above,
 as long as no request is kept across eight core resets.
 
 Ring reset

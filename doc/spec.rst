@@ -28,7 +28,7 @@ Terms and sizes
      - value
    * - C
      - candidate columns per partition (parameter ``COLUMNS``)
-     - 12
+     - 10
    * - W
      - picture width in macroblocks (configuration)
      - 1 to 120
@@ -48,7 +48,7 @@ macroblocks. For 1080i this is 544 lines (34 rows), so the frame store must
 hold lines 540 to 543 of each field as the first-field encoder codes them.
 
 The search range is -16 to +16 field lines vertically and 4C positions
-horizontally (-2C to 2C-1, so -24 to +23 at C = 12). Vectors are given in
+horizontally (-2C to 2C-1, so -20 to +19 at C = 10). Vectors are given in
 half-pel units, so a vector (vx, vy) lies within vx from -4C to 4C-2 and vy
 from -32 to +32.
 
@@ -241,7 +241,7 @@ banks, and two consecutive lines of one strip fill all four banks, so two
 fill beats can be written in one pause.
 
 Every search cycle reads four words (32 pixels) of one line. An aligner
-picks the 16 + C - 1 pixels that the group needs (27 at C = 12). The window
+picks the 16 + C - 1 pixels that the group needs (25 at C = 10). The window
 line of search row r at vertical position dy is ``l = dy + 16 + r``.
 
 The C columns (``ms_column``) each take one 16-pixel row per cycle and keep
@@ -508,14 +508,20 @@ budgets are derived in the port budgets document of the search partition.
 Sizing
 ------
 
-C is 12. Only the horizontal range scales with it, and this organization
-holds C from 8 to 12, inside the accepted 6 to 14.
+C is 10. The plan set it at 12, and the first synthesis of the partition
+decided. We took the value within 8 to 12 whose partition comes nearest
+the planned 27,000 cells: 24,528 cells at C = 9, 26,304 at C = 10, 28,233
+at C = 11 and 29,310 at C = 12, four SRAMs included (the runs record gives
+the synthesis run). Only the horizontal range scales with C (40 positions,
+-20 to +19, at C = 10), and this organization holds C from 8 to 12, inside
+the accepted 6 to 14.
 
 A group needs ``16 + C - 1`` pixels of a line, starting at pixel offset
 ``(base + g C) mod 8`` inside an 8-pixel word, and a search cycle reads four
-words (32 pixels). At C = 12 the offsets are 0 and 4, and 4 + 27 = 31
-pixels fit. At C = 13 one group starts at offset 6 and needs 6 + 28 = 34
-pixels, and at C = 14 offset 6 needs 35, so both would need a fifth word.
+words (32 pixels). At C = 10 the offsets are 4 and 6 in the left half and
+0 and 2 in the right, and 6 + 25 = 31 pixels fit. At C = 12 they are 0 and
+4, and 4 + 27 = 31 fit. At C = 13 one group starts at offset 6 and needs
+6 + 28 = 34 pixels, and at C = 14 offset 6 needs 35, so both would need a fifth word.
 If C above 12 were ever needed, each reference line would be read over two
 cycles into a double-buffered row register.
 
@@ -704,8 +710,11 @@ queue and strips in the banks are lost. The ring keeps its registers.
 After the release the core asks the ring for the whole configuration and
 keeps ``cur_ready`` and ``ffrow_ready`` low until it holds it. It then
 issues eight credits, one per cycle, and its first request is a marker.
-The marker carries a 3-bit epoch from a register without reset, which
-advances at every release of the core reset. The memory controller returns
+The marker carries a 3-bit epoch, which advances at every release of the
+core reset. Only a reset of both domains together (``rst_n`` and
+``ring_rst_n`` low at the same time, as at power-up) clears the epoch, and it
+leaves that reset through a synchronizer of its own on ``clk``. A core reset
+alone or a ring reset alone keeps it. The memory controller returns
 beats in request order, so every beat that arrives before the marker's beat
 belongs to a request from before the reset. Every beat before the marker
 beat of the current epoch, older markers included, is discarded with its

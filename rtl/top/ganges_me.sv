@@ -61,6 +61,19 @@ module ganges_me
     .rst_n_out (ring_core_rst_n)
   );
 
+  // The marker epoch is cleared only while both pins are low, as at power-up
+  logic both_rst_n;
+  logic epoch_rst_n;
+
+  assign both_rst_n = rst_n | ring_rst_n;
+
+  me_reset_sync u_epoch_reset (
+    .clk       (clk),
+    .rst_n_in  (both_rst_n),
+    .scan_mode (scan_mode),
+    .rst_n_out (epoch_rst_n)
+  );
+
   // PASS-THROUGH
   me_thru u_thru (
     .clk      (clk),
@@ -123,6 +136,7 @@ module ganges_me
   me_fill u_fill (
     .clk                 (clk),
     .rst_n               (core_rst_n),
+    .epoch_rst_n         (epoch_rst_n),
     .fill_valid          (fill_valid),
     .fill_tag            (fill_tag),
     .fill_data           (fill_data),

@@ -2,6 +2,7 @@
 module me_fill (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         epoch_rst_n,
 
   // North pins
   input  logic         fill_valid,
@@ -57,8 +58,9 @@ module me_fill (
   end
 
   // EPOCH
-  // No reset: the epoch must differ from the one before the last reset, so
-  // it advances in the first cycle after every reset release.
+  // Only the power-up reset clears the epoch, so a core reset alone keeps it.
+  // It advances exactly once per core reset, in the first cycle after the
+  // release, which is why the synchronized core reset is also read as data.
   logic running;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -69,8 +71,10 @@ module me_fill (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (!running) begin
+  always_ff @(posedge clk or negedge epoch_rst_n) begin
+    if (!epoch_rst_n) begin
+      epoch <= 3'd0;
+    end else if (rst_n & !running) begin
       epoch <= epoch + 3'd1;
     end
   end
