@@ -114,8 +114,6 @@ module me_dual_prime (
 
   // STAGING
   logic [143:0] hold_a;
-  logic [143:0] hold_b;
-  logic [143:0] previous_b;
   logic [4:0]   stage_row;
   logic [1:0]   stage_step;
   logic         stage_busy;
@@ -126,7 +124,8 @@ module me_dual_prime (
   logic [127:0] current_row;
   logic [4:0]   load_row;
   logic [3:0]   step;
-  logic [3:0]   compare_index;
+  logic [1:0]   compare_column;
+  logic [1:0]   compare_line;
   logic         compare_second;
 
   // SRAM PORTS
@@ -175,65 +174,57 @@ module me_dual_prime (
   assign upcoming_x = 2'(upcoming % 3);
   assign upcoming_y = 2'(upcoming / 3);
 
+  // Staging interpolates block B from window rows 0 and 1
   always_ff @(posedge clk) begin
-    case (upcoming_x)
-      2'd0: begin
-        offset_x <= 1'b0;
-        half_x <= ~ax[0];
-      end
-      2'd1: begin
-        offset_x <= ~ax[0];
-        half_x <= ax[0];
-      end
-      default: begin
-        offset_x <= 1'b1;
-        half_x <= ~ax[0];
-      end
-    endcase
-    case (upcoming_y)
-      2'd0: begin
-        offset_y <= 1'b0;
-        half_y <= ~ay[0];
-      end
-      2'd1: begin
-        offset_y <= ~ay[0];
-        half_y <= ay[0];
-      end
-      default: begin
-        offset_y <= 1'b1;
-        half_y <= ~ay[0];
-      end
-    endcase
+    if (state == STAGE) begin
+      offset_x <= 1'b0;
+      half_x <= mvx[0];
+      offset_y <= 1'b0;
+      half_y <= mvy[0];
+    end else begin
+      case (upcoming_x)
+        2'd0: begin
+          offset_x <= 1'b0;
+          half_x <= ~ax[0];
+        end
+        2'd1: begin
+          offset_x <= ~ax[0];
+          half_x <= ax[0];
+        end
+        default: begin
+          offset_x <= 1'b1;
+          half_x <= ~ax[0];
+        end
+      endcase
+      case (upcoming_y)
+        2'd0: begin
+          offset_y <= 1'b0;
+          half_y <= ~ay[0];
+        end
+        2'd1: begin
+          offset_y <= ~ay[0];
+          half_y <= ay[0];
+        end
+        default: begin
+          offset_y <= 1'b1;
+          half_y <= ~ay[0];
+        end
+      endcase
+    end
   end
 
   // PIPELINE STAGE 1: interpolation
   logic         issue_valid;
   logic [143:0] interpolate_top;
   logic [143:0] interpolate_bottom;
-  logic         interpolate_offset;
-  logic         interpolate_half_x;
-  logic         interpolate_half_y;
   logic [127:0] predicted;
   logic         predicted_valid;
 
-  always_comb begin
-    if (state == STAGE) begin
-      interpolate_top = previous_b;
-      interpolate_bottom = hold_b;
-      interpolate_offset = 1'b0;
-      interpolate_half_x = mvx[0];
-      interpolate_half_y = mvy[0];
-    end else begin
-      interpolate_top = offset_y ? window[1] : window[0];
-      interpolate_bottom = offset_y ? window[2] : window[1];
-      interpolate_offset = offset_x;
-      interpolate_half_x = half_x;
-      interpolate_half_y = half_y;
-    end
-  end
+  assign interpolate_top = offset_y ? window[1] : window[0];
+  assign interpolate_bottom = offset_y ? window[2] : window[1];
 
   always_ff @(posedge clk) begin
-    predicted <= interpolate(interpolate_top, interpolate_bottom, interpolate_offset, interpolate_half_x, interpolate_half_y);
+    predicted <= interpolate(interpolate_top, interpolate_bottom, offset_x, half_x, half_y);
   end
 
   // PIPELINE STAGE 2: average with the same-parity prediction
@@ -260,21 +251,38 @@ module me_dual_prime (
     end
   end
 
-  // PIPELINE STAGE 4: row sum
+  // PIPELINE STAGE 4: quarter sums
+  logic [9:0] quarter_sum [4];
+  logic       quarter_valid;
+
+  always_ff @(posedge clk) begin
+    for (int q = 0; q < 4; q++) begin
+      logic [9:0] total;
+      total = 10'd0;
+      for (int j = 4*q; j < 4*q + 4; j++) begin
+        total = total + {2'd0, difference[8*j +: 8]};
+      end
+      quarter_sum[q] <= total;
+    end
+  end
+
+  // PIPELINE STAGE 5: row sum
   logic [11:0] row_sum;
   logic        row_sum_valid;
 
   always_ff @(posedge clk) begin
     logic [11:0] total;
     total = 12'd0;
-    for (int j = 0; j < 16; j++) begin
-      total = total + {4'd0, difference[8*j +: 8]};
+    for (int q = 0; q < 4; q++) begin
+      total = total + {2'd0, quarter_sum[q]};
     end
-    row_sum <= total;
+    row_sum <= quarter_valid ? total : 12'd0;
   end
 
-  // PIPELINE STAGE 5: accumulate
+  // PIPELINE STAGE 6: accumulate
   logic [15:0] accumulated [9];
+  logic        carry_pending;
+  logic [12:0] low_sum;
 
   // The nine sums rotate, so the one of the next differential is always
   // at the head: nine issues a row and nine compares bring them round.
@@ -282,16 +290,24 @@ module me_dual_prime (
 
   assign rotate = row_sum_valid | ((state == COMPARE) & compare_second);
 
+  // The add is split at bit 12 to keep it short. The carry of the tail
+  // is added to its upper bits as it moves on, so every sum ahead of the
+  // tail, the head included, is whole.
+  assign low_sum = {1'b0, accumulated[0][11:0]} + {1'b0, row_sum};
+
   always_ff @(posedge clk) begin
     if ((state == STAGE) & (stage_row == 5'd0)) begin
       for (int d = 0; d < 9; d++) begin
         accumulated[d] <= 16'd0;
       end
+      carry_pending <= 1'b0;
     end else if (rotate) begin
-      for (int d = 0; d < 8; d++) begin
+      for (int d = 0; d < 7; d++) begin
         accumulated[d] <= accumulated[d+1];
       end
-      accumulated[8] <= row_sum_valid ? accumulated[0] + {4'd0, row_sum} : accumulated[0];
+      accumulated[7] <= {accumulated[8][15:12] + {3'd0, carry_pending}, accumulated[8][11:0]};
+      accumulated[8] <= {accumulated[0][15:12], low_sum[11:0]};
+      carry_pending <= low_sum[12];
     end
   end
 
@@ -300,40 +316,46 @@ module me_dual_prime (
       predicted_valid <= 1'b0;
       averaged_valid <= 1'b0;
       difference_valid <= 1'b0;
+      quarter_valid <= 1'b0;
       row_sum_valid <= 1'b0;
     end else begin
       predicted_valid <= issue_valid;
       averaged_valid <= predicted_valid;
       difference_valid <= averaged_valid;
-      row_sum_valid <= difference_valid;
+      quarter_valid <= difference_valid;
+      row_sum_valid <= quarter_valid;
     end
   end
 
   // DIFFERENTIAL MASK
-  // The opposite vector must keep its whole prediction inside the field
-  logic signed [7:0]  compare_x;
-  logic signed [7:0]  compare_y;
-  logic signed [11:0] compare_left;
-  logic signed [11:0] compare_right;
-  logic signed [11:0] compare_top;
-  logic signed [11:0] compare_bottom;
-  logic               compare_inside;
+  // The opposite vector must keep its whole prediction inside the field.
+  // Each component is tested apart for its three differentials. ax, ay and
+  // the macroblock hold from REGION on, so these registers have settled
+  // long before COMPARE.
+  logic signed [7:0]  column_vector [3];
+  logic signed [7:0]  line_vector [3];
+  logic signed [11:0] column_left [3];
+  logic signed [11:0] column_right [3];
+  logic signed [11:0] line_top [3];
+  logic signed [11:0] line_bottom [3];
+  logic        [2:0]  inside_column;
+  logic        [2:0]  inside_line;
   logic signed [11:0] right_limit;
   logic signed [11:0] bottom_limit;
 
   always_ff @(posedge clk) begin
     right_limit <= signed'({1'b0, width, 4'd0}) - 12'sd1;
     bottom_limit <= signed'({2'b00, height, 4'd0}) - 12'sd1;
-  end
-
-  always_comb begin
-    compare_x = ax + 8'(signed'({1'b0, 2'(compare_index % 3)})) - 8'sd1;
-    compare_y = ay + 8'(signed'({1'b0, 2'(compare_index / 3)})) - 8'sd1;
-    compare_left = signed'({1'b0, x_position, 4'd0}) + 12'(compare_x >>> 1);
-    compare_right = compare_left + 12'sd15 + {11'd0, compare_x[0]};
-    compare_top = signed'({2'b00, y_position, 4'd0}) + 12'(compare_y >>> 1);
-    compare_bottom = compare_top + 12'sd15 + {11'd0, compare_y[0]};
-    compare_inside = (compare_left >= 12'sd0) & (compare_right <= right_limit) & (compare_top >= 12'sd0) & (compare_bottom <= bottom_limit);
+    for (int k = 0; k < 3; k++) begin
+      column_vector[k] <= ax + 8'(k) - 8'sd1;
+      line_vector[k] <= ay + 8'(k) - 8'sd1;
+      column_left[k] <= signed'({1'b0, x_position, 4'd0}) + 12'(column_vector[k] >>> 1);
+      column_right[k] <= signed'({1'b0, x_position, 4'd0}) + 12'(column_vector[k] >>> 1) + 12'sd15 + {11'd0, column_vector[k][0]};
+      line_top[k] <= signed'({2'b00, y_position, 4'd0}) + 12'(line_vector[k] >>> 1);
+      line_bottom[k] <= signed'({2'b00, y_position, 4'd0}) + 12'(line_vector[k] >>> 1) + 12'sd15 + {11'd0, line_vector[k][0]};
+      inside_column[k] <= (column_left[k] >= 12'sd0) & (column_right[k] <= right_limit);
+      inside_line[k] <= (line_top[k] >= 12'sd0) & (line_bottom[k] <= bottom_limit);
+    end
   end
 
   // SRAM CONTROL
@@ -420,12 +442,15 @@ module me_dual_prime (
   always_ff @(posedge clk) begin
     if (pred_valid) begin
       hold_a <= pred_a;
-      hold_b <= pred_b;
-      previous_b <= hold_b;
     end
 
     if (snoop_take) begin
       current_row <= row_data;
+    end
+
+    if ((state == STAGE) & pred_valid) begin
+      window[0] <= window[1];
+      window[1] <= pred_b;
     end
 
     if (state == EVALUATE) begin
@@ -455,7 +480,8 @@ module me_dual_prime (
   assign issue_valid = (state == EVALUATE) & (load_row >= 5'd2) & (step >= 4'd5);
 
   logic       best_found;
-  logic [3:0] best_index;
+  logic [1:0] best_column;
+  logic [1:0] best_line;
   logic       inside_now;
   logic [6:0] mv_x_2;
   logic [6:0] mv_y_2;
@@ -467,6 +493,13 @@ module me_dual_prime (
   assign mv_x_3 = same_parity_3[22:16];
   assign mv_y_3 = same_parity_3[29:23];
 
+  // Ties go to partition 2 and to the first differential in order
+  logic prefer_2;
+  logic dual_better;
+
+  assign prefer_2 = same_parity_2[30] & (!same_parity_3[30] | (same_parity_2[15:0] <= same_parity_3[15:0]));
+  assign dual_better = inside_now & (!best_found | (accumulated[0] < dual_cost));
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       state <= IDLE;
@@ -476,7 +509,8 @@ module me_dual_prime (
       stage_busy <= 1'b0;
       load_row <= 5'd0;
       step <= 4'd0;
-      compare_index <= 4'd0;
+      compare_column <= 2'd0;
+      compare_line <= 2'd0;
       compare_second <= 1'b0;
       dual_done <= 1'b0;
       dual_valid <= 1'b0;
@@ -491,30 +525,10 @@ module me_dual_prime (
           end
         end
         SELECT: begin
-          // Partition 2 wins a tie
-          if (same_parity_2[30] & (!same_parity_3[30] | (same_parity_2[15:0] <= same_parity_3[15:0]))) begin
-            mv_valid <= 1'b1;
-            mvx <= 8'(signed'(mv_x_2));
-            mvy <= 8'(signed'(mv_y_2));
-          end else begin
-            mv_valid <= same_parity_3[30];
-            mvx <= 8'(signed'(mv_x_3));
-            mvy <= 8'(signed'(mv_y_3));
-          end
-          x_position <= mb_x;
-          y_position <= mb_y;
-          width <= mb_configuration[6:0];
-          height <= mb_configuration[12:7];
-          second_bottom <= mb_configuration[13];
+          mv_valid <= prefer_2 | same_parity_3[30];
           state <= REGION;
         end
         REGION: begin
-          ax <= ax_next;
-          ay <= ay_next;
-          region_x_a <= {1'b0, x_position, 4'd0} + 12'(signed'((ax_next - 8'sd1) >>> 1));
-          region_line_a <= 6'(8'sd16 + ((ay_next - 8'sd1) >>> 1));
-          region_x_b <= {1'b0, x_position, 4'd0} + 12'(signed'(mvx >>> 1));
-          region_line_b <= 6'(8'sd16 + (mvy >>> 1));
           region_ready <= 1'b1;
           stage_row <= 5'd0;
           stage_step <= 2'd0;
@@ -558,7 +572,8 @@ module me_dual_prime (
           // Last sums still in the pipeline
           step <= step + 4'd1;
           if (step == 4'd5) begin
-            compare_index <= 4'd0;
+            compare_column <= 2'd0;
+            compare_line <= 2'd0;
             compare_second <= 1'b0;
             best_found <= 1'b0;
             state <= COMPARE;
@@ -568,16 +583,18 @@ module me_dual_prime (
           // Two cycles a differential: the field test, then the cost. The
           // first differential in order wins a tie.
           compare_second <= ~compare_second;
-          inside_now <= mv_valid & compare_inside;
           if (compare_second) begin
-            if (inside_now & (!best_found | (accumulated[0] < dual_cost))) begin
+            if (dual_better) begin
               best_found <= 1'b1;
-              best_index <= compare_index;
-              dual_cost <= accumulated[0];
             end
-            compare_index <= compare_index + 4'd1;
-            if (compare_index == 4'd8) begin
-              state <= FINISH;
+            if (compare_column == 2'd2) begin
+              compare_column <= 2'd0;
+              compare_line <= compare_line + 2'd1;
+              if (compare_line == 2'd2) begin
+                state <= FINISH;
+              end
+            end else begin
+              compare_column <= compare_column + 2'd1;
             end
           end
         end
@@ -590,10 +607,46 @@ module me_dual_prime (
     end
   end
 
+  // VECTORS AND WINNER
+  always_ff @(posedge clk) begin
+    if (state == SELECT) begin
+      if (prefer_2) begin
+        mvx <= 8'(signed'(mv_x_2));
+        mvy <= 8'(signed'(mv_y_2));
+      end else begin
+        mvx <= 8'(signed'(mv_x_3));
+        mvy <= 8'(signed'(mv_y_3));
+      end
+      x_position <= mb_x;
+      y_position <= mb_y;
+      width <= mb_configuration[6:0];
+      height <= mb_configuration[12:7];
+      second_bottom <= mb_configuration[13];
+    end
+
+    if (state == REGION) begin
+      ax <= ax_next;
+      ay <= ay_next;
+      region_x_a <= {1'b0, x_position, 4'd0} + 12'(signed'((ax_next - 8'sd1) >>> 1));
+      region_line_a <= 6'(8'sd16 + ((ay_next - 8'sd1) >>> 1));
+      region_x_b <= {1'b0, x_position, 4'd0} + 12'(signed'(mvx >>> 1));
+      region_line_b <= 6'(8'sd16 + (mvy >>> 1));
+    end
+
+    if (state == COMPARE) begin
+      inside_now <= mv_valid & inside_column[compare_column] & inside_line[compare_line];
+      if (compare_second & dual_better) begin
+        best_column <= compare_column;
+        best_line <= compare_line;
+        dual_cost <= accumulated[0];
+      end
+    end
+  end
+
   // Differential and opposite vector of the winner
   always_comb begin
-    dual_dmx = 2'(best_index % 3) - 2'd1;
-    dual_dmy = 2'(best_index / 3) - 2'd1;
+    dual_dmx = best_column - 2'd1;
+    dual_dmy = best_line - 2'd1;
     opposite_x = 7'(ax + 8'(signed'(dual_dmx)));
     opposite_y = 7'(ay + 8'(signed'(dual_dmy)));
   end

@@ -73,6 +73,7 @@ module me_mode (
     SCAN,
     SUM,
     CHOOSE,
+    DECIDE,
     PACK
   } state_t;
 
@@ -129,6 +130,9 @@ module me_mode (
           state <= CHOOSE;
         end
         CHOOSE: begin
+          state <= DECIDE;
+        end
+        DECIDE: begin
           state <= PACK;
         end
         default: begin
@@ -174,6 +178,8 @@ module me_mode (
   // Lowest cost wins, the lower mode code on a tie
   logic field_ok;
   logic split_ok;
+  logic split_wins;
+  logic dual_wins;
   logic take_split;
   logic take_dual;
 
@@ -181,15 +187,24 @@ module me_mode (
   assign split_ok = found[1] & found[2];
 
   always_comb begin
-    take_split = split_ok & (!field_ok | (split_cost < field_cost));
-    take_dual = dual_ok;
-    if (field_ok & !take_split & (dual_total >= field_cost)) begin
-      take_dual = 1'b0;
+    split_wins = split_ok & (!field_ok | (split_cost < field_cost));
+    dual_wins = dual_ok;
+    if (field_ok & !split_wins & (dual_total >= field_cost)) begin
+      dual_wins = 1'b0;
     end
-    if (take_split & (dual_total >= split_cost)) begin
-      take_dual = 1'b0;
+    if (split_wins & (dual_total >= split_cost)) begin
+      dual_wins = 1'b0;
     end
+  end
 
+  always_ff @(posedge clk) begin
+    if (state == DECIDE) begin
+      take_split <= split_wins;
+      take_dual <= dual_wins;
+    end
+  end
+
+  always_comb begin
     word = 64'd0;
     if (take_dual) begin
       word[63:62] = 2'd2;
@@ -225,16 +240,19 @@ module me_mode (
   // RESULT QUEUE
   // Two entries behind the output register. The sequencer starts a
   // macroblock only while fewer than three results are outstanding, so a
-  // push always finds room.
+  // push always finds room. Every result passes through the queue, so
+  // res_ready drives only the output register and the read side.
   logic [63:0] queue [2];
   logic [1:0]  queue_count;
   logic        queue_read;
   logic        queue_write;
   logic        push;
   logic        output_free;
+  logic        pop;
 
   assign push = (state == PACK);
   assign output_free = ~res_valid | res_ready;
+  assign pop = output_free & (queue_count != 2'd0);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -248,28 +266,24 @@ module me_mode (
         results_left <= results_left + 8'd1;
       end
       if (output_free) begin
-        if (queue_count != 2'd0) begin
-          res_valid <= 1'b1;
-          queue_read <= ~queue_read;
-          queue_count <= queue_count - 2'd1 + {1'b0, push};
-        end else begin
-          res_valid <= push;
-        end
-      end else begin
-        queue_count <= queue_count + {1'b0, push};
+        res_valid <= (queue_count != 2'd0);
       end
-      if (push & !(output_free & (queue_count == 2'd0))) begin
+      if (pop) begin
+        queue_read <= ~queue_read;
+      end
+      if (push) begin
         queue_write <= ~queue_write;
       end
+      queue_count <= queue_count + {1'b0, push} - {1'b0, pop};
     end
   end
 
   always_ff @(posedge clk) begin
-    if (push & !(output_free & (queue_count == 2'd0))) begin
+    if (push) begin
       queue[queue_write] <= word;
     end
-    if (output_free) begin
-      res_data <= (queue_count != 2'd0) ? queue[queue_read] : word;
+    if (pop) begin
+      res_data <= queue[queue_read];
     end
   end
 

@@ -84,14 +84,15 @@ module me_sequencer (
   // A pause in the sequencer register was issued for the beat that was in
   // the pin register one cycle earlier. The beat now in the pin register
   // rides the same pause when the pair needs no bank twice.
+  logic       pause_issued;
   logic       pause_field;
   logic [2:0] pause_slot;
-  logic [5:0] pause_line;
+  logic [5:0] pause_line_next;
   logic       pair_compatible;
   logic       need_pause;
 
-  assign pair_compatible = (beat_field != pause_field) | ((beat_slot == pause_slot) & (beat_line == pause_line + 6'd1));
-  assign pause_pair = tok_valid & (tok_kind == TOK_PAUSE) & beat_keep & pair_compatible;
+  assign pair_compatible = (beat_field != pause_field) | ((beat_slot == pause_slot) & (beat_line == pause_line_next));
+  assign pause_pair = pause_issued & beat_keep & pair_compatible;
   assign need_pause = beat_keep & ~pause_pair;
 
   // READOUT
@@ -128,6 +129,9 @@ module me_sequencer (
   // NEXT MACROBLOCK
   logic [6:0] candidate_x;
   logic [5:0] candidate_y;
+  logic [6:0] registered_x;
+  logic [5:0] registered_y;
+  logic       room;
   logic [7:0] strips_needed;
   logic [7:0] margin_a;
   logic [7:0] margin_b;
@@ -154,8 +158,20 @@ module me_sequencer (
       candidate_x = mb_x + 7'd1;
       candidate_y = mb_y;
     end
-    right_strip = (candidate_x + 7'd2 > next_width - 7'd1) ? next_width - 7'd1 : candidate_x + 7'd2;
   end
+
+  // The candidate is registered before the right-strip clamp. Its inputs
+  // change only when a macroblock starts, and a slot's field start is
+  // written with its first row, so it has settled long before WAIT sees
+  // the slot's last row written. The room for a result may lag by a cycle,
+  // which only delays a start.
+  always_ff @(posedge clk) begin
+    registered_x <= candidate_x;
+    registered_y <= candidate_y;
+    room <= (outstanding < 8'd3);
+  end
+
+  assign right_strip = (registered_x + 7'd2 > next_width - 7'd1) ? next_width - 7'd1 : registered_x + 7'd2;
 
   // PHASES
   always_ff @(posedge clk or negedge rst_n) begin
@@ -192,8 +208,8 @@ module me_sequencer (
       case (phase)
         WAIT: begin
           if (written_count != started_count) begin
-            chosen_x <= candidate_x;
-            chosen_y <= candidate_y;
+            chosen_x <= registered_x;
+            chosen_y <= registered_y;
             chosen_right <= right_strip;
             phase <= NEED;
           end
@@ -203,7 +219,7 @@ module me_sequencer (
           phase <= CHECK;
         end
         CHECK: begin
-          if (!margin_a[7] & !margin_b[7] & (outstanding < 8'd3)) begin
+          if (!margin_a[7] & !margin_b[7] & room) begin
             mb_start <= 1'b1;
             mb_index <= started_count;
             started_count <= started_count + 8'd1;
@@ -291,16 +307,18 @@ module me_sequencer (
       tok_kind <= TOK_PAUSE;
       buffer_read <= 1'b0;
       buffer_snoop <= 1'b0;
+      pause_issued <= 1'b0;
       pause_field <= 1'b0;
       pause_slot <= 3'd0;
-      pause_line <= 6'd0;
+      pause_line_next <= 6'd0;
     end else begin
       tok_valid <= need_pause | readout_go | work_go;
+      pause_issued <= need_pause;
       if (need_pause) begin
         tok_kind <= TOK_PAUSE;
         pause_field <= beat_field;
         pause_slot <= beat_slot;
-        pause_line <= beat_line;
+        pause_line_next <= beat_line + 6'd1;
       end else if (readout_go) begin
         tok_kind <= TOK_READOUT;
       end else if (phase == REFINE) begin
