@@ -203,8 +203,8 @@ module fourstate_tb;
   task automatic assert_reset(input logic core, input logic ring, input int cycles);
     @(posedge clk);
     #1.1;
-    if (core) rst_n = 1'b0;
-    if (ring) ring_rst_n = 1'b0;
+    rst_n = rst_n & ~core;
+    ring_rst_n = ring_rst_n & ~ring;
     fork
       if (core && !core_armed) begin
         repeat (3) @(posedge clk);
@@ -217,8 +217,8 @@ module fourstate_tb;
       repeat (cycles) @(posedge clk);
     join
     #1.7;
-    if (core) rst_n = 1'b1;
-    if (ring) ring_rst_n = 1'b1;
+    rst_n = 1'b1;
+    ring_rst_n = 1'b1;
   endtask
 
   task automatic wait_cycles(input int cycles);
@@ -276,7 +276,7 @@ module fourstate_tb;
     wait_cycles(600);
     fork
       u_ring.read_register(7'h26);
-      assert_reset(1'b0, 1'b1, 10);
+      assert_reset(1'b0, 1'b1, 16);
     join
     configure();
     wait_cycles(field_cycles);
@@ -285,7 +285,7 @@ module fourstate_tb;
     // Both resets during a search
     start_field();
     wait_cycles(600);
-    assert_reset(1'b1, 1'b1, 12);
+    assert_reset(1'b1, 1'b1, 16);
     wait_cycles(200);
     configure();
     wait_cycles(50);
