@@ -582,8 +582,8 @@ keeps it. The memory controller must hold no requests across such a reset
 of both domains. Beats that arrive before the marker's beat of the current
 epoch, older markers included, are discarded with their credit returned.
 The memory controller must reset its credit counter with our core reset and
-should discard the requests it holds. If it keeps them, their beats are discarded as above,
-as long as no request is kept across eight core resets.
+should discard the requests it holds. If it keeps them, their beats are
+discarded as above, as long as no request is kept across eight core resets.
 
 Ring reset
 ~~~~~~~~~~
