@@ -7,6 +7,7 @@ cd "$root"
 kit=$PDK_ROOT/ihp-sg13g2/libs.ref
 work=${FOURSTATE_WORK:-build/fourstate}
 seed=${FOURSTATE_SEED:-1}
+threads=${SIM_THREADS:-2}
 rtl=${RTL:-rtl/me_pkg.sv $(ls rtl/common/*.sv rtl/top/*.sv rtl/search/*.sv | sort | tr '\n' ' ')}
 mkdir -p "$work"
 
@@ -30,7 +31,7 @@ for run in zero unknown; do
   [ "$run" = unknown ] && plusargs=(+idle_unknown)
   start=$(date +%s)
   result=0
-  poppy sim -nospecify --seed "$seed" --top fourstate_tb "${models[@]}" $rtl tests/fourstate/*.sv \
+  poppy sim -nospecify --threads "$threads" --build-threads "$threads" --seed "$seed" --top fourstate_tb "${models[@]}" $rtl tests/fourstate/*.sv \
     "${plusargs[@]}" ${FOURSTATE_ARGS:-} > "$work/$run.log" 2>&1 || result=$?
   grep -i -E "^(PHASE|FOURSTATE|error|fatal)" "$work/$run.log" | head -40
   echo "FOURSTATE run $run exit $result, $(( $(date +%s) - start )) s, log $work/$run.log"

@@ -7,6 +7,7 @@ cd "$root"
 
 kit=$PDK_ROOT/ihp-sg13g2/libs.ref
 work=${SCANFLUSH_WORK:-build/scanflush/$level}
+threads=${SIM_THREADS:-2}
 mkdir -p "$work"
 
 # The last database of a level: the finished layout, else the placement
@@ -76,7 +77,7 @@ models+=(-v "$kit/sg13g2_stdcell/verilog/sg13g2_stdcell.v" "$kit/sg13g2_stdcell/
 
 start=$(date +%s)
 result=0
-poppy sim -nospecify --top scan_flush_tb "${models[@]}" "${netlists[@]}" "$work/scan_flush_tb.sv" \
+poppy sim -nospecify --threads "$threads" --build-threads "$threads" --top scan_flush_tb "${models[@]}" "${netlists[@]}" "$work/scan_flush_tb.sv" \
   > "$work/shift.log" 2>&1 || result=$?
 grep -E "^SCANFLUSH|ERROR|FATAL" "$work/shift.log" || tail -5 "$work/shift.log"
 grep -q "^SCANFLUSH PASS" "$work/shift.log" && [ $result -eq 0 ] || status=1
