@@ -124,8 +124,8 @@ reason = "four-phase request of the configuration handshake, into two flops on c
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_config.acknowledge", "u_config.holds_configuration"]
-reason = "acknowledge and configuration status of the core, into two flops each on ring_clk"
+from = ["u_config.acknowledge", "u_config.wants_configuration", "u_config.holds_configuration"]
+reason = "acknowledge, configuration request and status of the core, into two flops each on ring_clk"
 
 [[crossing]]
 scheme = "qualified"
