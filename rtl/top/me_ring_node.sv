@@ -37,7 +37,8 @@ module me_ring_node (
   logic [7:0] bias_dp;
   logic       commit_pending;
 
-  logic       expect_data;
+  logic       second_byte;
+  logic       header_seen;
   logic       header_write;
   logic [6:0] header_address;
 
@@ -56,7 +57,17 @@ module me_ring_node (
     .q     ({acknowledge_low, wants_configuration, holds_configuration})
   );
 
+  // PACKET FRAMING
+  // Framing follows ring_in_valid through a ring reset, so the data byte of
+  // a packet whose header was dropped in reset is dropped too, instead of
+  // being taken for a header. It has no reset and settles in the first
+  // cycle without a valid byte.
+  always_ff @(posedge ring_clk) begin
+    second_byte <= ring_in_valid & ~second_byte;
+  end
+
   // PACKET DECODE
+  logic header_cycle;
   logic data_cycle;
   logic owned;
   logic read_hit;
@@ -66,7 +77,8 @@ module me_ring_node (
 
   assign busy = (state != IDLE) | commit_pending;
 
-  assign data_cycle = ring_in_valid & expect_data;
+  assign header_cycle = ring_in_valid & ~second_byte;
+  assign data_cycle = ring_in_valid & second_byte & header_seen;
   assign owned = (header_address[6:4] == 3'b010);
   assign write_hit = data_cycle & owned & header_write;
   assign read_hit = data_cycle & owned & ~header_write;
@@ -85,18 +97,18 @@ module me_ring_node (
 
   always_ff @(posedge ring_clk or negedge ring_rst_n) begin
     if (!ring_rst_n) begin
-      expect_data <= 1'b0;
+      header_seen <= 1'b0;
       header_write <= 1'b0;
       header_address <= 7'd0;
       ring_out_valid <= 1'b0;
       ring_out <= 8'd0;
     end else begin
-      expect_data <= ring_in_valid & ~expect_data;
-      if (ring_in_valid & ~expect_data) begin
+      header_seen <= header_cycle;
+      if (header_cycle) begin
         header_write <= ring_in[7];
         header_address <= ring_in[6:0];
       end
-      ring_out_valid <= ring_in_valid;
+      ring_out_valid <= header_cycle | data_cycle;
       ring_out <= read_hit ? read_value : ring_in;
     end
   end
