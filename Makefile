@@ -33,6 +33,7 @@ BLOCKS_ganges_me = me_search
 
 include tools/flow.mk
 -include mk/checks.mk
+-include mk/backend.mk
 
 .PHONY: all place views FORCE $(foreach level,$(LEVELS),synth-$(level) floorplan-$(level) place-$(level))
 
