@@ -50,7 +50,19 @@ case $level in
     ;;
 esac
 rtl=${RTL:-$rtl_default}
+for box in $boxes; do
+  case " $rtl " in
+    *"/$box.sv "*) ;;
+    *) rtl="$rtl $(ls rtl/*/$box.sv)" ;;
+  esac
+done
 stages=${STAGES:-build/$level/stages}
+
+# A layout older than its RTL fails for that reason alone
+newer=$(for file in $rtl; do [ "$file" -nt "$netlist" ] && echo "$file"; done || true)
+if [ -n "$newer" ]; then
+  echo "eqcheck: RTL newer than $netlist:" $newer
+fi
 
 # WORK FOLDER
 # eqcheck refuses a path through a symbolic link (build is one) and inputs in
