@@ -188,9 +188,16 @@ module fourstate_tb;
   // SEQUENCE STEPS
   int phase_highs [6];
 
-  task automatic phase_report(input string name);
+  int   quiet_phases = 0;
+
+  // A traffic phase that gives no result leaves the result data unchecked
+  task automatic phase_report(input string name, input logic traffic_phase);
     string line;
     line = $sformatf("PHASE %s at cycle %0d", name, cycle);
+    if (traffic_phase && highs[4] == phase_highs[4]) begin
+      $error("no result in phase %s", name);
+      quiet_phases++;
+    end
     for (int index = 0; index < 6; index++) begin
       line = {line, $sformatf("  %s %0d", names[index], highs[index] - phase_highs[index])};
       phase_highs[index] = highs[index];
@@ -252,7 +259,7 @@ module fourstate_tb;
     wait_cycles(2);
     assert_reset(1'b1, 1'b1, 12);
     wait_cycles(200);
-    phase_report("idle");
+    phase_report("idle", 1'b0);
 
     // Traffic on a one-row field of two macroblocks
     traffic = 1'b1;
@@ -260,7 +267,7 @@ module fourstate_tb;
     wait_cycles(50);
     start_field();
     wait_cycles(field_cycles);
-    phase_report("traffic");
+    phase_report("traffic", 1'b1);
 
     // Core reset alone during a search
     start_field();
@@ -269,7 +276,7 @@ module fourstate_tb;
     wait_cycles(100);
     start_field();
     wait_cycles(field_cycles);
-    phase_report("core reset");
+    phase_report("core reset", 1'b1);
 
     // Ring reset alone during a search and a ring read
     start_field();
@@ -280,7 +287,7 @@ module fourstate_tb;
     join
     configure();
     wait_cycles(field_cycles);
-    phase_report("ring reset");
+    phase_report("ring reset", 1'b1);
 
     // Both resets during a search
     start_field();
@@ -291,14 +298,14 @@ module fourstate_tb;
     wait_cycles(50);
     start_field();
     wait_cycles(field_cycles);
-    phase_report("both resets");
+    phase_report("both resets", 1'b1);
 
     finish_run();
   end
 
   task automatic finish_run();
     int failures;
-    failures = 0;
+    failures = quiet_phases;
     for (int index = 0; index < 6; index++) begin
       $display("FOURSTATE %s unknown in %0d cycles, high in %0d", names[index], unknowns[index], highs[index]);
       failures += unknowns[index];
