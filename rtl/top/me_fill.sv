@@ -58,10 +58,11 @@ module me_fill (
   end
 
   // EPOCH
-  // Only the power-up reset clears the epoch, so a core reset alone keeps it.
-  // It advances exactly once per core reset, in the first cycle after the
-  // release, which is why the synchronized core reset is also read as data.
+  // Only the power-up reset clears the epoch, so a core reset alone keeps
+  // it. It advances exactly once per core reset, when running rises after
+  // the release, seen from the epoch's own reset domain.
   logic running;
+  logic running_seen;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -73,9 +74,13 @@ module me_fill (
 
   always_ff @(posedge clk or negedge epoch_rst_n) begin
     if (!epoch_rst_n) begin
+      running_seen <= 1'b0;
       epoch <= 3'd0;
-    end else if (rst_n & !running) begin
-      epoch <= epoch + 3'd1;
+    end else begin
+      running_seen <= running;
+      if (running & ~running_seen) begin
+        epoch <= epoch + 3'd1;
+      end
     end
   end
 
