@@ -32,6 +32,7 @@ BLOCK_RTL_ganges_me = $(if $(BLOCK_LIBS_ganges_me),,rtl/search/me_search.sv)
 BLOCKS_ganges_me = me_search
 
 include tools/flow.mk
+include tools/checks.mk
 -include mk/checks.mk
 -include mk/backend.mk
 
