@@ -1,0 +1,78 @@
+#!/bin/bash
+# Builds the testbench once with Verilator and runs every entry of the bench.
+set -u
+cd "$(dirname "$0")/.."
+
+BUILD=${BUILD:-build/tb}
+THREADS=${THREADS:-4}
+SRAM=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+CELLS=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
+mkdir -p $BUILD
+
+# RTL from design.json once it exists
+if [ -n "${RTL:-}" ]; then
+  read -r -a rtl <<< "$RTL"
+elif [ -f design.json ]; then
+  mapfile -t rtl < <(python3 -c 'import json; [print(f) for f in json.load(open("design.json"))["files"]]')
+else
+  rtl=(rtl/me_pkg.sv rtl/common/*.sv rtl/search/*.sv rtl/top/*.sv)
+fi
+
+# Kit models: the SRAMs in use and the cells, of which only the clock gate is used
+models=(
+  $SRAM/RM_IHPSG13_1P_core_behavioral_bm_bist.v
+  $SRAM/RM_IHPSG13_1P_256x64_c2_bm_bist.v
+  $SRAM/RM_IHPSG13_1P_64x64_c2_bm_bist.v
+  $CELLS/sg13g2_stdcell.v
+  $CELLS/sg13g2_udp.v
+)
+[ -n "${NO_MODELS:-}" ] && models=()
+
+bench=(tb/ganges_me_tb.sv tb/tb_first_encoder.sv tb/tb_frame_store.sv tb/tb_memory_controller.sv
+       tb/tb_current_source.sv tb/tb_result_checker.sv tb/tb_ring_master.sv)
+
+runs=(
+  "+test=workload"
+  "+test=singles"
+  "+test=edges"
+  "+test=odd"
+  "+test=bias"
+  "+test=ties"
+  "+test=frames"
+  "+test=backpressure"
+  "+test=core_reset"
+  "+test=ring_reset"
+  "+test=core_config"
+)
+if [ -n "${RUNS:-}" ]; then
+  IFS=";" read -r -a runs <<< "$RUNS"
+fi
+
+echo "building"
+if ! verilator --binary --timing -j $THREADS --threads 1 -O2 -Wno-fatal -Wno-lint -Wno-style ${VERILATOR_EXTRA:-} \
+     -DFUNCTIONAL --top-module ganges_me_tb --Mdir $BUILD/obj -o ganges_me_tb \
+     "${rtl[@]}" "${models[@]}" "${bench[@]}" > $BUILD/build.log 2>&1; then
+  tail -30 $BUILD/build.log
+  echo "0 passed, ${#runs[@]} failed"
+  exit 1
+fi
+
+passed=0
+failed=0
+for run in "${runs[@]}"; do
+  name=$(echo "${run#+}" | tr ' ' ',')
+  log=$BUILD/${name//[+=]/_}.log
+  start=$(date +%s.%N)
+  # shellcheck disable=SC2086
+  timeout 300 $BUILD/obj/ganges_me_tb $run +period_ns=6.25 > "$log" 2>&1
+  seconds=$(echo "$(date +%s.%N) - $start" | bc)
+  last=$(grep -v "^- " "$log" | tail -1)
+  printf '%-28s %6.1f s  %s\n' "$run" "$seconds" "$last"
+  if [ "$last" = "BENCH PASS" ] && ! grep -q -e "BENCH FAIL" -e "%Error" "$log"; then
+    passed=$((passed + 1))
+  else
+    failed=$((failed + 1))
+  fi
+done
+echo "$passed passed, $failed failed"
+[ $failed -eq 0 ]

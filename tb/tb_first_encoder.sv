@@ -1,0 +1,149 @@
+`timescale 1ns/1ps
+
+module tb_first_encoder (
+  input  logic         clk,
+  input  logic         rst_n,
+  input  int           width,
+  input  int           height,
+  input  int           schedule [8],
+  input  int           field_count,
+  input  int           restart_mask,
+  input  int           gap_cycles,
+  input  int           resume_field,
+  input  int           release_field,
+  input  logic         start,
+  input  logic         count_hold,
+  input  int           result_position,
+  input  int           seed,
+  output logic [143:0] thru_in,
+  output logic         ffrow_valid,
+  input  logic         ffrow_ready,
+  output logic [7:0]   ffrow_count,
+  output int           failures
+);
+
+  // FIELD A PICTURES
+  logic [7:0] first [0:(1 << 20) - 1];
+  string case_name;
+
+  initial begin
+    failures = 0;
+    thru_in = '0;
+    ffrow_valid = 1'b0;
+    ffrow_count = 8'd0;
+    case_name = "";
+    wait (ganges_me_tb.macroblocks > 0);
+    case_name = ganges_me_tb.case_name;
+    $readmemh({"tests/cases/", case_name, "/first.hex"}, first);
+  end
+
+  // RANDOM
+  logic [31:0] state = 32'h1234_5678;
+  logic seeded = 1'b0;
+
+  function automatic logic [31:0] next_random();
+    state = state ^ (state << 13);
+    state = state ^ (state >> 17);
+    state = state ^ (state << 5);
+    return state;
+  endfunction
+
+  // WRITE PROGRESS
+  int field = 0;                   // field being written, in schedule order
+  int beat = 0;                    // beat within the field, raster order
+  logic writing = 1'b0;
+  longint gap_start = -1;
+  longint now = 0;
+
+  int count_field [$];
+  int count_value [$];
+  int macroblocks;
+  int field_beats;
+
+  function automatic logic may_start(int k);
+    if (!start || k >= field_count || k > release_field) return 1'b0;
+    if (k == 0) return 1'b1;
+    if (restart_mask[k - 1]) begin
+      return result_position >= (k - 1) * macroblocks + (((height - 1) * width - 2) > 0 ? (height - 1) * width - 2 : 0);
+    end
+    return result_position >= k * macroblocks;
+  endfunction
+
+  // Rows are written up to four macroblock rows ahead of the next result
+  function automatic logic may_write(int k, int line);
+    return result_position + 4 * width >= k * macroblocks + (line / 16) * width;
+  endfunction
+
+  function automatic logic [127:0] beat_pixels(int k, int index);
+    logic [127:0] pixels;
+    int line;
+    int strip;
+    int base;
+    line = index / width;
+    strip = index % width;
+    base = schedule[k] * field_beats * 16 + line * 16 * width + strip * 16;
+    for (int j = 0; j < 16; j++) pixels[8 * j +: 8] = first[base + j];
+    return pixels;
+  endfunction
+
+  always @(posedge clk) begin
+    logic [143:0] word;
+    if (!seeded) begin
+      state = 32'h9e37_79b9 ^ 32'(seed) * 32'd7919;
+      seeded = 1'b1;
+    end
+    now++;
+    macroblocks = width * height;
+    field_beats = 16 * height * width;
+
+    // PASS-THROUGH BUS
+    // Idle cycles carry random bits, so that every bit of the bus is checked
+    word = {next_random(), next_random(), next_random(), next_random(), next_random()};
+    word[143] = 1'b0;
+    if (!writing && field < field_count && may_start(field)) begin
+      if (field > 0 && !restart_mask[field - 1] && gap_start < 0) gap_start = now;
+      if (field == 0 || restart_mask[field - 1] || now - gap_start >= 64'(gap_cycles)) begin
+        writing = 1'b1;
+        beat = 0;
+        $display("NOTE cycle %0d: first-field encoder starts field %0d (frame %0d)", now, field, schedule[field]);
+      end
+    end
+    if (writing && may_write(field, beat / width) && next_random() % 4 != 0) begin
+      word = {1'b1, beat == 0, 14'd0, beat_pixels(field, beat)};
+      if (beat % width == width - 1 && (beat / width) % 16 == 15 && field >= resume_field) begin
+        count_field.push_back(field);
+        count_value.push_back((beat / width) / 16 + 1);
+      end
+      beat++;
+      if (beat == field_beats) begin
+        writing = 1'b0;
+        field++;
+        gap_start = -1;
+      end
+    end
+    thru_in <= word;
+
+    // ROW COUNT
+    if (!rst_n) begin
+      while (count_field.size() > 0 && count_field[0] < resume_field) begin
+        void'(count_field.pop_front());
+        void'(count_value.pop_front());
+      end
+      ffrow_valid <= 1'b0;
+    end
+    else begin
+      if (ffrow_valid && ffrow_ready) begin
+        void'(count_field.pop_front());
+        void'(count_value.pop_front());
+      end
+      if (count_field.size() > 0 && (ffrow_valid && !ffrow_ready || !count_hold)) begin
+        ffrow_valid <= 1'b1;
+        ffrow_count <= 8'(count_value[0]);
+      end
+      else begin
+        ffrow_valid <= 1'b0;
+      end
+    end
+  end
+
+endmodule
