@@ -51,10 +51,14 @@ module me_current (
 
   assign accept = cur_valid & cur_ready;
 
+  // A free entry follows the pins whether or not a beat is accepted, so
+  // cur_valid drives only the control registers and not the wide enables.
   always_ff @(posedge clk) begin
-    if (accept) begin
-      entry_data[write_pointer] <= cur_data;
-      entry_configuration[write_pointer] <= configuration;
+    for (int e = 0; e < 2; e++) begin
+      if ((write_pointer == e[0]) & ~entry_full[e]) begin
+        entry_data[e] <= cur_data;
+        entry_configuration[e] <= configuration;
+      end
     end
   end
 

@@ -96,6 +96,7 @@ module me_mode (
   logic [6:0]  other_y;
 
   logic [16:0] field_cost;
+  logic [16:0] split_sum;
   logic [16:0] split_cost;
   logic [16:0] dual_total;
   logic [63:0] word;
@@ -166,11 +167,11 @@ module me_mode (
     end
     if (state == SUM) begin
       field_cost <= {1'b0, lane_cost[0]};
-      split_cost <= {1'b0, lane_cost[1]} + {1'b0, lane_cost[2]};
+      split_sum <= {1'b0, lane_cost[1]} + {1'b0, lane_cost[2]};
       dual_total <= {1'b0, dual_sad} + {9'd0, bias_dp};
     end
     if (state == CHOOSE) begin
-      split_cost <= split_cost + {9'd0, bias_16x8};
+      split_cost <= split_sum + {9'd0, bias_16x8};
     end
   end
 

@@ -70,7 +70,6 @@ module me_sequencer (
 
   typedef enum logic [2:0] {
     WAIT,
-    NEED,
     CHECK,
     SEARCH,
     GAP,
@@ -131,16 +130,16 @@ module me_sequencer (
   logic [5:0] candidate_y;
   logic [6:0] registered_x;
   logic [5:0] registered_y;
-  logic       room;
+  logic [6:0] right_strip;
   logic [7:0] strips_needed;
+  logic       strips_ready;
+  logic       room;
   logic [7:0] margin_a;
   logic [7:0] margin_b;
   logic [7:0] outstanding;
   logic [6:0] next_width;
-  logic [6:0] right_strip;
   logic [6:0] chosen_x;
   logic [5:0] chosen_y;
-  logic [6:0] chosen_right;
 
   assign next_width = next_configuration[6:0];
   assign margin_a = landed_a - strips_needed;
@@ -160,18 +159,20 @@ module me_sequencer (
     end
   end
 
-  // The candidate is registered before the right-strip clamp. Its inputs
+  // The candidate, its right strip, the strips it needs and the start
+  // conditions are a chain of registers that runs every cycle. Its inputs
   // change only when a macroblock starts, and a slot's field start is
-  // written with its first row, so it has settled long before WAIT sees
-  // the slot's last row written. The room for a result may lag by a cycle,
-  // which only delays a start.
+  // written with its first row, so the chain has settled long before WAIT
+  // sees the slot's last row written. Landed strips and the room for a
+  // result only grow meanwhile, so a check that lags only delays a start.
   always_ff @(posedge clk) begin
     registered_x <= candidate_x;
     registered_y <= candidate_y;
+    right_strip <= (registered_x + 7'd2 > next_width - 7'd1) ? next_width - 7'd1 : registered_x + 7'd2;
+    strips_needed <= started_count - {1'b0, registered_x} + {1'b0, right_strip} + 8'd1;
+    strips_ready <= !margin_a[7] & !margin_b[7];
     room <= (outstanding < 8'd3);
   end
-
-  assign right_strip = (registered_x + 7'd2 > next_width - 7'd1) ? next_width - 7'd1 : registered_x + 7'd2;
 
   // PHASES
   always_ff @(posedge clk or negedge rst_n) begin
@@ -186,10 +187,8 @@ module me_sequencer (
       mb_y <= 6'd0;
       mb_configuration <= 30'd0;
       tok_off <= 3'd0;
-      strips_needed <= 8'd0;
       chosen_x <= 7'd0;
       chosen_y <= 6'd0;
-      chosen_right <= 7'd0;
       search_first <= 1'b0;
       group <= 1'b0;
       vpos <= 6'd0;
@@ -210,16 +209,11 @@ module me_sequencer (
           if (written_count != started_count) begin
             chosen_x <= registered_x;
             chosen_y <= registered_y;
-            chosen_right <= right_strip;
-            phase <= NEED;
+            phase <= CHECK;
           end
         end
-        NEED: begin
-          strips_needed <= started_count - {1'b0, chosen_x} + {1'b0, chosen_right} + 8'd1;
-          phase <= CHECK;
-        end
         CHECK: begin
-          if (!margin_a[7] & !margin_b[7] & room) begin
+          if (strips_ready & room) begin
             mb_start <= 1'b1;
             mb_index <= started_count;
             started_count <= started_count + 8'd1;
