@@ -361,10 +361,11 @@ module me_dual_prime (
   // SRAM CONTROL
   // Region A rows are three words at 3k; block B rows, already
   // interpolated, two words at 2k; current rows two words at 32 + 2k.
-  logic [3:0] evaluate_row;
-  logic       snoop_write;
-  logic       snoop_high;
-  logic [3:0] snoop_row;
+  logic [3:0]  evaluate_row;
+  logic        snoop_take;
+  logic        snoop_write;
+  logic [3:0]  snoop_row;
+  logic [63:0] snoop_upper;
 
   assign evaluate_row = 4'(load_row - 5'd2);
 
@@ -394,21 +395,27 @@ module me_dual_prime (
       a_address = 6'(load_row * 3 + {1'b0, step});
       b_enable = (load_row >= 5'd2) & (step < 4'd4);
       b_address = step[1] ? {1'b1, evaluate_row, step[0]} : {1'b0, evaluate_row, step[0]};
+    end else if (snoop_take) begin
+      b_enable = 1'b1;
+      b_write = 1'b1;
+      b_address = {1'b1, row_index, 1'b0};
+      b_write_data = row_data[63:0];
     end else if (snoop_write) begin
       b_enable = 1'b1;
       b_write = 1'b1;
-      b_address = {1'b1, snoop_row, snoop_high};
-      b_write_data = snoop_high ? current_row[127:64] : current_row[63:0];
+      b_address = {1'b1, snoop_row, 1'b1};
+      b_write_data = snoop_upper;
     end
   end
 
   // SNOOP
   // The current rows of the macroblock in search are taken from the
   // broadcast once the previous macroblock is decided, so the buffer gives
-  // the dual-prime no cycles of its own.
+  // the dual-prime no cycles of its own. The lower half of a row is
+  // written as it is taken and the upper half in the next cycle, so the
+  // block B read data has a register of its own.
   logic [15:0] snoop_mask;
   logic        snoop_active;
-  logic        snoop_take;
 
   assign snoop_done = (snoop_mask == 16'hffff);
   assign snoop_active = (decided_count == mb_index) & ~snoop_done & (state == IDLE);
@@ -418,7 +425,6 @@ module me_dual_prime (
     if (!rst_n) begin
       snoop_mask <= 16'd0;
       snoop_write <= 1'b0;
-      snoop_high <= 1'b0;
       snoop_row <= 4'd0;
     end else begin
       if (mb_start) begin
@@ -426,10 +432,7 @@ module me_dual_prime (
       end
       if (snoop_take) begin
         snoop_write <= 1'b1;
-        snoop_high <= 1'b0;
         snoop_row <= row_index;
-      end else if (snoop_write & ~snoop_high) begin
-        snoop_high <= 1'b1;
       end else if (snoop_write) begin
         snoop_write <= 1'b0;
         snoop_mask[snoop_row] <= 1'b1;
@@ -445,7 +448,7 @@ module me_dual_prime (
     end
 
     if (snoop_take) begin
-      current_row <= row_data;
+      snoop_upper <= row_data[127:64];
     end
 
     if ((state == STAGE) & pred_valid) begin
