@@ -317,6 +317,11 @@ after next arrives before we have started the next field.
 ``ffrow_ready`` is high whenever the core is out of reset and holds a
 configuration.
 
+A core reset clears the gate. The encoder must therefore present its
+latest count again once ``ffrow_ready`` rises after a core reset, even when
+it has no new row to report, or the field in progress could never be
+fetched again.
+
 Pass-through
 ------------
 
@@ -680,4 +685,6 @@ The first-field encoder must:
   macroblock rows per field,
 - present the count of a row no earlier than the row's last write,
 - count 1 to H once per field, and stay at most one field ahead of our
-  search.
+  search,
+- present its latest count again when ``ffrow_ready`` rises after our core
+  reset.
