@@ -108,6 +108,23 @@ foreach box $halo_boxes {
 # edges; the channel's rows stand 2 um off the pin edges and stay.
 cut_rows -halo_width_x $halo -halo_width_y 1.0
 
+# ROUTING ROOM
+# Every wire between a channel and the band climbs over the banks on
+# TopMetal1 or up the side strips. The strips and the channels, but for the
+# read flops' rows, are kept free of the band's logic by soft blockages.
+set stack_top [expr {$upper1 + $bank_height + $halo}]
+foreach box [list \
+    [list $margin_x $margin_y [expr {$bank_x - $halo}] $stack_top] \
+    [list [expr {$bank_x + $bank_width + $halo}] $margin_y [expr {$die_width - $margin_x}] $stack_top] \
+    [list $bank_x [expr {ceil(($lower0 + $bank_height + $clear) / $row) * $row + 2 * $row}] \
+        [expr {$bank_x + $bank_width}] [expr {$upper0 - $clear - 2 * $row}]] \
+    [list $bank_x [expr {$lower1_top + 2 * $row}] [expr {$bank_x + $bank_width}] [expr {$upper1 - $clear - 2 * $row}]]] {
+    lassign $box x1 y1 x2 y2
+    set blockage [odb::dbBlockage_create [ord::get_db_block] [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}] \
+        [expr {round($x2 * $dbu)}] [expr {round($y2 * $dbu)}]]
+    $blockage setSoft
+}
+
 # PINS
 # North edge, west to east in the order of the top's stripe: tokens,
 # current row, fill, results and readout, with the clock, reset and straps
