@@ -60,8 +60,8 @@ fi
 passed=0
 failed=0
 for run in "${runs[@]}"; do
-  name=$(echo "${run#+}" | tr ' ' ',')
-  log=$BUILD/${name//[+=]/_}.log
+  name=$(echo "$run" | sed 's/^+//; s/ +/,/g; s/[^A-Za-z0-9,_-]/_/g')
+  log=$BUILD/$name.log
   start=$(date +%s.%N)
   # shellcheck disable=SC2086
   timeout 300 $BUILD/obj/ganges_me_tb $run +period_ns=6.25 > "$log" 2>&1

@@ -26,6 +26,7 @@ module ganges_me_tb;
   always @(posedge ring_clk) ring_cycle <= ring_cycle + 1;
 
   // CASE DATA
+  string case_folder = "tests/cases";
   string case_name = "workload";
   string test_name = "workload";
   logic [31:0] params [0:15];
@@ -57,8 +58,15 @@ module ganges_me_tb;
   int seed = 1;
 
   // DUT PORTS
-  logic rst_n = 1'b0;
-  logic ring_rst_n = 1'b0;
+  logic rst_n = 1'b1;
+  logic ring_rst_n = 1'b1;
+
+  // Both resets fall after time 0, so that an asynchronous clear sees an edge
+  initial begin
+    #1;
+    rst_n = 1'b0;
+    ring_rst_n = 1'b0;
+  end
   logic cur_valid;
   logic cur_ready;
   logic [127:0] cur_data;
@@ -463,7 +471,8 @@ module ganges_me_tb;
 
   task automatic load_case();
     string path;
-    path = {"tests/cases/", case_name, "/params.hex"};
+    void'($value$plusargs("cases=%s", case_folder));
+    path = {case_folder, "/", case_name, "/params.hex"};
     for (int k = 0; k < 16; k++) params[k] = 32'd0;
     $readmemh(path, params);
     width = params[0];

@@ -33,7 +33,7 @@ module tb_current_source (
     cur_sof = 1'b0;
     wait (ganges_me_tb.macroblocks > 0);
     case_name = ganges_me_tb.case_name;
-    $readmemh({"tests/cases/", case_name, "/second.hex"}, second);
+    $readmemh({ganges_me_tb.case_folder, "/", case_name, "/second.hex"}, second);
   end
 
   // RANDOM

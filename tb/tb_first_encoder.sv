@@ -34,7 +34,7 @@ module tb_first_encoder (
     case_name = "";
     wait (ganges_me_tb.macroblocks > 0);
     case_name = ganges_me_tb.case_name;
-    $readmemh({"tests/cases/", case_name, "/first.hex"}, first);
+    $readmemh({ganges_me_tb.case_folder, "/", case_name, "/first.hex"}, first);
   end
 
   // RANDOM

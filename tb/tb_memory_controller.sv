@@ -45,7 +45,7 @@ module tb_memory_controller (
     fill_data = '0;
     wait (ganges_me_tb.macroblocks > 0);
     case_name = ganges_me_tb.case_name;
-    $readmemh({"tests/cases/", case_name, "/second.hex"}, second);
+    $readmemh({ganges_me_tb.case_folder, "/", case_name, "/second.hex"}, second);
   end
 
   // RANDOM

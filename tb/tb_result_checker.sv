@@ -34,7 +34,7 @@ module tb_result_checker (
     res_ready = 1'b0;
     wait (ganges_me_tb.macroblocks > 0);
     case_name = ganges_me_tb.case_name;
-    $readmemh({"tests/cases/", case_name, "/expect.hex"}, expect_words);
+    $readmemh({ganges_me_tb.case_folder, "/", case_name, "/expect.hex"}, expect_words);
     macroblocks = width * height;
     results_expected = field_count * macroblocks;
   end

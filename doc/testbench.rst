@@ -1,0 +1,157 @@
+Top-level testbench
+===================
+
+The testbench in ``tb/`` drives ``ganges_me`` at its ports only, as the
+estimator's neighbours would, and compares every result with the cases that
+the reference model writes to ``tests/cases/``. It was written from the
+specification and the interface document. Its top is ``ganges_me_tb``, with
+one model per file around the design, which stands once as ``dut``.
+
+``scripts/run_bench.sh`` builds it once with Verilator
+(``--binary --timing``, the design's files from ``design.json``, the kit's
+SRAM and cell models) and runs every entry. Each run prints ``BENCH PASS``
+as its last line only when every check held and every expected result
+arrived, and otherwise ``BENCH FAIL`` and an error.
+
+Models
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - model
+     - file
+     - what it does
+   * - first-field encoder
+     - ``tb_first_encoder.sv``
+     - Writes field A of each frame through ``thru_in`` in raster order,
+       with random idle cycles that carry random bits. Presents each row's
+       count in the cycle of the row's last write, the earliest that the
+       interface allows. Runs up to four macroblock rows ahead of the next
+       result, and starts the next frame either while our last row is
+       searched or after a gap.
+   * - frame store
+     - ``tb_frame_store.sv``
+     - Keeps every field that leaves ``thru_out``, with the cycle of each
+       write, and checks in every cycle that ``thru_out`` equals ``thru_in``
+       three cycles earlier, resets included.
+   * - memory controller
+     - ``tb_memory_controller.sv``
+     - Serves requests in order, field A from the frame store and field B
+       from the case, only with credits, after a random latency and with
+       random gaps, so that pairs, bursts and single beats all occur.
+       Answers a marker with one beat that carries its epoch.
+   * - current source
+     - ``tb_current_source.sv``
+     - Sends each field's macroblocks in raster order, ``cur_sof`` on the
+       first beat, with random gaps.
+   * - result checker
+     - ``tb_result_checker.sv``
+     - Compares each result with the case, in order, and decodes both words
+       on a mismatch. Drives ``res_ready`` and measures the throughput.
+   * - ring master
+     - ``tb_ring_master.sv``
+     - Writes the configuration, commits it and polls ``STATUS`` on
+       ``ring_clk``, which runs at 25 ns off the core clock's grid. Checks
+       that every byte leaves one cycle after it entered, changed only in
+       the data byte of a read of our registers.
+
+The memory controller tells which field a request belongs to from the
+request itself. Its window line and field line give the macroblock row
+(``16 row = field line + 16 - window line``), and a (row, strip) pair lower
+than the last one of the same reference field starts the next field.
+
+Checks
+------
+
+These hold in every run:
+
+- every result equals the case's word, and the expected number arrives,
+- ``thru_out`` equals ``thru_in`` three cycles earlier in every cycle,
+- every field A line that a request names left ``thru_out`` on an earlier
+  edge than the request, which catches a count acted on too soon and a
+  stale count taken for the next field,
+- a request names no pixel outside the field, fits the 49-line window and
+  names the macroblock row of its window, and its zero bits are zero,
+- the first request after each core reset is a marker, and each marker's
+  epoch is the one before plus one,
+- the controller never holds more than eight credits, and at the end it
+  holds all eight with no beat queued, so every beat, stale ones included,
+  returned its credit,
+- ``req_*`` and ``res_*`` hold valid and data until the transfer,
+- ``cur_ready``, ``ffrow_ready``, ``req_valid``, ``res_valid`` and
+  ``fill_credit`` are low from the first edge of a core reset to the first
+  edge after its release, and ``ring_out_valid`` likewise for a ring reset,
+- the configuration registers read back what was written, ``COMMIT`` and
+  0x27 to 0x2f read 0, and packets for other addresses pass unchanged,
+- a watchdog ends the run with a failure after 3000 cycles per expected
+  macroblock and 60,000 more.
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - case
+     - what it adds
+   * - ``workload``
+     - workload, two frames
+     - Sustained traffic with pairs and single beats mixed. Prints
+       ``FIGURE mb_cycles``.
+   * - ``singles``
+     - workload
+     - Every fill beat alone, so the sequencer needs a pause for each.
+       Prints ``FIGURE mb_cycles`` and fails above 1280.
+   * - ``edges``, ``odd``, ``bias``, ``ties``
+     - the case of that name
+     - Masking at the picture edges, an odd width, the mode biases and
+       equal costs.
+   * - ``frames``
+     - frames, three frames
+     - The encoder restarts its count at frame 1 while our last row of
+       frame 0 is searched. Before frame 2 it waits 3000 cycles after our
+       last result of frame 1, with its count left at H, while frame 2's
+       macroblocks are already offered.
+   * - ``backpressure``
+     - workload, frame 0
+     - ``res_ready`` low at random with stalls of up to 3500 cycles, and
+       gaps of up to 2200 cycles in the current input.
+   * - ``core_reset``
+     - reset
+     - A core reset while a fill is in flight after the first result, with
+       five accepted beats kept to arrive after it, and a second reset once
+       the marker is accepted and before its beat is sent, keeping every
+       queued beat. A ``cur_sof`` beat is offered through the reset and a
+       ``STATUS`` read is sent in the first ring cycle after it. Frame 1
+       must then match.
+   * - ``ring_reset``
+     - reset, frames 0, 1 and 1 again
+     - A ring reset while a ``COMMIT`` of the same configuration is busy.
+       A read in the first ring cycle after it may be lost as a whole or
+       return the reset value. The registers then read their reset values,
+       ``STATUS`` bit 0 reads 0, and frame 1 starts on the configuration
+       that the core holds. A new transfer follows and must complete.
+   * - ``core_config``
+     - bias, frame 0 twice
+     - After frame 0 with biases and ``second_bottom`` 0, a core reset
+       alone. The core must fetch the configuration again on its own, and
+       the repeated frame must match it.
+
+Throughput
+----------
+
+``FIGURE mb_cycles`` is the mean spacing of results within a field, taken
+from the field's second result to the one before its last and summed over
+the fields of the run. The first result carries the pipeline's fill and the
+last its drain, so they are left out. ``res_ready`` stays high and the
+current input has only short gaps in both runs that print it.
+
+Limits
+------
+
+The bench sees only the ports, so the fill path's five-edge rule and the
+readout token spacing are checked by assertions in the RTL, not here. The
+throughput figure rests on the memory controller's latency of 4 to 27
+cycles with an occasional 60 to 160, and on the encoder running ahead.
