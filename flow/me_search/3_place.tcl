@@ -16,6 +16,7 @@ repair_tie_fanout -separation 1
 # Only to find where the flops land, so that the chains follow them.
 global_placement -density $density
 stitch_scan_chains 4
+global_connect
 
 # TIMED PLACEMENT
 global_placement -timing_driven -incremental -density $density
@@ -29,6 +30,7 @@ improve_placement
 check_placement -report_file_name $build/reports/3_place.check.txt
 
 # SAVE
+global_connect
 estimate_parasitics -placement
 write_db $build/3_place.odb
 write_def $build/3_place.def
