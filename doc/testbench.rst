@@ -137,7 +137,9 @@ Runs
      - bias, frame 0 twice
      - After frame 0 with biases and ``second_bottom`` 0, a core reset
        alone. The core must fetch the configuration again on its own, and
-       the repeated frame must match it.
+       the repeated frame must match it. Seven beats without ``cur_sof``
+       are offered after each core reset, power-up included, and must be
+       dropped.
 
 Throughput
 ----------

@@ -54,6 +54,7 @@ module ganges_me_tb;
   int stale_keep = 4;
   int result_stall = 0;
   int current_gaps = 1;
+  int current_stray = 0;
   int throughput_limit = 0;
   int seed = 1;
 
@@ -202,23 +203,24 @@ module ganges_me_tb;
   );
 
   tb_current_source u_current (
-    .clk            (clk),
-    .rst_n          (rst_n),
-    .width          (width),
-    .height         (height),
-    .schedule       (schedule),
-    .field_count    (field_count),
-    .resume_field   (resume_field),
-    .release_field  (current_release),
-    .start          (current_start),
-    .gaps           (current_gaps),
-    .seed           (seed),
-    .cur_valid      (cur_valid),
-    .cur_ready      (cur_ready),
-    .cur_data       (cur_data),
-    .cur_sof        (cur_sof),
-    .fields_started (fields_started),
-    .failures       (current_failures)
+    .clk               (clk),
+    .rst_n             (rst_n),
+    .width             (width),
+    .height            (height),
+    .schedule          (schedule),
+    .field_count       (field_count),
+    .resume_field      (resume_field),
+    .release_field     (current_release),
+    .start             (current_start),
+    .gaps              (current_gaps),
+    .stray_after_reset (current_stray),
+    .seed              (seed),
+    .cur_valid         (cur_valid),
+    .cur_ready         (cur_ready),
+    .cur_data          (cur_data),
+    .cur_sof           (cur_sof),
+    .fields_started    (fields_started),
+    .failures          (current_failures)
   );
 
   tb_result_checker u_results (
@@ -513,6 +515,7 @@ module ganges_me_tb;
         schedule[2] = 1;
       end
       "core_config": begin
+        current_stray = 7;
         encoder_release = 0;
         field_count = 2;
         schedule[1] = 0;

@@ -11,6 +11,7 @@ module tb_current_source (
   input  int           release_field,
   input  logic         start,
   input  int           gaps,
+  input  int           stray_after_reset,
   input  int           seed,
   output logic         cur_valid,
   input  logic         cur_ready,
@@ -51,6 +52,7 @@ module tb_current_source (
   int field = 0;
   int beat = 0;                    // 16 beats per macroblock, raster order of macroblocks
   int pause = 0;
+  int stray = 0;                   // beats without cur_sof to offer before the resume field
   logic in_reset = 1'b0;
 
   function automatic logic [127:0] row_pixels(int k, int index);
@@ -88,12 +90,17 @@ module tb_current_source (
         field = resume_field;
         beat = 0;
         pause = 0;
+        stray = stray_after_reset;
       end
       in_reset = 1'b1;
     end
     else begin
       in_reset = 1'b0;
-      if (cur_valid && cur_ready) begin
+      if (cur_valid && cur_ready && stray > 0) begin
+        stray--;
+        if (stray == 0) $display("NOTE cycle %0d: %0d beats without cur_sof taken after the reset", ganges_me_tb.cycle, stray_after_reset);
+      end
+      else if (cur_valid && cur_ready) begin
         if (beat == 0) fields_started++;
         beat++;
         if (beat == 16 * width * height) begin
@@ -111,10 +118,15 @@ module tb_current_source (
     end
 
     // The first beat is offered in reset already, so that it meets the first
-    // cycle after the reset ends
+    // cycle after the reset ends. Beats without cur_sof offered after a reset
+    // must be taken and dropped.
     offer = start && field < field_count && field <= release_field && pause == 0;
     cur_valid <= offer;
-    if (offer) begin
+    if (offer && stray > 0) begin
+      cur_data <= {next_random(), next_random(), next_random(), next_random()};
+      cur_sof <= 1'b0;
+    end
+    else if (offer) begin
       cur_data <= row_pixels(field, beat);
       cur_sof <= beat == 0;
     end
