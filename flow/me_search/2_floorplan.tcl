@@ -300,6 +300,15 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name core -voltage_domains CORE -pins TopMetal1
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
 add_pdn_stripe -grid core -layer TopMetal1 -width 2.2 -pitch 50.4 -offset 12.6 -extend_to_boundary
+
+# The straps alternate, so each edge lies half a pitch from the nearest
+# strap of one net; one more strap of that net at each edge keeps its rails
+# from being fed from one side alone.
+set edge_offset 3.0
+add_pdn_stripe -grid core -layer TopMetal1 -width 2.2 -pitch $core_width -offset $edge_offset \
+    -nets VDD -number_of_straps 1 -extend_to_boundary
+add_pdn_stripe -grid core -layer TopMetal1 -width 2.2 -pitch $core_width -offset [expr {$core_width - $edge_offset}] \
+    -nets VSS -number_of_straps 1 -extend_to_boundary
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 
 define_pdn_grid -name bank -macro -cells $bank_master -voltage_domains CORE
