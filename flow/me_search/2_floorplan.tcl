@@ -185,13 +185,14 @@ foreach side [list $west $east] center [list $strip_west $strip_east] {
 }
 
 # SCAN FLIP-FLOPS
-# Swapped before the grid, since the flops move to cells of their own.
+# Swapped before the grid, whose global connection then joins the new cells
+# to the supplies.
 swap_scan_flops scan_en
 
 # READ REGISTERS
-# A bank's read data leaves it about 0.5 ns before the edge, so each bit
-# goes straight into a flop under its pin, in the two channel rows next to
-# the bank, and its net gets no buffer.
+# A bank's read data comes 5.4 ns after the clock at the slow corner, so
+# each bit goes straight into a flop under its pin, in the two channel rows
+# next to the bank, and its net gets no buffer.
 proc row_at {y} {
     foreach row [[ord::get_db_block] getRows] {
         set box [$row getBBox]
