@@ -136,7 +136,8 @@ Runs
    * - ``core_config``
      - bias, frame 0 twice
      - After frame 0 with biases and ``second_bottom`` 0, a core reset
-       alone. The core must fetch the configuration again on its own, and
+       alone, just after a ``COMMIT`` of the same configuration, so that it
+       meets the transfer under way. The core must fetch the configuration again on its own, and
        the repeated frame must match it. Seven beats without ``cur_sof``
        are offered after each core reset, power-up included, and must be
        dropped.

@@ -446,6 +446,9 @@ module ganges_me_tb;
   task automatic core_config_run();
     wait (results_seen >= macroblocks);
     wait_cycles(100);
+
+    // The reset meets a transfer of the same configuration under way
+    u_ring.write_register(7'h25, 8'd1);
     resume_field = 1;
     @(negedge clk);
     rst_n = 1'b0;
