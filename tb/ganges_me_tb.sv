@@ -259,6 +259,7 @@ module ganges_me_tb;
   // so no port may offer or accept a transfer from the edge that first sees
   // the reset low to the first edge after the release.
   int reset_failures = 0;
+  int scenario_failures = 0;       // found by the run control itself
   logic core_reset_seen = 1'b0;
   logic ring_reset_seen = 1'b0;
 
@@ -317,7 +318,7 @@ module ganges_me_tb;
       polls++;
     end
     if (status[0] || !status[1]) begin
-      ring_failures++;
+      scenario_failures++;
       $display("ERROR %s: STATUS still 0x%02h after %0d reads", what, status, polls);
     end
     else begin
@@ -338,7 +339,7 @@ module ganges_me_tb;
       tries++;
     end
     if (tries >= 20000) begin
-      memory_failures++;
+      scenario_failures++;
       $display("ERROR cycle %0d: no fill in flight to reset into", cycle);
     end
   endtask
@@ -350,7 +351,7 @@ module ganges_me_tb;
     @(posedge ring_clk);
     u_ring.read_now(7'h26, status, arrived);
     if (!arrived) begin
-      ring_failures++;
+      scenario_failures++;
       $display("ERROR ring: STATUS read in the first ring cycle after the core reset did not return");
     end
     else begin
@@ -383,7 +384,7 @@ module ganges_me_tb;
       waited++;
     end
     if (markers_accepted == markers) begin
-      memory_failures++;
+      scenario_failures++;
       $display("ERROR cycle %0d: no marker request after the core reset", cycle);
     end
     wait_cycles(20);
@@ -406,7 +407,7 @@ module ganges_me_tb;
     u_ring.write_register(7'h25, 8'd1);
     u_ring.read_register(7'h26, status);
     if (!status[0]) begin
-      ring_failures++;
+      scenario_failures++;
       $display("ERROR ring: STATUS 0x%02h right after COMMIT, so the reset does not hit a transfer", status);
     end
     $display("NOTE ring cycle %0d: ring reset with STATUS 0x%02h", ring_cycle, status);
@@ -418,7 +419,7 @@ module ganges_me_tb;
     if (arrived) begin
       $display("NOTE ring: read in the first cycle after the ring reset returned 0x%02h", value);
       if (value[6:0] != 7'd120) begin
-        ring_failures++;
+        scenario_failures++;
         $display("ERROR ring: WIDTH 0x%02h in the first cycle after the ring reset, reset value 120", value);
       end
     end
@@ -432,7 +433,7 @@ module ganges_me_tb;
     u_ring.read_register(7'h26, status);
     $display("NOTE ring: STATUS 0x%02h after the ring reset", status);
     if (status[0]) begin
-      ring_failures++;
+      scenario_failures++;
       $display("ERROR ring: STATUS bit 0 set after the ring reset");
     end
     wait_configured("core's configuration shown after the ring reset");
@@ -576,17 +577,19 @@ module ganges_me_tb;
 
     // Every beat written or discarded returns its credit
     if (queue_depth != 0 || credits != 8) begin
-      memory_failures++;
+      scenario_failures++;
       $display("ERROR end: %0d beats still queued and %0d credits held, expected 0 and 8", queue_depth, credits);
     end
 
     if (test_name == "workload" || test_name == "singles") u_results.report_throughput(throughput_limit);
 
     failures = encoder_failures + store_failures + memory_failures + current_failures
-             + result_failures + ring_failures + reset_failures + u_results.throughput_failures;
-    $display("SUMMARY results %0d of %0d, failures: encoder %0d pass-through %0d memory %0d current %0d results %0d ring %0d reset %0d throughput %0d",
+             + result_failures + ring_failures + reset_failures + scenario_failures
+             + u_results.throughput_failures;
+    $display("SUMMARY results %0d of %0d, failures: encoder %0d pass-through %0d memory %0d current %0d results %0d ring %0d reset %0d run %0d throughput %0d",
              results_seen, results_expected, encoder_failures, store_failures, memory_failures,
-             current_failures, result_failures, ring_failures, reset_failures, u_results.throughput_failures);
+             current_failures, result_failures, ring_failures, reset_failures, scenario_failures,
+             u_results.throughput_failures);
     if (failures == 0 && results_seen == results_expected) begin
       $display("BENCH PASS");
     end
