@@ -1,9 +1,10 @@
 source flow/common.tcl
 source flow/ganges_me/scan.tcl
+source flow/ganges_me/stage.tcl
 
-read_timing slow
-read_stage 2_floorplan
-set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_antennanp}
+read_top_timing slow
+read_top_stage 2_floorplan
+set_dont_use $kept_cells
 
 set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]

@@ -1,0 +1,168 @@
+source flow/common.tcl
+source flow/ganges_me/stage.tcl
+
+read_top_timing {slow fast}
+read_top_stage 3_place
+set_dont_use $kept_cells
+
+set block [ord::get_db_block]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set started [clock seconds]
+
+# SRAM CLOCK PINS
+# The SRAMs are taken off the clock net while the tree is built and hung
+# back on it afterwards, ahead of the registers around them.
+set srams {}
+foreach inst [$block getInsts] {
+    if {[string match RM_IHPSG13_* [[$inst getMaster] getName]]} {
+        lappend srams $inst
+        [$inst findITerm A_CLK] disconnect
+    }
+}
+
+# CLOCK TREE
+# The liberty fanout limit of 8 binds clock nets too. The partitions' own
+# insertion delay comes from their timing views, so the tree reaches their
+# clock pins earlier by that much.
+clock_tree_synthesis -sink_clustering_size 8 -max_skew 0.1
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+set ::clock_tree_built 1
+
+# REPAIR
+# Port budgets follow the tree, so the constraints are read again first.
+# Setup repair may still change the tree a little, so the SRAM clocks are
+# hung on it after that.
+read_top_constraints
+estimate_parasitics -placement
+repair_design -slew_margin 15 -cap_margin 15
+repair_timing -setup -setup_margin 0.05
+set mean [mean_clock_arrival clk slow]
+
+# SRAM CLOCK ADVANCE
+# An SRAM's read data takes most of the cycle, so its clock comes about
+# 0.5 ns before the mean register latency at the slow corner. Each SRAM gets
+# a clock buffer of its own, placed beside the tree net that brings it
+# nearest to that, so that the long wire to the SRAM loads no tree net. Only
+# nets of the core clock that drive fewer than eight pins and no SRAM are
+# taken.
+set advance 0.5
+set reach 2000.0
+set target [expr {$mean - $advance}]
+set buffer_master [[ord::get_db] findMaster sg13g2_buf_8]
+set buffer_delay 0.2
+
+proc clock_pin_arrival {name} {
+    get_property [get_pins $name] arrival_max_rise
+}
+
+proc driver_iterm {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
+        }
+    }
+    return NULL
+}
+
+# Port at the root of a clock net, through the tree's buffers and inverters
+proc clock_root {net} {
+    for {set level 0} {$level < 32} {incr level} {
+        foreach bterm [$net getBTerms] {
+            return [$bterm getName]
+        }
+        set driver [driver_iterm $net]
+        if {$driver eq "NULL"} {
+            return ""
+        }
+        set net NULL
+        foreach iterm [[$driver getInst] getITerms] {
+            if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+                set net [$iterm getNet]
+            }
+        }
+        if {$net eq "NULL"} {
+            return ""
+        }
+    }
+    return ""
+}
+
+proc box_centre {box} {
+    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+    list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+}
+
+set report [open $build/reports/4_cts.sram_clocks.txt w]
+puts $report [format "mean register latency at slow %.3f ns, SRAM target %.3f ns" $mean $target]
+foreach sram $srams {
+    set clock_iterm [$sram findITerm A_CLK]
+    lassign [box_centre [$clock_iterm getBBox]] pin_x pin_y
+    set candidates {}
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "CLOCK" || [llength [$net getITerms]] > 8} continue
+        if {[lsearch -glob [lmap iterm [$net getITerms] { [[$iterm getInst] getMaster] getName }] RM_IHPSG13_*] >= 0} continue
+        set driver [driver_iterm $net]
+        if {$driver eq "NULL" || [clock_root $net] ne "clk"} continue
+        lassign [box_centre [[$driver getInst] getBBox]] x y
+        if {abs($x - $pin_x) + abs($y - $pin_y) > $reach} continue
+        set name [[$driver getInst] getName]/[[$driver getMTerm] getName]
+        lappend candidates [list [expr {abs([clock_pin_arrival $name] + $buffer_delay - $target)}] $net $x $y]
+    }
+    if {![llength $candidates]} {
+        error "no clock net within $reach um of [$sram getName]"
+    }
+
+    # A buffer and its wire take about 0.2 ns. The twelve nets nearest by
+    # that are tried with the buffer in place.
+    set name "[string map {. _} [$sram getName]]_clock"
+    set sram_net [odb::dbNet_create $block $name]
+    $sram_net setSigType CLOCK
+    $clock_iterm connect $sram_net
+    set best {}
+    foreach candidate [lrange [lsort -real -index 0 $candidates] 0 11] {
+        lassign $candidate gap net x y
+        set buffer [odb::dbInst_create $block $buffer_master ${name}_buffer]
+        $buffer setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+        $buffer setPlacementStatus PLACED
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm X] connect $sram_net
+        estimate_parasitics -placement
+        set arrival [clock_pin_arrival [$sram getName]/A_CLK]
+        if {![llength $best] || abs($arrival - $target) < abs([lindex $best 0] - $target)} {
+            set best [list $arrival $net $x $y]
+        }
+        odb::dbInst_destroy $buffer
+    }
+    lassign $best arrival net x y
+    set buffer [odb::dbInst_create $block $buffer_master ${name}_buffer]
+    $buffer setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $sram_net
+    puts $report [format "%-32s from %-24s at (%.0f, %.0f) um, arrival %.3f ns, %.3f ns ahead of the mean" \
+        [$sram getName] [$net getName] $x $y $arrival [expr {$mean - $arrival}]]
+}
+close $report
+detailed_placement
+estimate_parasitics -placement
+puts "CTS [exec cat $build/reports/4_cts.sram_clocks.txt]"
+puts [format "CTS mean register latency at slow after the SRAM buffers %.3f ns" [mean_clock_arrival clk slow]]
+
+# The SRAM paths are timed again now that they are clocked. Hold into the
+# SRAMs needs margin at the fast corner.
+repair_timing -setup -setup_margin 0.05
+repair_timing -hold -hold_margin 0.1
+detailed_placement
+check_placement
+puts "CTS tree and repair took [expr {[clock seconds] - $started}] s"
+
+write_db $build/4_cts.odb
+
+# REPORTS
+estimate_parasitics -placement
+report_stage 4_cts
+report_corners 4_cts
+report_clocks 4_cts
+puts "CTS [exec cat $build/reports/4_cts.clock.txt]"

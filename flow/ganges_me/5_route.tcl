@@ -1,0 +1,122 @@
+source flow/common.tcl
+source flow/ganges_me/stage.tcl
+
+set ::clock_tree_built 1
+read_top_timing {slow fast}
+read_top_stage 4_cts
+set_propagated_clock [all_clocks]
+set_dont_use $kept_cells
+
+set block [ord::get_db_block]
+set tech [ord::get_db_tech]
+set dbu [$tech getDbUnitsPerMicron]
+set started [clock seconds]
+
+set partitions {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "me_search"} {
+        lappend partitions $inst
+    }
+}
+
+# PARTITION KEEP-OUT ON TOPMETAL1
+# The floorplan keeps Metal1 to Metal5 off the partitions. Their abstract
+# leaves narrow strips of TopMetal1 open along its west and east edges, so
+# TopMetal1 is closed over the whole partition here, clear of the pins along
+# its north and south edges.
+set pin_clearance 2.0
+foreach partition $partitions {
+    set box [$partition getBBox]
+    odb::dbObstruction_create $block [$tech findLayer TopMetal1] \
+        [$box xMin] [expr {[$box yMin] + round($pin_clearance * $dbu)}] \
+        [$box xMax] [expr {[$box yMax] - round($pin_clearance * $dbu)}]
+}
+
+# PARTITION ANTENNA DIODES
+# The partition's abstract has no antenna values, so a long net across its
+# edge can break the rule in the GDS while the router's check passes. Every
+# partition input gets a diode beside its pin, and every gate that a
+# partition drives gets one beside its input. Nets that run straight between
+# a port and a partition pin on the south edge are short and get none.
+set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
+set diode_count 0
+
+proc add_diode {net x y} {
+    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+    set diode [odb::dbInst_create [ord::get_db_block] $::diode_master "partition_diode_$::diode_count"]
+    incr ::diode_count
+    $diode setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+    $diode setPlacementStatus PLACED
+    [$diode findITerm A] connect $net
+}
+
+set row_above 6.5
+foreach partition $partitions {
+    set top [expr {[[$partition getBBox] yMax] / double($dbu)}]
+    foreach iterm [$partition getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+        if {[llength [$net getBTerms]]} continue
+        set box [$iterm getBBox]
+        set pin_x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+        if {[$iterm isInputSignal]} {
+            add_diode $net $pin_x [expr {$top + $row_above}]
+            continue
+        }
+        foreach sink [$net getITerms] {
+            set inst [$sink getInst]
+            if {![$sink isInputSignal] || [[$inst getMaster] isBlock]} continue
+            set sink_box [$inst getBBox]
+            add_diode $net [expr {[$sink_box xMax] / double($dbu)}] [expr {[$sink_box yMin] / double($dbu)}]
+        }
+    }
+}
+puts "ROUTE $diode_count diodes at the partitions' pins and loads"
+global_connect
+detailed_placement
+check_placement
+
+# GLOBAL ROUTE
+# The stripe carries all west-east traffic on Metal3 and Metal5 under the
+# SRAMs' pin rows. With capacity held back on Metal2 to Metal5, as suits a
+# dense partition, the global route overflowed there by 22,000 tracks, so
+# the top routes on every track.
+set_global_routing_layer_adjustment Metal2-TopMetal1 0.0
+tee -file $build/reports/5_1_global_route.txt [list \
+    global_route -verbose -congestion_report_file $build/reports/5_1_global_route.congestion.rpt]
+estimate_parasitics -global_routing
+report_corners 5_1_global_route
+
+# Setup and hold again on the routes' wires
+repair_timing -setup -setup_margin 0.02
+repair_timing -hold -hold_margin 0.12
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental
+
+# Antenna repair on the global routes, with a margin below the ratios
+repair_antennas sg13g2_antennanp -ratio_margin 20
+check_placement
+estimate_parasitics -global_routing
+report_corners 5_1_global_route_repaired
+puts "ROUTE global route and repair took [expr {[clock seconds] - $started}] s"
+write_db $build/5_1_grt.odb
+
+# DETAILED ROUTE
+if {[info exists ::env(ROUTE_THREADS)]} {
+    set_thread_count $::env(ROUTE_THREADS)
+}
+set routed [clock seconds]
+detailed_route -output_drc $build/reports/5_route.drc -droute_time_limit 5400 -verbose 1
+puts "ROUTE detailed route took [expr {[clock seconds] - $routed}] s"
+set_thread_count $::env(THREADS)
+
+write_db $build/5_route.odb
+write_def $build/5_route.def
+
+# REPORTS
+check_antennas -report_file $build/reports/5_route.antenna.txt
+extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+report_stage 5_route
+report_corners 5_route
+report_clocks 5_route

@@ -1,0 +1,39 @@
+source flow/common.tcl
+source flow/ganges_me/stage.tcl
+
+set ::clock_tree_built 1
+read_top_timing {slow fast}
+read_top_stage 5_route
+set_propagated_clock [all_clocks]
+
+# FILL
+# Plain fill cells only, because decap cells break Metal1 spacing here
+filler_placement {sg13g2_fill_2 sg13g2_fill_1}
+global_connect
+check_placement
+
+# CHECKS
+detailed_route -check_only -output_drc $build/reports/6_final.drc
+set antennas [check_antennas -report_file $build/reports/6_final.antenna.txt]
+
+write_db $build/6_final.odb
+write_def $build/6_final.def
+write_verilog -remove_cells {sg13g2_fill_*} $build/6_final.v
+
+# PARASITICS
+# The router's own extraction with the platform's RC rules, one set of
+# nominal values, which both corners take
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $build/6_final.spef
+read_spef $build/6_final.spef
+
+# REPORTS
+report_stage 6_final
+report_corners 6_final
+report_clocks 6_final
+set file [open $build/reports/6_final.checks.txt w]
+puts $file "router_violations [llength [regexp -all -inline -line {^violation type} [exec cat $build/reports/6_final.drc]]]"
+puts $file "antenna_violations $antennas"
+with_output_to_variable electrical { report_check_types -max_slew -max_capacitance -max_fanout -violators }
+puts $file $electrical
+close $file

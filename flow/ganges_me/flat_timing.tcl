@@ -1,0 +1,83 @@
+set build build/ganges_me
+set platform $::env(PLATFORM)
+set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set top_netlist [expr {[info exists ::env(TOP_NETLIST)] ? $::env(TOP_NETLIST) : "$build/6_final.v"}]
+set top_spef [expr {[info exists ::env(TOP_SPEF)] ? $::env(TOP_SPEF) : "$build/6_final.spef"}]
+set partition_netlist [expr {[info exists ::env(PARTITION_NETLIST)] ? $::env(PARTITION_NETLIST) : "build/me_search/6_final.v"}]
+set partition_spef [expr {[info exists ::env(PARTITION_SPEF)] ? $::env(PARTITION_SPEF) : "build/me_search/6_final.spef"}]
+set modes {func shift}
+
+# Each mode keeps its case analysis here, as at sign-off, so the flow's
+# scan-free reading of the functional constraints is turned off.
+unset -nocomplain ::env(SDC_SCAN_FREE)
+set corners {slow fast}
+
+# ALL MODES AND CORNERS
+# Run without FLAT_MODE, the script times each mode and corner in a session
+# of its own, with one corner loaded as at sign-off, and gathers the results.
+if {![info exists ::env(FLAT_MODE)]} {
+    foreach file [list $top_netlist $top_spef $partition_netlist $partition_spef] {
+        if {![file exists $file]} {
+            error "flat timing needs $file"
+        }
+    }
+    file mkdir $build/reports
+    set report [open $build/reports/flat_timing.txt w]
+    puts $report "top $top_netlist $top_spef"
+    puts $report "partition $partition_netlist $partition_spef"
+    puts $report [format "%-6s %-5s %10s %10s %10s %10s" mode corner setup_wns setup_tns hold_wns hold_tns]
+    foreach mode $modes {
+        foreach corner $corners {
+            set ::env(FLAT_MODE) $mode
+            set ::env(FLAT_CORNER) $corner
+            set output [exec [info nameofexecutable] -exit [info script] 2>@1]
+            if {![regexp -line {^FLAT (.*)$} $output all figures]} {
+                error "flat timing of $mode at $corner gave no result"
+            }
+            puts $report [format "%-6s %-5s %10.3f %10.3f %10.3f %10.3f" $mode $corner {*}$figures]
+            puts "FLAT $mode $corner $figures"
+        }
+    }
+    close $report
+    puts [exec cat $build/reports/flat_timing.txt]
+    exit 0
+}
+
+# ONE MODE AND CORNER
+set mode $::env(FLAT_MODE)
+set corner $::env(FLAT_CORNER)
+set cells [dict get {slow slow_1p08V_125C fast fast_1p32V_m40C} $corner]
+set macros [dict get {slow slow_1p08V_125C fast fast_1p32V_m55C} $corner]
+set_thread_count $::env(THREADS)
+
+read_lef $platform/lef/sg13g2_tech.lef
+read_lef $platform/lef/sg13g2_stdcell.lef
+foreach sram {RM_IHPSG13_1P_64x64_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist} {
+    read_lef $platform/lef/$sram.lef
+    read_liberty $kit/sg13g2_sram/lib/${sram}_$macros.lib
+}
+read_liberty $platform/lib/sg13g2_stdcell_$cells.lib
+read_verilog $partition_netlist
+read_verilog $top_netlist
+link_design -hier ganges_me
+
+# Each partition instance takes the partition's parasitics under its own name
+read_spef $top_spef
+foreach partition [get_cells -filter "ref_name == me_search" *] {
+    read_spef -path [get_full_name $partition] $partition_spef
+}
+
+set ::clock_tree_built 1
+read_sdc constraints/ganges_me.$mode.sdc
+set_propagated_clock [all_clocks]
+
+set setup [expr {1e9 * [sta::worst_slack_cmd max]}]
+set hold [expr {1e9 * [sta::worst_slack_cmd min]}]
+set setup_tns [expr {1e9 * [sta::total_negative_slack_cmd max]}]
+set hold_tns [expr {1e9 * [sta::total_negative_slack_cmd min]}]
+set paths $build/reports/flat_timing_${mode}_$corner.txt
+report_checks -path_delay max -group_path_count 10 -format end > $paths
+report_checks -path_delay min -group_path_count 10 -format end >> $paths
+report_checks -path_delay max -digits 3 >> $paths
+report_checks -path_delay min -digits 3 >> $paths
+puts "FLAT $setup $setup_tns $hold $hold_tns"

@@ -1,0 +1,92 @@
+# TIMING LIBRARIES
+# The router platform's copy of the SRAM Liberty states max_capacitance in
+# farads under a picofarad unit, so every read pin fails its load limit and
+# repair buffers the read data. The top reads the kit's copy instead.
+set sram_liberty $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
+
+proc read_top_timing {corners} {
+    if {[llength $corners] > 1} {
+        define_corners {*}$corners
+    }
+    foreach corner $corners {
+        set files [list $::platform/lib/sg13g2_stdcell_[dict get $::corner_cells $corner].lib]
+        foreach macro $::env(MACROS) {
+            lappend files $::sram_liberty/${macro}_[dict get $::corner_macros $corner].lib
+        }
+        foreach block $::env(BLOCKS) {
+            lappend files build/$block/views/${block}_$corner.lib
+        }
+        foreach file $files {
+            if {[llength $corners] > 1} {
+                read_liberty -corner $corner $file
+            } else {
+                read_liberty $file
+            }
+        }
+    }
+}
+
+proc read_top_constraints {} {
+    read_sdc $::env(SDC)
+    source flow/ganges_me/scan_inputs.sdc
+}
+
+proc read_top_stage {stage} {
+    read_db $::build/$stage.odb
+    read_top_constraints
+    read_wire_values
+    set_layers
+}
+
+# Cells that only the flow's own steps may place
+set kept_cells {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_antennanp}
+
+# Setup and hold at each corner, for the stage's timing report
+proc report_corners {stage} {
+    set file [open $::build/reports/$stage.corners.txt w]
+    foreach corner [lmap scene [sta::scenes] { $scene name }] {
+        set scene [sta::find_scene $corner]
+        set setup [expr {1e9 * [sta::worst_slack_scene $scene max]}]
+        set hold [expr {1e9 * [sta::worst_slack_scene $scene min]}]
+        set tns [expr {1e9 * [sta::total_negative_slack_scene_cmd $scene max]}]
+        puts $file [format "%-5s setup_wns %.3f setup_tns %.3f hold_wns %.3f" $corner $setup $tns $hold]
+    }
+    close $file
+    report_checks -path_delay min -scenes fast -group_path_count 10 -format end > $::build/reports/$stage.hold.txt
+    report_checks -path_delay min -scenes fast -digits 3 >> $::build/reports/$stage.hold.txt
+    puts "[string toupper $stage] [exec cat $::build/reports/$stage.corners.txt]"
+}
+
+# Latency and skew of the tree, the partitions' own latency included, and
+# where each partition's clock pin stands against the registers' mean
+proc report_clocks {stage} {
+    set file [open $::build/reports/$stage.clock.txt w]
+    foreach corner [lmap scene [sta::scenes] { $scene name }] {
+        puts $file "CORNER $corner"
+        foreach command [list \
+            "report_clock_latency -include_internal_latency -scenes $corner -digits 3" \
+            "report_clock_skew -include_internal_latency -scenes $corner -digits 3" \
+            "report_clock_skew -hold -include_internal_latency -scenes $corner -digits 3"] {
+            with_output_to_variable text $command
+            puts $file $text
+        }
+        set latencies {}
+        dict for {pin latency} [dict get [::clock_arrival::sinks clk] $corner] {
+            if {![string match RM_IHPSG13_* [get_property [get_cells -of_objects $pin] ref_name]]} {
+                lappend latencies $latency
+            }
+        }
+        set mean [::tcl::mathop::/ [::tcl::mathop::+ {*}$latencies] [llength $latencies]]
+        puts $file [format "registers of clk: %d, latency %.3f to %.3f ns, mean %.3f ns, skew %.3f ns" \
+            [llength $latencies] [tcl::mathfunc::min {*}$latencies] [tcl::mathfunc::max {*}$latencies] \
+            $mean [expr {[tcl::mathfunc::max {*}$latencies] - [tcl::mathfunc::min {*}$latencies]}]]
+        foreach pin [concat [get_pins -of_objects [get_cells -filter "ref_name == me_search" *] -filter "name == clk"] \
+            [get_pins *.u_sram/A_CLK]] {
+            with_output_to_variable text [list report_arrival -scene $corner -digits 3 $pin]
+            regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text all early late
+            puts $file [format "%-36s rise early %s late %s, %+.3f ns from the registers' mean" \
+                [get_full_name $pin] $early $late [expr {($early + $late) / 2 - $mean}]]
+        }
+    }
+    close $file
+}
