@@ -15,10 +15,15 @@ module ganges_me_tb;
     forever #(period_ns / 2.0) clk = ~clk;
   end
 
-  // Started off the core clock's grid so that the two clocks drift apart
+  // Started off the core clock's grid, at a phase that the seed moves
   initial begin
+    int start_seed;
+    real offset_ns;
+    start_seed = 1;
+    void'($value$plusargs("seed=%d", start_seed));
     void'($value$plusargs("ring_period_ns=%f", ring_period_ns));
-    #2.3;
+    offset_ns = 1.3 + real'((start_seed * 7919) % 2300) / 100.0;
+    #(offset_ns);
     forever #(ring_period_ns / 2.0) ring_clk = ~ring_clk;
   end
 
