@@ -1,30 +1,49 @@
 set build build/ganges_me
 set platform $::env(PLATFORM)
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
-set top_netlist [expr {[info exists ::env(TOP_NETLIST)] ? $::env(TOP_NETLIST) : "$build/6_final.v"}]
-set top_spef [expr {[info exists ::env(TOP_SPEF)] ? $::env(TOP_SPEF) : "$build/6_final.spef"}]
-set partition_netlist [expr {[info exists ::env(PARTITION_NETLIST)] ? $::env(PARTITION_NETLIST) : "build/me_search/6_final.v"}]
-set partition_spef [expr {[info exists ::env(PARTITION_SPEF)] ? $::env(PARTITION_SPEF) : "build/me_search/6_final.spef"}]
-set modes {func shift}
+
+# NETLISTS AND PARASITICS
+# Sign-off's extracted layout of a level is taken where it exists, else the
+# flow's final netlist with the router's own extraction. TOP_NETLIST,
+# TOP_SPEF, PARTITION_NETLIST and PARTITION_SPEF name others.
+proc level_files {level prefix corner} {
+    set signoff build/signoff/$level
+    if {[file exists $signoff/parasitics/$corner.spef]} {
+        set files [list $signoff/layout/final.v $signoff/parasitics/$corner.spef]
+    } else {
+        set files [list build/$level/6_final.v build/$level/6_final.spef]
+    }
+    if {[info exists ::env(${prefix}_NETLIST)]} {
+        lset files 0 $::env(${prefix}_NETLIST)
+    }
+    if {[info exists ::env(${prefix}_SPEF)]} {
+        lset files 1 $::env(${prefix}_SPEF)
+    }
+    return $files
+}
 
 # Each mode keeps its case analysis here, as at sign-off, so the flow's
 # scan-free reading of the functional constraints is turned off.
 unset -nocomplain ::env(SDC_SCAN_FREE)
+set modes {func shift}
 set corners {slow fast}
 
 # ALL MODES AND CORNERS
 # Run without FLAT_MODE, the script times each mode and corner in a session
 # of its own, with one corner loaded as at sign-off, and gathers the results.
 if {![info exists ::env(FLAT_MODE)]} {
-    foreach file [list $top_netlist $top_spef $partition_netlist $partition_spef] {
-        if {![file exists $file]} {
-            error "flat timing needs $file"
-        }
-    }
     file mkdir $build/reports
     set report [open $build/reports/flat_timing.txt w]
-    puts $report "top $top_netlist $top_spef"
-    puts $report "partition $partition_netlist $partition_spef"
+    foreach corner $corners {
+        foreach level {ganges_me me_search} prefix {TOP PARTITION} {
+            foreach file [level_files $level $prefix $corner] {
+                if {![file exists $file]} {
+                    error "flat timing needs $file"
+                }
+            }
+            puts $report "$corner $level [level_files $level $prefix $corner]"
+        }
+    }
     puts $report [format "%-6s %-5s %10s %10s %10s %10s" mode corner setup_wns setup_tns hold_wns hold_tns]
     foreach mode $modes {
         foreach corner $corners {
@@ -57,6 +76,8 @@ foreach sram {RM_IHPSG13_1P_64x64_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist} {
     read_liberty $kit/sg13g2_sram/lib/${sram}_$macros.lib
 }
 read_liberty $platform/lib/sg13g2_stdcell_$cells.lib
+lassign [level_files ganges_me TOP $corner] top_netlist top_spef
+lassign [level_files me_search PARTITION $corner] partition_netlist partition_spef
 read_verilog $partition_netlist
 read_verilog $top_netlist
 link_design -hier ganges_me
