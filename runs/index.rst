@@ -30,3 +30,14 @@ the figure.
      - \-
      - 390,763 at C = 10
      - r01-columns.rst
+   * - r02
+     - 764db75
+     - ganges_me
+     - detailed route and fill, partitions by placement views
+     - 0.370
+     - 0
+     - 0.055 (fast)
+     - 0
+     - 0
+     - 564,750
+     - r02-top-route.rst
