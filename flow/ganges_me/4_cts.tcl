@@ -1,5 +1,6 @@
 source flow/common.tcl
 source flow/ganges_me/stage.tcl
+source flow/ganges_me/scan.tcl
 
 read_top_timing {slow fast}
 read_top_stage 3_place
@@ -25,6 +26,20 @@ foreach inst [$block getInsts] {
 # insertion delay comes from their timing views, so the tree reaches their
 # clock pins earlier by that much.
 clock_tree_synthesis -sink_clustering_size 8 -max_skew 0.1
+
+# The tree builder may leave a clock of few registers without a tree, which
+# sign-off fails, so a clock port that still drives registers gets a buffer.
+foreach clock {clk ring_clk} {
+    set net [$block findNet $clock]
+    set registers [lmap iterm [$net getITerms] {
+        if {![is_register [$iterm getInst]]} continue
+        set iterm
+    }]
+    if {[llength $registers]} {
+        insert_buffer -net $clock -buffer_cell sg13g2_buf_8 -buffer_name ${clock}_root -net_name ${clock}_root
+        puts "CTS $clock drove [llength $registers] registers without a tree and got a buffer"
+    }
+}
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 

@@ -109,7 +109,14 @@ if {[info exists ::env(ROUTE_THREADS)]} {
 set routed [clock seconds]
 detailed_route -output_drc $build/reports/5_route.drc -droute_time_limit 5400 -verbose 1
 puts "ROUTE detailed route took [expr {[clock seconds] - $routed}] s"
+
+# Hold on extracted wires loses a few tens of picoseconds against the global
+# routes, so it is repaired again there with the margin kept at the tree.
+repair_routed_timing -setup_margin 0.02 -hold_margin 0.1 \
+    -extract_args [list -ext_model_file $platform/rcx_patterns.rules]
+puts "ROUTE detailed route and routed repair took [expr {[clock seconds] - $routed}] s"
 set_thread_count $::env(THREADS)
+check_wiring
 
 write_db $build/5_route.odb
 write_def $build/5_route.def
