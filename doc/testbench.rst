@@ -83,7 +83,8 @@ These hold in every run:
   ``fill_credit`` are low from the first edge of a core reset to the first
   edge after its release, and ``ring_out_valid`` likewise for a ring reset,
 - the configuration registers read back what was written, ``COMMIT`` and
-  0x27 to 0x2f read 0, and packets for other addresses pass unchanged,
+  0x27 to 0x2f read 0, writes to ``STATUS`` and to unused addresses change
+  no register, and packets for other addresses pass unchanged,
 - a watchdog ends the run with a failure after 3000 cycles per expected
   macroblock and 60,000 more.
 

@@ -178,14 +178,26 @@ module tb_ring_master (
       end
     end
 
-    // COMMIT and the unused addresses read as 0, and the unused ones ignore writes
+    // COMMIT and the unused addresses read as 0. Writes to STATUS and to the
+    // unused addresses change nothing; 26, 27 and 2e differ from registers
+    // in one address bit.
     read_register(7'h25, value);
     if (value != 8'd0) fail($sformatf("COMMIT reads %02h", value));
+    write_register(7'h26, 8'h5a);
+    write_register(7'h27, 8'ha5);
     write_register(7'h2a, 8'h5a);
+    write_register(7'h2e, 8'h3c);
     read_register(7'h2a, value);
     if (value != 8'd0) fail($sformatf("unused register 2a reads %02h after a write", value));
     read_register(7'h2f, value);
     if (value != 8'd0) fail($sformatf("unused register 2f reads %02h", value));
+    for (int address = 32; address <= 36; address++) begin
+      read_register(7'(address), value);
+      if ((value & masks[address]) != expected[address]) begin
+        fail($sformatf("register %02h reads %02h after writes to other addresses, expected %02h",
+                       address, value, expected[address]));
+      end
+    end
 
     // Packets for other nodes pass unchanged and leave our registers alone
     read_register(7'h10, value);
