@@ -117,8 +117,9 @@ Runs
        macroblocks are already offered.
    * - ``backpressure``
      - workload, frame 0
-     - ``res_ready`` low at random with stalls of up to 3500 cycles, and
-       gaps of up to 2200 cycles in the current input.
+     - ``res_ready`` low at random with stalls of up to 3500 cycles and
+       one of 12,000 after the fourth result, and gaps of up to 2200
+       cycles in the current input.
    * - ``core_reset``
      - reset
      - A core reset while a fill is in flight after the first result, with

@@ -61,6 +61,7 @@ module tb_result_checker (
   longint arrival [0:4095];
   logic in_reset = 1'b0;
   int stall_left = 0;
+  logic long_stall_done = 1'b0;
   int report_limit = 12;
   logic [63:0] held_word;
   logic held = 1'b0;
@@ -122,8 +123,13 @@ module tb_result_checker (
       end
     end
 
-    // Backpressure: random ready with long stalls now and then
+    // Backpressure: random ready with long stalls now and then, and once a
+    // stall of about ten macroblocks, which fills any results queue
     if (stall != 0) begin
+      if (results_seen == 4 && !long_stall_done) begin
+        long_stall_done = 1'b1;
+        stall_left = 12000;
+      end
       if (stall_left > 0) begin
         stall_left--;
         res_ready <= 1'b0;
