@@ -1,0 +1,41 @@
+source flow/common.tcl
+source flow/me_search/backend.tcl
+
+read_timing {slow fast}
+read_stage 3_place
+estimate_parasitics -placement
+
+# BANK CLOCKS OFF THE TREE
+# Read data leaves a bank about 5.2 ns after its clock at the slow corner
+# and goes straight into flops, so the banks are clocked ahead of them from
+# a point of the tree chosen once it stands.
+foreach sram [srams] {
+    [$sram findITerm A_CLK] disconnect
+}
+
+# CLOCK TREE
+# The kit's fanout limit of 8 holds on clock nets too.
+clock_tree_synthesis -sink_clustering_size 8 -distance_between_buffers 160 -max_skew 0.15 \
+    -no_gate_clones -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
+
+# Port budgets count from the mean arrival of the built tree.
+set ::clock_tree_built 1
+source $::env(SDC)
+estimate_parasitics -placement
+
+set sram_advance 0.5
+hang_sram_clocks [[ord::get_db_block] findNet clk] $sram_advance
+
+# REPAIR
+# Hold into the banks needs a margin of 0.1 ns at both corners.
+repair_design
+repair_timing -setup
+repair_timing -hold -hold_margin 0.1
+detailed_placement
+check_placement -report_file_name $build/reports/4_cts.check.txt
+
+# SAVE
+estimate_parasitics -placement
+write_db $build/4_cts.odb
+report_stage 4_cts
+report_corners 4_cts

@@ -1,0 +1,185 @@
+# CLOCK ARRIVALS
+# Rising-edge arrival at a pin, midway between early and late
+proc clock_arrival {pin corner} {
+    with_output_to_variable text [list report_arrival -scene $corner -digits 6 [get_pins $pin]]
+    if {![regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text all early late]} {
+        error "no clock arrival at $pin"
+    }
+    expr {($early + $late) / 2}
+}
+
+proc mean {values} {
+    expr {[tcl::mathop::+ {*}$values] / double([llength $values])}
+}
+
+proc srams {} {
+    lmap inst [[ord::get_db_block] getInsts] {
+        if {![string match RM_IHPSG13_* [[$inst getMaster] getName]]} continue
+        set inst
+    }
+}
+
+# Flops whose D pin takes a bank's read data
+proc read_flops {sram} {
+    set flops {}
+    foreach pin [$sram getITerms] {
+        if {![string match A_DOUT* [[$pin getMTerm] getName]]} continue
+        foreach load [[$pin getNet] getITerms] {
+            if {[[$load getMTerm] getName] eq "D"} {
+                lappend flops [[$load getInst] getName]
+            }
+        }
+    }
+    return $flops
+}
+
+# Mean arrival at the read flops less the arrival at the bank's clock pin
+proc sram_advance {sram corner} {
+    set flops [mean [lmap flop [read_flops $sram] { clock_arrival $flop/CLK $corner }]]
+    expr {$flops - [clock_arrival [$sram getName]/A_CLK $corner]}
+}
+
+# SRAM CLOCKS
+# Ungated nets of the tree below the clock port, with their drivers
+proc ungated_tree_nets {root} {
+    set found {}
+    set open [list $root]
+    while {[llength $open]} {
+        set net [lindex $open 0]
+        set open [lrange $open 1 end]
+        foreach load [$net getITerms] {
+            if {![$load isInputSignal]} continue
+            set inst [$load getInst]
+            if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} continue
+            set out [[$inst findITerm X] getNet]
+            if {$out eq "NULL"} continue
+            lappend found [list $out $inst]
+            lappend open $out
+        }
+    }
+    return $found
+}
+
+# The banks' clock pins leave the tree before it is built, and each pair
+# facing one channel gets a buffer of its own, hung on the ungated net of the
+# built tree that gives the advance closest to the aim at the slow corner.
+proc hang_sram_clocks {root aim} {
+    set block [ord::get_db_block]
+    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+    set master [[ord::get_db] findMaster sg13g2_buf_4]
+    set banks [lsort -command {apply {{a b} {
+        expr {[lindex [[$a findITerm A_CLK] getAvgXY] 2] < [lindex [[$b findITerm A_CLK] getAvgXY] 2] ? -1 : 1}
+    }}} [srams]]
+    set candidates [ungated_tree_nets $root]
+
+    set index 0
+    foreach {lower upper} $banks {
+        lassign [[$lower findITerm A_CLK] getAvgXY] ok x1 y1
+        lassign [[$upper findITerm A_CLK] getAvgXY] ok x2 y2
+        set x [expr {($x1 + $x2) / 2}]
+        set y [expr {($y1 + $y2) / 2}]
+
+        set buffer [odb::dbInst_create $block $master sram_clock_buffer_$index]
+        $buffer setLocation [expr {$x - [$master getWidth] / 2}] $y
+        $buffer setPlacementStatus PLACED
+        set net [odb::dbNet_create $block sram_clock_$index]
+        $net setSigType CLOCK
+        [$buffer findITerm X] connect $net
+        [$lower findITerm A_CLK] connect $net
+        [$upper findITerm A_CLK] connect $net
+
+        # Nearby taps with room for one more load, by their driver's arrival
+        set flops [mean [lmap flop [concat [read_flops $lower] [read_flops $upper]] { clock_arrival $flop/CLK slow }]]
+        set ranked {}
+        foreach candidate $candidates {
+            lassign $candidate tap driver
+            if {[llength [$tap getITerms]] > 8} continue
+            lassign [$driver getLocation] dx dy
+            set distance [expr {(abs($dx - $x) + abs($dy - $y)) / double($dbu)}]
+            if {$distance > 600} continue
+            set guess [expr {$flops - [clock_arrival [$driver getName]/X slow] - 0.2 - $distance * 0.0005}]
+            lappend ranked [list [expr {abs($guess - $aim)}] $tap]
+        }
+
+        if {![llength $ranked]} {
+            error "no tap of the tree within reach of [$lower getName]"
+        }
+        set best {}
+        foreach entry [lrange [lsort -real -index 0 $ranked] 0 11] {
+            set tap [lindex $entry 1]
+            [$buffer findITerm A] connect $tap
+            estimate_parasitics -placement
+            set advance [mean [list [sram_advance $lower slow] [sram_advance $upper slow]]]
+            if {![llength $best] || abs($advance - $aim) < abs([lindex $best 0] - $aim)} {
+                set best [list $advance $tap]
+            }
+            [$buffer findITerm A] disconnect
+        }
+        lassign $best advance tap
+        [$buffer findITerm A] connect $tap
+        estimate_parasitics -placement
+
+        # Taps near the channels come in steps of a few tenths, so small
+        # buffers ahead of the channel's own take up the rest.
+        set delays {}
+        while {$advance - $aim > 0.07 && [llength $delays] < 4} {
+            set name sram_clock_delay_${index}_[llength $delays]
+            lappend delays [insert_buffer -buffer_cell sg13g2_buf_2 -load_pins [list [$buffer getName]/A] \
+                -buffer_name $name -net_name $name \
+                -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]]
+            estimate_parasitics -placement
+            set advance [mean [list [sram_advance $lower slow] [sram_advance $upper slow]]]
+        }
+        set_dont_touch [concat [list [$buffer getName]] [lmap delay $delays { get_full_name $delay }]]
+        puts [format "SRAM CLOCK %s and %s on %s behind %d delay buffers, advance %.3f ns at slow" \
+            [$lower getName] [$upper getName] [$tap getName] [llength $delays] $advance]
+        incr index
+    }
+    estimate_parasitics -placement
+}
+
+# REPORTS
+# The router's own check, counted from its report
+proc router_violations {file} {
+    detailed_route -check_only -output_drc $file
+    regexp -all -line {^violation type} [exec cat $file]
+}
+
+# Setup and hold of every loaded corner, with the tree's latency and skew
+# over the registers and the advance of each bank's clock
+proc report_corners {stage} {
+    set file $::build/reports/$stage.corners.txt
+    set report [open $file w]
+    set sinks [::clock_arrival::sinks clk]
+    foreach scene [sta::scenes] {
+        set corner [$scene name]
+        set latencies {}
+        dict for {pin latency} [dict get $sinks $corner] {
+            if {![string match RM_IHPSG13_* [get_property [get_property $pin instance] ref_name]]} {
+                lappend latencies $latency
+            }
+        }
+        set line [format "%s %s setup_wns %.3f setup_tns %.3f hold_wns %.3f hold_tns %.3f" $stage $corner \
+            [expr {1e9 * [sta::worst_slack_scene $scene max]}] \
+            [expr {1e9 * [sta::total_negative_slack_scene_cmd $scene max]}] \
+            [expr {1e9 * [sta::worst_slack_scene $scene min]}] \
+            [expr {1e9 * [sta::total_negative_slack_scene_cmd $scene min]}]]
+        append line [format " latency_min %.3f latency_mean %.3f latency_max %.3f skew %.3f" \
+            [tcl::mathfunc::min {*}$latencies] [mean $latencies] [tcl::mathfunc::max {*}$latencies] \
+            [expr {[tcl::mathfunc::max {*}$latencies] - [tcl::mathfunc::min {*}$latencies]}]]
+        foreach sram [srams] {
+            append line [format " advance_%s %.3f" [regsub -all {[^0-9]} [$sram getName] ""] [sram_advance $sram $corner]]
+        }
+        puts $report $line
+        puts "FIGURES $line"
+    }
+    close $report
+    foreach scene [sta::scenes] {
+        set corner [$scene name]
+        report_clock_skew -scenes $corner -digits 3 >> $file
+        report_checks -path_delay max -scenes $corner -group_path_count 5 -format end -digits 3 >> $file
+        report_checks -path_delay min -scenes $corner -group_path_count 5 -format end -digits 3 >> $file
+        report_checks -path_delay max -scenes $corner -digits 3 -fields {slew cap fanout} > $::build/reports/$stage.timing_$corner.txt
+        report_checks -path_delay min -scenes $corner -digits 3 -fields {slew cap fanout} >> $::build/reports/$stage.timing_$corner.txt
+    }
+}
