@@ -85,15 +85,16 @@ $(foreach level,$(LEVELS),$(eval $(call LEVEL_STAGES,$(level))))
 
 # PARTITION VIEWS
 VIEW_STAGE ?= 3_place
+VIEW_SCRIPT ?= flow/me_search/views.tcl
 
 build/me_search/stamps/views: build/me_search/$(VIEW_STAGE).odb FORCE
-	@$(PYTHON) scripts/stamp.py $@ build/me_search/$(VIEW_STAGE).odb $(SDC_me_search) flow/common.tcl flow/me_search/views.tcl
+	@$(PYTHON) scripts/stamp.py $@ build/me_search/$(VIEW_STAGE).odb $(SDC_me_search) flow/common.tcl $(VIEW_SCRIPT)
 
 # Each corner's view is written in a session of its own.
 $(VIEWS)/me_search.lef: build/me_search/stamps/views
 	@mkdir -p $(VIEWS) build/me_search/logs
 	for corner in fast typ slow; do \
-		$(ENV_me_search) CORNER=$$corner VIEW_STAGE=$(VIEW_STAGE) $(PNR) flow/me_search/views.tcl \
+		$(ENV_me_search) CORNER=$$corner VIEW_STAGE=$(VIEW_STAGE) $(PNR) $(VIEW_SCRIPT) \
 			> build/me_search/logs/views_$$corner.log 2>&1 || { tail -20 build/me_search/logs/views_$$corner.log; exit 1; }; \
 	done
 
