@@ -126,8 +126,9 @@ Runs
        five accepted beats kept to arrive after it, and a second reset once
        the marker is accepted and before its beat is sent, keeping every
        queued beat. A ``cur_sof`` beat is offered through the reset and a
-       ``STATUS`` read is sent in the first ring cycle after it. Frame 1
-       must then match.
+       ``STATUS`` read is sent in the first ring cycle after it. Frame 1's
+       field A passes the pass-through during both resets, with its counts
+       held until the second is over, and frame 1 must then match.
    * - ``ring_reset``
      - reset, frames 0, 1 and 1 again
      - A ring reset while a ``COMMIT`` of the same configuration is busy.

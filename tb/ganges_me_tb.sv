@@ -375,8 +375,11 @@ module ganges_me_tb;
     wait_mid_fill(stale_keep + 1);
     $display("NOTE cycle %0d: core reset after %0d results with %0d beats queued, %0d kept",
              cycle, results_seen, queue_depth, stale_keep);
+    // Frame 1's field A is written through both resets, its counts held
+    // until the second one is over
     resume_field = 1;
     count_hold = 1'b1;
+    encoder_release = 99;
     fill_hold = 1'b1;
     markers = markers_accepted;
     core_reset(6);
@@ -398,7 +401,6 @@ module ganges_me_tb;
     core_reset(4);
     fill_hold = 1'b0;
     count_hold = 1'b0;
-    encoder_release = 99;
   endtask
 
   task automatic ring_reset_run();
