@@ -104,6 +104,76 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement"
 
+# SUPPLY
+# A chip grid meets ours at the west and east ends of the TopMetal2 straps,
+# at the centre lines that the top's floorplan report gives.
+[power]
+sources.VDD = [
+  ["TopMetal2", 1.00, 53.48], ["TopMetal2", 3738.20, 53.48],
+  ["TopMetal2", 1.00, 113.48], ["TopMetal2", 3738.20, 113.48],
+  ["TopMetal2", 1.00, 173.48], ["TopMetal2", 3738.20, 173.48],
+  ["TopMetal2", 1.00, 233.48], ["TopMetal2", 3738.20, 233.48],
+  ["TopMetal2", 1.00, 293.48], ["TopMetal2", 3738.20, 293.48],
+  ["TopMetal2", 1.00, 353.48], ["TopMetal2", 3738.20, 353.48],
+  ["TopMetal2", 1.00, 413.48], ["TopMetal2", 3738.20, 413.48],
+  ["TopMetal2", 1.00, 473.48], ["TopMetal2", 3738.20, 473.48],
+  ["TopMetal2", 1.00, 533.48], ["TopMetal2", 3738.20, 533.48],
+  ["TopMetal2", 1.00, 593.48], ["TopMetal2", 3738.20, 593.48],
+  ["TopMetal2", 1.00, 653.48], ["TopMetal2", 3738.20, 653.48],
+  ["TopMetal2", 1.00, 713.48], ["TopMetal2", 3738.20, 713.48],
+  ["TopMetal2", 1.00, 773.48], ["TopMetal2", 3738.20, 773.48],
+  ["TopMetal2", 1.00, 833.48], ["TopMetal2", 3738.20, 833.48],
+  ["TopMetal2", 1.00, 893.48], ["TopMetal2", 3738.20, 893.48],
+  ["TopMetal2", 1.00, 953.48], ["TopMetal2", 3738.20, 953.48],
+  ["TopMetal2", 1.00, 1013.48], ["TopMetal2", 3738.20, 1013.48],
+  ["TopMetal2", 1.00, 1073.48], ["TopMetal2", 3738.20, 1073.48],
+  ["TopMetal2", 1.00, 1133.48], ["TopMetal2", 3738.20, 1133.48],
+  ["TopMetal2", 1.00, 1193.48], ["TopMetal2", 3738.20, 1193.48],
+  ["TopMetal2", 1.00, 1253.48], ["TopMetal2", 3738.20, 1253.48],
+  ["TopMetal2", 1.00, 1313.48], ["TopMetal2", 3738.20, 1313.48],
+  ["TopMetal2", 1.00, 1373.48], ["TopMetal2", 3738.20, 1373.48],
+  ["TopMetal2", 1.00, 1433.48], ["TopMetal2", 3738.20, 1433.48],
+  ["TopMetal2", 1.00, 1493.48], ["TopMetal2", 3738.20, 1493.48],
+  ["TopMetal2", 1.00, 1553.48], ["TopMetal2", 3738.20, 1553.48],
+  ["TopMetal2", 1.00, 1613.48], ["TopMetal2", 3738.20, 1613.48],
+  ["TopMetal2", 1.00, 1673.48], ["TopMetal2", 3738.20, 1673.48],
+  ["TopMetal2", 1.00, 1733.48], ["TopMetal2", 3738.20, 1733.48],
+  ["TopMetal2", 1.00, 1793.48], ["TopMetal2", 3738.20, 1793.48]
+]
+sources.VSS = [
+  ["TopMetal2", 1.00, 23.48], ["TopMetal2", 3738.20, 23.48],
+  ["TopMetal2", 1.00, 83.48], ["TopMetal2", 3738.20, 83.48],
+  ["TopMetal2", 1.00, 143.48], ["TopMetal2", 3738.20, 143.48],
+  ["TopMetal2", 1.00, 203.48], ["TopMetal2", 3738.20, 203.48],
+  ["TopMetal2", 1.00, 263.48], ["TopMetal2", 3738.20, 263.48],
+  ["TopMetal2", 1.00, 323.48], ["TopMetal2", 3738.20, 323.48],
+  ["TopMetal2", 1.00, 383.48], ["TopMetal2", 3738.20, 383.48],
+  ["TopMetal2", 1.00, 443.48], ["TopMetal2", 3738.20, 443.48],
+  ["TopMetal2", 1.00, 503.48], ["TopMetal2", 3738.20, 503.48],
+  ["TopMetal2", 1.00, 563.48], ["TopMetal2", 3738.20, 563.48],
+  ["TopMetal2", 1.00, 623.48], ["TopMetal2", 3738.20, 623.48],
+  ["TopMetal2", 1.00, 683.48], ["TopMetal2", 3738.20, 683.48],
+  ["TopMetal2", 1.00, 743.48], ["TopMetal2", 3738.20, 743.48],
+  ["TopMetal2", 1.00, 803.48], ["TopMetal2", 3738.20, 803.48],
+  ["TopMetal2", 1.00, 863.48], ["TopMetal2", 3738.20, 863.48],
+  ["TopMetal2", 1.00, 923.48], ["TopMetal2", 3738.20, 923.48],
+  ["TopMetal2", 1.00, 983.48], ["TopMetal2", 3738.20, 983.48],
+  ["TopMetal2", 1.00, 1043.48], ["TopMetal2", 3738.20, 1043.48],
+  ["TopMetal2", 1.00, 1103.48], ["TopMetal2", 3738.20, 1103.48],
+  ["TopMetal2", 1.00, 1163.48], ["TopMetal2", 3738.20, 1163.48],
+  ["TopMetal2", 1.00, 1223.48], ["TopMetal2", 3738.20, 1223.48],
+  ["TopMetal2", 1.00, 1283.48], ["TopMetal2", 3738.20, 1283.48],
+  ["TopMetal2", 1.00, 1343.48], ["TopMetal2", 3738.20, 1343.48],
+  ["TopMetal2", 1.00, 1403.48], ["TopMetal2", 3738.20, 1403.48],
+  ["TopMetal2", 1.00, 1463.48], ["TopMetal2", 3738.20, 1463.48],
+  ["TopMetal2", 1.00, 1523.48], ["TopMetal2", 3738.20, 1523.48],
+  ["TopMetal2", 1.00, 1583.48], ["TopMetal2", 3738.20, 1583.48],
+  ["TopMetal2", 1.00, 1643.48], ["TopMetal2", 3738.20, 1643.48],
+  ["TopMetal2", 1.00, 1703.48], ["TopMetal2", 3738.20, 1703.48],
+  ["TopMetal2", 1.00, 1763.48], ["TopMetal2", 3738.20, 1763.48],
+  ["TopMetal2", 1.00, 1823.48], ["TopMetal2", 3738.20, 1823.48]
+]
+
 # CROSSINGS
 [[crossing]]
 scheme = "reset"
