@@ -82,6 +82,9 @@ These hold in every run:
 - ``cur_ready``, ``ffrow_ready``, ``req_valid``, ``res_valid`` and
   ``fill_credit`` are low from the first edge of a core reset to the first
   edge after its release, and ``ring_out_valid`` likewise for a ring reset,
+- ``ffrow_ready`` stays high from four cycles after the first credit that
+  follows a release, since the credits show that the core holds a
+  configuration,
 - the configuration registers read back what was written, ``COMMIT`` and
   0x27 to 0x2f read 0, writes to ``STATUS`` and to unused addresses change
   no register, and packets for other addresses pass unchanged,

@@ -279,6 +279,25 @@ module ganges_me_tb;
     core_reset_seen <= rst_n;
   end
 
+  // The first credit after a release shows that the core holds a
+  // configuration, from when on ffrow_ready stays high. Four cycles are
+  // allowed between the two.
+  longint first_credit = -1;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      first_credit <= -1;
+    end
+    else begin
+      if (fill_credit && first_credit < 0) first_credit <= cycle;
+      if (first_credit >= 0 && cycle > first_credit + 4 && !ffrow_ready) begin
+        reset_failures <= reset_failures + 1;
+        $display("ERROR cycle %0d: ffrow_ready low while the core holds a configuration (credits since cycle %0d)",
+                 cycle, first_credit);
+      end
+    end
+  end
+
   always @(posedge ring_clk) begin
     if ((!ring_rst_n || !ring_reset_seen) && ring_out_valid) begin
       reset_failures <= reset_failures + 1;
