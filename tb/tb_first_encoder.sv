@@ -60,12 +60,14 @@ module tb_first_encoder (
   int macroblocks;
   int field_beats;
 
+  // A field starts while the last row of the one before is searched, or
+  // once all that field's results are out
   function automatic logic may_start(int k);
+    int last_row;
     if (!start || k >= field_count || k > release_field) return 1'b0;
     if (k == 0) return 1'b1;
-    if (restart_mask[k - 1]) begin
-      return result_position >= (k - 1) * macroblocks + (((height - 1) * width - 2) > 0 ? (height - 1) * width - 2 : 0);
-    end
+    last_row = (k - 1) * macroblocks + (height - 1) * width - 2;
+    if (restart_mask[k - 1]) return result_position >= last_row;
     return result_position >= k * macroblocks;
   endfunction
 
