@@ -1,5 +1,4 @@
 #!/bin/bash
-# Builds the testbench once with Verilator and runs every entry of the bench.
 set -u
 cd "$(dirname "$0")/.."
 
@@ -28,22 +27,15 @@ models=(
 )
 [ -n "${NO_MODELS:-}" ] && models=()
 
+# Bench files and runs from design.json, or as first written
 bench=(tb/ganges_me_tb.sv tb/tb_first_encoder.sv tb/tb_frame_store.sv tb/tb_memory_controller.sv
        tb/tb_current_source.sv tb/tb_result_checker.sv tb/tb_ring_master.sv)
-
-runs=(
-  "+test=workload"
-  "+test=singles"
-  "+test=edges"
-  "+test=odd"
-  "+test=bias"
-  "+test=ties"
-  "+test=frames"
-  "+test=backpressure"
-  "+test=core_reset"
-  "+test=ring_reset"
-  "+test=core_config"
-)
+runs=("+test=workload" "+test=singles" "+test=edges" "+test=odd" "+test=bias" "+test=ties"
+      "+test=frames" "+test=backpressure" "+test=core_reset" "+test=ring_reset" "+test=core_config")
+if [ -f design.json ]; then
+  mapfile -t bench < <(python3 -c 'import json; [print(f) for f in json.load(open("design.json"))["bench"]["files"]]')
+  mapfile -t runs < <(python3 -c 'import json; [print(f) for f in json.load(open("design.json"))["bench"]["plusargs"]]')
+fi
 if [ -n "${RUNS:-}" ]; then
   IFS=";" read -r -a runs <<< "$RUNS"
 fi
@@ -62,12 +54,14 @@ failed=0
 for run in "${runs[@]}"; do
   name=$(echo "$run" | sed 's/^+//; s/ +/,/g; s/[^A-Za-z0-9,_-]/_/g')
   log=$BUILD/$name.log
-  start=$(date +%s.%N)
+  start=$(date +%s%N)
   # shellcheck disable=SC2086
   timeout 300 $BUILD/obj/ganges_me_tb $run +period_ns=6.25 > "$log" 2>&1
-  seconds=$(echo "$(date +%s.%N) - $start" | bc)
+  milliseconds=$((($(date +%s%N) - start) / 1000000))
+
+  # Verilator's own closing report follows the bench's last line
   last=$(grep -v "^- " "$log" | tail -1)
-  printf '%-28s %6.1f s  %s\n' "$run" "$seconds" "$last"
+  printf '%-28s %3d.%01d s  %s\n' "$run" $((milliseconds / 1000)) $((milliseconds % 1000 / 100)) "$last"
   if [ "$last" = "BENCH PASS" ] && ! grep -q -e "BENCH FAIL" -e "%Error" "$log"; then
     passed=$((passed + 1))
   else
