@@ -334,4 +334,76 @@ module me_search
   // Chains are stitched in the layout
   assign scan_out = 4'b0000;
 
+  // CHECKS
+  // A pause on the token pins in cycle c writes the beat that was on the
+  // window pins in c-1, and with the pair flag the beat of cycle c, at the
+  // edge that ends c+1. Word 2s+k of line l goes to bank (2s+k+2l) mod 4 at
+  // address 4l + (2s+k)/4, with slot s and line l from tag bits 13:5.
+  function automatic logic own_beat(input logic valid, input logic [1:0] marker_field, input logic own_field);
+    return valid & ~marker_field[1] & (marker_field[0] == own_field);
+  endfunction
+
+  function automatic logic [1:0] word_bank(input logic [8:0] slot_line, input int word);
+    return 2'((2 * slot_line[8:6] + word + 2 * slot_line[5:0]) % 4);
+  endfunction
+
+  function automatic logic [7:0] word_address(input logic [8:0] slot_line, input int word);
+    return 8'(4 * slot_line[5:0] + (2 * slot_line[8:6] + word) / 4);
+  endfunction
+
+  function automatic logic word_landed(input logic [8:0] slot_line, input int word, input logic [63:0] data,
+                                       input logic [3:0] enable, input logic [1:0][7:0] address,
+                                       input logic [3:0][63:0] bank_write_data);
+    logic [1:0] bank;
+
+    bank = word_bank(slot_line, word);
+    return enable[bank] & (address[bank[1]] == word_address(slot_line, word)) & (bank_write_data[bank] == data);
+  endfunction
+
+  function automatic logic beat_uses_bank(input logic [8:0] slot_line, input logic [1:0] bank);
+    return (word_bank(slot_line, 0) == bank) | (word_bank(slot_line, 1) == bank);
+  endfunction
+
+  for (genvar k = 0; k < 2; k++) begin : g_word_check
+    property held_word_written;
+      @(posedge clk) disable iff (!rst_n)
+        ($past(tok_valid && (tok_kind == TOK_PAUSE))
+         && own_beat($past(win_valid, 2), $past(win_tag[15:14], 2), strap_field))
+          |-> word_landed($past(win_tag[13:5], 2), k, $past(win_data[64*k +: 64], 2),
+                          write_enable, write_address, write_data);
+    endproperty
+
+    property paired_word_written;
+      @(posedge clk) disable iff (!rst_n)
+        ($past(tok_valid && (tok_kind == TOK_PAUSE) && tok_pair)
+         && own_beat($past(win_valid, 1), $past(win_tag[15:14], 1), strap_field))
+          |-> word_landed($past(win_tag[13:5], 1), k, $past(win_data[64*k +: 64], 1),
+                          write_enable, write_address, write_data);
+    endproperty
+
+    assert property (held_word_written);
+    assert property (paired_word_written);
+  end
+
+  // No other write, and no read on a pause's edge
+  for (genvar b = 0; b < 4; b++) begin : g_bank_check
+    property bank_written_by_pause;
+      @(posedge clk) disable iff (!rst_n)
+        write_enable[b] |-> ($past(tok_valid && (tok_kind == TOK_PAUSE))
+          && ((own_beat($past(win_valid, 2), $past(win_tag[15:14], 2), strap_field)
+               && beat_uses_bank($past(win_tag[13:5], 2), 2'(b)))
+              || ($past(tok_pair) && own_beat($past(win_valid, 1), $past(win_tag[15:14], 1), strap_field)
+                  && beat_uses_bank($past(win_tag[13:5], 1), 2'(b)))));
+    endproperty
+
+    assert property (bank_written_by_pause);
+  end
+
+  property pause_reads_no_bank;
+    @(posedge clk) disable iff (!rst_n)
+      $past(tok_valid && (tok_kind == TOK_PAUSE)) |-> !(search | refine | readout);
+  endproperty
+
+  assert property (pause_reads_no_bank);
+
 endmodule

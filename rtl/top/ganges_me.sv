@@ -581,75 +581,52 @@ module ganges_me
   // Top chains 16 to 19 are stitched in the layout
   assign scan_out[19:16] = 4'd0;
 
-`ifndef SYNTHESIS
   // CHECKS
-  // A written beat reaches the bank pair of its slot and line in both
-  // partitions of its field by the edge that ends cycle t+4, where t is its
-  // cycle on the pins and the pin register holds it in t+1. The second beat
-  // of a pair lands one edge earlier, with the first.
-  logic [2:0] check_keep;
-  logic       check_field [3];
-  logic [2:0] check_slot [3];
-  logic [5:0] check_line [3];
-
-  always_ff @(posedge clk or negedge core_rst_n) begin
-    if (!core_rst_n) begin
-      check_keep <= 3'd0;
-    end else begin
-      check_keep <= {check_keep[1:0], beat_keep};
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    check_field[0] <= beat_field;
-    check_slot[0] <= beat_slot;
-    check_line[0] <= beat_line;
-    for (int d = 1; d < 3; d++) begin
-      check_field[d] <= check_field[d-1];
-      check_slot[d] <= check_slot[d-1];
-      check_line[d] <= check_line[d-1];
-    end
-  end
-
-  function automatic logic lands(input logic [3:0] write_enable, input logic [1:0][7:0] write_address,
-                                 input logic [2:0] slot, input logic [5:0] line);
-    logic pair;
-    pair = slot[0] ^ line[0];
-    return write_enable[2*pair] & (write_address[pair] == {line, slot[2:1]});
-  endfunction
-
-  logic [3:0] landed_early;
-  logic [3:0] landed_now;
-
-  assign landed_now[0] = lands(u_search0.write_enable, u_search0.write_address, check_slot[2], check_line[2]);
-  assign landed_now[1] = lands(u_search1.write_enable, u_search1.write_address, check_slot[2], check_line[2]);
-  assign landed_now[2] = lands(u_search2.write_enable, u_search2.write_address, check_slot[2], check_line[2]);
-  assign landed_now[3] = lands(u_search3.write_enable, u_search3.write_address, check_slot[2], check_line[2]);
-
-  always_ff @(posedge clk) begin
-    landed_early[0] <= lands(u_search0.write_enable, u_search0.write_address, check_slot[1], check_line[1]);
-    landed_early[1] <= lands(u_search1.write_enable, u_search1.write_address, check_slot[1], check_line[1]);
-    landed_early[2] <= lands(u_search2.write_enable, u_search2.write_address, check_slot[1], check_line[1]);
-    landed_early[3] <= lands(u_search3.write_enable, u_search3.write_address, check_slot[1], check_line[1]);
-  end
-
+  // A beat kept from the fill pins in cycle t is on the window pins of both
+  // partitions of its field in t+2. Its pause is on their token pins in t+3,
+  // or in t+2 with the pair flag when the beat rides the previous beat's
+  // pause, never both. Token bits 86, 85:84 and 83 are valid, kind and pair.
   for (genvar p = 0; p < 4; p++) begin : g_check
-    assert property (@(posedge clk) disable iff (!core_rst_n)
-      (check_keep[2] & (check_field[2] == p[1])) |-> (landed_now[p] | landed_early[p]));
+    property beat_on_window;
+      @(posedge clk) disable iff (!core_rst_n)
+        ($past(beat_keep) && ($past(beat_field) == p[1]))
+          |-> (g_search[p].win_valid && (g_search[p].win_tag == $past(fill_tag, 2))
+               && (g_search[p].win_data == $past(fill_data, 2)));
+    endproperty
+
+    property window_beat_kept;
+      @(posedge clk) disable iff (!core_rst_n)
+        g_search[p].win_valid |-> ($past(beat_keep) && ($past(beat_field) == p[1]));
+    endproperty
+
+    property beat_paused;
+      @(posedge clk) disable iff (!core_rst_n)
+        ($past(beat_keep, 2) && ($past(beat_field, 2) == p[1]))
+          |-> ((g_search[p].token[86] && (g_search[p].token[85:84] == TOK_PAUSE))
+               ^ $past(g_search[p].token[86] && (g_search[p].token[85:84] == TOK_PAUSE) && g_search[p].token[83]));
+    endproperty
+
+    // One pause per single beat or pair, and none without a beat
+    property pause_has_beat;
+      @(posedge clk) disable iff (!core_rst_n)
+        (g_search[p].token[86]
+         && (g_search[p].token[85:84] == TOK_PAUSE))
+          |-> ($past(beat_keep, 2) && (!g_search[p].token[83] || $past(beat_keep)));
+    endproperty
+
+    assert property (beat_on_window);
+    assert property (window_beat_kept);
+    assert property (beat_paused);
+    assert property (pause_has_beat);
   end
 
   // Readout tokens at least three cycles apart
-  logic readout_token;
+  property readout_spaced;
+    @(posedge clk) disable iff (!core_rst_n)
+      (seq_valid && (seq_kind == TOK_READOUT))
+        |-> !$past(seq_valid && (seq_kind == TOK_READOUT)) && !$past(seq_valid && (seq_kind == TOK_READOUT), 2);
+  endproperty
 
-  assign readout_token = seq_valid & (seq_kind == TOK_READOUT);
-
-  assert property (@(posedge clk) disable iff (!core_rst_n) readout_token |-> !$past(readout_token) && !$past(readout_token, 2));
-
-  // No bank read on a fill-write edge
-  assert property (@(posedge clk) disable iff (!core_rst_n) (u_search0.write_enable != 4'd0) |-> !u_search0.u_banks.read);
-  assert property (@(posedge clk) disable iff (!core_rst_n) (u_search1.write_enable != 4'd0) |-> !u_search1.u_banks.read);
-  assert property (@(posedge clk) disable iff (!core_rst_n) (u_search2.write_enable != 4'd0) |-> !u_search2.u_banks.read);
-  assert property (@(posedge clk) disable iff (!core_rst_n) (u_search3.write_enable != 4'd0) |-> !u_search3.u_banks.read);
-`endif
+  assert property (readout_spaced);
 
 endmodule
