@@ -677,7 +677,14 @@ The memory controller must:
 - reset its credit counter to 0 with our ``rst_n``, and should discard the
   requests it holds at that reset,
 - order a read after every earlier write to the same line, the writes that
-  leave our ``thru_out`` included.
+  leave our ``thru_out`` included,
+- tell the frames apart by order, since a request names no frame. The
+  requests of one reference field come in raster order of macroblock row
+  (``16 row = field line + 16 - window line``) and strip, so a request whose
+  row and strip are lower than those of the previous request of the same
+  reference field belongs to the next field. Field A of that next field is
+  the next frame's first field, and field B is the second field that we
+  searched last.
 
 The first-field encoder must:
 
