@@ -22,7 +22,7 @@ foreach inst [$block getInsts] {
 }
 
 # CLOCK TREE
-# The liberty fanout limit of 8 binds clock nets too. The partitions' own
+# The Liberty fanout limit of 8 binds clock nets too. The partitions' own
 # insertion delay comes from their timing views, so the tree reaches their
 # clock pins earlier by that much.
 clock_tree_synthesis -sink_clustering_size 8 -max_skew 0.1
@@ -42,6 +42,32 @@ foreach clock {clk ring_clk} {
 }
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+
+# RING CLOCK IN STEP
+# In shift mode one tester clock drives both clock ports, and the ring's
+# registers are timed against the core's. The core tree waits for the
+# partitions' own latency, so delay cells at the root of the ring tree bring
+# its mean latency at the slow corner within 0.1 ns of the core's. Each new
+# cell starts as the longest delay and steps down while it overshoots.
+set delay_cells {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd1_1 sg13g2_buf_2}
+set ring_root ring_clk
+proc ring_gap {corner} {
+    expr {[mean_latency clk $corner] - [mean_latency ring_clk $corner]}
+}
+for {set index 0} {$index < 8 && [ring_gap slow] > 0.1} {incr index} {
+    insert_buffer -net $ring_root -buffer_cell [lindex $delay_cells 0] -buffer_name ring_clk_delay_$index \
+        -net_name ring_clk_delay_$index
+    set cell [lindex [get_cells ring_clk_delay_$index*] 0]
+    foreach master $delay_cells {
+        [$block findInst [get_full_name $cell]] swapMaster [[ord::get_db] findMaster $master]
+        detailed_placement
+        estimate_parasitics -placement
+        if {[ring_gap slow] > -0.1} break
+    }
+    set ring_root [get_full_name [get_nets -of_objects [get_pins [get_full_name $cell]/X]]]
+}
+puts [format "CTS ring clock %.3f ns ahead at the slow corner, %.3f ns at the fast one, after %d cells" \
+    [ring_gap slow] [ring_gap fast] $index]
 
 set ::clock_tree_built 1
 
@@ -169,6 +195,29 @@ puts [format "CTS mean register latency at slow after the SRAM buffers %.3f ns" 
 # SRAMs needs margin at the fast corner.
 repair_timing -setup -setup_margin 0.05
 repair_timing -hold -hold_margin 0.1
+
+# INPUT PORT DELAY
+# Flat timing reads input paths about 0.08 ns shorter than the top alone,
+# because the partitions' registers join the mean clock arrival that the
+# port delays count from. Input ports whose paths meet hold at the fast
+# corner by under 0.2 ns and setup by over 1 ns take a delay cell in place
+# of their port buffer.
+set delay_master [[ord::get_db] findMaster sg13g2_dlygate4sd1_1]
+set delayed 0
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] eq "CLOCK"} continue
+    set loads [$net getITerms]
+    if {[llength $loads] != 1} continue
+    set buffer [[lindex $loads 0] getInst]
+    if {![string match sg13g2_buf_* [[$buffer getMaster] getName]]} continue
+    set output [get_pins [$buffer getName]/X]
+    if {[get_property $output slack_min] < 0.2 && [get_property $output slack_max] > 1.0} {
+        $buffer swapMaster $delay_master
+        incr delayed
+    }
+}
+puts "CTS $delayed input port buffers became delay cells"
 detailed_placement
 check_placement
 puts "CTS tree and repair took [expr {[clock seconds] - $started}] s"

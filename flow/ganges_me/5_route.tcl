@@ -87,9 +87,13 @@ tee -file $build/reports/5_1_global_route.txt [list \
 estimate_parasitics -global_routing
 report_corners 5_1_global_route
 
-# Setup and hold again on the routes' wires
-repair_timing -setup -setup_margin 0.02
-repair_timing -hold -hold_margin 0.12
+# Setup and hold again on the routes' wires. Sign-off's extraction at the
+# slow corner reads wires about 11% heavier than the router's, and the
+# extracted wires of detailed routing took up to 0.1 ns of hold from the long
+# input runs, so both keep a margin.
+repair_design -slew_margin 10 -cap_margin 10
+repair_timing -setup -setup_margin 0.2
+repair_timing -hold -hold_margin 0.15
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental
@@ -107,23 +111,18 @@ if {[info exists ::env(ROUTE_THREADS)]} {
     set_thread_count $::env(ROUTE_THREADS)
 }
 set routed [clock seconds]
-detailed_route -output_drc $build/reports/5_route.drc -droute_time_limit 5400 -verbose 1
+detailed_route -output_drc $build/reports/5_route.drc -verbose 1
 puts "ROUTE detailed route took [expr {[clock seconds] - $routed}] s"
-
-# Hold on extracted wires loses a few tens of picoseconds against the global
-# routes, so it is repaired again there with the margin kept at the tree.
-repair_routed_timing -setup_margin 0.02 -hold_margin 0.1 \
-    -extract_args [list -ext_model_file $platform/rcx_patterns.rules]
-puts "ROUTE detailed route and routed repair took [expr {[clock seconds] - $routed}] s"
 set_thread_count $::env(THREADS)
-check_wiring
 
 write_db $build/5_route.odb
 write_def $build/5_route.def
 
 # REPORTS
 check_antennas -report_file $build/reports/5_route.antenna.txt
-extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $build/5_route.spef
+read_spef $build/5_route.spef
 report_stage 5_route
 report_corners 5_route
 report_clocks 5_route

@@ -13,7 +13,7 @@ global_connect
 check_placement
 
 # CHECKS
-detailed_route -check_only -output_drc $build/reports/6_final.drc
+drt::check_drc -output_file $build/reports/6_final.drc
 set antennas [check_antennas -report_file $build/reports/6_final.antenna.txt]
 
 write_db $build/6_final.odb

@@ -82,9 +82,15 @@ read_verilog $partition_netlist
 read_verilog $top_netlist
 link_design -hier ganges_me
 
-# Each partition instance takes the partition's parasitics under its own name
+# Each partition instance takes the partition's parasitics under its own
+# name. Linking gives every instance but the first a module of its own
+# (me_search_u_search1 and so on).
 read_spef $top_spef
-foreach partition [get_cells -filter "ref_name == me_search" *] {
+set partitions [get_cells -filter "ref_name =~ me_search*" *]
+if {[llength $partitions] != 4} {
+    error "expected four partition instances, found [llength $partitions]"
+}
+foreach partition $partitions {
     read_spef -path [get_full_name $partition] $partition_spef
 }
 
@@ -92,6 +98,7 @@ set ::clock_tree_built 1
 read_sdc constraints/ganges_me.$mode.sdc
 set_propagated_clock [all_clocks]
 
+report_parasitic_annotation > $build/reports/flat_timing_${mode}_${corner}_annotation.txt
 set setup [expr {1e9 * [sta::worst_slack_cmd max]}]
 set hold [expr {1e9 * [sta::worst_slack_cmd min]}]
 set setup_tns [expr {1e9 * [sta::total_negative_slack_cmd max]}]

@@ -11,3 +11,10 @@ set_multicycle_path -hold 5 -from [get_ports {scan_en scan_mode}]
 # core period, and that bound outranks a multicycle. Paths from the two
 # inputs into the ring domain get the same six periods here.
 set_max_delay 37.5 -ignore_clock_latency -from [get_ports {scan_en scan_mode}] -to [get_clocks ring_clk]
+
+# SLEW
+# The Liberty allows 2.5 ns of slew, and long stripe wires behind small
+# drivers came that close. Sign-off's extraction reads such wires 11%
+# heavier and their paths up to 0.7 ns slower, so the flow holds signal
+# slews to 0.6 ns and keeps the wires buffered.
+set_max_transition 0.6 [current_design]

@@ -28,7 +28,7 @@ proc read_top_timing {corners} {
 
 proc read_top_constraints {} {
     read_sdc $::env(SDC)
-    source flow/ganges_me/scan_inputs.sdc
+    source flow/ganges_me/flow.sdc
 }
 
 proc read_top_stage {stage} {
@@ -57,9 +57,40 @@ proc report_corners {stage} {
     puts "[string toupper $stage] [exec cat $::build/reports/$stage.corners.txt]"
 }
 
+# Rising-edge latency at a clock pin, early and late
+proc clock_latency {pin corner {clock clk}} {
+    with_output_to_variable text [list report_arrival -scene $corner -digits 6 $pin]
+    if {![regexp "\\($clock \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $text all early late]} {
+        return {}
+    }
+    list $early $late
+}
+
+# Mean latency of a clock's registers, midway between early and late
+proc mean_latency {clock corner} {
+    set total 0.0
+    set count 0
+    foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
+        if {![string match sg13g2_* [get_property [get_cells -of_objects $pin] ref_name]]} continue
+        set times [clock_latency $pin $corner $clock]
+        if {[llength $times]} {
+            set total [expr {$total + [lindex $times 0] + [lindex $times 1]}]
+            incr count 2
+        }
+    }
+    expr {$total / $count}
+}
+
 # Latency and skew of the tree, the partitions' own latency included, and
-# where each partition's clock pin stands against the registers' mean
+# where each partition's and SRAM's clock pin stands against the mean of
+# the registers
 proc report_clocks {stage} {
+    set registers {}
+    foreach pin [all_registers -rise_clock clk -edge_triggered -clock_pins] {
+        if {[string match sg13g2_* [get_property [get_cells -of_objects $pin] ref_name]]} {
+            lappend registers $pin
+        }
+    }
     set file [open $::build/reports/$stage.clock.txt w]
     foreach corner [lmap scene [sta::scenes] { $scene name }] {
         puts $file "CORNER $corner"
@@ -71,20 +102,21 @@ proc report_clocks {stage} {
             puts $file $text
         }
         set latencies {}
-        dict for {pin latency} [dict get [::clock_arrival::sinks clk] $corner] {
-            if {![string match RM_IHPSG13_* [get_property [get_cells -of_objects $pin] ref_name]]} {
-                lappend latencies $latency
+        foreach pin $registers {
+            set times [clock_latency $pin $corner]
+            if {[llength $times]} {
+                lappend latencies [expr {([lindex $times 0] + [lindex $times 1]) / 2}]
             }
         }
-        set mean [::tcl::mathop::/ [::tcl::mathop::+ {*}$latencies] [llength $latencies]]
+        set mean [expr {[tcl::mathop::+ {*}$latencies] / [llength $latencies]}]
+        set low [tcl::mathfunc::min {*}$latencies]
+        set high [tcl::mathfunc::max {*}$latencies]
         puts $file [format "registers of clk: %d, latency %.3f to %.3f ns, mean %.3f ns, skew %.3f ns" \
-            [llength $latencies] [tcl::mathfunc::min {*}$latencies] [tcl::mathfunc::max {*}$latencies] \
-            $mean [expr {[tcl::mathfunc::max {*}$latencies] - [tcl::mathfunc::min {*}$latencies]}]]
+            [llength $latencies] $low $high $mean [expr {$high - $low}]]
         foreach pin [concat [get_pins -of_objects [get_cells -filter "ref_name == me_search" *] -filter "name == clk"] \
             [get_pins *.u_sram/A_CLK]] {
-            with_output_to_variable text [list report_arrival -scene $corner -digits 3 $pin]
-            regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text all early late
-            puts $file [format "%-36s rise early %s late %s, %+.3f ns from the registers' mean" \
+            lassign [clock_latency $pin $corner] early late
+            puts $file [format "%-36s rise early %.3f late %.3f, %+.3f ns from the registers' mean" \
                 [get_full_name $pin] $early $late [expr {($early + $late) / 2 - $mean}]]
         }
     }
