@@ -23,6 +23,10 @@ module tb_ring_master (
     expected[36] = 8'd0;
   endtask
 
+  // Addresses one bit away from a register, each with that register
+  logic [6:0] near_address [10] = '{7'h28, 7'h29, 7'h26, 7'h2a, 7'h32, 7'h27, 7'h2b, 7'h26, 7'h2c, 7'h04};
+  int near_register [10] = '{32, 33, 34, 34, 34, 35, 35, 36, 36, 36};
+
   initial begin
     failures = 0;
     ring_in = 8'd0;
@@ -178,19 +182,25 @@ module tb_ring_master (
       end
     end
 
-    // COMMIT and the unused addresses read as 0. Writes to STATUS and to the
-    // unused addresses change nothing; 26, 27 and 2e differ from registers
-    // in one address bit.
+    // COMMIT and the unused addresses read as 0
     read_register(7'h25, value);
     if (value != 8'd0) fail($sformatf("COMMIT reads %02h", value));
-    write_register(7'h26, 8'h5a);
-    write_register(7'h27, 8'ha5);
-    write_register(7'h2a, 8'h5a);
-    write_register(7'h2e, 8'h3c);
-    read_register(7'h2a, value);
-    if (value != 8'd0) fail($sformatf("unused register 2a reads %02h after a write", value));
     read_register(7'h2f, value);
     if (value != 8'd0) fail($sformatf("unused register 2f reads %02h", value));
+
+    // Writes to STATUS and to unused addresses one bit away from a register
+    // carry that register's complement, so a decode that ignores the bit
+    // changes the register whatever it holds.
+    for (int k = 0; k < 10; k++) begin
+      write_register(near_address[k], ~expected[near_register[k]]);
+      read_register(7'(near_register[k]), value);
+      if ((value & masks[near_register[k]]) != expected[near_register[k]]) begin
+        fail($sformatf("register %02h reads %02h after a write to %02h, expected %02h",
+                       near_register[k], value, near_address[k], expected[near_register[k]]));
+      end
+    end
+    read_register(7'h2a, value);
+    if (value != 8'd0) fail($sformatf("unused register 2a reads %02h after a write", value));
     for (int address = 32; address <= 36; address++) begin
       read_register(7'(address), value);
       if ((value & masks[address]) != expected[address]) begin
