@@ -29,7 +29,9 @@ Models
        count in the cycle of the row's last write, the earliest that the
        interface allows. Runs up to four macroblock rows ahead of the next
        result, and starts the next frame either while our last row is
-       searched or after a gap.
+       searched or after a gap. When ``ffrow_ready`` rises after a core
+       reset and no newer count waits, presents its latest count again if
+       it belongs to the field A of the field that we resume.
    * - frame store
      - ``tb_frame_store.sv``
      - Keeps every field that leaves ``thru_out``, with the cycle of each
@@ -75,6 +77,8 @@ These hold in every run:
   names the macroblock row of its window, and its zero bits are zero,
 - the first request after each core reset is a marker, and each marker's
   epoch is the one before plus one,
+- no field A request is offered after a core reset, power-up included,
+  before a row count has been accepted, since the gate restarts at 0,
 - the controller never holds more than eight credits, and at the end it
   holds all eight with no beat queued, so every beat, stale ones included,
   returned its credit,
@@ -86,8 +90,10 @@ These hold in every run:
   follows a release, since the credits show that the core holds a
   configuration,
 - the configuration registers read back what was written, ``COMMIT`` and
-  0x27 to 0x2f read 0, writes to ``STATUS`` and to unused addresses change
-  no register, and packets for other addresses pass unchanged,
+  0x27 to 0x2f read 0, and packets for other addresses pass unchanged,
+- a write to ``STATUS`` or to another address one bit away from a
+  register leaves that register unchanged, with the register's complement
+  as data so that any wrong decode shows,
 - a watchdog ends the run with a failure after 3000 cycles per expected
   macroblock and 60,000 more.
 
@@ -143,7 +149,10 @@ Runs
      - bias, frame 0 twice
      - After frame 0 with biases and ``second_bottom`` 0, a core reset
        alone, just after a ``COMMIT`` of the same configuration, so that it
-       meets the transfer under way. The core must fetch the configuration again on its own, and
+       meets the transfer under way. The encoder has already written the
+       repeated frame's field A and sent all its counts, so that frame can
+       start only through the count that the encoder presents again, exactly
+       once. The core must fetch the configuration again on its own, and
        the repeated frame must match it. Seven beats without ``cur_sof``
        are offered after each core reset, power-up included, and must be
        dropped.

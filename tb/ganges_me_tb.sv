@@ -146,6 +146,9 @@ module ganges_me_tb;
   int queue_depth;
   int credits;
   int fields_started;
+  int encoder_latest_field;
+  int encoder_latest_value;
+  int encoder_resent;
   longint last_fill_cycle;
 
   tb_first_encoder u_encoder (
@@ -167,6 +170,9 @@ module ganges_me_tb;
     .ffrow_valid     (ffrow_valid),
     .ffrow_ready     (ffrow_ready),
     .ffrow_count     (ffrow_count),
+    .latest_field    (encoder_latest_field),
+    .latest_value    (encoder_latest_value),
+    .resent          (encoder_resent),
     .failures        (encoder_failures)
   );
 
@@ -295,6 +301,24 @@ module ganges_me_tb;
         $display("ERROR cycle %0d: ffrow_ready low while the core holds a configuration (credits since cycle %0d)",
                  cycle, first_credit);
       end
+    end
+  end
+
+  // GATE CLEARED BY A CORE RESET
+  // The row-count gate starts at 0 after every core reset, so no field A
+  // request may be offered before a count is accepted after the release.
+  logic count_since_reset = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      count_since_reset <= 1'b0;
+    end
+    else begin
+      if (req_valid && !req_data[47] && !req_data[46] && !count_since_reset) begin
+        reset_failures <= reset_failures + 1;
+        $display("ERROR cycle %0d: field A request %h with no row count taken since the core reset", cycle, req_data);
+      end
+      if (ffrow_valid && ffrow_ready) count_since_reset <= 1'b1;
     end
   end
 
@@ -470,9 +494,15 @@ module ganges_me_tb;
     wait_configured("transfer after the ring reset");
   endtask
 
+  // The encoder has written the next field A whole and sent every count of
+  // it before the reset, which the core held for the field after frame 0.
+  // The reset clears them, so the repeated frame can only start through the
+  // count that the encoder presents again.
   task automatic core_config_run();
     wait (results_seen >= macroblocks);
+    wait (encoder_latest_field == 1 && encoder_latest_value == height);
     wait_cycles(100);
+    $display("NOTE cycle %0d: core reset with every count of field 1 taken", cycle);
 
     // The reset meets a transfer of the same configuration under way
     u_ring.write_register(7'h25, 8'd1);
@@ -482,7 +512,6 @@ module ganges_me_tb;
     current_release = 1;
     repeat (6) @(negedge clk);
     rst_n = 1'b1;
-    encoder_release = 99;
     read_after_core_reset();
     wait_configured("configuration fetched after the core reset");
   endtask
@@ -546,7 +575,7 @@ module ganges_me_tb;
       end
       "core_config": begin
         current_stray = 7;
-        encoder_release = 0;
+        encoder_release = 1;
         field_count = 2;
         schedule[1] = 0;
         current_release = 0;
@@ -608,6 +637,12 @@ module ganges_me_tb;
     end
 
     if (test_name == "workload" || test_name == "singles") u_results.report_throughput(throughput_limit);
+
+    // The repeated frame resumed through exactly one count presented again
+    if (test_name == "core_config" && encoder_resent != 1) begin
+      scenario_failures++;
+      $display("ERROR end: the encoder presented %0d counts again after the core reset, expected 1", encoder_resent);
+    end
 
     failures = encoder_failures + store_failures + memory_failures + current_failures
              + result_failures + ring_failures + reset_failures + scenario_failures

@@ -19,6 +19,9 @@ module tb_first_encoder (
   output logic         ffrow_valid,
   input  logic         ffrow_ready,
   output logic [7:0]   ffrow_count,
+  output int           latest_field,
+  output int           latest_value,
+  output int           resent,
   output int           failures
 );
 
@@ -28,6 +31,9 @@ module tb_first_encoder (
 
   initial begin
     failures = 0;
+    latest_field = -1;
+    latest_value = 0;
+    resent = 0;
     thru_in = '0;
     ffrow_valid = 1'b0;
     ffrow_count = 8'd0;
@@ -57,6 +63,7 @@ module tb_first_encoder (
 
   int count_field [$];
   int count_value [$];
+  logic awaiting_ready = 1'b0;
   int macroblocks;
   int field_beats;
 
@@ -126,17 +133,32 @@ module tb_first_encoder (
     thru_in <= word;
 
     // ROW COUNT
+    // Counts of a field abandoned by a core reset are dropped. Once
+    // ffrow_ready rises after the reset, the latest count taken is presented
+    // again unless a newer one waits, but only for the field A of the field
+    // that we resume.
     if (!rst_n) begin
       while (count_field.size() > 0 && count_field[0] < resume_field) begin
         void'(count_field.pop_front());
         void'(count_value.pop_front());
       end
+      awaiting_ready = 1'b1;
       ffrow_valid <= 1'b0;
     end
     else begin
       if (ffrow_valid && ffrow_ready) begin
-        void'(count_field.pop_front());
-        void'(count_value.pop_front());
+        latest_field = count_field.pop_front();
+        latest_value = count_value.pop_front();
+      end
+      if (awaiting_ready && ffrow_ready) begin
+        awaiting_ready = 1'b0;
+        if (count_field.size() == 0 && latest_field >= resume_field) begin
+          count_field.push_front(latest_field);
+          count_value.push_front(latest_value);
+          resent++;
+          $display("NOTE cycle %0d: first-field encoder presents count %0d of field %0d again after the core reset",
+                   now, latest_value, latest_field);
+        end
       end
       if (count_field.size() > 0 && (ffrow_valid && !ffrow_ready || !count_hold)) begin
         ffrow_valid <= 1'b1;
