@@ -128,7 +128,10 @@ run or check has not been made yet.
      - serious
      - Current-macroblock beats are discarded until one with ``cur_sof``,
        which starts a new field, and the gate restarts from 0.
-     - core_reset (planned)
+     - core_reset, and core_config, whose repeated frame can start only
+       through the count that the encoder presents again after the reset.
+       Check in every run that no field A request comes after a core reset
+       before a count is accepted.
    * - R14
      - A second core reset before the first marker's beat returns. The old
        marker arrives after the second release and opens the window to the
