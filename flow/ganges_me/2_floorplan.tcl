@@ -150,6 +150,7 @@ set partition_height [expr {[$partition_master getHeight] / double($dbu)}]
 
 set margin 20.16
 set bottom_margin 22.68
+set row_height 3.78
 set channel 20.0
 set partition_x {}
 set x $margin
@@ -162,9 +163,12 @@ set die_height [expr {$die_width / 2.0}]
 if {$die_width > 3742.0} {
     error "die of $die_width x $die_height um is over 3742 x 1871 um"
 }
+# The core reaches four rows below the partitions, for the buffers of the
+# scan ports that the partitions' south pins face.
+set core_bottom [expr {$bottom_margin - 5 * $row_height}]
 initialize_floorplan -site CoreSite \
     -die_area [list 0 0 $die_width $die_height] \
-    -core_area [list $margin $bottom_margin [expr {$die_width - $margin}] [expr {$die_height - $margin}]]
+    -core_area [list $margin $core_bottom [expr {$die_width - $margin}] [expr {$die_height - $margin}]]
 make_level_tracks
 
 set core [$block getCoreArea]
@@ -288,6 +292,45 @@ foreach sram $dual_prime {
 # go too, so the top's cells never sit beside or over a partition.
 set halo 6.0
 cut_rows -halo_width_x $halo -halo_width_y $halo -row_min_width 40
+
+# The rows below the partitions hold only the scan port buffers, in a
+# window under each group of a partition's south pins. Placement keeps out
+# of the rest, and their Metal1 rails run the full width to the channels'
+# supply straps.
+set window 20.0
+set open {}
+foreach partition $partitions {
+    set bottom [[$partition getBBox] yMin]
+    set xs {}
+    foreach iterm [$partition getITerms] {
+        if {[$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] in {POWER GROUND}} continue
+        set box [$iterm getBBox]
+        if {[$box yMin] == $bottom} {
+            lappend xs [expr {[$box xMin] / double($dbu)}]
+        }
+    }
+    set xs [lsort -real $xs]
+    set group_start [lindex $xs 0]
+    set previous $group_start
+    foreach x [concat [lrange $xs 1 end] 1e9] {
+        if {$x - $previous > $window} {
+            lappend open [list [expr {$group_start - $window}] [expr {$previous + $window}]]
+            set group_start $x
+        }
+        set previous $x
+    }
+}
+set south_top [expr {$bottom_margin - $halo}]
+set x_from $margin
+foreach span [lsort -real -index 0 $open] {
+    lassign $span open_from open_to
+    odb::dbBlockage_create $block [expr {round($x_from * $dbu)}] [expr {round($core_bottom * $dbu)}] \
+        [expr {round($open_from * $dbu)}] [expr {round($south_top * $dbu)}]
+    set x_from $open_to
+}
+odb::dbBlockage_create $block [expr {round($x_from * $dbu)}] [expr {round($core_bottom * $dbu)}] \
+    [expr {round(($die_width - $margin) * $dbu)}] [expr {round($south_top * $dbu)}]
+puts "ROWS [llength $open] windows for scan port buffers below the partitions"
 
 # PINS
 set pin_bottom [expr {$stripe_bottom + $halo}]
@@ -436,6 +479,14 @@ set pair_offset [expr {fmod($anchor - 3.5 - $core_x, $pair_pitch)}]
 set strap_width 10.0
 set strap_pitch 60.0
 set strap_offset [expr {fmod($stripe_bottom + 20.0 - $core_y, $strap_pitch / 2)}]
+
+# Below the partitions only the channels' pairs come down to the rails
+set channel_from [expr {$margin}]
+foreach partition $partitions {
+    set box [$partition getBBox]
+    odb::dbObstruction_create $block [[ord::get_db_tech] findLayer TopMetal1] \
+        [$box xMin] [expr {round($core_bottom * $dbu)}] [$box xMax] [$box yMin]
+}
 
 define_pdn_grid -name top -voltage_domains CORE -pins TopMetal2
 add_pdn_stripe -grid top -layer Metal1 -width 0.44 -followpins

@@ -46,22 +46,8 @@ puts "PLACE $moved cells moved under the SRAM read pins"
 estimate_parasitics -placement
 
 # PORT BUFFERS
-# Every port that switches gets a buffer of its own. The partitions' scan
-# pins on the south edge stay wired straight to their ports, because no row
-# stands between them.
-set straight {}
-foreach partition $partitions {
-    foreach iterm [[$block findInst $partition] getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && [llength [$net getBTerms]]} {
-            lappend straight [$net getName]
-        }
-    }
-}
-set_dont_touch [get_nets $straight]
+# Every port that switches gets a buffer of its own
 buffer_ports -inputs -outputs
-unset_dont_touch [get_nets $straight]
-puts "PLACE [llength $straight] partition pins wired straight to their ports"
 
 # REPAIR
 # Slews and loads keep 15% in hand for the wires that routing adds

@@ -69,35 +69,6 @@ for {set index 0} {$index < 8 && [ring_gap slow] > 0.1} {incr index} {
 puts [format "CTS ring clock %.3f ns ahead at the slow corner, %.3f ns at the fast one, after %d cells" \
     [ring_gap slow] [ring_gap fast] $index]
 
-set ::clock_tree_built 1
-
-# REPAIR
-# Port budgets follow the tree, so the constraints are read again first.
-# Setup repair may still change the tree a little, so the SRAM clocks are
-# hung on it after that.
-read_top_constraints
-estimate_parasitics -placement
-repair_design -slew_margin 15 -cap_margin 15
-repair_timing -setup -setup_margin 0.05
-set mean [mean_clock_arrival clk slow]
-
-# SRAM CLOCK ADVANCE
-# An SRAM's read data takes most of the cycle, so its clock comes about
-# 0.5 ns before the mean register latency at the slow corner. Each SRAM gets
-# a clock buffer of its own, placed beside the tree net that brings it
-# nearest to that, so that the long wire to the SRAM loads no tree net. Only
-# nets of the core clock that drive fewer than eight pins and no SRAM are
-# taken.
-set advance 0.5
-set reach 2000.0
-set target [expr {$mean - $advance}]
-set buffer_master [[ord::get_db] findMaster sg13g2_buf_8]
-set buffer_delay 0.2
-
-proc clock_pin_arrival {name} {
-    get_property [get_pins $name] arrival_max_rise
-}
-
 proc driver_iterm {net} {
     foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} {
@@ -128,6 +99,58 @@ proc clock_root {net} {
         }
     }
     return ""
+}
+
+# CROSSINGS IN SHIFT MODE
+# In shift mode the core and ring clocks are timed together, and each
+# synchronizer's first stage that takes a register of the other clock
+# straight on its D pin gets a delay cell there, since the flow times the
+# functional mode alone, where these paths have no hold check. The cells
+# are kept from later repairs, which would take them out again.
+set crossing_delays 0
+foreach inst [$block getInsts] {
+    if {![is_register $inst]} continue
+    set data [[$inst findITerm D] getNet]
+    if {$data eq "NULL"} continue
+    set driver [driver_iterm $data]
+    if {$driver eq "NULL" || ![is_register [$driver getInst]]} continue
+    set capture [clock_root [[$inst findITerm CLK] getNet]]
+    set launch [clock_root [[[$driver getInst] findITerm CLK] getNet]]
+    if {$capture eq $launch || $capture eq "" || $launch eq ""} continue
+    set delay [insert_buffer -load_pins [get_pins [$inst getName]/D] -buffer_cell sg13g2_dlygate4sd1_1 \
+        -buffer_name crossing_delay_$crossing_delays -net_name crossing_delay_$crossing_delays]
+    set_dont_touch $delay
+    incr crossing_delays
+}
+puts "CTS $crossing_delays crossing inputs took a delay cell"
+
+set ::clock_tree_built 1
+
+# REPAIR
+# Port budgets follow the tree, so the constraints are read again first.
+# Setup repair may still change the tree a little, so the SRAM clocks are
+# hung on it after that.
+read_top_constraints
+estimate_parasitics -placement
+repair_design -slew_margin 15 -cap_margin 15
+repair_timing -setup -setup_margin 0.05
+set mean [mean_clock_arrival clk slow]
+
+# SRAM CLOCK ADVANCE
+# An SRAM's read data takes most of the cycle, so its clock comes about
+# 0.5 ns before the mean register latency at the slow corner. Each SRAM gets
+# a clock buffer of its own, placed beside the tree net that brings it
+# nearest to that, so that the long wire to the SRAM loads no tree net. Only
+# nets of the core clock that drive fewer than eight pins and no SRAM are
+# taken.
+set advance 0.5
+set reach 2000.0
+set target [expr {$mean - $advance}]
+set buffer_master [[ord::get_db] findMaster sg13g2_buf_8]
+set buffer_delay 0.2
+
+proc clock_pin_arrival {name} {
+    get_property [get_pins $name] arrival_max_rise
 }
 
 proc box_centre {box} {

@@ -31,10 +31,37 @@ proc read_top_constraints {} {
     source flow/ganges_me/flow.sdc
 }
 
+# WIRE VALUES
+# Sign-off extracts the slow corner with resistance and capacitance about
+# 11% over the nominal rules and the fast corner 11% under, so the
+# estimates of each corner take the platform's values scaled alike.
+set wire_scale {slow 1.11 fast 0.89}
+
+proc read_top_wire_values {} {
+    read_wire_values
+    set file [open $::platform/setRC.tcl]
+    set lines [split [read $file] \n]
+    close $file
+    set scenes [lmap scene [sta::scenes] { $scene name }]
+    foreach scene $scenes {
+        set corner [expr {[llength $scenes] > 1 ? $scene : "slow"}]
+        set where [expr {[llength $scenes] > 1 ? [list -corner $scene] : {}}]
+        set factor [dict get $::wire_scale $corner]
+        foreach line $lines {
+            if {[regexp {^set_layer_rc -layer (\S+) -resistance (\S+) -capacitance (\S+)} $line all layer r c]} {
+                set_layer_rc {*}$where -layer $layer -resistance [expr {$r * $factor}] \
+                    -capacitance [expr {$c * $factor}]
+            } elseif {[regexp {^set_wire_rc -(signal|clock) -resistance (\S+) -capacitance (\S+)} $line all kind r c]} {
+                set_wire_rc {*}$where -$kind -resistance [expr {$r * $factor}] -capacitance [expr {$c * $factor}]
+            }
+        }
+    }
+}
+
 proc read_top_stage {stage} {
     read_db $::build/$stage.odb
     read_top_constraints
-    read_wire_values
+    read_top_wire_values
     set_layers
 }
 
