@@ -163,7 +163,7 @@ set die_height [expr {$die_width / 2.0}]
 if {$die_width > 3742.0} {
     error "die of $die_width x $die_height um is over 3742 x 1871 um"
 }
-# The core reaches four rows below the partitions, for the buffers of the
+# The core reaches five rows below the partitions, for the buffers of the
 # scan ports that the partitions' south pins face.
 set core_bottom [expr {$bottom_margin - 5 * $row_height}]
 initialize_floorplan -site CoreSite \
@@ -287,9 +287,10 @@ foreach sram $dual_prime {
 }
 
 # ROWS
-# Rows stay only in the stripe, clear of the SRAMs by a halo. The pieces
-# left in the channels between partitions are narrower than the minimum and
-# go too, so the top's cells never sit beside or over a partition.
+# Rows stay in the stripe, clear of the SRAMs by a halo, and below the
+# partitions. The pieces left in the channels between partitions are
+# narrower than the minimum and go too, so the top's cells never sit beside
+# or over a partition.
 set halo 6.0
 cut_rows -halo_width_x $halo -halo_width_y $halo -row_min_width 40
 
@@ -481,7 +482,6 @@ set strap_pitch 60.0
 set strap_offset [expr {fmod($stripe_bottom + 20.0 - $core_y, $strap_pitch / 2)}]
 
 # Below the partitions only the channels' pairs come down to the rails
-set channel_from [expr {$margin}]
 foreach partition $partitions {
     set box [$partition getBBox]
     odb::dbObstruction_create $block [[ord::get_db_tech] findLayer TopMetal1] \
