@@ -333,6 +333,38 @@ odb::dbBlockage_create $block [expr {round($x_from * $dbu)}] [expr {round($core_
     [expr {round(($die_width - $margin) * $dbu)}] [expr {round($south_top * $dbu)}]
 puts "ROWS [llength $open] windows for scan port buffers below the partitions"
 
+# Rows stand in the channels too, at every height that the row cut left
+# empty, under blockages that keep cells out. The legality check of the
+# open router indexes its grid by row count and fails on a core with whole
+# heights free of rows.
+set base_row [lindex [lsort -integer -index 1 [lmap row [$block getRows] {
+    list $row [lindex [$row getOrigin] 1]
+}]] 0 0]
+set site_master [$base_row getSite]
+set site_step [expr {round($site * $dbu)}]
+set row_step [expr {round($row_height * $dbu)}]
+set base_y [lindex [$base_row getOrigin] 1]
+set flipped [expr {[$base_row getOrient] eq "R0" ? "MX" : "R0"}]
+set row_ys [lsort -unique -integer [lmap row [$block getRows] { lindex [$row getOrigin] 1 }]]
+set channel_rows 0
+foreach left [lrange $partitions 0 end-1] right [lrange $partitions 1 end] {
+    set x1 [expr {int(ceil(double([[$left getBBox] xMax] + $dbu) / $site_step)) * $site_step}]
+    set sites [expr {([[$right getBBox] xMin] - $dbu - $x1) / $site_step}]
+    set lowest {}
+    for {set y $base_y} {$y < [lindex $row_ys end]} {incr y $row_step} {
+        if {$y in $row_ys} continue
+        set orient [expr {(($y - $base_y) / $row_step) % 2 ? $flipped : [$base_row getOrient]}]
+        odb::dbRow_create $block channel_row_$channel_rows $site_master $x1 $y $orient HORIZONTAL $sites $site_step
+        incr channel_rows
+        if {$lowest eq ""} {
+            set lowest $y
+        }
+        set highest [expr {$y + $row_step}]
+    }
+    odb::dbBlockage_create $block $x1 $lowest [expr {$x1 + $sites * $site_step}] $highest
+}
+puts "ROWS $channel_rows rows in the channels under blockages"
+
 # PINS
 set pin_bottom [expr {$stripe_bottom + $halo}]
 set pin_top [expr {$sram_y - $halo}]

@@ -224,7 +224,7 @@ repair_timing -hold -hold_margin 0.1
 # because the partitions' registers join the mean clock arrival that the
 # port delays count from. Input ports whose paths meet hold at the fast
 # corner by under 0.2 ns and setup by over 1 ns take a delay cell in place
-# of their port buffer.
+# of their port buffer, kept from later repairs.
 set delay_master [[ord::get_db] findMaster sg13g2_dlygate4sd1_1]
 set delayed 0
 foreach bterm [$block getBTerms] {
@@ -237,6 +237,7 @@ foreach bterm [$block getBTerms] {
     set output [get_pins [$buffer getName]/X]
     if {[get_property $output slack_min] < 0.2 && [get_property $output slack_max] > 1.0} {
         $buffer swapMaster $delay_master
+        set_dont_touch [get_cells [$buffer getName]]
         incr delayed
     }
 }
