@@ -420,45 +420,14 @@ place_pins -hor_layers {Metal3 Metal5} -ver_layers {Metal2 Metal4} -min_distance
 # SCAN FLOPS
 swap_scan_flops scan_en
 
-# PASS-THROUGH STAGES
-# The three stages of the 144-bit bus are found by tracing from thru_in
-# and held in fences at a quarter, a half and three quarters of the width,
-# so that each of the four wire segments is a quarter of the die.
-set fence_bottom $pin_bottom
-set fence_top [expr {$sram_y - $halo}]
-set fence_density 0.5
-set stage_nets [lmap port [ports_matching thru_in*] { port_net $port }]
-foreach stage {1 2 3} {
-    set registers [next_registers $stage_nets]
-    if {[llength $registers] != [llength $stage_nets]} {
-        error "pass-through stage $stage has [llength $registers] flops for [llength $stage_nets] bits"
-    }
-    set area [tcl::mathop::+ {*}[lmap register $registers { master_area [$register getMaster] }]]
-    set width [snap_up [expr {$area / $fence_density / ($fence_top - $fence_bottom)}] $site]
-    set centre [snap_up [expr {$die_width * $stage / 4.0}] $site]
-    set region [odb::dbRegion_create $block thru_stage_$stage]
-    $region setRegionType EXCLUSIVE
-    odb::dbBox_create $region [expr {round(($centre - $width / 2) * $dbu)}] [expr {round($fence_bottom * $dbu)}] \
-        [expr {round(($centre + $width / 2) * $dbu)}] [expr {round($fence_top * $dbu)}]
-    set group [odb::dbGroup_create $region thru_stage_$stage]
-    foreach register $registers {
-        $group addInst $register
-    }
-    puts [format "PASS-THROUGH stage %d: %d flops in a fence %.2f um wide at x = %.2f um" \
-        $stage [llength $registers] $width $centre]
-    set stage_nets [lmap register $registers { [$register findITerm Q] getNet }]
-}
-set ends [concat {*}[lmap net $stage_nets { lmap bterm [$net getBTerms] { $bterm getName } }]]
-if {[llength [lsearch -all -inline $ends thru_out*]] != [llength $stage_nets]} {
-    error "the third pass-through stage does not drive thru_out"
-}
-
 # SRAM READ FLOPS
 # An SRAM's read data takes most of the cycle, so the flops that capture it,
 # behind at most two gates of load enable and select, are held in a strip
 # under its pins, deep enough for half of its rows. Other cells may share
 # the strip. Each flop and gate also keeps the x of its read data pin, where
 # placement puts it.
+set fence_density 0.5
+set read_bottom [expr {$sram_y - $halo}]
 foreach sram $srams {
     set registers {}
     foreach iterm [$sram getITerms] {
@@ -487,6 +456,40 @@ foreach sram $srams {
         $group addInst $register
     }
     puts "SRAM [$sram getName]: [llength $registers] read flops held in $rows rows under its pins"
+    set read_bottom [expr {min($read_bottom, $sram_y - $halo - $rows * 3.78)}]
+}
+
+# PASS-THROUGH STAGES
+# The three stages of the 144-bit bus are found by tracing from thru_in
+# and held in fences at a quarter, a half and three quarters of the width,
+# so that each of the four wire segments is a quarter of the die.
+# The fences end below the SRAMs' read strips.
+set fence_bottom $pin_bottom
+set fence_top $read_bottom
+set stage_nets [lmap port [ports_matching thru_in*] { port_net $port }]
+foreach stage {1 2 3} {
+    set registers [next_registers $stage_nets]
+    if {[llength $registers] != [llength $stage_nets]} {
+        error "pass-through stage $stage has [llength $registers] flops for [llength $stage_nets] bits"
+    }
+    set area [tcl::mathop::+ {*}[lmap register $registers { master_area [$register getMaster] }]]
+    set width [snap_up [expr {$area / $fence_density / ($fence_top - $fence_bottom)}] $site]
+    set centre [snap_up [expr {$die_width * $stage / 4.0}] $site]
+    set region [odb::dbRegion_create $block thru_stage_$stage]
+    $region setRegionType EXCLUSIVE
+    odb::dbBox_create $region [expr {round(($centre - $width / 2) * $dbu)}] [expr {round($fence_bottom * $dbu)}] \
+        [expr {round(($centre + $width / 2) * $dbu)}] [expr {round($fence_top * $dbu)}]
+    set group [odb::dbGroup_create $region thru_stage_$stage]
+    foreach register $registers {
+        $group addInst $register
+    }
+    puts [format "PASS-THROUGH stage %d: %d flops in a fence %.2f um wide at x = %.2f um" \
+        $stage [llength $registers] $width $centre]
+    set stage_nets [lmap register $registers { [$register findITerm Q] getNet }]
+}
+set ends [concat {*}[lmap net $stage_nets { lmap bterm [$net getBTerms] { $bterm getName } }]]
+if {[llength [lsearch -all -inline $ends thru_out*]] != [llength $stage_nets]} {
+    error "the third pass-through stage does not drive thru_out"
 }
 
 # POWER GRID
