@@ -46,8 +46,24 @@ puts "PLACE $moved cells moved under the SRAM read pins"
 estimate_parasitics -placement
 
 # PORT BUFFERS
-# Every port that switches gets a buffer of its own
+# Every port that switches gets a buffer of its own. Later repairs would
+# move loads onto a port's net or take its buffer out again, so the nets
+# between ports and their buffers are kept, the clocks' aside.
 buffer_ports -inputs -outputs
+set clock_ports {}
+foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+        lappend clock_ports [get_full_name $source]
+    }
+}
+set kept 0
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$bterm getName] in $clock_ports || [$net getSigType] in {POWER GROUND}} continue
+    set_dont_touch [get_nets [$net getName]]
+    incr kept
+}
+puts "PLACE $kept port nets kept"
 
 # REPAIR
 # Slews and loads keep 15% in hand for the wires that routing adds
