@@ -201,3 +201,9 @@ reason = "acknowledge, configuration request and status of the core, into two fl
 scheme = "qualified"
 from = ["u_ring.transfer_data"]
 reason = "held configuration word, loaded into the core only once the synchronized request is seen and unchanged until the acknowledge returns"
+
+# DRC DECKS
+# Over 10,000 cells the kit's extra rules run flat on one core for hours, so
+# every run takes the deck as a release does, with the main rules alone.
+[decks]
+extra_rules = false

@@ -84,3 +84,9 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement"
+
+# DRC DECKS
+# Over 10,000 cells the kit's extra rules run flat on one core for hours, so
+# every run takes the deck as a release does, with the main rules alone.
+[decks]
+extra_rules = false
