@@ -41,3 +41,14 @@ the figure.
      - 0
      - 564,750
      - r02-top-route.rst
+   * - r03
+     - 0426a5f
+     - ganges_me
+     - detailed route and fill, final partition views, sign-off layout and timing checks
+     - 0.319
+     - 0
+     - 0.029 (shift)
+     - 0
+     - 0
+     - 646,429
+     - r03-top-signoff-timing.rst
