@@ -17,15 +17,21 @@ module tb_frame_store (
   longint written [0:(1 << 15) - 1];
   int field = -1;
   int beat = 0;
+  int edges = 0;
 
   initial begin
     failures = 0;
     for (int k = 0; k < (1 << 15); k++) written[k] = -1;
   end
 
+  // The pass-through has no reset, so its first three outputs are whatever
+  // its stages powered up with. Writes count from the fourth edge.
   always @(posedge clk) begin
     int index;
-    if (thru_out[143]) begin
+    if (edges < 3) begin
+      edges++;
+    end
+    else if (thru_out[143]) begin
       if (thru_out[142]) begin
         field++;
         beat = 0;
