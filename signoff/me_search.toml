@@ -90,3 +90,11 @@ reason = "scan flops are swapped in after the floorplan and stitched after globa
 # every run takes the deck as a release does, with the main rules alone.
 [decks]
 extra_rules = false
+
+# UNREAD INPUTS
+[[allow]]
+what = "unread_input"
+names = ["tok_rx_a[7]", "tok_rx_a[8]", "tok_rx_a[9]", "tok_rx_a[10]", "tok_rx_a[11]",
+         "tok_rx_b[7]", "tok_rx_b[8]", "tok_rx_b[9]", "tok_rx_b[10]", "tok_rx_b[11]",
+         "win_tag[0]", "win_tag[1]", "win_tag[2]", "win_tag[3]", "win_tag[4]"]
+reason = "the readout region's pixel x is used modulo 128, the width of the window ring, so its bits 11 to 7 are not read; fill tag bits 4 to 0 hold the marker epoch and zeros, which only the top reads"
