@@ -45,6 +45,7 @@ if {![info exists ::env(FLAT_MODE)]} {
         }
     }
     puts $report [format "%-6s %-5s %10s %10s %10s %10s" mode corner setup_wns setup_tns hold_wns hold_tns]
+    set missed {}
     foreach mode $modes {
         foreach corner $corners {
             set ::env(FLAT_MODE) $mode
@@ -55,10 +56,19 @@ if {![info exists ::env(FLAT_MODE)]} {
             }
             puts $report [format "%-6s %-5s %10.3f %10.3f %10.3f %10.3f" $mode $corner {*}$figures]
             puts "FLAT $mode $corner $figures"
+            lassign $figures setup_wns setup_tns hold_wns hold_tns
+            if {$setup_wns < 0 || $hold_wns < 0} {
+                lappend missed "$mode $corner"
+            }
         }
     }
     close $report
     puts [exec cat $build/reports/flat_timing.txt]
+    if {[llength $missed] > 0} {
+        puts "FLAT TIMING FAIL: negative slack in [join $missed {, }]"
+        exit 1
+    }
+    puts "FLAT TIMING PASS"
     exit 0
 }
 
