@@ -50,7 +50,7 @@ build/$(1)/5_route.odb: build/$(1)/stamps/route
 
 build/$(1)/stamps/final: build/$(1)/5_route.odb FORCE
 	@$$(PYTHON) scripts/stamp.py $$@ build/$(1)/5_route.odb $$(SDC_$(1)) $$(BLOCK_LIBS_$(1)) \
-		flow/common.tcl $$(filter-out %/6_views.tcl,$$(wildcard flow/$(1)/6_*.tcl flow/$(1)/6_*.py)) \
+		flow/common.tcl flow/gate.tcl $$(filter-out %/6_views.tcl,$$(wildcard flow/$(1)/6_*.tcl flow/$(1)/6_*.py)) \
 		$$(wildcard flow/$(1)/backend.tcl flow/$(1)/stage.tcl) \
 		--value '$$(ENV_$(1))'
 

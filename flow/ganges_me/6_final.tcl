@@ -32,8 +32,13 @@ report_stage 6_final
 report_corners 6_final
 report_clocks 6_final
 set file [open $build/reports/6_final.checks.txt w]
-puts $file "router_violations [llength [regexp -all -inline -line {^violation type} [exec cat $build/reports/6_final.drc]]]"
+set violations [llength [regexp -all -inline -line {^violation type} [exec cat $build/reports/6_final.drc]]]
+puts $file "router_violations $violations"
 puts $file "antenna_violations $antennas"
 with_output_to_variable electrical { report_check_types -max_slew -max_capacitance -max_fanout -violators }
 puts $file $electrical
 close $file
+
+# GATE
+source flow/gate.tcl
+final_gate $violations

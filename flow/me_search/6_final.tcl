@@ -32,6 +32,7 @@ write_spef $build/6_final.spef
 report_stage 6_final
 report_corners 6_final
 
-if {$violations > 0} {
-    error "$violations router violations left in the final database"
-}
+# GATE
+source flow/gate.tcl
+read_spef $build/6_final.spef
+final_gate $violations
