@@ -35,6 +35,7 @@ include tools/flow.mk
 include tools/checks.mk
 -include mk/checks.mk
 -include mk/backend.mk
+-include mk/signoff.mk
 
 .PHONY: all place views FORCE $(foreach level,$(LEVELS),synth-$(level) floorplan-$(level) place-$(level))
 
