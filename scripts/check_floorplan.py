@@ -15,6 +15,9 @@ OUTLINE_MAX_MM2 = 7.0
 ASPECT = 2.0
 ASPECT_TOLERANCE = 0.002
 TOP_SIGNAL_LAYER = "TopMetal1"
+
+# Outlines frozen with the RTL, in um (specification, Outline at RTL freeze)
+FROZEN_DIE_UM = {"me_search": (909.60, 1360.80), "ganges_me": (3739.20, 1869.60)}
 TOP_SUPPLY_LAYER = {"me_search": "TopMetal1", "ganges_me": "TopMetal2"}
 PARTITION_CHAINS = 4
 TOP_CHAINS = 20
@@ -422,6 +425,10 @@ def check_outline(results, level, design):
     width = x2 - x1
     height = y2 - y1
     area = width * height / 1e6
+    frozen_width, frozen_height = FROZEN_DIE_UM[level]
+    results.report(level, "frozen outline",
+                   abs(width - frozen_width) < 0.005 and abs(height - frozen_height) < 0.005,
+                   f"die {width:.2f} x {height:.2f} um, frozen at {frozen_width:.2f} x {frozen_height:.2f} um")
     if level == "ganges_me":
         ratio = width / height
         ok = abs(ratio - ASPECT) <= ASPECT * ASPECT_TOLERANCE and area <= OUTLINE_MAX_MM2
