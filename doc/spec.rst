@@ -532,18 +532,55 @@ case grows from 1260 to 1298 cycles, beyond the 1280 budget.
 Floorplan
 ---------
 
-The figures in this section are planned from the kit's views and the
-estimates of the requirements. The flow has not measured any of them yet.
+Outline at RTL freeze
+~~~~~~~~~~~~~~~~~~~~~
 
-Outline
-~~~~~~~
+The RTL is frozen at commit 433045e. From there an RTL change needs a
+reason from a report, a review or a failing test, and the outlines below
+stay as they are (the floorplan check holds both).
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - die width (um)
+     - die height (um)
+     - area (mm2)
+   * - partition ``me_search``
+     - 909.60
+     - 1360.80
+     - 1.238
+   * - top ``ganges_me``
+     - 3739.20
+     - 1869.60
+     - 6.991
+
+The partition's height follows from its measured area. Synthesis at C = 10
+gives 390,845 um2 of standard cells. The scan flops add 48,495 um2, and we
+allow 15% for the clock tree and repair, so 505,242 um2 are to be placed.
+At 62% that needs 814,906 um2 of placeable core. The four banks and their
+halos block 406,359 um2 more, and over the core width of 903.84 um the sum
+needs 358 rows of 3.78 um, a core 1353.24 um high. Two rows of margin give
+the die height. The width holds a bank (784.48 um) with its halos and the
+side strips, and four partitions with 20.16 um channels and 20.16 um
+margins give the top's 3739.20 um. Half of that is the top's height, and
+the die comes to 6.991 mm2, within 7 mm2.
+
+The partitions came out smaller than the plan's 0.91 mm by 1.52 mm, so the
+top's stripe is about 0.45 mm high where 0.31 mm was planned. The die
+cannot shrink with them, because its width is set by the banks and its
+height by the 2:1 outline.
+
+The tables below are the plan's, kept for the derivation of the stripe and
+the channels.
+
+Plan
+~~~~
 
 The die is 2:1, wide west to east. At 7.0 mm2 that allows at most
-3.7417 mm by 1.8708 mm. 3.742 mm by 1.871 mm would come to 7.001 mm2, so we
-plan 3.740 mm by 1.870 mm (6.99 mm2). The four
-partitions stand in one row along the south edge, west to east in index
-order, 20 um apart (30 um is allowed). The top's stripe runs along the
-whole north edge.
+3.7417 mm by 1.8708 mm. The four partitions stand in one row along the
+south edge, west to east in index order, 20 um apart (30 um is allowed).
+The top's stripe runs along the whole north edge.
 
 .. list-table::
    :header-rows: 1
