@@ -52,3 +52,14 @@ the figure.
      - 0
      - 646,429
      - r03-top-signoff-timing.rst
+   * - r04
+     - 433045e
+     - me_search
+     - GDS, sign-off timing and layout
+     - 0.055
+     - 0
+     - 0.106 (fast)
+     - 0 (5,564 over the adjusted capacity)
+     - 0
+     - 520,372
+     - r04-partition-route.rst
