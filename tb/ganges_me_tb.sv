@@ -274,8 +274,22 @@ module ganges_me_tb;
   logic core_reset_seen = 1'b0;
   logic ring_reset_seen = 1'b0;
 
+  // From a random power-up state a reset synchronizer may already read low,
+  // so its flops see no falling edge and the logic behind it clears only at
+  // the first clock edge. That first edge of the first reset is not judged.
+  logic core_reset_acted = 1'b0;
+  logic ring_reset_acted = 1'b0;
+
   always @(posedge clk) begin
-    if (!rst_n || !core_reset_seen) begin
+    core_reset_acted <= core_reset_acted | !rst_n;
+  end
+
+  always @(posedge ring_clk) begin
+    ring_reset_acted <= ring_reset_acted | !ring_rst_n;
+  end
+
+  always @(posedge clk) begin
+    if ((!rst_n || !core_reset_seen) && core_reset_acted) begin
       if (cur_ready || ffrow_ready || req_valid || res_valid || fill_credit) begin
         reset_failures <= reset_failures + 1;
         $display("ERROR cycle %0d: port active in core reset or its first cycle after: cur_ready %b ffrow_ready %b req_valid %b res_valid %b fill_credit %b",
@@ -323,7 +337,7 @@ module ganges_me_tb;
   end
 
   always @(posedge ring_clk) begin
-    if ((!ring_rst_n || !ring_reset_seen) && ring_out_valid) begin
+    if ((!ring_rst_n || !ring_reset_seen) && ring_reset_acted && ring_out_valid) begin
       reset_failures <= reset_failures + 1;
       $display("ERROR ring cycle %0d: ring_out_valid in ring reset or its first cycle after", ring_cycle);
     end
