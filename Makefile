@@ -36,6 +36,7 @@ include tools/checks.mk
 -include mk/checks.mk
 -include mk/backend.mk
 -include mk/signoff.mk
+-include mk/handoff.mk
 
 .PHONY: all place views FORCE $(foreach level,$(LEVELS),synth-$(level) floorplan-$(level) place-$(level))
 
