@@ -61,6 +61,27 @@ Flat timing of a chip that uses the Liberty views of ``ganges_me`` is
 abstract. The sign-off of this block reads the partitions' netlists and SPEF
 under the top instead, and a chip-level run should do the same.
 
+Hand-off views
+--------------
+
+``make handoff`` gathers the views of both levels into
+``build/handoff/me_search/`` and ``build/handoff/ganges_me/``, and fails if
+any of them is missing. Each folder holds the layout ``LEVEL.gds``, the
+abstract ``LEVEL.lef``, the timing models ``LEVEL_slow.lib``,
+``LEVEL_typ.lib`` and ``LEVEL_fast.lib``, the routed netlist ``LEVEL.v``,
+its parasitics ``LEVEL.spef``, and the constraints ``LEVEL.func.sdc`` and
+``LEVEL.shift.sdc``. The SDCs source the constraint files beside them under
+``constraints/`` and ``/opt/signoff/sdc.tcl``, which places the port budgets
+at the mean clock arrival. Each SPEF is the router's extraction with the
+nominal rules, which both timing corners read.
+
+The target writes the top's abstract and timing models again whenever its
+final database changes, each corner in a session of its own with the
+partition's model of that corner. The timing models leave out the input
+driving cells, so the chip's own drivers must be timed on top of them. The
+partition's files are taken as its final stage and ``make views`` left them,
+so both levels must be finished first, as ``make signoff`` does.
+
 Outline and pins
 ----------------
 
