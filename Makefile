@@ -68,7 +68,7 @@ build/$(1)/1_synth.v: build/$(1)/stamps/synth
 
 build/$(1)/stamps/floorplan: build/$(1)/1_synth.v FORCE
 	@$$(PYTHON) scripts/stamp.py $$@ build/$(1)/1_synth.v $$(SDC_$(1)) $$(BLOCK_LEFS_$(1)) $$(BLOCK_LIBS_$(1)) \
-		flow/common.tcl $$(wildcard flow/$(1)/2_*.tcl flow/$(1)/2_*.py flow/$(1)/scan.tcl) --value '$$(ENV_$(1))'
+		flow/common.tcl $$(wildcard flow/$(1)/2_*.tcl flow/$(1)/2_*.py flow/$(1)/scan.tcl flow/$(1)/stage.tcl flow/$(1)/flow.sdc) --value '$$(ENV_$(1))'
 
 build/$(1)/2_floorplan.odb: build/$(1)/stamps/floorplan
 	@mkdir -p build/$(1)/reports build/$(1)/logs
@@ -76,7 +76,7 @@ build/$(1)/2_floorplan.odb: build/$(1)/stamps/floorplan
 
 build/$(1)/stamps/place: build/$(1)/2_floorplan.odb FORCE
 	@$$(PYTHON) scripts/stamp.py $$@ build/$(1)/2_floorplan.odb $$(SDC_$(1)) $$(BLOCK_LIBS_$(1)) \
-		flow/common.tcl $$(wildcard flow/$(1)/3_*.tcl flow/$(1)/3_*.py flow/$(1)/scan.tcl) --value '$$(ENV_$(1))'
+		flow/common.tcl $$(wildcard flow/$(1)/3_*.tcl flow/$(1)/3_*.py flow/$(1)/scan.tcl flow/$(1)/stage.tcl flow/$(1)/flow.sdc) --value '$$(ENV_$(1))'
 
 build/$(1)/3_place.odb: build/$(1)/stamps/place
 	@mkdir -p build/$(1)/reports build/$(1)/logs
