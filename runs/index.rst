@@ -63,3 +63,14 @@ the figure.
      - 0
      - 520,372
      - r04-partition-route.rst
+   * - r05
+     - 82eadd8
+     - both
+     - full sign-off, PASS at both levels
+     - 0.055 / 0.319
+     - 0
+     - 0.106 / 0.029
+     - 0
+     - 0
+     - 520,372 / 646,429
+     - r05-signoff.rst
