@@ -173,3 +173,32 @@ The bench sees only the ports, so the fill path's five-edge rule and the
 readout token spacing are checked by assertions in the RTL, not here. The
 throughput figure rests on the memory controller's latency of 4 to 27
 cycles with an occasional 60 to 160, and on the encoder running ahead.
+
+Surviving mutants
+-----------------
+
+Sign-off's mutant check passes its bars at both levels, but six mutants of
+the top's draw survive. We read the lines around each and found no legal
+stimulus that shows it at a port, so no test was added for them:
+
+- ``ms_best.sv:240``, a constant bit of partition 3's first candidate. A
+  lane without a valid candidate takes the first valid one whatever it
+  holds, and vector (0,0) is always valid, so the constant never reaches a
+  result.
+- ``me_dual_prime.sv:459``, ``current_row`` loaded outside EVALUATE. The
+  only other state that steps the load is DRAIN, after the last row has
+  used it, and EVALUATE loads it again before every use.
+- ``me_mode.sv:159``, ``lane_y`` updated outside SCAN. SCAN always
+  overwrites it, because partition 1 always has a valid lane.
+- ``me_dual_prime.sv:291``, ``rotate`` outside COMPARE. Its enable is only
+  ever high in COMPARE.
+- ``me_dual_prime.sv:615``, ``mvx`` loaded outside SELECT. Its inputs hold
+  from SELECT to the decision, since the next macroblock refines only after
+  this one is decided.
+- ``me_sequencer.sv:209``, ``chosen_x`` loaded in every WAIT cycle. It
+  takes the same value at the edge that leaves WAIT, and only CHECK reads
+  it.
+
+Each rests on an invariant of the sequence that the mutant prover could not
+settle within its minute. They stay listed here as a known weakness of the
+draw, not of the bench's coverage (99.8% of lines, 99.0% of branches).
