@@ -63,6 +63,13 @@ PASS_CELLS = [
 CLOCK_GATES = re.compile(r"sg13g2_s?lgcp_\d+$")
 SCAN_FLOP = re.compile(r"sg13g2_sdf\w+$")
 TIE_HIGH = re.compile(r"sg13g2_tiehi$")
+FLOP = re.compile(r"sg13g2_s?dfrbpq?_\d+$")
+
+# Pass-through: 144 bits, three stages at a quarter, a half and three
+# quarters of the die's width (specification, Floorplan)
+PASS_BITS = 144
+PASS_STAGES = 3
+PASS_TOLERANCE = 0.05
 
 
 # READING
@@ -655,6 +662,49 @@ def synchronizer_first_stage(netlist, component, domain):
     return False
 
 
+def check_pass_through(results, level, design, directions):
+    netlist = Netlist(design, directions)
+    x1, _, x2, _ = design.die_um()
+    width = x2 - x1
+    broken = []
+    places = [[] for _ in range(PASS_STAGES)]
+    for bit in range(PASS_BITS):
+        net = netlist.net_of.get(("PIN", f"thru_in[{bit}]"))
+        stages = []
+        ends = False
+        while net is not None and len(stages) <= PASS_STAGES:
+            # The scan chain that runs through the stages (scan data pins and a
+            # chain's end at a scan output) is left out
+            loads = [load for load in netlist.forward(net)
+                     if load[1] != "SCD" and not (load[0] == "PIN" and load[1].startswith("scan_out"))]
+            ports = [pin for component, pin, inverted in loads if component == "PIN"]
+            flops = [(component, inverted) for component, pin, inverted in loads
+                     if component != "PIN" and pin == "D" and FLOP.match(netlist.master(component))]
+            if len(loads) == 1 and len(flops) == 1 and not flops[0][1]:
+                stages.append(flops[0][0])
+                net = netlist.net_of.get((flops[0][0], "Q"))
+            else:
+                ends = ports == [f"thru_out[{bit}]"] and len(loads) == 1 and not loads[0][2]
+                break
+        if len(stages) != PASS_STAGES or not ends:
+            broken.append(bit)
+            continue
+        for stage, name in enumerate(stages):
+            places[stage].append(design.um(design.components[name]["location"][0]) - x1)
+    ok = not broken
+    text = f"{PASS_BITS - len(broken)} of {PASS_BITS} bits through exactly {PASS_STAGES} flops, no logic"
+    if broken:
+        text += f", broken bits {broken[:8]}"
+    for stage, xs in enumerate(places):
+        if xs:
+            target = width * (stage + 1) / (PASS_STAGES + 1)
+            mean = sum(xs) / len(xs)
+            near = abs(mean - target) <= PASS_TOLERANCE * width
+            ok = ok and near
+            text += f"; stage {stage + 1} at x {mean:.0f} um (aim {target:.0f})"
+    results.report(level, "pass_through", ok, text)
+
+
 def check_scan(results, level, design, directions):
     netlist = Netlist(design, directions)
     flops = [name for name, component in design.components.items() if SCAN_FLOP.match(component["master"])]
@@ -785,6 +835,7 @@ def main():
             check_bank_orientation(results, level, design, sizes)
         else:
             check_top_macros(results, level, design, sizes)
+            check_pass_through(results, level, design, directions)
         check_scan(results, level, design, directions)
 
     print(f"check_floorplan: {results.passed} of {results.passed + results.failed} checks passed")
