@@ -46,6 +46,7 @@ if {![info exists ::env(FLAT_MODE)]} {
     }
     puts $report [format "%-6s %-5s %10s %10s %10s %10s" mode corner setup_wns setup_tns hold_wns hold_tns]
     set missed {}
+    set arrivals {}
     foreach mode $modes {
         foreach corner $corners {
             set ::env(FLAT_MODE) $mode
@@ -57,10 +58,21 @@ if {![info exists ::env(FLAT_MODE)]} {
             puts $report [format "%-6s %-5s %10.3f %10.3f %10.3f %10.3f" $mode $corner {*}$figures]
             puts "FLAT $mode $corner $figures"
             lassign $figures setup_wns setup_tns hold_wns hold_tns
+            foreach line [split $output "\n"] {
+                if {[string match "CLOCK *" $line]} {
+                    lappend arrivals [format "%-6s %-5s %s" $mode $corner [string range $line 6 end]]
+                }
+            }
             if {$setup_wns < 0 || $hold_wns < 0} {
                 lappend missed "$mode $corner"
             }
         }
+    }
+    puts $report ""
+    puts $report "Clock arrival at register clock pins, latest at slow and earliest at fast (ns)"
+    puts $report [format "%-6s %-5s %-10s %8s %8s %8s" mode corner group registers min max]
+    foreach line $arrivals {
+        puts $report $line
     }
     close $report
     puts [exec cat $build/reports/flat_timing.txt]
@@ -119,3 +131,28 @@ report_checks -path_delay min -group_path_count 10 -format end >> $paths
 report_checks -path_delay max -digits 3 >> $paths
 report_checks -path_delay min -digits 3 >> $paths
 puts "FLAT $setup $setup_tns $hold $hold_tns"
+
+# CLOCK ARRIVALS
+# Register clock pins of the top and of each partition instance, for skew
+# and insertion delay across the boundary
+if {$mode eq "func"} {
+    set which [expr {$corner eq "slow" ? "arrival_max_rise" : "arrival_min_rise"}]
+    set groups [dict create]
+    foreach pin [get_pins -hierarchical */CLK] {
+        if {![get_property $pin is_register_clock]} {
+            continue
+        }
+        set group top
+        regexp {^(u_search[0-9])/} [get_full_name $pin] all group
+        dict lappend groups $group [get_property $pin $which]
+    }
+    set every {}
+    foreach group [lsort [dict keys $groups]] {
+        set values [dict get $groups $group]
+        lappend every {*}$values
+        puts [format "CLOCK %-10s %8d %8.3f %8.3f" $group [llength $values] \
+            [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
+    }
+    puts [format "CLOCK %-10s %8d %8.3f %8.3f" all [llength $every] \
+        [tcl::mathfunc::min {*}$every] [tcl::mathfunc::max {*}$every]]
+}
