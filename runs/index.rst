@@ -74,3 +74,14 @@ the figure.
      - 0
      - 520,372 / 646,429
      - r05-signoff.rst
+   * - r06
+     - 850aa59
+     - both
+     - CI from a clean clone, flat timing
+     - 0.179 (flat)
+     - 0
+     - 0.046 (flat)
+     - 0
+     - 0
+     - \-
+     - r06-clean-build.rst
