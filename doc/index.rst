@@ -10,4 +10,7 @@ contribution encoder, on IHP SG13G2 at 160 MHz. Its documents are:
   testbench checks,
 - ``budgets.rst``, the port budgets of the search partition,
 - ``design_review.rst``, the faults found in the plan and their fixes,
+- ``testbench.rst``, the top-level testbench, its runs and what it cannot see,
 - ``integration.rst``, notes for chip integration.
+
+The records of the runs that decided something are in ``runs/``.
