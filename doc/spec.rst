@@ -266,9 +266,14 @@ Top
 - The fetch unit requests one strip per field per macroblock, keeps the
   credits, sends the marker after a core reset and gates field A requests
   on the first-field row count.
-- The dual-prime unit stages the same-parity block and the opposite-parity
-  region (18 by 18 pixels each) from readout rows into two more 64x64 SRAMs
-  and evaluates the nine differentials during the next macroblock period.
+- The dual-prime unit stages readout rows in two more 64x64 SRAMs and
+  evaluates the nine differentials during the next macroblock period. The
+  opposite-parity region (18 by 18 pixels) is held raw, three words a row,
+  in one SRAM. The same-parity block is interpolated at mv as its rows
+  arrive and held as 16 rows of two words in the lower half of the other
+  SRAM. The current macroblock's rows are copied into its upper half from
+  the broadcast while the macroblock is searched, so the evaluation takes
+  no cycle of the current buffer.
 - The mode decision picks the mode and queues the results.
 - The pass-through is three register stages on ``clk`` with no reset and no
   flow control.
