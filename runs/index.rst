@@ -85,3 +85,14 @@ the figure.
      - 0
      - \-
      - r06-clean-build.rst
+   * - r07
+     - 6918970
+     - both
+     - make signoff on a clean clone, PASS at both levels
+     - 0.055 / 0.319
+     - 0
+     - 0.106 / 0.029
+     - 0
+     - 0
+     - 520,372 / 646,429
+     - r07-make-signoff-clean.rst

@@ -30,12 +30,13 @@ and the notes for chip integration doc/integration.rst.
 | channels between partitions | at most 30 um | 20.16 um | check_floorplan |
 | outline | 2:1, at most 7 mm2 | 3739.20 x 1869.60 um, 6.991 mm2 | check_floorplan |
 | static IR drop | 1.5% per rail in each level | 0.083% partition, 0.427% top | r05 |
-| sign-off | SIGNOFF PASS at both levels | PASS, PASS | r05 |
+| sign-off | SIGNOFF PASS at both levels | PASS, PASS | r05, r07 |
 | ECO | under 2% of the partition's cells | not started | |
 
-The figures come from the sign-off runs of r05 on the layouts built by the
-flow at commit 433045e (RTL) and recorded in runs/signoff.csv at commit
-6918970, and from the testbench and own checks at that commit.
+The figures come from `make signoff` on a clean clone at commit 6918970
+(run r07), which rebuilt both levels from the checkout and gave the same
+figures as the first passing runs (r05) recorded in runs/signoff.csv. The
+RTL is that of commit 433045e.
 
 ## Test
 
