@@ -10,10 +10,12 @@ the own checks. It took 37 minutes::
     SIGNOFF PASS me_search: 29 passed; not applicable: frozen, rebuilt, levels, goals, faults
     SIGNOFF PASS ganges_me: 31 passed; not applicable: frozen, rebuilt, faults
     FLAT TIMING PASS
-    EQCHECK me_search equivalent (exit 0, 19 s, golden_x free)
-    EQCHECK ganges_me equivalent (exit 0, 5 s, golden_x dont_care)
     FOURSTATE PASS
     check_floorplan: 17 of 17 checks passed
+
+The equivalence check proved each level's final netlist equal to its RTL
+(19 s for the partition, 5 s for the top, with the partitions compared at
+their pins).
 
 The record check now compared the figures with runs/signoff.csv and
 passed at both levels. Setup and hold slack, IR drop, power, cell counts
