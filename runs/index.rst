@@ -96,3 +96,14 @@ the figure.
      - 0
      - 520,372 / 646,429
      - r07-make-signoff-clean.rst
+   * - r08
+     - 6918970
+     - both
+     - stricter antenna deck on both GDS files
+     - \-
+     - \-
+     - \-
+     - \-
+     - 0 antenna markers
+     - \-
+     - r08-strict-antenna.rst

@@ -79,7 +79,8 @@ floorplan and scan targets. The RTL is frozen at commit 433045e.
 Open:
 
 - The late ECO of the best-candidate compare has not started.
-- The kit's extra DRC rules and the strict antenna deck were not run.
+- The kit's extra DRC rules were not run. A stricter antenna deck found no
+  marker on either GDS (r08), but it runs by hand only.
 - Flat timing uses the router's nominal extraction, not sign-off's.
 - Six mutants of the top survive; doc/testbench.rst gives the reason for
   each.
