@@ -90,3 +90,8 @@ output_ns = [0.0, 10.0]
 [[goal]]
 figure = "bench_mb_cycles"         # FIGURE mb_cycles from the sustained workload
 max = 1280
+
+# Outline at RTL freeze: 3739.20 x 1869.60 um, 2:1, within 7 mm2
+[[goal]]
+figure = "die_area_um2"
+max = 6991000

@@ -22,3 +22,8 @@ name = "*"
 modes = ["shift"]
 period_ns = 40.0
 uncertainty_ns = [0.05, 0.19]
+
+# Outline at RTL freeze: 909.60 x 1360.80 um, 62% utilization in the partition
+[[goal]]
+figure = "die_area_um2"
+max = 1238000
