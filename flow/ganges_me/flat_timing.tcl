@@ -1,25 +1,30 @@
 set build build/ganges_me
 set platform $::env(PLATFORM)
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set name $::env(FLAT_NAME)
 
 # NETLISTS AND PARASITICS
-# Sign-off's extracted layout of a level is taken where it exists, else the
-# flow's final netlist with the router's own extraction. TOP_NETLIST,
-# TOP_SPEF, PARTITION_NETLIST and PARTITION_SPEF name others.
-proc level_files {level prefix corner} {
-    set signoff build/signoff/$level
-    if {[file exists $signoff/parasitics/$corner.spef]} {
-        set files [list $signoff/layout/final.v $signoff/parasitics/$corner.spef]
-    } else {
-        set files [list build/$level/6_final.v build/$level/6_final.spef]
+# The make target names both levels' netlists and each corner's parasitics.
+# Nothing stands in for a missing file.
+proc input_file {variable} {
+    if {![info exists ::env($variable)] || $::env($variable) eq ""} {
+        error "flat timing needs $variable"
     }
-    if {[info exists ::env(${prefix}_NETLIST)]} {
-        lset files 0 $::env(${prefix}_NETLIST)
+    set file $::env($variable)
+    if {![file isfile $file]} {
+        error "flat timing needs $file ($variable)"
     }
-    if {[info exists ::env(${prefix}_SPEF)]} {
-        lset files 1 $::env(${prefix}_SPEF)
+    return $file
+}
+
+proc spef_unit {file} {
+    set channel [open $file]
+    set unit ""
+    while {[gets $channel line] >= 0 && ![string match "*NAME_MAP*" $line]} {
+        regexp {^\*C_UNIT\s+(.*)$} $line all unit
     }
-    return $files
+    close $channel
+    return $unit
 }
 
 # Each mode keeps its case analysis here, as at sign-off, so the flow's
@@ -27,46 +32,112 @@ proc level_files {level prefix corner} {
 unset -nocomplain ::env(SDC_SCAN_FREE)
 set modes {func shift}
 set corners {slow fast}
+set inputs {TOP_NETLIST PARTITION_NETLIST TOP_SPEF_SLOW PARTITION_SPEF_SLOW TOP_SPEF_FAST PARTITION_SPEF_FAST}
 
 # ALL MODES AND CORNERS
 # Run without FLAT_MODE, the script times each mode and corner in a session
 # of its own, with one corner loaded as at sign-off, and gathers the results.
 if {![info exists ::env(FLAT_MODE)]} {
     file mkdir $build/reports
-    set report [open $build/reports/flat_timing.txt w]
-    foreach corner $corners {
-        foreach level {ganges_me me_search} prefix {TOP PARTITION} {
-            foreach file [level_files $level $prefix $corner] {
-                if {![file exists $file]} {
-                    error "flat timing needs $file"
-                }
-            }
-            puts $report "$corner $level [level_files $level $prefix $corner]"
-        }
+    set report_file $build/reports/$name.txt
+    file delete -force $report_file
+    set files {}
+    foreach variable $inputs {
+        lappend files $variable [input_file $variable]
     }
-    puts $report [format "%-6s %-5s %10s %10s %10s %10s" mode corner setup_wns setup_tns hold_wns hold_tns]
-    set missed {}
+
+    set figures {}
+    set ports {}
+    set budgets {}
     set arrivals {}
+    set annotations {}
+    set left {}
+    set missed {}
     foreach mode $modes {
         foreach corner $corners {
             set ::env(FLAT_MODE) $mode
             set ::env(FLAT_CORNER) $corner
-            set output [exec [info nameofexecutable] -exit [info script] 2>@1]
-            if {![regexp -line {^FLAT (.*)$} $output all figures]} {
+            if {[catch {exec [info nameofexecutable] -exit [info script] 2>@1} output]} {
+                puts $output
+                error "flat timing of $mode at $corner failed"
+            }
+            if {![regexp -line {^FLAT (.*)$} $output all values]} {
+                puts $output
                 error "flat timing of $mode at $corner gave no result"
             }
-            puts $report [format "%-6s %-5s %10.3f %10.3f %10.3f %10.3f" $mode $corner {*}$figures]
-            puts "FLAT $mode $corner $figures"
-            lassign $figures setup_wns setup_tns hold_wns hold_tns
-            foreach line [split $output "\n"] {
-                if {[string match "CLOCK *" $line]} {
-                    lappend arrivals [format "%-6s %-5s %s" $mode $corner [string range $line 6 end]]
-                }
-            }
+            lappend figures [format "%-6s %-5s %10.3f %10.3f %10.3f %10.3f" $mode $corner {*}$values]
+            puts "FLAT $mode $corner $values"
+            lassign $values setup_wns setup_tns hold_wns hold_tns
             if {$setup_wns < 0 || $hold_wns < 0} {
                 lappend missed "$mode $corner"
             }
+            foreach line [split $output "\n"] {
+                switch -glob -- $line {
+                    "ANNOTATION *" {
+                        lappend annotations [format "%-6s %-5s %s" $mode $corner [string range $line 11 end]]
+                    }
+                    "PORT *" {
+                        lassign [string range $line 5 end] check slack port inside top budget margin start end
+                        lappend ports [format "%-6s %-5s %-5s %7.3f %-26s %7.3f %7.3f %7.3f %7.3f %s -> %s" \
+                            $mode $corner $check $slack $port $inside $top $budget $margin $start $end]
+                    }
+                    "BUDGET *" {
+                        lassign [string range $line 7 end] check over total worst margin
+                        lappend budgets [format "%-6s %-5s %-5s %5d of %4d   %-26s %7.3f" \
+                            $mode $corner $check $over $total $worst $margin]
+                    }
+                    "LEFT *" {
+                        lappend left [format "%-6s %-5s %8d %8d" $mode $corner {*}[string range $line 5 end]]
+                    }
+                    "CLOCK *" {
+                        lappend arrivals [format "%-6s %-5s %s" $mode $corner [string range $line 6 end]]
+                    }
+                }
+            }
         }
+    }
+
+    # REPORT
+    set report [open $report_file w]
+    puts $report "Flat timing over both levels, $name"
+    puts $report ""
+    puts $report [format "%-20s %-10s %s" file C_UNIT path]
+    foreach {variable file} $files {
+        puts $report [format "%-20s %-10s %s" $variable [expr {[string match *SPEF* $variable] ? [spef_unit $file] : "-"}] $file]
+    }
+    puts $report ""
+    puts $report "Drivers without parasitics (outputs left open carry no load)"
+    puts $report [format "%-6s %-5s %s" mode corner drivers]
+    foreach line $annotations {
+        puts $report $line
+    }
+    puts $report ""
+    puts $report "Worst slack and total negative slack (ns)"
+    puts $report [format "%-6s %-5s %10s %10s %10s %10s" mode corner setup_wns setup_tns hold_wns hold_tns]
+    foreach line $figures {
+        puts $report $line
+    }
+    puts $report ""
+    puts $report "Five worst partition ports in each check, by the worst path through each (ns)"
+    puts $report "The crossing net counts to the top. The top's share counts from the mean clock arrival"
+    puts $report "at the instance's registers, as the port budget does, and inside runs from the pin to the"
+    puts $report "register or from the register's clock pin to the pin. A negative margin is over budget."
+    puts $report [format "%-6s %-5s %-5s %7s %-26s %7s %7s %7s %7s %s" \
+        mode corner check slack port inside top budget margin path]
+    foreach line $ports {
+        puts $report $line
+    }
+    puts $report ""
+    puts $report "Worst paths through a port left out above: both ends in partitions, or under a path delay bound"
+    puts $report [format "%-6s %-5s %8s %8s" mode corner between bounded]
+    foreach line $left {
+        puts $report $line
+    }
+    puts $report ""
+    puts $report "Partition ports whose top share exceeds the budget, and the one with the least margin (ns)"
+    puts $report [format "%-6s %-5s %-5s %12s   %-26s %7s" mode corner check over port margin]
+    foreach line $budgets {
+        puts $report $line
     }
     puts $report ""
     puts $report "Clock arrival at register clock pins, latest at slow and earliest at fast (ns)"
@@ -75,7 +146,7 @@ if {![info exists ::env(FLAT_MODE)]} {
         puts $report $line
     }
     close $report
-    puts [exec cat $build/reports/flat_timing.txt]
+    puts [exec cat $report_file]
     if {[llength $missed] > 0} {
         puts "FLAT TIMING FAIL: negative slack in [join $missed {, }]"
         exit 1
@@ -89,6 +160,7 @@ set mode $::env(FLAT_MODE)
 set corner $::env(FLAT_CORNER)
 set cells [dict get {slow slow_1p08V_125C fast fast_1p32V_m40C} $corner]
 set macros [dict get {slow slow_1p08V_125C fast fast_1p32V_m55C} $corner]
+set session $build/reports/${name}_${mode}_$corner
 set_thread_count $::env(THREADS)
 
 read_lef $platform/lef/sg13g2_tech.lef
@@ -98,34 +170,61 @@ foreach sram {RM_IHPSG13_1P_64x64_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist} {
     read_liberty $kit/sg13g2_sram/lib/${sram}_$macros.lib
 }
 read_liberty $platform/lib/sg13g2_stdcell_$cells.lib
-lassign [level_files ganges_me TOP $corner] top_netlist top_spef
-lassign [level_files me_search PARTITION $corner] partition_netlist partition_spef
-read_verilog $partition_netlist
-read_verilog $top_netlist
+read_verilog [input_file PARTITION_NETLIST]
+read_verilog [input_file TOP_NETLIST]
 link_design -hier ganges_me
 
 # Each partition instance takes the partition's parasitics under its own
 # name. Linking gives every instance but the first a module of its own
 # (me_search_u_search1 and so on).
-read_spef $top_spef
+set suffix [string toupper $corner]
+read_spef [input_file TOP_SPEF_$suffix]
 set partitions [get_cells -filter "ref_name =~ me_search*" *]
 if {[llength $partitions] != 4} {
     error "expected four partition instances, found [llength $partitions]"
 }
 foreach partition $partitions {
-    read_spef -path [get_full_name $partition] $partition_spef
+    read_spef -path [get_full_name $partition] [input_file PARTITION_SPEF_$suffix]
 }
 
 set ::clock_tree_built 1
 read_sdc constraints/ganges_me.$mode.sdc
 set_propagated_clock [all_clocks]
 
-report_parasitic_annotation > $build/reports/flat_timing_${mode}_${corner}_annotation.txt
+# ANNOTATION
+# A driver that has a net but no parasitics fails the run. Outputs left
+# open have no net and are only counted.
+with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
+set file [open ${session}_annotation.txt w]
+puts $file $annotation
+close $file
+if {[regexp -all -line {^Found \d+ (partially )?unannotated drivers} $annotation] != 2} {
+    error "unreadable parasitic annotation report"
+}
+set open_outputs 0
+set unannotated {}
+foreach line [split $annotation "\n"] {
+    set pin [string trim $line]
+    if {$pin eq "" || [string match "Found *" $pin]} {
+        continue
+    }
+    if {[llength [get_nets -quiet -of_objects [get_pins $pin]]] == 0} {
+        incr open_outputs
+    } else {
+        lappend unannotated $pin
+    }
+}
+puts "ANNOTATION [llength $unannotated] with a net, $open_outputs open outputs"
+if {[llength $unannotated] > 0} {
+    error "drivers without parasitics: [lrange $unannotated 0 9]"
+}
+
+# SLACK
 set setup [expr {1e9 * [sta::worst_slack_cmd max]}]
 set hold [expr {1e9 * [sta::worst_slack_cmd min]}]
 set setup_tns [expr {1e9 * [sta::total_negative_slack_cmd max]}]
 set hold_tns [expr {1e9 * [sta::total_negative_slack_cmd min]}]
-set paths $build/reports/flat_timing_${mode}_$corner.txt
+set paths $session.txt
 report_checks -path_delay max -group_path_count 10 -format end > $paths
 report_checks -path_delay min -group_path_count 10 -format end >> $paths
 report_checks -path_delay max -digits 3 >> $paths
@@ -134,18 +233,21 @@ puts "FLAT $setup $setup_tns $hold $hold_tns"
 
 # CLOCK ARRIVALS
 # Register clock pins of the top and of each partition instance, for skew
-# and insertion delay across the boundary
-if {$mode eq "func"} {
-    set which [expr {$corner eq "slow" ? "arrival_max_rise" : "arrival_min_rise"}]
-    set groups [dict create]
-    foreach pin [get_pins -hierarchical */CLK] {
-        if {![get_property $pin is_register_clock]} {
-            continue
-        }
-        set group top
-        regexp {^(u_search[0-9])/} [get_full_name $pin] all group
-        dict lappend groups $group [get_property $pin $which]
+# and insertion delay across the boundary, and each group's mean arrival,
+# midway between early and late, from which the port budgets count
+set which [expr {$corner eq "slow" ? "arrival_max_rise" : "arrival_min_rise"}]
+set groups [dict create]
+set middles [dict create]
+foreach pin [get_pins -hierarchical */CLK] {
+    if {![get_property $pin is_register_clock]} {
+        continue
     }
+    set group top
+    regexp {^(u_search[0-9])/} [get_full_name $pin] all group
+    dict lappend groups $group [get_property $pin $which]
+    dict lappend middles $group [expr {([get_property $pin arrival_min_rise] + [get_property $pin arrival_max_rise]) / 2}]
+}
+if {$mode eq "func"} {
     set every {}
     foreach group [lsort [dict keys $groups]] {
         set values [dict get $groups $group]
@@ -156,3 +258,154 @@ if {$mode eq "func"} {
     puts [format "CLOCK %-10s %8d %8.3f %8.3f" all [llength $every] \
         [tcl::mathfunc::min {*}$every] [tcl::mathfunc::max {*}$every]]
 }
+
+# PARTITION PORTS
+# The worst path through each port of each instance, for setup and for
+# hold, against the port budget that the partition was signed off with.
+source constraints/budgets.tcl
+
+proc port_budget {port direction mode} {
+    set side [expr {$direction eq "input" ? "input" : "output"}]
+    if {$mode eq "shift" && [string match scan_* $port]} {
+        return [set ::partition_scan_${side}_delay]
+    }
+    return [set ::partition_${side}_delay]
+}
+
+proc within {pin instance} {
+    string match "$instance/*" [get_full_name $pin]
+}
+
+proc in_partition {pin} {
+    foreach partition $::partitions {
+        if {[within $pin [get_full_name $partition]]} {
+            return 1
+        }
+    }
+    return 0
+}
+
+proc clock_arrival {pin check} {
+    foreach candidate [get_pins -of_objects [get_cells -of_objects $pin]] {
+        if {[get_property $candidate is_register_clock]} {
+            return [get_property $candidate arrival_${check}_rise]
+        }
+    }
+    error "no register clock pin beside [get_full_name $pin]"
+}
+
+set records {max {} min {}}
+set between 0
+set bounded 0
+foreach partition $partitions {
+    set instance [get_full_name $partition]
+    set values [dict get $middles $instance]
+    set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+    foreach port [get_pins -of_objects $partition] {
+        set port_name [get_property $port name]
+        if {$port_name eq "clk"} {
+            continue
+        }
+        # Unread inputs end at the boundary
+        if {[llength [get_pins -of_objects [get_nets -quiet $instance/$port_name]]] == 0} {
+            continue
+        }
+        set direction [get_property $port direction]
+        set budget [port_budget $port_name $direction $mode]
+        foreach check {max min} {
+            set worst ""
+            foreach end [find_timing_paths -through $port -path_delay $check -group_path_count 1 -endpoint_path_count 1] {
+                # In shift mode the reset pins reach the registers under a
+                # path delay bound, which no budget covers.
+                if {[$end is_path_delay]} {
+                    incr bounded
+                    continue
+                }
+                set start [$end startpoint]
+                set finish [$end endpoint]
+                if {$direction eq "input"} {
+                    set crossing [expr {![in_partition $start] && [within $finish $instance]}]
+                } else {
+                    set crossing [expr {[within $start $instance] && ![in_partition $finish]}]
+                }
+                if {!$crossing} {
+                    incr between
+                    continue
+                }
+                if {$worst eq "" || [$end slack] < [$worst slack]} {
+                    set worst $end
+                }
+            }
+            if {$worst eq ""} {
+                continue
+            }
+
+            # Every partition register takes the rising edge of clk in one
+            # cycle, so launch is at zero and capture at the period or at zero.
+            set period [expr {1e9 * [[$worst target_clk] period]}]
+            set capture [expr {1e9 * [$worst target_clk_time]}]
+            if {abs($capture - ($check eq "max" ? $period : 0.0)) > 1e-6} {
+                error "unexpected capture edge at $capture ns through [get_full_name $port]"
+            }
+            set slack [expr {1e9 * [$worst slack]}]
+            set points [$worst points]
+            set count [llength $points]
+            if {$direction eq "input"} {
+                set index [expr {$count - 1}]
+                while {$index > 0 && [within [[lindex $points [expr {$index - 1}]] pin] $instance]} {
+                    incr index -1
+                }
+                set arrival [expr {1e9 * [[lindex $points $index] arrival]}]
+                set inside [expr {1e9 * [$worst data_arrival_time] - $arrival}]
+                set top [expr {$arrival - $mean}]
+            } else {
+                set index 0
+                while {$index < $count - 1 && [within [[lindex $points [expr {$index + 1}]] pin] $instance]} {
+                    incr index
+                }
+                set arrival [expr {1e9 * [[lindex $points $index] arrival]}]
+                set inside [expr {$arrival - [clock_arrival [$worst startpoint] $check]}]
+                if {$check eq "max"} {
+                    set top [expr {$capture + $mean - $setup_uncertainty - ($arrival + $slack)}]
+                } else {
+                    set top [expr {$capture + $mean + $hold_uncertainty - ($arrival - $slack)}]
+                }
+            }
+            # Every port's minimum delay is zero
+            if {$check eq "max"} {
+                set limit $budget
+                set margin [expr {$budget - $top}]
+            } else {
+                set limit 0.0
+                set margin $top
+            }
+            dict lappend records $check [list $slack [get_full_name $port] $inside $top $limit $margin \
+                [get_full_name [$worst startpoint]] [get_full_name [$worst endpoint]]]
+        }
+    }
+}
+
+set file [open ${session}_ports.txt w]
+puts $file "Worst path through each partition port (ns): check slack port inside top budget margin startpoint endpoint"
+puts $file "Worst paths through a port with both ends in partitions: $between"
+puts $file "Worst paths through a port under a path delay bound: $bounded"
+puts "LEFT $between $bounded"
+foreach check {max min} {
+    set sorted [lsort -real -index 0 [dict get $records $check]]
+    if {[llength $sorted] == 0} {
+        error "no $check path crosses the partition boundary"
+    }
+    set over 0
+    foreach record $sorted {
+        puts $file [list $check {*}$record]
+        if {[lindex $record 5] < 0} {
+            incr over
+        }
+    }
+    foreach record [lrange $sorted 0 4] {
+        puts "PORT [list $check {*}$record]"
+    }
+    set tightest [lindex [lsort -real -index 5 $sorted] 0]
+    puts "BUDGET [list $check $over [llength $sorted] [lindex $tightest 1] [lindex $tightest 5]]"
+}
+close $file
