@@ -37,6 +37,7 @@ include tools/checks.mk
 -include mk/backend.mk
 -include mk/signoff.mk
 -include mk/handoff.mk
+-include mk/eco.mk
 
 .PHONY: all place views FORCE $(foreach level,$(LEVELS),synth-$(level) floorplan-$(level) place-$(level))
 

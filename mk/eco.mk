@@ -1,0 +1,66 @@
+ECO = build/eco
+ECO_TREE = $(ECO)/tree
+ECO_THREADS ?= 4
+ECO_CASE = eco_ties
+ECO_MB_CYCLES ?= 1280
+# Cases with the new rule's results, which the frozen RTL is run against
+ECO_CASES ?= $(ECO_TREE)/tests/cases
+
+# Every run of the frozen bench, and the directed case of the new tie rule
+ECO_RUNS = $(shell $(PYTHON) -c 'import json; print(";".join(json.load(open("designs/me_search.json"))["bench"]["plusargs"]))');+test=$(ECO_CASE)
+
+.PHONY: eco-tree eco-bench eco-case-frozen
+
+# PATCHED TREE
+# A copy of every tracked file with the patches of eco/ applied in name
+# order. The frozen files stay as they are, so make still rebuilds the
+# signed-off database from them.
+eco-tree: $(ECO_TREE)/designs/me_search_eco.json
+
+$(ECO)/stamps/tree: FORCE
+	@$(PYTHON) scripts/stamp.py $@ $$(git ls-files) --value '$(ECO_RUNS)'
+
+$(ECO_TREE)/designs/me_search_eco.json: $(ECO)/stamps/tree
+	rm -rf $(ECO_TREE)
+	mkdir -p $(ECO_TREE)
+	git ls-files -z | tar --null -T - -cf - | tar -xf - -C $(ECO_TREE)
+	set -e; for patch in $$(ls $(ECO_TREE)/eco/*.patch | LC_ALL=C sort); do \
+		echo "applying $$patch"; \
+		patch -d $(ECO_TREE) -p1 --forward --fuzz=0 --no-backup-if-mismatch < $$patch; \
+	done
+
+# Expected results of every case from the patched model
+	rm -f $(ECO_TREE)/tests/cases/*/expect.hex $(ECO_TREE)/tests/cases/*/expect_small.hex
+	cd $(ECO_TREE)/model && $(PYTHON) gen_cases.py && $(PYTHON) gen_eco_ties.py
+
+# The stimuli must come out as committed, and no case may lack results
+	@for folder in $(ECO_TREE)/tests/cases/*/; do \
+		name=$$(basename $$folder); \
+		test -f $$folder/expect.hex || { echo "eco-tree: case $$name has no generator"; exit 1; }; \
+		for file in params first second; do \
+			cmp -s $$folder/$$file.hex tests/cases/$$name/$$file.hex || \
+				{ echo "eco-tree: $$file.hex of case $$name differs from the checkout"; exit 1; }; \
+		done; \
+	done
+	$(PYTHON) eco/write_designs.py $(ECO_TREE) '$(ECO_RUNS)'
+
+# BENCH OF THE PATCHED TREE
+# Every run with the new rule's results, from inside the tree. The workload
+# prints its cycles per macroblock without a limit of its own, so the limit
+# is checked here.
+eco-bench: eco-tree
+	cd $(ECO_TREE) && BUILD=$(CURDIR)/$(ECO)/bench THREADS=$(ECO_THREADS) RUNS='$(ECO_RUNS)' scripts/run_bench.sh
+	@figure=$$(sed -n 's/^FIGURE mb_cycles \([0-9][0-9]*\)$$/\1/p' $(ECO)/bench/test_workload.log); \
+	if [ -z "$$figure" ]; then echo "eco-bench: the workload printed no FIGURE mb_cycles"; exit 1; fi; \
+	echo "eco-bench: mb_cycles $$figure, limit $(ECO_MB_CYCLES)"; \
+	[ $$figure -le $(ECO_MB_CYCLES) ]
+
+# DIRECTED CASE ON THE FROZEN RTL
+# The frozen RTL must fail the case with the new rule's results, and at
+# exactly the macroblocks where the two rules differ.
+eco-case-frozen: eco-tree
+	@mkdir -p $(ECO)/bench_frozen
+	rm -f $(ECO)/bench_frozen/test_$(ECO_CASE)*.log
+	-BUILD=$(ECO)/bench_frozen THREADS=$(ECO_THREADS) RUNS='+test=$(ECO_CASE) +cases=$(ECO_CASES)' scripts/run_bench.sh
+	$(PYTHON) eco/check_case_frozen.py $(ECO)/bench_frozen/test_$(ECO_CASE)*.log \
+		$(ECO_CASES)/$(ECO_CASE) tests/cases/$(ECO_CASE)
