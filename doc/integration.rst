@@ -58,8 +58,14 @@ committed.
      - power estimates only
 
 Flat timing of a chip that uses the Liberty views of ``ganges_me`` is
-abstract. The sign-off of this block reads the partitions' netlists and SPEF
-under the top instead, and a chip-level run should do the same.
+abstract. Our own flat run (``make flat-timing-signoff``) reads both levels'
+sign-off netlists and each corner's extracted SPEF, maximum RC at slow and
+minimum RC at fast, with the partition's SPEF under each of the four
+instances, and a chip-level run should do the same. Note that the top's SDC,
+read on the flat netlist, places the port delays at the mean clock arrival
+of the partitions' registers as well as the top's, about 0.12 ns earlier at
+the fast corner than in the top's own sign-off, so input hold and output
+setup at the top's pins lose about that much margin there.
 
 Hand-off views
 --------------

@@ -107,3 +107,14 @@ the figure.
      - 0 antenna markers
      - \-
      - r08-strict-antenna.rst
+   * - r12
+     - 82e0911
+     - both
+     - flat timing on sign-off's parasitics, both modes at slow and fast
+     - 0.055 (flat)
+     - 0
+     - 0.014 (flat, fast)
+     - \-
+     - \-
+     - \-
+     - r12-flat-timing-spef.rst
