@@ -695,3 +695,42 @@ The first-field encoder must:
   search,
 - present its latest count again when ``ffrow_ready`` rises after our core
   reset.
+
+Ties after the ECO
+------------------
+
+The ECO changes one thing at the ports: which vector a partition reports
+on ``best_data`` when candidates of a lane cost the same. Formats, costs and
+the timing of ``best_valid`` and ``res_valid`` stay as they are. The
+specification's tie rule of the ECO defines the compare.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - compare
+     - frozen design
+     - after the ECO
+   * - ``best_data``, each lane
+     - integer candidates, and the eight neighbours against the integer
+       best they refine
+     - the first in scan order
+     - the smallest ``|vx| + |vy|`` in half-pel units, then the first in
+       scan order
+   * - ``res_data``
+     - lane bests of the four partitions
+     - the lower partition index
+     - unchanged
+   * - ``res_data``
+     - dual-prime mv from partitions 2 and 3, and its differential
+     - partition 2, the first differential in order
+     - unchanged
+   * - ``res_data``
+     - modes
+     - the lower mode code
+     - unchanged
+
+A result can therefore carry the longer of two vectors of equal cost when
+they come from different partitions, because the top still takes the lower
+partition. When both come from one partition, the result carries the
+shorter.

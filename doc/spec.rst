@@ -780,3 +780,54 @@ return to their reset values, and the handshake's data register, which has
 no reset, keeps its value, so a core that samples it during the reset sees
 stable data. After the release the ring waits for the core's acknowledge to
 fall before it starts a transfer.
+
+Tie rule of the ECO
+-------------------
+
+After sign-off, rate control asked that a lane prefer the shorter vector
+when two candidates cost the same. The ECO changes only the lane compare in
+``ms_best``. The frozen design keeps the rules of the function section
+above, and the patched design replaces their ties as follows.
+
+A candidate replaces the best of a lane when its cost is lower, or when its
+cost is equal and its size ``|vx| + |vy|`` is smaller. The size is taken in
+half-pel units, the units of the result, so the integer candidate (dx, dy)
+has size ``2|dx| + 2|dy|``. When cost and size both tie, the best found
+first stays, so the scan order decides as before.
+
+The rule covers every compare of the partition:
+
+- all three lanes, on U + L, U and L,
+- the integer search, in the scan order g, dy, c,
+- the half-pel refinement, whose first neighbour is compared with the
+  lane's integer best (2bx, 2by), so that a neighbour of equal cost and
+  smaller size replaces it, and whose later neighbours are compared with
+  whichever is then the best.
+
+The lane costs do not change, only which vector carries them. Dual-prime
+starts from the refined 16x16 bests of partitions 2 and 3, so its vectors,
+differential and cost can change with the rule, and the mode with them.
+
+The compares of the top are not the partition's, and they keep their
+frozen rules:
+
+.. list-table::
+   :header-rows: 1
+
+   * - compare of the top
+     - on equal cost
+   * - best of the four partitions, for each lane
+     - the lower partition index (field A before field B, the left half
+       before the right)
+   * - same-parity vector mv of dual-prime
+     - partition 2
+   * - dual-prime differential
+     - the first in order
+   * - mode
+     - the lower mode code
+
+A tie across partitions therefore keeps the lower partition's vector, even
+when another partition holds a shorter one at the same cost. Rate control
+must allow for this. For a macroblock of a flat picture outside the left
+column, for example, partition 0 reports (-1, 0) and partition 1 reports
+(0, 0), both at cost 0, and the result carries (-1, 0).
