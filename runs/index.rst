@@ -118,3 +118,14 @@ the figure.
      - \-
      - \-
      - r12-flat-timing-spef.rst
+   * - r09
+     - 13b1916
+     - me_search
+     - ECO bench on the patched RTL, directed tie case on frozen and patched RTL
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - r09-eco-rule.rst
