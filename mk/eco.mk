@@ -17,12 +17,12 @@ ECO_RUNS = $(shell $(PYTHON) -c 'import json; print(";".join(json.load(open("des
 # signed-off database from them.
 eco-tree: $(ECO_TREE)/designs/me_search_eco.json
 
-$(ECO)/stamps/tree: FORCE
+# The stamp stays in the tree, beside the copy that it guards
+$(ECO_TREE)/.stamp: FORCE
 	@$(PYTHON) scripts/stamp.py $@ $$(git ls-files) --value '$(ECO_RUNS)'
 
-$(ECO_TREE)/designs/me_search_eco.json: $(ECO)/stamps/tree
-	rm -rf $(ECO_TREE)
-	mkdir -p $(ECO_TREE)
+$(ECO_TREE)/designs/me_search_eco.json: $(ECO_TREE)/.stamp
+	find $(ECO_TREE) -mindepth 1 -maxdepth 1 ! -name .stamp -exec rm -rf {} +
 	git ls-files -z | tar --null -T - -cf - | tar -xf - -C $(ECO_TREE)
 	set -e; for patch in $$(ls $(ECO_TREE)/eco/*.patch | LC_ALL=C sort); do \
 		echo "applying $$patch"; \
