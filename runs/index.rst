@@ -119,7 +119,7 @@ the figure.
      - \-
      - r12-flat-timing-spef.rst
    * - r09
-     - 13b1916
+     - 8406e3f
      - me_search
      - ECO bench on the patched RTL, directed tie case on frozen and patched RTL
      - \-

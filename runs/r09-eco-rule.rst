@@ -107,13 +107,13 @@ partitions, where both rules give the first.
 Runs
 ----
 
-Both runs were made on a clean clone at commit 13b1916.
+Both runs were made on a clean clone at commit 8406e3f.
 
 ``make eco-case-frozen`` runs the case on the frozen RTL against the new
 rule's results and passes only if the bench fails at exactly the
 macroblocks where the rules differ::
 
-    +test=eco_ties +cases=build/eco/tree/tests/cases   1.9 s  Aborting...
+    +test=eco_ties +cases=build/eco/tree/tests/cases   1.8 s  Aborting...
     ERROR cycle 14052: field 0 (frame 0) macroblock 9 (x 1, y 1)
       expected 1c0e000000000000 mode 0 v0 (fs 0, -16, 28) v1 (fs 0, 0, 0) dm (0, 0) zero 000 cost 0
       seen     1b31000000000000 mode 0 v0 (fs 0, -20, -30) v1 (fs 0, 0, 0) dm (0, 0) zero 000 cost 0
@@ -124,10 +124,10 @@ macroblocks where the rules differ::
 ``make eco-bench`` runs every bench run and the case on the patched tree
 with the new rule's results::
 
-    +test=workload                 3.9 s  BENCH PASS
+    +test=workload                 2.7 s  BENCH PASS
     +test=singles                  2.9 s  BENCH PASS
     ...
-    +test=eco_ties                 2.3 s  BENCH PASS
+    +test=eco_ties                 2.4 s  BENCH PASS
     12 passed, 0 failed
     eco-bench: mb_cycles 1192, limit 1280
 
@@ -166,9 +166,9 @@ Checks seen to fail
   twice, with a changed seed of the case generator (``first.hex of case
   bias differs from the checkout``) and with a case folder that no
   generator writes (``case extra has no generator``), each in a scratch
-  clone.
-- ``eco-bench`` with ``ECO_MB_CYCLES=1100``: ``mb_cycles 1192, limit 1100``
-  and an error.
+  clone at commit 13b1916.
+- ``eco-bench`` with ``ECO_MB_CYCLES=1100`` in the same clone: ``mb_cycles
+  1192, limit 1100`` and an error.
 - ``eco-case-frozen`` against the frozen rule's results, where the bench
   passes: ``the two rules give the same results``. The checker alone on
   that passing log lists no BENCH FAIL, 0 results that differ and 0
