@@ -21,14 +21,19 @@ proc read_physical {} {
     }
 }
 
+# The router platform's copy of the SRAM Liberty states max_capacitance in
+# farads under a picofarad unit, so both levels read the kit's copy.
+set sram_liberty $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
+
 proc read_timing {corners} {
+    set ::loaded_corners $corners
     if {[llength $corners] > 1} {
         define_corners {*}$corners
     }
     foreach corner $corners {
         set files [list $::platform/lib/sg13g2_stdcell_[dict get $::corner_cells $corner].lib]
         foreach macro $::env(MACROS) {
-            lappend files $::platform/lib/${macro}_[dict get $::corner_macros $corner].lib
+            lappend files $::sram_liberty/${macro}_[dict get $::corner_macros $corner].lib
         }
         foreach block $::env(BLOCKS) {
             lappend files build/$block/views/${block}_$corner.lib
@@ -50,14 +55,113 @@ proc read_stage {stage} {
     set_layers
 }
 
+# WIRE VALUES AND EXTRACTION
+# Sign-off extracts with the kit's rules, each cut at the resistance below,
+# and scales capacitance by 1.12 at the slow corner and 0.88 at the fast
+# one. The estimates and the flow's own extraction take the same values, so
+# that repair aims at the slack that sign-off reads.
+set rc_rules $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+set cut_resistance {Cont 22.0 Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2}
+set corner_capacitance {slow 1.12 typ 1.0 fast 0.88}
+
 proc read_wire_values {} {
-    source $::platform/setRC.tcl
+    set file [open $::platform/setRC.tcl]
+    set lines [split [read $file] \n]
+    close $file
+    foreach corner $::loaded_corners {
+        set where [expr {[llength $::loaded_corners] > 1 ? [list -corner $corner] : {}}]
+        set scale [dict get $::corner_capacitance $corner]
+        foreach line $lines {
+            if {[regexp {^set_layer_rc -layer (\S+) -resistance (\S+) -capacitance (\S+)} $line all layer r c]} {
+                set_layer_rc {*}$where -layer $layer -resistance $r -capacitance [expr {$c * $scale}]
+            } elseif {[regexp {^set_wire_rc -(signal|clock) -resistance (\S+) -capacitance (\S+)} $line all kind r c]} {
+                set_wire_rc {*}$where -$kind -resistance $r -capacitance [expr {$c * $scale}]
+            }
+        }
+        dict for {via ohms} $::cut_resistance {
+            if {$via ne "Cont"} {
+                set_layer_rc {*}$where -via $via -resistance [expr {$ohms / 1000.0}]
+            }
+        }
+    }
+}
+
+# Extracts the routed layout once, writes NAME.spef and a scaled copy
+# NAME.CORNER.spef for each corner, and times each loaded corner on its own.
+proc extract_corners {name} {
+    set tech [ord::get_db_tech]
+    dict for {layer ohms} $::cut_resistance {
+        [$tech findLayer $layer] setResistance $ohms
+    }
+    extract_parasitics -ext_model_file $::rc_rules
+    write_spef $::build/$name.spef
+
+    set file [open $::build/$name.spef]
+    set text [read $file]
+    close $file
+    if {![regexp -line {^\*C_UNIT\s+(\S+)\s+(\S+)\s*$} $text line value unit]} {
+        error "$name.spef has no C_UNIT line"
+    }
+    dict for {corner scale} $::corner_capacitance {
+        set scaled [string map [list $line "*C_UNIT [expr {$value * $scale}] $unit"] $text]
+        set file [open $::build/$name.$corner.spef w]
+        puts -nonewline $file $scaled
+        close $file
+    }
+    unset text scaled
+    foreach corner $::loaded_corners {
+        if {[llength $::loaded_corners] > 1} {
+            read_spef -corner $corner $::build/$name.$corner.spef
+        } else {
+            read_spef $::build/$name.$corner.spef
+        }
+    }
 }
 
 # Routing layers of both levels: signals from Metal2 to TopMetal1
 proc set_layers {} {
     set_routing_layers -signal Metal2-TopMetal1
 }
+
+# ROUTING RESERVES
+# Metal2 and Metal3 keep room for pin access where pins are, in the band of
+# logic above the banks and in the channels between them. The side strips
+# and their mouths into the band hold no cells, and the banks no pins above
+# Metal4, so there the global route counts every track.
+proc set_partition_reserves {} {
+    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+    lassign [core_box] cx1 cy1 cx2 cy2
+    set banks {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] isBlock]} {
+            set box [$inst getBBox]
+            lappend banks [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {
+                expr {$value / double($dbu)}
+            }]
+        }
+    }
+    set banks [lsort -real -index 1 $banks]
+    lassign [lindex $banks 0] bx1 - bx2 -
+    set band_y [expr {[lindex $banks end 3] + $::strip_halo}]
+    set mouth_y [expr {$band_y + $::strip_mouth}]
+    set pin_regions [list [list $cx1 $mouth_y $cx2 $cy2] \
+        [list [expr {$bx1 - $::strip_halo}] $band_y [expr {$bx2 + $::strip_halo}] $mouth_y] \
+        [list $bx1 [lindex $banks 0 3] $bx2 [lindex $banks 1 1]] \
+        [list $bx1 [lindex $banks 2 3] $bx2 [lindex $banks 3 1]]]
+
+    set_global_routing_layer_adjustment Metal2-TopMetal1 0.0
+    foreach region $pin_regions {
+        set_global_routing_region_adjustment $region -layer Metal2 -adjustment 0.65
+        set_global_routing_region_adjustment $region -layer Metal3 -adjustment 0.5
+    }
+    foreach region [lrange $pin_regions 0 1] {
+        foreach layer {Metal4 Metal5 TopMetal1} {
+            set_global_routing_region_adjustment $region -layer $layer -adjustment 0.15
+        }
+    }
+}
+set strip_halo 10.0
+set strip_mouth 50.0
 
 # Tracks on the cells' grid, 0.48 um across and 0.42 um up, so that cell
 # pins sit on tracks of Metal1 to Metal5.

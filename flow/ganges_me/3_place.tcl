@@ -2,7 +2,7 @@ source flow/common.tcl
 source flow/ganges_me/scan.tcl
 source flow/ganges_me/stage.tcl
 
-read_top_timing slow
+read_timing slow
 read_top_stage 2_floorplan
 set_dont_use $kept_cells
 

@@ -2,7 +2,7 @@ source flow/common.tcl
 source flow/ganges_me/stage.tcl
 source flow/ganges_me/scan.tcl
 
-read_top_timing {slow fast}
+read_timing {slow fast}
 read_top_stage 3_place
 set_dont_use $kept_cells
 

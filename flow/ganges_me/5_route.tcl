@@ -2,7 +2,7 @@ source flow/common.tcl
 source flow/ganges_me/stage.tcl
 
 set ::clock_tree_built 1
-read_top_timing {slow fast}
+read_timing {slow fast}
 read_top_stage 4_cts
 set_propagated_clock [all_clocks]
 set_dont_use $kept_cells
@@ -120,9 +120,7 @@ write_def $build/5_route.def
 
 # REPORTS
 check_antennas -report_file $build/reports/5_route.antenna.txt
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $build/5_route.spef
-read_spef $build/5_route.spef
+extract_corners 5_route
 report_stage 5_route
 report_corners 5_route
 report_clocks 5_route

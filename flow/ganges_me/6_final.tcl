@@ -2,7 +2,7 @@ source flow/common.tcl
 source flow/ganges_me/stage.tcl
 
 set ::clock_tree_built 1
-read_top_timing {slow fast}
+read_timing {slow fast}
 read_top_stage 5_route
 set_propagated_clock [all_clocks]
 
@@ -21,11 +21,7 @@ write_def $build/6_final.def
 write_verilog -remove_cells {sg13g2_fill_*} $build/6_final.v
 
 # PARASITICS
-# The router's own extraction with the platform's RC rules, one set of
-# nominal values, which both corners take
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $build/6_final.spef
-read_spef $build/6_final.spef
+extract_corners 6_final
 
 # REPORTS
 report_stage 6_final

@@ -7,7 +7,7 @@ set corner $::env(CORNER)
 set views $build/views
 file mkdir $views
 
-read_top_timing $corner
+read_timing $corner
 read_db $build/6_final.odb
 
 # CONSTRAINTS
@@ -28,8 +28,7 @@ read_top_constraints
 set_propagated_clock [all_clocks]
 
 # PARASITICS
-# The final stage's extraction, which both corners take
-read_spef $build/6_final.spef
+read_spef $build/6_final.$corner.spef
 
 # VIEWS
 write_timing_model -library_name ganges_me_$corner $views/ganges_me_$corner.lib

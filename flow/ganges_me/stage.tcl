@@ -1,67 +1,12 @@
-# TIMING LIBRARIES
-# The router platform's copy of the SRAM Liberty states max_capacitance in
-# farads under a picofarad unit, so every read pin fails its load limit and
-# repair buffers the read data. The top reads the kit's copy instead.
-set sram_liberty $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
-
-proc read_top_timing {corners} {
-    if {[llength $corners] > 1} {
-        define_corners {*}$corners
-    }
-    foreach corner $corners {
-        set files [list $::platform/lib/sg13g2_stdcell_[dict get $::corner_cells $corner].lib]
-        foreach macro $::env(MACROS) {
-            lappend files $::sram_liberty/${macro}_[dict get $::corner_macros $corner].lib
-        }
-        foreach block $::env(BLOCKS) {
-            lappend files build/$block/views/${block}_$corner.lib
-        }
-        foreach file $files {
-            if {[llength $corners] > 1} {
-                read_liberty -corner $corner $file
-            } else {
-                read_liberty $file
-            }
-        }
-    }
-}
-
 proc read_top_constraints {} {
     read_sdc $::env(SDC)
     source flow/ganges_me/flow.sdc
 }
 
-# WIRE VALUES
-# Sign-off extracts the slow corner with resistance and capacitance about
-# 11% over the nominal rules and the fast corner 11% under, so the
-# estimates of each corner take the platform's values scaled alike.
-set wire_scale {slow 1.11 fast 0.89}
-
-proc read_top_wire_values {} {
-    read_wire_values
-    set file [open $::platform/setRC.tcl]
-    set lines [split [read $file] \n]
-    close $file
-    set scenes [lmap scene [sta::scenes] { $scene name }]
-    foreach scene $scenes {
-        set corner [expr {[llength $scenes] > 1 ? $scene : "slow"}]
-        set where [expr {[llength $scenes] > 1 ? [list -corner $scene] : {}}]
-        set factor [dict get $::wire_scale $corner]
-        foreach line $lines {
-            if {[regexp {^set_layer_rc -layer (\S+) -resistance (\S+) -capacitance (\S+)} $line all layer r c]} {
-                set_layer_rc {*}$where -layer $layer -resistance [expr {$r * $factor}] \
-                    -capacitance [expr {$c * $factor}]
-            } elseif {[regexp {^set_wire_rc -(signal|clock) -resistance (\S+) -capacitance (\S+)} $line all kind r c]} {
-                set_wire_rc {*}$where -$kind -resistance [expr {$r * $factor}] -capacitance [expr {$c * $factor}]
-            }
-        }
-    }
-}
-
 proc read_top_stage {stage} {
     read_db $::build/$stage.odb
     read_top_constraints
-    read_top_wire_values
+    read_wire_values
     set_layers
 }
 

@@ -4,7 +4,6 @@ source flow/me_search/backend.tcl
 read_timing {slow fast}
 set ::clock_tree_built 1
 read_stage 5_route
-set rules $platform/rcx_patterns.rules
 
 # FILL
 # Plain fill cells only: the kit's decap cells break rule M1.b.
@@ -27,12 +26,10 @@ write_def $build/6_final.def
 write_verilog -remove_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8} $build/6_final.v
 
 # PARASITICS AND REPORTS
-extract_parasitics -for_timing -ext_model_file $rules
-write_spef $build/6_final.spef
+extract_corners 6_final
 report_stage 6_final
 report_corners 6_final
 
 # GATE
 source flow/gate.tcl
-read_spef $build/6_final.spef
 final_gate $violations

@@ -16,7 +16,7 @@ set ::clock_tree_built 1
 set ::env(SDC_NO_DRIVERS) 1
 read_sdc $::env(SDC)
 read_wire_values
-extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+read_spef $build/6_final.$corner.spef
 
 write_timing_model -library_name me_search_$corner $views/me_search_$corner.lib
 if {$corner eq "slow"} {
