@@ -110,9 +110,10 @@ cut_rows -halo_width_x $halo -halo_width_y 1.0
 
 # ROUTING ROOM
 # Every wire between a channel and the band climbs over the banks on
-# TopMetal1 or up the side strips. The strips and the channels, but for the
-# read flops' rows, are kept free of the band's logic by soft blockages.
-set stack_top [expr {$upper1 + $bank_height + $halo}]
+# TopMetal1 or up the side strips. The strips, their mouths into the band
+# and the channels, but for the read flops' rows, are kept free of the
+# band's logic by soft blockages.
+set stack_top [expr {$upper1 + $bank_height + $halo + $strip_mouth}]
 foreach box [list \
     [list $margin_x $margin_y [expr {$bank_x - $halo}] $stack_top] \
     [list [expr {$bank_x + $bank_width + $halo}] $margin_y [expr {$die_width - $margin_x}] $stack_top] \

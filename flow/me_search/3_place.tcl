@@ -37,9 +37,6 @@ write_def $build/3_place.def
 report_stage 3_place
 
 # TRIAL GLOBAL ROUTE
-# Congestion only; the placed database is saved before it. The adjustments
-# keep room on Metal2 and Metal3 for the pins and their access.
-set_global_routing_layer_adjustment Metal2 0.65
-set_global_routing_layer_adjustment Metal3 0.5
-set_global_routing_layer_adjustment Metal4-TopMetal1 0.15
+# Congestion only; the placed database is saved before it.
+set_partition_reserves
 global_route -allow_congestion -congestion_report_file $build/reports/3_place.congestion.rpt

@@ -4,18 +4,10 @@ source flow/me_search/backend.tcl
 read_timing {slow fast}
 set ::clock_tree_built 1
 read_stage 4_cts
-set rules $platform/rcx_patterns.rules
-set_extraction_rules_file $rules
+set_extraction_rules_file $rc_rules
 
 # GLOBAL ROUTE
-# Metal2 and Metal3 keep room for pin access, most of all at the bank
-# channels where every read and write bit meets its flop. These reserves
-# are exceeded beside the bank stack, though no gcell edge runs out of
-# tracks there, so the route goes on to the detailed router, whose count of
-# violations is the one judged.
-set_global_routing_layer_adjustment Metal2 0.65
-set_global_routing_layer_adjustment Metal3 0.5
-set_global_routing_layer_adjustment Metal4-TopMetal1 0.15
+set_partition_reserves
 global_route -allow_congestion -congestion_report_file $build/reports/5_route.congestion.rpt
 estimate_parasitics -global_routing
 report_corners 5_0_global
@@ -23,14 +15,15 @@ report_corners 5_0_global
 # REPAIR ON GLOBAL ROUTES
 # Nets from the channels run 0.5 to 1 mm past the banks, up to 2 ns slower
 # than placement foretold. Each round repairs on the routes, legalizes and
-# reroutes only what changed, until setup at the slow corner is met or a
-# round gains nothing.
+# reroutes only what changed, until setup at the slow corner has the margin
+# that extraction and the late ECO take, or a round gains nothing.
+set setup_aim 0.3e-9
 set slow [sta::find_scene slow]
 set last [sta::worst_slack_scene $slow max]
-for {set round 1} {$round <= 8 && $last < 0} {incr round} {
+for {set round 1} {$round <= 8 && $last < $setup_aim} {incr round} {
     global_route -start_incremental
     repair_design
-    repair_timing -setup
+    repair_timing -setup -setup_margin [expr {1e9 * $setup_aim}]
     repair_timing -hold -hold_margin 0.1
     detailed_placement
     global_route -end_incremental
@@ -56,27 +49,27 @@ detailed_route -output_drc $build/reports/5_route.drc.rpt -droute_end_iter 64 -v
 write_db $build/5_2_detail.odb
 file copy -force $build/5_2_detail.odb $build/5_route.odb
 set violations [router_violations $build/reports/5_route.drc.rpt]
-extract_parasitics -for_timing -ext_model_file $rules
+extract_corners 5_route
 report_corners 5_2_detail
 
 # REPAIR ON THE ROUTES
 # Extracted wires still cost some paths from the channels a few tenths of
-# a nanosecond. Each round repairs on them with a margin for sign-off's
-# slower wires, legalizes, and routes only what changed.
+# a nanosecond. Each round repairs on them toward a margin for the late
+# ECO, legalizes, and routes only what changed.
 set fast [sta::find_scene fast]
 for {set round 1} {$round <= 3} {incr round} {
     set setup [sta::worst_slack_scene $slow max]
     set hold [expr {min([sta::worst_slack_scene $slow min], [sta::worst_slack_scene $fast min])}]
-    if {$setup >= 0.05e-9 && $hold >= 0} break
+    if {$setup >= 0.2e-9 && $hold >= 0} break
     global_route -start_incremental
-    repair_timing -setup -setup_margin 0.1
+    repair_timing -setup -setup_margin 0.25
     repair_timing -hold -hold_margin 0.05
     detailed_placement
     global_route -end_incremental
     detailed_route -output_drc $build/reports/5_route.drc.rpt -droute_end_iter 64 -verbose 1
     write_db $build/5_route.odb
     set violations [router_violations $build/reports/5_route.drc.rpt]
-    extract_parasitics -for_timing -ext_model_file $rules
+    extract_corners 5_route
     puts [format "ROUTED REPAIR round %d setup %.3f ns" $round [expr {1e9 * [sta::worst_slack_scene $slow max]}]]
 }
 check_placement -report_file_name $build/reports/5_route.check.txt
