@@ -174,31 +174,79 @@ readout token spacing are checked by assertions in the RTL, not here. The
 throughput figure rests on the memory controller's latency of 4 to 27
 cycles with an occasional 60 to 160, and on the encoder running ahead.
 
+The memory controller tells one field from the next by the order of the
+requests, as the interface describes. A picture of 1 by 1 macroblocks
+defeats that rule, because every request names row 0 and strip 0, so the
+bench cannot run such a picture over more than one frame.
+
 Surviving mutants
 -----------------
 
 Sign-off's mutant check passes its bars at both levels, but six mutants of
-the top's draw survive. We read the lines around each and found no legal
-stimulus that shows it at a port, so no test was added for them:
+the top's draw survive. For each we drove the stimulus that its argument
+rules out, on copies of the RTL with the mutant built in: the eleven runs,
+seven small pictures of 1 by 1 to 5 by 2 macroblocks over one to four
+frames, seven runs that hold every result at ``res_ready`` for about 1500
+cycles, single fill beats, long source gaps, frames started apart, and
+eight of the bench's runs with five more seeds. No run failed on any of the
+six. A mutant of the same draw that the bench catches (``me_mode.sv:174``)
+failed 25 of the 29 runs of that set. A further copy keeps each mutated
+register beside the design's and counts the cycles in which the two differ
+and the cycles in which the design reads it then.
 
-- ``ms_best.sv:240``, a constant bit of partition 3's first candidate. A
-  lane without a valid candidate takes the first valid one whatever it
-  holds, and vector (0,0) is always valid, so the constant never reaches a
-  result.
-- ``me_dual_prime.sv:459``, ``current_row`` loaded outside EVALUATE. The
-  only other state that steps the load is DRAIN, after the last row has
-  used it, and EVALUATE loads it again before every use.
-- ``me_mode.sv:159``, ``lane_y`` updated outside SCAN. SCAN always
-  overwrites it, because partition 1 always has a valid lane.
-- ``me_dual_prime.sv:291``, ``rotate`` outside COMPARE. Its enable is only
-  ever high in COMPARE.
-- ``me_dual_prime.sv:615``, ``mvx`` loaded outside SELECT. Its inputs hold
-  from SELECT to the decision, since the next macroblock refines only after
-  this one is decided.
-- ``me_sequencer.sv:209``, ``chosen_x`` loaded in every WAIT cycle. It
-  takes the same value at the edge that leaves WAIT, and only CHECK reads
-  it.
+.. list-table::
+   :header-rows: 1
 
-Each rests on an invariant of the sequence that the mutant prover could not
-settle within its minute. They stay listed here as a known weakness of the
-draw, not of the bench's coverage (99.8% of lines, 99.0% of branches).
+   * - mutant
+     - what it changes
+     - stimulus tried
+     - why no port shows it
+   * - ``ms_best.sv:240``
+     - partition 3's lane vector takes 8 instead of 0 at the first search
+       token
+     - W = 1, where every candidate of partition 3 but dx = 0 is masked,
+       and W = H = 1, where only (0,0) is inside and none of its
+       neighbours; top-row macroblocks, whose first 160 candidates are
+       masked
+     - A lane takes its first valid candidate whatever it holds, and
+       (0,0) is inside every legal field. The vector differed in 37,122
+       cycles of the eleven runs and was never read then.
+   * - ``me_dual_prime.sv:459``
+     - ``current_row`` also loads in DRAIN
+     - fields of two macroblocks over four frames, so that every other
+       pair of back-to-back macroblocks meets a field boundary
+     - DRAIN comes after the last row's use, and EVALUATE loads both halves
+       at steps 3 and 4 of each row before that row's first issue at step
+       5. The row differed in 215,526 cycles and was never read then.
+   * - ``me_mode.sv:159``
+     - ``lane_y`` follows partition 0's best in every state
+     - every result held back at ``res_ready``, decisions of two fields
+       back to back
+     - ``lane_y`` is read only in PACK. Partition 0's best changes only
+       after this decision, since the next macroblock refines only once
+       this one is decided, and SCAN then writes ``lane_y`` again from
+       partition 0 or else partition 1, which always has (0,0).
+   * - ``me_dual_prime.sv:291``
+     - ``rotate`` outside COMPARE
+     - all of the above
+     - ``compare_second`` toggles only in COMPARE and leaves it at 0, so the
+       enable never differed in any run.
+   * - ``me_dual_prime.sv:615``
+     - ``mvx`` loads in every state but SELECT
+     - the same fields of two macroblocks, with every result held back
+     - Its inputs, the bests of partitions 2 and 3, change one cycle before
+       SELECT and not again until this macroblock is decided. The copy
+       differs only in the SELECT cycle, where ``mvx`` is not read.
+   * - ``me_sequencer.sv:209``
+     - ``chosen_x`` loads in every WAIT cycle
+     - the last column and row of every picture, field starts, and the
+       sequencer held in CHECK by a full results queue
+     - The last load, at the edge that leaves WAIT, is the design's own,
+       and only CHECK reads ``chosen_x``.
+
+Only a width or height of 0, which the specification excludes, could
+leave partition 3 without a candidate. Each argument rests on an invariant
+of the sequence that the mutant prover could not settle within its minute,
+so the six stay listed here as a known weakness of the draw, not of the
+bench's coverage (99.8% of lines, 99.0% of branches). Run record r11 gives
+the runs and the counts.
