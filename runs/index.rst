@@ -129,3 +129,15 @@ the figure.
      - \-
      - \-
      - r09-eco-rule.rst
+   * - r11
+     - 3cf5a21
+     - ganges_me
+     - mutants check before and after, the six survivors driven at the
+       edges on mutant copies
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - r11-mutants.rst
