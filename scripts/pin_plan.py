@@ -1,0 +1,421 @@
+#!/usr/bin/env python3
+
+import argparse
+import collections
+import csv
+import io
+import os
+import re
+import sys
+
+EDGE_ORDER = ["west", "north", "east", "south"]
+STRIPE_LISTED = 3
+
+
+# DEF PINS
+
+def read_def_pins(path):
+    text = open(path).read()
+    units = re.search(r"^UNITS DISTANCE MICRONS (\d+) ;", text, re.M)
+    die = re.search(r"^DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \) ;", text, re.M)
+    section = re.search(r"^PINS (\d+) ;\n(.*?)^END PINS", text, re.M | re.S)
+    if not (units and die and section):
+        sys.exit(f"pin_plan: {path} lacks UNITS, DIEAREA or PINS")
+    scale = float(units.group(1))
+    die_box = [int(value) / scale for value in die.groups()]
+
+    pins = []
+    entries = re.split(r"^\s*- ", section.group(2), flags=re.M)[1:]
+    if len(entries) != int(section.group(1)):
+        sys.exit(f"pin_plan: {path} declares {section.group(1)} pins and holds {len(entries)}")
+    for entry in entries:
+        name = entry.split()[0]
+        if "+ SPECIAL" in entry:
+            continue
+        direction = re.search(r"\+ DIRECTION (\w+)", entry)
+        layers = re.findall(r"\+ LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", entry)
+        place = re.findall(r"\+ (?:FIXED|PLACED) \( (-?\d+) (-?\d+) \) (\w+)", entry)
+        if not direction or len(layers) != 1 or len(place) != 1:
+            sys.exit(f"pin_plan: {path}: pin {name} is not one shape at one place")
+        layer, x1, y1, x2, y2 = layers[0]
+        x, y, orientation = place[0]
+        if orientation != "N":
+            sys.exit(f"pin_plan: {path}: pin {name} has orientation {orientation}, only N is read")
+        box = [(int(x) + int(x1)) / scale, (int(y) + int(y1)) / scale,
+               (int(x) + int(x2)) / scale, (int(y) + int(y2)) / scale]
+        pins.append({"name": name, "direction": direction.group(1).lower(), "layer": layer, "box": box})
+    return die_box, pins
+
+
+def place_on_edges(die_box, pins):
+    dx1, dy1, dx2, dy2 = die_box
+    for pin in pins:
+        x1, y1, x2, y2 = pin["box"]
+        gaps = {"west": x1 - dx1, "east": dx2 - x2, "south": y1 - dy1, "north": dy2 - y2}
+        edge = min(gaps, key=gaps.get)
+        if gaps[edge] > 1.0:
+            sys.exit(f"pin_plan: pin {pin['name']} is {gaps[edge]:.2f} um inside the die")
+        pin["edge"] = edge
+        if edge in ("north", "south"):
+            pin["position"] = (x1 + x2) / 2 - dx1
+        else:
+            pin["position"] = (y1 + y2) / 2 - dy1
+    for edge in EDGE_ORDER:
+        on_edge = sorted((pin for pin in pins if pin["edge"] == edge), key=lambda pin: (pin["position"], pin["name"]))
+        for order, pin in enumerate(on_edge, 1):
+            pin["order"] = order
+    return sorted(pins, key=lambda pin: (EDGE_ORDER.index(pin["edge"]), pin["order"]))
+
+
+# CELL PINS
+
+def read_lef_pins(paths):
+    directions = {}
+    for path in paths:
+        macro = None
+        pin = None
+        for line in open(path):
+            words = line.split()
+            if not words:
+                continue
+            if words[0] == "MACRO":
+                macro = words[1]
+                directions.setdefault(macro, {})
+            elif words[0] == "PIN" and macro:
+                pin = words[1]
+            elif words[0] == "DIRECTION" and macro and pin:
+                directions[macro][pin] = words[1].lower()
+            elif words[0] == "END" and len(words) > 1 and words[1] == macro:
+                macro = None
+                pin = None
+    return directions
+
+
+# NETLIST
+
+TOKEN = re.compile(r"\\\S+|[A-Za-z_][A-Za-z0-9_$]*|\d+'[bBhHdD][0-9a-fA-FxXzZ_]+|\d+|\S")
+
+
+def tokens(text):
+    text = re.sub(r"/\*.*?\*/", " ", text, flags=re.S)
+    text = re.sub(r"//[^\n]*", " ", text)
+    return TOKEN.findall(text)
+
+
+def parse_expression(words, at):
+    # Nets of one connection, most significant first
+    if words[at] == "{":
+        nets = []
+        at += 1
+        while words[at] != "}":
+            part, at = parse_expression(words, at)
+            nets.extend(part)
+            if words[at] == ",":
+                at += 1
+        return nets, at + 1
+    name = words[at]
+    at += 1
+    if words[at] == "[":
+        name = f"{name}[{words[at + 1]}]"
+        at += 3
+    return [name], at
+
+
+def read_netlist(path, module):
+    words = tokens(open(path).read())
+    start = None
+    for at in range(len(words) - 1):
+        if words[at] == "module" and words[at + 1] == module:
+            start = at
+            break
+    if start is None:
+        sys.exit(f"pin_plan: {path} has no module {module}")
+    at = words.index(";", start) + 1
+
+    ports = {}
+    widths = {}
+    instances = {}
+    assigns = []
+    while words[at] != "endmodule":
+        keyword = words[at]
+        end = words.index(";", at)
+        if keyword in ("input", "output", "inout", "wire"):
+            statement = words[at + 1:end]
+            width = None
+            if statement[0] == "[":
+                width = (int(statement[1]), int(statement[3]))
+                statement = statement[5:]
+            for name in statement:
+                if name == ",":
+                    continue
+                if keyword != "wire":
+                    ports[name] = keyword
+                    widths[name] = width
+        elif keyword == "assign":
+            left, after = parse_expression(words, at + 1)
+            right, after = parse_expression(words, after + 1)
+            assigns.append((left[0], right[0]))
+        else:
+            master, name = words[at], words[at + 1]
+            connections = {}
+            position = at + 3
+            while position < end - 1:
+                if words[position] == ".":
+                    pin = words[position + 1]
+                    if words[position + 3] == ")":
+                        nets = []
+                        position += 4
+                    else:
+                        nets, position = parse_expression(words, position + 3)
+                        position += 1
+                    connections[pin] = nets
+                else:
+                    position += 1
+            instances[name] = (master, connections)
+        at = end + 1
+    return ports, widths, instances, assigns
+
+
+def port_bits(ports, widths):
+    bits = {}
+    for name, direction in ports.items():
+        if widths[name] is None:
+            bits[name] = direction
+        else:
+            high, low = widths[name]
+            for index in range(min(high, low), max(high, low) + 1):
+                bits[f"{name}[{index}]"] = direction
+    return bits
+
+
+def plain(name):
+    return name[1:] if name.startswith("\\") else name
+
+
+# STRIPE REGISTERS
+
+class Top:
+    def __init__(self, netlist, module, directions, partition, partition_pins):
+        ports, widths, instances, assigns = read_netlist(netlist, module)
+        self.instances = instances
+        self.directions = dict(directions)
+        self.directions[partition] = {pin["name"]: pin["direction"] for pin in partition_pins}
+        self.partition = partition
+        self.widths = {master: self.bus_widths(pins) for master, pins in self.directions.items()}
+        self.drivers = {}
+        self.loads = collections.defaultdict(list)
+        self.alias = {}
+        for left, right in assigns:
+            self.alias[left] = right
+        for bit, direction in port_bits(ports, widths).items():
+            if direction == "input":
+                self.drivers[bit] = ("port", bit)
+            else:
+                self.loads[self.net(bit)].append(("port", bit))
+        for name, (master, connections) in instances.items():
+            if master not in self.directions:
+                sys.exit(f"pin_plan: no LEF gives the pins of {master}")
+            for pin, nets in connections.items():
+                for bit_pin, net in self.pin_bits(master, pin, nets):
+                    direction = self.directions[master].get(bit_pin)
+                    if direction is None:
+                        sys.exit(f"pin_plan: {master} has no pin {bit_pin}")
+                    if direction == "output":
+                        self.drivers[self.net(net)] = (name, bit_pin)
+                    elif direction == "input":
+                        self.loads[self.net(net)].append((name, bit_pin))
+
+    @staticmethod
+    def bus_widths(pins):
+        widths = collections.Counter()
+        for pin in pins:
+            match = re.match(r"(.*)\[(\d+)\]$", pin)
+            if match:
+                widths[match.group(1)] = max(widths[match.group(1)], int(match.group(2)) + 1)
+        return widths
+
+    def net(self, name):
+        return self.alias.get(name, name)
+
+    def pin_bits(self, master, pin, nets):
+        if pin in self.widths[master]:
+            width = self.widths[master][pin]
+            if len(nets) != width:
+                sys.exit(f"pin_plan: {master} pin {pin} takes {len(nets)} nets for {width} bits")
+            return [(f"{pin}[{width - 1 - index}]", net) for index, net in enumerate(nets)]
+        if len(nets) > 1:
+            sys.exit(f"pin_plan: {master} pin {pin} takes {len(nets)} nets")
+        return [(pin, net) for net in nets]
+
+    def kind(self, master):
+        pins = self.directions[master]
+        if master == self.partition:
+            return "partition"
+        if "CLK" in pins and ("Q" in pins or "Q_N" in pins):
+            return "register"
+        outputs = [pin for pin, direction in pins.items() if direction == "output"]
+        inputs = [pin for pin, direction in pins.items() if direction == "input"]
+        if not outputs:
+            return "diode"
+        if outputs in (["L_HI"], ["L_LO"]):
+            return "tie"
+        if len(inputs) == 1 and len(outputs) == 1 and re.match(r"sg13g2_(buf|dlygate|inv)", master):
+            return "buffer"
+        return "logic"
+
+    def describe(self, name, pin):
+        if name == "port":
+            return f"port {pin}"
+        master = self.instances[name][0]
+        kind = self.kind(master)
+        if kind == "register":
+            return plain(name)
+        if kind == "tie":
+            return "tied high" if pin == "L_HI" else "tied low"
+        if kind == "partition":
+            return f"{plain(name)}/{pin}"
+        return f"{master} {plain(name)}"
+
+    def partition_net(self, instance, pin):
+        master, connections = self.instances[instance]
+        for base, nets in connections.items():
+            for bit_pin, net in self.pin_bits(master, base, nets):
+                if bit_pin == pin:
+                    return self.net(net)
+        return None
+
+    def cone(self, net, forward):
+        # Registers, ports, ties and macros ahead of or behind a net, and
+        # whether only buffers and inverters lie between
+        found = set()
+        buffered = True
+        waiting = [net]
+        seen = set()
+        while waiting:
+            net = waiting.pop()
+            if net in seen:
+                continue
+            seen.add(net)
+            if forward:
+                ends = self.loads.get(net, [])
+            else:
+                ends = [self.drivers[net]] if net in self.drivers else []
+            for name, pin in ends:
+                if name == "port":
+                    found.add((1, self.describe(name, pin)))
+                    continue
+                master, connections = self.instances[name]
+                kind = self.kind(master)
+                if kind == "diode":
+                    continue
+                if kind not in ("buffer", "logic"):
+                    found.add((0 if kind == "register" else 2, self.describe(name, pin)))
+                    continue
+                buffered &= kind == "buffer"
+                side = "output" if forward else "input"
+                for pin_name, nets in connections.items():
+                    if self.directions[master].get(pin_name) == side:
+                        waiting.extend(self.net(other) for other in nets)
+        return [text for _, text in sorted(found)], buffered
+
+    def stripe(self, instance, pin, direction):
+        net = self.partition_net(instance, pin)
+        if net is None:
+            return "unconnected"
+        found, buffered = self.cone(net, direction == "output")
+        if not found:
+            return "not read" if direction == "output" else "undriven"
+        text = " ".join(found[:STRIPE_LISTED])
+        if len(found) > STRIPE_LISTED:
+            text += f" and {len(found) - STRIPE_LISTED} more"
+        return text if buffered else text + " through logic"
+
+
+# TABLE
+
+def literal(text):
+    return f"``{text}``"
+
+
+def table(header, rows):
+    buffer = io.StringIO()
+    writer = csv.writer(buffer, lineterminator="\n")
+    for row in rows:
+        writer.writerow(row)
+    lines = [".. csv-table::", "   :header: " + ", ".join(f'"{name}"' for name in header), ""]
+    lines += ["   " + line for line in buffer.getvalue().splitlines()]
+    return "\n".join(lines) + "\n"
+
+
+def level_section(name, die_box, pins, stripe_columns=None):
+    width = die_box[2] - die_box[0]
+    height = die_box[3] - die_box[1]
+    counts = collections.Counter(pin["edge"] for pin in pins)
+    text = [name, "-" * len(name), ""]
+    text.append(f"The die is {width:.2f} um by {height:.2f} um with {len(pins)} signal pins: "
+                + ", ".join(f"{counts[edge]} {edge}" for edge in EDGE_ORDER) + ".")
+    text.append("")
+    header = ["pin", "direction", "edge", "layer", "position (um)", "order"]
+    if stripe_columns:
+        header += [f"stripe register of {instance}" for instance, _ in stripe_columns]
+    rows = []
+    for pin in pins:
+        row = [literal(pin["name"]), pin["direction"], pin["edge"], pin["layer"], f"{pin['position']:.2f}", pin["order"]]
+        if stripe_columns:
+            row += [literal(column[pin["name"]]) for _, column in stripe_columns]
+        rows.append(row)
+    text.append(table(header, rows))
+    return "\n".join(text)
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--partition", required=True, help="partition name")
+    parser.add_argument("--partition-def", required=True)
+    parser.add_argument("--top", required=True, help="top name")
+    parser.add_argument("--top-def", required=True)
+    parser.add_argument("--top-netlist", required=True)
+    parser.add_argument("--lef", action="append", default=[], help="cell and macro LEF of the top's netlist")
+    parser.add_argument("--output", required=True)
+    args = parser.parse_args()
+    for path in [args.partition_def, args.top_def, args.top_netlist] + args.lef:
+        if not os.path.isfile(path):
+            sys.exit(f"pin_plan: {path} is missing")
+
+    partition_die, partition_pins = read_def_pins(args.partition_def)
+    partition_pins = place_on_edges(partition_die, partition_pins)
+    top_die, top_pins = read_def_pins(args.top_def)
+    top_pins = place_on_edges(top_die, top_pins)
+
+    top = Top(args.top_netlist, args.top, read_lef_pins(args.lef), args.partition, partition_pins)
+    instances = sorted(name for name, (master, _) in top.instances.items() if master == args.partition)
+    if not instances:
+        sys.exit(f"pin_plan: {args.top_netlist} holds no {args.partition}")
+    stripe_columns = []
+    for instance in instances:
+        column = {pin["name"]: top.stripe(instance, pin["name"], pin["direction"]) for pin in partition_pins}
+        stripe_columns.append((plain(instance), column))
+
+    text = [
+        ".. Generated by scripts/pin_plan.py (make pin-plan) from the final DEF of both levels and the",
+        "   top's netlist. Do not edit.",
+        "",
+        "Pin plan",
+        "========",
+        "",
+        "Every signal pin of both levels, as the final DEF places it. Pins are listed by edge, west, north,",
+        "east and south, and along each edge by their order. Positions are the pin's centre in microns from",
+        "the west end of the north and south edges and from the south end of the west and east edges, and",
+        "order counts from the same end. For each pin of a partition, the stripe register is the register",
+        "of the top that its net reaches in the top's netlist through buffers and inverters, in each of the",
+        "four placements.",
+        "",
+        level_section(args.partition, partition_die, partition_pins, stripe_columns),
+        level_section(args.top, top_die, top_pins),
+    ]
+    with open(args.output, "w") as file:
+        file.write("\n".join(text))
+
+
+if __name__ == "__main__":
+    main()
