@@ -9,10 +9,8 @@ clock skew between the two levels. The partition keeps the rest of the
 6.25 ns period for the few tens of microns between its pin and its port
 register.
 
-The budgets stand in ``constraints/budgets.tcl``, which both partition SDC
-files read, and as ``[[timing.port]]`` entries in
-``signoff/me_search.toml``. Like the top's own port delays they count from
-the mean clock arrival at the partition's registers.
+Like the top's own port delays, the budgets count from the mean clock
+arrival at the partition's registers.
 
 Figures
 -------
@@ -94,6 +92,22 @@ south pins through the top is taken as at most 2 ns. Partition scan inputs
 therefore get 12 ns of input delay and scan outputs 12 ns of output delay.
 In functional mode the scan ports take the functional budget of 2.0 ns.
 
+The reset ``rst_n`` of the partition leaves the top's reset synchronizer on
+``clk``, so it is timed as an ordinary input with the same budget.
+``strap_field`` and ``strap_half`` are tied at the top and are timed like
+the other inputs, so that one partition implementation fits every
+placement.
+
+Every port is driven by ``sg13g2_buf_4`` and loaded with 20 fF.
+
+As signed off
+-------------
+
+The SDC files take the budgets from ``constraints/budgets.tcl``, and the
+``[[timing.port]]`` entries of ``signoff/me_search.toml`` hold the same
+values, which sign-off checks the SDC against in both modes at every
+corner:
+
 .. list-table::
    :header-rows: 1
 
@@ -109,7 +123,7 @@ In functional mode the scan ports take the functional budget of 2.0 ns.
      - func, shift
      -
      - 0, 2.0
-   * - ``scan_en``, ``scan_in``
+   * - ``scan_in``
      - func
      - 0, 2.0
      -
@@ -117,7 +131,7 @@ In functional mode the scan ports take the functional budget of 2.0 ns.
      - func
      -
      - 0, 2.0
-   * - ``scan_en``, ``scan_in``
+   * - ``scan_in``
      - shift
      - 0, 12.0
      -
@@ -125,9 +139,47 @@ In functional mode the scan ports take the functional budget of 2.0 ns.
      - shift
      -
      - 0, 12.0
+   * - every port
+     - func, shift
+     - driver ``sg13g2_buf_4``
+     - load 20 fF
 
-The reset ``rst_n`` of the partition leaves the top's reset synchronizer on
-``clk``, so it is timed as an ordinary input with the same budget.
-``strap_field`` and ``strap_half`` are tied at the top and are timed like
-the other inputs, so that one partition implementation fits every
-placement.
+``scan_en`` takes the scan inputs' delays in the SDC, 2.0 ns in func, where
+case analysis holds it at 0, and 12.0 ns in shift. No entry of the sign-off
+configuration names it, since ``scan_in*`` does not match it, so sign-off
+does not hold ``scan_en`` to a budget.
+
+The partition's sign-off report gives these figures at the ports. Its
+setup and hold slack and its port skew equal those of r05 and r07.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - slow
+     - typical
+     - fast
+     - limit
+   * - SDC delays against the entries above
+     - pass
+     - pass
+     - pass
+     - both modes
+   * - port registers' offset from the mean clock arrival (ns)
+     - 0.060
+     - 0.042
+     - 0.034
+     - 0.5 in func, 1.2 in shift
+   * - worst slack to an output, func (ns)
+     - 2.161
+     - 2.969
+     - 3.422
+     - 0
+   * - worst hold slack at an output, func (ns)
+     - 0.414
+     - 0.237
+     - 0.129
+     - 0
+
+All 638 port registers lie within 0.060 ns of the mean, well inside the
+0.5 ns of skew that the budgets above assume.

@@ -31,11 +31,11 @@ committed.
      - routed Verilog
      - routed Verilog, partitions as cells
    * - SPEF
-     - extracted parasitics per corner
-     - extracted parasitics of the top per corner
+     - extracted parasitics at the slow and fast corners
+     - extracted parasitics of the top at the slow and fast corners
    * - SDC
-     - ``constraints/me_search.func.sdc`` and ``.shift.sdc``
-     - ``constraints/ganges_me.func.sdc`` and ``.shift.sdc``
+     - one per mode, standing alone
+     - one per mode, standing alone
 
 .. list-table::
    :header-rows: 1
@@ -43,19 +43,26 @@ committed.
    * - corner
      - standard cells
      - SRAMs
+     - parasitics
      - use
    * - slow
      - 1.08 V, 125 C
      - 1.08 V, 125 C
+     - maximum RC, capacitance times 1.12
      - setup and hold
    * - fast
      - 1.32 V, -40 C
      - 1.32 V, -55 C, the nearest that the kit provides
+     - minimum RC, capacitance times 0.88
      - hold
    * - typical
      - 1.20 V, 25 C
      - 1.20 V, 25 C
+     - nominal
      - power estimates only
+
+Both SPEF corners come from one extraction with the kit's rules, scaled as
+sign-off scales them.
 
 Flat timing of a chip that uses the Liberty views of ``ganges_me`` is
 abstract. Our own flat run (``make flat-timing-signoff``) reads both levels'
@@ -67,26 +74,78 @@ of the partitions' registers as well as the top's, about 0.12 ns earlier at
 the fast corner than in the top's own sign-off, so input hold and output
 setup at the top's pins lose about that much margin there.
 
-Hand-off views
---------------
+Hand-off folders
+----------------
 
-``make handoff`` gathers the views of both levels into
-``build/handoff/me_search/`` and ``build/handoff/ganges_me/``, and fails if
-any of them is missing. Each folder holds the layout ``LEVEL.gds``, the
-abstract ``LEVEL.lef``, the timing models ``LEVEL_slow.lib``,
-``LEVEL_typ.lib`` and ``LEVEL_fast.lib``, the routed netlist ``LEVEL.v``,
-its parasitics ``LEVEL.spef``, and the constraints ``LEVEL.func.sdc`` and
-``LEVEL.shift.sdc``. The SDCs source the constraint files beside them under
-``constraints/`` and ``/opt/signoff/sdc.tcl``, which places the port budgets
-at the mean clock arrival. Each SPEF is the router's extraction with the
-nominal rules, which both timing corners read.
+``make handoff`` writes two sets, ``build/handoff/frozen/`` for the design
+as signed off and ``build/handoff/eco/`` for the ECO partition with its
+top. ``make handoff-frozen`` and ``make handoff-eco`` write one set each.
+Each set holds a folder per level with these files:
 
-The target writes the top's abstract and timing models again whenever its
-final database changes, each corner in a session of its own with the
-partition's model of that corner. The timing models leave out the input
-driving cells, so the chip's own drivers must be timed on top of them. The
-partition's files are taken as its final stage and ``make views`` left them,
-so both levels must be finished first, as ``make signoff`` does.
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - content
+   * - ``LEVEL.gds``
+     - layout
+   * - ``LEVEL.lef``
+     - abstract
+   * - ``LEVEL_slow.lib``, ``LEVEL_typ.lib``, ``LEVEL_fast.lib``
+     - timing models
+   * - ``LEVEL.v``
+     - routed netlist
+   * - ``LEVEL.slow.spef``, ``LEVEL.fast.spef``
+     - parasitics at maximum and minimum RC
+   * - ``LEVEL.func.sdc``, ``LEVEL.shift.sdc``
+     - constraints of the functional and the scan shift mode
+
+Beside the level folders, ``pin_plan.rst`` is the pin plan below,
+``timing.txt`` gives the slack of each SDC against sign-off's,
+``sources.txt`` names the build file that each one was copied from and
+``SHA256SUMS`` holds their checksums.
+
+The target builds no stage of either level. It takes each file as the
+final stages, ``make views`` and the ECO's own targets left it, so the
+levels must be finished first, as ``make signoff`` does. A set is written
+only when every file that it reads exists, and the target otherwise names
+each missing file and stops. The old folder of a set is replaced only once
+the new one is complete.
+
+The top's abstract and timing models are written again for each set from
+the top's final database, one corner a session, with the partition's model
+of that corner and of that set. The timing models leave out the input
+driving cells, so the chip's own drivers must be timed on top of them.
+
+Stand-alone SDCs
+~~~~~~~~~~~~~~~~
+
+The project's SDCs read ``constraints/budgets.tcl`` and a helper of the
+sign-off install that places each port delay at the mean clock arrival of
+the level's registers. The hand-off SDCs need neither. We read each level's
+netlist with its Liberty and SPEF at both corners into OpenSTA, read the
+project's SDC of the mode as sign-off does, and write the constraints back
+out with ``write_sdc`` (``scripts/handoff_sdc.tcl``). The result holds
+numbers only, and the script fails if a line sources a file or names either
+of the two. The reason for each exception stands beside it in the
+project's SDC that the header names.
+
+Each port delay refers to one register's clock pin (``-reference_pin``),
+the one nearest the mean clock arrival at both corners. Sign-off picks that
+register at each corner alone, so the slack of a port path can differ from
+sign-off's by the offset between the two registers, 2 ps at most in this
+layout. Timers also differ in the reference register's arrival that they
+take for an output hold check. OpenSTA, which sign-off runs, takes its
+early arrival. The router takes the late one less the reconvergence credit,
+and gave 0.078 ns of hold slack on ``best_valid`` at the fast corner where
+OpenSTA gives 0.129 ns. A chip-level run should therefore use OpenSTA or
+check how its own timer reads a reference pin.
+
+The script then reads each SDC alone in a fresh session at each corner,
+with only the netlist, that corner's Liberty and SPEF. It fails on negative
+slack, and where a SPEF names a net or pin that the netlist lacks, as a
+SPEF of another layout does. The last hand-off's figures are in
+``runs/r13-handoff.rst``.
 
 Outline and pins
 ----------------
@@ -95,8 +154,94 @@ The die is planned at 3.740 mm by 1.870 mm, wide west to east, with the
 pins by side as the interface gives them. The specification derives the
 outline and the pin counts. The chip's wiring must reach the west edge for
 the current macroblock, row count and ``thru_in``, the north centre for the
-memory controller and ``clk``, the east edge for results and
-``thru_out``, and the south edge for the ring, resets and scan.
+memory controller, ``clk`` and ``rst_n``, the east edge for results and
+``thru_out``, and the south edge for the ring, ``ring_rst_n`` and scan.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - edge
+     - signal pins
+     - layers
+   * - ``ganges_me``
+     - west
+     - 285
+     - Metal3, Metal5
+   * - ``ganges_me``
+     - north
+     - 198
+     - Metal2, Metal4
+   * - ``ganges_me``
+     - east
+     - 210
+     - Metal3, Metal5
+   * - ``ganges_me``
+     - south
+     - 62
+     - Metal2, Metal4
+   * - ``me_search``
+     - north
+     - 603
+     - Metal4
+   * - ``me_search``
+     - south
+     - 9 (scan)
+     - Metal4
+
+The pin plan, ``doc/pin_plan.rst``, lists every signal pin of both levels
+with its edge, layer, position and order along the edge. It is generated
+by ``scripts/pin_plan.py`` from the final DEF of both levels and the top's
+netlist. ``make pin-plan`` writes it again and fails if the committed file
+differs. The partition's pins are fixed, but the flow places the top's pins
+at every build, so the table holds for the layout that it was written from
+and must be written again, and handed over again, after a rebuild that
+moves them.
+
+For each partition pin the table names its stripe register in each of the
+four placements, the register of the top that the pin's net reaches in the
+top's netlist. Data inputs come straight from a stripe register through
+buffers, ``clk``, ``scan_en`` and ``scan_in`` come from the top's pins and
+the straps are tied. Outputs reach their register through its load-enable
+multiplexer and are marked "through logic". The partition's ``rst_n``
+comes from the core reset synchronizer through the test-mode multiplexer
+that selects the ``rst_n`` pin under ``scan_mode``. The top does not read
+``pred_data`` of partitions 1 and 3 or ``pred_valid`` of partitions 1 to 3,
+which are marked "not read".
+
+ECO
+---
+
+The ECO changes the partition's best-candidate compare, so that at an equal
+cost the candidate with the smaller sum of absolute vector components wins.
+It is applied to the signed-off partition database and keeps the
+partition's outline, pins and SRAMs, so nothing changes at the pins of
+either level. The top's database, netlist, DEF and SPEF are unchanged.
+
+The integrator takes these new files from ``build/handoff/eco/``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - why it is new
+   * - ``me_search/me_search.gds``, ``.v``, ``.slow.spef``, ``.fast.spef``
+     - the patched partition layout
+   * - ``me_search/me_search_slow.lib``, ``_typ.lib``, ``_fast.lib``
+     - the partition's timing after the patch
+   * - ``me_search/me_search.func.sdc``, ``.shift.sdc``
+     - the same constraints against the new netlist
+   * - ``ganges_me/ganges_me.gds``
+     - the top with the patched partition merged in
+   * - ``ganges_me/ganges_me_slow.lib``, ``_typ.lib``, ``_fast.lib``
+     - the top's timing written again against the new partition models
+
+``me_search.lef`` is the ECO partition's own abstract, and
+``ganges_me.lef`` is written again from the unchanged top database.
+``ganges_me.v``, ``ganges_me.slow.spef``, ``ganges_me.fast.spef`` and the
+top's SDCs are those of the frozen top. The eco set checks the ECO
+partition's DEF against the committed pin plan and fails on any pin that
+moved.
 
 Supplies
 --------
