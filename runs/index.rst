@@ -141,3 +141,14 @@ the figure.
      - \-
      - \-
      - r11-mutants.rst
+   * - r13
+     - cef63d0
+     - both
+     - hand-off of the signed-off layouts, stand-alone SDCs timed against sign-off
+     - 0.055 / 0.319
+     - 0
+     - 0.106 / 0.029
+     - \-
+     - \-
+     - \-
+     - r13-handoff.rst
