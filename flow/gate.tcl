@@ -1,7 +1,8 @@
 # FINAL GATE
 # The last stage of a level stops the flow on an unconstrained endpoint, an
-# illegal placement, an open supply, an unrouted net, a router violation or
-# negative slack, unless signoff/pending lists that check for the level.
+# illegal placement, an open supply, an unrouted net, a router violation, a
+# slew or capacitance violation or negative slack, unless signoff/pending
+# lists that check for the level.
 proc pending_lists {check} {
     if {![file exists signoff/pending]} {
         return 0
@@ -56,6 +57,10 @@ proc final_gate {violations} {
     }
     if {$violations > 0 && ![pending_lists routing]} {
         lappend faults "$violations router violations"
+    }
+    set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+    if {$electrical > 0 && ![pending_lists electrical]} {
+        lappend faults "$electrical slew or capacitance violations"
     }
     set setup [expr {1e9 * [sta::worst_slack_cmd max]}]
     set hold [expr {1e9 * [sta::worst_slack_cmd min]}]

@@ -54,14 +54,17 @@ report_corners 5_2_detail
 
 # REPAIR ON THE ROUTES
 # Extracted wires still cost some paths from the channels a few tenths of
-# a nanosecond. Each round repairs on them toward a margin for the late
-# ECO, legalizes, and routes only what changed.
+# a nanosecond, and some nets into the banks exceed their slew limit. Each
+# round repairs on them toward a margin for the late ECO, legalizes, and
+# routes only what changed.
 set fast [sta::find_scene fast]
 for {set round 1} {$round <= 3} {incr round} {
     set setup [sta::worst_slack_scene $slow max]
     set hold [expr {min([sta::worst_slack_scene $slow min], [sta::worst_slack_scene $fast min])}]
-    if {$setup >= 0.2e-9 && $hold >= 0} break
+    set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+    if {$setup >= 0.2e-9 && $hold >= 0 && $electrical == 0} break
     global_route -start_incremental
+    buffer_bank_pins
     repair_timing -setup -setup_margin 0.25
     repair_timing -hold -hold_margin 0.05
     detailed_placement
@@ -70,7 +73,8 @@ for {set round 1} {$round <= 3} {incr round} {
     write_db $build/5_route.odb
     set violations [router_violations $build/reports/5_route.drc.rpt]
     extract_corners 5_route
-    puts [format "ROUTED REPAIR round %d setup %.3f ns" $round [expr {1e9 * [sta::worst_slack_scene $slow max]}]]
+    puts [format "ROUTED REPAIR round %d setup %.3f ns, %d slew and %d capacitance violations" $round \
+        [expr {1e9 * [sta::worst_slack_scene $slow max]}] [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
 }
 check_placement -report_file_name $build/reports/5_route.check.txt
 set antennas [check_antennas -report_file $build/reports/5_route.antenna.txt]

@@ -183,3 +183,42 @@ proc report_corners {stage} {
         report_checks -path_delay min -scenes $corner -digits 3 -fields {slew cap fanout} >> $::build/reports/$stage.timing_$corner.txt
     }
 }
+
+# BANK PIN SLEW
+# A net from the band into a bank that the router takes round the stack,
+# when TopMetal1 over the banks is full, exceeds the bank's 0.6 ns slew
+# limit, which timing repair on estimated wires does not see. Each such net
+# gets a buffer in the channel beside the bank pins that it serves.
+proc buffer_bank_pins {} {
+    set block [ord::get_db_block]
+    with_output_to_variable report { report_check_types -max_slew -max_capacitance -violators }
+    set nets {}
+    foreach {line pin} [regexp -all -inline -line {^(\S+/\S+)\s+\S+\s+\S+\s+-\S+ \(VIOLATED\)$} $report] {
+        set name [string range $pin 0 [expr {[string last / $pin] - 1}]]
+        set inst [$block findInst [string map {[ \\[ ] \\]} $name]]
+        if {$inst eq "NULL" || ![[$inst getMaster] isBlock]} continue
+        set iterm [$inst findITerm [string range $pin [expr {[string last / $pin] + 1}] end]]
+        dict set nets [[$iterm getNet] getName] 1
+    }
+
+    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+    set count 0
+    foreach name [dict keys $nets] {
+        set pins {}
+        set xs {}
+        set ys {}
+        foreach iterm [[$block findNet $name] getITerms] {
+            set inst [$iterm getInst]
+            if {![[$inst getMaster] isBlock] || ![$iterm isInputSignal]} continue
+            lappend pins [get_pins "[string map {[ \\[ ] \\]} [$inst getName]]/[[$iterm getMTerm] getName]"]
+            set box [$iterm getBBox]
+            lappend xs [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+            lappend ys [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+        }
+        set location [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
+        insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $pins -location $location -buffer_name bank_pin
+        incr count
+    }
+    puts "BANK PINS $count nets buffered beside the banks"
+    return $count
+}
