@@ -207,3 +207,64 @@ reason = "held configuration word, loaded into the core only once the synchroniz
 # every run takes the deck as a release does, with the main rules alone.
 [decks]
 extra_rules = false
+
+# FAULTS
+# Each of the top's own checks is seen to fail on a fault planted from
+# tests/faults/. The final stage's gate runs again on the routed database.
+[[fault]]
+name = "moved_result_pin"
+build = "python3 tests/faults/def_fault.py build/ganges_me/3_place.def move-pin res_valid N"
+command = "python3 scripts/check_floorplan.py build/me_search/3_place.def build/ganges_me/3_place.def"
+says = "res_valid on N (wanted E)"
+needs = ["build/me_search/3_place.def", "build/ganges_me/3_place.def"]
+
+[[fault]]
+name = "fourth_pass_through_stage"
+build = "python3 tests/faults/def_fault.py build/ganges_me/3_place.def add-stage 0"
+command = "python3 scripts/check_floorplan.py build/me_search/3_place.def build/ganges_me/3_place.def"
+says = "143 of 144 bits through exactly 3 flops"
+needs = ["build/me_search/3_place.def", "build/ganges_me/3_place.def"]
+
+[[fault]]
+name = "cut_top_chain"
+build = "make -f tests/faults/faults.mk break-chain-ganges_me CHAIN=17 FLOP=100"
+command = "make scanflush-ganges_me"
+says = "SCANFLUSH chain 17 pattern never seen"
+needs = ["build/ganges_me/6_final.odb", "build/me_search/6_final.odb"]
+
+[[fault]]
+name = "unreset_request_valid"
+patch = "tests/faults/unreset_request.patch"
+command = "make fourstate"
+says = "req_valid is x"
+
+[[fault]]
+name = "singles_bound"
+patch = "tests/faults/singles_bound.patch"
+command = "tests/faults/throughput.sh singles workload"
+says = "ERROR throughput: 1220 cycles per macroblock, limit 1219"
+release = true
+
+[[fault]]
+name = "workload_bound"
+patch = "tests/faults/workload_bound.patch"
+command = "tests/faults/throughput.sh singles workload"
+says = "ERROR throughput: 1192 cycles per macroblock, limit 1191"
+release = true
+
+[[fault]]
+name = "flat_short_period"
+patch = "tests/faults/short_period.patch"
+command = "make flat-timing FLAT_THREADS=2"
+says = "FLAT TIMING FAIL: negative slack in func slow"
+needs = ["build/ganges_me/6_final.v", "build/ganges_me/6_final.slow.spef", "build/ganges_me/6_final.fast.spef",
+         "build/me_search/6_final.v", "build/me_search/6_final.slow.spef", "build/me_search/6_final.fast.spef"]
+release = true
+
+[[fault]]
+name = "top_gate_short_period"
+patch = "tests/faults/short_period.patch"
+command = "make -f tests/faults/faults.mk gate-ganges_me STAGE_THREADS=2"
+says = "final gate: negative slack"
+needs = ["build/ganges_me/5_route.odb", "build/me_search/views/me_search.lef", "build/me_search/views/me_search_slow.lib", "build/me_search/views/me_search_fast.lib"]
+release = true

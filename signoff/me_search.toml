@@ -98,3 +98,28 @@ names = ["tok_rx_a[7]", "tok_rx_a[8]", "tok_rx_a[9]", "tok_rx_a[10]", "tok_rx_a[
          "tok_rx_b[7]", "tok_rx_b[8]", "tok_rx_b[9]", "tok_rx_b[10]", "tok_rx_b[11]",
          "win_tag[0]", "win_tag[1]", "win_tag[2]", "win_tag[3]", "win_tag[4]"]
 reason = "the readout region's pixel x is used modulo 128, the width of the window ring, so its bits 11 to 7 are not read; fill tag bits 4 to 0 hold the marker epoch and zeros, which only the top reads"
+
+# FAULTS
+# Each of the partition's own checks is seen to fail on a fault planted from
+# tests/faults/. The final stage's gate runs again on the routed database.
+[[fault]]
+name = "moved_bank"
+build = "python3 tests/faults/def_fault.py build/me_search/3_place.def move-macro 'u_banks.g_bank[1].u_bank.u_sram' -10 0"
+command = "python3 scripts/check_floorplan.py build/me_search/3_place.def"
+says = "not aligned"
+needs = ["build/me_search/3_place.def"]
+
+[[fault]]
+name = "cut_partition_chain"
+build = "make -f tests/faults/faults.mk break-chain-me_search CHAIN=1 FLOP=100"
+command = "make scanflush-me_search"
+says = "SCANFLUSH chain 1 pattern never seen"
+needs = ["build/me_search/6_final.odb"]
+
+[[fault]]
+name = "partition_gate_short_period"
+patch = "tests/faults/short_period.patch"
+command = "make -f tests/faults/faults.mk gate-me_search STAGE_THREADS=2"
+says = "final gate: negative slack"
+needs = ["build/me_search/5_route.odb"]
+release = true
