@@ -152,3 +152,15 @@ the figure.
      - \-
      - \-
      - r13-handoff.rst
+   * - r10
+     - 3cf5a21
+     - both
+     - each own check failed on a planted fault and passed on a clean copy,
+       by hand and in sign-off's faults check
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - r10-own-check-faults.rst
