@@ -87,13 +87,14 @@ tee -file $build/reports/5_1_global_route.txt [list \
 estimate_parasitics -global_routing
 report_corners 5_1_global_route
 
-# Setup and hold again on the routes' wires. Sign-off's extraction at the
-# slow corner reads wires about 11% heavier than the router's, and the
-# extracted wires of detailed routing took up to 0.1 ns of hold from the long
-# input runs, so both keep a margin.
+# Setup and hold again on the routes' wires. The extracted wires of
+# detailed routing took up to 0.1 ns of hold from the long input runs, and
+# flat timing, whose mean clock arrival takes in the partitions' earlier
+# registers, reads the top's input ports about 0.12 ns earlier at the fast
+# corner than the top's own timing does, so hold keeps 0.3 ns.
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 0.2
-repair_timing -hold -hold_margin 0.15
+repair_timing -hold -hold_margin 0.3
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental
@@ -118,9 +119,43 @@ set_thread_count $::env(THREADS)
 write_db $build/5_route.odb
 write_def $build/5_route.def
 
+# SLEW ON THE ROUTES
+# Extracted stripe wires can still take a slew past the flow's 0.6 ns
+# bound. Each round buffers them on the routes and routes only what changed.
+# Output port buffers that were placed far from their pins, which
+# repair_design leaves as they are, get the strongest buffer instead.
+proc upsize_port_drivers {} {
+    with_output_to_variable report { report_check_types -max_slew -max_capacitance -violators }
+    foreach {line port} [regexp -all -inline -line {^([^/\s]+)\s+\S+\s+\S+\s+-\S+ \(VIOLATED\)$} $report] {
+        set bterm [[ord::get_db_block] findBTerm $port]
+        if {$bterm eq "NULL"} continue
+        foreach iterm [[$bterm getNet] getITerms] {
+            if {[$iterm isOutputSignal] && [[[$iterm getInst] getMaster] getName] ne "sg13g2_buf_16"} {
+                replace_cell [[$iterm getInst] getName] sg13g2_buf_16
+                puts "ROUTE $port driven by [[$iterm getInst] getName], now sg13g2_buf_16"
+            }
+        }
+    }
+}
+
+extract_corners 5_route
+for {set round 1} {$round <= 3} {incr round} {
+    set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+    puts "ROUTE round $round: $electrical slew or capacitance violations"
+    if {$electrical == 0} break
+    global_route -start_incremental
+    repair_design -slew_margin 10 -cap_margin 10
+    upsize_port_drivers
+    detailed_placement
+    global_route -end_incremental
+    detailed_route -output_drc $build/reports/5_route.drc -verbose 1
+    write_db $build/5_route.odb
+    write_def $build/5_route.def
+    extract_corners 5_route
+}
+
 # REPORTS
 check_antennas -report_file $build/reports/5_route.antenna.txt
-extract_corners 5_route
 report_stage 5_route
 report_corners 5_route
 report_clocks 5_route
