@@ -164,3 +164,14 @@ the figure.
      - \-
      - \-
      - r10-own-check-faults.rst
+   * - r14
+     - ec60e95
+     - me_search
+     - floorplan to GDS, full sign-off, PASS
+     - 0.329
+     - 0
+     - 0.094 (fast)
+     - 0 (38 edges over the adjusted capacity by 55 tracks)
+     - 0
+     - 534,248
+     - r14-partition-closure.rst
