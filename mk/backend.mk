@@ -1,6 +1,6 @@
 include tools/backend.mk
 
-.PHONY: $(foreach level,$(LEVELS),cts-$(level) route-$(level) final-$(level) gds-$(level)) route-picture
+.PHONY: $(foreach level,$(LEVELS),cts-$(level) route-$(level) final-$(level) gds-$(level)) route-picture top-picture
 
 # CELL AND MACRO LAYOUTS
 # Each level streams with the kit's cells and its own SRAMs; the top also
@@ -90,3 +90,12 @@ runs/img/me_search_route.png: build/me_search/6_final.def flow/me_search/picture
 	DEF=build/me_search/6_final.def IMAGE=build/me_search/6_final.png $(PICTURE) flow/me_search/picture.tcl \
 		> build/me_search/logs/route_picture.log 2>&1
 	magick build/me_search/6_final.png -colors 32 PNG8:$@
+
+# PICTURE OF THE ROUTED TOP
+top-picture: runs/img/ganges_me_route.png
+
+runs/img/ganges_me_route.png: build/ganges_me/6_final.def flow/ganges_me/picture.tcl
+	@mkdir -p runs/img build/ganges_me/logs
+	DEF=build/ganges_me/6_final.def IMAGE=build/ganges_me/6_final.png $(PICTURE) flow/ganges_me/picture.tcl \
+		> build/ganges_me/logs/route_picture.log 2>&1
+	magick build/ganges_me/6_final.png -colors 32 PNG8:$@
