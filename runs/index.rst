@@ -175,3 +175,14 @@ the figure.
      - 0
      - 534,248
      - r14-partition-closure.rst
+   * - r15
+     - c3ca5e3
+     - ganges_me
+     - synthesis to GDS on the r14 views, full sign-off, PASS, flat timing on sign-off's parasitics
+     - 0.186 / 0.328 (flat)
+     - 0
+     - 0.107 / 0.105 (flat)
+     - 0
+     - 0
+     - 725,340
+     - r15-top-closure.rst

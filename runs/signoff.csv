@@ -1,18 +1,18 @@
 name,figure,value
 ganges_me,bench_mb_cycles,1192
-ganges_me,cell_area_um2,646429
+ganges_me,cell_area_um2,725337
 ganges_me,core_area_um2,6.8231e+06
 ganges_me,die_area_um2,6.99081e+06
 ganges_me,excepted_endpoints,1438
 ganges_me,exceptions,12
-ganges_me,hold_slack_ns,0.028671
+ganges_me,hold_slack_ns,0.107062
 ganges_me,max_delays_ns,6.25
 ganges_me,period_ns,6.25
-ganges_me,power_mw,371.227
-ganges_me,setup_slack_ns,0.318988
-ganges_me,synth_cells,23155
+ganges_me,power_mw,383.652
+ganges_me,setup_slack_ns,0.185934
+ganges_me,synth_cells,23243
 ganges_me,timed_endpoints,26131
-ganges_me,wire_length_um,4.42435e+06
+ganges_me,wire_length_um,4.54931e+06
 me_search,bench_mb_cycles,1192
 me_search,cell_area_um2,534248
 me_search,core_area_um2,1.22311e+06
