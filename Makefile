@@ -38,6 +38,7 @@ include tools/checks.mk
 -include mk/signoff.mk
 -include mk/handoff.mk
 -include mk/eco.mk
+-include mk/eco_layout.mk
 
 .PHONY: all place views FORCE $(foreach level,$(LEVELS),synth-$(level) floorplan-$(level) place-$(level))
 
