@@ -46,19 +46,49 @@ flat-timing-signoff:
 
 # FULL SIGN-OFF
 # Every level is rebuilt to GDS in its own make, since the top takes the
-# partition's final views, then sign-off runs on the partition first, whose
-# verdict the top's levels check reads, and last the project's own checks.
-.PHONY: signoff signoff-levels own-checks
+# partition's final views, and the ECO follows on the frozen partition's
+# final database. Sign-off runs on both partitions first, whose verdicts the
+# tops' levels checks read, then on both tops, each pair side by side. Flat
+# timing follows each top. Every step runs even after one fails, and the
+# target fails at the end if any did. SIGNOFF_FLAGS=--release makes every
+# sign-off run a release.
+.PHONY: signoff signoff-levels signoff-partitions signoff-tops own-checks \
+	signoff-me_search signoff-ganges_me signoff-me_search_eco signoff-ganges_me_eco flat-timing-frozen flat-timing-eco
+
+SIGNOFF_FLAGS ?=
+SIGNOFF_STEPS = signoff-partitions signoff-tops flat-timing-frozen flat-timing-eco own-checks
 
 signoff:
 	$(MAKE) gds-me_search
 	$(MAKE) views
 	$(MAKE) gds-ganges_me
-	$(MAKE) signoff-levels
-	$(MAKE) own-checks
+	$(MAKE) eco-layout
+	@mkdir -p $(CHECKS)
+	@rm -f $(CHECKS)/signoff.txt
+	@for step in $(SIGNOFF_STEPS); do \
+		echo "=== $$step"; \
+		start=$$(date +%s); \
+		if $(MAKE) --no-print-directory $$step; then result=pass; else result=fail; fi; \
+		echo "$$step $$result $$(( $$(date +%s) - start ))" | tee -a $(CHECKS)/signoff.txt; \
+	done
+	@! grep -q ' fail ' $(CHECKS)/signoff.txt
 
-signoff-levels:
-	$(SIGNOFF) run signoff/me_search.toml -j $(SIGNOFF_JOBS)
-	$(SIGNOFF) run signoff/ganges_me.toml -j $(SIGNOFF_JOBS)
+signoff-levels: signoff-partitions signoff-tops
 
-own-checks: flat-timing-signoff equivalence fourstate scanflush check-floorplan
+signoff-partitions:
+	$(MAKE) -j 2 signoff-me_search signoff-me_search_eco
+
+signoff-tops:
+	$(MAKE) -j 2 signoff-ganges_me signoff-ganges_me_eco
+
+signoff-me_search signoff-ganges_me signoff-me_search_eco signoff-ganges_me_eco: signoff-%:
+	$(SIGNOFF) run signoff/$*.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) > build/signoff.$*.log 2>&1; \
+		status=$$?; tail -3 build/signoff.$*.log; exit $$status
+
+flat-timing-frozen:
+	$(MAKE) flat-timing-signoff TOP_CONFIG=ganges_me PARTITION_CONFIG=me_search
+
+flat-timing-eco:
+	$(MAKE) flat-timing-signoff TOP_CONFIG=ganges_me-eco PARTITION_CONFIG=me_search-eco
+
+own-checks: equivalence fourstate scanflush check-floorplan
