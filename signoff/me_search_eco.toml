@@ -1,0 +1,125 @@
+include = "signoff/me_search.limits.toml"
+name = "me_search-eco"
+design = "build/eco/tree/designs/me_search_eco.json"
+
+# The frozen check compares the ECO's layout with the signed-off partition.
+# A run on another start gives -D start=FILE.
+[vars]
+start = "build/me_search/6_final.def"
+
+# The patched RTL's netlist, which equivalence proves the ECO equal to
+[files]
+synth = "build/eco/me_search/1_synth.v"
+def = "build/eco/me_search/6_final.def"
+gds = "build/eco/me_search/6_final.gds"
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/me_search.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/me_search.shift.sdc"]
+
+# PORT BUDGETS
+# Derived from the top's stripe registers and wires in doc/budgets.rst
+[[timing.port]]
+name = "*"
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+[[timing.port]]
+name = "rst_n"
+input_ns = [0.0, 2.0]
+
+[[timing.port]]
+name = "strap_*"
+input_ns = [0.0, 2.0]
+
+[[timing.port]]
+name = "tok_*"
+input_ns = [0.0, 2.0]
+
+[[timing.port]]
+name = "row_*"
+input_ns = [0.0, 2.0]
+
+[[timing.port]]
+name = "win_*"
+input_ns = [0.0, 2.0]
+
+[[timing.port]]
+name = "best_*"
+output_ns = [0.0, 2.0]
+
+[[timing.port]]
+name = "pred_*"
+output_ns = [0.0, 2.0]
+
+[[timing.port]]
+name = "scan_in*"
+modes = ["func"]
+input_ns = [0.0, 2.0]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_ns = [0.0, 2.0]
+
+[[timing.port]]
+name = "scan_in*"
+modes = ["shift"]
+input_ns = [0.0, 12.0]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["shift"]
+output_ns = [0.0, 12.0]
+
+# MACROS
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+# The top's SRAM, for the bench that tests the partition in place
+[[macro]]
+name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after global placement"
+
+# DRC DECKS
+# Over 10,000 cells the kit's extra rules run flat on one core for hours, so
+# every run takes the deck as a release does, with the main rules alone.
+[decks]
+extra_rules = false
+
+# UNREAD INPUTS
+[[allow]]
+what = "unread_input"
+names = ["tok_rx_a[7]", "tok_rx_a[8]", "tok_rx_a[9]", "tok_rx_a[10]", "tok_rx_a[11]",
+         "tok_rx_b[7]", "tok_rx_b[8]", "tok_rx_b[9]", "tok_rx_b[10]", "tok_rx_b[11]",
+         "win_tag[0]", "win_tag[1]", "win_tag[2]", "win_tag[3]", "win_tag[4]"]
+reason = "the readout region's pixel x is used modulo 128, the width of the window ring, so its bits 11 to 7 are not read; fill tag bits 4 to 0 hold the marker epoch and zeros, which only the top reads"
+
+# FROZEN
+# Outline, pins and their order, and the place of every cell of the start
+# are kept. The ECO removes only the cells that its rewired pins leave
+# without a load, which build/eco/me_search/reports/3_patch.txt lists.
+[frozen]
+start = "$start"
+keep = ["pins", "pin_order", "outline", "placement"]
+except = ["rebuffer6331", "rebuffer6334", "rebuffer8089", "rebuffer8090", "rebuffer8092"]
+reason = "these inverters, which timing repair had put in, carried the old enables of the best lanes' vector registers, drive nothing once those registers read the new enables, and so are removed"
+
+# ECO SIZE
+# Cells added, removed and resized against the 26,300 cells of the frozen
+# partition's synthesized netlist, build/me_search/1_synth.v
+[[goal]]
+figure = "eco_cells_changed_fraction"
+value = "(cells_added + cells_removed + cells_resized) / 26300"
+max = 0.02
