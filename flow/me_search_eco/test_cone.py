@@ -9,7 +9,7 @@ import cone  # noqa: E402
 from bdd import BDD  # noqa: E402
 
 ROOT = Path(__file__).resolve().parents[2]
-CASE = ROOT / "tests/cases/eco_cone"
+CASE = ROOT / "tests/eco_cone"
 PLATFORM = Path(os.environ.get("PLATFORM") or Path(os.environ["FLOW_HOME"]) / "platforms/ihp-sg13g2")
 LIBERTY = PLATFORM / "lib/sg13g2_stdcell_slow_1p08V_125C.lib"
 CHANGED = "u_hold[0]$_DFF_PN0_"
