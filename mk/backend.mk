@@ -1,6 +1,6 @@
 include tools/backend.mk
 
-.PHONY: $(foreach level,$(LEVELS),cts-$(level) route-$(level) final-$(level) gds-$(level)) route-picture top-picture
+.PHONY: $(foreach level,$(LEVELS),cts-$(level) route-$(level) final-$(level) gds-$(level)) route-picture top-picture eco-picture
 
 # CELL AND MACRO LAYOUTS
 # Each level streams with the kit's cells and its own SRAMs; the top also
@@ -99,3 +99,15 @@ runs/img/ganges_me_route.png: build/ganges_me/6_final.def flow/ganges_me/picture
 	DEF=build/ganges_me/6_final.def IMAGE=build/ganges_me/6_final.png $(PICTURE) flow/ganges_me/picture.tcl \
 		> build/ganges_me/logs/route_picture.log 2>&1
 	magick build/ganges_me/6_final.png -colors 32 PNG8:$@
+
+# PICTURE OF THE ECO PARTITION
+# The cells that the ECO added are circled on the routed partition.
+eco-picture: runs/img/me_search_eco.png
+
+runs/img/me_search_eco.png: build/eco/me_search/6_final.def build/eco/me_search/reports/6_final.eco.txt \
+		flow/me_search_eco/picture.tcl scripts/mark_cells.py
+	@mkdir -p runs/img build/eco/me_search/logs
+	WIDTH=600 DEF=build/eco/me_search/6_final.def IMAGE=build/eco/me_search/6_final.png $(PICTURE) \
+		flow/me_search_eco/picture.tcl > build/eco/me_search/logs/picture.log 2>&1
+	$(PYTHON) scripts/mark_cells.py build/eco/me_search/6_final.def build/eco/me_search/reports/6_final.eco.txt \
+		build/eco/me_search/6_final.png $@
