@@ -40,8 +40,8 @@ endif
 # DEF and parasitics, takes a GDS with the new partition merged in, and its
 # views are written again against the ECO partition's views.
 ECO = build/eco
-ECO_SIGNOFF_me_search ?= me_search_eco
-ECO_SIGNOFF_ganges_me ?= ganges_me_eco
+ECO_SIGNOFF_me_search ?= me_search-eco
+ECO_SIGNOFF_ganges_me ?= ganges_me-eco
 PARTITION_BUILD_frozen = build/me_search
 PARTITION_BUILD_eco = $(ECO)/me_search
 PARTITION_VIEWS_frozen = $(VIEWS)
