@@ -99,6 +99,7 @@ name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 name = "me_search"
 lef = "build/eco/me_search/views/me_search.lef"
 gds = "build/eco/me_search/6_final.gds"
+report = "build/signoff/me_search-eco/report.json"
 lib = { slow = "build/eco/me_search/views/me_search_slow.lib", typical = "build/eco/me_search/views/me_search_typ.lib", fast = "build/eco/me_search/views/me_search_fast.lib" }
 
 # SCAN
