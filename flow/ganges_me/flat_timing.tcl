@@ -192,8 +192,8 @@ read_sdc constraints/ganges_me.$mode.sdc
 set_propagated_clock [all_clocks]
 
 # ANNOTATION
-# A driver that has a net but no parasitics fails the run. Outputs left
-# open have no net and are only counted.
+# A driver that has a loaded net but no parasitics fails the run. Outputs
+# left open, with no net or a net that nothing reads, are only counted.
 with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
 set file [open ${session}_annotation.txt w]
 puts $file $annotation
@@ -208,7 +208,8 @@ foreach line [split $annotation "\n"] {
     if {$pin eq "" || [string match "Found *" $pin]} {
         continue
     }
-    if {[llength [get_nets -quiet -of_objects [get_pins $pin]]] == 0} {
+    set net [get_nets -quiet -of_objects [get_pins $pin]]
+    if {[llength $net] == 0 || [llength [get_pins -quiet -of_objects $net]] + [llength [get_ports -quiet -of_objects $net]] <= 1} {
         incr open_outputs
     } else {
         lappend unannotated $pin
