@@ -186,3 +186,14 @@ the figure.
      - 0
      - 725,340
      - r15-top-closure.rst
+   * - r16
+     - f380f6b
+     - both, after the ECO
+     - ECO on the r14 database, full sign-off of both ECO configurations, flat timing after the ECO
+     - 0.116 / 0.115 (flat)
+     - 0
+     - 0.094 / 0.105 (flat)
+     - 0
+     - 0
+     - 539,608
+     - r16-eco-layout.rst
