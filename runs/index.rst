@@ -107,17 +107,6 @@ the figure.
      - 0 antenna markers
      - \-
      - r08-strict-antenna.rst
-   * - r12
-     - 82e0911
-     - both
-     - flat timing on sign-off's parasitics, both modes at slow and fast
-     - 0.055 (flat)
-     - 0
-     - 0.014 (flat, fast)
-     - \-
-     - \-
-     - \-
-     - r12-flat-timing-spef.rst
    * - r09
      - 8406e3f
      - me_search
@@ -129,29 +118,6 @@ the figure.
      - \-
      - \-
      - r09-eco-rule.rst
-   * - r11
-     - 3cf5a21
-     - ganges_me
-     - mutants check before and after, the six survivors driven at the
-       edges on mutant copies
-     - \-
-     - \-
-     - \-
-     - \-
-     - \-
-     - \-
-     - r11-mutants.rst
-   * - r13
-     - cef63d0
-     - both
-     - hand-off of the signed-off layouts, stand-alone SDCs timed against sign-off
-     - 0.055 / 0.319
-     - 0
-     - 0.106 / 0.029
-     - \-
-     - \-
-     - \-
-     - r13-handoff.rst
    * - r10
      - 3cf5a21
      - both
@@ -164,6 +130,40 @@ the figure.
      - \-
      - \-
      - r10-own-check-faults.rst
+   * - r11
+     - 3cf5a21
+     - ganges_me
+     - mutants check before and after, the six survivors driven at the
+       edges on mutant copies
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - r11-mutants.rst
+   * - r12
+     - 82e0911
+     - both
+     - flat timing on sign-off's parasitics, both modes at slow and fast
+     - 0.055 (flat)
+     - 0
+     - 0.014 (flat, fast)
+     - \-
+     - \-
+     - \-
+     - r12-flat-timing-spef.rst
+   * - r13
+     - cef63d0
+     - both
+     - hand-off of the signed-off layouts, stand-alone SDCs timed against sign-off
+     - 0.055 / 0.319
+     - 0
+     - 0.106 / 0.029
+     - \-
+     - \-
+     - \-
+     - r13-handoff.rst
    * - r14
      - ec60e95
      - me_search
