@@ -75,7 +75,7 @@ Figures
      - r05
      - r15
    * - setup at slow, flow's final stage, ns
-     - 0.370 (nominal extraction)
+     - \-
      - 0.166
    * - setup at slow, sign-off, ns
      - 0.319
