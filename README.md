@@ -23,7 +23,7 @@ doc/integration.rst.
 
 Measured by sign-off unless the row says otherwise. The frozen design's
 figures come from runs r14 (partition, commit ec60e95) and r15 (top,
-commit c3ca5e3), the ECO's from run r16; run r17 repeated all four
+commit c3ca5e3), the ECO's from run r16; run r17 repeats all four
 configurations from a clean clone as release runs (see Status).
 
 | target | limit | frozen design | after the ECO | run |
