@@ -22,7 +22,7 @@ ganges_me-eco,exceptions,12
 ganges_me-eco,hold_slack_ns,0.107062
 ganges_me-eco,max_delays_ns,6.25
 ganges_me-eco,period_ns,6.25
-ganges_me-eco,power_mw,76.3262
+ganges_me-eco,power_mw,384.224
 ganges_me-eco,setup_slack_ns,0.185934
 ganges_me-eco,synth_cells,23243
 ganges_me-eco,timed_endpoints,26131
