@@ -197,3 +197,14 @@ the figure.
      - 0
      - 539,608
      - r16-eco-layout.rst
+   * - r17
+     - 3184c0a
+     - all four configurations
+     - make signoff as release runs from a clean clone: PASS at three, ganges_me-eco failed its record only
+     - 0.329 / 0.186 / 0.116 / 0.186
+     - 0
+     - 0.094 / 0.107 / 0.094 / 0.107
+     - 0
+     - 0
+     - \-
+     - r17-release.rst
