@@ -39,8 +39,8 @@ configurations from a clean clone as release runs (see Status).
 | partition utilization | 62% | 60.3% at placement, 65.4% routed | 65.4% routed | check_floorplan, r14 |
 | channels between partitions | at most 30 um | 20.16 um | unchanged | check_floorplan |
 | outline | 2:1, at most 7 mm2 | 3739.20 x 1869.60 um (6.991 mm2), partition 909.60 x 1360.80 um | unchanged (frozen check) | r15, r16 |
-| static IR drop | 1.5% per rail in each level | 0.084% partition, 0.440% top | 0.084% partition; top checked in r17 | r14, r15, r16 |
-| sign-off | SIGNOFF PASS | PASS, PASS | PASS partition; top passed every check but drc, lvs and levels in r16, see Status | r14, r15, r16, r17 |
+| static IR drop | 1.5% per rail in each level | 0.084% partition, 0.440% top | 0.084% partition; top passed (r17) | r14, r15, r16, r17 |
+| sign-off | SIGNOFF PASS | PASS, PASS (release runs, r17) | PASS partition (release run, r17); top: every check passed, record see Status | r14 to r17 |
 
 ## Test
 
@@ -92,15 +92,17 @@ steps that each runs.
 
 ## Status
 
-`me_search`, `ganges_me` and `me_search-eco` pass sign-off (SIGNOFF PASS,
-r14 to r16), and signoff/pending is empty. The first full run of
-`ganges_me-eco` (r16) failed drc, lvs and levels only, because sign-off
-looked for the frozen partition's report and so checked the ECO
-partition's SRAMs from inside; with the ECO partition's own report named
-in its configuration, lvs and levels passed. Run r17 repeats all four
-configurations as release runs from a clean clone of this commit (`make
-signoff SIGNOFF_FLAGS=--release`); runs/r17-release.rst gives its outcome,
-and v1.0 is tagged only where all four pass.
+All four configurations pass every sign-off check of their own
+(`me_search`, `ganges_me`, `me_search-eco`, `ganges_me-eco`), and
+signoff/pending is empty. Run r17 took a clean clone of commit 3184c0a
+through `make signoff SIGNOFF_FLAGS=--release`: release runs of
+`me_search`, `ganges_me` and `me_search-eco` gave SIGNOFF PASS, flat timing
+before and after the ECO and the own checks passed, and `ganges_me-eco`
+passed every check but its record, whose committed power figure came from
+an earlier run that had not counted the partitions (76.3 mW against
+384.2 mW). That row has since been renewed by sign-off; the release run of
+`ganges_me-eco` after it is recorded in runs/r17-release.rst, and v1.0 is
+tagged only on a commit where it passed.
 
 Closed:
 
