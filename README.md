@@ -92,8 +92,8 @@ steps that each runs.
 
 ## Status
 
-All four configurations pass every sign-off check of their own
-(`me_search`, `ganges_me`, `me_search-eco`, `ganges_me-eco`), and
+`me_search`, `ganges_me` and `me_search-eco` pass sign-off as release
+runs, `ganges_me-eco` passed every check but its record, and
 signoff/pending is empty. Run r17 took a clean clone of commit 3184c0a
 through `make signoff SIGNOFF_FLAGS=--release`: release runs of
 `me_search`, `ganges_me` and `me_search-eco` gave SIGNOFF PASS, flat timing
