@@ -61,10 +61,25 @@ partition's report and so counted none of the partitions' power. With the
 report named, sign-off counts it (384.2 mW, as for the frozen top). The
 row was renewed afterwards by ``signoff run signoff/ganges_me_eco.toml
 --only power --record``, which read 384.224 mW, and committed. The release
-run of ``ganges_me-eco`` was not repeated after that, so v1.0 is not
-tagged: the release needs one more run of ``make signoff
-SIGNOFF_FLAGS=--release`` (or of that configuration alone) on a clean
-clone.
+run of ``ganges_me-eco`` was then repeated (below).
 
 Not checked: the kit's extra DRC rules, which a release of over 10,000
 cells leaves out.
+
+Release run of ganges_me-eco after the renewed record
+-----------------------------------------------------
+
+The same clone, pulled to commit 66b4ad5 (which differs from 3184c0a only
+in runs/ and the README, the renewed power row among them), ran
+``make signoff-ganges_me_eco SIGNOFF_FLAGS=--release SIGNOFF_JOBS=14``::
+
+    PASS  frozen       16 of 16 items passed
+    PASS  lvs          11 of 11 items passed
+    PASS  drc          3 of 3 items passed
+    PASS  levels       1 of 1 items passed
+    PASS  record       16 of 16 items passed
+    SIGNOFF PASS ganges_me-eco: 32 passed; not applicable: rebuilt, faults
+
+All four configurations have now passed a release run from a clean clone,
+three at 3184c0a and ``ganges_me-eco`` at 66b4ad5, and v1.0 is tagged on
+66b4ad5.

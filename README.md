@@ -40,7 +40,7 @@ configurations from a clean clone as release runs (see Status).
 | channels between partitions | at most 30 um | 20.16 um | unchanged | check_floorplan |
 | outline | 2:1, at most 7 mm2 | 3739.20 x 1869.60 um (6.991 mm2), partition 909.60 x 1360.80 um | unchanged (frozen check) | r15, r16 |
 | static IR drop | 1.5% per rail in each level | 0.084% partition, 0.440% top | 0.084% partition; top passed (r17) | r14, r15, r16, r17 |
-| sign-off | SIGNOFF PASS | PASS, PASS (release runs, r17) | PASS partition (release run, r17); top: every check passed, record see Status | r14 to r17 |
+| sign-off | SIGNOFF PASS | PASS, PASS (release runs) | PASS, PASS (release runs) | r14 to r17 |
 
 ## Test
 
@@ -92,17 +92,13 @@ steps that each runs.
 
 ## Status
 
-`me_search`, `ganges_me` and `me_search-eco` pass sign-off as release
-runs, `ganges_me-eco` passed every check but its record, and
-signoff/pending is empty. Run r17 took a clean clone of commit 3184c0a
-through `make signoff SIGNOFF_FLAGS=--release`: release runs of
-`me_search`, `ganges_me` and `me_search-eco` gave SIGNOFF PASS, flat timing
-before and after the ECO and the own checks passed, and `ganges_me-eco`
-passed every check but its record, whose committed power figure came from
-an earlier run that had not counted the partitions (76.3 mW against
-384.2 mW). That row has since been renewed by sign-off; the release run of
-`ganges_me-eco` after it is recorded in runs/r17-release.rst, and v1.0 is
-tagged only on a commit where it passed.
+All four configurations pass sign-off as release runs from a clean clone
+(SIGNOFF PASS, run r17): `me_search`, `ganges_me` and `me_search-eco` at
+commit 3184c0a, and `ganges_me-eco` at commit 66b4ad5, after its power
+record, first taken from a run that had not counted the partitions, was
+renewed by sign-off. Flat timing before and after the ECO and the own
+checks passed in the same run. signoff/pending is empty. v1.0 is tagged on
+66b4ad5.
 
 Closed:
 
