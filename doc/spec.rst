@@ -244,6 +244,19 @@ Every search cycle reads four words (32 pixels) of one line. An aligner
 picks the 16 + C - 1 pixels that the group needs (25 at C = 10). The window
 line of search row r at vertical position dy is ``l = dy + 16 + r``.
 
+A search position whose C candidates all lie outside the field is skipped
+inside the partition. Its 16 tokens read no bank, load neither the row nor
+the column registers and hand nothing to the lanes, which would mask every
+one of its candidates. The sequencer still issues them, so the schedule and
+the cycle count do not change. The test in ``ms_token`` is the 16x16 field
+rule of the function section for integer vectors, applied to the group's
+first and last column. It skips nothing when the descriptor's macroblock lies
+outside the field, which no legal configuration causes.
+
+Skipping saves bank power only near the field edges. In the testbench's
+sustained workload (8 by 3 macroblocks) partition 0 skips 41% of its search
+tokens, and on a 1080i field (120 by 34) about 4%.
+
 The C columns (``ms_column``) each take one 16-pixel row per cycle and keep
 two accumulators, U and L. At the end of a vertical position they hand their
 sums to the best-candidate unit ``ms_best``, whose three serial lanes judge
@@ -285,7 +298,8 @@ Schedule
 
 All four partitions run in lockstep under tokens from the sequencer. A
 token is a pause, search, refine or readout. Search, refine and readout
-read banks. A pause reads none, which frees every bank for a fill write, and
+read banks, except the search tokens of a position with no candidate in the
+field. A pause reads none, which frees every bank for a fill write, and
 no other token is issued on an edge that a fill write holds.
 
 .. list-table::

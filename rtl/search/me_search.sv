@@ -60,6 +60,7 @@ module me_search
   logic        pause;
   logic        pair;
   logic        search;
+  logic        search_read;
   logic        refine;
   logic        readout;
   logic        first;
@@ -123,6 +124,7 @@ module me_search
     .pause          (pause),
     .pair           (pair),
     .search         (search),
+    .search_read    (search_read),
     .refine         (refine),
     .readout        (readout),
     .first          (first),
@@ -209,6 +211,7 @@ module me_search
     .rst_n         (rst_n),
     .scan_en       (scan_en),
     .read          (search | refine | readout),
+    .read_enable   (search_read | refine | readout),
     .read_address  (read_address),
     .write_enable  (write_enable),
     .write_address (write_address),

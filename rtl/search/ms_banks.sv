@@ -6,6 +6,7 @@ module ms_banks (
 
   // FIRST STAGE
   input  logic                read,
+  input  logic                read_enable,
   input  logic [3:0][7:0]     read_address,
   input  logic [3:0]          write_enable,
   input  logic [1:0][7:0]     write_address,
@@ -22,7 +23,7 @@ module ms_banks (
   for (genvar b = 0; b < 4; b++) begin : g_bank
     me_sram_256x64 u_bank (
       .clk        (clk),
-      .enable     (read | write_enable[b]),
+      .enable     (read_enable | write_enable[b]),
       .write      (write_enable[b]),
       .address    (read ? read_address[b] : write_address[b/2]),
       .write_data (write_data[b]),

@@ -33,7 +33,17 @@ module ms_fill (
     end
   end
 
-  always_ff @(posedge clk) begin
+  // Tag and data are read only behind input_valid, so they load with a beat
+  logic input_clk;
+
+  me_clock_gate u_input_gate (
+    .clk         (clk),
+    .enable      (win_valid),
+    .test_enable (scan_en),
+    .gated_clk   (input_clk)
+  );
+
+  always_ff @(posedge input_clk) begin
     input_tag <= win_tag[15:5];
     input_data <= win_data;
   end

@@ -41,6 +41,7 @@ module ms_token
   output logic        pause,
   output logic        pair,
   output logic        search,
+  output logic        search_read,
   output logic        refine,
   output logic        readout,
   output logic        first,
@@ -156,6 +157,42 @@ module ms_token
   assign region_x = field ? rx_b_q : rx_a_q;
   assign region_line = field ? rl_b_q : rl_a_q;
 
+  // POSITIONS OUTSIDE THE FIELD
+  // A search position none of whose C candidates lies inside the field reads
+  // no bank, loads no column register and hands nothing to the lanes, which
+  // would mask every one of its candidates. The test is the 16x16 field rule
+  // for integer vectors, and it skips nothing unless the block lies inside
+  // the field.
+  logic signed [12:0] block_x;
+  logic signed [12:0] block_y;
+  logic signed [12:0] group_first;
+  logic signed [12:0] group_last;
+  logic signed [12:0] first_line;
+  logic               block_inside;
+  logic               columns_inside;
+  logic               lines_inside;
+
+  assign block_x = $signed({2'b00, mbx, 4'b0000});
+  assign block_y = $signed({3'b000, mby, 4'b0000});
+  assign block_inside = (mbx < width) & (mby < height);
+
+  always_comb begin
+    logic signed [12:0] group_step;
+
+    if (half) begin
+      group_step = group_q ? 13'(COLUMNS) : 13'sd0;
+    end else begin
+      group_step = group_q ? 13'(-COLUMNS) : 13'(-2 * COLUMNS);
+    end
+    group_first = block_x + group_step;
+    group_last = group_first + 13'(COLUMNS - 1);
+    first_line = block_y + $signed({7'd0, vpos_q}) - 13'sd16;
+  end
+
+  assign columns_inside = (group_last >= 0) & (group_first + 13'sd16 <= $signed({2'b00, width, 4'b0000}));
+  assign lines_inside = (first_line >= 0) & (first_line + 13'sd16 <= $signed({3'b000, height, 4'b0000}));
+  assign search_read = search & (~block_inside | (columns_inside & lines_inside));
+
   // COLUMN ROWS
   // Refinement row k feeds block row b + k - 1 to the neighbours above and
   // level with the best (group a) and row b + k - 2 to those below (group b).
@@ -180,9 +217,9 @@ module ms_token
     end else begin
       row_a = row_q[3:0];
       row_b = row_q[3:0];
-      take_a = search;
-      take_b = search;
-      last = search & (row_q[3:0] == 4'd15);
+      take_a = search_read;
+      take_b = search_read;
+      last = search_read & (row_q[3:0] == 4'd15);
     end
   end
 
@@ -199,7 +236,7 @@ module ms_token
   logic       last_4;
   logic       last_5;
 
-  assign read_1 = search | refine | readout;
+  assign read_1 = search_read | refine | readout;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -224,7 +261,7 @@ module ms_token
       handover_6 <= 1'b0;
     end else begin
       read_2 <= read_1;
-      sample_2 <= search | refine;
+      sample_2 <= search_read | refine;
       refine_2 <= refine;
       readout_2 <= readout;
       sample_3 <= sample_2;
