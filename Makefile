@@ -70,7 +70,7 @@ build/$(1)/1_synth.v: build/$(1)/stamps/synth
 
 build/$(1)/stamps/floorplan: build/$(1)/1_synth.v FORCE
 	@$$(PYTHON) scripts/stamp.py $$@ build/$(1)/1_synth.v $$(SDC_$(1)) $$(BLOCK_LEFS_$(1)) $$(BLOCK_LIBS_$(1)) \
-		flow/common.tcl $$(wildcard flow/$(1)/2_*.tcl flow/$(1)/2_*.py flow/$(1)/scan.tcl flow/$(1)/stage.tcl flow/$(1)/flow.sdc) --value '$$(ENV_$(1))'
+		flow/common.tcl flow/pin_plan.tsv $$(wildcard flow/$(1)/2_*.tcl flow/$(1)/2_*.py flow/$(1)/scan.tcl flow/$(1)/stage.tcl flow/$(1)/flow.sdc) --value '$$(ENV_$(1))'
 
 build/$(1)/2_floorplan.odb: build/$(1)/stamps/floorplan
 	@mkdir -p build/$(1)/reports build/$(1)/logs

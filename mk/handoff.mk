@@ -81,10 +81,12 @@ handoff_entries = $(foreach level,$(LEVELS), \
 	$(foreach mode,$(HANDOFF_MODES),$(level):$(HANDOFF_WORK)/$(1)/$(level).$(mode).sdc:$(level).$(mode).sdc))
 
 # PIN PLAN
-# The committed table must equal the one written from the final DEF. The
-# ECO set checks its partition's DEF against the same table, since the ECO
-# keeps every pin.
+# The committed table and the plan file that the floorplans read must equal
+# those written from the final DEF, but for the plan's first line, which
+# names its own DEFs. The ECO set checks its partition's DEF against the
+# same files, since the ECO keeps every pin.
 PIN_PLAN = doc/pin_plan.rst
+PIN_PLAN_FILE = flow/pin_plan.tsv
 PIN_PLAN_LEFS = $(PLATFORM)/lef/sg13g2_stdcell.lef $(foreach macro,$(MACROS_ganges_me),$(PLATFORM)/lef/$(macro).lef)
 
 pin-plan: pin-plan-frozen
@@ -95,13 +97,19 @@ pin-plan-$(1):
 	@mkdir -p $(HANDOFF_WORK)/$(1)
 	$(PYTHON) scripts/pin_plan.py --partition me_search --partition-def $(PARTITION_BUILD_$(1))/6_final.def \
 		--top ganges_me --top-def build/ganges_me/6_final.def --top-netlist build/ganges_me/6_final.v \
-		$(addprefix --lef ,$(PIN_PLAN_LEFS)) --output $(HANDOFF_WORK)/$(1)/pin_plan.rst
+		$(addprefix --lef ,$(PIN_PLAN_LEFS)) --output $(HANDOFF_WORK)/$(1)/pin_plan.rst \
+		--plan $(HANDOFF_WORK)/$(1)/pin_plan.tsv
 	@if ! cmp -s $(PIN_PLAN) $(HANDOFF_WORK)/$(1)/pin_plan.rst; then \
 		diff -u $(PIN_PLAN) $(HANDOFF_WORK)/$(1)/pin_plan.rst | head -40; \
 		echo "pin-plan $(1): $(PIN_PLAN) differs from the table written from the DEF, $(HANDOFF_WORK)/$(1)/pin_plan.rst"; \
 		exit 1; \
 	fi
-	@echo "pin-plan $(1): $(PIN_PLAN) equals the table written from the DEF"
+	@if ! cmp -s <(tail -n +2 $(PIN_PLAN_FILE)) <(tail -n +2 $(HANDOFF_WORK)/$(1)/pin_plan.tsv); then \
+		diff -u <(tail -n +2 $(PIN_PLAN_FILE)) <(tail -n +2 $(HANDOFF_WORK)/$(1)/pin_plan.tsv) | head -40; \
+		echo "pin-plan $(1): $(PIN_PLAN_FILE) differs from the plan written from the DEF, $(HANDOFF_WORK)/$(1)/pin_plan.tsv"; \
+		exit 1; \
+	fi
+	@echo "pin-plan $(1): $(PIN_PLAN) and $(PIN_PLAN_FILE) equal those written from the DEF"
 endef
 
 $(foreach set,$(HANDOFF_SETS),$(eval $(call PIN_PLAN_RULE,$(set))))

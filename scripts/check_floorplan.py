@@ -562,6 +562,80 @@ def check_pin_sides(results, level, design):
                    + (f": {', '.join((wrong + unplaced)[:6])}" if wrong or unplaced else ""))
 
 
+# PIN PLAN
+# A shape's corners under each DEF orientation of its pin
+PIN_TURNS = {"N": lambda x, y: (x, y), "S": lambda x, y: (-x, -y), "W": lambda x, y: (-y, x),
+             "E": lambda x, y: (y, -x), "FN": lambda x, y: (-x, y), "FS": lambda x, y: (x, -y),
+             "FW": lambda x, y: (y, x), "FE": lambda x, y: (-y, -x)}
+
+
+def read_plan(path):
+    """Planned pins by level and name: edge, layer and shape in DEF units of 1/1000 um."""
+    plan = {}
+    with open(path) as handle:
+        for line in handle:
+            if line.startswith("#") or not line.strip():
+                continue
+            level, name, edge, layer, *shape = line.rstrip("\n").split("\t")
+            x, y, width, height = (round(float(value) * 1000) for value in shape)
+            plan.setdefault(level, {})[name] = (edge, layer, (x, y, width, height))
+    return plan
+
+
+def built_pin(design, pin):
+    """Edge, layer and shape of a placed pin with one shape, in the plan's units."""
+    if len(pin["boxes"]) != 1 or pin["location"] is None:
+        return None
+    turn = PIN_TURNS.get(pin.get("orientation"), PIN_TURNS["N"])
+    box = pin["boxes"][0]
+    corners = [turn(box[0], box[1]), turn(box[2], box[3])]
+    x, y = pin["location"]
+    xs = [round((x + corner[0]) * 1000 / design.dbu) for corner in corners]
+    ys = [round((y + corner[1]) * 1000 / design.dbu) for corner in corners]
+    x1, y1, x2, y2 = (round(value * 1000 / design.dbu) for value in design.die)
+    gaps = {"west": min(xs) - x1, "east": x2 - max(xs), "south": min(ys) - y1, "north": y2 - max(ys)}
+    return (min(gaps, key=gaps.get), pin["layers"][0],
+            (min(xs), min(ys), max(xs) - min(xs), max(ys) - min(ys)))
+
+
+def describe_shape(shape):
+    return "({:.3f}, {:.3f}) {:.3f} x {:.3f}".format(*(value / 1000 for value in shape))
+
+
+def check_pin_plan(results, level, design, plan, plan_path):
+    if plan is None:
+        results.report(level, "pin_plan", False, f"no pin plan at {plan_path}")
+        return
+    planned = plan.get(level, {})
+    differ = []
+    for name, pin in sorted(design.pins.items()):
+        if pin["use"] in ("POWER", "GROUND"):
+            continue
+        if name not in planned:
+            differ.append(f"{name} not in the plan")
+            continue
+        built = built_pin(design, pin)
+        if built is None:
+            differ.append(f"{name} unplaced or in {len(pin['boxes'])} shapes")
+            continue
+        edge, layer, shape = built
+        plan_edge, plan_layer, plan_shape = planned[name]
+        parts = []
+        if edge != plan_edge:
+            parts.append(f"on the {edge} edge, planned {plan_edge}")
+        if layer != plan_layer:
+            parts.append(f"on {layer}, planned {plan_layer}")
+        if shape != plan_shape:
+            parts.append(f"at {describe_shape(shape)}, planned {describe_shape(plan_shape)}")
+        if parts:
+            differ.append(f"{name} " + ", ".join(parts))
+    missing = [name for name in planned if name not in design.pins]
+    differ += [f"{name} planned, not in the design" for name in sorted(missing)]
+    results.report(level, "pin_plan", bool(planned) and not differ,
+                   f"{len(planned)} planned pins in {plan_path}, {len(differ)} differ"
+                   + (f": {'; '.join(differ[:6])}" if differ else ""))
+
+
 def check_bank_orientation(results, level, design, sizes):
     banks = macros_of(design, BANK)
     if len(banks) != 4:
@@ -796,7 +870,9 @@ def main():
     parser.add_argument("defs", nargs="+")
     parser.add_argument("--flow", default="flow")
     parser.add_argument("--lef", action="append", default=[])
+    parser.add_argument("--plan", help="pin plan, by default pin_plan.tsv in the flow folder")
     arguments = parser.parse_args()
+    plan_path = arguments.plan or os.path.join(arguments.flow, "pin_plan.tsv")
 
     kit = os.path.join(os.environ.get("PDK_ROOT", "/opt/pdk"), "ihp-sg13g2", "libs.ref")
     lefs = [os.path.join(kit, "sg13g2_stdcell", "lef", "sg13g2_stdcell.lef"),
@@ -807,6 +883,7 @@ def main():
     read_lef(lefs + arguments.lef, sizes, directions)
 
     results = Results()
+    plan = read_plan(plan_path) if os.path.exists(plan_path) else None
     designs = []
     for path in arguments.defs:
         if not os.path.exists(path):
@@ -828,6 +905,7 @@ def main():
         if not check_placed(results, level, design, sizes):
             continue
         check_pin_sides(results, level, design)
+        check_pin_plan(results, level, design, plan, plan_path)
         check_layers(results, level, design, arguments.flow)
         if level == PARTITION:
             check_utilization(results, level, design, sizes, arguments.flow)

@@ -219,6 +219,13 @@ says = "res_valid on N (wanted E)"
 needs = ["build/me_search/3_place.def", "build/ganges_me/3_place.def"]
 
 [[fault]]
+name = "result_pin_off_plan"
+build = "python3 tests/faults/def_fault.py build/ganges_me/3_place.def move-pin res_valid E"
+command = "python3 scripts/check_floorplan.py build/me_search/3_place.def build/ganges_me/3_place.def"
+says = "res_valid at (3738.840, 934.700) 0.720 x 0.200, planned (3738.480, 1564.820) 0.720 x 0.200"
+needs = ["build/me_search/3_place.def", "build/ganges_me/3_place.def"]
+
+[[fault]]
 name = "fourth_pass_through_stage"
 build = "python3 tests/faults/def_fault.py build/ganges_me/3_place.def add-stage 0"
 command = "python3 scripts/check_floorplan.py build/me_search/3_place.def build/ganges_me/3_place.def"

@@ -366,56 +366,71 @@ foreach left [lrange $partitions 0 end-1] right [lrange $partitions 1 end] {
 puts "ROWS $channel_rows rows in the channels under blockages"
 
 # PINS
-set pin_bottom [expr {$stripe_bottom + $halo}]
-set pin_top [expr {$sram_y - $halo}]
+# Every signal pin stands where the pin plan of v1.0 puts it, because chip
+# integration builds on those pins. A port that the plan lacks, or a
+# planned pin that the netlist lacks, stops the floorplan.
+set plan_file flow/pin_plan.tsv
+set plan {}
+set handle [open $plan_file]
+foreach line [split [read $handle] "\n"] {
+    if {$line eq "" || [string index $line 0] eq "#"} continue
+    lassign [split $line "\t"] plan_level name edge layer x y width height
+    if {$plan_level eq $level} {
+        dict set plan $name [list $layer $x $y $width $height]
+    }
+}
+close $handle
 
-# Core clock at the centre of the north edge
-place_pin -pin_name clk -layer Metal4 -location [list [expr {$die_width / 2.0}] [expr {$die_height - 0.5}]] \
-    -pin_size {0.28 1.0} -force_to_die_boundary
+foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} continue
+    if {![dict exists $plan [$bterm getName]]} {
+        error "port [$bterm getName] is not in the pin plan $plan_file"
+    }
+}
+dict for {name shape} $plan {
+    if {[$block findBTerm $name] eq "NULL"} {
+        error "pin $name of the pin plan $plan_file is no port of $level"
+    }
+}
 
 # Partition chains 0 to 15 leave the die straight below each partition's
-# own scan pins, which the netlist wires to these ports directly.
+# own scan pins, which the netlist must wire to these ports directly.
 foreach partition $partitions index {0 1 2 3} {
     foreach direction {in out} {
         foreach bit {0 1 2 3} {
-            set iterm [$partition findITerm "scan_$direction\[$bit\]"]
             set port "scan_$direction\[[expr {4 * $index + $bit}]\]"
-            set net [$iterm getNet]
+            set net [[$partition findITerm "scan_$direction\[$bit\]"] getNet]
             if {$net eq "NULL" || $port ni [lmap bterm [$net getBTerms] { $bterm getName }]} {
                 error "[$partition getName]/scan_$direction\[$bit\] is not wired straight to $port"
             }
-            set box [$iterm getBBox]
-            set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
-            place_pin -pin_name $port -layer Metal4 -location [list $x 0.5] -pin_size {0.28 1.0} \
-                -force_to_die_boundary
         }
     }
 }
 
-# West and east pins face the stripe, north pins the gap between the SRAM
-# pairs, and the south pins of the ring and the top's own scan the channel
-# between partitions 1 and 2.
-set west [ports_matching {cur_* ffrow_* thru_in*}]
-set east [ports_matching {res_* thru_out*}]
-set north [ports_matching {req_* fill_* rst_n}]
-set south [ports_matching {ring_* scan_en scan_mode}]
-foreach chain {16 17 18 19} {
-    lappend south "scan_in\[$chain\]" "scan_out\[$chain\]"
+dict for {name shape} $plan {
+    lassign $shape layer x y width height
+    place_pin -pin_name $name -layer $layer -pin_size [list $width $height] \
+        -location [list [expr {$x + $width / 2.0}] [expr {$y + $height / 2.0}]]
 }
-set sided [concat $west $east $north $south clk]
-for {set chain 0} {$chain < 16} {incr chain} {
-    lappend sided "scan_in\[$chain\]" "scan_out\[$chain\]"
-}
-foreach bterm [$block getBTerms] {
-    if {[$bterm getSigType] ni {POWER GROUND} && [$bterm getName] ni $sided} {
-        error "port [$bterm getName] has no side in the pin plan"
+
+# place_pin may move a pin onto a track, so each shape is held to the plan
+dict for {name shape} $plan {
+    lassign $shape layer x y width height
+    set wanted [lmap value [list $x $y [expr {$x + $width}] [expr {$y + $height}]] { expr {round($value * $dbu)} }]
+    set found {}
+    foreach bpin [[$block findBTerm $name] getBPins] {
+        foreach box [$bpin getBoxes] {
+            lappend found [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+    }
+    if {$found ne [list [concat $layer $wanted]]} {
+        error "pin $name is placed at $found, the pin plan $plan_file wants $layer $wanted"
     }
 }
-set_io_pin_constraint -pin_names $west -region left:$pin_bottom-$pin_top
-set_io_pin_constraint -pin_names $east -region right:$pin_bottom-$pin_top
-set_io_pin_constraint -pin_names $north -region top:[expr {$north_west + $halo}]-[expr {$north_east - $halo}]
-set_io_pin_constraint -pin_names $south -region bottom:[expr {$channel_west + 2}]-[expr {$channel_east - 2}]
-place_pins -hor_layers {Metal3 Metal5} -ver_layers {Metal2 Metal4} -min_distance 1 -min_distance_in_tracks
+puts "PINS [dict size $plan] placed from the pin plan"
+
+# The pass-through fences start above the west and east pins' halo
+set pin_bottom [expr {$stripe_bottom + $halo}]
 
 # SCAN FLOPS
 swap_scan_flops scan_en

@@ -185,6 +185,46 @@ foreach side [list $west $east] center [list $strip_west $strip_east] {
     }
 }
 
+# Each pin is held to the pin plan of v1.0, on which the top and chip
+# integration build. A pin that moved, or a port that the plan or the
+# netlist lacks, stops the floorplan.
+set plan_file flow/pin_plan.tsv
+set plan {}
+set handle [open $plan_file]
+foreach line [split [read $handle] "\n"] {
+    if {$line eq "" || [string index $line 0] eq "#"} continue
+    lassign [split $line "\t"] plan_level name edge layer x y width height
+    if {$plan_level eq $level} {
+        dict set plan $name [list $layer $x $y $width $height]
+    }
+}
+close $handle
+
+foreach bterm [[ord::get_db_block] getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} continue
+    set name [$bterm getName]
+    if {![dict exists $plan $name]} {
+        error "port $name is not in the pin plan $plan_file"
+    }
+    lassign [dict get $plan $name] layer x y width height
+    set wanted [lmap value [list $x $y [expr {$x + $width}] [expr {$y + $height}]] { expr {round($value * $dbu)} }]
+    set found {}
+    foreach bpin [$bterm getBPins] {
+        foreach box [$bpin getBoxes] {
+            lappend found [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+    }
+    if {$found ne [list [concat $layer $wanted]]} {
+        error "pin $name is placed at $found, the pin plan $plan_file wants $layer $wanted"
+    }
+}
+dict for {name shape} $plan {
+    if {[[ord::get_db_block] findBTerm $name] eq "NULL"} {
+        error "pin $name of the pin plan $plan_file is no port of $level"
+    }
+}
+puts "PINS [dict size $plan] where the pin plan has them"
+
 # SCAN FLIP-FLOPS
 # Swapped before the grid, whose global connection then joins the new cells
 # to the supplies.
