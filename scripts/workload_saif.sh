@@ -1,0 +1,141 @@
+#!/bin/bash
+set -u
+cd "$(dirname "$0")/.."
+
+# Activity of the testbench's workload run on the RTL, as SAIF, for the
+# flow's power estimate. LEVEL picks the scope: the top as the testbench's
+# dut, the partition as the instance that sign-off measures. WINDOW=steady
+# keeps the span over which the testbench measures throughput, from the
+# second result to the last but one; WINDOW=run keeps the whole run.
+LEVEL=${LEVEL:-me_search}
+WINDOW=${WINDOW:-steady}
+BUILD=${BUILD:-build/power}
+THREADS=${THREADS:-4}
+PERIOD_NS=6.25
+SRAM=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+CELLS=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
+
+case $LEVEL in
+  ganges_me) scope=ganges_me_tb.dut ;;
+  me_search) scope=ganges_me_tb.$(python3 -c 'import json; print(json.load(open("designs/me_search.json"))["bench"]["instance"])') ;;
+  *) echo "unknown level $LEVEL"; exit 1 ;;
+esac
+mkdir -p $BUILD
+
+# SOURCES
+# The same files as the bench script takes
+if [ -n "${RTL:-}" ]; then
+  read -r -a rtl <<< "$RTL"
+else
+  mapfile -t rtl < <(python3 -c 'import json; [print(f) for f in json.load(open("design.json"))["files"]]')
+fi
+mapfile -t bench < <(python3 -c 'import json; [print(f) for f in json.load(open("design.json"))["bench"]["files"]]')
+models=(
+  $SRAM/RM_IHPSG13_1P_core_behavioral_bm_bist.v
+  $SRAM/RM_IHPSG13_1P_256x64_c2_bm_bist.v
+  $SRAM/RM_IHPSG13_1P_64x64_c2_bm_bist.v
+  $CELLS/sg13g2_stdcell.v
+  $CELLS/sg13g2_udp.v
+)
+
+# HARNESS
+# Opens the SAIF at the window's start and writes times relative to it, so
+# that the durations in the file cover the window alone.
+cat > $BUILD/workload_main.cpp <<'EOF'
+#include <memory>
+#include <string>
+#include "Vganges_me_tb.h"
+#include "verilated.h"
+#include "verilated_saif_c.h"
+
+static std::string plusarg(VerilatedContext* context, const char* name) {
+    std::string match = context->commandArgsPlusMatch(name);
+    return match.empty() ? "" : match.substr(std::string(name).size() + 1);
+}
+
+int main(int argc, char** argv) {
+    auto context = std::make_unique<VerilatedContext>();
+    context->commandArgs(argc, argv);
+    std::string file = plusarg(context.get(), "saif_file=");
+    std::string scope = plusarg(context.get(), "saif_scope=");
+    std::string start_text = plusarg(context.get(), "saif_start_ps=");
+    std::string end_text = plusarg(context.get(), "saif_end_ps=");
+    uint64_t start = start_text.empty() ? 0 : std::stoull(start_text);
+    uint64_t end = end_text.empty() ? UINT64_MAX : std::stoull(end_text);
+
+    context->traceEverOn(!file.empty());
+    auto top = std::make_unique<Vganges_me_tb>(context.get(), "");
+    std::unique_ptr<VerilatedSaifC> saif;
+    if (!file.empty()) {
+        saif = std::make_unique<VerilatedSaifC>();
+        saif->dumpvars(99, scope);
+        top->trace(saif.get(), 99);
+    }
+
+    bool open = false;
+    bool done = false;
+    while (!context->gotFinish()) {
+        top->eval();
+        uint64_t now = context->time();
+        if (saif && !open && !done && now >= start && now < end) {
+            saif->open(file.c_str());
+            open = true;
+        }
+        if (open) {
+            saif->dump(std::min(now, end) - start);
+            if (now >= end) {
+                saif->close();
+                open = false;
+                done = true;
+            }
+        }
+        if (!top->eventsPending()) break;
+        context->time(top->nextTimeSlot());
+    }
+    if (open) saif->close();
+    top->final();
+    return 0;
+}
+EOF
+
+# BUILD
+# The model is built once and serves both levels and both passes.
+if ! verilator --cc --exe --build --timing -j $THREADS --threads 1 -O2 -Wno-fatal -Wno-lint -Wno-style \
+     --trace-saif --trace-underscore -DFUNCTIONAL --top-module ganges_me_tb --Mdir $BUILD/obj -o workload \
+     "${rtl[@]}" "${models[@]}" "${bench[@]}" $BUILD/workload_main.cpp > $BUILD/build.log 2>&1; then
+  tail -30 $BUILD/build.log
+  exit 1
+fi
+
+# WINDOW
+# A first pass lists each result's cycle, counted from time zero.
+run=(+test=workload +period_ns=$PERIOD_NS)
+if ! $BUILD/obj/workload "${run[@]}" +verbose > $BUILD/workload_cycles.log 2>&1 \
+   || ! grep -q "^BENCH PASS" $BUILD/workload_cycles.log; then
+  tail -20 $BUILD/workload_cycles.log
+  echo "workload run failed"
+  exit 1
+fi
+mapfile -t cycles < <(sed -n 's/^NOTE cycle \([0-9]*\): result .*/\1/p' $BUILD/workload_cycles.log)
+if [ "$WINDOW" = steady ]; then
+  if [ ${#cycles[@]} -lt 4 ]; then
+    echo "only ${#cycles[@]} results, no steady window"
+    exit 1
+  fi
+  start_ps=$(awk -v cycle=${cycles[1]} -v period=$PERIOD_NS 'BEGIN { printf "%d", cycle * period * 1000 }')
+  end_ps=$(awk -v cycle=${cycles[-2]} -v period=$PERIOD_NS 'BEGIN { printf "%d", cycle * period * 1000 }')
+else
+  start_ps=0
+  end_ps=
+fi
+
+# ACTIVITY
+saif=$BUILD/$LEVEL.$WINDOW.saif
+if ! $BUILD/obj/workload "${run[@]}" +saif_file=$saif +saif_scope=$scope +saif_start_ps=$start_ps \
+     ${end_ps:++saif_end_ps=$end_ps} > $BUILD/$LEVEL.$WINDOW.log 2>&1 \
+   || ! grep -q "^BENCH PASS" $BUILD/$LEVEL.$WINDOW.log; then
+  tail -20 $BUILD/$LEVEL.$WINDOW.log
+  echo "workload run failed"
+  exit 1
+fi
+echo "$saif: scope $scope, window $WINDOW from ${start_ps} ps to ${end_ps:-the end}, $(grep -m1 DURATION $saif)"
