@@ -1,4 +1,4 @@
-.PHONY: eco-layout eco-synth eco-patch eco-final eco-gds eco-views eco-top
+.PHONY: eco-layout eco-synth eco-patch eco-final eco-gds eco-views eco-top eco-check-top
 
 # ECO OF THE PARTITION
 # The late ECO works on the signed-off partition database: the patched RTL
@@ -23,7 +23,7 @@ ENV_eco_layout = $(ENV_eco) ECO_START=$(ECO_START) ECO_START_SYNTH=$(ECO_START_S
 eco-layout: eco-gds eco-views eco-top
 eco-synth: $(ECO_PART)/1_synth.v
 eco-patch: $(ECO_PART)/3_patch.tcl
-eco-final: $(ECO_PART)/6_final.odb
+eco-final: $(ECO_PART)/6_final.odb $(ECO_PART)/6_final.frozen.toml
 eco-gds: $(ECO_PART)/6_final.gds
 eco-views: $(ECO_PART)/views/me_search.lef
 eco-top: $(ECO_TOP)/6_final.gds $(ECO_TOP)/6_final.def
@@ -62,9 +62,12 @@ $(ECO_PART)/3_patch.tcl: $(ECO_PART)/stamps/patch
 		test $${PIPESTATUS[0]} -eq 0
 
 # LAYOUT
-# The comparison with the start fails on a moved cell, pin or macro and on
-# a changed outline. A failed step takes the database with it, so that the
-# next make runs the stage again.
+# The comparison with the start fails on a moved cell, pin or macro, on a
+# changed outline and on a removed cell that neither the patch nor the
+# sweep of unloaded cells accounts for. It writes the removed cells, each
+# with its reason, and the start's cell count into the settings that the
+# sign-off configuration includes. A failed step takes the database with
+# it, so that the next make runs the stage again.
 $(ECO_PART)/stamps/final: $(ECO_PART)/3_patch.tcl FORCE
 	@$(PYTHON) scripts/stamp.py $@ $(ECO_START) $(ECO_START_SYNTH) $(ECO_PART)/2_start.def $(ECO_PART)/3_patch.tcl \
 		$(SDC_me_search) flow/common.tcl flow/gate.tcl flow/me_search/backend.tcl \
@@ -77,9 +80,11 @@ $(ECO_PART)/6_final.odb: $(ECO_PART)/stamps/final
 	$(PYTHON) flow/me_search_eco/compare.py --start $(ECO_PART)/2_start.def --final $(ECO_PART)/6_final.def \
 		--synth $(ECO_START_SYNTH) --limit $(ECO_LIMIT) $(addprefix --lef ,$(LEFS_me_search)) \
 		--corners $(ECO_PART)/reports/6_final.corners.txt \
-		--report $(ECO_PART)/reports/6_final.eco.txt || { rm -f $@; exit 1; }
+		--patch $(ECO_PART)/reports/3_patch.txt --sweep $(ECO_PART)/reports/6_final.sweep.txt \
+		--frozen $(ECO_PART)/6_final.frozen.toml \
+		--report $(ECO_PART)/reports/6_final.eco.txt || { rm -f $@ $(ECO_PART)/6_final.frozen.toml; exit 1; }
 
-$(ECO_PART)/6_final.def $(ECO_PART)/6_final.v: $(ECO_PART)/6_final.odb
+$(ECO_PART)/6_final.def $(ECO_PART)/6_final.v $(ECO_PART)/6_final.frozen.toml: $(ECO_PART)/6_final.odb
 
 # GDS
 ECO_GDS_STEP = $(KLAYOUT_PYTHON) flow/me_search/gds.py --def $(ECO_PART)/6_final.def \
@@ -111,19 +116,30 @@ $(ECO_PART)/views/me_search.lef: $(ECO_PART)/stamps/views
 # TOP AFTER THE ECO
 # The top keeps its database. Its GDS is streamed again with the ECO
 # partition's abstract and GDS in place of the frozen ones.
+ECO_TOP_PARTITION_GDS = $(ECO_PART)/views/me_search.gds
 ECO_TOP_LEFS = $(CELL_LEFS) $(foreach macro,$(MACROS_ganges_me),$(PLATFORM)/lef/$(macro).lef) $(ECO_PART)/views/me_search.lef
-ECO_TOP_GDS = $(CELL_GDS) $(foreach macro,$(MACROS_ganges_me),$(PLATFORM)/gds/$(macro).gds) $(ECO_PART)/views/me_search.gds
+ECO_TOP_GDS = $(CELL_GDS) $(foreach macro,$(MACROS_ganges_me),$(PLATFORM)/gds/$(macro).gds) $(ECO_TOP_PARTITION_GDS)
 ECO_TOP_GDS_STEP = $(KLAYOUT) -b -r flow/ganges_me/gds.py -rd def=build/ganges_me/6_final.def \
 	-rd out=$(ECO_TOP)/6_final.gds -rd map=$(PLATFORM)/sg13g2.map \
 	-rd lefs="$(ECO_TOP_LEFS)" -rd gds="$(ECO_TOP_GDS)"
 
 $(ECO_TOP)/stamps/gds: $(ECO_PART)/views/me_search.lef FORCE
 	@$(PYTHON) scripts/stamp.py $@ build/ganges_me/6_final.def $(ECO_TOP_LEFS) $(ECO_TOP_GDS) flow/ganges_me/gds.py \
-		--value '$(ECO_TOP_GDS_STEP)'
+		flow/me_search_eco/check_top.py --value '$(ECO_TOP_GDS_STEP)'
 
 $(ECO_TOP)/6_final.gds: $(ECO_TOP)/stamps/gds
 	@mkdir -p $(ECO_TOP)/logs
 	$(ECO_TOP_GDS_STEP) 2>&1 | tee $(ECO_TOP)/logs/6_gds.log; test $${PIPESTATUS[0]} -eq 0
+	$(ECO_CHECK_TOP) || { rm -f $@; exit 1; }
+
+# The top's GDS must hold exactly the ECO partition's layout. Sign-off's
+# LVS of the top takes the partition as a black box, and its levels check
+# reads the partition's own GDS, so neither sees what the top holds.
+ECO_CHECK_TOP = $(KLAYOUT_PYTHON) flow/me_search_eco/check_top.py --top $(ECO_TOP)/6_final.gds \
+	--partition $(ECO_PART)/views/me_search.gds --cell me_search
+
+eco-check-top:
+	$(ECO_CHECK_TOP)
 
 ENV_eco_top = PLATFORM=$(PLATFORM) MACROS="$(MACROS_ganges_me)" PARTITION_LEF=$(ECO_PART)/views/me_search.lef \
 	TOP_DEF=build/ganges_me/6_final.def ECO_TOP_DEF=$(ECO_TOP)/6_final.def

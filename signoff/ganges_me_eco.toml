@@ -213,6 +213,18 @@ reason = "held configuration word, loaded into the core only once the synchroniz
 [decks]
 extra_rules = false
 
+# FAULTS
+# The top's GDS must hold the ECO partition's layout, which the ECO stage
+# compares after streaming it. The fault streams it with the frozen
+# partition's layout.
+[[fault]]
+name = "top_on_frozen_partition"
+build = "make -f tests/faults/faults.mk eco-top-frozen-partition"
+command = "make eco-check-top"
+says = "me_search in the top's GDS is not build/eco/me_search/views/me_search.gds"
+needs = ["build/ganges_me/6_final.def", "build/eco/ganges_me/6_final.gds", "build/me_search/views/me_search.gds",
+         "build/eco/me_search/views/me_search.gds", "build/eco/me_search/views/me_search.lef"]
+
 # FROZEN
 # Everything of the top is kept: its netlist, clock tree, cells and their
 # places, pins, outline, and every wire, via and fill shape.

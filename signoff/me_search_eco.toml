@@ -1,4 +1,6 @@
-include = "signoff/me_search.limits.toml"
+# The ECO stage writes the removed cells of its start, with their reasons,
+# and the start's cell count into build/eco/me_search/6_final.frozen.toml
+include = ["signoff/me_search.limits.toml", "build/eco/me_search/6_final.frozen.toml"]
 name = "me_search-eco"
 design = "build/eco/tree/designs/me_search_eco.json"
 
@@ -108,18 +110,38 @@ reason = "the readout region's pixel x is used modulo 128, the width of the wind
 
 # FROZEN
 # Outline, pins and their order, and the place of every cell of the start
-# are kept. The ECO removes only the cells that its rewired pins leave
-# without a load, which build/eco/me_search/reports/3_patch.txt lists.
+# are kept. The ECO removes only the cells that the patch leaves without a
+# load. Their list, frozen.except with its reason, comes from the included
+# file, and the comparison of the stage fails on any other removal.
 [frozen]
 start = "$start"
 keep = ["pins", "pin_order", "outline", "placement"]
-except = ["rebuffer6331", "rebuffer6334", "rebuffer8089", "rebuffer8090", "rebuffer8092"]
-reason = "these inverters, which timing repair had put in, carried the old enables of the best lanes' vector registers, drive nothing once those registers read the new enables, and so are removed"
 
 # ECO SIZE
-# Cells added, removed and resized against the 26,300 cells of the frozen
-# partition's synthesized netlist, build/me_search/1_synth.v
+# Cells added, removed and resized against the cells of the start's
+# synthesized netlist, which the included file gives
 [[goal]]
 figure = "eco_cells_changed_fraction"
-value = "(cells_added + cells_removed + cells_resized) / 26300"
+value = "(cells_added + cells_removed + cells_resized) / $start_synthesized_cells"
 max = 0.02
+
+# FAULTS
+# Each is planted in the ECO's final layout by tests/faults/eco_fault.py,
+# which finds its cells by comparing the start with the final layout.
+[[fault]]
+name = "unpatched_eco_netlist"
+build = "python3 tests/faults/eco_fault.py unpatched build/eco/me_search/2_start.def build/eco/me_search/6_final.def"
+fails = "equiv"
+needs = ["build/eco/me_search/2_start.def", "build/eco/me_search/6_final.def"]
+
+[[fault]]
+name = "eco_cell_on_start_cell"
+build = "python3 tests/faults/eco_fault.py overlap build/eco/me_search/2_start.def build/eco/me_search/6_final.def"
+fails = "placement"
+needs = ["build/eco/me_search/2_start.def", "build/eco/me_search/6_final.def"]
+
+[[fault]]
+name = "moved_start_cell"
+build = "python3 tests/faults/eco_fault.py move-start build/eco/me_search/2_start.def build/eco/me_search/6_final.def"
+fails = "frozen"
+needs = ["build/eco/me_search/2_start.def", "build/eco/me_search/6_final.def"]

@@ -61,6 +61,57 @@ def read_def(path):
     return cells, nets, die, pins
 
 
+# Cells of the start that a step of the ECO removes on purpose, with why:
+# the patch's own list in the cone report, then the stage's sweep
+def explained_removals(patch, sweep):
+    reasons = {}
+    if patch:
+        with open(patch) as handle:
+            for line in handle:
+                words = line.split()
+                if len(words) == 3 and words[0] == "removed":
+                    reasons[plain(words[1])] = f"{words[2]}, every load rewired by the patch"
+    if sweep:
+        with open(sweep) as handle:
+            for line in handle:
+                words = line.split()
+                if len(words) == 4 and words[0] == "swept" and words[3] == "start":
+                    reasons[plain(words[1])] = f"{words[2]}, left without a load by the patch"
+    return reasons
+
+
+def swept_cells(sweep):
+    if not sweep:
+        return []
+    with open(sweep) as handle:
+        return [line.split()[1:] for line in handle if line.startswith("swept ")]
+
+
+def plain(name):
+    return name.replace("\\", "")
+
+
+def toml_string(text):
+    return '"' + text.replace("\\", "\\\\").replace('"', '\\"') + '"'
+
+
+# The sign-off configuration includes this file, so that its frozen check
+# allows exactly the removals of this start and its size goal divides by
+# this start's cells
+def write_frozen(path, synthesized, removed, reasons):
+    lines = ["# Written by flow/me_search_eco/compare.py from the start and final layouts of the ECO", "",
+             "[vars]", f"start_synthesized_cells = {toml_string(str(synthesized))}", ""]
+    if removed:
+        lines += ["[frozen]", "except = ["]
+        lines += [f"  {toml_string(name)},  # {reasons[name]}" for name in removed]
+        lines += ["]", "reason = " + toml_string("each listed cell of the start drives nothing once the patch is in, "
+                                                 "so the ECO removes it, and its comment says which step did")]
+    else:
+        lines.append("# No cell of the start was removed")
+    with open(path, "w") as handle:
+        handle.write("\n".join(lines) + "\n")
+
+
 def main():
     parser = argparse.ArgumentParser(description="Count what an ECO changed between two DEF files of one block.")
     parser.add_argument("--start", required=True)
@@ -69,6 +120,9 @@ def main():
     parser.add_argument("--lef", action="append", default=[])
     parser.add_argument("--limit", type=float, required=True, help="largest share of the synthesized cells that may change")
     parser.add_argument("--corners", help="the final stage's corner report, whose slacks the report repeats")
+    parser.add_argument("--patch", help="the cone report, which lists the cells of the start that the patch removes")
+    parser.add_argument("--sweep", help="the stage's list of cells removed for want of a load")
+    parser.add_argument("--frozen", help="sign-off settings to write: removed cells and the start's cell count")
     parser.add_argument("--report", required=True)
     args = parser.parse_args()
 
@@ -93,12 +147,17 @@ def main():
     synthesized = len(re.findall(r"^\s*sg13g2_\w+\s+\S+\s*\(", text, flags=re.M))
     changed = len(added) + len(removed) + len(resized)
     share = changed / synthesized
+    reasons = explained_removals(args.patch, args.sweep)
+    unexplained = [name for name in removed if plain(name) not in reasons]
+    swept = swept_cells(args.sweep)
 
     with open(args.report, "w") as report:
         report.write(f"synthesized_cells {synthesized}\n")
         report.write(f"cells_added {len(added)}\n")
         report.write(f"cells_removed {len(removed)}\n")
         report.write(f"cells_resized {len(resized)}\n")
+        if args.sweep:
+            report.write(f"cells_swept {len(swept)}\n")
         report.write(f"cells_changed_fraction {share:.4f}\n")
         report.write(f"cells_moved {len(moved)}\n")
         report.write(f"nets_rerouted {len(rerouted)}\n")
@@ -115,7 +174,11 @@ def main():
                              ("pin_changed", pins_changed)):
             for name in names:
                 report.write(f"{title} {name}\n")
-    print(f"ECO COMPARE added {len(added)} removed {len(removed)} resized {len(resized)} "
+        for name, master, origin in swept:
+            report.write(f"swept {name} {master} {origin}\n")
+    if args.frozen:
+        write_frozen(args.frozen, synthesized, [plain(name) for name in removed if plain(name) in reasons], reasons)
+    print(f"ECO COMPARE added {len(added)} removed {len(removed)} resized {len(resized)} swept {len(swept)} "
           f"of {synthesized} synthesized cells ({100 * share:.2f}%), moved {len(moved)}, "
           f"nets rerouted {len(rerouted)}, pins changed {len(pins_changed)}")
 
@@ -130,6 +193,9 @@ def main():
         faults.append(f"{len(pins_changed)} pins changed")
     if moved:
         faults.append(f"{len(moved)} cells of the start moved")
+    if unexplained and (args.patch or args.sweep):
+        faults.append(f"{len(unexplained)} cells of the start removed that neither the patch nor the sweep removes, "
+                      f"such as {' '.join(unexplained[:5])}")
     if faults:
         sys.exit("compare: " + ", ".join(faults))
 

@@ -22,6 +22,7 @@ foreach inst [$block getInsts] {
     dict set start_cells [$inst getName] [[$inst getMaster] getName]
 }
 remove_fillers
+set idle [unloaded_cells]
 
 # PATCH
 # Cells of the new cones, rewired pins and dead cells, from the cone work
@@ -29,6 +30,34 @@ global_route -start_incremental
 set new_cells {}
 set removed_cells {}
 source $build/3_patch.tcl
+
+# SWEEP
+# Every cell that the patch leaves without a load goes before placement,
+# and so does each driver that this leaves without a load. Cells that had
+# no load in the start stay as they are.
+set new_names [lmap inst $new_cells {$inst getName}]
+set swept [sweep_unloaded $idle]
+set new_cells {}
+foreach name $new_names {
+    set inst [$block findInst $name]
+    if {$inst ne "NULL"} {
+        lappend new_cells $inst
+    }
+}
+set report [open $build/reports/6_final.sweep.txt w]
+puts $report "cells_swept [expr {[llength $swept] / 2}]"
+puts $report "cells_idle_in_start [dict size $idle]"
+foreach {name master} $swept {
+    if {[dict exists $start_cells $name]} {
+        lappend removed_cells $name
+        puts $report "swept $name $master start"
+    } else {
+        puts $report "swept $name $master new"
+    }
+}
+close $report
+puts [format "ECO SWEEP %d cells without a load removed, %d new cells left" [expr {[llength $swept] / 2}] \
+    [llength $new_cells]]
 
 # PLACEMENT
 # The new cells are spread by the global placer among the locked cells of
@@ -143,13 +172,19 @@ global_connect
 check_placement -report_file_name $build/reports/6_final.check.txt
 
 # CHECKS
+# No cell may be left without a load but those of the start that had none
 set violations [router_violations $build/reports/6_final.drc.rpt]
 set antennas [check_antennas -report_file $build/reports/6_final.antenna.txt]
+set unloaded [dict keys [dict remove [unloaded_cells] {*}[dict keys $idle]]]
 set report [open $build/reports/6_final.checks.txt w]
 puts $report "router_violations $violations"
 puts $report "antenna_violations $antennas"
+puts $report "unloaded_cells [llength $unloaded]"
 close $report
-puts "ECO router violations $violations antennas $antennas"
+puts "ECO router violations $violations antennas $antennas unloaded cells [llength $unloaded]"
+if {[llength $unloaded]} {
+    error "ECO cells without a load: [lrange $unloaded 0 9]"
+}
 
 # SAVE
 write_db $build/6_final.odb

@@ -60,6 +60,73 @@ proc remove_cell {name} {
     odb::dbInst_destroy $inst
 }
 
+# A logic cell whose outputs reach no input pin and no port
+proc unloaded {inst} {
+    set master [$inst getMaster]
+    if {[$master isSequential] || [$master isBlock]} {
+        return 0
+    }
+    set outputs 0
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal]} continue
+        incr outputs
+        set net [$iterm getNet]
+        if {$net eq "NULL"} continue
+        if {[llength [$net getBTerms]]} {
+            return 0
+        }
+        foreach other [$net getITerms] {
+            if {[$other isInputSignal]} {
+                return 0
+            }
+        }
+    }
+    expr {$outputs > 0}
+}
+
+proc unloaded_cells {} {
+    set found {}
+    foreach inst [$::block getInsts] {
+        if {[unloaded $inst]} {
+            dict set found [$inst getName] [[$inst getMaster] getName]
+        }
+    }
+    return $found
+}
+
+# Removes every cell without a load but those named in idle, then the
+# drivers that this leaves without a load, until none is left. Returns the
+# name and cell of each, in the order removed.
+proc sweep_unloaded {idle} {
+    set swept {}
+    set open {}
+    foreach inst [$::block getInsts] {
+        lappend open [$inst getName]
+    }
+    while {[llength $open]} {
+        set drivers {}
+        foreach name $open {
+            set inst [$::block findInst $name]
+            if {$inst eq "NULL" || [dict exists $idle $name] || ![unloaded $inst]} continue
+            foreach iterm [$inst getITerms] {
+                set net [$iterm getNet]
+                if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+                touch $net
+                if {![$iterm isInputSignal]} continue
+                foreach other [$net getITerms] {
+                    if {[$other isOutputSignal] && [$other getInst] ne $inst} {
+                        dict set drivers [[$other getInst] getName] 1
+                    }
+                }
+            }
+            lappend swept $name [[$inst getMaster] getName]
+            odb::dbInst_destroy $inst
+        }
+        set open [dict keys $drivers]
+    }
+    return $swept
+}
+
 # Marks every cell of the start untouchable, and every net of the start
 # but those that reach a cell of the ECO or lie behind one on its way to the
 # registers, and returns the old marks by name. Repair may then buffer the

@@ -29,3 +29,14 @@ $(GATE): gate-%:
 	@$(IN_COPY)
 	@mkdir -p build/$*/reports build/$*/logs
 	$(ENV_$*) THREADS=$(STAGE_THREADS) $(PNR) flow/$*/6_final.tcl
+
+# ECO TOP ON THE FROZEN PARTITION
+# Planted fault: the ECO top's GDS streamed again with the frozen
+# partition's layout in place of the ECO partition's
+.PHONY: eco-top-frozen-partition
+
+eco-top-frozen-partition: ECO_TOP_PARTITION_GDS = build/me_search/views/me_search.gds
+eco-top-frozen-partition:
+	@test "$$(realpath -m $(ECO_TOP))" = "$$(pwd -P)/$(ECO_TOP)" || \
+		{ echo "$(ECO_TOP) lies behind a link: plant faults only in a copy"; exit 1; }
+	$(ECO_TOP_GDS_STEP)
