@@ -5,8 +5,10 @@ Before any design work the plan was reviewed by readers who had no part in
 it and had only the requirements and the plan. They worked concrete cases
 through it and reported the faults they could show. Rows R1 to R11 come from
 that review. Rows R12 to R15 come from a second review of the plan after the
-reset, row-count and field-size rules were added. Every fix is now part of
-the specification or the interface.
+reset, row-count and field-size rules were added. Rows R16 and R17 come from
+a review, by a reader who had no part in it, of the change that skips the
+bank reads of search positions outside the field (release 1.1). Every fix
+is now part of the specification or the interface.
 
 The covering tests are runs of the top-level testbench, given by name,
 and layout runs recorded in ``runs/``. Every bench run named below passed
@@ -152,3 +154,26 @@ at commit fadfb48, eleven of eleven, with the RTL's assertions on.
      - The field is a whole number of macroblocks, 544 lines for 1080i, and
        the frame store holds lines 540 to 543.
      - edges, odd
+   * - R16
+     - A search token with ``tok_vpos`` from 48 to 63 (dy +32 to +47). The
+       lanes take dy as ``vpos - 16`` in six bits, so vpos 48 reads as
+       dy = -32, while the skip test takes dy = +32. At mby 33 of a 34-row
+       field the position is skipped although the lanes would admit a
+       candidate, so the lane result differs from v1.0's. v1.0's result was
+       already wrong there, since it reads window lines beyond 48.
+     - low
+     - ``tok_vpos`` is 0 to 32 (interface, token table), which is all the
+       sequencer issues. A mirror of both tests over every W, H, mbx, mby,
+       vpos, half and group found no other difference.
+     - edges, odd and workload, and a lockstep run of the partition before
+       and after the change (1,267,200 search tokens, 447,376 skipped, no
+       differing cycle), run once for the review and not kept
+   * - R17
+     - The bank enable now passes about 20 cells of the skip test. Its
+       setup slack at slow fell from 0.76 to 0.27 ns, and the specification
+       still said the address and write side had several nanoseconds to
+       spare for the SRAM clock advance.
+     - low
+     - The SRAM read budget in the specification gives the enable's and the
+       address's margins. The advance is kept.
+     - sign-off's slack check at both levels (r19)

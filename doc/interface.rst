@@ -384,7 +384,7 @@ in a flip-flop beside its pin and every output comes from one.
    * - ``tok_group``, ``tok_vpos``, ``tok_row``
      - in
      - 1, 6, 5
-     - search: g, dy + 16 and row r; refine and readout: row k
+     - search: g, dy + 16 (0 to 32) and row r; refine and readout: row k
    * - ``tok_lane``
      - in
      - 2

@@ -503,7 +503,11 @@ A clock tree of about 3 ns to each side costs about 0.3 ns of that under
 5% derate, which leaves nothing. We therefore place the capture flops beside
 the SRAM's data pins, put no logic between pin and flop, and let the clock
 reach each SRAM about 0.5 ns before the flops around it. The address and
-write side has several nanoseconds to spare and pays for the advance. The
+write side pays for the advance. In the partition the bank enable comes
+from the test for positions outside the field, about 20 cells behind the
+token and descriptor registers, and it is the tightest bank input there
+(0.27 ns at the slow corner in the flow's timing, against 0.76 ns before
+the test). The address has about 0.3 ns, the write side more. The
 SRAM asks for about 0.85 ns of hold on its inputs at the slow corner, and
 the advance works in its favour there. This applies to all twenty SRAMs,
 the top's four included.
