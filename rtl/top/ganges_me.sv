@@ -136,6 +136,7 @@ module ganges_me
   me_fill u_fill (
     .clk                 (clk),
     .rst_n               (core_rst_n),
+    .scan_en             (scan_en),
     .epoch_rst_n         (epoch_rst_n),
     .fill_valid          (fill_valid),
     .fill_tag            (fill_tag),
@@ -181,6 +182,7 @@ module ganges_me
   me_current u_current (
     .clk                 (clk),
     .rst_n               (core_rst_n),
+    .scan_en             (scan_en),
     .cur_valid           (cur_valid),
     .cur_ready           (cur_ready),
     .cur_data            (cur_data),
@@ -520,6 +522,7 @@ module ganges_me
   me_dual_prime u_dual_prime (
     .clk              (clk),
     .rst_n            (core_rst_n),
+    .scan_en          (scan_en),
     .best_event       (best_event),
     .same_parity_2    (same_parity_2),
     .same_parity_3    (same_parity_3),
@@ -556,6 +559,7 @@ module ganges_me
   me_mode u_mode (
     .clk              (clk),
     .rst_n            (core_rst_n),
+    .scan_en          (scan_en),
     .best_valid       (best_valid),
     .best_data        (best_data),
     .best_event       (best_event),

@@ -2,6 +2,7 @@
 module me_current (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
 
   // West pins
   input  logic         cur_valid,
@@ -51,15 +52,22 @@ module me_current (
 
   assign accept = cur_valid & cur_ready;
 
-  // A free entry follows the pins whether or not a beat is accepted, so
-  // cur_valid drives only the control registers and not the wide enables.
-  always_ff @(posedge clk) begin
-    for (int e = 0; e < 2; e++) begin
-      if ((write_pointer == e[0]) & ~entry_full[e]) begin
-        entry_data[e] <= cur_data;
-        entry_configuration[e] <= configuration;
-      end
-    end
+  // A free entry follows the pins while cur_valid is high, whether or not
+  // the beat is accepted. Only a full entry is read. The pin drives just
+  // this gate, so the wide enables stay off it.
+  logic entry_clk;
+
+  // Entry gate
+  me_clock_gate u_entry_gate (
+    .clk         (clk),
+    .enable      (cur_valid & ~entry_full[write_pointer]),
+    .test_enable (scan_en),
+    .gated_clk   (entry_clk)
+  );
+
+  always_ff @(posedge entry_clk) begin
+    entry_data[write_pointer] <= cur_data;
+    entry_configuration[write_pointer] <= configuration;
   end
 
   always_comb begin
@@ -160,15 +168,33 @@ module me_current (
   end
 
   // Configuration of each macroblock, taken at its field start
-  always_ff @(posedge clk) begin
-    if (write_now & starts_field) begin
-      field_settings <= head_configuration;
-      field_configuration <= head_configuration;
-    end
-    if (write_now & (write_row == 4'd0)) begin
-      slot_sof[written_count[1:0]] <= starts_field;
-      slot_configuration[written_count[1:0]] <= starts_field ? head_configuration : field_settings;
-    end
+  logic field_clk;
+  logic slot_clk;
+
+  // Field gate
+  me_clock_gate u_field_gate (
+    .clk         (clk),
+    .enable      (write_now & starts_field),
+    .test_enable (scan_en),
+    .gated_clk   (field_clk)
+  );
+
+  // Slot gate
+  me_clock_gate u_slot_gate (
+    .clk         (clk),
+    .enable      (write_now & (write_row == 4'd0)),
+    .test_enable (scan_en),
+    .gated_clk   (slot_clk)
+  );
+
+  always_ff @(posedge field_clk) begin
+    field_settings <= head_configuration;
+    field_configuration <= head_configuration;
+  end
+
+  always_ff @(posedge slot_clk) begin
+    slot_sof[written_count[1:0]] <= starts_field;
+    slot_configuration[written_count[1:0]] <= starts_field ? head_configuration : field_settings;
   end
 
   assign next_sof = slot_sof[started_count[1:0]];

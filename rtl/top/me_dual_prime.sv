@@ -2,6 +2,7 @@
 module me_dual_prime (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
 
   // Refined same-parity 16x16 bests of partitions 2 and 3
   input  logic         best_event,
@@ -223,15 +224,36 @@ module me_dual_prime (
   assign interpolate_top = offset_y ? window[1] : window[0];
   assign interpolate_bottom = offset_y ? window[2] : window[1];
 
-  always_ff @(posedge clk) begin
+  // Staging writes it to block B, and evaluation reads it behind
+  // predicted_valid, so it loads only in those cycles.
+  logic predicted_clk;
+
+  // Interpolation gate
+  me_clock_gate u_predicted_gate (
+    .clk         (clk),
+    .enable      ((state == STAGE) | issue_valid),
+    .test_enable (scan_en),
+    .gated_clk   (predicted_clk)
+  );
+
+  always_ff @(posedge predicted_clk) begin
     predicted <= interpolate(interpolate_top, interpolate_bottom, offset_x, half_x, half_y);
   end
 
   // PIPELINE STAGE 2: average with the same-parity prediction
   logic [127:0] averaged;
   logic         averaged_valid;
+  logic         averaged_clk;
 
-  always_ff @(posedge clk) begin
+  // Read only behind averaged_valid
+  me_clock_gate u_averaged_gate (
+    .clk         (clk),
+    .enable      (predicted_valid),
+    .test_enable (scan_en),
+    .gated_clk   (averaged_clk)
+  );
+
+  always_ff @(posedge averaged_clk) begin
     for (int j = 0; j < 16; j++) begin
       logic [8:0] total;
       total = {1'b0, same_row[8*j +: 8]} + {1'b0, predicted[8*j +: 8]} + 9'd1;
@@ -242,8 +264,17 @@ module me_dual_prime (
   // PIPELINE STAGE 3: absolute difference
   logic [127:0] difference;
   logic         difference_valid;
+  logic         difference_clk;
 
-  always_ff @(posedge clk) begin
+  // Read only behind difference_valid
+  me_clock_gate u_difference_gate (
+    .clk         (clk),
+    .enable      (averaged_valid),
+    .test_enable (scan_en),
+    .gated_clk   (difference_clk)
+  );
+
+  always_ff @(posedge difference_clk) begin
     for (int j = 0; j < 16; j++) begin
       logic [8:0] delta;
       delta = {1'b0, averaged[8*j +: 8]} - {1'b0, current_row[8*j +: 8]};
@@ -254,8 +285,17 @@ module me_dual_prime (
   // PIPELINE STAGE 4: quarter sums
   logic [9:0] quarter_sum [4];
   logic       quarter_valid;
+  logic       quarter_clk;
 
-  always_ff @(posedge clk) begin
+  // Read only behind quarter_valid
+  me_clock_gate u_quarter_gate (
+    .clk         (clk),
+    .enable      (difference_valid),
+    .test_enable (scan_en),
+    .gated_clk   (quarter_clk)
+  );
+
+  always_ff @(posedge quarter_clk) begin
     for (int q = 0; q < 4; q++) begin
       logic [9:0] total;
       total = 10'd0;
@@ -295,13 +335,23 @@ module me_dual_prime (
   // tail, the head included, is whole.
   assign low_sum = {1'b0, accumulated[0][11:0]} + {1'b0, row_sum};
 
-  always_ff @(posedge clk) begin
+  logic accumulated_clk;
+
+  // Sums gate
+  me_clock_gate u_accumulated_gate (
+    .clk         (clk),
+    .enable      (((state == STAGE) & (stage_row == 5'd0)) | rotate),
+    .test_enable (scan_en),
+    .gated_clk   (accumulated_clk)
+  );
+
+  always_ff @(posedge accumulated_clk) begin
     if ((state == STAGE) & (stage_row == 5'd0)) begin
       for (int d = 0; d < 9; d++) begin
         accumulated[d] <= 16'd0;
       end
       carry_pending <= 1'b0;
-    end else if (rotate) begin
+    end else begin
       for (int d = 0; d < 7; d++) begin
         accumulated[d] <= accumulated[d+1];
       end
@@ -330,8 +380,8 @@ module me_dual_prime (
   // DIFFERENTIAL MASK
   // The opposite vector must keep its whole prediction inside the field.
   // Each component is tested apart for its three differentials. ax, ay and
-  // the macroblock hold from REGION on, so these registers have settled
-  // long before COMPARE.
+  // the macroblock hold from REGION on, and the three stages below settle
+  // in the six DRAIN cycles, so they load only then and hold for COMPARE.
   logic signed [7:0]  column_vector [3];
   logic signed [7:0]  line_vector [3];
   logic signed [11:0] column_left [3];
@@ -342,8 +392,17 @@ module me_dual_prime (
   logic        [2:0]  inside_line;
   logic signed [11:0] right_limit;
   logic signed [11:0] bottom_limit;
+  logic               mask_clk;
 
-  always_ff @(posedge clk) begin
+  // Mask gate
+  me_clock_gate u_mask_gate (
+    .clk         (clk),
+    .enable      (state == DRAIN),
+    .test_enable (scan_en),
+    .gated_clk   (mask_clk)
+  );
+
+  always_ff @(posedge mask_clk) begin
     right_limit <= signed'({1'b0, width, 4'd0}) - 12'sd1;
     bottom_limit <= signed'({2'b00, height, 4'd0}) - 12'sd1;
     for (int k = 0; k < 3; k++) begin
@@ -441,16 +500,49 @@ module me_dual_prime (
   end
 
   // CAPTURE OF READ DATA AND ROWS
-  // SRAM read data goes straight into these registers
-  always_ff @(posedge clk) begin
-    if (pred_valid) begin
-      hold_a <= pred_a;
-    end
+  // SRAM read data goes straight into these registers. The hold register
+  // sits above partition 0, beside the source of pred_valid. The other
+  // gates open on the state alone, so the valid from partition 0 stays off
+  // their enables.
+  logic hold_clk;
+  logic window_clk;
+  logic row_clk;
 
+  // Hold gate
+  me_clock_gate u_hold_gate (
+    .clk         (clk),
+    .enable      (pred_valid),
+    .test_enable (scan_en),
+    .gated_clk   (hold_clk)
+  );
+
+  // Window gate
+  me_clock_gate u_window_gate (
+    .clk         (clk),
+    .enable      ((state == STAGE) | ((state == EVALUATE) & (step >= 4'd1) & (step <= 4'd3))),
+    .test_enable (scan_en),
+    .gated_clk   (window_clk)
+  );
+
+  // Same and current row gate
+  me_clock_gate u_row_gate (
+    .clk         (clk),
+    .enable      ((state == EVALUATE) & (load_row >= 5'd2) & (step >= 4'd1) & (step <= 4'd4)),
+    .test_enable (scan_en),
+    .gated_clk   (row_clk)
+  );
+
+  always_ff @(posedge hold_clk) begin
+    hold_a <= pred_a;
+  end
+
+  always_ff @(posedge clk) begin
     if (snoop_take) begin
       snoop_upper <= row_data[127:64];
     end
+  end
 
+  always_ff @(posedge window_clk) begin
     if ((state == STAGE) & pred_valid) begin
       window[0] <= window[1];
       window[1] <= pred_b;
@@ -464,19 +556,18 @@ module me_dual_prime (
           window[2][63:0] <= a_read_data;
         end
         4'd2: window[2][127:64] <= a_read_data;
-        4'd3: window[2][143:128] <= a_read_data[15:0];
-        default: ;
+        default: window[2][143:128] <= a_read_data[15:0];
       endcase
-      if (load_row >= 5'd2) begin
-        case (step)
-          4'd1: same_row[63:0] <= b_read_data;
-          4'd2: same_row[127:64] <= b_read_data;
-          4'd3: current_row[63:0] <= b_read_data;
-          4'd4: current_row[127:64] <= b_read_data;
-          default: ;
-        endcase
-      end
     end
+  end
+
+  always_ff @(posedge row_clk) begin
+    case (step)
+      4'd1: same_row[63:0] <= b_read_data;
+      4'd2: same_row[127:64] <= b_read_data;
+      4'd3: current_row[63:0] <= b_read_data;
+      default: current_row[127:64] <= b_read_data;
+    endcase
   end
 
   // CONTROL
@@ -611,7 +702,17 @@ module me_dual_prime (
   end
 
   // VECTORS AND WINNER
-  always_ff @(posedge clk) begin
+  logic vector_clk;
+
+  // Vector gate
+  me_clock_gate u_vector_gate (
+    .clk         (clk),
+    .enable      ((state == SELECT) | (state == REGION) | (state == COMPARE)),
+    .test_enable (scan_en),
+    .gated_clk   (vector_clk)
+  );
+
+  always_ff @(posedge vector_clk) begin
     if (state == SELECT) begin
       if (prefer_2) begin
         mvx <= 8'(signed'(mv_x_2));

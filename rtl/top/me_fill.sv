@@ -2,6 +2,7 @@
 module me_fill (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
   input  logic         epoch_rst_n,
 
   // North pins
@@ -52,7 +53,18 @@ module me_fill (
     end
   end
 
-  always_ff @(posedge clk) begin
+  // Tag and data are read only behind pin_valid, so they load with a beat
+  logic pin_clk;
+
+  // Pin gate
+  me_clock_gate u_pin_gate (
+    .clk         (clk),
+    .enable      (fill_valid),
+    .test_enable (scan_en),
+    .gated_clk   (pin_clk)
+  );
+
+  always_ff @(posedge pin_clk) begin
     pin_tag <= fill_tag;
     pin_data <= fill_data;
   end
@@ -132,25 +144,50 @@ module me_fill (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (beat_keep & ~beat_field) begin
-      west_tag <= pin_tag;
-      west_data <= pin_data;
-    end
-    if (beat_keep & beat_field) begin
-      east_tag <= pin_tag;
-      east_data <= pin_data;
-    end
+  logic west_clk;
+  logic east_clk;
+
+  // West stage gate
+  me_clock_gate u_west_gate (
+    .clk         (clk),
+    .enable      (beat_keep & ~beat_field),
+    .test_enable (scan_en),
+    .gated_clk   (west_clk)
+  );
+
+  // East stage gate
+  me_clock_gate u_east_gate (
+    .clk         (clk),
+    .enable      (beat_keep & beat_field),
+    .test_enable (scan_en),
+    .gated_clk   (east_clk)
+  );
+
+  always_ff @(posedge west_clk) begin
+    west_tag <= pin_tag;
+    west_data <= pin_data;
+  end
+
+  always_ff @(posedge east_clk) begin
+    east_tag <= pin_tag;
+    east_data <= pin_data;
   end
 
   // STRIP LANDING
   // Beats of a strip arrive in order, so a strip has landed with its last line
   logic [5:0] last_line [2][8];
+  logic       strip_clk;
 
-  always_ff @(posedge clk) begin
-    if (strip_write) begin
-      last_line[strip_field][strip_slot] <= strip_last_line;
-    end
+  // Strip gate
+  me_clock_gate u_strip_gate (
+    .clk         (clk),
+    .enable      (strip_write),
+    .test_enable (scan_en),
+    .gated_clk   (strip_clk)
+  );
+
+  always_ff @(posedge strip_clk) begin
+    last_line[strip_field][strip_slot] <= strip_last_line;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin

@@ -2,6 +2,7 @@
 module me_mode (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
 
   // Partition bests, captured beside the stripe
   input  logic [3:0]   best_valid,
@@ -35,16 +36,29 @@ module me_mode (
 );
 
   // CAPTURE
+  // Each partition's bests are captured above it, beside the flop that
+  // drives best_valid, so the valid can open a gate of its own.
   logic [92:0] best [4];
   logic [7:0]  bias_16x8;
   logic [7:0]  bias_dp;
 
-  always_ff @(posedge clk) begin
-    for (int p = 0; p < 4; p++) begin
-      if (best_valid[p]) begin
-        best[p] <= best_data[p];
-      end
+  for (genvar p = 0; p < 4; p++) begin : g_best
+    logic        best_clk;
+    logic [92:0] captured;
+
+    // Best gate
+    me_clock_gate u_best_gate (
+      .clk         (clk),
+      .enable      (best_valid[p]),
+      .test_enable (scan_en),
+      .gated_clk   (best_clk)
+    );
+
+    always_ff @(posedge best_clk) begin
+      captured <= best_data[p];
     end
+
+    assign best[p] = captured;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -144,27 +158,57 @@ module me_mode (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (dual_done) begin
-      dual_ok <= dual_valid;
-      dual_sad <= dual_cost;
-      dmx <= dual_dmx;
-      dmy <= dual_dmy;
-      same_x <= mv_x;
-      same_y <= mv_y;
-      other_x <= opposite_x;
-      other_y <= opposite_y;
-    end
-    if (state == SCAN) begin
-      for (int n = 0; n < 3; n++) begin
-        if (best[partition][31*n+30] & (!found[n] | (best[partition][31*n +: 16] < lane_cost[n]))) begin
-          lane_cost[n] <= best[partition][31*n +: 16];
-          lane_x[n] <= best[partition][31*n+16 +: 7];
-          lane_y[n] <= best[partition][31*n+23 +: 7];
-          lane_select[n] <= partition[1];
-        end
+  logic dual_clk;
+  logic lane_clk;
+  logic sum_clk;
+
+  // Dual-prime result gate
+  me_clock_gate u_dual_gate (
+    .clk         (clk),
+    .enable      (dual_done),
+    .test_enable (scan_en),
+    .gated_clk   (dual_clk)
+  );
+
+  // Lane gate
+  me_clock_gate u_lane_gate (
+    .clk         (clk),
+    .enable      (state == SCAN),
+    .test_enable (scan_en),
+    .gated_clk   (lane_clk)
+  );
+
+  // Cost and decision gate
+  me_clock_gate u_sum_gate (
+    .clk         (clk),
+    .enable      ((state == SUM) | (state == CHOOSE) | (state == DECIDE)),
+    .test_enable (scan_en),
+    .gated_clk   (sum_clk)
+  );
+
+  always_ff @(posedge dual_clk) begin
+    dual_ok <= dual_valid;
+    dual_sad <= dual_cost;
+    dmx <= dual_dmx;
+    dmy <= dual_dmy;
+    same_x <= mv_x;
+    same_y <= mv_y;
+    other_x <= opposite_x;
+    other_y <= opposite_y;
+  end
+
+  always_ff @(posedge lane_clk) begin
+    for (int n = 0; n < 3; n++) begin
+      if (best[partition][31*n+30] & (!found[n] | (best[partition][31*n +: 16] < lane_cost[n]))) begin
+        lane_cost[n] <= best[partition][31*n +: 16];
+        lane_x[n] <= best[partition][31*n+16 +: 7];
+        lane_y[n] <= best[partition][31*n+23 +: 7];
+        lane_select[n] <= partition[1];
       end
     end
+  end
+
+  always_ff @(posedge sum_clk) begin
     if (state == SUM) begin
       field_cost <= {1'b0, lane_cost[0]};
       split_sum <= {1'b0, lane_cost[1]} + {1'b0, lane_cost[2]};
@@ -198,7 +242,7 @@ module me_mode (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge sum_clk) begin
     if (state == DECIDE) begin
       take_split <= split_wins;
       take_dual <= dual_wins;
@@ -279,10 +323,32 @@ module me_mode (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (push) begin
-      queue[queue_write] <= word;
-    end
+  // The output gate opens on a waiting result rather than on pop, to keep
+  // res_ready off its enable.
+  logic queue_clk;
+  logic output_clk;
+
+  // Queue gate
+  me_clock_gate u_queue_gate (
+    .clk         (clk),
+    .enable      (push),
+    .test_enable (scan_en),
+    .gated_clk   (queue_clk)
+  );
+
+  // Output gate
+  me_clock_gate u_output_gate (
+    .clk         (clk),
+    .enable      (queue_count != 2'd0),
+    .test_enable (scan_en),
+    .gated_clk   (output_clk)
+  );
+
+  always_ff @(posedge queue_clk) begin
+    queue[queue_write] <= word;
+  end
+
+  always_ff @(posedge output_clk) begin
     if (pop) begin
       res_data <= queue[queue_read];
     end
