@@ -76,6 +76,24 @@ global_connect
 detailed_placement
 check_placement
 
+# PORT BUFFERS STAY
+# The rows under the partitions are a few sites high and fill up near the
+# channels, where legalization once moved the scan-out port buffers of
+# partition 1 by 0.8 mm and repair then strung 25 buffers along the way.
+# Port buffers stand beside their pins from placement on, so they are held.
+set held 0
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[[$inst getMaster] isBlock] || [$inst getPlacementStatus] ne "PLACED"} continue
+        $inst setPlacementStatus FIRM
+        incr held
+    }
+}
+puts "ROUTE $held port buffers held in place"
+
 # GLOBAL ROUTE
 # The stripe carries all west-east traffic on Metal3 and Metal5 under the
 # SRAMs' pin rows. With capacity held back on Metal2 to Metal5, as suits a
@@ -122,18 +140,42 @@ write_def $build/5_route.def
 # SLEW ON THE ROUTES
 # Extracted stripe wires can still take a slew past the flow's 0.6 ns
 # bound. Each round buffers them on the routes and routes only what changed.
-# Output port buffers that were placed far from their pins, which
-# repair_design leaves as they are, get the strongest buffer instead.
+# Port buffers that drive a net over the bound get the strongest buffer
+# instead. Output port buffers placed far from their pins are left as they
+# are by repair_design, and the held input port buffers of the south edge
+# would take new buffers that find no room in the rows beside them.
 proc upsize_port_drivers {} {
+    set block [ord::get_db_block]
     with_output_to_variable report { report_check_types -max_slew -max_capacitance -violators }
-    foreach {line port} [regexp -all -inline -line {^([^/\s]+)\s+\S+\s+\S+\s+-\S+ \(VIOLATED\)$} $report] {
-        set bterm [[ord::get_db_block] findBTerm $port]
-        if {$bterm eq "NULL"} continue
-        foreach iterm [[$bterm getNet] getITerms] {
-            if {[$iterm isOutputSignal] && [[[$iterm getInst] getMaster] getName] ne "sg13g2_buf_16"} {
-                replace_cell [[$iterm getInst] getName] sg13g2_buf_16
-                puts "ROUTE $port driven by [[$iterm getInst] getName], now sg13g2_buf_16"
+    foreach {line name} [regexp -all -inline -line {^(\S+)\s+\S+\s+\S+\s+-\S+ \(VIOLATED\)$} $report] {
+        if {[string first / $name] < 0} {
+            set bterm [$block findBTerm $name]
+            if {$bterm eq "NULL"} continue
+            set net [$bterm getNet]
+        } else {
+            set inst [$block findInst [string range $name 0 [string last / $name]-1]]
+            if {$inst eq "NULL"} continue
+            set iterm [$inst findITerm [string range $name [string last / $name]+1 end]]
+            if {$iterm eq "NULL"} continue
+            set net [$iterm getNet]
+        }
+        if {$net eq "NULL"} continue
+        foreach iterm [$net getITerms] {
+            set driver [$iterm getInst]
+            if {![$iterm isOutputSignal] || [[$driver getMaster] getName] eq "sg13g2_buf_16"} continue
+            if {![string match sg13g2_buf_* [[$driver getMaster] getName]]} continue
+            if {[llength [$net getBTerms]]} {
+                set master sg13g2_buf_16
+            } elseif {[$driver getPlacementStatus] eq "FIRM"} {
+                # A held buffer may move again to make room for its larger size
+                set master sg13g2_buf_8
+                if {[[$driver getMaster] getName] eq $master} continue
+                $driver setPlacementStatus PLACED
+            } else {
+                continue
             }
+            replace_cell [$driver getName] $master
+            puts "ROUTE $name driven by [$driver getName], now $master"
         }
     }
 }
@@ -144,6 +186,7 @@ for {set round 1} {$round <= 3} {incr round} {
     puts "ROUTE round $round: $electrical slew or capacitance violations"
     if {$electrical == 0} break
     global_route -start_incremental
+    upsize_port_drivers
     repair_design -slew_margin 10 -cap_margin 10
     upsize_port_drivers
     detailed_placement
