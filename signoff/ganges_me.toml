@@ -275,3 +275,10 @@ command = "make -f tests/faults/faults.mk gate-ganges_me STAGE_THREADS=2"
 says = "final gate: negative slack"
 needs = ["build/ganges_me/5_route.odb", "build/me_search/views/me_search.lef", "build/me_search/views/me_search_slow.lib", "build/me_search/views/me_search_fast.lib"]
 release = true
+
+# POWER
+# Release 1.1 holds the workload's power at least 12% under v1.0's
+# 383.65 mW, at the typical corner as v1.0 was measured
+[[goal]]
+figure = "power_mw"
+max = 337.6

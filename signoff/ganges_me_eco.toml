@@ -232,3 +232,10 @@ needs = ["build/ganges_me/6_final.def", "build/eco/ganges_me/6_final.gds", "buil
 start = "build/ganges_me/6_final.def"
 keep = ["ports", "logic", "netlist", "clock_tree", "placement", "base_layers", "pins", "pin_order", "outline"]
 layers = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1", "TopMetal2"]
+
+# POWER
+# Release 1.1 holds the workload's power at least 12% under v1.0's
+# 383.65 mW, at the typical corner as v1.0 was measured
+[[goal]]
+figure = "power_mw"
+max = 337.6

@@ -123,3 +123,10 @@ command = "make -f tests/faults/faults.mk gate-me_search STAGE_THREADS=2"
 says = "final gate: negative slack"
 needs = ["build/me_search/5_route.odb"]
 release = true
+
+# POWER
+# Release 1.1 holds the workload's power at least 12% under v1.0's
+# 76.83 mW, at the typical corner as v1.0 was measured
+[[goal]]
+figure = "power_mw"
+max = 67.6

@@ -145,3 +145,10 @@ name = "moved_start_cell"
 build = "python3 tests/faults/eco_fault.py move-start build/eco/me_search/2_start.def build/eco/me_search/6_final.def"
 fails = "frozen"
 needs = ["build/eco/me_search/2_start.def", "build/eco/me_search/6_final.def"]
+
+# POWER
+# Release 1.1 holds the workload's power at least 12% under v1.0's
+# 76.83 mW, at the typical corner as v1.0 was measured
+[[goal]]
+figure = "power_mw"
+max = 67.6
