@@ -192,11 +192,17 @@ memory controller, ``clk`` and ``rst_n``, the east edge for results and
 The pin plan, ``doc/pin_plan.rst``, lists every signal pin of both levels
 with its edge, layer, position and order along the edge. It is generated
 by ``scripts/pin_plan.py`` from the final DEF of both levels and the top's
-netlist. ``make pin-plan`` writes it again and fails if the committed file
-differs. The partition's pins are fixed, but the flow places the top's pins
-at every build, so the table holds for the layout that it was written from
-and must be written again, and handed over again, after a rebuild that
-moves them.
+netlist. The same script wrote ``flow/pin_plan.tsv`` from v1.0's final
+DEFs, one row per pin with its level, edge, layer and shape, and from
+release 1.1 on that file is an input of the flow. The top's floorplan
+places every pin from it by name and stops on a port that it lacks or a
+planned pin that the netlist lacks, the partition's floorplan stops on any
+pin that differs from it, and ``scripts/check_floorplan.py`` fails on a
+built pin that differs in edge, layer or position. Every pin of both
+levels therefore stands where v1.0 put it. ``make pin-plan`` writes the
+table and the plan file again from the final DEFs and fails if either
+differs from the committed one. The table also names the stripe registers
+behind each partition pin, and those names follow the top's RTL.
 
 For each partition pin the table names its stripe register in each of the
 four placements, the register of the top that the pin's net reaches in the
@@ -208,6 +214,19 @@ comes from the core reset synchronizer through the test-mode multiplexer
 that selects the ``rst_n`` pin under ``scan_mode``. The top does not read
 ``pred_data`` of partitions 1 and 3 or ``pred_valid`` of partitions 1 to 3,
 which are marked "not read".
+
+Release 1.1
+-----------
+
+Release 1.1 lowers the power of both levels and keeps v1.0's pins,
+outlines, port budgets and interface. Inside the partition, the search
+positions that have no candidate in the field read no bank and load no
+column register. In the top, 27 clock gates stop the idle register groups
+of the dual-prime unit, the mode decision, the current buffer and the fill
+pipeline. Nothing changes at the ports of either level and the testbench
+is the same, but every view of the hand-off is new and must be taken
+again. The stripe registers that the pin plan names for the partitions'
+best outputs are now ``u_mode.g_best[p].captured``.
 
 ECO
 ---
