@@ -221,7 +221,7 @@ Release 1.1
 Release 1.1 lowers the power of both levels and keeps v1.0's pins,
 outlines, port budgets and interface. Inside the partition, the search
 positions that have no candidate in the field read no bank and load no
-column register. In the top, 27 clock gates stop the idle register groups
+column register. In the top, 26 clock gates stop the idle register groups
 of the dual-prime unit, the mode decision, the current buffer and the fill
 pipeline. Nothing changes at the ports of either level and the testbench
 is the same, but every view of the hand-off is new and must be taken

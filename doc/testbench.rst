@@ -250,3 +250,64 @@ of the sequence that the mutant prover could not settle within its minute,
 so the six stay listed here as a known weakness of the draw, not of the
 bench's coverage (99.8% of lines, 99.0% of branches). Run record r11 gives
 the runs and the counts.
+
+Release 1.1's draw of the top keeps three of the six, ``ms_best.sv:240``,
+``me_dual_prime.sv:331`` (the ``rotate`` mutant above, moved by the new
+clock gates) and ``me_sequencer.sv:209``, and catches the rest of its draw
+(96.7% of all mutants, 90% of the control ones).
+
+The partition's draw has survivors too, which v1.0 did not list. Four of
+them were already in v1.0's draw (``ms_mask.sv:30``, ``ms_fill.sv:28``
+twice and ``ms_best.sv:63``), and release 1.1 adds five, three of them in
+the test for positions outside the field. The draw of 1.1 passes at 90% of
+all mutants and 70% of the control ones, the latter exactly at its bar.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - what it changes
+     - why no port shows it
+   * - ``ms_token.sv:177``, ``mby < height`` stuck at 0 or inverted, and
+       ``width[1]`` stuck at 0 in ``mbx < width``
+     - the skip test takes the macroblock for one outside the field, so
+       fewer or no positions are skipped
+     - Skipping is a power measure only. A position that is not skipped is
+       read and summed, and the lanes mask its candidates as before, so
+       only the bank reads and the power change. The power check sees it,
+       the bench cannot.
+   * - ``ms_token.sv:192``, ``group_last >= 0`` becomes ``>= 1``
+     - a group whose last column lies exactly at the left field edge is
+       skipped
+     - The group's last column is at ``16 mbx - 11`` or ``16 mbx - 1`` on
+       the left half and at ``16 mbx + 9`` or ``16 mbx + 19`` on the right,
+       never 0, so no legal descriptor reaches the difference.
+   * - ``ms_best.sv:46``, ``index == C - 1`` stuck at 0
+     - the search stream runs on past the last column
+     - Indexes past the last column take column 0's sums, so each extra
+       candidate costs what an earlier one did and, on an equal cost, the
+       first stays. The ECO's rule would see it where the extra vector is
+       smaller.
+   * - ``ms_fill.sv:28``, ``input_valid`` stuck at 1 or never reset
+     - every pause also writes the input register's beat
+     - Since 1.1 the input register loads only with a beat, so the extra
+       write repeats the last beat at its own address with its own data.
+       In v1.0 the same two survived for another reason, which r11 did not
+       settle.
+   * - ``ms_mask.sv:30``, ``room_top[5]`` stuck at 1
+     - the lanes admit candidates up to 32 lines above the field
+     - Search positions above the field are now skipped before the lanes,
+       so only a half-pel neighbour above a best on the field's top line
+       reaches the test, and its window lines hold old strips whose cost
+       did not win in any run.
+   * - ``ms_best.sv:63``, ``handover_6`` inverted for the stream registers
+     - the stream's group, position, lane and centre load in every cycle
+       but the hand-over
+     - Not settled. The block registers that they copy hold from the last
+       row to the next, and the centre changes only when the lane's own
+       best changes during its refinement stream.
+
+A better test for the last two would hold the lines outside the field at
+values that beat the lane's best, and refine a lane whose best changes in
+mid-stream. The testbench is locked in this release, so they stay listed
+as weaknesses.

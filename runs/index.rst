@@ -208,3 +208,47 @@ the figure.
      - 0
      - \-
      - r17-release.rst
+   * - r18
+     - 352ad29
+     - both
+     - v1.0's sign-off power read by component, unit and cell class
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - r18-power-v10.rst
+   * - r19
+     - 2c49144
+     - me_search
+     - GDS and full sign-off, the bank-read skip and the fill input gate, power 44.27 mW
+     - 0.314
+     - 0
+     - 0.114
+     - 6 edges by 6 tracks (last incremental route), 0 at the first
+     - 0
+     - 531,501
+     - r19-partition-power.rst
+   * - r20
+     - 2c49144
+     - ganges_me
+     - GDS and full sign-off on the pin plan with 26 clock gates, power 226.67 mW
+     - 0.223
+     - 0
+     - 0.044 (shift, fast)
+     - 0
+     - 0
+     - 726,257
+     - r20-top-power.rst
+   * - r21
+     - 2c49144
+     - both ECO configurations
+     - the late ECO on r19's database, sign-off PASS at both
+     - 0.121 / 0.214
+     - 0
+     - 0.114 / 0.044
+     - 0
+     - 0
+     - 536,534 / 726,257
+     - r21-eco-new-base.rst

@@ -1,56 +1,56 @@
 name,figure,value
 ganges_me,bench_mb_cycles,1192
-ganges_me,cell_area_um2,725337
+ganges_me,cell_area_um2,726257
 ganges_me,core_area_um2,6.8231e+06
 ganges_me,die_area_um2,6.99081e+06
 ganges_me,excepted_endpoints,1438
 ganges_me,exceptions,12
-ganges_me,hold_slack_ns,0.107062
+ganges_me,hold_slack_ns,0.043661
 ganges_me,max_delays_ns,6.25
 ganges_me,period_ns,6.25
-ganges_me,power_mw,383.652
-ganges_me,setup_slack_ns,0.185934
-ganges_me,synth_cells,23243
-ganges_me,timed_endpoints,26131
-ganges_me,wire_length_um,4.54931e+06
+ganges_me,power_mw,226.673
+ganges_me,setup_slack_ns,0.222976
+ganges_me,synth_cells,20839
+ganges_me,timed_endpoints,26183
+ganges_me,wire_length_um,4.53162e+06
 ganges_me-eco,bench_mb_cycles,1192
-ganges_me-eco,cell_area_um2,725337
+ganges_me-eco,cell_area_um2,726257
 ganges_me-eco,core_area_um2,6.8231e+06
 ganges_me-eco,die_area_um2,6.99081e+06
 ganges_me-eco,excepted_endpoints,1438
 ganges_me-eco,exceptions,12
-ganges_me-eco,hold_slack_ns,0.107062
+ganges_me-eco,hold_slack_ns,0.043661
 ganges_me-eco,max_delays_ns,6.25
 ganges_me-eco,period_ns,6.25
-ganges_me-eco,power_mw,384.224
-ganges_me-eco,setup_slack_ns,0.185934
-ganges_me-eco,synth_cells,23243
-ganges_me-eco,timed_endpoints,26131
-ganges_me-eco,wire_length_um,4.54931e+06
+ganges_me-eco,power_mw,227.77
+ganges_me-eco,setup_slack_ns,0.213967
+ganges_me-eco,synth_cells,20839
+ganges_me-eco,timed_endpoints,26183
+ganges_me-eco,wire_length_um,4.53162e+06
 me_search,bench_mb_cycles,1192
-me_search,cell_area_um2,534248
+me_search,cell_area_um2,531501
 me_search,core_area_um2,1.22311e+06
 me_search,die_area_um2,1.23778e+06
 me_search,excepted_endpoints,0
 me_search,exceptions,2
-me_search,hold_slack_ns,0.093617
+me_search,hold_slack_ns,0.114051
 me_search,period_ns,6.25
-me_search,power_mw,76.8312
-me_search,setup_slack_ns,0.328698
-me_search,synth_cells,26300
-me_search,timed_endpoints,14810
-me_search,wire_length_um,2.38588e+06
+me_search,power_mw,44.2744
+me_search,setup_slack_ns,0.313594
+me_search,synth_cells,26443
+me_search,timed_endpoints,14812
+me_search,wire_length_um,2.40949e+06
 me_search-eco,bench_mb_cycles,1192
-me_search-eco,cell_area_um2,539608
+me_search-eco,cell_area_um2,536534
 me_search-eco,core_area_um2,1.22311e+06
 me_search-eco,die_area_um2,1.23778e+06
-me_search-eco,eco_cells_changed_fraction,0.0186692
+me_search-eco,eco_cells_changed_fraction,0.0196649
 me_search-eco,excepted_endpoints,0
 me_search-eco,exceptions,2
-me_search-eco,hold_slack_ns,0.094065
+me_search-eco,hold_slack_ns,0.114075
 me_search-eco,period_ns,6.25
-me_search-eco,power_mw,76.9746
-me_search-eco,setup_slack_ns,0.115832
-me_search-eco,synth_cells,26757
-me_search-eco,timed_endpoints,14810
-me_search-eco,wire_length_um,2.42939e+06
+me_search-eco,power_mw,44.5481
+me_search-eco,setup_slack_ns,0.121149
+me_search-eco,synth_cells,26998
+me_search-eco,timed_endpoints,14812
+me_search-eco,wire_length_um,2.45078e+06

@@ -21,26 +21,35 @@ doc/integration.rst.
 
 ## Targets
 
-Measured by sign-off unless the row says otherwise. The frozen design's
-figures come from runs r14 (partition, commit ec60e95) and r15 (top,
-commit c3ca5e3), the ECO's from run r16; run r17 repeats all four
-configurations from a clean clone as release runs (see Status).
+Measured by sign-off unless the row says otherwise. v1.0 builds from commit
+66b4ad5 (tag v1.0), and its figures come from runs r14 to r17. Release
+1.1's figures come from `make signoff` at commit 2c49144 (runs r19 to r21,
+recorded in runs/signoff.csv).
 
-| target | limit | frozen design | after the ECO | run |
+| target | limit | v1.0, frozen / after the ECO | v1.1, frozen / after the ECO | run |
 |---|---|---|---|---|
-| core clock, setup at the slow corner | 6.25 ns (160 MHz) | +0.329 ns partition, +0.186 ns top | +0.116 ns partition, +0.186 ns top | r14, r15, r16 |
-| hold, every mode and corner | no negative slack | +0.094 ns partition, +0.107 ns top | +0.094 ns partition, +0.107 ns top | r14, r15, r16 |
-| flat timing over both levels, sign-off's parasitics | no negative slack | setup +0.328 ns, hold +0.105 ns | setup +0.115 ns, hold +0.105 ns | r15, r16 |
-| ring clock and scan shift | 25 ns and 40 ns | shift setup +2.92 ns, hold +0.107 ns (top) | as before | r15 |
-| throughput | 1,280 cycles per macroblock | 1,192 (workload), 1,220 (every beat alone) | 1,192 (workload) | bench, eco-bench |
-| partition cells | about 27,000 | 26,300 synthesized at C = 10 | 26,757 synthesized from the patched RTL | r14, r16 |
-| top cells | about 22,000 | 23,243 synthesized | unchanged | r15 |
-| ECO | under 2% of the partition's cells | | 486 added, 5 removed, 0 resized: 1.87% | r16 |
-| partition utilization | 62% | 60.3% at placement, 65.4% routed | 65.4% routed | check_floorplan, r14 |
-| channels between partitions | at most 30 um | 20.16 um | unchanged | check_floorplan |
-| outline | 2:1, at most 7 mm2 | 3739.20 x 1869.60 um (6.991 mm2), partition 909.60 x 1360.80 um | unchanged (frozen check) | r15, r16 |
-| static IR drop | 1.5% per rail in each level | 0.084% partition, 0.440% top | 0.084% partition; top passed (r17) | r14, r15, r16, r17 |
-| sign-off | SIGNOFF PASS | PASS, PASS (release runs) | PASS, PASS (release runs) | r14 to r17 |
+| power, workload run at the typical corner | v1.1: 12% under v1.0, at most 67.6 mW partition and 337.6 mW top | 76.83 / 76.97 mW partition, 383.65 / 384.22 mW top | 44.27 / 44.55 mW partition, 226.67 / 227.77 mW top | r18, r19, r20, r21 |
+| core clock, setup at the slow corner | 6.25 ns (160 MHz) | +0.329 / +0.116 ns partition, +0.186 / +0.186 ns top | +0.314 / +0.121 ns partition, +0.223 / +0.214 ns top | r19, r20, r21 |
+| hold, every mode and corner | no negative slack | +0.094 / +0.094 ns partition, +0.107 / +0.107 ns top | +0.114 / +0.114 ns partition, +0.044 / +0.044 ns top | r19, r20, r21 |
+| flat timing over both levels, sign-off's parasitics | no negative slack | setup +0.328 / +0.115 ns, hold +0.105 / +0.105 ns | setup +0.202 / +0.121 ns, hold +0.044 / +0.044 ns | r20, r21 |
+| ring clock and scan shift | 25 ns and 40 ns | shift setup +2.92 ns, hold +0.107 ns (top) | shift setup +0.522 ns (the reset's 6.25 ns bound), hold +0.044 ns (top) | r20 |
+| throughput | 1,280 cycles per macroblock | 1,192 (workload) | 1,192 (workload) | bench |
+| partition cells | about 27,000 | 26,300 / 26,757 synthesized | 26,443 / 26,998 synthesized | r19, r21 |
+| top cells | about 22,000 | 23,243 synthesized | 20,839 synthesized | r20 |
+| ECO | under 2% of the partition's cells | 486 added, 5 removed: 1.87% | 519 added, 1 removed: 1.97% | r21 |
+| partition utilization | 62% | 60.3% at placement | 60.2% at placement | check_floorplan |
+| channels between partitions | at most 30 um | 20.16 um | 20.16 um | check_floorplan |
+| outline | 2:1, at most 7 mm2 | 3739.20 x 1869.60 um (6.991 mm2), partition 909.60 x 1360.80 um | unchanged | r20, r21 |
+| pins | v1.1: v1.0's pin plan | placed by the pin placer | every pin from flow/pin_plan.tsv, 0 differ | check_floorplan, r20 |
+| static IR drop | 1.5% per rail in each level | 0.084% partition, 0.440% top | 0.058% partition, 0.287% top | r19, r20 |
+| sign-off | SIGNOFF PASS | PASS at all four (release runs, r17) | PASS at all four | r19 to r21 |
+
+The power rows count the banks as sign-off does, from the duty of each SRAM
+enable. By a count of the bank accesses the partition takes about 51.8 mW
+against 79.4 mW in v1.0 (r19). The saving is this large because the
+workload's picture of 8 by 3 macroblocks puts a field edge at nearly every
+macroblock, so 41% of partition 0's search positions lie outside the field
+and are no longer read. On a 1080i field only about 4% are.
 
 ## Test
 
@@ -92,55 +101,50 @@ steps that each runs.
 
 ## Status
 
-All four configurations pass sign-off as release runs from a clean clone
-(SIGNOFF PASS, run r17): `me_search`, `ganges_me` and `me_search-eco` at
-commit 3184c0a, and `ganges_me-eco` at commit 66b4ad5, after its power
-record, first taken from a run that had not counted the partitions, was
-renewed by sign-off. Flat timing before and after the ECO and the own
-checks passed in the same run. signoff/pending is empty. v1.0 is tagged on
-66b4ad5.
+Release 1.1 lowers power at both levels with v1.0's pins, outlines and
+targets held. At commit 2c49144 all four configurations pass sign-off
+(SIGNOFF PASS, runs r19 to r21), with flat timing before and after the ECO
+and the own checks. signoff/pending is empty. The release runs from a clean
+clone are recorded in r22.
 
 Closed:
 
+- Power at least 12% under v1.0 at each level, held by a `power_mw` goal
+  in all four configurations: the partition's search positions outside the
+  field read no bank and load no column register, its fill input register
+  loads only with a beat, and 26 clock gates stop the top's idle register
+  groups (r19, r20). Where v1.0's power went is in r18.
+- The pin plan is an input: every pin of both levels stands where v1.0's
+  final DEFs put it, and the floorplans and scripts/check_floorplan.py fail
+  on a pin that differs. The step alone left v1.0's layouts and sign-off
+  slack as they were (r20).
 - Function against the reference model in the testbench's runs, coverage
   and mutants, equivalence, crossings, timing in both modes at every corner
   with extracted parasitics, port budgets, clocks, electrical rules,
   placement, routing, antennas, power grid, static IR drop, DRC (the kit's
   main rules) and LVS, at both levels, before and after the ECO.
-- The outline goals of RTL freeze at both levels, held by sign-off and by
-  the floorplan check.
-- Flat timing over both levels on sign-off's per-corner parasitics, both
-  modes at slow and fast, before and after the ECO (CI runs it on the
-  flow's own per-corner extraction).
-- Both levels read the kit's SRAM Liberty, and the flow's wire estimates
-  and extraction follow sign-off's rules (r14).
-- The ECO: the directed tie case fails on the frozen RTL and passes on the
-  patched one (r09), the ECO netlist is proved equal to the patched RTL's,
-  and outline, pins, pin order and placement of the signed-off partition
-  are kept (r16).
-- Every own check was seen to fail on a planted fault (r10); the fast
-  faults run in every sign-off run and the slow ones at a release.
-- Hand-off views of the frozen design and of the ECO partition with its
-  top, with SDCs that stand alone (r13) and the pin plan (doc/pin_plan.rst).
+- The ECO on the new base: 1.97% of the start's cells, no cell left without
+  a load, frozen exceptions written by the stage, and faults planted in both
+  ECO configurations (r21).
+- Every own check was seen to fail on a planted fault (r10, r20, r21).
 
 Open:
 
-- The partition's global route is not yet free of overflow against its
-  reserves: the first route has 470 gcell edges over the adjusted capacity
-  by 936 tracks and the last incremental route 38 by 55 (from 2,386 by
-  5,564 in r04). All of it lies along the band's lower edge, against the
-  15% reserve of Metal4 and Metal5, with no edge short of raw tracks and no
-  router violation (r14).
-- The ECO leaves the partition 0.116 ns of setup at slow, on the new
-  compare. Its repair margin is held to 0.02 ns by the 2% bound.
+- The partition's last incremental global route has 6 gcell edges over the
+  adjusted capacity by 6 tracks (v1.0: 38 by 55), at the band's lower edge
+  against the 15% reserve of Metal4 and Metal5. The first route has none,
+  no edge is short of raw tracks and the router finished clean (r19).
+- The top's hold margin is 0.044 ns, in shift mode at the fast corner
+  (v1.0: 0.107 ns), and its shift setup 0.522 ns, on the reset's 6.25 ns
+  bound. The ECO leaves the partition 0.121 ns of setup and uses 1.97% of
+  the 2% bound.
+- Mutants that survive in the draw: three of the top and nine of the
+  partition, five of them new in 1.1, listed with their arguments in
+  doc/testbench.rst. Two of the partition's (`ms_mask.sv:30` and
+  `ms_best.sv:63`) need a better test, which the locked testbench does
+  not give.
+- The power figures rest on sign-off's treatment of the SRAM enables as
+  independent, which counts the banks lower than their accesses do (r19),
+  and on a workload whose small picture favours the bank-read skip.
 - The kit's extra DRC rules were not run (main rules only, as a release of
-  this size does). The stricter antenna deck (r08) ran by hand on the
-  earlier layouts and was not repeated on these.
-- Six mutants of the top survive. Each was driven at the picture edges,
-  across field boundaries and with results held back, and none is killed;
-  doc/testbench.rst gives the reason for each (r11).
-- The ECO configurations plant no faults of their own; the ECO stage's cone
-  proof and layout comparison were seen to fail by hand only.
-- The top's pins are placed by the pin placer within their edges, so the
-  pin plan is written again from each build; it is the plan of this
-  release.
+  this size does), and the stricter antenna deck (r08) was not repeated.
