@@ -252,3 +252,14 @@ the figure.
      - 0
      - 536,534 / 726,257
      - r21-eco-new-base.rst
+   * - r22
+     - 31aab2b
+     - all four configurations
+     - make signoff as release runs from a clean clone: PASS at all four, flat timing and own checks pass
+     - 0.314 / 0.223 / 0.121 / 0.214
+     - 0
+     - 0.114 / 0.044 / 0.114 / 0.044
+     - 0
+     - 0
+     - \-
+     - r22-release-1.1.rst

@@ -42,7 +42,7 @@ recorded in runs/signoff.csv).
 | outline | 2:1, at most 7 mm2 | 3739.20 x 1869.60 um (6.991 mm2), partition 909.60 x 1360.80 um | unchanged | r20, r21 |
 | pins | v1.1: v1.0's pin plan | placed by the pin placer | every pin from flow/pin_plan.tsv, 0 differ | check_floorplan, r20 |
 | static IR drop | 1.5% per rail in each level | 0.084% partition, 0.440% top | 0.058% partition, 0.287% top | r19, r20 |
-| sign-off | SIGNOFF PASS | PASS at all four (release runs, r17) | PASS at all four | r19 to r21 |
+| sign-off | SIGNOFF PASS | PASS at all four (release runs, r17) | PASS at all four (release runs, r22) | r19 to r22 |
 
 The power rows count the banks as sign-off does, from the duty of each SRAM
 enable. By a count of the bank accesses the partition takes about 51.8 mW
@@ -65,8 +65,15 @@ and flat timing over both levels on the flow's per-corner extraction. The
 final stage of each level stops on an unconstrained endpoint, an illegal
 placement, an open supply, an unrouted net, a router violation, a slew or
 capacitance violation or negative slack that signoff/pending does not list.
-`.ci/run` installs the Debian packages and runs it; it took 24 minutes on
-a clean clone here.
+`.ci/run` installs the Debian packages and runs it. On a clean clone of
+commit 31aab2b its 14 steps passed in 31 minutes, with sign-off's front
+checks on 4 cores while a release run shared the machine.
+
+`make power-<level> STAGE=<stage>` gives the flow's own power estimate of a
+stage on the workload run's activity (SAIF from the RTL). It serves to
+compare bank, gating and tree changes between layouts. Its logic and flop
+figures are far above sign-off's, because only register outputs carry
+simulated activity.
 
 `make signoff` rebuilds every level to GDS, applies the ECO to the frozen
 partition's final database, runs `signoff run` on all four configurations
@@ -88,7 +95,7 @@ with one folder for `me_search` and one for `ganges_me`:
   stand alone
 - the pin plan and the timing of each SDC read alone beside sign-off's
 
-The ECO changes nothing at the pins; doc/integration.rst lists the views
+The ECO changes nothing at the pins, and doc/integration.rst lists the views
 that it replaces.
 
 ## Tools
@@ -102,10 +109,11 @@ steps that each runs.
 ## Status
 
 Release 1.1 lowers power at both levels with v1.0's pins, outlines and
-targets held. At commit 2c49144 all four configurations pass sign-off
-(SIGNOFF PASS, runs r19 to r21), with flat timing before and after the ECO
-and the own checks. signoff/pending is empty. The release runs from a clean
-clone are recorded in r22.
+targets held. All four configurations pass sign-off as release runs from a
+clean clone of commit 31aab2b (SIGNOFF PASS, run r22), with flat timing
+before and after the ECO and the own checks, and reproduce the figures of
+runs/signoff.csv. signoff/pending is empty. v1.1 is tagged on 31aab2b, and
+v1.0 on 66b4ad5.
 
 Closed:
 
