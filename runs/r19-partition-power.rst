@@ -114,6 +114,39 @@ search tokens are skipped, so there the saving is about a tenth of this
 one. The workload's 8 by 3 picture has a field edge at nearly every
 macroblock.
 
+At placement
+------------
+
+The change was judged first at placement with the flow's own estimate
+(``make power-me_search STAGE=3_place``: typical corner, placement
+parasitics, SAIF of the workload's steady window on the RTL). For v1.0 the
+same three files (``scripts/workload_saif.sh``, ``flow/power.tcl``,
+``mk/power.mk``) were put into a clone of 352ad29 and run on v1.0's placed
+database with v1.0's RTL. The estimate overstates logic and flops, since
+only register outputs carry simulated activity, so only the change counts:
+
+.. list-table::
+   :header-rows: 1
+
+   * - class at placement, mW
+     - v1.0
+     - this run
+   * - banks
+     - 28.47
+     - 11.75
+   * - flops
+     - 40.85
+     - 26.90
+   * - repair buffers
+     - 6.00
+     - 4.45
+   * - other logic and gates
+     - 61.11
+     - 40.43
+   * - total
+     - 136.44
+     - 83.54
+
 Timing and layout
 -----------------
 

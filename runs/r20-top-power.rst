@@ -77,6 +77,34 @@ they will be read. The testbench passes 11 of 11, coverage keeps v1.0's
 five uncovered points (99.84% of lines, 98.97% of branches), and mutants
 stay at 96.7% and 90%.
 
+The gates were judged first at placement with the flow's own estimate
+(``make power-ganges_me STAGE=3_place``, the workload's steady window). The
+partitions' timing views carry no power, so this counts the top's own
+cells only. For v1.0 the same three files were run in a clone of 352ad29
+on v1.0's placed database:
+
+.. list-table::
+   :header-rows: 1
+
+   * - class at placement, mW
+     - v1.0
+     - this run
+   * - flops
+     - 23.83
+     - 11.99
+   * - SRAMs
+     - 11.71
+     - 11.62
+   * - repair buffers
+     - 11.50
+     - 11.50
+   * - other logic and gates
+     - 2.19
+     - 2.22
+   * - total, the top's own cells
+     - 49.23
+     - 37.33
+
 Port buffers
 ------------
 
@@ -187,6 +215,4 @@ levels on sign-off's parasitics (``flat-timing-frozen``)::
 The hold margin in shift mode is smaller than v1.0's. It is positive in
 every mode at every corner, and no target is relaxed.
 
-Not checked here: the kit's extra DRC rules, the strict antenna deck, and
-the flow's own power estimate of the top (the partition's timing view has
-no power, so it would leave the partitions out).
+Not checked here: the kit's extra DRC rules and the strict antenna deck.
