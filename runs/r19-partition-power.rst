@@ -111,8 +111,8 @@ against 79.4 mW, still 35% less. The target is set on sign-off's figure,
 
 On a 1080i field (120 by 34 macroblocks) only about 4% of partition 0's
 search tokens are skipped, so there the saving is about a tenth of this
-one. The workload's 8 by 3 picture has a field edge at nearly every
-macroblock.
+one. In the workload's 8 by 3 picture 17 of the 24 macroblocks lie at a
+field edge that puts whole positions outside the field.
 
 At placement
 ------------

@@ -46,10 +46,11 @@ recorded in runs/signoff.csv).
 
 The power rows count the banks as sign-off does, from the duty of each SRAM
 enable. By a count of the bank accesses the partition takes about 51.8 mW
-against 79.4 mW in v1.0 (r19). The saving is this large because the
-workload's picture of 8 by 3 macroblocks puts a field edge at nearly every
-macroblock, so 41% of partition 0's search positions lie outside the field
-and are no longer read. On a 1080i field only about 4% are.
+against 79.4 mW in v1.0 (r19). The saving is this large because in the
+workload's picture of 8 by 3 macroblocks 17 of the 24 macroblocks lie at a
+field edge that puts whole search positions of partition 0 outside the
+field, so 41% of its search positions are no longer read. On a 1080i field
+only about 4% are.
 
 ## Test
 
