@@ -166,3 +166,9 @@ What this leads to
 - Gate the fill input register (partition) and the top's idle register
   groups (r20).
 - Judge a tree with smaller leaf buffers at the tree stage (r19).
+
+Left for a later release: the top's current buffer (10.8 mW in its two
+SRAMs) reads a row for every search token, also for the positions above or
+below the field, which every partition now skips. Skipping those reads in
+the top would save roughly a third of that in the workload. It was not
+done, since the targets were met without it.

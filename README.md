@@ -155,5 +155,8 @@ Open:
 - The power figures rest on sign-off's treatment of the SRAM enables as
   independent, which counts the banks lower than their accesses do (r19),
   and on a workload whose small picture favours the bank-read skip.
+- The top's current buffer still reads a row for search positions that
+  every partition skips (r18). Skipping those reads is left for a later
+  release.
 - The kit's extra DRC rules were not run (main rules only, as a release of
   this size does), and the stricter antenna deck (r08) was not repeated.
