@@ -52,7 +52,9 @@ set_input_delay 0 -clock clk [get_ports rst_n]
 set_input_delay 0 -clock ring_clk [get_ports ring_rst_n]
 # Asynchronous reset pins bounded, as in functional mode
 set_max_delay $reset_bound -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}]
-# No hold check: assertion is asynchronous, release is resynchronized
+# No hold check. The synchronizers are bypassed here, but the test program
+# holds both pins high through every shift and capture and moves them only
+# while the clocks are stopped, so no release meets a clock edge.
 set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
 
 # ON-CHIP VARIATION

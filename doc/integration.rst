@@ -359,6 +359,12 @@ Scan shift uses ``scan_en`` and ``scan_mode`` and twenty chains. The flow
 balances the chains of each level, and the run records give their lengths
 once they are stitched.
 
+Under ``scan_mode`` the reset synchronizers are bypassed and both reset pins
+reach every flop of their domain directly. The test program must hold
+``rst_n`` and ``ring_rst_n`` high through every shift and capture, and may
+change them only while the shift clock is stopped. The shift constraints
+time no removal from the reset pins for that reason.
+
 .. list-table::
    :header-rows: 1
 

@@ -467,7 +467,11 @@ them goes through a synchronizer wrapper. The case analysis sets
 ``scan_en`` and ``scan_mode`` to 0. In ``shift`` it sets both to 1, and the
 tester drives one 25 MHz shift clock into both clock ports, so the two
 clocks are in phase and timed together. Clock gates are open and the reset
-synchronizers are bypassed in that mode. Implementation reads the ``func``
+synchronizers are bypassed in that mode, so the reset pins reach every flop
+of their domain directly. The test program must therefore hold ``rst_n``
+and ``ring_rst_n`` high through every shift and capture, and may change
+them only while both clocks are stopped. The shift constraints rely on
+this and check no removal from the reset pins. Implementation reads the ``func``
 constraints with the two scan inputs left free, so that shift paths are also
 timed and repaired at the core clock. Uncertainty is 190 ps for setup and
 50 ps for hold in both modes, with 5% derate for on-chip variation.
