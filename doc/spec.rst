@@ -248,14 +248,29 @@ A search position whose C candidates all lie outside the field is skipped
 inside the partition. Its 16 tokens read no bank, load neither the row nor
 the column registers and hand nothing to the lanes, which would mask every
 one of its candidates. The sequencer still issues them, so the schedule and
-the cycle count do not change. The test in ``ms_token`` is the 16x16 field
-rule of the function section for integer vectors, applied to the group's
-first and last column. It skips nothing when the descriptor's macroblock lies
-outside the field, which no legal configuration causes.
+the cycle count do not change.
 
-Skipping saves bank power only near the field edges. In the testbench's
-sustained workload (8 by 3 macroblocks) partition 0 skips 41% of its search
-tokens, and on a 1080i field (120 by 34) about 4%.
+The field rule of the function section holds separately in x and in y, so
+position (g, dy) of a partition has a candidate inside the field exactly
+when both of these hold:
+
+- the group has a column inside, ``x0 + base + g C + C - 1 >= 0`` and
+  ``x0 + base + g C + 16 <= 16W``,
+- the position has a line inside, ``y0 + dy >= 0`` and
+  ``y0 + dy + 16 <= 16H``.
+
+Every other position reads no bank. Refine and readout tokens always read,
+so each bank of a partition is read ``16 P + 38 + 18`` times per macroblock,
+where P is the number of positions (of 66) that meet both conditions. The
+partition applies the rule to its descriptor in ``ms_token`` and skips
+nothing when the descriptor's macroblock lies outside the field, which no
+legal configuration causes.
+
+Skipping saves bank power only near the field edges. Partition 0 skips all
+66 positions at ``mbx = 0`` and the 32 above or below the field in the top
+and bottom macroblock rows. In the testbench's sustained workload (8 by 3
+macroblocks) that is 40.8% of its search positions, and on a 1080i field
+(120 by 34) 3.7%.
 
 The C columns (``ms_column``) each take one 16-pixel row per cycle and keep
 two accumulators, U and L. At the end of a vertical position they hand their

@@ -47,6 +47,7 @@ class Details:
     differentials_masked: int = 0
     dual_valid: bool = False
     costs: dict = dataclass_field(default_factory=dict)
+    refinement_takes: list = dataclass_field(default_factory=list)
 
 
 # PREDICTION
@@ -149,7 +150,7 @@ def search_partition(partition, cur, reference, x0, y0, config, details=None):
     for lane_index, lane in enumerate(lanes):
         centre_x = lane.best.vx
         centre_y = lane.best.vy
-        for hy, hx in NEIGHBOURS:
+        for neighbour, (hy, hx) in enumerate(NEIGHBOURS):
             vx = centre_x + hx
             vy = centre_y + hy
             if not inside(vx, vy, x0, y0, config) or not in_range(vx, vy, config):
@@ -157,7 +158,10 @@ def search_partition(partition, cur, reference, x0, y0, config, details=None):
                     details.neighbours_masked += 1
                 continue
             prediction = predict(reference, x0, y0, vx, vy)
+            before = lane.best
             lane.offer(lane_cost(cur, prediction, lane_index), vx, vy)
+            if details is not None and lane.best is not before:
+                details.refinement_takes.append((partition, lane_index, neighbour))
 
     return [lane.best for lane in lanes]
 
@@ -306,3 +310,31 @@ def unpack(word):
         "differential": (signed((word >> 30) & 0x3, 2), signed((word >> 28) & 0x3, 2)),
         "cost": word & 0x1FFFF,
     }
+
+
+# BANK READS
+
+REFINE_ROWS = 18 + 10 + 10
+READOUT_ROWS = 18
+
+
+def positions_read(partition, mbx, mby, config):
+    # Positions (g, dy) with at least one candidate inside the field. The
+    # field rule splits into a column and a line condition, so a position
+    # reads when its group has a column inside and its dy a line inside.
+    columns = config.columns
+    base = -2 * columns if partition % 2 == 0 else 0
+    x0 = BLOCK * mbx
+    y0 = BLOCK * mby
+    lines = sum(1 for dy in range(-VERTICAL_RANGE, VERTICAL_RANGE + 1)
+                if y0 + dy >= 0 and y0 + dy + BLOCK <= BLOCK * config.height)
+    groups = 0
+    for group in range(2):
+        first = x0 + base + group * columns
+        if first + columns - 1 >= 0 and first + BLOCK <= BLOCK * config.width:
+            groups += 1
+    return groups * lines
+
+
+def bank_reads(partition, mbx, mby, config):
+    return BLOCK * positions_read(partition, mbx, mby, config) + REFINE_ROWS + READOUT_ROWS

@@ -4,7 +4,7 @@ import numpy as np
 import pytest
 
 from ganges_model import (BLOCK, MODE_16X8, MODE_DUAL, MODE_FIELD, Config, derive_opposite, estimate_field,
-                          estimate_macroblock, inside, pack, predict, search_partition, unpack)
+                          estimate_macroblock, inside, pack, positions_read, predict, search_partition, unpack)
 from pictures import texture
 
 
@@ -194,6 +194,27 @@ def test_result_word_layout():
 
 
 # COMMITTED CASES
+
+# BANK READS
+
+@pytest.mark.parametrize("width, height", [(1, 1), (2, 3), (3, 2), (9, 2), (120, 34)])
+def test_positions_read_follow_the_field_rule(width, height):
+    config = Config(width=width, height=height)
+    columns = config.columns
+    for mby in range(height):
+        for mbx in range(width):
+            x0 = BLOCK * mbx
+            y0 = BLOCK * mby
+            for partition in range(4):
+                base = -2 * columns if partition % 2 == 0 else 0
+                count = 0
+                for group in range(2):
+                    for dy in range(-16, 17):
+                        dxs = [base + group * columns + column for column in range(columns)]
+                        if any(inside(2 * dx, 2 * dy, x0, y0, config) for dx in dxs):
+                            count += 1
+                assert positions_read(partition, mbx, mby, config) == count
+
 
 CASES_DIRECTORY = Path(__file__).resolve().parent.parent / "tests" / "cases"
 
