@@ -28,7 +28,7 @@ models=(
 [ -n "${NO_MODELS:-}" ] && models=()
 
 # Bench files and runs from design.json, or as first written
-bench=(tb/ganges_me_tb.sv tb/tb_first_encoder.sv tb/tb_frame_store.sv tb/tb_memory_controller.sv
+bench=(tb/tb_bank_reads.sv tb/ganges_me_tb.sv tb/tb_first_encoder.sv tb/tb_frame_store.sv tb/tb_memory_controller.sv
        tb/tb_current_source.sv tb/tb_result_checker.sv tb/tb_ring_master.sv)
 runs=("+test=workload" "+test=singles" "+test=edges" "+test=odd" "+test=bias" "+test=ties"
       "+test=frames" "+test=backpressure" "+test=core_reset" "+test=ring_reset" "+test=core_config")
