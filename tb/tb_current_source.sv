@@ -23,7 +23,7 @@ module tb_current_source (
 
   // CURRENT PICTURES
   // Field k's current macroblocks come from second field schedule[k] + 1.
-  logic [7:0] second [0:(1 << 20) - 1];
+  logic [7:0] second [0:(1 << 21) - 1];
   string case_name;
 
   initial begin

@@ -26,7 +26,7 @@ module tb_first_encoder (
 );
 
   // FIELD A PICTURES
-  logic [7:0] first [0:(1 << 20) - 1];
+  logic [7:0] first [0:(1 << 21) - 1];
   string case_name;
 
   initial begin

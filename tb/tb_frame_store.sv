@@ -11,17 +11,17 @@ module tb_frame_store (
 );
 
   // STORE
-  // Field e of the encoder is kept at e << 16, raster order. written holds
+  // Field e of the encoder is kept at e << 20, raster order. written holds
   // the cycle at which each 16-pixel beat arrived, or -1.
-  logic [7:0] pixels [0:(1 << 19) - 1];
-  longint written [0:(1 << 15) - 1];
+  logic [7:0] pixels [0:(1 << 23) - 1];
+  longint written [0:(1 << 19) - 1];
   int field = -1;
   int beat = 0;
   int edges = 0;
 
   initial begin
     failures = 0;
-    for (int k = 0; k < (1 << 15); k++) written[k] = -1;
+    for (int k = 0; k < (1 << 19); k++) written[k] = -1;
   end
 
   // The pass-through has no reset, so its first three outputs are whatever
@@ -41,7 +41,7 @@ module tb_frame_store (
         $display("ERROR cycle %0d: frame store beat outside a field (field %0d beat %0d)", cycle, field, beat);
       end
       else begin
-        index = (field << 16) + beat * 16;
+        index = (field << 20) + beat * 16;
         for (int j = 0; j < 16; j++) pixels[index + j] = thru_out[8 * j +: 8];
         written[index >> 4] = cycle;
         beat++;

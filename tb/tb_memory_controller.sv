@@ -30,7 +30,7 @@ module tb_memory_controller (
   localparam int CREDITS = 8;
 
   // FIELD B PICTURES
-  logic [7:0] second [0:(1 << 20) - 1];
+  logic [7:0] second [0:(1 << 21) - 1];
   string case_name;
 
   initial begin
@@ -100,7 +100,7 @@ module tb_memory_controller (
     logic [127:0] pixels;
     int base;
     if (reference == 1'b0) begin
-      base = (k << 16) + line * 16 * width + strip * 16;
+      base = (k << 20) + line * 16 * width + strip * 16;
       for (int j = 0; j < 16; j++) pixels[8 * j +: 8] = ganges_me_tb.u_frame_store.pixels[base + j];
     end
     else begin
@@ -188,7 +188,7 @@ module tb_memory_controller (
     late = 1'b0;
     if (reference == 1'b0) begin
       for (int i = 0; i < lines && !late; i++) begin
-        seen = ganges_me_tb.u_frame_store.written[((k << 16) + (field_line + i) * 16 * width + strip * 16) >> 4];
+        seen = ganges_me_tb.u_frame_store.written[((k << 20) + (field_line + i) * 16 * width + strip * 16) >> 4];
         if (seen < 0 || seen >= cycle) begin
           late = 1'b1;
           fail($sformatf("request %h reads field A line %0d strip %0d of field %0d (frame %0d) %s",
