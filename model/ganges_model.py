@@ -47,6 +47,7 @@ class Details:
     differentials_masked: int = 0
     dual_valid: bool = False
     costs: dict = dataclass_field(default_factory=dict)
+    integer_bests: list = dataclass_field(default_factory=list)
     refinement_takes: list = dataclass_field(default_factory=list)
 
 
@@ -145,6 +146,9 @@ def search_partition(partition, cur, reference, x0, y0, config, details=None):
         lanes[0].offer(u + l, 2 * dx, 2 * dy)
         lanes[1].offer(u, 2 * dx, 2 * dy)
         lanes[2].offer(l, 2 * dx, 2 * dy)
+
+    if details is not None:
+        details.integer_bests.append((partition, [lane.best for lane in lanes]))
 
     # half-pel refinement around each lane's integer best
     for lane_index, lane in enumerate(lanes):

@@ -5,8 +5,9 @@ from pathlib import Path
 
 import numpy as np
 
-from ganges_model import BLOCK, NEIGHBOURS, Config, estimate_field, in_range, inside, unpack
-from pictures import Plant, Scene, dual_vectors, edge_vector, random_vector
+from ganges_model import (BLOCK, NEIGHBOURS, Config, Details, estimate_field, in_range, inside, predict,
+                          search_partition, unpack)
+from pictures import Plant, Scene, dual_vectors, edge_vector, random_vector, small_noise, to_pixels
 
 SEED = 20261221
 CASES_DIRECTORY = Path(__file__).resolve().parent.parent / "tests" / "cases"
@@ -94,6 +95,57 @@ def beyond_range(rng, mbx, mby, config):
     return Plant("copy", field=field, v=edge_vector(x0, y0, config, 1, 1, 0), noise=1)
 
 
+# REFINEMENT PLANTS
+# A lane's refinement stream sees a replaced best only three neighbours
+# later, so a best replaced at neighbour j and again at neighbour j + 3 or
+# later tells whether the second neighbour was taken around the integer best.
+TAKE_SPACING = 3
+
+
+def late_second_take(details, partition, lane):
+    taken = [neighbour for where, which, neighbour in details.refinement_takes if (where, which) == (partition, lane)]
+    return len(taken) >= 2 and taken[-1] - taken[0] >= TAKE_SPACING
+
+
+def moving_best(rng, field_b, mbx, mby, config, attempts=400):
+    # A block of field B at a diagonal half-pel vector, kept when lane 0 of
+    # the better field B partition replaces its best twice in refinement.
+    # The frozen tie rule picks the blocks, so that the patched model of the
+    # ECO writes the same stimulus.
+    config = replace(config, tie_rule="first")
+    x0 = BLOCK * mbx
+    y0 = BLOCK * mby
+    for _ in range(attempts):
+        v = random_vector(rng, x0, y0, config, 1, 1)
+        cur = to_pixels(predict(field_b, x0, y0, *v) + small_noise(rng, 1))
+        details = Details()
+        lanes = {partition: search_partition(partition, cur.astype(np.int32), field_b, x0, y0, config, details)
+                 for partition in (2, 3)}
+        better = 2 if lanes[2][0].cost <= lanes[3][0].cost else 3
+        if lanes[better][0].valid and late_second_take(details, better, 0):
+            return Plant("given", pixels=cur)
+    raise SystemExit(f"no block at ({mbx}, {mby}) whose refinement replaces its best twice")
+
+
+def line_above_first_row(config, fields, first_fields):
+    # Pixels that window line 15 holds for row 0 of the field that follows
+    # `fields` fields, by the slot rule of the window fetch. Row 0's strips
+    # write no line above the field, so the line is the one that the last
+    # strip of a lower row left in the same slot.
+    held = {}
+    for field in range(fields):
+        field_base = field * config.width * config.height % 8
+        for row in range(1, config.height):
+            for strip in range(config.width):
+                held[(field_base + row * config.width + strip) % 8] = (field, BLOCK * row - 1, strip)
+    field_base = fields * config.width * config.height % 8
+    line = np.zeros(BLOCK * config.width, dtype=np.uint8)
+    for strip in range(config.width):
+        field, field_line, old_strip = held[(field_base + strip) % 8]
+        line[BLOCK * strip:BLOCK * strip + BLOCK] = first_fields[field][field_line, BLOCK * old_strip:BLOCK * old_strip + BLOCK]
+    return line
+
+
 def mixed_plants(rng, config, frame, kinds):
     plants = {}
     count = len(kinds)
@@ -137,11 +189,49 @@ def case_edges(rng):
     return config, scene, SCENARIO_PLAIN, 0
 
 
+# The second frame refines from window lines above the field, which hold a
+# line of the last frame, and from lanes whose best moves twice in refinement.
+ABOVE_PLANTS = {(2, 0): -8, (5, 0): 5, (7, 0): -13}
+MOVING_PLANTS = ((1, 0), (4, 0), (8, 0), (1, 1), (3, 1), (6, 1), (8, 1))
+
+
 def case_odd(rng):
     config = Config(width=9, height=2)
-    scene = Scene(config, 1, rng)
+    scene = Scene(config, 2, rng)
     scene.build_frame(mixed_plants(rng, config, 0, MIXED))
+    plants = mixed_plants(rng, config, 1, MIXED)
+    line = line_above_first_row(config, 1, scene.first)
+    for (mbx, mby), dx in ABOVE_PLANTS.items():
+        plants[(mbx, mby)] = Plant("above", v=(2 * dx, -1), line=line)
+    for mbx, mby in MOVING_PLANTS:
+        plants[(mbx, mby)] = moving_best(rng, scene.second[-1], mbx, mby, config)
+    scene.build_frame(plants)
     return config, scene, SCENARIO_PLAIN, 0
+
+
+def check_odd(config, scene):
+    # Each block above must have its integer best on the field's top line,
+    # and each moving block must carry its twice-replaced best into the result
+    details = []
+    run_model(replace(config, tie_rule="first"), scene, details)
+    macroblocks = config.width * config.height
+    for (mbx, mby), dx in ABOVE_PLANTS.items():
+        record = details[macroblocks + mby * config.width + mbx]
+        partition = 0 if dx < 0 else 1
+        best = dict(record.integer_bests)[partition][0]
+        if (best.vx, best.vy) != (2 * dx, 0):
+            sys.exit(f"odd: block ({mbx}, {mby}) has its integer best at ({best.vx}, {best.vy}), not on the top line")
+    carried = 0
+    for mbx, mby in MOVING_PLANTS:
+        record = details[macroblocks + mby * config.width + mbx]
+        lane0 = [lanes[0] for lanes in record.partitions]
+        chosen = min((partition for partition in range(4) if lane0[partition].valid),
+                     key=lambda partition: (lane0[partition].cost, partition))
+        if record.costs.get(0) == min(record.costs.values()) and late_second_take(record, chosen, 0):
+            carried += 1
+    if carried < 3:
+        sys.exit(f"odd: only {carried} moving blocks carry their refined best into the result")
+    return carried
 
 
 def case_frames(rng):
@@ -270,6 +360,8 @@ def main():
             sys.exit("ties case shows no tie rule difference")
         if name == "bias" and bias == 0:
             sys.exit("bias case shows no mode change from the biases")
+        if name == "odd":
+            print(f"odd: {check_odd(config, scene)} of {len(MOVING_PLANTS)} moving blocks carry their best")
     print(f"generated {len(CASES)} cases in {time.time() - start:.1f} s")
 
 

@@ -161,6 +161,12 @@ class Scene:
             same = predict(field_b, x0, y0, mvx, mvy)
             opposite = predict(field_a, x0, y0, ax + dmx, ay + dmy)
             return to_pixels(((same + opposite + 1) >> 1) + noise)
+        if kind == "given":
+            return values["pixels"]
+        if kind == "above":
+            # Field A with one more line on top, which the vector reaches
+            extended = np.vstack([values["line"][None, :], field_a])
+            return to_pixels(predict(extended, x0, y0 + 1, *values["v"]))
         if kind == "flat":
             return np.full((BLOCK, BLOCK), values.get("value", self.flat_value), dtype=np.uint8)
         if kind == "fresh":
