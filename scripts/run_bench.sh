@@ -56,7 +56,7 @@ for run in "${runs[@]}"; do
   log=$BUILD/$name.log
   start=$(date +%s%N)
   # shellcheck disable=SC2086
-  timeout 300 $BUILD/obj/ganges_me_tb $run +period_ns=6.25 > "$log" 2>&1
+  timeout ${RUN_SECONDS:-300} $BUILD/obj/ganges_me_tb $run +period_ns=6.25 > "$log" 2>&1
   milliseconds=$((($(date +%s%N) - start) / 1000000))
 
   # Verilator's own closing report follows the bench's last line

@@ -712,7 +712,9 @@ module ganges_me_tb;
       $display("ERROR end: %0d beats still queued and %0d credits held, expected 0 and 8", queue_depth, credits);
     end
 
-    if (test_name == "workload" || test_name == "singles") u_results.report_throughput(throughput_limit);
+    if (test_name == "workload" || test_name == "singles" || test_name == "field_1080i") begin
+      u_results.report_throughput(throughput_limit);
+    end
 
     check_bank_reads();
 
