@@ -2,12 +2,15 @@
 set -u
 cd "$(dirname "$0")/.."
 
-# Activity of the testbench's workload run on the RTL, as SAIF, for the
-# flow's power estimate. LEVEL picks the scope: the top as the testbench's
-# dut, the partition as the instance that sign-off measures. WINDOW=steady
-# keeps the span over which the testbench measures throughput, from the
-# second result to the last but one; WINDOW=run keeps the whole run.
+# Activity of one testbench run on the RTL, as SAIF, for the flow's power
+# estimate. RUN names the run (the workload by default) and PLUSARGS adds to
+# its plusargs. LEVEL picks the scope: the top as the testbench's dut, the
+# partition as the instance that sign-off measures. WINDOW=steady keeps the
+# span over which the testbench measures throughput, from the second result
+# to the last but one; WINDOW=run keeps the whole run.
 LEVEL=${LEVEL:-me_search}
+RUN=${RUN:-workload}
+PLUSARGS=${PLUSARGS:-}
 WINDOW=${WINDOW:-steady}
 BUILD=${BUILD:-build/power}
 THREADS=${THREADS:-4}
@@ -41,7 +44,7 @@ models=(
 # HARNESS
 # Opens the SAIF at the window's start and writes times relative to it, so
 # that the durations in the file cover the window alone.
-cat > $BUILD/workload_main.cpp <<'EOF'
+cat > $BUILD/workload_main.cpp.new <<'EOF'
 #include <memory>
 #include <string>
 #include "Vganges_me_tb.h"
@@ -97,6 +100,7 @@ int main(int argc, char** argv) {
     return 0;
 }
 EOF
+cmp -s $BUILD/workload_main.cpp.new $BUILD/workload_main.cpp || mv $BUILD/workload_main.cpp.new $BUILD/workload_main.cpp
 
 # BUILD
 # The model is built once and serves both levels and both passes.
@@ -108,15 +112,21 @@ if ! verilator --cc --exe --build --timing -j $THREADS --threads 1 -O2 -Wno-fata
 fi
 
 # WINDOW
-# A first pass lists each result's cycle, counted from time zero.
-run=(+test=workload +period_ns=$PERIOD_NS)
-if ! $BUILD/obj/workload "${run[@]}" +verbose > $BUILD/workload_cycles.log 2>&1 \
-   || ! grep -q "^BENCH PASS" $BUILD/workload_cycles.log; then
-  tail -20 $BUILD/workload_cycles.log
-  echo "workload run failed"
-  exit 1
+# A first pass lists each result's cycle, counted from time zero. Both
+# levels take the same list, so a list newer than the model is kept.
+read -r -a extra <<< "$PLUSARGS"
+run=(+test=$RUN "${extra[@]}" +period_ns=$PERIOD_NS)
+cycles_log=$BUILD/$RUN.cycles.log
+if [ ! "$cycles_log" -nt $BUILD/obj/workload ] || ! grep -q "^BENCH PASS" "$cycles_log"; then
+  if ! $BUILD/obj/workload "${run[@]}" +verbose > "$cycles_log" 2>&1 \
+     || ! grep -q "^BENCH PASS" "$cycles_log"; then
+    tail -20 "$cycles_log"
+    rm -f "$cycles_log"
+    echo "$RUN run failed"
+    exit 1
+  fi
 fi
-mapfile -t cycles < <(sed -n 's/^NOTE cycle \([0-9]*\): result .*/\1/p' $BUILD/workload_cycles.log)
+mapfile -t cycles < <(sed -n 's/^NOTE cycle \([0-9]*\): result .*/\1/p' "$cycles_log")
 if [ "$WINDOW" = steady ]; then
   if [ ${#cycles[@]} -lt 4 ]; then
     echo "only ${#cycles[@]} results, no steady window"
@@ -130,12 +140,13 @@ else
 fi
 
 # ACTIVITY
-saif=$BUILD/$LEVEL.$WINDOW.saif
+saif=$BUILD/$LEVEL.$RUN.$WINDOW.saif
+log=$BUILD/$LEVEL.$RUN.$WINDOW.log
 if ! $BUILD/obj/workload "${run[@]}" +saif_file=$saif +saif_scope=$scope +saif_start_ps=$start_ps \
-     ${end_ps:++saif_end_ps=$end_ps} > $BUILD/$LEVEL.$WINDOW.log 2>&1 \
-   || ! grep -q "^BENCH PASS" $BUILD/$LEVEL.$WINDOW.log; then
-  tail -20 $BUILD/$LEVEL.$WINDOW.log
-  echo "workload run failed"
+     ${end_ps:++saif_end_ps=$end_ps} > $log 2>&1 \
+   || ! grep -q "^BENCH PASS" $log; then
+  tail -20 $log
+  echo "$RUN run failed"
   exit 1
 fi
 echo "$saif: scope $scope, window $WINDOW from ${start_ps} ps to ${end_ps:-the end}, $(grep -m1 DURATION $saif)"
