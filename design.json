@@ -42,7 +42,6 @@
   "bench": {
     "top": "ganges_me_tb",
     "files": [
-      "tb/tb_bank_reads.sv",
       "tb/ganges_me_tb.sv",
       "tb/tb_current_source.sv",
       "tb/tb_first_encoder.sv",

@@ -38,7 +38,6 @@
       "rtl/top/me_ring_node.sv",
       "rtl/top/me_sequencer.sv",
       "rtl/top/me_thru.sv",
-      "tb/tb_bank_reads.sv",
       "tb/ganges_me_tb.sv",
       "tb/tb_current_source.sv",
       "tb/tb_first_encoder.sv",

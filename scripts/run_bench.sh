@@ -28,7 +28,7 @@ models=(
 [ -n "${NO_MODELS:-}" ] && models=()
 
 # Bench files and runs from design.json, or as first written
-bench=(tb/tb_bank_reads.sv tb/ganges_me_tb.sv tb/tb_first_encoder.sv tb/tb_frame_store.sv tb/tb_memory_controller.sv
+bench=(tb/ganges_me_tb.sv tb/tb_first_encoder.sv tb/tb_frame_store.sv tb/tb_memory_controller.sv
        tb/tb_current_source.sv tb/tb_result_checker.sv tb/tb_ring_master.sv)
 runs=("+test=workload" "+test=singles" "+test=edges" "+test=odd" "+test=bias" "+test=ties"
       "+test=frames" "+test=backpressure" "+test=core_reset" "+test=ring_reset" "+test=core_config")
@@ -39,6 +39,10 @@ fi
 if [ -n "${RUNS:-}" ]; then
   IFS=";" read -r -a runs <<< "$RUNS"
 fi
+
+# The bank-read checker binds into the bank macro, which sign-off's bench may
+# not do, so it is added here and every run must show its closing note.
+bench+=(tb/tb_bank_reads.sv)
 
 echo "building"
 if ! verilator --binary --timing -j $THREADS --threads 1 -O2 -Wno-fatal -Wno-lint -Wno-style ${VERILATOR_EXTRA:-} \
@@ -62,7 +66,8 @@ for run in "${runs[@]}"; do
   # Verilator's own closing report follows the bench's last line
   last=$(grep -v "^- " "$log" | tail -1)
   printf '%-28s %3d.%01d s  %s\n' "$run" $((milliseconds / 1000)) $((milliseconds % 1000 / 100)) "$last"
-  if [ "$last" = "BENCH PASS" ] && ! grep -q -e "BENCH FAIL" -e "%Error" "$log"; then
+  if [ "$last" = "BENCH PASS" ] && ! grep -q -e "BENCH FAIL" -e "%Error" "$log" \
+     && grep -q "^NOTE bank reads: all 16 banks" "$log"; then
     passed=$((passed + 1))
   else
     failed=$((failed + 1))

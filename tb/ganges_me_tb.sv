@@ -344,68 +344,6 @@ module ganges_me_tb;
     ring_reset_seen <= ring_rst_n;
   end
 
-  // BANK READS
-  // Every bank of a partition reads once for each search token of a position
-  // with a candidate inside the field, and once for each refine and readout
-  // token. The count restarts with every core reset, after which the fields
-  // from resume_field on are searched whole.
-  localparam int REFINE_ROWS = 38;
-  localparam int READOUT_ROWS = 18;
-
-  initial begin
-    tb_bank_reads_pkg::counting = 1'b0;
-    tb_bank_reads_pkg::closing = 1'b0;
-    tb_bank_reads_pkg::reports = 0;
-    tb_bank_reads_pkg::mismatches = 0;
-  end
-
-  always @(posedge clk) tb_bank_reads_pkg::counting <= rst_n;
-
-  function automatic int positions_read(int partition, int mbx, int mby, int columns);
-    int first_column;
-    int lines;
-    int groups;
-    lines = 0;
-    for (int dy = -16; dy <= 16; dy++) begin
-      if (16 * mby + dy >= 0 && 16 * mby + dy + 16 <= 16 * height) lines++;
-    end
-    groups = 0;
-    for (int group = 0; group < 2; group++) begin
-      first_column = 16 * mbx + (partition % 2 == 0 ? -2 * columns : 0) + group * columns;
-      if (first_column + columns - 1 >= 0 && first_column + 16 <= 16 * width) groups++;
-    end
-    return groups * lines;
-  endfunction
-
-  task automatic check_bank_reads();
-    int columns;
-    int fields;
-    int reads;
-    columns = params[6];
-    fields = field_count - resume_field;
-    for (int partition = 0; partition < 4; partition++) begin
-      reads = 0;
-      for (int mby = 0; mby < height; mby++) begin
-        for (int mbx = 0; mbx < width; mbx++) begin
-          reads += 16 * positions_read(partition, mbx, mby, columns) + REFINE_ROWS + READOUT_ROWS;
-        end
-      end
-      tb_bank_reads_pkg::expected[partition] = fields * reads;
-    end
-    tb_bank_reads_pkg::closing = 1'b1;
-    wait_cycles(3);
-    if (tb_bank_reads_pkg::reports != 16 || tb_bank_reads_pkg::mismatches != 0) begin
-      scenario_failures++;
-      $display("ERROR end: %0d of 16 banks reported their reads, %0d of them off the skip rule",
-               tb_bank_reads_pkg::reports, tb_bank_reads_pkg::mismatches);
-    end
-    else begin
-      $display("NOTE bank reads over %0d fields: %0d, %0d, %0d and %0d per bank of partitions 0 to 3, as the skip rule gives",
-               fields, tb_bank_reads_pkg::expected[0], tb_bank_reads_pkg::expected[1],
-               tb_bank_reads_pkg::expected[2], tb_bank_reads_pkg::expected[3]);
-    end
-  endtask
-
   // RUN CONTROL
   task automatic core_reset(input int cycles);
     @(negedge clk);
@@ -715,8 +653,6 @@ module ganges_me_tb;
     if (test_name == "workload" || test_name == "singles" || test_name == "field_1080i") begin
       u_results.report_throughput(throughput_limit);
     end
-
-    check_bank_reads();
 
     // The repeated frame resumed through exactly one count presented again
     if (test_name == "core_config" && encoder_resent != 1) begin
