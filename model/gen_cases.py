@@ -190,9 +190,12 @@ def case_edges(rng):
 
 
 # The second frame refines from window lines above the field, which hold a
-# line of the last frame, and from lanes whose best moves twice in refinement.
+# line of the last frame, and from lanes whose best moves twice in
+# refinement. One block copies the window's pixels left of the field, where
+# partition 0's first column at dx = -20 lies, which the lanes must mask.
 ABOVE_PLANTS = {(2, 0): -8, (5, 0): 5, (7, 0): -13}
-MOVING_PLANTS = ((1, 0), (4, 0), (8, 0), (1, 1), (3, 1), (6, 1), (8, 1))
+MOVING_PLANTS = ((1, 0), (4, 0), (8, 0), (3, 1), (5, 1), (6, 1), (8, 1))
+LEFT_PLANT = (1, 1)
 
 
 def case_odd(rng):
@@ -205,6 +208,7 @@ def case_odd(rng):
         plants[(mbx, mby)] = Plant("above", v=(2 * dx, -1), line=line)
     for mbx, mby in MOVING_PLANTS:
         plants[(mbx, mby)] = moving_best(rng, scene.second[-1], mbx, mby, config)
+    plants[LEFT_PLANT] = Plant("left", v=(-4 * config.columns, 0))
     scene.build_frame(plants)
     return config, scene, SCENARIO_PLAIN, 0
 
@@ -231,6 +235,9 @@ def check_odd(config, scene):
             carried += 1
     if carried < 3:
         sys.exit(f"odd: only {carried} moving blocks carry their refined best into the result")
+    mbx, mby = LEFT_PLANT
+    if min(details[macroblocks + mby * config.width + mbx].costs.values()) == 0:
+        sys.exit("odd: the block left of the field has a result of cost 0")
     return carried
 
 

@@ -163,6 +163,13 @@ class Scene:
             return to_pixels(((same + opposite + 1) >> 1) + noise)
         if kind == "given":
             return values["pixels"]
+        if kind == "left":
+            # Field A with the previous row's last strip on its left, one
+            # macroblock row lower, as the window holds it for the next row
+            extended = np.zeros((self.lines, self.pixels + BLOCK), dtype=np.uint8)
+            extended[:, BLOCK:] = field_a
+            extended[BLOCK:, :BLOCK] = field_a[:-BLOCK, self.pixels - BLOCK:]
+            return to_pixels(predict(extended, x0 + BLOCK, y0, *values["v"]))
         if kind == "above":
             # Field A with one more line on top, which the vector reaches
             extended = np.vstack([values["line"][None, :], field_a])
