@@ -11,7 +11,9 @@ one model per file around the design, which stands once as ``dut``.
 (``--binary --timing``, the design's files from ``design.json``, the kit's
 SRAM and cell models) and runs every entry. Each run prints ``BENCH PASS``
 as its last line only when every check held and every expected result
-arrived, and otherwise ``BENCH FAIL`` and an error.
+arrived, and otherwise ``BENCH FAIL`` and an error. The script also binds
+the bank-read checker (``tb_bank_reads.sv``, below) into every bank, and a
+run passes there only with the checker's closing note.
 
 Models
 ------
@@ -57,6 +59,13 @@ Models
        ``ring_clk``, which runs at 25 ns off the core clock's grid. Checks
        that every byte leaves one cycle after it entered, changed only in
        the data byte of a read of our registers.
+   * - bank-read checker
+     - ``tb_bank_reads.sv``
+     - Bound to ``RM_IHPSG13_1P_256x64_c2_bm_bist``, so that it sees the same
+       pins in the RTL and in a netlist of either level. Counts the cycles
+       with ``A_MEN`` and ``A_REN`` asserted since the last core reset and
+       takes its partition from the instance path (``u_search0`` to
+       ``u_search3``).
 
 The memory controller tells which field a request belongs to from the
 request itself. Its window line and field line give the macroblock row
@@ -97,6 +106,12 @@ These hold in every run:
 - a watchdog ends the run with a failure after 3000 cycles per expected
   macroblock and 60,000 more.
 
+In the bench script each of the 16 banks must also have been read exactly as
+often as the skip rule of the specification gives for the picture and the
+fields searched since the last core reset, 300 cycles after the last
+expected result. Sign-off's bench may not bind into the design, so this
+check is not part of the runs that sign-off and its mutants make.
+
 Runs
 ----
 
@@ -115,9 +130,19 @@ Runs
      - Every fill beat alone, so the sequencer needs a pause for each.
        Prints ``FIGURE mb_cycles`` and fails above 1280.
    * - ``edges``, ``odd``, ``bias``, ``ties``
-     - the case of that name
+     - the case of that name, ``odd`` over two frames
      - Masking at the picture edges, an odd width, the mode biases and
-       equal costs.
+       equal costs. In the second frame of ``odd`` three top-row blocks are
+       the vertical half-pel prediction from the line that window line 15
+       still holds from the first frame (field line -1, by the slot rule of
+       the window fetch), so a lane that admitted a neighbour above the
+       field would find it at cost 0. Seven more copy field B at diagonal
+       half-pel vectors where the lane's best moves at one neighbour and
+       again at one three or more places later in the order, which a
+       centre that followed the best would label wrongly. The block at
+       ``mbx = 1`` of row 1 copies the four pixels left of the field that
+       the window holds there (the last strip of row 0, one macroblock row
+       lower), where partition 0's masked first column reads.
    * - ``frames``
      - frames, three frames
      - The encoder restarts its count at frame 1 while our last row of
@@ -157,6 +182,17 @@ Runs
        are offered after each core reset, power-up included, and must be
        dropped.
 
+Outside the sign-off runs, ``field_1080i`` searches one whole 1080i field
+(120 by 34 macroblocks) of the workload's mixed content. Its case is too
+large for ``tests/cases``, so ``model/gen_field_1080i.py`` writes it into
+``build/cases/field_1080i`` (``make build/cases/field_1080i/expect.hex``)
+and the run takes ``+cases=build/cases``. It takes about 250 s and prints
+``FIGURE mb_cycles`` (1208). Partition 0 skips 3.7% of its search positions
+there, as on every 1080i field, against 40.8% in the workload
+(``model/skip_share.py`` prints both), so its activity stands for the
+design in use. ``make power-<level> POWER_RUN=field_1080i`` takes the flow's
+power estimate on it.
+
 Throughput
 ----------
 
@@ -164,15 +200,16 @@ Throughput
 from the field's second result to the one before its last and summed over
 the fields of the run. The first result carries the pipeline's fill and the
 last its drain, so they are left out. ``res_ready`` stays high and the
-current input has only short gaps in both runs that print it.
+current input has only short gaps in the runs that print it.
 
 Limits
 ------
 
-The bench sees only the ports, so the fill path's five-edge rule and the
-readout token spacing are checked by assertions in the RTL, not here. The
-throughput figure rests on the memory controller's latency of 4 to 27
-cycles with an occasional 60 to 160, and on the encoder running ahead.
+The bench sees only the ports, and the bench script's checker only the bank
+pins, so the fill path's five-edge rule and the readout token spacing are
+checked by assertions in the RTL, not here. The throughput figure rests on
+the memory controller's latency of 4 to 27 cycles with an occasional 60 to
+160, and on the encoder running ahead.
 
 The memory controller tells one field from the next by the order of the
 requests, as the interface describes. A picture of 1 by 1 macroblocks
@@ -254,13 +291,28 @@ the runs and the counts.
 Release 1.1's draw of the top keeps three of the six, ``ms_best.sv:240``,
 ``me_dual_prime.sv:331`` (the ``rotate`` mutant above, moved by the new
 clock gates) and ``me_sequencer.sv:209``, and catches the rest of its draw
-(96.7% of all mutants, 90% of the control ones).
+(96.7% of all mutants, 90% of the control ones). The draw with the second
+frame of ``odd`` gives the same figures and the same three survivors.
 
 The partition's draw has survivors too, which v1.0 did not list. Four of
 them were already in v1.0's draw (``ms_mask.sv:30``, ``ms_fill.sv:28``
-twice and ``ms_best.sv:63``), and release 1.1 adds five, three of them in
-the test for positions outside the field. The draw of 1.1 passes at 90% of
+twice and ``ms_best.sv:63``), and release 1.1 added five, three of them in
+the test for positions outside the field. The draw of 1.1 passed at 90% of
 all mutants and 70% of the control ones, the latter exactly at its bar.
+
+The second frame of ``odd`` now catches two of them:
+
+- ``ms_mask.sv:30`` (``room_top[5]`` stuck at 1, so the lanes admit
+  vectors up to 32 lines above the field) fails at the three top-row
+  blocks whose half-pel neighbour above the field costs 0.
+- ``ms_best.sv:46`` (``index == C - 1`` stuck at 0, so a search stream runs
+  on past its last column) fails at the block left of the field, where the
+  extra indexes offer column 0's sums, taken over the masked pixels, at
+  vectors inside the field. The RTL's assertion ``stream_free`` also fails
+  on it in every run, but sign-off's mutants run without assertions.
+
+The draw now passes at 93.3% of all mutants (28 of 30) and 75% of the
+control ones (15 of 20). Six survive:
 
 .. list-table::
    :header-rows: 1
@@ -274,40 +326,28 @@ all mutants and 70% of the control ones, the latter exactly at its bar.
        fewer or no positions are skipped
      - Skipping is a power measure only. A position that is not skipped is
        read and summed, and the lanes mask its candidates as before, so
-       only the bank reads and the power change. The power check sees it,
-       the bench cannot.
+       only the bank reads change. The bench script's bank-read check
+       fails copies with each of the three (every run, or ``edges`` and
+       ``ties`` for ``width[1]``, whose widths are 3 and 2), but sign-off's
+       bench may not bind into the bank, so its draw keeps them.
    * - ``ms_token.sv:192``, ``group_last >= 0`` becomes ``>= 1``
      - a group whose last column lies exactly at the left field edge is
        skipped
      - The group's last column is at ``16 mbx - 11`` or ``16 mbx - 1`` on
        the left half and at ``16 mbx + 9`` or ``16 mbx + 19`` on the right,
        never 0, so no legal descriptor reaches the difference.
-   * - ``ms_best.sv:46``, ``index == C - 1`` stuck at 0
-     - the search stream runs on past the last column
-     - Indexes past the last column take column 0's sums, so each extra
-       candidate costs what an earlier one did and, on an equal cost, the
-       first stays. The ECO's rule would see it where the extra vector is
-       smaller.
    * - ``ms_fill.sv:28``, ``input_valid`` stuck at 1 or never reset
      - every pause also writes the input register's beat
      - Since 1.1 the input register loads only with a beat, so the extra
        write repeats the last beat at its own address with its own data.
        In v1.0 the same two survived for another reason, which r11 did not
        settle.
-   * - ``ms_mask.sv:30``, ``room_top[5]`` stuck at 1
-     - the lanes admit candidates up to 32 lines above the field
-     - Search positions above the field are now skipped before the lanes,
-       so only a half-pel neighbour above a best on the field's top line
-       reaches the test, and its window lines hold old strips whose cost
-       did not win in any run.
-   * - ``ms_best.sv:63``, ``handover_6`` inverted for the stream registers
-     - the stream's group, position, lane and centre load in every cycle
-       but the hand-over
-     - Not settled. The block registers that they copy hold from the last
-       row to the next, and the centre changes only when the lane's own
-       best changes during its refinement stream.
-
-A better test for the last two would hold the lines outside the field at
-values that beat the lane's best, and refine a lane whose best changes in
-mid-stream. The testbench is locked in this release, so they stay listed
-as weaknesses.
+   * - ``ms_best.sv:63``, ``handover_6`` inverted in the enable of
+       ``stream_group``
+     - ``stream_group`` loads in every cycle but the hand-over
+     - Only search streams read ``stream_group``, in the C cycles after
+       their hand-over, and ``block_group``, which it copies, changes only
+       at the next last row, at least 16 tokens later. Copies with the same
+       change on ``stream_vpos`` or ``stream_refine`` also pass ``odd``,
+       ``workload`` and ``edges``. On the lane or the centre they fail, the
+       centre already in frame 0 of ``odd`` and in ``workload``.
