@@ -40,6 +40,10 @@ if [ -n "${RUNS:-}" ]; then
   IFS=";" read -r -a runs <<< "$RUNS"
 fi
 
+# The bank-read checker binds into the bank macro, which sign-off's bench may
+# not do, so it is added here and every run must show its closing note.
+bench+=(tb/tb_bank_reads.sv)
+
 echo "building"
 if ! verilator --binary --timing -j $THREADS --threads 1 -O2 -Wno-fatal -Wno-lint -Wno-style ${VERILATOR_EXTRA:-} \
      -DFUNCTIONAL --top-module ganges_me_tb --Mdir $BUILD/obj -o ganges_me_tb \
@@ -56,13 +60,14 @@ for run in "${runs[@]}"; do
   log=$BUILD/$name.log
   start=$(date +%s%N)
   # shellcheck disable=SC2086
-  timeout 300 $BUILD/obj/ganges_me_tb $run +period_ns=6.25 > "$log" 2>&1
+  timeout ${RUN_SECONDS:-300} $BUILD/obj/ganges_me_tb $run +period_ns=6.25 > "$log" 2>&1
   milliseconds=$((($(date +%s%N) - start) / 1000000))
 
   # Verilator's own closing report follows the bench's last line
   last=$(grep -v "^- " "$log" | tail -1)
   printf '%-28s %3d.%01d s  %s\n' "$run" $((milliseconds / 1000)) $((milliseconds % 1000 / 100)) "$last"
-  if [ "$last" = "BENCH PASS" ] && ! grep -q -e "BENCH FAIL" -e "%Error" "$log"; then
+  if [ "$last" = "BENCH PASS" ] && ! grep -q -e "BENCH FAIL" -e "%Error" "$log" \
+     && grep -q "^NOTE bank reads: all 16 banks" "$log"; then
     passed=$((passed + 1))
   else
     failed=$((failed + 1))
