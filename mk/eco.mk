@@ -1,5 +1,7 @@
 ECO = build/eco
 ECO_TREE = $(ECO)/tree
+# The partition's patches, in the order applied
+ECO_PATCHES = eco/model.patch eco/ms_best.patch
 ECO_THREADS ?= 4
 ECO_CASE = eco_ties
 ECO_MB_CYCLES ?= 1280
@@ -12,21 +14,21 @@ ECO_RUNS = $(shell $(PYTHON) -c 'import json; print(";".join(json.load(open("des
 .PHONY: eco-tree eco-bench eco-case-frozen
 
 # PATCHED TREE
-# A copy of every tracked file with the patches of eco/ applied in name
-# order. The frozen files stay as they are, so make still rebuilds the
-# signed-off database from them.
+# A copy of every tracked file with the partition's patches applied. The
+# frozen files stay as they are, so make still rebuilds the signed-off
+# database from them.
 eco-tree: $(ECO_TREE)/designs/me_search_eco.json
 
 # The stamp stays in the tree, beside the copy that it guards
 $(ECO_TREE)/.stamp: FORCE
-	@$(PYTHON) scripts/stamp.py $@ $$(git ls-files) --value '$(ECO_RUNS)'
+	@$(PYTHON) scripts/stamp.py $@ $$(git ls-files) --value '$(ECO_RUNS)' --value '$(ECO_PATCHES)'
 
 $(ECO_TREE)/designs/me_search_eco.json: $(ECO_TREE)/.stamp
 	find $(ECO_TREE) -mindepth 1 -maxdepth 1 ! -name .stamp -exec rm -rf {} +
 	git ls-files -z | tar --null -T - -cf - | tar -xf - -C $(ECO_TREE)
-	set -e; for patch in $$(ls $(ECO_TREE)/eco/*.patch | LC_ALL=C sort); do \
+	set -e; for patch in $(ECO_PATCHES); do \
 		echo "applying $$patch"; \
-		patch -d $(ECO_TREE) -p1 --forward --fuzz=0 --no-backup-if-mismatch < $$patch; \
+		patch -d $(ECO_TREE) -p1 --forward --fuzz=0 --no-backup-if-mismatch < $(ECO_TREE)/$$patch; \
 	done
 
 # Expected results of every case from the patched model
