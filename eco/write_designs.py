@@ -2,7 +2,7 @@ import json
 import sys
 from pathlib import Path
 
-USAGE = "usage: write_designs.py TREE RUNS"
+USAGE = "usage: write_designs.py TREE RUNS [FROZEN:ECO]..."
 
 # Design file of the tree: frozen one, and the ECO's beside it
 DESIGNS = {"designs/me_search.json": "designs/me_search_eco.json", "design.json": "designs/ganges_me_eco.json"}
@@ -29,11 +29,12 @@ def eco_design(design, tree, runs):
 
 
 def main():
-    if len(sys.argv) != 3:
+    if len(sys.argv) < 3 or not all(pair.count(":") == 1 for pair in sys.argv[3:]):
         sys.exit(USAGE)
     tree = sys.argv[1].rstrip("/")
     runs = [run.strip() for run in sys.argv[2].split(";") if run.strip()]
-    for frozen, eco in DESIGNS.items():
+    designs = dict(pair.split(":") for pair in sys.argv[3:]) or DESIGNS
+    for frozen, eco in designs.items():
         design = json.loads(Path(tree, frozen).read_text())
         missing = [run for run in design["bench"]["plusargs"] if run not in runs]
         if missing:

@@ -44,7 +44,7 @@ check-floorplan: place
 # Every step runs even after one fails, and build/checks/ci.txt keeps a
 # line for each, which .ci/run counts. Each step is a make of its own, so
 # the top's stages see the partition views that the step before wrote.
-CI_STEPS ?= bench eco-bench check-signoff-front final-me_search views final-ganges_me early check-floorplan \
+CI_STEPS ?= bench eco-bench eco2-bench check-signoff-front final-me_search views final-ganges_me early check-floorplan \
 	equivalence fourstate scanflush flat-timing
 
 ci:

@@ -66,3 +66,72 @@ eco-case-frozen: eco-tree
 	-BUILD=$(ECO)/bench_frozen THREADS=$(ECO_THREADS) RUNS='+test=$(ECO_CASE) +cases=$(ECO_CASES)' scripts/run_bench.sh
 	$(PYTHON) eco/check_case_frozen.py $(ECO)/bench_frozen/test_$(ECO_CASE)*.log \
 		$(ECO_CASES)/$(ECO_CASE) tests/cases/$(ECO_CASE)
+
+# TREE WITH THE TOP'S PATCH
+# The partition's patches and then the top's, with which a dual-prime bias
+# of 255 takes dual-prime out of the mode decision. Every case's expected
+# results come from the model patched twice, and ganges_me_eco2.json is the
+# design of the ganges_me-eco2 sign-off.
+ECO2 = build/eco2
+ECO2_TREE = $(ECO2)/tree
+ECO2_PATCHES = $(ECO_PATCHES) eco/dual_prime_off.patch
+ECO2_CASES = dual_off dual_switch
+ECO2_CASE_RUNS = +test=dual_off;+test=dual_switch
+ECO2_RUNS = $(ECO_RUNS);$(ECO2_CASE_RUNS)
+
+# The top's patch left out: the ECO tree's RTL, with the frozen top
+ECO2_FROZEN_RTL = $(addprefix $(CURDIR)/$(ECO_TREE)/,$(shell $(PYTHON) -c \
+	'import json; print(" ".join(json.load(open("design.json"))["files"]))'))
+
+.PHONY: eco2-tree eco2-bench eco2-case-frozen
+
+eco2-tree: $(ECO2_TREE)/designs/ganges_me_eco2.json
+
+$(ECO2_TREE)/.stamp: FORCE
+	@$(PYTHON) scripts/stamp.py $@ $$(git ls-files) --value '$(ECO2_RUNS)' --value '$(ECO2_PATCHES)'
+
+$(ECO2_TREE)/designs/ganges_me_eco2.json: $(ECO2_TREE)/.stamp
+	find $(ECO2_TREE) -mindepth 1 -maxdepth 1 ! -name .stamp -exec rm -rf {} +
+	git ls-files -z | tar --null -T - -cf - | tar -xf - -C $(ECO2_TREE)
+	set -e; for patch in $(ECO2_PATCHES); do \
+		echo "applying $$patch"; \
+		patch -d $(ECO2_TREE) -p1 --forward --fuzz=0 --no-backup-if-mismatch < $(ECO2_TREE)/$$patch; \
+	done
+
+# The stimuli as the checkout and the patches give them, and every case's
+# expected results written again
+	rm -rf $(ECO2)/stimuli
+	cp -r $(ECO2_TREE)/tests/cases $(ECO2)/stimuli
+	rm -f $(ECO2_TREE)/tests/cases/*/expect*.hex
+	cd $(ECO2_TREE)/model && $(PYTHON) gen_cases.py && $(PYTHON) gen_eco_ties.py && $(PYTHON) gen_dual_off.py
+
+	@for folder in $(ECO2_TREE)/tests/cases/*/; do \
+		name=$$(basename $$folder); \
+		test -f $$folder/expect.hex || { echo "eco2-tree: case $$name has no generator"; exit 1; }; \
+		for file in params first second bias_dp; do \
+			test -f $(ECO2)/stimuli/$$name/$$file.hex -o -f $$folder/$$file.hex || continue; \
+			cmp -s $$folder/$$file.hex $(ECO2)/stimuli/$$name/$$file.hex || \
+				{ echo "eco2-tree: $$file.hex of case $$name differs from the patched checkout"; exit 1; }; \
+		done; \
+	done
+	$(PYTHON) eco/write_designs.py $(ECO2_TREE) '$(ECO2_RUNS)' design.json:designs/ganges_me_eco2.json
+
+# BENCH OF THE TREE WITH THE TOP'S PATCH
+eco2-bench: eco2-tree
+	cd $(ECO2_TREE) && BUILD=$(CURDIR)/$(ECO2)/bench THREADS=$(ECO_THREADS) RUNS='$(ECO2_RUNS)' scripts/run_bench.sh
+	@figure=$$(sed -n 's/^FIGURE mb_cycles \([0-9][0-9]*\)$$/\1/p' $(ECO2)/bench/test_workload.log); \
+	if [ -z "$$figure" ]; then echo "eco2-bench: the workload printed no FIGURE mb_cycles"; exit 1; fi; \
+	echo "eco2-bench: mb_cycles $$figure, limit $(ECO_MB_CYCLES)"; \
+	[ $$figure -le $(ECO_MB_CYCLES) ]
+
+# DUAL-PRIME RUNS ON THE FROZEN TOP
+# The frozen top must fail both runs with the new rule's results, at exactly
+# the macroblocks where the two rules differ.
+eco2-case-frozen: eco-tree eco2-tree
+	@mkdir -p $(ECO2)/bench_frozen
+	rm -f $(ECO2)/bench_frozen/test_*.log
+	-cd $(ECO2_TREE) && RTL='$(ECO2_FROZEN_RTL)' BUILD=$(CURDIR)/$(ECO2)/bench_frozen THREADS=$(ECO_THREADS) \
+		RUNS='$(ECO2_CASE_RUNS)' scripts/run_bench.sh
+	set -e; for case in $(ECO2_CASES); do \
+		$(PYTHON) eco/check_dual_off_frozen.py $(ECO2)/bench_frozen/test_$$case.log $(ECO2_TREE)/tests/cases/$$case; \
+	done
