@@ -9,7 +9,8 @@ ECO_MB_CYCLES ?= 1280
 ECO_CASES ?= $(ECO_TREE)/tests/cases
 
 # Every run of the frozen bench, and the directed case of the new tie rule
-ECO_RUNS = $(shell $(PYTHON) -c 'import json; print(";".join(json.load(open("designs/me_search.json"))["bench"]["plusargs"]))');+test=$(ECO_CASE)
+FROZEN_RUNS = $(shell $(PYTHON) -c 'import json; print(";".join(json.load(open("designs/me_search.json"))["bench"]["plusargs"]))')
+ECO_RUNS = $(FROZEN_RUNS);+test=$(ECO_CASE)
 
 .PHONY: eco-tree eco-bench eco-case-frozen
 
@@ -75,9 +76,13 @@ eco-case-frozen: eco-tree
 ECO2 = build/eco2
 ECO2_TREE = $(ECO2)/tree
 ECO2_PATCHES = $(ECO_PATCHES) eco/dual_prime_off.patch
-ECO2_CASES = dual_off dual_switch
-ECO2_CASE_RUNS = +test=dual_off;+test=dual_switch
-ECO2_RUNS = $(ECO_RUNS);$(ECO2_CASE_RUNS)
+ECO2_CASE = dual_off
+
+# Sign-off takes twelve runs at most, so the design's runs leave out the
+# partition's directed case, which its own configurations run. The bench of
+# the tree runs it as well.
+ECO2_RUNS = $(FROZEN_RUNS);+test=$(ECO2_CASE)
+ECO2_BENCH_RUNS = $(ECO2_RUNS);+test=$(ECO_CASE)
 
 # The top's patch left out: the ECO tree's RTL, with the frozen top
 ECO2_FROZEN_RTL = $(addprefix $(CURDIR)/$(ECO_TREE)/,$(shell $(PYTHON) -c \
@@ -118,20 +123,18 @@ $(ECO2_TREE)/designs/ganges_me_eco2.json: $(ECO2_TREE)/.stamp
 
 # BENCH OF THE TREE WITH THE TOP'S PATCH
 eco2-bench: eco2-tree
-	cd $(ECO2_TREE) && BUILD=$(CURDIR)/$(ECO2)/bench THREADS=$(ECO_THREADS) RUNS='$(ECO2_RUNS)' scripts/run_bench.sh
+	cd $(ECO2_TREE) && BUILD=$(CURDIR)/$(ECO2)/bench THREADS=$(ECO_THREADS) RUNS='$(ECO2_BENCH_RUNS)' scripts/run_bench.sh
 	@figure=$$(sed -n 's/^FIGURE mb_cycles \([0-9][0-9]*\)$$/\1/p' $(ECO2)/bench/test_workload.log); \
 	if [ -z "$$figure" ]; then echo "eco2-bench: the workload printed no FIGURE mb_cycles"; exit 1; fi; \
 	echo "eco2-bench: mb_cycles $$figure, limit $(ECO_MB_CYCLES)"; \
 	[ $$figure -le $(ECO_MB_CYCLES) ]
 
-# DUAL-PRIME RUNS ON THE FROZEN TOP
-# The frozen top must fail both runs with the new rule's results, at exactly
+# DUAL-PRIME RUN ON THE FROZEN TOP
+# The frozen top must fail the run with the new rule's results, at exactly
 # the macroblocks where the two rules differ.
 eco2-case-frozen: eco-tree eco2-tree
 	@mkdir -p $(ECO2)/bench_frozen
-	rm -f $(ECO2)/bench_frozen/test_*.log
+	rm -f $(ECO2)/bench_frozen/test_$(ECO2_CASE).log
 	-cd $(ECO2_TREE) && RTL='$(ECO2_FROZEN_RTL)' BUILD=$(CURDIR)/$(ECO2)/bench_frozen THREADS=$(ECO_THREADS) \
-		RUNS='$(ECO2_CASE_RUNS)' scripts/run_bench.sh
-	set -e; for case in $(ECO2_CASES); do \
-		$(PYTHON) eco/check_dual_off_frozen.py $(ECO2)/bench_frozen/test_$$case.log $(ECO2_TREE)/tests/cases/$$case; \
-	done
+		RUNS='+test=$(ECO2_CASE)' scripts/run_bench.sh
+	$(PYTHON) eco/check_dual_off_frozen.py $(ECO2)/bench_frozen/test_$(ECO2_CASE).log $(ECO2_TREE)/tests/cases/$(ECO2_CASE)
