@@ -57,7 +57,8 @@ only about 4% are.
     make ci
 
 This runs the testbench, the ECO's testbench on the patched copy, the
-sign-off front checks of both levels (lock, design and bench, and mutants),
+testbench on a second copy that also takes the top's dual-prime patch
+(`make eco2-bench`), the sign-off front checks of both levels (lock, design and bench, and mutants),
 the flow of both levels at full size through detailed routing to the final
 database, the early sign-off on each placed layout,
 scripts/check_floorplan.py, the equivalence of each level's last netlist
