@@ -264,7 +264,7 @@ the figure.
      - \-
      - r22-release-1.1.rst
    * - r23
-     - 5d95dd8
+     - f89b8a2
      - ganges_me, top's ECO
      - bench of the tree with the top's dual-prime patch, its run on the frozen top, sign-off's design, bench, coverage and mutants
      - \-

@@ -75,14 +75,14 @@ result, and that no result at 255 is dual-prime. It writes the results at
 Runs
 ----
 
-``make eco2-bench`` at commit 5d95dd8, after the testbench's final files
+``make eco2-bench`` at commit f89b8a2, after the testbench's final files
 were merged::
 
-    +test=workload                 3.5 s  BENCH PASS
+    +test=workload                 4.1 s  BENCH PASS
     ...
     +test=core_config              1.6 s  BENCH PASS
-    +test=dual_off                 3.5 s  BENCH PASS
-    +test=eco_ties                 3.1 s  BENCH PASS
+    +test=dual_off                 3.2 s  BENCH PASS
+    +test=eco_ties                 2.1 s  BENCH PASS
     13 passed, 0 failed
     eco2-bench: mb_cycles 1192, limit 1280
 
@@ -127,12 +127,14 @@ the bench, which sign-off reads as reaching inside the design. The two
 cases became one and ``ganges_me_tb`` instantiates the module. The design's
 runs are the eleven frozen ones and ``dual_off``, and ``eco_ties`` stays in
 the partition's configurations and in ``make eco2-bench``. At commit
-5d95dd8 design and bench then passed (12 runs, ``bench_mb_cycles=1192``),
+084a7b8 design and bench then passed (12 runs, ``bench_mb_cycles=1192``),
 coverage passed (99.8% of lines, 99.0% of branches) and mutants passed at
 93.3% of all and 90% of the control ones. No mutant of the draw lies in the
 new logic. Two survivors lie in the partition's tie compare
 (``ms_best.sv:245`` and ``:254``), which ``eco_ties`` targets, and two are
 the top's known ones (``me_dual_prime.sv:331``, ``me_sequencer.sv:209``).
+Design and bench passed again at f89b8a2, whose only later change is the
+testbench document.
 
 Checks seen to fail
 -------------------
