@@ -79,7 +79,7 @@ build/$(1)/2_floorplan.odb: build/$(1)/stamps/floorplan
 
 build/$(1)/stamps/place: build/$(1)/2_floorplan.odb FORCE
 	@$$(PYTHON) scripts/stamp.py $$@ build/$(1)/2_floorplan.odb $$(SDC_$(1)) $$(BLOCK_LIBS_$(1)) \
-		flow/common.tcl $$(wildcard flow/$(1)/3_*.tcl flow/$(1)/3_*.py flow/$(1)/scan.tcl flow/$(1)/stage.tcl flow/$(1)/flow.sdc) --value '$$(ENV_$(1))'
+		flow/common.tcl flow/spares.tcl $$(wildcard flow/$(1)/3_*.tcl flow/$(1)/3_*.py flow/$(1)/scan.tcl flow/$(1)/stage.tcl flow/$(1)/flow.sdc) --value '$$(ENV_$(1))'
 
 build/$(1)/3_place.odb: build/$(1)/stamps/place
 	@mkdir -p build/$(1)/reports build/$(1)/logs

@@ -260,9 +260,26 @@ proc union_area {boxes} {
 }
 
 # Placement utilization: standard cells over the core less macros and halos
-proc placement_utilization {} {
+proc placement_utilization {{less 0.0}} {
     set free [expr {[box_area [core_box]] - [union_area [blocked_boxes]]}]
-    expr {100.0 * [cell_area] / $free}
+    expr {100.0 * ([cell_area] - $less) / $free}
+}
+
+# SPARE CELLS
+# Every spare and its tie net is named with this prefix
+proc spare_cells {} {
+    lmap inst [[ord::get_db_block] getInsts] {
+        if {![string match spare_* [$inst getName]]} continue
+        set inst
+    }
+}
+
+proc spare_area {} {
+    set total 0.0
+    foreach inst [spare_cells] {
+        set total [expr {$total + [master_area [$inst getMaster]]}]
+    }
+    return $total
 }
 
 # REPORTS
@@ -285,6 +302,9 @@ proc report_stage {stage} {
     puts $report [format "core_area_um2 %.0f" [box_area [core_box]]]
     puts $report [format "blocked_area_um2 %.0f" [union_area [blocked_boxes]]]
     puts $report [format "placement_utilization_pct %.1f" [placement_utilization]]
+    puts $report "spare_cells [llength [spare_cells]]"
+    puts $report [format "spare_area_um2 %.0f" [spare_area]]
+    puts $report [format "placement_utilization_without_spares_pct %.1f" [placement_utilization [spare_area]]]
     close $report
     report_design_area >> $file.area.txt
     puts "[string toupper $stage] [exec cat $file.area.txt]"

@@ -30,7 +30,7 @@ gds-$(1): build/$(1)/6_final.gds
 
 build/$(1)/stamps/cts: build/$(1)/3_place.odb FORCE
 	@$$(PYTHON) scripts/stamp.py $$@ build/$(1)/3_place.odb $$(SDC_$(1)) $$(BLOCK_LIBS_$(1)) \
-		flow/common.tcl $$(wildcard flow/$(1)/4_*.tcl flow/$(1)/4_*.py flow/$(1)/backend.tcl flow/$(1)/stage.tcl flow/$(1)/flow.sdc flow/$(1)/scan.tcl) \
+		flow/common.tcl flow/spares.tcl $$(wildcard flow/$(1)/4_*.tcl flow/$(1)/4_*.py flow/$(1)/backend.tcl flow/$(1)/stage.tcl flow/$(1)/flow.sdc flow/$(1)/scan.tcl) \
 		--value '$$(ENV_$(1))'
 
 build/$(1)/4_cts.odb: build/$(1)/stamps/cts
@@ -40,7 +40,7 @@ build/$(1)/4_cts.odb: build/$(1)/stamps/cts
 
 build/$(1)/stamps/route: build/$(1)/4_cts.odb FORCE
 	@$$(PYTHON) scripts/stamp.py $$@ build/$(1)/4_cts.odb $$(SDC_$(1)) $$(BLOCK_LIBS_$(1)) \
-		flow/common.tcl $$(wildcard flow/$(1)/5_*.tcl flow/$(1)/5_*.py flow/$(1)/backend.tcl flow/$(1)/stage.tcl flow/$(1)/flow.sdc flow/$(1)/scan.tcl) \
+		flow/common.tcl flow/spares.tcl $$(wildcard flow/$(1)/5_*.tcl flow/$(1)/5_*.py flow/$(1)/backend.tcl flow/$(1)/stage.tcl flow/$(1)/flow.sdc flow/$(1)/scan.tcl) \
 		--value '$$(ENV_$(1))'
 
 build/$(1)/5_route.odb: build/$(1)/stamps/route
@@ -50,7 +50,7 @@ build/$(1)/5_route.odb: build/$(1)/stamps/route
 
 build/$(1)/stamps/final: build/$(1)/5_route.odb FORCE
 	@$$(PYTHON) scripts/stamp.py $$@ build/$(1)/5_route.odb $$(SDC_$(1)) $$(BLOCK_LIBS_$(1)) \
-		flow/common.tcl flow/gate.tcl $$(filter-out %/6_views.tcl,$$(wildcard flow/$(1)/6_*.tcl flow/$(1)/6_*.py)) \
+		flow/common.tcl flow/gate.tcl flow/spares.tcl $$(filter-out %/6_views.tcl,$$(wildcard flow/$(1)/6_*.tcl flow/$(1)/6_*.py)) \
 		$$(wildcard flow/$(1)/backend.tcl flow/$(1)/stage.tcl flow/$(1)/flow.sdc flow/$(1)/scan.tcl) \
 		--value '$$(ENV_$(1))'
 

@@ -1,6 +1,7 @@
 source flow/common.tcl
 source flow/ganges_me/scan.tcl
 source flow/ganges_me/stage.tcl
+source flow/spares.tcl
 
 read_timing slow
 read_top_stage 2_floorplan
@@ -65,6 +66,9 @@ foreach bterm [$block getBTerms] {
 }
 puts "PLACE $kept port nets kept"
 
+# SPARE CELLS
+place_spares {u_dual_prime u_mode u_current u_fill u_thru u_sequencer u_fetch u_ring u_config} stripe
+
 # REPAIR
 # Slews and loads keep 15% in hand for the wires that routing adds
 repair_design -slew_margin 15 -cap_margin 15
@@ -74,6 +78,7 @@ repair_timing -setup -setup_margin 0.05
 repair_design -slew_margin 15 -cap_margin 15
 detailed_placement
 improve_placement
+hold_spares
 check_placement
 puts "PLACE placement and repair took [expr {[clock seconds] - $started}] s"
 
@@ -83,6 +88,7 @@ write_def $build/3_place.def
 # REPORTS
 estimate_parasitics -placement
 report_stage 3_place
+report_spares 3_place
 
 # Stripe utilization counts the cell area over the area of its rows
 set row_area 0.0
@@ -93,6 +99,7 @@ foreach row [$block getRows] {
 set report [open $build/reports/3_place.area.txt a]
 puts $report [format "stripe_row_area_um2 %.0f" $row_area]
 puts $report [format "stripe_utilization_pct %.1f" [expr {100.0 * [cell_area] / $row_area}]]
+puts $report [format "stripe_utilization_without_spares_pct %.1f" [expr {100.0 * ([cell_area] - [spare_area]) / $row_area}]]
 close $report
 
 # Congestion from a trial global route, which is not saved

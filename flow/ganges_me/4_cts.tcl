@@ -1,6 +1,7 @@
 source flow/common.tcl
 source flow/ganges_me/stage.tcl
 source flow/ganges_me/scan.tcl
+source flow/spares.tcl
 
 read_timing {slow fast}
 read_top_stage 3_place
@@ -251,6 +252,7 @@ write_db $build/4_cts.odb
 # REPORTS
 estimate_parasitics -placement
 report_stage 4_cts
+report_spares 4_cts $build/reports/3_place.spares.txt
 report_corners 4_cts
 report_clocks 4_cts
 puts "CTS [exec cat $build/reports/4_cts.clock.txt]"

@@ -1,5 +1,6 @@
 source flow/common.tcl
 source flow/ganges_me/stage.tcl
+source flow/spares.tcl
 
 set ::clock_tree_built 1
 read_timing {slow fast}
@@ -200,5 +201,6 @@ for {set round 1} {$round <= 3} {incr round} {
 # REPORTS
 check_antennas -report_file $build/reports/5_route.antenna.txt
 report_stage 5_route
+report_spares 5_route $build/reports/3_place.spares.txt
 report_corners 5_route
 report_clocks 5_route

@@ -1,5 +1,6 @@
 source flow/common.tcl
 source flow/ganges_me/stage.tcl
+source flow/spares.tcl
 
 set ::clock_tree_built 1
 read_timing {slow fast}
@@ -25,6 +26,7 @@ extract_corners 6_final
 
 # REPORTS
 report_stage 6_final
+report_spares 6_final $build/reports/3_place.spares.txt
 report_corners 6_final
 report_clocks 6_final
 set file [open $build/reports/6_final.checks.txt w]

@@ -1,5 +1,6 @@
 source flow/common.tcl
 source flow/me_search/scan.tcl
+source flow/spares.tcl
 
 read_timing slow
 read_stage 2_floorplan
@@ -21,12 +22,16 @@ global_connect
 # TIMED PLACEMENT
 global_placement -timing_driven -incremental -density $density
 
+# SPARE CELLS
+place_spares {g_column u_best u_token u_fill u_interp u_current u_aligner u_readout}
+
 # REPAIR
 estimate_parasitics -placement
 repair_design
 repair_timing -setup
 detailed_placement
 improve_placement
+hold_spares
 check_placement -report_file_name $build/reports/3_place.check.txt
 
 # SAVE
@@ -35,6 +40,7 @@ estimate_parasitics -placement
 write_db $build/3_place.odb
 write_def $build/3_place.def
 report_stage 3_place
+report_spares 3_place
 
 # TRIAL GLOBAL ROUTE
 # Congestion only; the placed database is saved before it.

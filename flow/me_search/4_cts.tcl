@@ -1,5 +1,6 @@
 source flow/common.tcl
 source flow/me_search/backend.tcl
+source flow/spares.tcl
 
 read_timing {slow fast}
 read_stage 3_place
@@ -38,4 +39,5 @@ check_placement -report_file_name $build/reports/4_cts.check.txt
 estimate_parasitics -placement
 write_db $build/4_cts.odb
 report_stage 4_cts
+report_spares 4_cts $build/reports/3_place.spares.txt
 report_corners 4_cts

@@ -1,5 +1,6 @@
 source flow/common.tcl
 source flow/me_search/backend.tcl
+source flow/spares.tcl
 
 read_timing {slow fast}
 set ::clock_tree_built 1
@@ -29,6 +30,7 @@ write_verilog -remove_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fi
 extract_corners 6_final
 report_stage 6_final
 report_corners 6_final
+report_spares 6_final $build/reports/3_place.spares.txt
 
 # GATE
 source flow/gate.tcl
