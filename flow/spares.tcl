@@ -17,8 +17,8 @@ set spare_tie sg13g2_tielo
 set spare_pitch 200.0
 set spare_least_registers 8
 
-# The kit's Liberty fanout limit of 8 binds tie nets too
-set spare_tie_loads 8
+# The kit's Liberty fanout limit of 8 binds tie and clock nets too
+set spare_fanout 8
 
 # Width of a cluster's rows before the next row starts
 set spare_row_width 30.0
@@ -125,8 +125,11 @@ proc spare_registers {units own} {
 # Clusters stand on a grid of the pitch over the core, one in each square
 # that holds enough registers of the listed regions on one clock, at the
 # mean of those registers. The region with most registers in the square owns
-# the cluster and gives its flops their clock and reset. A region that owns
-# no square still gets a cluster in its fullest one.
+# the cluster and gives its flops their clock, and the reset net of its
+# register nearest to the cluster: a reset net that most of the region takes
+# can run far from the cluster, and the slew repair then strings a dozen
+# buffers along it. A region that owns no square still gets a cluster in its
+# fullest one.
 proc place_spares {units {own ""}} {
     set block [ord::get_db_block]
     set registers [spare_registers $units $own]
@@ -174,11 +177,11 @@ proc place_spares {units {own ""}} {
     # Squares of the grid, by clock
     set squares {}
     foreach register $registers {
-        lassign $register region x y clock
+        lassign $register region x y clock reset
         if {$clock ne [dict get $region_clock $region]} continue
         set key [list $clock [expr {int(floor(($x - $core_x) / $::spare_pitch))}] \
             [expr {int(floor(($y - $core_y) / $::spare_pitch))}]]
-        dict lappend squares $key [list $region $x $y]
+        dict lappend squares $key [list $region $x $y $reset]
     }
     set clusters {}
     set owners {}
@@ -189,7 +192,9 @@ proc place_spares {units {own ""}} {
             dict incr counts [lindex $member 0]
         }
         set owner [spare_most $counts]
-        lappend clusters [list $owner [spare_mean $members 1] [spare_mean $members 2]]
+        set x [spare_mean $members 1]
+        set y [spare_mean $members 2]
+        lappend clusters [list $owner $x $y [spare_reset $members $owner $x $y [dict get $region_reset $owner]]]
         dict incr owners $owner
     }
     foreach region $regions {
@@ -201,19 +206,20 @@ proc place_spares {units {own ""}} {
                 set fullest $mine
             }
         }
-        lappend clusters [list $region [spare_mean $fullest 1] [spare_mean $fullest 2]]
+        set x [spare_mean $fullest 1]
+        set y [spare_mean $fullest 2]
+        lappend clusters [list $region $x $y [spare_reset $fullest $region $x $y [dict get $region_reset $region]]]
     }
 
     # Cells of each cluster
     set numbers {}
     set count 0
     foreach cluster [lsort -index 0 [lsort -real -index 1 $clusters]] {
-        lassign $cluster region x y
+        lassign $cluster region x y reset
         dict incr numbers $region
         set name spare_${region}_[dict get $numbers $region]
-        spare_cluster $name $x $y [dict get $region_clock $region] [dict get $region_reset $region]
-        puts [format "SPARES %s at (%.0f, %.0f) um on %s, reset %s" $name $x $y \
-            [dict get $region_clock $region] [dict get $region_reset $region]]
+        spare_cluster $name $x $y [dict get $region_clock $region] $reset
+        puts [format "SPARES %s at (%.0f, %.0f) um on %s, reset %s" $name $x $y [dict get $region_clock $region] $reset]
         incr count
     }
     if {$count == 0} {
@@ -221,6 +227,29 @@ proc place_spares {units {own ""}} {
     }
     global_connect
     puts "SPARES $count clusters of [expr {[llength [spare_cells]] / $count}] cells"
+}
+
+# Reset net of the region's register nearest to a place in its square. A
+# region whose registers have no reset (the pass-through) takes that of the
+# nearest register of the square on its clock, else the one of its clock.
+proc spare_reset {members region x y fallback} {
+    foreach own {1 0} {
+        set best ""
+        set nearest 0.0
+        foreach member $members {
+            lassign $member owner member_x member_y reset
+            if {$reset eq "" || ($own && $owner ne $region)} continue
+            set distance [expr {abs($member_x - $x) + abs($member_y - $y)}]
+            if {$best eq "" || $distance < $nearest} {
+                set best $reset
+                set nearest $distance
+            }
+        }
+        if {$best ne ""} {
+            return $best
+        }
+    }
+    return $fallback
 }
 
 proc spare_mean {points index} {
@@ -263,7 +292,7 @@ proc spare_cluster {name x y clock reset} {
 
     # Ties
     set ties {}
-    for {set start 0} {$start < [llength $inputs]} {incr start $::spare_tie_loads} {
+    for {set start 0} {$start < [llength $inputs]} {incr start $::spare_fanout} {
         set index [llength $ties]
         set tie [odb::dbInst_create $block [$db findMaster $::spare_tie] ${name}_tie_$index]
         set net [odb::dbNet_create $block ${name}_low_$index]
@@ -272,7 +301,7 @@ proc spare_cluster {name x y clock reset} {
                 $iterm connect $net
             }
         }
-        foreach iterm [lrange $inputs $start [expr {$start + $::spare_tie_loads - 1}]] {
+        foreach iterm [lrange $inputs $start [expr {$start + $::spare_fanout - 1}]] {
             $iterm connect $net
         }
         lappend ties $tie
@@ -311,6 +340,102 @@ proc spare_cluster {name x y clock reset} {
     }
 }
 
+# CLOCKS OF THE SPARE FLOPS
+# The spare flops leave the clock while the tree is built and are hung on
+# it afterwards. As sinks, the partition's 40 spare flops gave its tree an
+# eleventh level, 0.38 ns of skew against 0.25 and 0.19 ns less setup slack
+# at the tree's stage. Each returns to the leaf net of its own clock nearest
+# to it: a net that the tree's buffers alone drive from the port, that
+# clocks flops and nothing else, and that has room under the fanout limit.
+proc spare_flops_off_tree {} {
+    set roots {}
+    foreach inst [spare_cells] {
+        if {[[$inst getMaster] getName] ne $::spare_flop} continue
+        set clock [[$inst findITerm CLK] getNet]
+        if {$clock eq "NULL"} {
+            error "[$inst getName] has no clock"
+        }
+        dict set roots [$inst getName] [$clock getName]
+        [$inst findITerm CLK] disconnect
+    }
+    return $roots
+}
+
+# Port net behind a tree net, through buffers and inverters only
+proc spare_tree_root {net} {
+    for {set step 0} {$step < 64 && $net ne "NULL"} {incr step} {
+        if {[llength [$net getBTerms]]} {
+            return [$net getName]
+        }
+        set driver [spare_driver $net]
+        if {$driver eq "NULL"} {
+            return ""
+        }
+        set inst [$driver getInst]
+        set master [[$inst getMaster] getName]
+        if {![string match sg13g2_buf_* $master] && ![string match sg13g2_inv_* $master]} {
+            return ""
+        }
+        set net [[$inst findITerm A] getNet]
+    }
+    return ""
+}
+
+proc hang_spare_flops {roots} {
+    set block [ord::get_db_block]
+    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+    set leaves {}
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "CLOCK" || [llength [$net getBTerms]]} continue
+        set driver [spare_driver $net]
+        if {$driver eq "NULL" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} continue
+        set sinks 0
+        set others 0
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            if {[[$iterm getMTerm] getName] eq "CLK" && ![string match *gcp* [[[$iterm getInst] getMaster] getName]]} {
+                incr sinks
+            } else {
+                incr others
+            }
+        }
+        if {$sinks == 0 || $others > 0} continue
+        set root [spare_tree_root $net]
+        if {$root eq ""} continue
+        set places {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal]} {
+                lappend places [lrange [[$iterm getInst] getLocation] 0 1]
+            }
+        }
+        dict lappend leaves $root [list $net $places]
+    }
+
+    dict for {name root} $roots {
+        set flop [$block findInst $name]
+        lassign [$flop getLocation] x y
+        set best NULL
+        set nearest 0
+        foreach leaf [expr {[dict exists $leaves $root] ? [dict get $leaves $root] : {}}] {
+            lassign $leaf net places
+            if {[llength [$net getITerms]] > $::spare_fanout} continue
+            foreach place $places {
+                lassign $place sink_x sink_y
+                set distance [expr {abs($sink_x - $x) + abs($sink_y - $y)}]
+                if {$best eq "NULL" || $distance < $nearest} {
+                    set best $net
+                    set nearest $distance
+                }
+            }
+        }
+        if {$best eq "NULL"} {
+            error "no leaf of $root has room for $name"
+        }
+        [$flop findITerm CLK] connect $best
+        puts [format "SPARES %s on %s, %.0f um from its nearest sink" $name [$best getName] [expr {$nearest / double($dbu)}]]
+    }
+}
+
 # Spares are held where legalization put them, so later stages move none
 proc hold_spares {} {
     foreach inst [spare_cells] {
@@ -345,7 +470,7 @@ proc report_spares {stage {record ""}} {
             set net [$iterm getNet]
             if {![$iterm isOutputSignal] || $net eq "NULL"} continue
             if {[string match sg13g2_tie* [$master getName]]} {
-                if {![$net isDoNotTouch] || [llength [$net getITerms]] - 1 > $::spare_tie_loads} {
+                if {![$net isDoNotTouch] || [llength [$net getITerms]] - 1 > $::spare_fanout} {
                     lappend loose [$net getName]
                 }
             } elseif {[llength [$net getITerms]] > 1 || [llength [$net getBTerms]]} {
@@ -399,7 +524,7 @@ proc report_spares {stage {record ""}} {
     foreach cluster [lsort -dictionary [dict keys $clusters]] {
         set flop [$block findInst ${cluster}_[string range $::spare_flop 7 end]_0]
         lassign [$flop getLocation] x y
-        set clock [[$flop findITerm CLK] getNet]
+        set clock [spare_clock_root [[$flop findITerm CLK] getNet]]
         set reset [[$flop findITerm RESET_B] getNet]
         puts $file [format "cluster %-24s %4d cells at (%.1f, %.1f) um, clock %s, reset %s" $cluster \
             [dict get $clusters $cluster] [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] \

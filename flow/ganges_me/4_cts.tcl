@@ -21,12 +21,14 @@ foreach inst [$block getInsts] {
         [$inst findITerm A_CLK] disconnect
     }
 }
+set spare_clocks [spare_flops_off_tree]
 
 # CLOCK TREE
 # The Liberty fanout limit of 8 binds clock nets too. The partitions' own
 # insertion delay comes from their timing views, so the tree reaches their
 # clock pins earlier by that much.
 clock_tree_synthesis -sink_clustering_size 8 -max_skew 0.1
+hang_spare_flops $spare_clocks
 
 # The tree builder may leave a clock of few registers without a tree, which
 # sign-off fails, so a clock port that still drives registers gets a buffer.

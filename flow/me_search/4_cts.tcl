@@ -13,11 +13,13 @@ estimate_parasitics -placement
 foreach sram [srams] {
     [$sram findITerm A_CLK] disconnect
 }
+set spare_clocks [spare_flops_off_tree]
 
 # CLOCK TREE
 # The kit's fanout limit of 8 holds on clock nets too.
 clock_tree_synthesis -sink_clustering_size 8 -distance_between_buffers 160 -max_skew 0.15 \
     -no_gate_clones -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
+hang_spare_flops $spare_clocks
 
 # Port budgets count from the mean arrival of the built tree.
 set ::clock_tree_built 1
