@@ -71,6 +71,13 @@ PASS_BITS = 144
 PASS_STAGES = 3
 PASS_TOLERANCE = 0.05
 
+# Spare cells: named by the prefix, inputs on tie cells of their own, at
+# most the kit's Liberty fanout limit on each tie net
+SPARE_PREFIX = "spare_"
+SPARE_TIE_LOADS = 8
+SPARE_CLUSTER = re.compile(r"^(spare_.+?_\d+)_")
+TIE = re.compile(r"sg13g2_tie(hi|lo)$")
+
 
 # READING
 def tokens(path):
@@ -514,12 +521,15 @@ def check_utilization(results, level, design, sizes, flow):
                for box in blocked]
     free = (core[2] - core[0]) * (core[3] - core[1]) - union_area(blocked)
     cells = 0.0
+    spares = 0.0
     for name, component in design.components.items():
         master = component["master"]
         if master in (BANK, TOP_SRAM, PARTITION) or master.startswith(("sg13g2_fill", "sg13g2_decap")):
             continue
         width, height = sizes[master]
         cells += width * height
+        if name.startswith(SPARE_PREFIX):
+            spares += width * height
     utilization = 100.0 * cells / free
 
     # Placement comes before the clock tree and hold repair, for which the
@@ -533,8 +543,10 @@ def check_utilization(results, level, design, sizes, flow):
     high = UTILIZATION_PCT + UTILIZATION_ABOVE
     settings_ok = abs(target * 100.0 - UTILIZATION_PCT) < 1e-6
     results.report(level, "utilization", settings_ok and low <= utilization <= high,
-                   f"{utilization:.1f}% of {free:.0f} um2 free core (allowed {low:.1f} to {high:.0f}% before "
-                   f"the tree at growth {growth:g}), flow target {target * 100:.0f}%")
+                   f"{utilization:.1f}% of {free:.0f} um2 free core, {100.0 * spares / free:.1f}% of it spares "
+                   f"({spares:.0f} um2) and {100.0 * (cells - spares) / free:.1f}% the function's cells "
+                   f"(allowed {low:.1f} to {high:.0f}% before the tree at growth {growth:g}), "
+                   f"flow target {target * 100:.0f}%")
 
 
 def pin_side(design, pin):
@@ -779,6 +791,44 @@ def check_pass_through(results, level, design, directions):
     results.report(level, "pass_through", ok, text)
 
 
+def check_spares(results, level, design, directions, sizes):
+    """Spares stand apart: every input tied by a spare tie of at most the fanout limit, every output free."""
+    netlist = Netlist(design, directions)
+    spares = sorted(name for name in design.components if name.startswith(SPARE_PREFIX))
+    clusters = {SPARE_CLUSTER.match(name).group(1) for name in spares if SPARE_CLUSTER.match(name)}
+    masters = {}
+    area = 0.0
+    problems = []
+    for name in spares:
+        master = netlist.master(name)
+        masters[master] = masters.get(master, 0) + 1
+        width, height = sizes[master]
+        area += width * height
+        if SCAN_FLOP.match(master):
+            problems.append(f"{name} is a scan flop")
+        for pin, direction in directions.get(master, {}).items():
+            net = netlist.net_of.get((name, pin))
+            if direction == "OUTPUT":
+                loads = netlist.loads.get(net, []) if net else []
+                if TIE.match(master):
+                    if not net or not loads or len(loads) > SPARE_TIE_LOADS or \
+                            any(not load[0].startswith(SPARE_PREFIX) for load in loads):
+                        problems.append(f"tie {name} drives {len(loads)} loads or a cell that is no spare")
+                elif loads:
+                    problems.append(f"{name}/{pin} drives {len(loads)} loads")
+            elif direction == "INPUT" and pin not in ("CLK", "RESET_B"):
+                source = netlist.driver.get(net) if net else None
+                if source is None or not source[0].startswith(SPARE_PREFIX) or \
+                        not TIE.match(netlist.master(source[0])):
+                    problems.append(f"{name}/{pin} is not on a spare tie")
+            elif direction == "INPUT" and pin == "CLK" and clock_port(netlist, name) is None:
+                problems.append(f"{name}/CLK reaches no clock port")
+    summary = (f"{len(spares)} spare cells in {len(clusters)} clusters, {area:.0f} um2: "
+               + ", ".join(f"{count} {master}" for master, count in sorted(masters.items())))
+    results.report(level, "spares", bool(spares) and not problems,
+                   (summary if spares else "no spare cells") + (f"; {'; '.join(problems[:6])}" if problems else ""))
+
+
 def check_scan(results, level, design, directions):
     netlist = Netlist(design, directions)
     flops = [name for name, component in design.components.items() if SCAN_FLOP.match(component["master"])]
@@ -915,6 +965,7 @@ def main():
             check_top_macros(results, level, design, sizes)
             check_pass_through(results, level, design, directions)
         check_scan(results, level, design, directions)
+        check_spares(results, level, design, directions, sizes)
 
     print(f"check_floorplan: {results.passed} of {results.passed + results.failed} checks passed")
     return 1 if results.failed or not designs else 0
