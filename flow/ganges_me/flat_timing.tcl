@@ -194,6 +194,9 @@ set_propagated_clock [all_clocks]
 # ANNOTATION
 # A driver that has a loaded net but no parasitics fails the run. Outputs
 # left open, with no net or a net that nothing reads, are only counted.
+# Spare cells (spare_*, in either level) leave every output open by design,
+# so their outputs are counted apart and do not hide an open output
+# elsewhere.
 with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
 set file [open ${session}_annotation.txt w]
 puts $file $annotation
@@ -202,6 +205,7 @@ if {[regexp -all -line {^Found \d+ (partially )?unannotated drivers} $annotation
     error "unreadable parasitic annotation report"
 }
 set open_outputs 0
+set spare_outputs 0
 set unannotated {}
 foreach line [split $annotation "\n"] {
     set pin [string trim $line]
@@ -210,12 +214,16 @@ foreach line [split $annotation "\n"] {
     }
     set net [get_nets -quiet -of_objects [get_pins $pin]]
     if {[llength $net] == 0 || [llength [get_pins -quiet -of_objects $net]] + [llength [get_ports -quiet -of_objects $net]] <= 1} {
-        incr open_outputs
+        if {[string match spare_* [get_property [get_cells -of_objects [get_pins $pin]] name]]} {
+            incr spare_outputs
+        } else {
+            incr open_outputs
+        }
     } else {
         lappend unannotated $pin
     }
 }
-puts "ANNOTATION [llength $unannotated] with a net, $open_outputs open outputs"
+puts "ANNOTATION [llength $unannotated] with a net, $open_outputs open outputs, $spare_outputs spare outputs"
 if {[llength $unannotated] > 0} {
     error "drivers without parasitics: [lrange $unannotated 0 9]"
 }
