@@ -70,7 +70,7 @@ $(ECO_PART)/3_patch.tcl: $(ECO_PART)/stamps/patch
 # it, so that the next make runs the stage again.
 $(ECO_PART)/stamps/final: $(ECO_PART)/3_patch.tcl FORCE
 	@$(PYTHON) scripts/stamp.py $@ $(ECO_START) $(ECO_START_SYNTH) $(ECO_PART)/2_start.def $(ECO_PART)/3_patch.tcl \
-		$(SDC_me_search) flow/common.tcl flow/gate.tcl flow/me_search/backend.tcl \
+		$(SDC_me_search) flow/common.tcl flow/gate.tcl flow/me_search/backend.tcl flow/spares.tcl \
 		flow/me_search_eco/eco.tcl flow/me_search_eco/edit.tcl flow/me_search_eco/compare.py --value '$(ENV_eco_layout)'
 
 $(ECO_PART)/6_final.odb: $(ECO_PART)/stamps/final

@@ -1,5 +1,6 @@
 source flow/common.tcl
 source flow/me_search/backend.tcl
+source flow/spares.tcl
 
 read_timing {slow fast}
 set ::clock_tree_built 1
@@ -195,6 +196,10 @@ write_verilog -remove_cells $fills $build/6_final.v
 extract_corners 6_final
 report_stage 6_final
 report_corners 6_final
+
+# The sweep keeps cells that had no load in the start, so every spare of the
+# start must stand as it was placed.
+report_spares 6_final [file dirname $::env(ECO_START)]/reports/3_place.spares.txt
 
 # GATE
 source flow/gate.tcl
