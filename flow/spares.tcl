@@ -124,12 +124,14 @@ proc spare_registers {units own} {
 # PLACEMENT
 # Clusters stand on a grid of the pitch over the core, one in each square
 # that holds enough registers of the listed regions on one clock, at the
-# mean of those registers. The region with most registers in the square owns
-# the cluster and gives its flops their clock, and the reset net of its
+# mean of those registers. Two clusters of one clock closer than half the
+# pitch serve each other's squares, so they merge, as where a small region
+# straddles a corner of the grid. The region with most registers in a
+# cluster owns it and gives its flops their clock, and the reset net of its
 # register nearest to the cluster: a reset net that most of the region takes
 # can run far from the cluster, and the slew repair then strings a dozen
-# buffers along it. A region that owns no square still gets a cluster in its
-# fullest one.
+# buffers along it. A region that owns no cluster still gets one in its
+# fullest square.
 proc place_spares {units {own ""}} {
     set block [ord::get_db_block]
     set registers [spare_registers $units $own]
@@ -183,17 +185,45 @@ proc place_spares {units {own ""}} {
             [expr {int(floor(($y - $core_y) / $::spare_pitch))}]]
         dict lappend squares $key [list $region $x $y $reset]
     }
-    set clusters {}
-    set owners {}
+    set groups {}
     dict for {key members} $squares {
         if {[llength $members] < $::spare_least_registers} continue
+        lappend groups [list [lindex $key 0] $members [spare_mean $members 1] [spare_mean $members 2]]
+    }
+
+    # Merging, nearest pair first
+    while {1} {
+        set pair {}
+        set nearest 0.0
+        for {set i 0} {$i < [llength $groups]} {incr i} {
+            lassign [lindex $groups $i] clock - x y
+            for {set j [expr {$i + 1}]} {$j < [llength $groups]} {incr j} {
+                lassign [lindex $groups $j] other - other_x other_y
+                set distance [expr {abs($other_x - $x) + abs($other_y - $y)}]
+                if {$other ne $clock || $distance >= $::spare_pitch / 2} continue
+                if {![llength $pair] || $distance < $nearest} {
+                    set pair [list $i $j]
+                    set nearest $distance
+                }
+            }
+        }
+        if {![llength $pair]} break
+        lassign $pair i j
+        set clock [lindex $groups $i 0]
+        set members [concat [lindex $groups $i 1] [lindex $groups $j 1]]
+        set groups [lreplace [lreplace $groups $j $j] $i $i]
+        lappend groups [list $clock $members [spare_mean $members 1] [spare_mean $members 2]]
+    }
+
+    set clusters {}
+    set owners {}
+    foreach group $groups {
+        lassign $group clock members x y
         set counts {}
         foreach member $members {
             dict incr counts [lindex $member 0]
         }
         set owner [spare_most $counts]
-        set x [spare_mean $members 1]
-        set y [spare_mean $members 2]
         lappend clusters [list $owner $x $y [spare_reset $members $owner $x $y [dict get $region_reset $owner]]]
         dict incr owners $owner
     }
@@ -250,6 +280,10 @@ proc spare_reset {members region x y fallback} {
         }
     }
     return $fallback
+}
+
+proc spare_mean_of {values} {
+    expr {[tcl::mathop::+ {*}$values] / double([llength $values])}
 }
 
 proc spare_mean {points index} {
@@ -344,9 +378,17 @@ proc spare_cluster {name x y clock reset} {
 # The spare flops leave the clock while the tree is built and are hung on
 # it afterwards. As sinks, the partition's 40 spare flops gave its tree an
 # eleventh level, 0.38 ns of skew against 0.25 and 0.19 ns less setup slack
-# at the tree's stage. Each returns to the leaf net of its own clock nearest
-# to it: a net that the tree's buffers alone drive from the port, that
-# clocks flops and nothing else, and that has room under the fanout limit.
+# at the tree's stage. Hung one by one on leaves with room, the top's took
+# leaves up to 0.5 mm away, seven on one, at a slew of 1.15 ns. So each
+# cluster's flops get a clock buffer of their own beside them, fed from a
+# net of the built tree that has room under the fanout limit and that the
+# tree's buffers alone drive from the port, ahead of any gate. Of the nets
+# within two pitches, the one taken brings the flops nearest to the mean
+# latency of their clock's registers, each 100 um of wire counted as
+# 0.1 ns, so that a change can use a spare flop as it would any register.
+set spare_clock_buffer sg13g2_buf_2
+set spare_clock_buffer_delay 0.1
+
 proc spare_flops_off_tree {} {
     set roots {}
     foreach inst [spare_cells] {
@@ -384,56 +426,94 @@ proc spare_tree_root {net} {
 proc hang_spare_flops {roots} {
     set block [ord::get_db_block]
     set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
-    set leaves {}
+
+    # Taps: nets of the tree with room, their driver's arrival and the
+    # places of their pins
+    set_propagated_clock [all_clocks]
+    estimate_parasitics -placement
+    set taps {}
     foreach net [$block getNets] {
         if {[$net getSigType] ne "CLOCK" || [llength [$net getBTerms]]} continue
+        if {[llength [$net getITerms]] > $::spare_fanout} continue
         set driver [spare_driver $net]
         if {$driver eq "NULL" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} continue
-        set sinks 0
-        set others 0
-        foreach iterm [$net getITerms] {
-            if {![$iterm isInputSignal]} continue
-            if {[[$iterm getMTerm] getName] eq "CLK" && ![string match *gcp* [[[$iterm getInst] getMaster] getName]]} {
-                incr sinks
-            } else {
-                incr others
-            }
-        }
-        if {$sinks == 0 || $others > 0} continue
         set root [spare_tree_root $net]
         if {$root eq ""} continue
-        set places {}
-        foreach iterm [$net getITerms] {
-            if {[$iterm isInputSignal]} {
-                lappend places [lrange [[$iterm getInst] getLocation] 0 1]
-            }
-        }
-        dict lappend leaves $root [list $net $places]
+        set arrival [get_property [get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]] arrival_max_rise]
+        if {$arrival eq ""} continue
+        set places [lmap iterm [$net getITerms] { lrange [[$iterm getInst] getLocation] 0 1 }]
+        dict lappend taps $root [list $net $arrival $places]
     }
 
+    # Mean latency of each clock's registers
+    set masters [concat {*}$::scan_twins]
+    set latencies {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] ni $masters || [string match spare_* [$inst getName]]} continue
+        set clock [spare_clock_root [[$inst findITerm CLK] getNet]]
+        if {$clock eq "NULL"} continue
+        set arrival [get_property [get_pins [$inst getName]/CLK] arrival_max_rise]
+        if {$arrival ne ""} {
+            dict lappend latencies [$clock getName] $arrival
+        }
+    }
+
+    # Flops by cluster
+    set clusters {}
     dict for {name root} $roots {
-        set flop [$block findInst $name]
-        lassign [$flop getLocation] x y
+        regexp {^(spare_.+?_[0-9]+)_} $name all cluster
+        dict lappend clusters $cluster,$root $name
+    }
+
+    set master [[ord::get_db] findMaster $::spare_clock_buffer]
+    dict for {key names} $clusters {
+        lassign [split $key ,] cluster root
+        set flops [lmap name $names { $block findInst $name }]
+        set x [expr {round([tcl::mathop::+ {*}[lmap flop $flops { lindex [$flop getLocation] 0 }]] / double([llength $flops]))}]
+        set y [expr {round([tcl::mathop::+ {*}[lmap flop $flops { lindex [$flop getLocation] 1 }]] / double([llength $flops]))}]
+        if {![dict exists $latencies $root]} {
+            error "no register of $root has a clock arrival"
+        }
+        set mean [spare_mean_of [dict get $latencies $root]]
         set best NULL
-        set nearest 0
-        foreach leaf [expr {[dict exists $leaves $root] ? [dict get $leaves $root] : {}}] {
-            lassign $leaf net places
-            if {[llength [$net getITerms]] > $::spare_fanout} continue
-            foreach place $places {
-                lassign $place sink_x sink_y
-                set distance [expr {abs($sink_x - $x) + abs($sink_y - $y)}]
-                if {$best eq "NULL" || $distance < $nearest} {
+        foreach reach [list [expr {2 * $::spare_pitch * $dbu}] Inf] {
+            set score 0
+            foreach tap [expr {[dict exists $taps $root] ? [dict get $taps $root] : {}}] {
+                lassign $tap net arrival places
+                if {[llength [$net getITerms]] > $::spare_fanout} continue
+                set distance [tcl::mathfunc::min {*}[lmap place $places {
+                    expr {abs([lindex $place 0] - $x) + abs([lindex $place 1] - $y)}
+                }]]
+                if {$distance > $reach} continue
+                set guess [expr {abs($arrival + $::spare_clock_buffer_delay - $mean) + 0.001 * $distance / $dbu}]
+                if {$best eq "NULL" || $guess < $score} {
                     set best $net
+                    set score $guess
                     set nearest $distance
+                    set tap_arrival $arrival
                 }
             }
+            if {$best ne "NULL"} break
         }
         if {$best eq "NULL"} {
-            error "no leaf of $root has room for $name"
+            error "no net of the $root tree has room for the clock of $cluster"
         }
-        [$flop findITerm CLK] connect $best
-        puts [format "SPARES %s on %s, %.0f um from its nearest sink" $name [$best getName] [expr {$nearest / double($dbu)}]]
+
+        set buffer [odb::dbInst_create $block $master ${cluster}_clock]
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+        set net [odb::dbNet_create $block ${cluster}_clock]
+        $net setSigType CLOCK
+        [$buffer findITerm A] connect $best
+        [$buffer findITerm X] connect $net
+        foreach flop $flops {
+            [$flop findITerm CLK] connect $net
+        }
+        set_dont_touch [get_cells [$buffer getName]]
+        puts [format "SPARES %s clock from %s, %.0f um away, arrival %.3f ns against a mean of %.3f ns" $cluster \
+            [$best getName] [expr {$nearest / double($dbu)}] $tap_arrival $mean]
     }
+    global_connect
 }
 
 # Spares are held where legalization put them, so later stages move none
@@ -473,8 +553,16 @@ proc report_spares {stage {record ""}} {
                 if {![$net isDoNotTouch] || [llength [$net getITerms]] - 1 > $::spare_fanout} {
                     lappend loose [$net getName]
                 }
-            } elseif {[llength [$net getITerms]] > 1 || [llength [$net getBTerms]]} {
-                lappend used [$inst getName]
+            } else {
+                set others [llength [$net getBTerms]]
+                foreach load [$net getITerms] {
+                    if {[$load isInputSignal] && ![string match spare_* [[$load getInst] getName]]} {
+                        incr others
+                    }
+                }
+                if {$others} {
+                    lappend used [$inst getName]
+                }
             }
         }
     }

@@ -814,8 +814,8 @@ def check_spares(results, level, design, directions, sizes):
                     if not net or not loads or len(loads) > SPARE_TIE_LOADS or \
                             any(not load[0].startswith(SPARE_PREFIX) for load in loads):
                         problems.append(f"tie {name} drives {len(loads)} loads or a cell that is no spare")
-                elif loads:
-                    problems.append(f"{name}/{pin} drives {len(loads)} loads")
+                elif any(not load[0].startswith(SPARE_PREFIX) for load in loads):
+                    problems.append(f"{name}/{pin} drives {len(loads)} loads, not all of them spares")
             elif direction == "INPUT" and pin not in ("CLK", "RESET_B"):
                 source = netlist.driver.get(net) if net else None
                 if source is None or not source[0].startswith(SPARE_PREFIX) or \

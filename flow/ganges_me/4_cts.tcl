@@ -246,6 +246,7 @@ foreach bterm [$block getBTerms] {
 }
 puts "CTS $delayed input port buffers became delay cells"
 detailed_placement
+hold_spares
 check_placement
 puts "CTS tree and repair took [expr {[clock seconds] - $started}] s"
 

@@ -35,6 +35,7 @@ repair_design
 repair_timing -setup
 repair_timing -hold -hold_margin 0.1
 detailed_placement
+hold_spares
 check_placement -report_file_name $build/reports/4_cts.check.txt
 
 # SAVE
