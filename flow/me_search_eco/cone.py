@@ -934,7 +934,10 @@ def main():
     missing = [name for name in registers if name not in start.instances]
     if missing:
         sys.exit(f"cone: {len(missing)} registers are not in the database, such as {' '.join(missing[:5])}")
-    old_registers = {name for name in start.instances if start.cell(name) is not None and start.cell(name).sequential}
+    # Spare flops (spare_*) stand in the start's layout and in no synthesized
+    # netlist, so they take no part in the match
+    old_registers = {name for name in start.instances if start.cell(name) is not None and start.cell(name).sequential
+                     and not name.startswith("spare_")}
     new_registers = {name for name in new.instances if new.cell(name) is not None and new.cell(name).sequential}
     if old_registers != new_registers:
         sys.exit(f"cone: the netlists differ in {len(old_registers ^ new_registers)} registers, "
