@@ -23,6 +23,13 @@ set spare_fanout 8
 # Width of a cluster's rows before the next row starts
 set spare_row_width 30.0
 
+# Rows this close to a hardened block or SRAM are left to the port buffers,
+# diodes and read flops that face it. The top's slew repair on the routes
+# left 119 violations with clusters in those rows and 162 with clusters
+# 25 um clear of the partitions, on the partitions' scan nets, and none
+# without spares.
+set spare_block_clearance 60.0
+
 # REGISTERS BY REGION
 # A register's unit is the first part of its name without its index
 # (g_column[3] is g_column); registers of the level itself have none.
@@ -241,6 +248,23 @@ proc place_spares {units {own ""}} {
         lappend clusters [list $region $x $y [spare_reset $fullest $region $x $y [dict get $region_reset $region]]]
     }
 
+    # Clear of the blocks
+    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+    set boxes {}
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        set box [$inst getBBox]
+        lappend boxes [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {
+            expr {$value / double($dbu)}
+        }]
+    }
+    set clusters [lmap cluster $clusters {
+        lassign $cluster region x y reset
+        lset cluster 1 [lindex [spare_clear $x $y $boxes] 0]
+        lset cluster 2 [lindex [spare_clear $x $y $boxes] 1]
+        set cluster
+    }]
+
     # Cells of each cluster
     set numbers {}
     set count 0
@@ -280,6 +304,23 @@ proc spare_reset {members region x y fallback} {
         }
     }
     return $fallback
+}
+
+# A place moved out of every block grown by the clearance, by the shortest way
+proc spare_clear {x y boxes} {
+    set margin [expr {$::spare_block_clearance + $::spare_row_width / 2}]
+    foreach box $boxes {
+        lassign $box x1 y1 x2 y2
+        set x1 [expr {$x1 - $margin}]
+        set y1 [expr {$y1 - $margin}]
+        set x2 [expr {$x2 + $margin}]
+        set y2 [expr {$y2 + $margin}]
+        if {$x <= $x1 || $x >= $x2 || $y <= $y1 || $y >= $y2} continue
+        set moves [list [list [expr {$x - $x1}] $x1 $y] [list [expr {$x2 - $x}] $x2 $y] \
+            [list [expr {$y - $y1}] $x $y1] [list [expr {$y2 - $y}] $x $y2]]
+        lassign [lindex [lsort -real -index 0 $moves] 0] - x y
+    }
+    list $x $y
 }
 
 proc spare_mean_of {values} {
@@ -382,12 +423,22 @@ proc spare_cluster {name x y clock reset} {
 # leaves up to 0.5 mm away, seven on one, at a slew of 1.15 ns. So each
 # cluster's flops get a clock buffer of their own beside them, fed from a
 # net of the built tree that has room under the fanout limit and that the
-# tree's buffers alone drive from the port, ahead of any gate. Of the nets
-# within two pitches, the one taken brings the flops nearest to the mean
-# latency of their clock's registers, each 100 um of wire counted as
-# 0.1 ns, so that a change can use a spare flop as it would any register.
+# tree's buffers alone drive from the port, ahead of any gate. Five
+# clusters on one leaf of the top gave it a slew of 1.29 ns, so a tap that
+# no other cluster takes comes first. The flops take their reset from a
+# port, so sign-off holds
+# their clock within 0.5 ns of the registers' mean as it does a port
+# register's. The flops' latency is guessed as the tap's arrival, the
+# buffer's delay and 0.08 ns for each 100 um of wire to the tap, which a
+# tap 783 um away was seen to add. Taps that drive clock gates are taken
+# last, since a wire on them delays whole gated branches. Among the rest, a
+# tap within two pitches that brings the guess within a quarter of a
+# nanosecond of the mean is taken, the nearest such, else the one that
+# brings the guess nearest.
 set spare_clock_buffer sg13g2_buf_2
 set spare_clock_buffer_delay 0.1
+set spare_clock_wire_delay 0.0008
+set spare_clock_window 0.25
 
 proc spare_flops_off_tree {} {
     set roots {}
@@ -442,7 +493,14 @@ proc hang_spare_flops {roots} {
         set arrival [get_property [get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]] arrival_max_rise]
         if {$arrival eq ""} continue
         set places [lmap iterm [$net getITerms] { lrange [[$iterm getInst] getLocation] 0 1 }]
-        dict lappend taps $root [list $net $arrival $places]
+        set kinds {}
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set load [[[$iterm getInst] getMaster] getName]
+            dict set kinds [expr {[string match *gcp* $load] ? "gate" : [string match sg13g2_buf_* $load] ? "trunk" : "flop"}] 1
+        }
+        set plain [expr {![dict exists $kinds gate] && [dict size $kinds] == 1}]
+        dict lappend taps $root [list $net $arrival $places $plain]
     }
 
     # Mean latency of each clock's registers
@@ -466,6 +524,7 @@ proc hang_spare_flops {roots} {
     }
 
     set master [[ord::get_db] findMaster $::spare_clock_buffer]
+    set used {}
     dict for {key names} $clusters {
         lassign [split $key ,] cluster root
         set flops [lmap name $names { $block findInst $name }]
@@ -475,31 +534,32 @@ proc hang_spare_flops {roots} {
             error "no register of $root has a clock arrival"
         }
         set mean [spare_mean_of [dict get $latencies $root]]
+        set ranked {}
+        foreach tap [expr {[dict exists $taps $root] ? [dict get $taps $root] : {}}] {
+            lassign $tap net arrival places plain
+            if {[llength [$net getITerms]] > $::spare_fanout} continue
+            set distance [tcl::mathfunc::min {*}[lmap place $places {
+                expr {abs([lindex $place 0] - $x) + abs([lindex $place 1] - $y)}
+            }]]
+            set guess [expr {$arrival + $::spare_clock_buffer_delay + $::spare_clock_wire_delay * $distance / $dbu}]
+            set gap [expr {abs($guess - $mean)}]
+            set near [expr {$gap <= $::spare_clock_window && $distance <= 2 * $::spare_pitch * $dbu}]
+            lappend ranked [list [expr {!$plain}] [dict exists $used $net] [expr {!$near}] \
+                [expr {$near ? $distance : $gap}] $net $distance $arrival]
+        }
         set best NULL
-        foreach reach [list [expr {2 * $::spare_pitch * $dbu}] Inf] {
-            set score 0
-            foreach tap [expr {[dict exists $taps $root] ? [dict get $taps $root] : {}}] {
-                lassign $tap net arrival places
-                if {[llength [$net getITerms]] > $::spare_fanout} continue
-                set distance [tcl::mathfunc::min {*}[lmap place $places {
-                    expr {abs([lindex $place 0] - $x) + abs([lindex $place 1] - $y)}
-                }]]
-                if {$distance > $reach} continue
-                set guess [expr {abs($arrival + $::spare_clock_buffer_delay - $mean) + 0.001 * $distance / $dbu}]
-                if {$best eq "NULL" || $guess < $score} {
-                    set best $net
-                    set score $guess
-                    set nearest $distance
-                    set tap_arrival $arrival
-                }
+        if {[llength $ranked]} {
+            foreach index {3 2 1 0} {
+                set ranked [lsort -real -index $index $ranked]
             }
-            if {$best ne "NULL"} break
+            lassign [lindex $ranked 0] - - - - best nearest tap_arrival
         }
         if {$best eq "NULL"} {
             error "no net of the $root tree has room for the clock of $cluster"
         }
 
-        set buffer [odb::dbInst_create $block $master ${cluster}_clock]
+        dict set used $best 1
+        set buffer [odb::dbInst_create $block $master ${cluster}_clock_buffer]
         $buffer setLocation $x $y
         $buffer setPlacementStatus PLACED
         set net [odb::dbNet_create $block ${cluster}_clock]
