@@ -419,27 +419,16 @@ proc spare_cluster {name x y clock reset} {
 # The spare flops leave the clock while the tree is built and are hung on
 # it afterwards. As sinks, the partition's 40 spare flops gave its tree an
 # eleventh level, 0.38 ns of skew against 0.25 and 0.19 ns less setup slack
-# at the tree's stage. Hung one by one on leaves with room, the top's took
-# leaves up to 0.5 mm away, seven on one, at a slew of 1.15 ns. So each
-# cluster's flops get a clock buffer of their own beside them, fed from a
-# net of the built tree that has room under the fanout limit and that the
-# tree's buffers alone drive from the port, ahead of any gate. Five
-# clusters on one leaf of the top gave it a slew of 1.29 ns, so a tap that
-# no other cluster takes comes first. The flops take their reset from a
-# port, so sign-off holds
-# their clock within 0.5 ns of the registers' mean as it does a port
-# register's. The flops' latency is guessed as the tap's arrival, the
-# buffer's delay and 0.08 ns for each 100 um of wire to the tap, which a
-# tap 783 um away was seen to add. Taps that drive clock gates are taken
-# last, since a wire on them delays whole gated branches. Among the rest, a
-# tap within two pitches that brings the guess within a quarter of a
-# nanosecond of the mean is taken, the nearest such, else the one that
-# brings the guess nearest.
-set spare_clock_buffer sg13g2_buf_2
-set spare_clock_buffer_delay 0.1
-set spare_clock_wire_delay 0.0008
-set spare_clock_window 0.25
-
+# at the tree's stage. Each flop then joins the leaf of its own clock whose
+# nearest sink is nearest to it: a net that the tree's buffers alone drive
+# from the port, that clocks flops and nothing else, and that has room
+# under the fanout limit. A leaf takes the flops of one cluster only, since
+# seven spare flops on one leaf of the top gave it a slew of 1.15 ns. A
+# clock buffer of the spares' own, fed from the tree where room was, put
+# them 0.6 ns off the registers' mean, which sign-off fails for them as
+# port registers (their reset comes from a port). Where a clock has no such
+# leaf, as the ring in the top, whose leaves lie behind clock gates, the
+# nearest net ahead of the gates serves.
 proc spare_flops_off_tree {} {
     set roots {}
     foreach inst [spare_cells] {
@@ -477,103 +466,55 @@ proc spare_tree_root {net} {
 proc hang_spare_flops {roots} {
     set block [ord::get_db_block]
     set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
-
-    # Taps: nets of the tree with room, their driver's arrival and the
-    # places of their pins
-    set_propagated_clock [all_clocks]
-    estimate_parasitics -placement
     set taps {}
     foreach net [$block getNets] {
         if {[$net getSigType] ne "CLOCK" || [llength [$net getBTerms]]} continue
-        if {[llength [$net getITerms]] > $::spare_fanout} continue
         set driver [spare_driver $net]
         if {$driver eq "NULL" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} continue
         set root [spare_tree_root $net]
         if {$root eq ""} continue
-        set arrival [get_property [get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]] arrival_max_rise]
-        if {$arrival eq ""} continue
-        set places [lmap iterm [$net getITerms] { lrange [[$iterm getInst] getLocation] 0 1 }]
-        set kinds {}
+        set leaf 1
+        set places {}
         foreach iterm [$net getITerms] {
             if {![$iterm isInputSignal]} continue
-            set load [[[$iterm getInst] getMaster] getName]
-            dict set kinds [expr {[string match *gcp* $load] ? "gate" : [string match sg13g2_buf_* $load] ? "trunk" : "flop"}] 1
-        }
-        set plain [expr {![dict exists $kinds gate] && [dict size $kinds] == 1}]
-        dict lappend taps $root [list $net $arrival $places $plain]
-    }
-
-    # Mean latency of each clock's registers
-    set masters [concat {*}$::scan_twins]
-    set latencies {}
-    foreach inst [$block getInsts] {
-        if {[[$inst getMaster] getName] ni $masters || [string match spare_* [$inst getName]]} continue
-        set clock [spare_clock_root [[$inst findITerm CLK] getNet]]
-        if {$clock eq "NULL"} continue
-        set arrival [get_property [get_pins [$inst getName]/CLK] arrival_max_rise]
-        if {$arrival ne ""} {
-            dict lappend latencies [$clock getName] $arrival
-        }
-    }
-
-    # Flops by cluster
-    set clusters {}
-    dict for {name root} $roots {
-        regexp {^(spare_.+?_[0-9]+)_} $name all cluster
-        dict lappend clusters $cluster,$root $name
-    }
-
-    set master [[ord::get_db] findMaster $::spare_clock_buffer]
-    set used {}
-    dict for {key names} $clusters {
-        lassign [split $key ,] cluster root
-        set flops [lmap name $names { $block findInst $name }]
-        set x [expr {round([tcl::mathop::+ {*}[lmap flop $flops { lindex [$flop getLocation] 0 }]] / double([llength $flops]))}]
-        set y [expr {round([tcl::mathop::+ {*}[lmap flop $flops { lindex [$flop getLocation] 1 }]] / double([llength $flops]))}]
-        if {![dict exists $latencies $root]} {
-            error "no register of $root has a clock arrival"
-        }
-        set mean [spare_mean_of [dict get $latencies $root]]
-        set ranked {}
-        foreach tap [expr {[dict exists $taps $root] ? [dict get $taps $root] : {}}] {
-            lassign $tap net arrival places plain
-            if {[llength [$net getITerms]] > $::spare_fanout} continue
-            set distance [tcl::mathfunc::min {*}[lmap place $places {
-                expr {abs([lindex $place 0] - $x) + abs([lindex $place 1] - $y)}
-            }]]
-            set guess [expr {$arrival + $::spare_clock_buffer_delay + $::spare_clock_wire_delay * $distance / $dbu}]
-            set gap [expr {abs($guess - $mean)}]
-            set near [expr {$gap <= $::spare_clock_window && $distance <= 2 * $::spare_pitch * $dbu}]
-            lappend ranked [list [expr {!$plain}] [dict exists $used $net] [expr {!$near}] \
-                [expr {$near ? $distance : $gap}] $net $distance $arrival]
-        }
-        set best NULL
-        if {[llength $ranked]} {
-            foreach index {3 2 1 0} {
-                set ranked [lsort -real -index $index $ranked]
+            if {[[$iterm getMTerm] getName] ne "CLK" || [string match *gcp* [[[$iterm getInst] getMaster] getName]]} {
+                set leaf 0
             }
-            lassign [lindex $ranked 0] - - - - best nearest tap_arrival
+            lappend places [lrange [[$iterm getInst] getLocation] 0 1]
+        }
+        dict lappend taps $root,[expr {$leaf ? "leaves" : "trunks"}] [list $net $places]
+    }
+
+    set taken {}
+    dict for {name root} $roots {
+        set flop [$block findInst $name]
+        regexp {^(spare_.+?_[0-9]+)_} $name all cluster
+        lassign [$flop getLocation] x y
+        set best NULL
+        set nearest 0
+        foreach tier {leaves trunks} {
+            foreach tap [expr {[dict exists $taps $root,$tier] ? [dict get $taps $root,$tier] : {}}] {
+                lassign $tap net places
+                if {[llength [$net getITerms]] > $::spare_fanout} continue
+                if {[dict exists $taken $net] && [dict get $taken $net] ne $cluster} continue
+                foreach place $places {
+                    lassign $place sink_x sink_y
+                    set distance [expr {abs($sink_x - $x) + abs($sink_y - $y)}]
+                    if {$best eq "NULL" || $distance < $nearest} {
+                        set best $net
+                        set nearest $distance
+                    }
+                }
+            }
+            if {$best ne "NULL"} break
         }
         if {$best eq "NULL"} {
-            error "no net of the $root tree has room for the clock of $cluster"
+            error "no net of the $root tree has room for $name"
         }
-
-        dict set used $best 1
-        set buffer [odb::dbInst_create $block $master ${cluster}_clock_buffer]
-        $buffer setLocation $x $y
-        $buffer setPlacementStatus PLACED
-        set net [odb::dbNet_create $block ${cluster}_clock]
-        $net setSigType CLOCK
-        [$buffer findITerm A] connect $best
-        [$buffer findITerm X] connect $net
-        foreach flop $flops {
-            [$flop findITerm CLK] connect $net
-        }
-        set_dont_touch [get_cells [$buffer getName]]
-        puts [format "SPARES %s clock from %s, %.0f um away, arrival %.3f ns against a mean of %.3f ns" $cluster \
-            [$best getName] [expr {$nearest / double($dbu)}] $tap_arrival $mean]
+        dict set taken $best $cluster
+        [$flop findITerm CLK] connect $best
+        puts [format "SPARES %s on %s, %.0f um from its nearest sink" $name [$best getName] [expr {$nearest / double($dbu)}]]
     }
-    global_connect
 }
 
 # Spares are held where legalization put them, so later stages move none
