@@ -728,6 +728,143 @@ clock. The SRAM clocks are advanced as given above. Flat timing over both
 levels checks the result. ``ring_clk`` enters on the south edge through the
 channel between partitions 1 and 2 and clocks only the ring.
 
+Spare cells
+~~~~~~~~~~~
+
+Both levels carry spare cells, so that a late change can be made in the
+metal layers alone. They stand in clusters of one mix, chosen from the
+changes that this logic is likely to take: a compare or decode of a few
+register bits, an enable gated by it, a mux select, one or two register
+bits and a stronger driver for a longer wire.
+
+.. list-table::
+   :header-rows: 1
+
+   * - function
+     - cell
+     - per cluster
+   * - decode of up to eight register bits
+     - ``sg13g2_nand4_1``
+     - 2
+   * - joining two decodes, gating an enable
+     - ``sg13g2_nor2_1``, ``sg13g2_nand2_1``
+     - 2 each
+   * - enable with a second term
+     - ``sg13g2_a21oi_1``, ``sg13g2_o21ai_1``
+     - 1 each
+   * - compare of register bits
+     - ``sg13g2_xnor2_1``
+     - 2
+   * - polarity
+     - ``sg13g2_inv_2``
+     - 2
+   * - mux select
+     - ``sg13g2_mux2_1``
+     - 2
+   * - driver for a longer wire
+     - ``sg13g2_buf_8``
+     - 1
+   * - register bit
+     - ``sg13g2_dfrbpq_1``
+     - 2
+   * - tie of the inputs, all low, at most eight each
+     - ``sg13g2_tielo``
+     - 5
+
+A cluster is 22 cells and 307 um2. It holds one change of the usual size, for example a test of an
+8-bit field for 255 (two NAND4 and a NOR2), the enable that it gates and a
+mux that it selects, with one bit of state. A larger change draws on the
+neighbouring clusters.
+
+The pitch follows from how far a spare's output can run at 160 MHz. Metal2
+and Metal3 carry about 0.2 fF/um at the slow corner (the kit's 0.169 and
+0.183 fF/um with sign-off's factor of 1.12), and at 1.5 to 2.5 ohm/um their
+resistance adds only about 10 ps over 200 um. An X1 spare gate
+(``sg13g2_nand2_1``) slows by about 7 ps per fF at the slow corner, so each
+100 um of its output wire costs about 0.14 ns. We allow that wire 0.3 ns,
+the setup margin that the partition's repair on the global routes aims
+for, which is about 215 um. The clusters therefore stand on a 200 um grid,
+one in each square that holds at least eight registers, at the mean of
+those registers. A point of the square then lies about 100 um from its
+cluster on average and about 200 um at most. The ``sg13g2_buf_8`` drives
+1 mm of Metal3 (1.5 kohm, 0.2 pF) in about 0.5 ns, so a change can also
+reach into the next square.
+
+Only registers keep their hierarchical names in the netlist, so a region
+is found from where its registers are placed. The regions are:
+
+- partition: the columns ``g_column[*]`` as one region, ``u_best``,
+  ``u_token``, ``u_fill``, ``u_interp``, ``u_current``, ``u_aligner`` and
+  ``u_readout``
+- top: ``u_dual_prime``, ``u_mode``, ``u_current``, ``u_fill``, ``u_thru``,
+  ``u_sequencer``, ``u_fetch``, ``u_ring``, ``u_config`` and the stripe's
+  own registers (``stripe``)
+
+The region with most registers in a square owns its cluster, and a region
+that owns no square gets a cluster in its fullest one. Two clusters of one
+clock closer than half the pitch merge, since each reaches the other's
+square. A cluster keeps 60 um clear of the partitions and SRAMs, whose
+nearest rows hold the port buffers, diodes and read flops that face them.
+The top's slew repair on the routes left 119 violations on the partitions'
+scan nets with clusters in those rows, 162 with clusters 25 um clear, and
+none without spares.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - clusters
+     - cells
+     - area (um2)
+     - utilization at placement, without and with spares
+   * - partition
+     - 20
+     - 440
+     - 6,133
+     - 60.2% and 61.0% of the free core (62% allowed)
+   * - top
+     - 42
+     - 924
+     - 12,879
+     - 37.4% and 38.2% of the stripe's rows
+
+The spare flops take the clock of their region, ahead of any clock gate,
+and the reset net of the region's register nearest to the cluster. In the
+top, ``u_ring``'s flops are on ``ring_clk`` with the ring reset, and all
+others on ``clk`` with the core reset. The pass-through's registers have no
+reset, so its clusters take the core reset of the registers beside them.
+
+The flops are left out while the clock tree is built, because as its sinks
+the partition's 40 spare flops gave the tree an eleventh level and 0.38 ns
+of skew against 0.25 ns. Each flop then joins the leaf of its clock whose
+nearest sink is nearest to it, among the leaves that clock flops alone and
+have room under the fanout limit of eight, one cluster to a leaf. Leaves
+with room are few, so a spare flop's clock can come from a leaf a few
+hundred microns away and arrive some tenths of a nanosecond after the
+registers' mean. Their reset comes from a port, so sign-off holds their
+clock within 0.5 ns of that mean, as it does for a port register. The
+ring's leaves in the top all lie behind clock gates, so its spare flops
+take the nearest net ahead of the gates.
+
+The spare flops are plain ``sg13g2_dfrbpq_1``, inserted after the scan
+chains are stitched, so no chain takes them and the chains keep their
+lengths. A change that uses one adds a register that scan can neither load
+nor observe. Its logic is then tested only through the scan flops around
+it, and the faults that only the new register would show stay untested, so
+the change's record must state that loss of coverage.
+
+Every spare is named ``spare_REGION_N_CELL_I`` (for example
+``spare_u_fill_1_nand4_1_0``) and every tie net ``spare_REGION_N_low_I``,
+so a change and the checks find them by name. The gates, the tie cells and
+the tie nets are marked dont_touch, so repair leaves them alone. The flops
+stay free, since they have no path that repair could work on. Every spare
+is held in place once placement has legalized it. Each stage from placement
+on writes ``reports/STAGE.spares.txt`` with the clusters, the cells by
+master and their area, and every stage after placement fails if a spare is
+missing, resized or moved. The partition's ECO keeps cells that had no load
+in its start, so it leaves the spares as they are, and it fails on the same
+rule.
+
 Resets
 ------
 
