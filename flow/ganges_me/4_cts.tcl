@@ -1,6 +1,7 @@
 source flow/common.tcl
 source flow/ganges_me/stage.tcl
 source flow/ganges_me/scan.tcl
+source flow/spares.tcl
 
 read_timing {slow fast}
 read_top_stage 3_place
@@ -20,12 +21,14 @@ foreach inst [$block getInsts] {
         [$inst findITerm A_CLK] disconnect
     }
 }
+set spare_clocks [spare_flops_off_tree]
 
 # CLOCK TREE
 # The Liberty fanout limit of 8 binds clock nets too. The partitions' own
 # insertion delay comes from their timing views, so the tree reaches their
 # clock pins earlier by that much.
 clock_tree_synthesis -sink_clustering_size 8 -max_skew 0.1
+hang_spare_flops $spare_clocks
 
 # The tree builder may leave a clock of few registers without a tree, which
 # sign-off fails, so a clock port that still drives registers gets a buffer.
@@ -243,6 +246,7 @@ foreach bterm [$block getBTerms] {
 }
 puts "CTS $delayed input port buffers became delay cells"
 detailed_placement
+hold_spares
 check_placement
 puts "CTS tree and repair took [expr {[clock seconds] - $started}] s"
 
@@ -251,6 +255,7 @@ write_db $build/4_cts.odb
 # REPORTS
 estimate_parasitics -placement
 report_stage 4_cts
+report_spares 4_cts $build/reports/3_place.spares.txt
 report_corners 4_cts
 report_clocks 4_cts
 puts "CTS [exec cat $build/reports/4_cts.clock.txt]"

@@ -1,5 +1,6 @@
 source flow/common.tcl
 source flow/me_search/backend.tcl
+source flow/spares.tcl
 
 read_timing {slow fast}
 read_stage 3_place
@@ -12,11 +13,13 @@ estimate_parasitics -placement
 foreach sram [srams] {
     [$sram findITerm A_CLK] disconnect
 }
+set spare_clocks [spare_flops_off_tree]
 
 # CLOCK TREE
 # The kit's fanout limit of 8 holds on clock nets too.
 clock_tree_synthesis -sink_clustering_size 8 -distance_between_buffers 160 -max_skew 0.15 \
     -no_gate_clones -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
+hang_spare_flops $spare_clocks
 
 # Port budgets count from the mean arrival of the built tree.
 set ::clock_tree_built 1
@@ -32,10 +35,12 @@ repair_design
 repair_timing -setup
 repair_timing -hold -hold_margin 0.1
 detailed_placement
+hold_spares
 check_placement -report_file_name $build/reports/4_cts.check.txt
 
 # SAVE
 estimate_parasitics -placement
 write_db $build/4_cts.odb
 report_stage 4_cts
+report_spares 4_cts $build/reports/3_place.spares.txt
 report_corners 4_cts
