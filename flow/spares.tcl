@@ -75,16 +75,28 @@ proc spare_clock_root {net} {
     return NULL
 }
 
-# A reset net that a tie cell drives holds no reset
+# A reset net that a tie cell drives, through buffers too, holds no reset.
+# The top buffers its tie of the registers without a reset, so a look at
+# the net's own driver alone took that tie for a live reset.
 proc spare_live_reset {net} {
-    if {$net eq "NULL"} {
-        return 0
+    for {set step 0} {$step < 64 && $net ne "NULL"} {incr step} {
+        if {[llength [$net getBTerms]]} {
+            return 1
+        }
+        set driver [spare_driver $net]
+        if {$driver eq "NULL"} {
+            return 0
+        }
+        set master [[[$driver getInst] getMaster] getName]
+        if {[string match sg13g2_tie* $master]} {
+            return 0
+        }
+        if {![string match sg13g2_buf_* $master] && ![string match sg13g2_inv_* $master]} {
+            return 1
+        }
+        set net [[[$driver getInst] findITerm A] getNet]
     }
-    set driver [spare_driver $net]
-    if {$driver ne "NULL" && [string match sg13g2_tie* [[[$driver getInst] getMaster] getName]]} {
-        return 0
-    }
-    expr {$driver ne "NULL" || [llength [$net getBTerms]]}
+    return 0
 }
 
 proc spare_most {counts} {
@@ -422,13 +434,12 @@ proc spare_cluster {name x y clock reset} {
 # at the tree's stage. Each flop then joins the leaf of its own clock whose
 # nearest sink is nearest to it: a net that the tree's buffers alone drive
 # from the port, that clocks flops and nothing else, and that has room
-# under the fanout limit. A leaf takes the flops of one cluster only, since
-# seven spare flops on one leaf of the top gave it a slew of 1.15 ns. A
-# clock buffer of the spares' own, fed from the tree where room was, put
-# them 0.6 ns off the registers' mean, which sign-off fails for them as
-# port registers (their reset comes from a port). Where a clock has no such
-# leaf, as the ring in the top, whose leaves lie behind clock gates, the
-# nearest net ahead of the gates serves.
+# under the fanout limit. A leaf takes the flops of one cluster only, and
+# the flop moves beside that sink. A clock buffer of the spares' own, fed
+# from the tree where room was, put them 0.6 ns off the registers' mean,
+# which sign-off fails for them as port registers (their reset comes from a
+# port). Where a clock has no such leaf, as the ring in the top, whose
+# leaves lie behind clock gates, the nearest net ahead of the gates serves.
 proc spare_flops_off_tree {} {
     set roots {}
     foreach inst [spare_cells] {
@@ -503,6 +514,7 @@ proc hang_spare_flops {roots} {
                     if {$best eq "NULL" || $distance < $nearest} {
                         set best $net
                         set nearest $distance
+                        set beside $place
                     }
                 }
             }
@@ -512,8 +524,15 @@ proc hang_spare_flops {roots} {
             error "no net of the $root tree has room for $name"
         }
         dict set taken $best $cluster
+
+        # The flop moves beside the leaf's nearest sink, so that its clock
+        # wire is as short as its neighbours' and it sees their arrival.
+        # Left where its cluster stands, wires of up to 870 um broke the
+        # clock slew limit and slowed the real sinks of the leaf.
         [$flop findITerm CLK] connect $best
-        puts [format "SPARES %s on %s, %.0f um from its nearest sink" $name [$best getName] [expr {$nearest / double($dbu)}]]
+        $flop setPlacementStatus PLACED
+        $flop setLocation {*}$beside
+        puts [format "SPARES %s on %s, moved %.0f um to its nearest sink" $name [$best getName] [expr {$nearest / double($dbu)}]]
     }
 }
 
@@ -528,7 +547,7 @@ proc hold_spares {} {
 # Clusters, cells by master and area, each cell with its place. A later
 # stage compares every spare with the placed record and fails on one that
 # is missing, resized or moved, or that lost its hold.
-proc report_spares {stage {record ""}} {
+proc report_spares {stage {record ""} {movable {}}} {
     set block [ord::get_db_block]
     set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
     set spares [spare_cells]
@@ -585,7 +604,7 @@ proc report_spares {stage {record ""}} {
                 lappend resized $name
             }
             lassign [$inst getLocation] now_x now_y
-            if {$now_x != $x || $now_y != $y} {
+            if {($now_x != $x || $now_y != $y) && $master ni $movable} {
                 lappend moved $name
             }
         }

@@ -201,6 +201,6 @@ for {set round 1} {$round <= 3} {incr round} {
 # REPORTS
 check_antennas -report_file $build/reports/5_route.antenna.txt
 report_stage 5_route
-report_spares 5_route $build/reports/3_place.spares.txt
+report_spares 5_route $build/reports/4_cts.spares.txt
 report_corners 5_route
 report_clocks 5_route

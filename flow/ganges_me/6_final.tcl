@@ -26,7 +26,7 @@ extract_corners 6_final
 
 # REPORTS
 report_stage 6_final
-report_spares 6_final $build/reports/3_place.spares.txt
+report_spares 6_final $build/reports/4_cts.spares.txt
 report_corners 6_final
 report_clocks 6_final
 set file [open $build/reports/6_final.checks.txt w]

@@ -81,4 +81,4 @@ check_placement -report_file_name $build/reports/5_route.check.txt
 set antennas [check_antennas -report_file $build/reports/5_route.antenna.txt]
 puts "ROUTE violations $violations antennas $antennas"
 report_corners 5_route
-report_spares 5_route $build/reports/3_place.spares.txt
+report_spares 5_route $build/reports/4_cts.spares.txt

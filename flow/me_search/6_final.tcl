@@ -30,7 +30,7 @@ write_verilog -remove_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fi
 extract_corners 6_final
 report_stage 6_final
 report_corners 6_final
-report_spares 6_final $build/reports/3_place.spares.txt
+report_spares 6_final $build/reports/4_cts.spares.txt
 
 # GATE
 source flow/gate.tcl

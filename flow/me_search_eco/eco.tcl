@@ -199,7 +199,7 @@ report_corners 6_final
 
 # The sweep keeps cells that had no load in the start, so every spare of the
 # start must stand as it was placed.
-report_spares 6_final [file dirname $::env(ECO_START)]/reports/3_place.spares.txt
+report_spares 6_final [file dirname $::env(ECO_START)]/reports/4_cts.spares.txt
 
 # GATE
 source flow/gate.tcl
