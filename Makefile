@@ -39,6 +39,7 @@ include tools/checks.mk
 -include mk/handoff.mk
 -include mk/eco.mk
 -include mk/eco_layout.mk
+-include mk/eco_top.mk
 -include mk/power.mk
 
 .PHONY: all place views FORCE $(foreach level,$(LEVELS),synth-$(level) floorplan-$(level) place-$(level))

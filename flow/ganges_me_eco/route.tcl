@@ -1,0 +1,196 @@
+set build $::env(BUILD)
+set platform $::env(PLATFORM)
+set_thread_count $::env(THREADS)
+
+# The router moves wires of nets that it was not asked to route, so it works
+# in a scratch session of the patched DEF in which every other net is a
+# special net with its wire as special wire. Only the changed nets' wire is
+# taken from here into the layout.
+read_lef $platform/lef/sg13g2_tech.lef
+read_lef $platform/lef/sg13g2_stdcell.lef
+foreach macro $::env(MACROS) {
+    read_lef $platform/lef/$macro.lef
+}
+read_lef $::env(PARTITION_LEF)
+read_def $build/3_patch.def
+
+set block [ord::get_db_block]
+set started [clock seconds]
+
+# CHANGED NETS
+set routed [dict create]
+set branches [dict create]
+set file [open $build/3_patch.nets]
+foreach line [split [read $file] "\n"] {
+    set words [split $line " "]
+    switch -- [lindex $words 0] {
+        route {
+            dict set routed [lindex $words 1] 1
+        }
+        branch {
+            dict set branches [lindex $words 1] [lrange $words 2 3]
+        }
+    }
+}
+close $file
+
+# HELD WIRE
+# Each shape of a net's wire becomes a special shape of the given net
+proc hold_wire {net owner} {
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+        return 0
+    }
+    set special [odb::dbSWire_create $owner ROUTED]
+    set shapes [odb::dbWireShapeItr]
+    set shape [odb::dbShape]
+    $shapes begin $wire
+    set count 0
+    while {[$shapes next $shape]} {
+        if {[$shape isVia]} {
+            lassign [$shape getViaXY] x y
+            odb::dbSBox_create $special [$shape getTechVia] $x $y NONE
+        } else {
+            odb::dbSBox_create $special [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] NONE
+        }
+        incr count
+    }
+    odb::dbWire_destroy $wire
+    return $count
+}
+
+# BRANCHES
+# The router can neither reach a pin under held wire nor keep a net's upper
+# wire while it routes that net on the lower layers. So for this session a
+# bias net's wire is held as the wire of a new net, which holds the spare's
+# input and a pin on the piece of Metal2 or Metal3 of the old wire nearest
+# that input, and the bias net's pins are left without a net. The branch is
+# routed from the input to that piece.
+proc nearest_piece {net point} {
+    lassign $point px py
+    set best {}
+    set shapes [odb::dbWireShapeItr]
+    set shape [odb::dbShape]
+    $shapes begin [$net getWire]
+    while {[$shapes next $shape]} {
+        if {[$shape isVia] || [[$shape getTechLayer] getName] ni {Metal2 Metal3}} continue
+        set x1 [$shape xMin]
+        set y1 [$shape yMin]
+        set x2 [$shape xMax]
+        set y2 [$shape yMax]
+        set half [expr {min($x2 - $x1, $y2 - $y1) / 2}]
+        set x [expr {min(max($px, $x1 + $half), $x2 - $half)}]
+        set y [expr {min(max($py, $y1 + $half), $y2 - $half)}]
+        set gap [expr {abs($x - $px) + abs($y - $py)}]
+        if {![llength $best] || $gap < [lindex $best 0]} {
+            set best [list $gap [$shape getTechLayer] [expr {$x - $half}] [expr {$y - $half}] [expr {$x + $half}] [expr {$y + $half}]]
+        }
+    }
+    return $best
+}
+
+set parent [dict create]
+set branch_count 0
+dict for {name input} $branches {
+    lassign $input spare spare_pin
+    set net [$block findNet $name]
+    set iterm [[$block findInst $spare] findITerm $spare_pin]
+    set box [$iterm getBBox]
+    set piece [nearest_piece $net [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]]
+    if {![llength $piece]} {
+        error "$name has no wire on Metal2 or Metal3 to branch from"
+    }
+
+    set branch [odb::dbNet_create $block "eco_branch_$branch_count"]
+    incr branch_count
+    dict set parent [$branch getName] $name
+    $iterm disconnect
+    $iterm connect $branch
+    hold_wire $net $branch
+    foreach other [$net getITerms] {
+        dict set parent "[[$other getInst] getName]/[[$other getMTerm] getName]" $name
+        $other disconnect
+    }
+    $net setSpecial
+
+    set bterm [odb::dbBTerm_create $branch [$branch getName]]
+    $bterm setIoType INPUT
+    $bterm setSigType SIGNAL
+    set bpin [odb::dbBPin_create $bterm]
+    odb::dbBox_create $bpin {*}[lrange $piece 1 end]
+    $bpin setPlacementStatus FIRM
+    dict set branches $name [list $spare $spare_pin [$branch getName]]
+    puts [format "ROUTE branch of %s from %s/%s to %s at (%.3f, %.3f)" $name $spare $spare_pin \
+        [[lindex $piece 1] getName] {*}[lmap value [lrange $piece 2 3] { expr {$value / 1000.0} }]]
+}
+
+set held_nets 0
+set held_shapes 0
+foreach net [$block getNets] {
+    if {[$net isSpecial] || [dict exists $routed [$net getName]] || [dict exists $parent [$net getName]]} continue
+    incr held_shapes [hold_wire $net $net]
+    $net setSpecial
+    incr held_nets
+}
+puts "ROUTE $held_nets nets held with $held_shapes shapes in [expr {[clock seconds] - $started}] s"
+
+# ROUTE
+# Metal1 to Metal3 alone, every layer above held
+set_routing_layers -signal Metal2-Metal3
+global_route -verbose -congestion_report_file $build/reports/4_route.congestion.rpt
+detailed_route -output_drc $build/reports/4_route.drc -bottom_routing_layer Metal2 -top_routing_layer Metal3 -verbose 1
+puts "ROUTE took [expr {[clock seconds] - $started}] s"
+
+# MARKERS
+# Where a held bias net's wire meets its own pins, the router marks a short
+# or a small area between the branch's net and a pin left without a net.
+# Such a marker joins one bias net to itself in the layout, so it is set
+# apart. Every other marker fails the stage.
+set file [open $build/reports/4_route.drc]
+set text [read $file]
+close $file
+set markers [regexp -all -inline -line {^\s*srcs:.*$} $text]
+set own 0
+set foreign {}
+foreach marker $markers {
+    set owners {}
+    foreach source [lrange $marker 1 end] {
+        set name [join [lrange [split $source :] 1 end] :]
+        lappend owners [expr {[dict exists $parent $name] ? [dict get $parent $name] : $name}]
+    }
+    if {[llength [lsort -unique $owners]] == 1 && [dict exists $branches [lindex $owners 0]]} {
+        incr own
+    } else {
+        lappend foreign $marker
+    }
+}
+if {[llength $markers] != [regexp -all -line {^violation type} $text]} {
+    error "unreadable marker report $build/reports/4_route.drc"
+}
+set report [open $build/reports/4_route.txt w]
+puts $report "markers [llength $markers]"
+puts $report "markers_of_a_bias_net_on_its_own_pins $own"
+puts $report "markers_counted [llength $foreign]"
+foreach marker $foreign {
+    puts $report "counted $marker"
+}
+close $report
+puts "ROUTE [exec cat $build/reports/4_route.txt]"
+if {[llength $foreign]} {
+    error "router markers left on the changed nets: [lrange $foreign 0 4]"
+}
+
+# Held wire stays out of the file, whose changed nets alone are taken
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    foreach wire [$net getSWires] {
+        odb::dbSWire_destroy $wire
+    }
+}
+write_def $build/4_route.def
+
+set file [open $build/4_route.branches w]
+dict for {name input} $branches {
+    puts $file "$name [lindex $input end]"
+}
+close $file
