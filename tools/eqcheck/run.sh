@@ -8,11 +8,20 @@ level=${1:?usage: tools/eqcheck/run.sh LEVEL [NETLIST_OR_DATABASE]}
 root=$(cd "$(dirname "$0")/../.." && pwd -P)
 cd "$root"
 
+# The top's metal-only ECO is the top with its patched RTL, built in its
+# own folder
+top=$level
+folder=build/$level
+if [ "$level" = ganges_me_eco2 ]; then
+  top=ganges_me
+  folder=build/eco2/ganges_me
+fi
+
 netlist=${2:-}
 if [ -z "$netlist" ]; then
   for stage in 6_final.odb 5_route.odb 4_cts.odb 3_place.odb 1_synth.v; do
-    if [ -f "build/$level/$stage" ]; then
-      netlist=build/$level/$stage
+    if [ -f "$folder/$stage" ]; then
+      netlist=$folder/$stage
       break
     fi
   done
@@ -37,8 +46,10 @@ case $level in
     clocks="clk"
     constants="{scan_en: 0}"
     ;;
-  ganges_me)
-    rtl_default="rtl/me_pkg.sv $(ls rtl/common/*.sv rtl/top/*.sv | sort | tr '\n' ' ') rtl/search/me_search.sv"
+  ganges_me|ganges_me_eco2)
+    tree=
+    [ "$level" = ganges_me_eco2 ] && tree=build/eco2/tree/
+    rtl_default="${tree}rtl/me_pkg.sv $(ls ${tree}rtl/common/*.sv ${tree}rtl/top/*.sv | sort | tr '\n' ' ') ${tree}rtl/search/me_search.sv"
     macros="RM_IHPSG13_1P_64x64_c2_bm_bist"
     boxes="me_search"
     clocks="clk ring_clk"
@@ -56,7 +67,7 @@ for box in $boxes; do
     *) rtl="$rtl $(ls rtl/*/$box.sv)" ;;
   esac
 done
-stages=${STAGES:-build/$level/stages}
+stages=${STAGES:-$folder/stages}
 
 # A layout older than its RTL fails for that reason alone
 newer=$(for file in $rtl; do [ "$file" -nt "$netlist" ] && echo "$file"; done || true)
@@ -87,12 +98,12 @@ case $netlist in
     source_netlist=$netlist
     ;;
 esac
-python3 tools/eqcheck/drop_ports.py "$source_netlist" "$work/in/net.v" "$level" scan_out
+python3 tools/eqcheck/drop_ports.py "$source_netlist" "$work/in/net.v" "$top" scan_out
 
 # REFERENCE
 # The scan outputs are constant in the source and stitched in the layout, so
 # both sides lose them and scan is held off.
-ref_options=(--top "$level" --remove-port scan_out --findings "$work/in/ref.findings")
+ref_options=(--top "$top" --remove-port scan_out --findings "$work/in/ref.findings")
 for lib in "${libs[@]}"; do
   ref_options+=(--lib "$lib")
 done
@@ -122,8 +133,8 @@ fi
   echo "input_paths:"
   echo "  - ['in/ref.v', 'in/ref.v.boxes']"
   echo "  - ['in/net.v', 'in/ref.v.boxes']"
-  echo "verilog_design1_top: '$level'"
-  echo "verilog_design2_top: '$level'"
+  echo "verilog_design1_top: '$top'"
+  echo "verilog_design2_top: '$top'"
   echo "liberty_files: [$(printf "'%s', " "${libs[@]}" | sed 's/, $//')]"
   echo "mode: replace"
   echo "golden_x: $golden_x"
