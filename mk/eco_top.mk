@@ -4,10 +4,9 @@
 # The mode decision's change is wired from spare cells of the signed-off
 # top, as the ECO partition's views see it. Only wire on Metal1 to Metal3
 # and their vias changes; cells, fill and every layer above stay. Each
-# stage is redone when the content of its inputs changes.
-ECO2 = build/eco2
+# stage is redone when the content of its inputs changes. The patched
+# tree of mk/eco.mk gives the RTL.
 ECO2_TOP = $(ECO2)/ganges_me
-ECO2_TREE ?= $(ECO2)/tree
 ECO2_START ?= $(ECO_TOP)/6_final.def
 ECO2_HELD = Via3 Metal4 Via4 Metal5 TopVia1 TopMetal1 TopVia2 TopMetal2
 ECO2_RTL = $(addprefix $(ECO2_TREE)/,$(RTL_COMMON) $(sort $(wildcard rtl/top/*.sv)))
