@@ -1,4 +1,5 @@
-.PHONY: eco2-layout eco2-synth eco2-patch eco2-route eco2-final eco2-timing eco2-gds eco2-picture flat-timing-eco2
+.PHONY: eco2-layout eco2-synth eco2-patch eco2-route eco2-final eco2-compare eco2-timing eco2-gds eco2-picture \
+	flat-timing-eco2
 
 # METAL-ONLY ECO OF THE TOP
 # The mode decision's change is wired from spare cells of the signed-off
@@ -82,6 +83,9 @@ $(ECO2_TOP)/6_final.def: $(ECO2_TOP)/stamps/final
 	$(ECO2_COMPARE) || { rm -f $@; exit 1; }
 
 $(ECO2_TOP)/6_final.v $(ECO2_TOP)/6_final.odb: $(ECO2_TOP)/6_final.def
+
+eco2-compare:
+	$(ECO2_COMPARE)
 
 # TIMING BEFORE AND AFTER
 # Both modes of the start and the final layout at the slow and fast

@@ -1,11 +1,15 @@
 #!/usr/bin/env python3
-# Deliberate test bug: damages the ECO partition's final DEF in place. Run
-# it only in a copy of the project and its build.
+# Deliberate test bug: damages an ECO's final DEF in place. Run it only in
+# a copy of the project and its build.
 
 import argparse
+import re
 import shutil
 
 from def_fault import Def, location, plain, relocate
+
+ADDED_CELL = "fault_added_cell"
+HELD_STEP = 480
 
 
 def logic_cells(design):
@@ -58,14 +62,48 @@ def move_start(start, final):
     print(f"eco_fault: start cell {name} ({master}) moved from ( {x} {y} ) to ( {x + site} {y} )")
 
 
+# ADDED CELL
+# A copy of the first spare cell by name, placed on that spare
+def add_cell(start, final):
+    design = Def(final)
+    spares = [(plain(words[1]), words) for first, last, words in design.statements("COMPONENTS")
+              if plain(words[1]).startswith("spare_") and "tie" not in words[2]]
+    if not spares:
+        raise SystemExit("eco_fault: the final DEF has no spare cell")
+    words = min(spares)[1]
+    text = " ".join(words).replace(f"- {words[1]} ", f"- {ADDED_CELL} ", 1)
+    design.append("COMPONENTS", "    " + text)
+    design.write()
+    print(f"eco_fault: {ADDED_CELL} ({words[2]}) added on {plain(words[1])}")
+
+
+# HELD WIRE MOVED
+# The first Metal4 segment of a net's wire moves by one track to the east
+def move_held_wire(start, final):
+    design = Def(final)
+    for first, last, words in design.statements("NETS"):
+        for index in range(first, last + 1):
+            found = re.search(r"(NEW|ROUTED) Metal4 \( (\d+) (\d+) \) \( \* (\d+) \)", design.lines[index])
+            if not found:
+                continue
+            x = int(found.group(2))
+            design.lines[index] = design.lines[index].replace(f"( {x} {found.group(3)} ) ( * ",
+                                                              f"( {x + HELD_STEP} {found.group(3)} ) ( * ", 1)
+            design.write()
+            print(f"eco_fault: Metal4 of {plain(words[1])} at x {x} moved to {x + HELD_STEP}")
+            return
+    raise SystemExit("eco_fault: no upright Metal4 segment in the final DEF")
+
+
 def main():
-    parser = argparse.ArgumentParser(description="Damage the ECO partition's final DEF in place.")
-    parser.add_argument("fault", choices=("unpatched", "overlap", "move-start"))
+    parser = argparse.ArgumentParser(description="Damage an ECO's final DEF in place.")
+    parser.add_argument("fault", choices=("unpatched", "overlap", "move-start", "add-cell", "held-wire"))
     parser.add_argument("start", help="DEF of the start")
     parser.add_argument("final", help="DEF of the ECO, which is changed")
     arguments = parser.parse_args()
-    {"unpatched": unpatched, "overlap": overlap, "move-start": move_start}[arguments.fault](arguments.start,
-                                                                                            arguments.final)
+    faults = {"unpatched": unpatched, "overlap": overlap, "move-start": move_start, "add-cell": add_cell,
+              "held-wire": move_held_wire}
+    faults[arguments.fault](arguments.start, arguments.final)
 
 
 if __name__ == "__main__":
