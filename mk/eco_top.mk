@@ -53,14 +53,17 @@ $(ECO2_TOP)/3_patch.def: $(ECO2_TOP)/stamps/patch
 $(ECO2_TOP)/3_patch.nets: $(ECO2_TOP)/3_patch.def
 
 # ROUTE
-# In a scratch session of the patched layout
+# In a scratch session of the patched layout. Every router marker fails the
+# stage but those between a branch and its own bias net's pins.
 $(ECO2_TOP)/stamps/route: $(ECO2_TOP)/3_patch.def FORCE
 	@$(PYTHON) scripts/stamp.py $@ $(ECO2_TOP)/3_patch.def $(ECO2_TOP)/3_patch.nets flow/ganges_me_eco/route.tcl \
-		--value '$(ENV_eco2)'
+		flow/ganges_me_eco/markers.py --value '$(ENV_eco2)'
 
 $(ECO2_TOP)/4_route.def: $(ECO2_TOP)/stamps/route
 	$(ENV_eco2) $(PNR) flow/ganges_me_eco/route.tcl 2>&1 | tee $(ECO2_TOP)/logs/4_route.log; \
 		test $${PIPESTATUS[0]} -eq 0 || { rm -f $@; exit 1; }
+	$(PYTHON) flow/ganges_me_eco/markers.py --drc $(ECO2_TOP)/reports/4_route.drc --owners $(ECO2_TOP)/4_route.owners \
+		--report $(ECO2_TOP)/reports/4_route.txt || { rm -f $@; exit 1; }
 
 # FINAL
 # The routed nets' wire is spliced into the patched layout, which is then

@@ -141,44 +141,14 @@ global_route -verbose -congestion_report_file $build/reports/4_route.congestion.
 detailed_route -output_drc $build/reports/4_route.drc -bottom_routing_layer Metal2 -top_routing_layer Metal3 -verbose 1
 puts "ROUTE took [expr {[clock seconds] - $started}] s"
 
-# MARKERS
 # Where a held bias net's wire meets its own pins, the router marks a short
 # or a small area between the branch's net and a pin left without a net.
-# Such a marker joins one bias net to itself in the layout, so it is set
-# apart. Every other marker fails the stage.
-set file [open $build/reports/4_route.drc]
-set text [read $file]
+# The owner of each branch net and pin lets the stage set those apart.
+set file [open $build/4_route.owners w]
+dict for {name owner} $parent {
+    puts $file "$name $owner"
+}
 close $file
-set markers [regexp -all -inline -line {^\s*srcs:.*$} $text]
-set own 0
-set foreign {}
-foreach marker $markers {
-    set owners {}
-    foreach source [lrange $marker 1 end] {
-        set name [join [lrange [split $source :] 1 end] :]
-        lappend owners [expr {[dict exists $parent $name] ? [dict get $parent $name] : $name}]
-    }
-    if {[llength [lsort -unique $owners]] == 1 && [dict exists $branches [lindex $owners 0]]} {
-        incr own
-    } else {
-        lappend foreign $marker
-    }
-}
-if {[llength $markers] != [regexp -all -line {^violation type} $text]} {
-    error "unreadable marker report $build/reports/4_route.drc"
-}
-set report [open $build/reports/4_route.txt w]
-puts $report "markers [llength $markers]"
-puts $report "markers_of_a_bias_net_on_its_own_pins $own"
-puts $report "markers_counted [llength $foreign]"
-foreach marker $foreign {
-    puts $report "counted $marker"
-}
-close $report
-puts "ROUTE [exec cat $build/reports/4_route.txt]"
-if {[llength $foreign]} {
-    error "router markers left on the changed nets: [lrange $foreign 0 4]"
-}
 
 # Held wire stays out of the file, whose changed nets alone are taken
 foreach net [$block getNets] {
