@@ -14,12 +14,13 @@ def lef_vias(paths):
         with open(path) as handle:
             for line in handle:
                 words = line.split()
-                if len(words) >= 2 and words[0] == "VIA":
+                keyword = words[0].upper() if words else ""
+                if len(words) >= 2 and keyword == "VIA":
                     name = words[1]
                     vias[name] = []
-                elif name and words[:1] == ["LAYER"]:
+                elif name and keyword == "LAYER":
                     vias[name].append(words[1])
-                elif name and words[:2] == ["END", name]:
+                elif name and keyword == "END" and words[1:2] == [name]:
                     name = None
     return vias
 
@@ -99,9 +100,10 @@ def elements(text, vias):
                 index += 1
             elif token == "TAPER":
                 pass
-            elif token in vias:
-                found.append((("via", token, tuple(last)), vias[token]))
-                others = [name for name in vias[token] if name != layer]
+            else:
+                layers = vias.get(token, [])
+                found.append((("via", token, tuple(last)), layers))
+                others = [name for name in layers if name != layer]
                 layer = others[-1] if others else layer
             index += 1
     return found
@@ -137,6 +139,7 @@ def main():
     # Held layers of every net
     unknown = set()
     held_count = 0
+    masks = set()
     differing = []
     rewired = []
     nets = sorted(start["NETS"].keys() | final["NETS"].keys())
@@ -151,8 +154,13 @@ def main():
         held_count += sum(held_before.values())
         if held_before != held_after:
             differing.append((name, sum((held_before - held_after).values()), sum((held_after - held_before).values())))
-        if collections.Counter(e for e, _ in before) != collections.Counter(e for e, _ in after):
+        counted_before = collections.Counter(element for element, _ in before)
+        counted_after = collections.Counter(element for element, _ in after)
+        if counted_before != counted_after:
             rewired.append(name)
+            layers_of = {element: layers for element, layers in before + after}
+            for element in (counted_before - counted_after) + (counted_after - counted_before):
+                masks.update(layers_of[element])
         start_pins = start["NETS"].get(name, "").split("+")[0]
         final_pins = final["NETS"].get(name, "").split("+")[0]
         if start_pins != final_pins and name not in rewired:
@@ -164,6 +172,7 @@ def main():
         report.write(f"held_elements_start {held_count}\n")
         report.write(f"nets_differing_on_held_layers {len(differing)}\n")
         report.write(f"nets_changed {len(rewired)}\n")
+        report.write(f"layers_changed {' '.join(sorted(masks)) or 'none'}\n")
         report.write(f"cells_added {len(added)}\n")
         report.write(f"cells_removed {len(removed)}\n")
         report.write(f"cells_changed {len(changed)}\n")
@@ -176,7 +185,7 @@ def main():
             for name in names:
                 report.write(f"{title} {name}\n")
     print(f"HELD LAYERS {' '.join(sorted(held))}: {held_count} elements in {len(nets)} nets, "
-          f"{len(differing)} nets differ; {len(rewired)} nets changed, cells added {len(added)}, "
+          f"{len(differing)} nets differ; {len(rewired)} nets changed on {' '.join(sorted(masks)) or 'no layer'}, cells added {len(added)}, "
           f"removed {len(removed)}, changed {len(changed)}, sections changed: {' '.join(fixed_sections) or 'none'}")
 
     faults = []
