@@ -16,7 +16,7 @@ set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 
 # Spares closer than this to each other form one cluster
-set cluster_gap 20.0
+set cluster_gap 40.0
 
 # Masters that pass their input on unchanged, or inverted
 set buffer_masters {sg13g2_buf_* sg13g2_dlygate4sd*}
