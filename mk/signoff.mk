@@ -47,22 +47,26 @@ flat-timing-signoff:
 # FULL SIGN-OFF
 # Every level is rebuilt to GDS in its own make, since the top takes the
 # partition's final views, and the ECO follows on the frozen partition's
-# final database. Sign-off runs on both partitions first, whose verdicts the
-# tops' levels checks read, then on both tops, each pair side by side. Flat
-# timing follows each top. Every step runs even after one fails, and the
+# final database, and the top's metal-only ECO on the top as the ECO
+# partition sees it. Sign-off runs on both partitions first, whose verdicts
+# the tops' levels checks read, then on the three tops side by side. Flat
+# timing follows on the frozen design, after the partition's ECO and after
+# both ECOs. Every step runs even after one fails, and the
 # target fails at the end if any did. SIGNOFF_FLAGS=--release makes every
 # sign-off run a release.
 .PHONY: signoff signoff-levels signoff-partitions signoff-tops own-checks \
-	signoff-me_search signoff-ganges_me signoff-me_search_eco signoff-ganges_me_eco flat-timing-frozen flat-timing-eco
+	signoff-me_search signoff-ganges_me signoff-me_search_eco signoff-ganges_me_eco signoff-ganges_me_eco2 \
+	flat-timing-frozen flat-timing-eco
 
 SIGNOFF_FLAGS ?=
-SIGNOFF_STEPS = signoff-partitions signoff-tops flat-timing-frozen flat-timing-eco own-checks
+SIGNOFF_STEPS = signoff-partitions signoff-tops flat-timing-frozen flat-timing-eco flat-timing-eco2 own-checks
 
 signoff:
 	$(MAKE) gds-me_search
 	$(MAKE) views
 	$(MAKE) gds-ganges_me
 	$(MAKE) eco-layout
+	$(MAKE) eco2-layout
 	@mkdir -p $(CHECKS)
 	@rm -f $(CHECKS)/signoff.txt
 	@for step in $(SIGNOFF_STEPS); do \
@@ -79,9 +83,9 @@ signoff-partitions:
 	$(MAKE) -j 2 signoff-me_search signoff-me_search_eco
 
 signoff-tops:
-	$(MAKE) -j 2 signoff-ganges_me signoff-ganges_me_eco
+	$(MAKE) -j 3 signoff-ganges_me signoff-ganges_me_eco signoff-ganges_me_eco2
 
-signoff-me_search signoff-ganges_me signoff-me_search_eco signoff-ganges_me_eco: signoff-%:
+signoff-me_search signoff-ganges_me signoff-me_search_eco signoff-ganges_me_eco signoff-ganges_me_eco2: signoff-%:
 	$(SIGNOFF) run signoff/$*.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) > build/signoff.$*.log 2>&1; \
 		status=$$?; tail -3 build/signoff.$*.log; exit $$status
 
@@ -91,4 +95,4 @@ flat-timing-frozen:
 flat-timing-eco:
 	$(MAKE) flat-timing-signoff TOP_CONFIG=ganges_me-eco PARTITION_CONFIG=me_search-eco
 
-own-checks: equivalence fourstate scanflush check-floorplan
+own-checks: equivalence equivalence-ganges_me_eco2 fourstate scanflush check-floorplan
