@@ -144,6 +144,31 @@ if {![llength $dual_loads]} {
     error "u_mode.dual_ok has no functional load"
 }
 
+# CUT POINT
+# The gated signal takes the functional loads of a net that is routed anew,
+# so that net's old wire must lie on Metal1 to Metal3. Where dual_ok's own
+# net climbs higher, the cut moves down the buffers that carry dual_ok to
+# its one functional load, to the first of their nets that stays low. The
+# spare then reads dual_ok at that buffer's output.
+proc low_only {net} {
+    expr {![llength [lsearch -all -inline -not -regexp [layers_of $net] {^(Metal[123]|Via[12]|Cont)$}]]}
+}
+
+set cut_net $dual_net
+set cut_loads $dual_loads
+while {![low_only $cut_net] && [llength $cut_loads] == 1} {
+    set inst [[lindex $cut_loads 0] getInst]
+    if {![matches [[$inst getMaster] getName] $buffer_masters]} break
+    set cut_net [[output_iterm $inst] getNet]
+    set cut_loads {}
+    foreach iterm [$cut_net getITerms] {
+        if {[$iterm isInputSignal] && ![scan_only $iterm]} {
+            lappend cut_loads $iterm
+        }
+    }
+}
+puts "PATCH cut at [$cut_net getName], [llength $cut_loads] functional loads, layers [layers_of $cut_net]"
+
 # EQUAL NETS OF EACH BIAS BIT
 # Buffers and pairs of inverters pass the bit on, so every pin of those nets
 # can take the new load. The tap is the pin nearest the spare.
@@ -274,7 +299,7 @@ puts "PATCH [llength $spares] free spares in [llength $clusters] clusters"
 
 # CHOICE OF CLUSTER AND RECIPE
 # A cluster is judged by the new wire it asks for: from its middle to the
-# dual_ok register and its functional loads, and to the nearest pin of
+# driver of the cut net and its functional loads, and to the nearest pin of
 # every bias bit.
 proc assign {cluster recipe} {
     set used {}
@@ -295,14 +320,18 @@ proc assign {cluster recipe} {
     return $roles
 }
 
-set dual_pin [$dual_flop findITerm Q]
+foreach iterm [$cut_net getITerms] {
+    if {[$iterm isOutputSignal]} {
+        set dual_pin $iterm
+    }
+}
 set best {}
 foreach cluster $clusters {
     set xs [lmap inst $cluster { lindex [location $inst] 0 }]
     set ys [lmap inst $cluster { lindex [location $inst] 1 }]
     set middle [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
     set cost [distance [centre $dual_pin] $middle]
-    foreach iterm $dual_loads {
+    foreach iterm $cut_loads {
         set cost [expr {$cost + [distance [centre $iterm] $middle]}]
     }
     for {set bit 0} {$bit < 8} {incr bit} {
@@ -366,8 +395,8 @@ foreach {role pattern inputs} $recipe {
         set iterm [$inst findITerm $pin]
         free_input $iterm
         if {$source eq "dual_ok"} {
-            $iterm connect $dual_net
-            reroute $dual_net
+            $iterm connect $cut_net
+            reroute $cut_net
         } elseif {[regexp {^bias(\d)$} $source all bit]} {
             set tap [nearest_pin $bias_pins($bit) [location $inst]]
             $iterm connect [$tap getNet]
@@ -382,12 +411,12 @@ foreach {role pattern inputs} $recipe {
 }
 
 set gated $driven([lindex $roles end-1])
-foreach iterm $dual_loads {
+foreach iterm $cut_loads {
     $iterm disconnect
     $iterm connect $gated
-    puts $report "load [[$iterm getInst] getName]/[[$iterm getMTerm] getName] from u_mode.dual_ok to [$gated getName]"
+    puts $report "load [[$iterm getInst] getName]/[[$iterm getMTerm] getName] from [$cut_net getName] to [$gated getName]"
 }
-reroute $dual_net
+reroute $cut_net
 
 # Nets routed anew lose their wire here, and the list tells the router
 # which nets to route whole and which to branch
