@@ -798,16 +798,35 @@ neighbouring clusters.
 The pitch follows from how far a spare's output can run at 160 MHz. Metal2
 and Metal3 carry about 0.2 fF/um at the slow corner (the kit's 0.169 and
 0.183 fF/um with sign-off's factor of 1.12), and at 1.5 to 2.5 ohm/um their
-resistance adds only about 10 ps over 200 um. An X1 spare gate
-(``sg13g2_nand2_1``) slows by about 7 ps per fF at the slow corner, so each
-100 um of its output wire costs about 0.14 ns. We allow that wire 0.3 ns,
-the setup margin that the partition's repair on the global routes aims
-for, which is about 215 um. The clusters therefore stand on a 200 um grid,
-one in each square that holds at least eight registers, at the mean of
-those registers. A point of the square then lies about 100 um from its
-cluster on average and about 200 um at most. The ``sg13g2_buf_8`` drives
-1 mm of Metal3 (1.5 kohm, 0.2 pF) in about 0.5 ns, so a change can also
-reach into the next square.
+resistance adds only about 10 ps over 200 um, so the gate's drive sets the
+reach. We allow a spare's output wire 0.3 ns, the setup margin that the
+partition's repair on the global routes aims for. At the slow corner the
+X1 gates slow by 6.8 ps per fF (``sg13g2_nand2_1``) to 13.0 ps per fF
+(``sg13g2_nand4_1`` on its slowest arc), which gives these reaches:
+
+.. list-table::
+   :header-rows: 1
+
+   * - spare
+     - reach in 0.3 ns (um)
+   * - ``sg13g2_nand4_1``
+     - 115
+   * - ``sg13g2_o21ai_1``
+     - 142
+   * - ``sg13g2_nor2_1``, ``sg13g2_a21oi_1``, ``sg13g2_xnor2_1``
+     - 165
+   * - ``sg13g2_nand2_1``
+     - 215
+   * - ``sg13g2_inv_2``
+     - about 690
+   * - ``sg13g2_buf_8``
+     - about 1000 in 0.5 ns
+
+A change therefore builds its logic inside one cluster and ends in the
+cluster's ``sg13g2_inv_2`` or ``sg13g2_buf_8`` where its output runs past
+about 115 um. The clusters stand on a 200 um grid, one in each square that
+holds at least eight registers, at the mean of those registers. A register
+then lies about 90 um from its cluster on average and about 200 um at most.
 
 Only registers keep their hierarchical names in the netlist, so a region
 is found from where its registers are placed. The regions are:
@@ -818,6 +837,12 @@ is found from where its registers are placed. The regions are:
 - top: ``u_dual_prime``, ``u_mode``, ``u_current``, ``u_fill``, ``u_thru``,
   ``u_sequencer``, ``u_fetch``, ``u_ring``, ``u_config`` and the stripe's
   own registers (``stripe``)
+
+The partition's bank registers (``u_banks``) get no cluster of their own.
+They stand in the channels between the banks, beside the read data pins,
+and the SRAM read budget keeps those rows for them. A change there takes
+the nearest cluster beside the channel, up to about 730 um away, through
+its ``sg13g2_buf_8``.
 
 The region with most registers in a square owns its cluster, and a region
 that owns no square gets a cluster in its fullest one. Two clusters of one
@@ -848,7 +873,11 @@ none without spares.
      - 37.4% and 38.2% of the stripe's rows
 
 The spare flops take the clock of their region, ahead of any clock gate,
-and the reset net of the region's register nearest to the cluster. In the
+and the reset net of the region's register nearest to the cluster. A net
+counts as a reset only if it leads, through buffers, to a reset
+synchronizer or a port. The tie that holds the reset pins of the
+registers without a reset is buffered in the top, and a flop on it would
+keep its value through a core reset. In the
 top, ``u_ring``'s flops are on ``ring_clk`` with the ring reset, and all
 others on ``clk`` with the core reset. The pass-through's registers have no
 reset, so its clusters take the core reset of the registers beside them.
@@ -857,13 +886,16 @@ The flops are left out while the clock tree is built, because as its sinks
 the partition's 40 spare flops gave the tree an eleventh level and 0.38 ns
 of skew against 0.25 ns. Each flop then joins the leaf of its clock whose
 nearest sink is nearest to it, among the leaves that clock flops alone and
-have room under the fanout limit of eight, one cluster to a leaf. Leaves
-with room are few, so a spare flop's clock can come from a leaf a few
-hundred microns away and arrive some tenths of a nanosecond after the
-registers' mean. Their reset comes from a port, so sign-off holds their
-clock within 0.5 ns of that mean, as it does for a port register. The
-ring's leaves in the top all lie behind clock gates, so its spare flops
-take the nearest net ahead of the gates.
+have room under the fanout limit of eight, one cluster to a leaf, and
+moves beside that sink. Its clock wire is then as short as its
+neighbours', and it sees their arrival, so a change that uses it meets
+hold as they do. Left at their clusters on the same leaves, the flops took
+clock wires of up to 870 um, which broke the clock slew limit and slowed
+the leaves' own registers. Leaves with room are few, so a flop stands a
+median of about 300 um and at most about 900 um from its cluster, beside
+registers of some other region. The ring's leaves in the top all lie
+behind clock gates, so its spare flops take the nearest net ahead of the
+gates.
 
 The spare flops are plain ``sg13g2_dfrbpq_1``, inserted after the scan
 chains are stitched, so no chain takes them and the chains keep their
@@ -877,10 +909,11 @@ Every spare is named ``spare_REGION_N_CELL_I`` (for example
 so a change and the checks find them by name. The gates, the tie cells and
 the tie nets are marked dont_touch, so repair leaves them alone. The flops
 stay free, since they have no path that repair could work on. Every spare
-is held in place once placement has legalized it. Each stage from placement
-on writes ``reports/STAGE.spares.txt`` with the clusters, the cells by
-master and their area, and every stage after placement fails if a spare is
-missing, resized or moved. The partition's ECO keeps cells that had no load
+is held in place once placement has legalized it, and the flops once the
+tree stage has moved them. Each stage from placement on writes
+``reports/STAGE.spares.txt`` with the clusters, the cells by master and
+their area, and every later stage fails if a spare is missing, resized or
+moved. The partition's ECO keeps cells that had no load
 in its start, so it leaves the spares as they are, and it fails on the same
 rule.
 
