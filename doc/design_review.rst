@@ -8,11 +8,14 @@ that review. Rows R12 to R15 come from a second review of the plan after the
 reset, row-count and field-size rules were added. Rows R16 and R17 come from
 a review, by a reader who had no part in it, of the change that skips the
 bank reads of search positions outside the field (release 1.1). Every fix
-is now part of the specification or the interface.
+of R1 to R17 is now part of the specification or the interface. Rows R18 to
+R23 come from a review of release 1.2's spare-cell plan and of the top's
+dual-prime change, by a reader who had no part in them. Their fixes are not
+made yet, so each of these rows gives the fix that is needed.
 
 The covering tests are runs of the top-level testbench, given by name,
-and layout runs recorded in ``runs/``. Every bench run named below passed
-at commit fadfb48, eleven of eleven, with the RTL's assertions on.
+and layout runs recorded in ``runs/``. Every bench run named in R1 to R17
+passed at commit fadfb48, eleven of eleven, with the RTL's assertions on.
 
 .. list-table::
    :header-rows: 1
@@ -177,3 +180,104 @@ at commit fadfb48, eleven of eleven, with the RTL's assertions on.
      - The SRAM read budget in the specification gives the enable's and the
        address's margins. The advance is kept.
      - sign-off's slack check at both levels (r19)
+   * - R18
+     - A later change in the top takes the flop of cluster
+       ``spare_u_mode_1`` as a state bit. Its ``RESET_B`` net runs through
+       seven buffers back to the tie-high cell that holds the reset pins of
+       the registers without reset, so the bit keeps its value through a
+       core reset. In the placed top 36 of the 43 clusters are on that tie,
+       ``spare_u_ring_2`` among them. Only six are on the core reset and one
+       on the ring reset. The placement tests only a reset net's own driver
+       for a tie cell, and the top's tie-high net is buffered. The
+       partition's 20 clusters are all on ``rst_n``, because each of its
+       tied pins has a tie cell of its own.
+     - serious
+     - The spare flops on ``clk`` take the core reset and those on
+       ``ring_clk`` the ring reset, each found at the output of its reset's
+       scan-mode mux. The spare report fails on a spare flop whose reset,
+       traced through buffers and inverters, leads anywhere else.
+     - Open. The spare report of both levels at placement, once it traces
+       every spare flop's reset
+   * - R19
+     - A change on the banks' read data or addresses. ``u_banks`` (256
+       registers in the two channels between the banks) is not among the
+       partition's regions, so no cluster stands in the channels.
+       ``u_banks.bank_data[44]`` at (614, 125) um is 730 um from its nearest
+       cluster, and every register of the partition that lies more than
+       215 um from a cluster (255 of them) is a bank register. At 0.14 ns
+       per 100 um an X1 spare there spends about 1 ns on its output wire,
+       where 0.3 ns is allowed. ``u_address`` is not listed either, but its
+       10 registers lie within 165 um of other regions' clusters.
+     - moderate
+     - ``u_banks`` joins the partition's regions. Its squares give eight more
+       clusters, four in each channel at x of about 130, 305, 525 and
+       700 um, so the partition has 28 clusters, 616 cells and 8,586 um2,
+       and 61.3% utilization at placement.
+     - Open. The spare report at placement, with no register of the
+       partition more than 200 um from a cluster
+   * - R20
+     - The top's metal-only change on the release 1.2 top. The patch routes
+       ``u_mode.dual_ok`` anew on Metal1 to Metal3 and requires its old wire
+       to lie there, but in the top routed with the spare flow that net has
+       wire on Metal4 and Via3. The patch stage then stops with
+       ``u_mode.dual_ok must be routed anew but has wire on Metal4 Via3``
+       (645 free spares found in 47 clusters). Two of the top's 215 spare
+       tie nets also use Metal4, so their clusters could not be used
+       either. The change has only run on a stand-in start whose spares
+       were not placed by the spare flow (9 clusters, each with one tie
+       driving 24 inputs, past the Liberty's fanout limit of 8), and the
+       release 1.1 top that is the default start holds no spares.
+     - serious
+     - A net that loses or gains a pin keeps its wire on the held layers,
+       and only its pieces on Metal1 to Metal3 that lead to the moved pin
+       are taken out and routed again, as the bias nets' branches already
+       are. The change is then run and recorded on the release 1.2 top
+       built with the spare flow.
+     - Open. The top's metal-only change from the release 1.2 top through
+       its comparison, timing and equivalence
+   * - R21
+     - The reach of a spare's output is derived from the fall of
+       ``sg13g2_nand2_1`` alone (6.8 ps/fF). In the kit's slow Liberty at
+       an input slew of 0.1 ns the worst arcs of the other gates of the mix
+       are 13.0 ps/fF for ``sg13g2_nand4_1``, 10.6 for ``sg13g2_o21ai_1``
+       and 9.1 for ``sg13g2_nor2_1``, ``sg13g2_a21oi_1`` and
+       ``sg13g2_xnor2_1``. At 0.2 fF/um the 0.3 ns allowance then reaches
+       115, 142 and 165 um, not 215 um. The plan's own example ends in a
+       NOR2. 273 registers of the partition outside ``u_banks`` and 421 of
+       the top lie more than 142 um from their nearest cluster.
+     - low
+     - The reach is given for each gate of the mix, and an output that
+       runs past 115 um is driven by the cluster's ``sg13g2_inv_2``
+       (2.2 ps/fF, about 690 um) or ``sg13g2_buf_8``. The 200 um pitch can
+       stay with that rule.
+     - Open. Slack of the first change that uses the spares
+   * - R22
+     - The top's row of the spare table holds no figures. The placed top
+       has 43 clusters, 946 cells and 13,185 um2, and its stripe rows
+       (1,577,334 um2) are 37.5% used without the spares and 38.3% with
+       them. The plan also counts 22 cells a cluster, but the tree stage
+       adds a ``sg13g2_buf_2`` to each cluster for its flops' clock, so the
+       partition holds 460 spare cells and 6,314 um2 from then on.
+     - low
+     - The table gives these figures and counts the clock buffer.
+     - Open. The spare reports at placement and at the tree stage of both
+       levels
+   * - R23
+     - A later change feeds a neighbouring register's output to the flop of
+       ``spare_g_column_5`` as a one-cycle delay. Its clock reaches the
+       flop through two ``sg13g2_buf_2`` leaves and the cluster's own clock
+       buffer at 2.13 ns at the slow corner, while the source
+       ``u_current.previous_4[101]``, 3.8 um away, is clocked at 1.51 ns.
+       Hold fails by 0.098 ns at the slow corner and 0.050 ns at the fast
+       one, with placement parasitics at the tree stage. The same case at
+       ``spare_g_column_3`` fails by 0.087 and 0.037 ns. Across the
+       partition the spare flops are clocked up to 0.45 ns later than the
+       mean of their five nearest registers, against the tree's skew bound of 0.15 ns, and
+       a metal-only change can add no hold buffer but a spare.
+     - moderate
+     - Each cluster's clock buffer is hung on the tap whose arrival is
+       nearest to that of the registers around the cluster, not on the
+       nearest tap with room, and the tree stage reports each spare flop's
+       clock arrival against its neighbours and fails beyond the tree's
+       skew bound.
+     - Open. The spare report at the tree stage of both levels
