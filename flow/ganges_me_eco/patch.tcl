@@ -340,6 +340,19 @@ foreach cluster $clusters {
     foreach recipe $recipes {
         set roles [assign $cluster $recipe]
         if {![llength $roles]} continue
+
+        # Every net that the chosen spares leave is routed anew, so a tie
+        # net with wire above Metal3 rules the cluster out.
+        set low 1
+        foreach {role inst} $roles {
+            foreach iterm [$inst getITerms] {
+                set net [$iterm getNet]
+                if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && ![low_only $net]} {
+                    set low 0
+                }
+            }
+        }
+        if {!$low} break
         if {![llength $best] || $cost < [lindex $best 0]} {
             set best [list $cost $recipe $roles $middle]
         }
