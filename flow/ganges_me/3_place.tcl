@@ -67,6 +67,10 @@ foreach bterm [$block getBTerms] {
 puts "PLACE $kept port nets kept"
 
 # SPARE CELLS
+# Clusters keep 150 um clear of the partitions and SRAMs here. At 60 um the
+# slew repair on the routes left 27 to 155 violations on the partitions'
+# scan and reset nets, and at 150 um it converged.
+set spare_block_clearance 150.0
 place_spares {u_dual_prime u_mode u_current u_fill u_thru u_sequencer u_fetch u_ring u_config} stripe
 
 # REPAIR

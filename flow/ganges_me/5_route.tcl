@@ -138,9 +138,10 @@ set_thread_count $::env(THREADS)
 write_db $build/5_route.odb
 write_def $build/5_route.def
 
-# SLEW ON THE ROUTES
+# SLEW AND SETUP ON THE ROUTES
 # Extracted stripe wires can still take a slew past the flow's 0.6 ns
-# bound. Each round buffers them on the routes and routes only what changed.
+# bound, and detours of the routes can cost a long path its setup. Each
+# round buffers and repairs on the routes and routes only what changed.
 # Port buffers that drive a net over the bound get the strongest buffer
 # instead. Output port buffers placed far from their pins are left as they
 # are by repair_design, and the held input port buffers of the south edge
@@ -182,14 +183,19 @@ proc upsize_port_drivers {} {
 }
 
 extract_corners 5_route
+set slow [sta::find_scene slow]
 for {set round 1} {$round <= 3} {incr round} {
     set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
-    puts "ROUTE round $round: $electrical slew or capacitance violations"
-    if {$electrical == 0} break
+    set setup [expr {1e9 * [sta::worst_slack_scene $slow max]}]
+    puts [format "ROUTE round %d: %d slew or capacitance violations, setup %.3f ns" $round $electrical $setup]
+    if {$electrical == 0 && $setup >= 0} break
     global_route -start_incremental
     upsize_port_drivers
     repair_design -slew_margin 10 -cap_margin 10
     upsize_port_drivers
+    if {$setup < 0.05} {
+        repair_timing -setup -setup_margin 0.05
+    }
     detailed_placement
     global_route -end_incremental
     detailed_route -output_drc $build/reports/5_route.drc -verbose 1
