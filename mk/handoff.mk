@@ -2,7 +2,7 @@
 
 HANDOFF = build/handoff
 HANDOFF_WORK = build/handoff_work
-HANDOFF_SETS = frozen eco
+HANDOFF_SETS = frozen eco eco2
 HANDOFF_CORNERS = slow typ fast
 HANDOFF_SPEF_CORNERS = slow fast
 HANDOFF_MODES = func shift
@@ -36,20 +36,31 @@ frozen_spef = build/$(1)/6_final.$(2).spef
 endif
 
 # SOURCES OF EACH SET
-# The ECO changes the partition alone. The top keeps its database, netlist,
-# DEF and parasitics, takes a GDS with the new partition merged in, and its
-# views are written again against the ECO partition's views.
+# The partition's ECO changes the partition alone. The top keeps its
+# database, netlist, DEF and parasitics, takes a GDS with the new partition
+# merged in, and its views are written again against the ECO partition's
+# views. The top's metal-only ECO (eco2) adds its own database, netlist,
+# DEF, parasitics and GDS on top of the partition's ECO.
 ECO = build/eco
 ECO_SIGNOFF_me_search ?= me_search-eco
 ECO_SIGNOFF_ganges_me ?= ganges_me-eco
+ECO2_SIGNOFF_me_search ?= me_search-eco
+ECO2_SIGNOFF_ganges_me ?= ganges_me-eco2
 PARTITION_BUILD_frozen = build/me_search
 PARTITION_BUILD_eco = $(ECO)/me_search
+PARTITION_BUILD_eco2 = $(ECO)/me_search
 PARTITION_VIEWS_frozen = $(VIEWS)
 PARTITION_VIEWS_eco = $(ECO)/me_search/views
+PARTITION_VIEWS_eco2 = $(ECO)/me_search/views
+TOP_BUILD_frozen = build/ganges_me
+TOP_BUILD_eco = build/ganges_me
+TOP_BUILD_eco2 = build/eco2/ganges_me
 TOP_GDS_frozen = build/ganges_me/6_final.gds
 TOP_GDS_eco = $(ECO)/ganges_me/6_final.gds
+TOP_GDS_eco2 = build/eco2/ganges_me/6_final.gds
 SIGNOFF_REPORT_frozen = build/signoff/$(1)/report.json
 SIGNOFF_REPORT_eco = build/signoff/$(ECO_SIGNOFF_$(1))/report.json
+SIGNOFF_REPORT_eco2 = build/signoff/$(ECO2_SIGNOFF_$(1))/report.json
 
 top_root = $(HANDOFF_WORK)/$(1)/root
 top_views = $(call top_root,$(1))/build/ganges_me/views
@@ -58,8 +69,9 @@ top_view_files = $(call top_views,$(1))/ganges_me.lef $(foreach corner,$(HANDOFF
 is_partition = $(filter me_search,$(2))
 handoff_gds = $(if $(is_partition),$(PARTITION_BUILD_$(1))/6_final.gds,$(TOP_GDS_$(1)))
 handoff_views = $(if $(is_partition),$(PARTITION_VIEWS_$(1)),$(call top_views,$(1)))
-handoff_netlist = $(if $(is_partition),$(PARTITION_BUILD_$(1))/6_final.v,build/ganges_me/6_final.v)
-handoff_spef = $(if $(filter eco:me_search,$(1):$(2)),$(ECO)/me_search/6_final.$(3).spef,$(call frozen_spef,$(2),$(3)))
+handoff_netlist = $(if $(is_partition),$(PARTITION_BUILD_$(1))/6_final.v,$(TOP_BUILD_$(1))/6_final.v)
+handoff_spef = $(if $(filter eco:me_search eco2:me_search,$(1):$(2)),$(ECO)/me_search/6_final.$(3).spef,$(call top_spef,$(1),$(2),$(3)))
+top_spef = $(if $(filter eco2:ganges_me,$(1):$(2)),$(TOP_BUILD_eco2)/6_final.$(3).spef,$(call frozen_spef,$(2),$(3)))
 timing_libs = $(PLATFORM)/lib/sg13g2_stdcell_$(CELL_CORNER_$(3)).lib \
 	$(foreach macro,$(MACROS_$(2)),$(SRAM_LIBRARY)/$(macro)_$(SRAM_CORNER_$(3)).lib) \
 	$(if $(is_partition),,$(PARTITION_VIEWS_$(1))/me_search_$(3).lib)
@@ -68,8 +80,8 @@ timing_libs = $(PLATFORM)/lib/sg13g2_stdcell_$(CELL_CORNER_$(3)).lib \
 handoff_inputs = $(foreach level,$(LEVELS),$(call handoff_gds,$(1),$(level)) $(call handoff_netlist,$(1),$(level)) \
 		$(foreach corner,$(HANDOFF_SPEF_CORNERS),$(call handoff_spef,$(1),$(level),$(corner)))) \
 	$(PARTITION_VIEWS_$(1))/me_search.lef $(foreach corner,$(HANDOFF_CORNERS),$(PARTITION_VIEWS_$(1))/me_search_$(corner).lib) \
-	$(PARTITION_BUILD_$(1))/6_final.def build/ganges_me/6_final.def build/ganges_me/6_final.odb \
-	$(call frozen_spef,ganges_me,typ)
+	$(PARTITION_BUILD_$(1))/6_final.def $(TOP_BUILD_$(1))/6_final.def $(TOP_BUILD_$(1))/6_final.odb \
+	$(call top_spef,$(1),ganges_me,typ)
 
 # Each entry is LEVEL:SOURCE:NAME, the file's name under build/handoff/SET/LEVEL
 handoff_entries = $(foreach level,$(LEVELS), \
@@ -96,7 +108,7 @@ define PIN_PLAN_RULE
 pin-plan-$(1):
 	@mkdir -p $(HANDOFF_WORK)/$(1)
 	$(PYTHON) scripts/pin_plan.py --partition me_search --partition-def $(PARTITION_BUILD_$(1))/6_final.def \
-		--top ganges_me --top-def build/ganges_me/6_final.def --top-netlist build/ganges_me/6_final.v \
+		--top ganges_me --top-def $(TOP_BUILD_$(1))/6_final.def --top-netlist $(TOP_BUILD_$(1))/6_final.v \
 		$(addprefix --lef ,$(PIN_PLAN_LEFS)) --output $(HANDOFF_WORK)/$(1)/pin_plan.rst \
 		--plan $(HANDOFF_WORK)/$(1)/pin_plan.tsv
 	@if ! cmp -s $(PIN_PLAN) $(HANDOFF_WORK)/$(1)/pin_plan.rst; then \
@@ -121,8 +133,8 @@ $(foreach set,$(HANDOFF_SETS),$(eval $(call PIN_PLAN_RULE,$(set))))
 # database and parasitics, one corner a session.
 define TOP_VIEWS_RULE
 $(HANDOFF_WORK)/$(1)/stamps/views: FORCE
-	@$$(PYTHON) scripts/stamp.py $$@ build/ganges_me/6_final.odb $$(wildcard build/ganges_me/6_final.spef) \
-		$$(foreach corner,$$(HANDOFF_CORNERS),$$(call frozen_spef,ganges_me,$$(corner)) $$(PARTITION_VIEWS_$(1))/me_search_$$(corner).lib) \
+	@$$(PYTHON) scripts/stamp.py $$@ $(TOP_BUILD_$(1))/6_final.odb $$(wildcard $(TOP_BUILD_$(1))/6_final.spef) \
+		$$(foreach corner,$$(HANDOFF_CORNERS),$$(call top_spef,$(1),ganges_me,$$(corner)) $$(PARTITION_VIEWS_$(1))/me_search_$$(corner).lib) \
 		$$(SDC_ganges_me) constraints/budgets.tcl constraints/ganges_me.ports.tcl \
 		flow/common.tcl flow/ganges_me/stage.tcl flow/ganges_me/flow.sdc flow/ganges_me/6_views.tcl --value '$$(ENV_ganges_me)'
 
@@ -131,11 +143,11 @@ $(call top_view_files,$(1)) &: $(HANDOFF_WORK)/$(1)/stamps/views
 	@mkdir -p $(call top_root,$(1))/build/ganges_me $(call top_root,$(1))/build/me_search $(HANDOFF_WORK)/$(1)/logs
 	@ln -s $$(CURDIR)/flow $$(CURDIR)/constraints $(call top_root,$(1))/
 	@ln -s $$(abspath $$(PARTITION_VIEWS_$(1))) $(call top_root,$(1))/build/me_search/views
-	@ln -s $$(CURDIR)/build/ganges_me/6_final.odb $(call top_root,$(1))/build/ganges_me/6_final.odb
-	@if [ -e build/ganges_me/6_final.spef ]; then \
-		ln -s $$(CURDIR)/build/ganges_me/6_final.spef $(call top_root,$(1))/build/ganges_me/6_final.spef; \
+	@ln -s $$(CURDIR)/$(TOP_BUILD_$(1))/6_final.odb $(call top_root,$(1))/build/ganges_me/6_final.odb
+	@if [ -e $(TOP_BUILD_$(1))/6_final.spef ]; then \
+		ln -s $$(CURDIR)/$(TOP_BUILD_$(1))/6_final.spef $(call top_root,$(1))/build/ganges_me/6_final.spef; \
 	fi
-	@$$(foreach corner,$$(HANDOFF_CORNERS),ln -s $$(abspath $$(call frozen_spef,ganges_me,$$(corner))) \
+	@$$(foreach corner,$$(HANDOFF_CORNERS),ln -s $$(abspath $$(call top_spef,$(1),ganges_me,$$(corner))) \
 		$(call top_root,$(1))/build/ganges_me/6_final.$$(corner).spef;)
 	for corner in $$(HANDOFF_CORNERS); do \
 		(cd $(call top_root,$(1)) && $$(ENV_ganges_me) CORNER=$$$$corner THREADS=$$(HANDOFF_THREADS) $$(PNR) flow/ganges_me/6_views.tcl) \
@@ -208,7 +220,8 @@ endef
 
 $(foreach set,$(HANDOFF_SETS),$(eval $(call HANDOFF_SET,$(set))))
 
-# The ECO set fails, naming what is missing, until the ECO's files exist.
+# The ECO sets fail, naming what is missing, until the ECOs' files exist.
 handoff:
 	@$(MAKE) --no-print-directory handoff-frozen
 	@$(MAKE) --no-print-directory handoff-eco
+	@$(MAKE) --no-print-directory handoff-eco2
