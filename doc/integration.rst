@@ -267,24 +267,26 @@ Metal-only ECO of the top
 
 The second ECO takes dual-prime out of the mode decision while the core's
 ``BIAS_DP`` holds 255, as if no dual-prime vector were valid. The patch
-``eco/dual_prime_off.patch`` changes one line of ``rtl/top/me_mode.sv``.
-In the layout the function is built from spare cells of the signed-off
-top, on the ECO top's database (``build/eco/ganges_me/6_final.def``), and
-only Metal1 to Metal3 with Via1 and Via2 may change. ``make eco2-layout``
-runs the stages of ``flow/ganges_me_eco/``:
+``eco/dual_prime_off.patch`` changes one register input of
+``rtl/top/me_mode.sv``: ``dual_ok`` now takes the dual-prime valid AND NOT
+all eight bits of the macroblock's ``bias_dp``. In the layout the function
+is built from spare cells of the signed-off top, on the ECO top's database
+(``build/eco/ganges_me/6_final.def``), and only Metal1 to Metal3 with Via1
+and Via2 may change. ``make eco2-layout`` runs the stages of
+``flow/ganges_me_eco/``:
 
-- The patch finds the functional loads of ``u_mode.dual_ok`` (its scan path
-  through hold buffers stays), the nets equal to each ``u_mode.bias_dp``
-  bit behind buffers and inverter pairs, and the free spare cluster nearest
-  to all of them. It wires two ``nand4`` (bits 0 to 3 and 4 to 7), an
-  ``o21ai`` with ``dual_ok`` and an inverter, whose output replaces
-  ``dual_ok`` on its functional loads.
+- The patch finds the net at the D pin of ``u_mode.dual_ok``, the nets
+  equal to each ``u_mode.bias_dp`` bit behind buffers and inverter pairs,
+  and the free spare cluster that asks for the least new wire, passing
+  over clusters whose tie nets climb above Metal3. It wires two ``nand4``
+  (bits 0 to 3 and 4 to 7), an ``o21ai`` with the valid and an inverter,
+  whose output takes the D pin.
 - The router works in a scratch session in which every other net is a
-  special net. New nets, ``dual_ok`` and the tie net that loses the spare
-  inputs are routed whole on Metal2 and Metal3, which needs their old wire
-  to lie there. A bias net keeps its wire, which runs on Metal4 and Metal5,
-  and gains a branch from the spare input to its nearest Metal2 or Metal3
-  piece.
+  special net. New nets, the valid's net and the tie nets that lose the
+  spare inputs are routed whole on Metal2 and Metal3, which needs their old
+  wire to lie there. A bias net keeps its wire, which runs on Metal4 and
+  Metal5, and gains a branch from the spare input to its nearest Metal2 or
+  Metal3 piece.
 - Only the changed nets' wire is spliced into the layout, which is then
   checked whole (router rules, antennas, opens, unrouted nets).
   ``compare.py`` fails on any difference from the start on Via3 to
@@ -294,12 +296,10 @@ runs the stages of ``flow/ganges_me_eco/``:
 Sign-off runs as ``ganges_me-eco2`` (``signoff/ganges_me_eco2.toml``) with
 the patched RTL's synthesized netlist, and ``make flat-timing-eco2`` times
 both ECOs flat. ``make equivalence-ganges_me_eco2`` proves the final
-netlist against the patched RTL.
-
-The spare base has not been built for this note. The figures below come
-from a development start: the v1.1 top with eight clusters of ten spare
-gates and a tie cell placed in freed fill, so the names are not those of
-the release.
+netlist against the patched RTL. ``make handoff`` writes the set
+``build/handoff/eco2/``, whose top files (GDS, netlist, SPEF, LEF and
+Liberty) replace those of the eco set. The partition's files are those of
+the eco set.
 
 .. list-table::
    :header-rows: 1
@@ -307,72 +307,49 @@ the release.
    * - spare
      - master
      - function
-   * - ``spare_c2_1``
+   * - ``spare_u_dual_prime_5_nand4_1_1``
      - ``sg13g2_nand4_1``
      - NAND of bias bits 0 to 3
-   * - ``spare_c2_0``
+   * - ``spare_u_dual_prime_5_nand4_1_0``
      - ``sg13g2_nand4_1``
      - NAND of bias bits 4 to 7
-   * - ``spare_c2_3``
+   * - ``spare_u_dual_prime_5_o21ai_1_0``
      - ``sg13g2_o21ai_1``
-     - ``dual_ok`` and not all bits, inverted
-   * - ``spare_c2_5``
-     - ``sg13g2_inv_1``
-     - drives ``rebuffer10890/A``, the functional load of ``dual_ok``
+     - valid and not all bits, inverted
+   * - ``spare_u_dual_prime_5_inv_2_1``
+     - ``sg13g2_inv_2``
+     - drives the D pin of ``u_mode.dual_ok``
 
-Fourteen nets changed: the four new nets, ``u_mode.dual_ok``, the cluster's
-tie net, and the eight bias nets, each tapped behind the buffer or inverter
-pair nearest the cluster (77 to 150 um from the spare). The changed
-elements lie on Metal1, Via1, Metal2, Via2 and Metal3. Of 210,741 wire
-and via elements on the held layers none differs, and no cell moved. The
-router left no violation on the whole top.
+Sixteen nets changed: the four new nets, the valid's net (``net23109``),
+three tie nets of the cluster, and the eight bias nets, each tapped 131 to
+142 um from the spare. The masks that change are Metal1, Via1, Metal2,
+Via2 and Metal3. Of 223,970 wire and via elements on the held layers (Via3
+to TopMetal2) none differs, and no cell was added, removed, moved or
+resized. The router left no violation on the whole top. The cells used are
+gates only, so scan coverage is unchanged, and the new gates lie between
+scan flops.
 
-Worst slack of the stage's own extraction, in ns, before and after the ECO:
+Worst slack of the stage's own extraction, in ns, was the same before and
+after the ECO:
 
 .. list-table::
    :header-rows: 1
 
    * - mode and corner
-     - setup before
-     - setup after
-     - hold before
-     - hold after
+     - setup
+     - hold
    * - func, slow
-     - 0.177
-     - 0.177
-     - 0.490
-     - 0.490
+     - 0.114
+     - 0.538
    * - func, fast
-     - 1.748
-     - 1.748
-     - 0.139
-     - 0.139
+     - 1.661
+     - 0.185
    * - shift, slow
-     - 0.463
-     - 0.463
-     - 0.229
-     - 0.229
+     - 1.434
+     - 0.266
    * - shift, fast
-     - 3.980
-     - 3.980
-     - 0.036
-     - 0.036
-
-The new logic has 3.24 ns of setup slack at the slow corner in func mode.
-A sign-off run on that start (``-D start=`` the development start, with
-release 1.1's sign-off of ``me_search-eco`` standing in for the partition)
-passed every check but ``design`` and ``record``. The patched tree's
-bench has 14 runs where sign-off allows 12, and one of them binds inside
-the design. ``runs/signoff.csv`` has no row for ``ganges_me-eco2`` yet.
-Flat timing after both ECOs on those files gave setup +0.121 ns and hold
-+0.044 ns.
-
-On a trial build of the spare branch, before its base was declared clean,
-the patch stopped. There ``u_mode.dual_ok`` reaches its functional load on
-Metal4, so it cannot be routed whole on the lower layers. Such a net must
-keep its upper wire and hand it to the new signal, and only the lower
-islands at the pins that change sides may be routed again. That step is
-not written yet.
+     - 4.336
+     - 0.098
 
 Supplies
 --------

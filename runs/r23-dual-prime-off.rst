@@ -5,8 +5,12 @@ Rate control asked that a ``BIAS_DP`` of 255 take dual-prime out of the
 mode decision, because MPEG-2 allows dual-prime only in P-pictures with no
 B-picture between them and their reference fields. The RTL change is the
 mode decision's hunk in ``eco/dual_prime_off.patch``: ``dual_off`` is the
-AND of the macroblock's ``bias_dp`` bits, and it clears ``dual_wins``. We
-read it against the specification and found no fault, so it is unchanged.
+AND of the macroblock's ``bias_dp`` bits. It first cleared ``dual_wins``.
+For the metal-only ECO (r25) it moved to the input of the ``dual_ok``
+register, which loads once the macroblock's bests and its ``bias_dp``
+stand, since the net of ``dual_ok``'s functional load climbs to Metal4 in
+the release 1.2 top while the net at its D pin stays on Metal1 to Metal3.
+The bench runs below were repeated on the moved hunk (r25).
 The same patch drops the dual-prime entry from the model's decision at 255,
 says so in the specification and the interface document, and adds the
 bench's run.

@@ -22,29 +22,29 @@ set cluster_gap 40.0
 set buffer_masters {sg13g2_buf_* sg13g2_dlygate4sd*}
 set inverter_masters {sg13g2_inv_*}
 
-# The logic that replaces dual_ok on its functional loads, dual_ok and not
-# all eight bias bits, as one or the other mix of spares gives it. Each row
+# The logic that feeds dual_ok's D pin, the dual-prime valid and not all
+# eight bias bits, as one or the other mix of spares gives it. Each row
 # names a role, the master that fills it and the source of each input: a
-# bias bit, dual_ok or the output of an earlier role. The last role drives
-# the loads.
+# bias bit, the valid or the output of an earlier role. The last role drives
+# the D pin.
 set recipes {
     {
         low_n sg13g2_nand4_* {A bias0 B bias1 C bias2 D bias3}
         high_n sg13g2_nand4_* {A bias4 B bias5 C bias6 D bias7}
-        on_n sg13g2_o21ai_* {A1 low_n A2 high_n B1 dual_ok}
+        on_n sg13g2_o21ai_* {A1 low_n A2 high_n B1 valid}
         on sg13g2_inv_* {A on_n}
     }
     {
         low_n sg13g2_nand4_* {A bias0 B bias1 C bias2 D bias3}
         high_n sg13g2_nand4_* {A bias4 B bias5 C bias6 D bias7}
         off_n sg13g2_or2_* {A low_n B high_n}
-        on sg13g2_and2_* {A off_n B dual_ok}
+        on sg13g2_and2_* {A off_n B valid}
     }
     {
         low sg13g2_and4_* {A bias0 B bias1 C bias2 D bias3}
         high sg13g2_and4_* {A bias4 B bias5 C bias6 D bias7}
         off_n sg13g2_nand2_* {A low B high}
-        on sg13g2_and2_* {A off_n B dual_ok}
+        on sg13g2_and2_* {A off_n B valid}
     }
 }
 
@@ -101,7 +101,6 @@ set dual_flop [$block findInst {u_mode.dual_ok$_DFF_P_}]
 if {$dual_flop eq "NULL"} {
     error "no register u_mode.dual_ok"
 }
-set dual_net [[$dual_flop findITerm Q] getNet]
 for {set bit 0} {$bit < 8} {incr bit} {
     set flop [$block findInst "u_mode.bias_dp\\\[$bit\\\]\$_DFFE_PP_"]
     if {$flop eq "NULL"} {
@@ -111,63 +110,20 @@ for {set bit 0} {$bit < 8} {incr bit} {
     set bias_net($bit) [[$flop findITerm Q] getNet]
 }
 
-# SCAN AND FUNCTIONAL LOADS
-# A load serves scan alone if it is a scan data pin, or a buffer whose
-# loads all serve scan alone.
-proc scan_only {iterm} {
-    if {[[$iterm getMTerm] getName] eq "SCD"} {
-        return 1
-    }
-    set inst [$iterm getInst]
-    if {![matches [[$inst getMaster] getName] $::buffer_masters]} {
-        return 0
-    }
-    set net [[output_iterm $inst] getNet]
-    if {$net eq "NULL" || [llength [$net getBTerms]]} {
-        return 0
-    }
-    foreach load [$net getITerms] {
-        if {[$load isInputSignal] && ![scan_only $load]} {
-            return 0
-        }
-    }
-    return 1
-}
-
-set dual_loads {}
-foreach iterm [$dual_net getITerms] {
-    if {[$iterm isInputSignal] && ![scan_only $iterm]} {
-        lappend dual_loads $iterm
-    }
-}
-if {![llength $dual_loads]} {
-    error "u_mode.dual_ok has no functional load"
-}
-
 # CUT POINT
-# The gated signal takes the functional loads of a net that is routed anew,
-# so that net's old wire must lie on Metal1 to Metal3. Where dual_ok's own
-# net climbs higher, the cut moves down the buffers that carry dual_ok to
-# its one functional load, to the first of their nets that stays low. The
-# spare then reads dual_ok at that buffer's output.
+# The register's D pin leaves the net of the dual-prime valid for the gated
+# net. That net then loses a pin, so it is routed anew and its old wire
+# must lie on Metal1 to Metal3.
 proc low_only {net} {
     expr {![llength [lsearch -all -inline -not -regexp [layers_of $net] {^(Metal[123]|Via[12]|Cont)$}]]}
 }
 
-set cut_net $dual_net
-set cut_loads $dual_loads
-while {![low_only $cut_net] && [llength $cut_loads] == 1} {
-    set inst [[lindex $cut_loads 0] getInst]
-    if {![matches [[$inst getMaster] getName] $buffer_masters]} break
-    set cut_net [[output_iterm $inst] getNet]
-    set cut_loads {}
-    foreach iterm [$cut_net getITerms] {
-        if {[$iterm isInputSignal] && ![scan_only $iterm]} {
-            lappend cut_loads $iterm
-        }
-    }
+set cut_loads [list [$dual_flop findITerm D]]
+set cut_net [[lindex $cut_loads 0] getNet]
+if {$cut_net eq "NULL"} {
+    error "u_mode.dual_ok has no D net"
 }
-puts "PATCH cut at [$cut_net getName], [llength $cut_loads] functional loads, layers [layers_of $cut_net]"
+puts "PATCH cut at [$cut_net getName] before u_mode.dual_ok/D, layers [layers_of $cut_net]"
 
 # EQUAL NETS OF EACH BIAS BIT
 # Buffers and pairs of inverters pass the bit on, so every pin of those nets
@@ -299,8 +255,8 @@ puts "PATCH [llength $spares] free spares in [llength $clusters] clusters"
 
 # CHOICE OF CLUSTER AND RECIPE
 # A cluster is judged by the new wire it asks for: from its middle to the
-# driver of the cut net and its functional loads, and to the nearest pin of
-# every bias bit.
+# driver of the valid's net and to dual_ok's D pin, and to the nearest pin
+# of every bias bit.
 proc assign {cluster recipe} {
     set used {}
     set roles {}
@@ -407,7 +363,7 @@ foreach {role pattern inputs} $recipe {
     foreach {pin source} $inputs {
         set iterm [$inst findITerm $pin]
         free_input $iterm
-        if {$source eq "dual_ok"} {
+        if {$source eq "valid"} {
             $iterm connect $cut_net
             reroute $cut_net
         } elseif {[regexp {^bias(\d)$} $source all bit]} {
@@ -427,7 +383,7 @@ set gated $driven([lindex $roles end-1])
 foreach iterm $cut_loads {
     $iterm disconnect
     $iterm connect $gated
-    puts $report "load [[$iterm getInst] getName]/[[$iterm getMTerm] getName] from [$cut_net getName] to [$gated getName]"
+    puts $report "pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName] from [$cut_net getName] to [$gated getName]"
 }
 reroute $cut_net
 
