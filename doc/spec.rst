@@ -847,11 +847,12 @@ its ``sg13g2_buf_8``.
 The region with most registers in a square owns its cluster, and a region
 that owns no square gets a cluster in its fullest one. Two clusters of one
 clock closer than half the pitch merge, since each reaches the other's
-square. A cluster keeps 60 um clear of the partitions and SRAMs, whose
-nearest rows hold the port buffers, diodes and read flops that face them.
-The top's slew repair on the routes left 119 violations on the partitions'
-scan nets with clusters in those rows, 162 with clusters 25 um clear, and
-none without spares.
+square. A cluster keeps clear of the SRAMs and partitions, whose nearest rows hold
+the port buffers, diodes and read flops that face them: 60 um in the
+partition and 150 um in the top. In the top the slew repair on the routes
+left 119 violations on the partitions' scan nets with clusters in those
+rows, 162 with clusters 25 um clear and 27 to 155 at 60 um, and converged
+at 150 um.
 
 .. list-table::
    :header-rows: 1
@@ -867,10 +868,10 @@ none without spares.
      - 6,133
      - 60.2% and 61.0% of the free core (62% allowed)
    * - top
-     - 42
-     - 924
-     - 12,879
-     - 37.4% and 38.2% of the stripe's rows
+     - 41
+     - 902
+     - 12,572
+     - 37.3% and 38.1% of the stripe's rows
 
 The spare flops take the clock of their region, ahead of any clock gate,
 and the reset net of the region's register nearest to the cluster. A net
