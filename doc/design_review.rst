@@ -10,8 +10,9 @@ a review, by a reader who had no part in it, of the change that skips the
 bank reads of search positions outside the field (release 1.1). Every fix
 of R1 to R17 is now part of the specification or the interface. Rows R18 to
 R23 come from a review of release 1.2's spare-cell plan and of the top's
-dual-prime change, by a reader who had no part in them. Their fixes are not
-made yet, so each of these rows gives the fix that is needed.
+dual-prime change, by a reader who had no part in them. R20 was found on a
+trial build, and its fix moved the RTL hunk to the input of the ``dual_ok``
+register (r25).
 
 The covering tests are runs of the top-level testbench, given by name,
 and layout runs recorded in ``runs/``. Every bench run named in R1 to R17
@@ -192,12 +193,11 @@ passed at commit fadfb48, eleven of eleven, with the RTL's assertions on.
        partition's 20 clusters are all on ``rst_n``, because each of its
        tied pins has a tie cell of its own.
      - serious
-     - The spare flops on ``clk`` take the core reset and those on
-       ``ring_clk`` the ring reset, each found at the output of its reset's
-       scan-mode mux. The spare report fails on a spare flop whose reset,
-       traced through buffers and inverters, leads anywhere else.
-     - Open. The spare report of both levels at placement, once it traces
-       every spare flop's reset
+     - A spare flop's reset now counts only if it leads through buffers to
+       a reset synchronizer's mux or a port, not to a tie. The report does
+       not yet fail on such a flop, so the check stands in the run record.
+     - r24: every spare flop of the final top leads to a reset mux (76 core,
+       4 power-up epoch, 2 ring), every one of the partition to ``rst_n``
    * - R19
      - A change on the banks' read data or addresses. ``u_banks`` (256
        registers in the two channels between the banks) is not among the
@@ -209,12 +209,12 @@ passed at commit fadfb48, eleven of eleven, with the RTL's assertions on.
        where 0.3 ns is allowed. ``u_address`` is not listed either, but its
        10 registers lie within 165 um of other regions' clusters.
      - moderate
-     - ``u_banks`` joins the partition's regions. Its squares give eight more
-       clusters, four in each channel at x of about 130, 305, 525 and
-       700 um, so the partition has 28 clusters, 616 cells and 8,586 um2,
-       and 61.3% utilization at placement.
-     - Open. The spare report at placement, with no register of the
-       partition more than 200 um from a cluster
+     - None in this release. The channels' rows hold the read flops that
+       the SRAM read budget keeps beside the read pins, so the bank
+       registers take the nearest cluster beside the channel through its
+       ``sg13g2_buf_8`` (about 1 mm in 0.5 ns), as the specification now
+       states. A cluster in the channels stays open.
+     - Not covered. Specification, Spare cells
    * - R20
      - The top's metal-only change on the release 1.2 top. The patch routes
        ``u_mode.dual_ok`` anew on Metal1 to Metal3 and requires its old wire
@@ -228,13 +228,13 @@ passed at commit fadfb48, eleven of eleven, with the RTL's assertions on.
        driving 24 inputs, past the Liberty's fanout limit of 8), and the
        release 1.1 top that is the default start holds no spares.
      - serious
-     - A net that loses or gains a pin keeps its wire on the held layers,
-       and only its pieces on Metal1 to Metal3 that lead to the moved pin
-       are taken out and routed again, as the bias nets' branches already
-       are. The change is then run and recorded on the release 1.2 top
-       built with the spare flow.
-     - Open. The top's metal-only change from the release 1.2 top through
-       its comparison, timing and equivalence
+     - The gate moved to the input of the ``dual_ok`` register, whose D net
+       lies on Metal1 to Metal3, and the patch passes over clusters whose
+       tie nets climb higher. A net that gains a pin keeps its wire and
+       gains a branch.
+     - r25: the change on the release 1.2 top, 0 of 223,970 held elements
+       changed, equivalence, ``eco2-bench``; sign-off of ``ganges_me-eco2``
+       in r27
    * - R21
      - The reach of a spare's output is derived from the fall of
        ``sg13g2_nand2_1`` alone (6.8 ps/fF). In the kit's slow Liberty at
@@ -246,11 +246,11 @@ passed at commit fadfb48, eleven of eleven, with the RTL's assertions on.
        NOR2. 273 registers of the partition outside ``u_banks`` and 421 of
        the top lie more than 142 um from their nearest cluster.
      - low
-     - The reach is given for each gate of the mix, and an output that
-       runs past 115 um is driven by the cluster's ``sg13g2_inv_2``
-       (2.2 ps/fF, about 690 um) or ``sg13g2_buf_8``. The 200 um pitch can
-       stay with that rule.
-     - Open. Slack of the first change that uses the spares
+     - The specification gives the reach of each gate and asks that an
+       output running past 115 um be driven by the cluster's
+       ``sg13g2_inv_2`` or ``sg13g2_buf_8``. The 200 um pitch stays.
+     - r25: the top's change ends in the ``sg13g2_inv_2``, and the stage's
+       timing is unchanged
    * - R22
      - The top's row of the spare table holds no figures. The placed top
        has 43 clusters, 946 cells and 13,185 um2, and its stripe rows
@@ -259,9 +259,10 @@ passed at commit fadfb48, eleven of eleven, with the RTL's assertions on.
        adds a ``sg13g2_buf_2`` to each cluster for its flops' clock, so the
        partition holds 460 spare cells and 6,314 um2 from then on.
      - low
-     - The table gives these figures and counts the clock buffer.
-     - Open. The spare reports at placement and at the tree stage of both
-       levels
+     - The table gives the top's figures of the final base. The per-cluster
+       clock buffer is gone, since the flops now join leaves of the tree
+       (R23), so a cluster holds 22 cells from placement on.
+     - r24, the spare reports of every stage
    * - R23
      - A later change feeds a neighbouring register's output to the flop of
        ``spare_g_column_5`` as a one-cycle delay. Its clock reaches the
@@ -275,9 +276,8 @@ passed at commit fadfb48, eleven of eleven, with the RTL's assertions on.
        mean of their five nearest registers, against the tree's skew bound of 0.15 ns, and
        a metal-only change can add no hold buffer but a spare.
      - moderate
-     - Each cluster's clock buffer is hung on the tap whose arrival is
-       nearest to that of the registers around the cluster, not on the
-       nearest tap with room, and the tree stage reports each spare flop's
-       clock arrival against its neighbours and fails beyond the tree's
-       skew bound.
-     - Open. The spare report at the tree stage of both levels
+     - Each spare flop now joins a leaf of the tree and moves beside that
+       leaf's nearest sink, so it sees the same arrival as its neighbours.
+       The stage does not yet report each flop's arrival against them.
+     - r24: sign-off's clock checks pass at both levels (r27). A hold check
+       of a change that uses a spare flop is left to that change
