@@ -274,3 +274,47 @@ the figure.
      - \-
      - \-
      - r23-dual-prime-off.rst
+   * - r24
+     - cef43a0
+     - me_search, ganges_me
+     - spare cells in both levels, top variants by clearance, final gate PASS at both levels
+     - 0.221 / 0.114 (flow)
+     - 0
+     - 0.093 / 0.170 (flow)
+     - 0 (35 gcell edges short of free tracks in the partition)
+     - 0
+     - \-
+     - r24-spare-base.rst
+   * - r25
+     - cef43a0
+     - ganges_me, top's ECO
+     - metal-only ECO on spares, held layers unchanged, equivalence
+     - 0.114 (stage)
+     - 0
+     - 0.098 (stage, shift fast)
+     - \-
+     - 0
+     - \-
+     - r25-top-metal-eco.rst
+   * - r26
+     - cef43a0
+     - bench
+     - mutant tests, bank-read check, power on one 1080i field
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - r26-tests-and-content.rst
+   * - r27
+     - cef43a0
+     - all five configurations
+     - R27_SUMMARY
+     - R27_SETUP
+     - 0
+     - R27_HOLD
+     - 0
+     - 0
+     - \-
+     - r27-release-1.2.rst
