@@ -1,32 +1,46 @@
 name,figure,value
 ganges_me,bench_mb_cycles,1192
-ganges_me,cell_area_um2,726257
+ganges_me,cell_area_um2,721730
 ganges_me,core_area_um2,6.8231e+06
 ganges_me,die_area_um2,6.99081e+06
-ganges_me,excepted_endpoints,1438
+ganges_me,excepted_endpoints,1602
 ganges_me,exceptions,12
-ganges_me,hold_slack_ns,0.043661
+ganges_me,hold_slack_ns,0.094631
 ganges_me,max_delays_ns,6.25
 ganges_me,period_ns,6.25
-ganges_me,power_mw,226.673
-ganges_me,setup_slack_ns,0.222976
-ganges_me,synth_cells,20839
-ganges_me,timed_endpoints,26183
-ganges_me,wire_length_um,4.53162e+06
+ganges_me,power_mw,225.925
+ganges_me,setup_slack_ns,0.125125
+ganges_me,synth_cells,20844
+ganges_me,timed_endpoints,26347
+ganges_me,wire_length_um,4.51768e+06
 ganges_me-eco,bench_mb_cycles,1192
-ganges_me-eco,cell_area_um2,726257
+ganges_me-eco,cell_area_um2,721730
 ganges_me-eco,core_area_um2,6.8231e+06
 ganges_me-eco,die_area_um2,6.99081e+06
-ganges_me-eco,excepted_endpoints,1438
+ganges_me-eco,excepted_endpoints,1602
 ganges_me-eco,exceptions,12
-ganges_me-eco,hold_slack_ns,0.043661
+ganges_me-eco,hold_slack_ns,0.094631
 ganges_me-eco,max_delays_ns,6.25
 ganges_me-eco,period_ns,6.25
-ganges_me-eco,power_mw,227.77
-ganges_me-eco,setup_slack_ns,0.213967
-ganges_me-eco,synth_cells,20839
-ganges_me-eco,timed_endpoints,26183
-ganges_me-eco,wire_length_um,4.53162e+06
+ganges_me-eco,power_mw,227.048
+ganges_me-eco,setup_slack_ns,0.125125
+ganges_me-eco,synth_cells,20844
+ganges_me-eco,timed_endpoints,26347
+ganges_me-eco,wire_length_um,4.51768e+06
+ganges_me-eco2,bench_mb_cycles,1192
+ganges_me-eco2,cell_area_um2,721730
+ganges_me-eco2,core_area_um2,6.8231e+06
+ganges_me-eco2,die_area_um2,6.99081e+06
+ganges_me-eco2,excepted_endpoints,1602
+ganges_me-eco2,exceptions,12
+ganges_me-eco2,hold_slack_ns,0.094631
+ganges_me-eco2,max_delays_ns,6.25
+ganges_me-eco2,period_ns,6.25
+ganges_me-eco2,power_mw,227.049
+ganges_me-eco2,setup_slack_ns,0.1251
+ganges_me-eco2,synth_cells,20941
+ganges_me-eco2,timed_endpoints,26347
+ganges_me-eco2,wire_length_um,4.5191e+06
 me_search,bench_mb_cycles,1192
 me_search,cell_area_um2,536817
 me_search,core_area_um2,1.22311e+06
