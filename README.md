@@ -9,8 +9,10 @@ search partition (`me_search`) each cover half of one field's horizontal
 range, and the top (`ganges_me`) holds them, the current-macroblock and
 dual-prime SRAMs, the window fetch and fill, the mode decision, the
 pass-through of the first-field encoder's write bus and the register ring.
-One late ECO changes the partition's best-candidate compare: on equal cost
-the smaller vector now wins.
+Both levels carry spare cells in their base layers. Two late ECOs follow
+the signed-off design: the partition's best-candidate compare prefers the
+smaller vector on equal cost, and a metal-only ECO of the top, on its spare
+cells, lets rate control switch dual-prime off with a `BIAS_DP` of 255.
 
 ![Routed top level](runs/img/ganges_me_route.png)
 
@@ -21,73 +23,88 @@ doc/integration.rst.
 
 ## Targets
 
-Measured by sign-off unless the row says otherwise. v1.0 builds from commit
-66b4ad5 (tag v1.0), and its figures come from runs r14 to r17. Release
-1.1's figures come from `make signoff` at commit 2c49144 (runs r19 to r21,
-recorded in runs/signoff.csv).
+Measured by sign-off unless the row says otherwise. Release 1.2's figures
+come from the layouts built at commit cef43a0 (runs r24 to r27, recorded
+in runs/signoff.csv) and the release runs of r27 repeat them from a clean
+clone. Release 1.1's come from runs r19 to r22 (tag
+v1.1), and v1.0's from r14 to r17 (tag v1.0). Three figures are given for
+v1.2: the frozen design, after the partition's ECO, and after both ECOs
+(`ganges_me-eco2`, top rows only).
 
-| target | limit | v1.0, frozen / after the ECO | v1.1, frozen / after the ECO | run |
+| target | limit | v1.1, frozen / ECO | v1.2, frozen / partition ECO / both ECOs | run |
 |---|---|---|---|---|
-| power, workload run at the typical corner | v1.1: 12% under v1.0, at most 67.6 mW partition and 337.6 mW top | 76.83 / 76.97 mW partition, 383.65 / 384.22 mW top | 44.27 / 44.55 mW partition, 226.67 / 227.77 mW top | r18, r19, r20, r21 |
-| core clock, setup at the slow corner | 6.25 ns (160 MHz) | +0.329 / +0.116 ns partition, +0.186 / +0.186 ns top | +0.314 / +0.121 ns partition, +0.223 / +0.214 ns top | r19, r20, r21 |
-| hold, every mode and corner | no negative slack | +0.094 / +0.094 ns partition, +0.107 / +0.107 ns top | +0.114 / +0.114 ns partition, +0.044 / +0.044 ns top | r19, r20, r21 |
-| flat timing over both levels, sign-off's parasitics | no negative slack | setup +0.328 / +0.115 ns, hold +0.105 / +0.105 ns | setup +0.202 / +0.121 ns, hold +0.044 / +0.044 ns | r20, r21 |
-| ring clock and scan shift | 25 ns and 40 ns | shift setup +2.92 ns, hold +0.107 ns (top) | shift setup +0.522 ns (the reset's 6.25 ns bound), hold +0.044 ns (top) | r20 |
-| throughput | 1,280 cycles per macroblock | 1,192 (workload) | 1,192 (workload) | bench |
-| partition cells | about 27,000 | 26,300 / 26,757 synthesized | 26,443 / 26,998 synthesized | r19, r21 |
-| top cells | about 22,000 | 23,243 synthesized | 20,839 synthesized | r20 |
-| ECO | under 2% of the partition's cells | 486 added, 5 removed: 1.87% | 519 added, 1 removed: 1.97% | r21 |
-| partition utilization | 62% | 60.3% at placement | 60.2% at placement | check_floorplan |
+| power, workload run at the typical corner | 12% under v1.0: at most 67.6 mW partition and 337.6 mW top | 44.27 / 44.55 mW partition, 226.67 / 227.77 mW top | 43.97 / 44.25 mW partition, 225.92 / 227.05 / 227.05 mW top | r27 |
+| core clock, setup at the slow corner | 6.25 ns (160 MHz) | +0.314 / +0.121 ns partition, +0.223 / +0.214 ns top | +0.295 / +0.134 ns partition, +0.125 / +0.125 / +0.125 ns top | r27 |
+| hold, every mode and corner | no negative slack | +0.114 / +0.114 ns partition, +0.044 / +0.044 ns top | +0.110 / +0.109 ns partition, +0.095 / +0.095 / +0.095 ns top | r27 |
+| flat timing over both levels, sign-off's parasitics | no negative slack | setup +0.202 / +0.121 ns, hold +0.044 / +0.044 ns | setup +0.296 / +0.132 / +0.132 ns, hold +0.095 / +0.095 / +0.095 ns | r27 |
+| ring clock and scan shift | 25 ns and 40 ns | shift setup +0.522 ns (the reset's 6.25 ns bound), hold +0.044 ns (top) | shift setup +2.233 ns (the reset's bound), hold +0.095 ns (top) | r27 |
+| throughput | 1,280 cycles per macroblock | 1,192 (workload) | 1,192 (workload), 1,208 (one 1080i field) | bench, r26 |
+| partition cells | about 27,000 | 26,443 / 26,998 synthesized | 26,443 / 26,998 synthesized, and 440 spares | r24, r27 |
+| top cells | about 22,000 | 20,839 synthesized | 20,844 synthesized (20,941 with the top's patch), and 902 spares | r24, r27 |
+| partition ECO | under 2% of the partition's cells | 519 added, 1 removed: 1.97% | 476 added, 2 removed: 1.81% | r24, r27 |
+| top ECO | spares only, Metal1 to Metal3 | \- | 4 spares, 16 nets, masks Metal1, Via1, Metal2, Via2, Metal3; 0 held elements differ | r25 |
+| partition utilization | 62% | 60.2% at placement | 61.0% at placement, 60.2% without the spares | check_floorplan |
 | channels between partitions | at most 30 um | 20.16 um | 20.16 um | check_floorplan |
-| outline | 2:1, at most 7 mm2 | 3739.20 x 1869.60 um (6.991 mm2), partition 909.60 x 1360.80 um | unchanged | r20, r21 |
-| pins | v1.1: v1.0's pin plan | placed by the pin placer | every pin from flow/pin_plan.tsv, 0 differ | check_floorplan, r20 |
-| static IR drop | 1.5% per rail in each level | 0.084% partition, 0.440% top | 0.058% partition, 0.287% top | r19, r20 |
-| sign-off | SIGNOFF PASS | PASS at all four (release runs, r17) | PASS at all four (release runs, r22) | r19 to r22 |
+| outline | 2:1, at most 7 mm2 | 3739.20 x 1869.60 um (6.991 mm2), partition 909.60 x 1360.80 um | unchanged | r27 |
+| pins | v1.0's pin plan | every pin from flow/pin_plan.tsv, 0 differ | every pin from flow/pin_plan.tsv, 0 differ | check_floorplan, handoff |
+| static IR drop | 1.5% per rail in each level | 0.058% partition, 0.287% top | 0.060% partition, 0.231% / 0.299% / 0.299% top | r27 |
+| sign-off | SIGNOFF PASS | PASS at all four (release runs, r22) | PASS at me_search, me_search-eco, ganges_me-eco and ganges_me-eco2 in the work tree, release runs in r27 | r27 |
 
 The power rows count the banks as sign-off does, from the duty of each SRAM
-enable. By a count of the bank accesses the partition takes about 51.8 mW
-against 79.4 mW in v1.0 (r19). The saving is this large because in the
-workload's picture of 8 by 3 macroblocks 17 of the 24 macroblocks lie at a
-field edge that puts whole search positions of partition 0 outside the
-field, so 41% of its search positions are no longer read. On a 1080i field
-only about 4% are.
+enable, on the workload run. Its picture of 8 by 3 macroblocks puts 41% of
+partition 0's search positions outside the field, where a 1080i field puts
+3.7% (r26). On one 1080i field of the same content (`field_1080i`) the
+flow's own estimate at the final stage gives the partition 156.83 mW
+(v1.0 164.94 mW, v1.1 159.08 mW) and the top's own cells 49.92 mW (v1.0
+69.63 mW, v1.1 49.82 mW). That estimate reads far more logic power than
+sign-off's, so only its ratios count.
+
+Spare cells (r24): 20 clusters of 22 cells in the partition (440 cells,
+6,133 um2) and 41 in the top (902 cells, 12,572 um2), counted apart from
+the function's cells in every stage's spare report and in the floorplan
+check. The top's ECO used four spares of one cluster and changed the masks
+Metal1, Via1, Metal2, Via2 and Metal3 alone (r25).
 
 ## Test
 
     make ci
 
-This runs the testbench, the ECO's testbench on the patched copy, the
-testbench on a second copy that also takes the top's dual-prime patch
-(`make eco2-bench`), the sign-off front checks of both levels (lock, design and bench, and mutants),
-the flow of both levels at full size through detailed routing to the final
-database, the early sign-off on each placed layout,
-scripts/check_floorplan.py, the equivalence of each level's last netlist
-with its RTL, the four-state simulation, the scan flush through every chain
-and flat timing over both levels on the flow's per-corner extraction. The
-final stage of each level stops on an unconstrained endpoint, an illegal
-placement, an open supply, an unrouted net, a router violation, a slew or
-capacitance violation or negative slack that signoff/pending does not list.
-`.ci/run` installs the Debian packages and runs it. On a clean clone of
-commit 31aab2b its 14 steps passed in 31 minutes, with sign-off's front
-checks on 4 cores while a release run shared the machine.
+This runs the testbench with the bank-read check, the ECO's testbench on
+the patched copy, the testbench on a second copy that also takes the top's
+dual-prime patch (`make eco2-bench`), the sign-off front checks of both
+levels (lock, design and bench, and mutants), the flow of both levels at
+full size through detailed routing to the final database, the early
+sign-off on each placed layout, scripts/check_floorplan.py, the
+equivalence of each level's last netlist with its RTL, the four-state
+simulation, the scan flush through every chain and flat timing over both
+levels on the flow's per-corner extraction. The final stage of each level
+stops on an unconstrained endpoint, an illegal placement, an open supply,
+an unrouted net, a router violation, a slew or capacitance violation, a
+spare cell that moved, changed or went, or negative slack that
+signoff/pending does not list. `.ci/run` installs the Debian packages and
+runs it. It was not rehearsed on a clean clone for release 1.2, but each
+of its steps passed in the work tree (r27).
 
-`make power-<level> STAGE=<stage>` gives the flow's own power estimate of a
-stage on the workload run's activity (SAIF from the RTL). It serves to
-compare bank, gating and tree changes between layouts. Its logic and flop
-figures are far above sign-off's, because only register outputs carry
-simulated activity.
+`make power-<level> STAGE=<stage> POWER_RUN=<run>` gives the flow's own
+power estimate of a stage on the activity of one bench run (SAIF from the
+RTL, the workload by default, `field_1080i` for one 1080i field). It serves
+to compare layouts. Its logic and flop figures are far above sign-off's,
+because only register outputs carry simulated activity.
 
-`make signoff` rebuilds every level to GDS, applies the ECO to the frozen
-partition's final database, runs `signoff run` on all four configurations
-(`me_search`, `ganges_me`, `me_search-eco`, `ganges_me-eco`), flat timing
-before and after the ECO on sign-off's parasitics, and the own checks.
+`make signoff` rebuilds every level to GDS, applies the partition's ECO to
+the frozen partition's final database and the top's metal-only ECO to the
+top as the ECO partition sees it, runs `signoff run` on all five
+configurations (`me_search`, `ganges_me`, `me_search-eco`, `ganges_me-eco`,
+`ganges_me-eco2`), flat timing on the frozen design, after the partition's
+ECO and after both, on sign-off's parasitics, and the own checks.
 `make signoff SIGNOFF_FLAGS=--release` makes each sign-off run a release.
 `make handoff` gathers the hand-off views.
 
 ## Hand-off
 
-`make handoff` writes build/handoff/frozen/ and build/handoff/eco/, each
-with one folder for `me_search` and one for `ganges_me`:
+`make handoff` writes build/handoff/frozen/, build/handoff/eco/ and
+build/handoff/eco2/, each with one folder for `me_search` and one for
+`ganges_me`:
 
 - GDS and LEF
 - Liberty at slow, typical and fast
@@ -97,8 +114,10 @@ with one folder for `me_search` and one for `ganges_me`:
   stand alone
 - the pin plan and the timing of each SDC read alone beside sign-off's
 
-The ECO changes nothing at the pins, and doc/integration.rst lists the views
-that it replaces.
+Neither ECO changes a pin. The eco set replaces the partition's views and
+the top's GDS and Liberty, and the eco2 set also the top's GDS, netlist,
+SPEF and views. doc/integration.rst lists them and gives the top ECO's
+spares, nets and masks.
 
 ## Tools
 
@@ -110,54 +129,56 @@ steps that each runs.
 
 ## Status
 
-Release 1.1 lowers power at both levels with v1.0's pins, outlines and
-targets held. All four configurations pass sign-off as release runs from a
-clean clone of commit 31aab2b (SIGNOFF PASS, run r22), with flat timing
-before and after the ECO and the own checks, and reproduce the figures of
-runs/signoff.csv. signoff/pending is empty. v1.1 is tagged on 31aab2b, and
-v1.0 on 66b4ad5.
+Release 1.2 adds spare cells to both levels and the top's metal-only ECO,
+with v1.1's pins, outlines and targets held. The release runs from a clean
+clone are recorded in r27. signoff/pending is empty. v1.1 is tagged on
+31aab2b and v1.0 on 66b4ad5.
 
 Closed:
 
-- Power at least 12% under v1.0 at each level, held by a `power_mw` goal
-  in all four configurations: the partition's search positions outside the
-  field read no bank and load no column register, its fill input register
-  loads only with a beat, and 26 clock gates stop the top's idle register
-  groups (r19, r20). Where v1.0's power went is in r18.
-- The pin plan is an input: every pin of both levels stands where v1.0's
-  final DEFs put it, and the floorplans and scripts/check_floorplan.py fail
-  on a pin that differs. The step alone left v1.0's layouts and sign-off
-  slack as they were (r20).
-- Function against the reference model in the testbench's runs, coverage
-  and mutants, equivalence, crossings, timing in both modes at every corner
-  with extracted parasitics, port budgets, clocks, electrical rules,
-  placement, routing, antennas, power grid, static IR drop, DRC (the kit's
-  main rules) and LVS, at both levels, before and after the ECO.
-- The ECO on the new base: 1.97% of the start's cells, no cell left without
-  a load, frozen exceptions written by the stage, and faults planted in both
-  ECO configurations (r21).
-- Every own check was seen to fail on a planted fault (r10, r20, r21).
+- Spare cells in the base of both levels, by region of registers, with
+  inputs tied, outputs free and flops on their region's clock and reset,
+  held through repair, the tree and the partition's ECO (r24). The
+  partition's placement utilization is 61.0% with them (62% allowed).
+- The top's metal-only ECO on four spares of one cluster: no cell added,
+  removed, moved or resized, fill kept, only Metal1 to Metal3 and Via1 and
+  Via2 changed, 0 of 223,970 held elements differ, equivalent to the
+  patched RTL, sign-off PASS as `ganges_me-eco2` with a frozen check and
+  faults of its own (r25, r27).
+- The dual-prime switch at `BIAS_DP` 255 on the patched tree's bench, with
+  a change from 0 to 255 and back through `COMMIT` in mid-run and 254
+  still a bias (r23).
+- Two of the partition's surviving mutants killed by new stimuli, and the
+  bank enables held to the specification's skip rule by `make bench`
+  (r26).
+- Power on one 1080i field of the workload's content, against v1.0 and
+  v1.1 with the flow's own estimate (r26).
+- The shift SDC's reset exception has the reason that holds in test mode,
+  which the specification and the integration notes now require of the
+  test program.
+- Every v1.1 target at both levels on the new base and after both ECOs:
+  timing in both modes at every corner, flat timing, the power goals, the
+  pin plan (0 pins differ), outlines, channels, IR drop, the partition's
+  ECO under 2% (1.81%), mutants and coverage.
 
 Open:
 
-- The partition's last incremental global route has 6 gcell edges over the
-  adjusted capacity by 6 tracks (v1.0: 38 by 55), at the band's lower edge
-  against the 15% reserve of Metal4 and Metal5. The first route has none,
-  no edge is short of raw tracks and the router finished clean (r19).
-- The top's hold margin is 0.044 ns, in shift mode at the fast corner
-  (v1.0: 0.107 ns), and its shift setup 0.522 ns, on the reset's 6.25 ns
-  bound. The ECO leaves the partition 0.121 ns of setup and uses 1.97% of
-  the 2% bound.
-- Mutants that survive in the draw: three of the top and nine of the
-  partition, five of them new in 1.1, listed with their arguments in
-  doc/testbench.rst. Two of the partition's (`ms_mask.sv:30` and
-  `ms_best.sv:63`) need a better test, which the locked testbench does
-  not give.
-- The power figures rest on sign-off's treatment of the SRAM enables as
-  independent, which counts the banks lower than their accesses do (r19),
-  and on a workload whose small picture favours the bank-read skip.
-- The top's current buffer still reads a row for search positions that
-  every partition skips (r18). Skipping those reads is left for a later
-  release.
+- The partition's last incremental global route is more crowded than
+  v1.1's, in the west strip beside the upper bank pair (35 gcell edges
+  short of free tracks), and routed with no violation (r24).
+- The top's spare flops stand beside the clock leaves that had room, a
+  median of 313 um from their clusters, and the bank registers of the
+  partition have no cluster in their channels (R19). A hold check of a
+  change that uses a spare flop is left to that change (R23).
+- The bank-read check runs in `make bench` only, because sign-off's design
+  check refuses a bench that binds inside the design, so sign-off's draw
+  still keeps the three skip-test mutants of `ms_token.sv:177`. Survivors
+  with their arguments are in doc/testbench.rst.
+- The 1080i case is written by make into build/cases rather than kept in
+  tests/cases, because of its size (9.5 MB).
+- The top's setup margin fell to 0.125 ns (v1.1: 0.223 ns), on the input
+  path from `req_ready`, while its hold rose to 0.095 ns. The partition's
+  ECO leaves 0.134 ns of setup. The power figures rest on
+  sign-off's treatment of the SRAM enables as independent (r19).
 - The kit's extra DRC rules were not run (main rules only, as a release of
   this size does), and the stricter antenna deck (r08) was not repeated.
