@@ -310,10 +310,10 @@ the figure.
    * - r27
      - cef43a0
      - all five configurations
-     - R27_SUMMARY
-     - R27_SETUP
+     - sign-off of all five configurations in the work tree and as release runs from a clean clone
+     - 0.295 / 0.134 / 0.125 / 0.125 / 0.125
      - 0
-     - R27_HOLD
+     - 0.110 / 0.109 / 0.095 / 0.095 / 0.095
      - 0
      - 0
      - \-
