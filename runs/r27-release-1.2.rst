@@ -93,4 +93,46 @@ both levels and of the top's ECO, the four-state run, the scan flush of all
 Release runs
 ------------
 
-The release runs from a clean clone were still running when this record was written.
+A clean clone of commit 6f87287 under the build cache, with an empty
+build folder, was taken through ``make signoff SIGNOFF_FLAGS=--release
+SIGNOFF_JOBS=5``. Make rebuilt both levels to GDS, the partition's views,
+the partition's ECO with its top, and the top's metal-only ECO from the
+committed files, then ran each of the five configurations as a release
+(every check, the release faults planted, nothing allowed to stay open),
+flat timing on the frozen design, after the partition's ECO and after both,
+and the own checks. Before the tops' step the clone was pulled to commit
+1aa501e, which adds only the tops' rows of ``runs/signoff.csv`` and r26,
+so that their record checks had rows to compare. No build input changed.
+The final DEFs of the partition, the top, the ECO partition and the ECO
+top came out byte for byte as in the work tree.
+
+::
+
+    SIGNOFF PASS me_search: 31 passed; not applicable: frozen, rebuilt, levels
+    SIGNOFF PASS me_search-eco: 32 passed; not applicable: rebuilt, levels
+    SIGNOFF PASS ganges_me: 32 passed; not applicable: frozen, rebuilt
+    SIGNOFF PASS ganges_me-eco: 33 passed; not applicable: rebuilt
+    SIGNOFF PASS ganges_me-eco2: 33 passed; not applicable: rebuilt
+
+    signoff-partitions pass 1015
+    signoff-tops pass 2173
+    flat-timing-frozen pass 30
+    flat-timing-eco pass 31
+    flat-timing-eco2 pass 27
+    own-checks pass 57
+
+From the top's ECO configuration::
+
+    PASS  frozen       15 of 15 items passed, 433 s
+    PASS  faults       3 of 3 items passed, 266 s
+    PASS  record       16 of 16 items passed, 0 s
+
+Every record check passed (15 or 16 figures within 2% of
+``runs/signoff.csv``), and so did each configuration's faults. The own
+checks were equivalence of both levels and of the top's ECO, the four-state
+run, the scan flush of every chain at both levels and the floorplan check
+(22 of 22).
+
+Not checked: the kit's extra DRC rules, which a release of over 10,000
+cells leaves out, and the strict antenna deck of r08. CI was not rehearsed
+on a clean clone.
