@@ -1,5 +1,5 @@
-.PHONY: eco2-layout eco2-synth eco2-patch eco2-route eco2-final eco2-compare eco2-timing eco2-gds eco2-picture \
-	flat-timing-eco2
+.PHONY: eco2-layout eco2-synth eco2-patch eco2-route eco2-final eco2-markers eco2-compare eco2-timing eco2-gds \
+	eco2-picture flat-timing-eco2
 
 # METAL-ONLY ECO OF THE TOP
 # The mode decision's change is wired from spare cells of the signed-off
@@ -55,6 +55,9 @@ $(ECO2_TOP)/3_patch.nets: $(ECO2_TOP)/3_patch.def
 # ROUTE
 # In a scratch session of the patched layout. Every router marker fails the
 # stage but those between a branch and its own bias net's pins.
+ECO2_MARKERS = $(PYTHON) flow/ganges_me_eco/markers.py --drc $(ECO2_TOP)/reports/4_route.drc \
+	--owners $(ECO2_TOP)/4_route.owners --report $(ECO2_TOP)/reports/4_route.txt
+
 $(ECO2_TOP)/stamps/route: $(ECO2_TOP)/3_patch.def FORCE
 	@$(PYTHON) scripts/stamp.py $@ $(ECO2_TOP)/3_patch.def $(ECO2_TOP)/3_patch.nets flow/ganges_me_eco/route.tcl \
 		flow/ganges_me_eco/markers.py --value '$(ENV_eco2)'
@@ -62,8 +65,10 @@ $(ECO2_TOP)/stamps/route: $(ECO2_TOP)/3_patch.def FORCE
 $(ECO2_TOP)/4_route.def: $(ECO2_TOP)/stamps/route
 	$(ENV_eco2) $(PNR) flow/ganges_me_eco/route.tcl 2>&1 | tee $(ECO2_TOP)/logs/4_route.log; \
 		test $${PIPESTATUS[0]} -eq 0 || { rm -f $@; exit 1; }
-	$(PYTHON) flow/ganges_me_eco/markers.py --drc $(ECO2_TOP)/reports/4_route.drc --owners $(ECO2_TOP)/4_route.owners \
-		--report $(ECO2_TOP)/reports/4_route.txt || { rm -f $@; exit 1; }
+	$(ECO2_MARKERS) || { rm -f $@; exit 1; }
+
+eco2-markers:
+	$(ECO2_MARKERS)
 
 # FINAL
 # The routed nets' wire is spliced into the patched layout, which is then

@@ -239,6 +239,15 @@ command = "make eco2-compare ECO2_START=$start"
 says = "nets differ on the held layers"
 needs = ["build/eco/ganges_me/6_final.def", "build/eco2/ganges_me/6_final.def"]
 
+# The route stage's sorting of the router's markers, which must count a
+# short between branches of two bias nets
+[[fault]]
+name = "marker_between_bias_nets"
+build = "python3 tests/faults/marker_fault.py build/eco2/ganges_me/4_route.owners build/eco2/ganges_me/reports/4_route.drc"
+command = "make eco2-markers"
+says = "the router left markers on the changed nets"
+needs = ["build/eco2/ganges_me/4_route.owners", "build/eco2/ganges_me/reports/4_route.drc"]
+
 # FROZEN
 # Cells, fill, pins, outline and the clock tree stay as they are, and so
 # does every wire and cut from Via3 up. Only the connections of the spares
