@@ -183,13 +183,20 @@ Runs
        dropped.
 
 Outside the sign-off runs, ``field_1080i`` searches one whole 1080i field
-(120 by 34 macroblocks) of the workload's mixed content. Its case is too
-large for ``tests/cases``, so ``model/gen_field_1080i.py`` writes it into
-``build/cases/field_1080i`` (``make build/cases/field_1080i/expect.hex``)
-and the run takes ``+cases=build/cases``. It takes about 250 s and prints
-``FIGURE mb_cycles`` (1208). Partition 0 skips 3.7% of its search positions
-there, as on every 1080i field, against 40.8% in the workload
-(``model/skip_share.py`` prints both), so its activity stands for the
+(120 by 34 macroblocks) of the workload's mixed content. Its case holds
+9.5 MB (3.2 MB with xz), too much for ``tests/cases``, so
+``model/gen_field_1080i.py`` writes it into ``build/cases/field_1080i``
+(``make build/cases/field_1080i/expect.hex``, about 30 s) from the seed and
+size in ``tests/cases/field_1080i/settings.json``. The rule then holds the
+written files to the SHA-256 checksums in
+``tests/cases/field_1080i/SHA256SUMS`` and fails on any difference or on a
+file that the list lacks. With the seed changed by one it failed on
+``expect.hex``, ``first.hex`` and ``second.hex``. After an intended change
+of the model or of the settings, the checksums are written again with
+``sha256sum``. The run takes ``+cases=build/cases``. It takes about 250 s
+and prints ``FIGURE mb_cycles`` (1208). Partition 0 skips 3.7% of its
+search positions there, as on every 1080i field, against 40.8% in the
+workload (``model/skip_share.py`` prints both), so its activity stands for the
 design in use. ``make power-<level> POWER_RUN=field_1080i`` takes the flow's
 power estimate on it.
 

@@ -36,9 +36,12 @@ $(ECO_TREE)/designs/me_search_eco.json: $(ECO_TREE)/.stamp
 	rm -f $(ECO_TREE)/tests/cases/*/expect.hex $(ECO_TREE)/tests/cases/*/expect_small.hex
 	cd $(ECO_TREE)/model && $(PYTHON) gen_cases.py && $(PYTHON) gen_eco_ties.py
 
-# The stimuli must come out as committed, and no case may lack results
+# The stimuli must come out as committed, and no case may lack results. A
+# case with checksums alone is written into the build folder and is not run
+# here.
 	@for folder in $(ECO_TREE)/tests/cases/*/; do \
 		name=$$(basename $$folder); \
+		test -f $$folder/SHA256SUMS && continue; \
 		test -f $$folder/expect.hex || { echo "eco-tree: case $$name has no generator"; exit 1; }; \
 		for file in params first second; do \
 			cmp -s $$folder/$$file.hex tests/cases/$$name/$$file.hex || \
@@ -112,6 +115,7 @@ $(ECO2_TREE)/designs/ganges_me_eco2.json: $(ECO2_TREE)/.stamp
 
 	@for folder in $(ECO2_TREE)/tests/cases/*/; do \
 		name=$$(basename $$folder); \
+		test -f $$folder/SHA256SUMS && continue; \
 		test -f $$folder/expect.hex || { echo "eco2-tree: case $$name has no generator"; exit 1; }; \
 		for file in params first second bias_dp; do \
 			test -f $(ECO2)/stimuli/$$name/$$file.hex -o -f $$folder/$$file.hex || continue; \

@@ -18,8 +18,20 @@ POWER_CASE_field_1080i = build/cases/field_1080i/expect.hex
 POWER_CASE = $(POWER_CASE_$(POWER_RUN))
 POWER_PLUSARGS = $(if $(POWER_CASE),+cases=build/cases)
 
-build/cases/field_1080i/expect.hex: model/gen_field_1080i.py model/gen_cases.py model/ganges_model.py model/pictures.py
-	cd model && $(PYTHON) gen_field_1080i.py
+# The generator's settings and the checksum of every file that it writes
+# are kept in tests/cases. A written case that differs from them, or holds
+# another file, fails the rule and loses its expect.hex, so that the next
+# run writes it again.
+FIELD_1080I = tests/cases/field_1080i
+
+build/cases/field_1080i/expect.hex: model/gen_field_1080i.py model/gen_cases.py model/ganges_model.py model/pictures.py \
+		$(FIELD_1080I)/settings.json $(FIELD_1080I)/SHA256SUMS
+	rm -rf build/cases/field_1080i
+	cd model && $(PYTHON) gen_field_1080i.py --settings ../$(FIELD_1080I)/settings.json
+	cd build/cases/field_1080i && \
+		sha256sum --check --strict $(CURDIR)/$(FIELD_1080I)/SHA256SUMS && \
+		test "$$(ls | sort)" = "$$(awk '{ print $$2 }' $(CURDIR)/$(FIELD_1080I)/SHA256SUMS | sort)" || \
+		{ echo "field_1080i: the written case differs from $(FIELD_1080I)/SHA256SUMS"; rm -f expect.hex; exit 1; }
 
 SAIF_SCOPE_me_search = ganges_me_tb/dut/u_search0
 SAIF_SCOPE_ganges_me = ganges_me_tb/dut

@@ -178,7 +178,8 @@ Open:
   still keeps the three skip-test mutants of `ms_token.sv:177`. Survivors
   with their arguments are in doc/testbench.rst.
 - The 1080i case is written by make into build/cases rather than kept in
-  tests/cases, because of its size (9.5 MB).
+  tests/cases, because of its size (9.5 MB). Its generator settings and the
+  checksums that make holds it to are kept in tests/cases/field_1080i.
 - The top's setup margin fell to 0.125 ns (v1.1: 0.223 ns), on the input
   path from `req_ready`, while its hold rose to 0.095 ns. The partition's
   ECO leaves 0.134 ns of setup. The power figures rest on
