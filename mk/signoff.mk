@@ -96,3 +96,77 @@ flat-timing-eco:
 	$(MAKE) flat-timing-signoff TOP_CONFIG=ganges_me-eco PARTITION_CONFIG=me_search-eco
 
 own-checks: equivalence equivalence-ganges_me_eco2 fourstate scanflush check-floorplan
+
+# FULL DRC DECK
+# The GDS of each sign-off configuration against the kit's whole DRC deck,
+# extra rules included, through its _fulldrc configuration. Over 10,000
+# cells the extra rules run flat on one core for hours, so start the target
+# in the background. DRC_FULL_JOBS runs that many side by side.
+.PHONY: drc-full antenna-strict
+
+CHECKED_LAYOUTS ?= me_search me_search_eco ganges_me ganges_me_eco2
+DRC_FULL = build/signoff-fulldrc
+DRC_FULL_JOBS ?= 1
+
+drc-full:
+	$(MAKE) --no-print-directory -k -j $(DRC_FULL_JOBS) $(addprefix drc-full-,$(CHECKED_LAYOUTS))
+
+drc-full-%:
+	@mkdir -p $(DRC_FULL)
+	@echo "drc-full $*: started $$(date +%T), log in $(DRC_FULL)/$*.log"
+	@start=$$(date +%s); \
+	$(SIGNOFF) run signoff/$*_fulldrc.toml -j $(SIGNOFF_JOBS) --only drc --out $(DRC_FULL)/$* > $(DRC_FULL)/$*.log 2>&1; \
+	status=$$?; \
+	elapsed=$$(( $$(date +%s) - start )); \
+	grep -E '^[A-Z/]+ +drc ' $(DRC_FULL)/$*.log | sed 's/^/drc-full $*: /'; \
+	$(PYTHON) scripts/drc_markers.py --name "drc-full $*" $(DRC_FULL)/$*/drc || status=1; \
+	echo "drc-full $*: exit $$status after $$elapsed s"; \
+	exit $$status
+
+# STRICT ANTENNA DECK
+# The kit's antenna deck with a diode counted only on its own net, made from
+# the kit's antenna.drc by the substitutions of the kit notes and never
+# kept. A ratio up to 10% over its rule's limit may stand. Each GDS is that
+# of the sign-off configuration of the same name.
+ANTENNA_STRICT = build/antenna-strict
+ANTENNA_RULES = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
+ANTENNA_DECK = $(ANTENNA_STRICT)/antenna_strict.drc
+ANTENNA_ALLOW ?= 0.1
+ANTENNA_THREADS ?= 4
+
+LAYOUT_GDS_me_search ?= build/me_search/6_final.gds
+LAYOUT_GDS_me_search_eco ?= build/eco/me_search/6_final.gds
+LAYOUT_GDS_ganges_me ?= build/ganges_me/6_final.gds
+LAYOUT_GDS_ganges_me_eco2 ?= build/eco2/ganges_me/6_final.gds
+LAYOUT_TOP_me_search ?= me_search
+LAYOUT_TOP_me_search_eco ?= me_search
+LAYOUT_TOP_ganges_me ?= ganges_me
+LAYOUT_TOP_ganges_me_eco2 ?= ganges_me
+
+# A kit deck that no longer takes every substitution fails here, not later
+# as a run that finds nothing. The deck takes a relative report path from
+# the GDS's folder, so both paths are given whole.
+$(ANTENNA_DECK): $(ANTENNA_RULES)/antenna.drc
+	@mkdir -p $(ANTENNA_STRICT)
+	sed -e 's/area(d) > 0.16 ? 1 : 0/0/; s/{ var =>/{ "d" => diode, var =>/; s/area(#{var})/area(d) > 0.16 ? 0 : &/' \
+		-e "s|^ *script_dir = .*|script_dir = '$(ANTENNA_RULES)'|" $< > $@.part
+	grep -qF "put('has_diode', 0)" $@.part && grep -qF '{ "d" => diode, var =>' $@.part && \
+		grep -qF 'area(d) > 0.16 ? 0 : area(#{var})' $@.part && grep -qF "script_dir = '$(ANTENNA_RULES)'" $@.part || \
+		{ echo "antenna-strict: $< no longer takes the substitutions"; rm -f $@.part; exit 1; }
+	mv $@.part $@
+
+antenna-strict:
+	$(MAKE) --no-print-directory -k $(addprefix antenna-strict-,$(CHECKED_LAYOUTS))
+
+antenna-strict-%: $(ANTENNA_DECK)
+	@test -f "$(LAYOUT_GDS_$*)" || { echo "antenna-strict $*: no GDS '$(LAYOUT_GDS_$*)'"; exit 1; }
+	@echo "antenna-strict $*: started $$(date +%T) on $(LAYOUT_GDS_$*), log in $(ANTENNA_STRICT)/$*.log"
+	@rm -f $(ANTENNA_STRICT)/$*.lyrdb
+	@start=$$(date +%s); \
+	$(KLAYOUT) -b -r $(ANTENNA_DECK) -rd input=$(abspath $(LAYOUT_GDS_$*)) -rd topcell=$(LAYOUT_TOP_$*) \
+		-rd report=$(CURDIR)/$(ANTENNA_STRICT)/$*.lyrdb -rd threads=$(ANTENNA_THREADS) > $(ANTENNA_STRICT)/$*.log 2>&1; \
+	status=$$?; \
+	elapsed=$$(( $$(date +%s) - start )); \
+	$(PYTHON) scripts/drc_markers.py --name "antenna-strict $*" --allow $(ANTENNA_ALLOW) $(ANTENNA_STRICT)/$*.lyrdb || status=1; \
+	echo "antenna-strict $*: exit $$status after $$elapsed s"; \
+	exit $$status

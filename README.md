@@ -186,3 +186,5 @@ Open:
   sign-off's treatment of the SRAM enables as independent (r19).
 - The kit's extra DRC rules were not run (main rules only, as a release of
   this size does), and the stricter antenna deck (r08) was not repeated.
+  `make drc-full` and `make antenna-strict` run them on the four GDS files,
+  for well over an hour.
