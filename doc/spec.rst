@@ -574,44 +574,104 @@ case grows from 1260 to 1298 cycles, beyond the 1280 budget.
 Floorplan
 ---------
 
-Outline at RTL freeze
-~~~~~~~~~~~~~~~~~~~~~
+Outline
+~~~~~~~
 
 The RTL is frozen at commit 433045e. From there an RTL change needs a
 reason from a report, a review or a failing test, and the outlines below
-stay as they are (the floorplan check holds both).
+stay as they are (the floorplan check holds both). Release 1.3 takes a
+smaller die, derived below, with the function, the pins' sides and order
+and every target of release 1.2.
 
 .. list-table::
    :header-rows: 1
 
    * - level
-     - die width (um)
-     - die height (um)
-     - area (mm2)
+     - v1.2 die (um)
+     - v1.2 area (mm2)
+     - v1.3 die (um)
+     - v1.3 area (mm2)
    * - partition ``me_search``
-     - 909.60
-     - 1360.80
+     - 909.60 x 1360.80
      - 1.238
+     - 883.68 x 1394.82
+     - 1.233
    * - top ``ganges_me``
-     - 3739.20
-     - 1869.60
+     - 3739.20 x 1869.60
      - 6.991
+     - 3604.80 x 1802.40
+     - 6.497
 
-The partition's height follows from its measured area. Synthesis at C = 10
-gives 390,845 um2 of standard cells. The scan flops add 48,495 um2, and we
-allow 15% for the clock tree and repair, so 505,242 um2 are to be placed.
-At 62% that needs 814,906 um2 of placeable core. The four banks and their
-halos block 406,359 um2 more, and over the core width of 903.84 um the sum
-needs 358 rows of 3.78 um, a core 1353.24 um high. Two rows of margin give
-the die height. The width holds a bank (784.48 um) with its halos and the
-side strips, and four partitions with 20.16 um channels and 20.16 um
-margins give the top's 3739.20 um. Half of that is the top's height, and
-the die comes to 6.991 mm2, within 7 mm2.
+The top's width sets the die, because the outline is 2:1 and the partitions
+stand in one row. Four partitions, three 20.16 um channels and two margins
+make the width, so at most 6.5 mm2 (3605.5 um by 1802.8 um) leaves each
+partition 883.68 um with margins of 4.80 um. No pad ring or supply ring
+runs in the top's margins, and the supply enters at the ends of the
+TopMetal2 straps, so ten sites of margin on the west, east and north are
+enough. The south keeps 22.68 um for the rows of the scan port buffers
+under the partitions.
 
-The partitions came out smaller than the plan's 0.91 mm by 1.52 mm, so the
-top's stripe is about 0.45 mm high where 0.31 mm was planned. The die
-cannot shrink with them, because its width is set by the banks and its
-height by the 2:1 outline.
+The partition's width holds a bank (784.48 um) with its 10 um halos and
+two side strips of 36.6 um. Its height follows from the cell area: 391,266
+um2 synthesized and 48,495 um2 of scan, grown by 1.14 up to placement with
+the spares (v1.2 measured 1.13), are 501,328 um2, which need 808,594 um2
+of free core at 62%. With the banks and halos (406,359 um2) over a core
+877.92 um wide, that is 367 rows, a core 1387.26 um high and a die
+1394.82 um high. The partition's area falls from 1.238 to 1.233 mm2, and
+placement measured 61.7% (r28).
+
+The stripe is what is left above the partitions, 378.0 um of rows. The
+top's cells at placement took 601,465 um2 on v1.2 (40.2% of that stripe),
+and its four SRAMs with 6 um halos block 224,095 um2. The fill runs
+through the stripe's centre to all four partitions on the same five-cycle
+path as before, and the pass-through keeps its three stages at a quarter,
+half and three quarters of the width, so neither needs more room. We plan
+the stripe at 55% at placement, which the floorplan check holds.
+
+.. list-table:: Candidate widths (stripe utilization from v1.2's top cells)
+   :header-rows: 1
+
+   * - partition width (um)
+     - die (um)
+     - area (mm2)
+     - stripe height (um)
+     - stripe utilization
+   * - 858.72
+     - 3504.96 x 1752.48
+     - 6.142
+     - 291.1
+     - 75.8%
+   * - 868.32
+     - 3543.36 x 1771.68
+     - 6.278
+     - 325.1
+     - 65.0%
+   * - 876.96
+     - 3577.92 x 1788.96
+     - 6.401
+     - 359.1
+     - 56.9%
+   * - 883.68
+     - 3604.80 x 1802.40
+     - 6.497
+     - 378.0
+     - 53.0%
+   * - 890.40
+     - 3631.68 x 1815.84
+     - 6.595
+     - 404.5
+     - 48.5%
+   * - 909.60
+     - 3708.48 x 1854.24
+     - 6.876
+     - 472.5
+     - 39.5%
+
+We take 883.68 um, the widest partition under 6.5 mm2. A narrower one
+shrinks the die, but the stripe loses height twice as fast as the die
+loses width, and below about 877 um it passes the planned 55%. The side
+strips also narrow, and they carry the wires between the bank channels and
+the band (see Partition below).
 
 The tables below are the plan's, kept for the derivation of the stripe and
 the channels.
@@ -666,26 +726,39 @@ the banks and their halos. At about 22 um2 a cell, 27,000 cells need
    * - core of 0.904 x 1.514 mm (3 um margin, the kit needs no taps)
      - 1.369
 
-The core leaves 0.954 mm2 to place in, which gives 62.2%. The four banks
-form two face-to-face pairs, the lower bank mirrored (MX) and the upper one
-in R0, so the pins of both open into a channel of about 60 um between
-them. A pair with its halos is about 318 um high and 805 um wide, which
-leaves about 100 um of the core's width beside the banks. The two channels
-(0.094 mm2) hold the banks' read-data and address registers, about 300
-flops or 0.02 mm2. The column array and control fill the rest of the core.
-Every port but scan is on the north edge, about 600 pins on 904 um, and the
-scan pins face the south edge.
+The core leaves 0.954 mm2 to place in, which gives 62.2%. Up to release
+1.2 the four banks formed two face-to-face pairs, the lower bank mirrored
+(MX) and the upper one in R0, so the pins of both opened into a channel of
+about 60 um between them, and about 100 um of the core's width was left
+beside the banks.
+
+From release 1.3 all four banks are mirrored (MX), one above the other,
+and each faces north into a channel of eight rows (30 um) under the next
+bank, while the top bank faces the band directly. Every bank's read data,
+write data and address (about 140 wires) must reach the band, either up
+the side strips or over the banks on TopMetal1. With pairs, all four
+banks' wires cross the level of the top bank, about 560 in all. The
+narrower partition leaves strips of 36.6 um (194 tracks of Metal2 and
+Metal4 together, against 248 at 909.60 um), and the trial global route
+after placement then left 1,745 gcell edges short of free tracks, against
+10 on v1.2 (r28). With every bank facing north, the widest cut carries
+three banks' wires (about 420), and the same trial route left 128. The
+channels (0.07 mm2) hold the banks' read-data registers in the two rows
+next to the pins. The column array and control fill the rest of the core.
+Every port but scan is on the north edge, 603 pins over 860 um of the
+883.68 um edge at 0.96 to 1.44 um, and the scan pins face the south edge.
 
 Top
 ~~~
 
-The stripe is 3.740 mm by 0.310 mm. The two current-buffer SRAMs sit side
+The plan's stripe was 3.740 mm by 0.310 mm. On release 1.3's outline it
+is 3.595 mm by 0.378 mm. The two current-buffer SRAMs sit side
 by side in its north-west corner and the two dual-prime SRAMs in its
 north-east corner, each 784.48 um by 64.36 um (0.202 mm2 for four), in R0
 with their pins facing south into the stripe. A pair is 1.569 mm wide, so
-about 0.5 mm is left between the pairs at the centre of the north edge for
-the request and fill pins (about 200 pins at 2.5 um). The top's 22,000
-cells (about 0.48 mm2) take about 52% of the stripe that the SRAMs leave.
+437 um are left between the pairs at the centre of the north edge for the
+198 request and fill pins, which take 213 um of it. The top's cells take
+about 54% of the stripe that the SRAMs leave at placement.
 
 The pass-through, the broadcast and the fill run inside the stripe on
 Metal3 and Metal5 and never cross a partition. The SRAMs block Metal1 to

@@ -145,9 +145,10 @@ proc set_partition_reserves {} {
     set band_y [expr {[lindex $banks end 3] + $::strip_halo}]
     set mouth_y [expr {$band_y + $::strip_mouth}]
     set pin_regions [list [list $cx1 $mouth_y $cx2 $cy2] \
-        [list [expr {$bx1 - $::strip_halo}] $band_y [expr {$bx2 + $::strip_halo}] $mouth_y] \
-        [list $bx1 [lindex $banks 0 3] $bx2 [lindex $banks 1 1]] \
-        [list $bx1 [lindex $banks 2 3] $bx2 [lindex $banks 3 1]]]
+        [list [expr {$bx1 - $::strip_halo}] $band_y [expr {$bx2 + $::strip_halo}] $mouth_y]]
+    foreach below [lrange $banks 0 end-1] above [lrange $banks 1 end] {
+        lappend pin_regions [list $bx1 [lindex $below 3] $bx2 [lindex $above 1]]
+    }
 
     set_global_routing_layer_adjustment Metal2-TopMetal1 0.0
     foreach region $pin_regions {

@@ -39,6 +39,8 @@ early: $(foreach level,$(LEVELS),early-$(level))
 # FLOORPLAN AND SCAN TARGETS
 check-floorplan: place
 	$(PYTHON) scripts/check_floorplan.py build/me_search/3_place.def build/ganges_me/3_place.def
+	$(PYTHON) scripts/power_sources.py --check build/ganges_me/reports/2_floorplan.txt \
+		signoff/ganges_me.base.toml signoff/ganges_me_eco.toml signoff/ganges_me_eco2.base.toml
 
 # CONTINUOUS INTEGRATION
 # Every step runs even after one fails, and build/checks/ci.txt keeps a

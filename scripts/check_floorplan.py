@@ -12,12 +12,17 @@ UTILIZATION_PCT = 62.0
 UTILIZATION_ABOVE = 3.0
 CHANNEL_MAX_UM = 30.0
 OUTLINE_MAX_MM2 = 7.0
+# Release 1.3's smaller die, and the stripe's planned utilization at
+# placement (specification, Floorplan)
+OUTLINE_GOAL_MM2 = 6.5
+STRIPE_PLAN_PCT = 55.0
+STRIPE_SRAM_HALO = 6.0
 ASPECT = 2.0
 ASPECT_TOLERANCE = 0.002
 TOP_SIGNAL_LAYER = "TopMetal1"
 
-# Outlines frozen with the RTL, in um (specification, Outline at RTL freeze)
-FROZEN_DIE_UM = {"me_search": (909.60, 1360.80), "ganges_me": (3739.20, 1869.60)}
+# Outlines of release 1.3, in um (specification, Outline)
+FROZEN_DIE_UM = {"me_search": (883.68, 1394.82), "ganges_me": (3604.80, 1802.40)}
 TOP_SUPPLY_LAYER = {"me_search": "TopMetal1", "ganges_me": "TopMetal2"}
 PARTITION_CHAINS = 4
 TOP_CHAINS = 20
@@ -26,6 +31,9 @@ RING_CHAIN = 19
 LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1", "TopMetal2"]
 
 BANK = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+# Each bank's pins face north into a channel of eight rows, 2 um off the pin
+# edge, under the next bank's 10 um halo (specification, Floorplan)
+BANK_CHANNEL_MIN_UM = 8 * 3.78 + 2.0 + 10.0
 TOP_SRAM = "RM_IHPSG13_1P_64x64_c2_bm_bist"
 PARTITION = "me_search"
 
@@ -445,10 +453,10 @@ def check_outline(results, level, design):
                    f"die {width:.2f} x {height:.2f} um, frozen at {frozen_width:.2f} x {frozen_height:.2f} um")
     if level == "ganges_me":
         ratio = width / height
-        ok = abs(ratio - ASPECT) <= ASPECT * ASPECT_TOLERANCE and area <= OUTLINE_MAX_MM2
+        ok = abs(ratio - ASPECT) <= ASPECT * ASPECT_TOLERANCE and area <= min(OUTLINE_MAX_MM2, OUTLINE_GOAL_MM2)
         results.report(level, "outline", ok,
                        f"die {width:.2f} x {height:.2f} um, {ratio:.3f}:1, {area:.3f} mm2 "
-                       f"(limit {ASPECT:.0f}:1, {OUTLINE_MAX_MM2} mm2)")
+                       f"(limit {ASPECT:.0f}:1, {OUTLINE_MAX_MM2} mm2, release goal {OUTLINE_GOAL_MM2} mm2)")
     else:
         results.report(level, "outline", width > 0 and height > 0,
                        f"die {width:.2f} x {height:.2f} um, {area:.3f} mm2")
@@ -547,6 +555,37 @@ def check_utilization(results, level, design, sizes, flow):
                    f"({spares:.0f} um2) and {100.0 * (cells - spares) / free:.1f}% the function's cells "
                    f"(allowed {low:.1f} to {high:.0f}% before the tree at growth {growth:g}), "
                    f"flow target {target * 100:.0f}%")
+
+
+def check_stripe(results, level, design, sizes):
+    core = design.core_um(sizes)
+    partitions = [design.box(name, sizes) for name in macros_of(design, PARTITION)]
+    srams = [design.box(name, sizes) for name in macros_of(design, TOP_SRAM)]
+    if core is None or len(partitions) != 4 or len(srams) != 4:
+        results.report(level, "stripe_utilization", False,
+                       f"no rows, or {len(partitions)} partitions and {len(srams)} SRAMs, expected 4 and 4")
+        return
+    bottom = max(box[3] for box in partitions)
+    top = core[3]
+    halo = STRIPE_SRAM_HALO
+    blocked = union_area([(max(box[0] - halo, core[0]), max(box[1] - halo, bottom),
+                           min(box[2] + halo, core[2]), min(box[3] + halo, top)) for box in srams])
+    free = (core[2] - core[0]) * (top - bottom) - blocked
+    cells = 0.0
+    spares = 0.0
+    for name, component in design.components.items():
+        master = component["master"]
+        if master in (BANK, TOP_SRAM, PARTITION) or master.startswith(("sg13g2_fill", "sg13g2_decap")):
+            continue
+        width, height = sizes[master]
+        cells += width * height
+        if name.startswith(SPARE_PREFIX):
+            spares += width * height
+    utilization = 100.0 * cells / free
+    results.report(level, "stripe_utilization", 0 < utilization <= STRIPE_PLAN_PCT,
+                   f"{utilization:.1f}% of {free:.0f} um2 free stripe ({top - bottom:.2f} um high, SRAMs and "
+                   f"their {halo:g} um halos out), {100.0 * spares / free:.1f}% of it spares and "
+                   f"{100.0 * (cells - spares) / free:.1f}% the top's own cells (planned at most {STRIPE_PLAN_PCT:.0f}%)")
 
 
 def pin_side(design, pin):
@@ -656,17 +695,18 @@ def check_bank_orientation(results, level, design, sizes):
     placed = sorted(banks, key=lambda name: design.components[name]["location"][1])
     orientations = [ORIENTATION.get(design.components[name]["orientation"], "?") for name in placed]
     problems = []
-    if orientations != ["MX", "R0", "MX", "R0"]:
+    if orientations != ["MX"] * 4:
         problems.append("orientations from south " + " ".join(orientations))
-    for lower, upper in (placed[0:2], placed[2:4]):
+    for lower, upper in zip(placed, placed[1:]):
         lower_box = design.box(lower, sizes)
         upper_box = design.box(upper, sizes)
         if abs(lower_box[0] - upper_box[0]) > 0.01:
             problems.append(f"{lower} and {upper} not aligned")
-        if upper_box[1] <= lower_box[3]:
-            problems.append(f"{upper} not above {lower}")
+        if upper_box[1] - lower_box[3] < BANK_CHANNEL_MIN_UM:
+            problems.append(f"{upper} leaves {upper_box[1] - lower_box[3]:.2f} um above {lower}, "
+                            f"under the {BANK_CHANNEL_MIN_UM:.0f} um of a channel")
     results.report(level, "macro_orientation", not problems,
-                   "pairs " + ", ".join(f"{name} {ORIENTATION.get(design.components[name]['orientation'])}"
+                   "stack " + ", ".join(f"{name} {ORIENTATION.get(design.components[name]['orientation'])}"
                                         for name in placed)
                    + (f"; {'; '.join(problems)}" if problems else ""))
 
@@ -963,6 +1003,7 @@ def main():
             check_bank_orientation(results, level, design, sizes)
         else:
             check_top_macros(results, level, design, sizes)
+            check_stripe(results, level, design, sizes)
             check_pass_through(results, level, design, directions)
         check_scan(results, level, design, directions)
         check_spares(results, level, design, directions, sizes)

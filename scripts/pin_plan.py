@@ -392,18 +392,214 @@ def level_section(name, die_box, pins, stripe_columns=None):
     return "\n".join(text)
 
 
+# REMAP ONTO A NEW OUTLINE
+# Each pin keeps its edge, layer and order along the edge from a previous
+# plan. Positions move with the floorplan's landmarks on that edge: the
+# stripe's lower edge and the SRAMs' lower edge on the west and east, the
+# SRAM pairs and the centre on the north, the partitions on the south. A
+# top scan pin wired straight to a partition's scan pin takes that pin's
+# new position, as the floorplan requires.
+GRID = {"north": 0.48, "south": 0.48, "west": 0.42, "east": 0.42}
+PARTITION_SCAN = re.compile(r"^scan_(in|out)\[(\d+)\]$")
+
+
+def read_plan(path):
+    rows = collections.defaultdict(dict)
+    for line in open(path):
+        if not line.strip() or line.startswith("#"):
+            continue
+        level, name, edge, layer, x, y, width, height = line.rstrip("\n").split("\t")
+        rows[level][name] = {"edge": edge, "layer": layer, "shape": [x, y, width, height],
+                             "box": [float(x), float(y), float(x) + float(width), float(y) + float(height)]}
+    return rows
+
+
+def read_def_components(path):
+    text = open(path).read()
+    scale = float(re.search(r"^UNITS DISTANCE MICRONS (\d+) ;", text, re.M).group(1))
+    section = re.search(r"^COMPONENTS \d+ ;\n(.*?)^END COMPONENTS", text, re.M | re.S)
+    if not section:
+        sys.exit(f"pin_plan: {path} lacks COMPONENTS")
+    components = {}
+    for entry in re.split(r";\s*\n", section.group(1)):
+        found = re.search(r"-\s+(\S+)\s+(\S+).*?\+\s+(?:FIXED|PLACED|FIRM)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\w+)", entry, re.S)
+        if found:
+            name, master, x, y, orientation = found.groups()
+            components[name] = (master, int(x) / scale, int(y) / scale, orientation)
+    return components
+
+
+def read_lef_sizes(paths):
+    sizes = {}
+    for path in paths:
+        macro = None
+        for line in open(path):
+            words = line.split()
+            if len(words) >= 2 and words[0] == "MACRO":
+                macro = words[1]
+            elif words and words[0] == "SIZE" and macro:
+                sizes[macro] = (float(words[1]), float(words[3]))
+    return sizes
+
+
+class Landmarks:
+    def __init__(self, top_def, partition_def, partition, lef_sizes):
+        self.die = read_die(top_def)
+        partition_die = read_die(partition_def)
+        self.partition_size = (partition_die[2] - partition_die[0], partition_die[3] - partition_die[1])
+        components = read_def_components(top_def)
+        self.partitions = sorted((x, y) for master, x, y, _ in components.values() if master == partition)
+        if len(self.partitions) != 4:
+            sys.exit(f"pin_plan: {top_def} holds {len(self.partitions)} partitions")
+        srams = sorted((x, y, master) for master, x, y, _ in components.values()
+                       if master in lef_sizes and master != partition)
+        if len(srams) != 4:
+            sys.exit(f"pin_plan: {top_def} holds {len(srams)} SRAMs with a LEF size")
+        width = lef_sizes[srams[0][2]][0]
+        centre = (self.die[0] + self.die[2]) / 2
+        self.stripe_bottom = max(y for _, y in self.partitions) + self.partition_size[1]
+        self.sram_bottom = min(y for _, y, _ in srams)
+        self.pair_west = max(x + width for x, _, _ in srams if x < centre)
+        self.pair_east = min(x for x, _, _ in srams if x > centre)
+        self.centre = centre
+
+    def anchors(self, edge):
+        if edge in ("west", "east"):
+            return [self.stripe_bottom, self.sram_bottom]
+        if edge == "north":
+            return [self.pair_west, self.centre, self.pair_east]
+        return [value for x, _ in self.partitions for value in (x, x + self.partition_size[0])]
+
+
+def read_die(path):
+    text = open(path).read()
+    scale = float(re.search(r"^UNITS DISTANCE MICRONS (\d+) ;", text, re.M).group(1))
+    die = re.search(r"^DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \) ;", text, re.M)
+    return [int(value) / scale for value in die.groups()]
+
+
+def interpolate(value, old, new):
+    # Piecewise linear through the landmarks, shifted with the nearest one beyond them
+    if value <= old[0]:
+        return value + new[0] - old[0]
+    if value >= old[-1]:
+        return value + new[-1] - old[-1]
+    for (a, b), (c, d) in zip(zip(old, old[1:]), zip(new, new[1:])):
+        if a <= value <= b:
+            return c + (value - a) * (d - c) / (b - a)
+
+
+def centre_of(box, edge):
+    return (box[0] + box[2]) / 2 if edge in ("north", "south") else (box[1] + box[3]) / 2
+
+
+def remap_top(previous, old_marks, new_marks, partition_plan):
+    pins = []
+    for edge in EDGE_ORDER:
+        on_edge = sorted(((centre_of(row["box"], edge), name, row) for name, row in previous.items()
+                          if row["edge"] == edge), key=lambda item: (item[0], item[1]))
+        old = old_marks.anchors(edge)
+        new = new_marks.anchors(edge)
+        grid = GRID[edge]
+        placed = []
+        last_old = None
+        last_new = None
+        for position, name, row in on_edge:
+            forced = None
+            scan = PARTITION_SCAN.match(name)
+            if edge == "south" and scan and int(scan.group(2)) < 16:
+                index, bit = divmod(int(scan.group(2)), 4)
+                partition_pin = partition_plan[f"scan_{scan.group(1)}[{bit}]"]
+                forced = new_marks.partitions[index][0] + centre_of(partition_pin["box"], "south")
+            if position == last_old:
+                target = last_new
+            elif forced is not None:
+                target = forced
+            else:
+                target = round(interpolate(position, old, new) / grid) * grid
+                if last_new is not None:
+                    target = max(target, last_new + grid)
+            if last_new is not None and (target < last_new or (target == last_new and position != last_old)):
+                sys.exit(f"pin_plan: {name} lands at {target:.3f} um, behind the pin before it on the {edge} edge")
+            placed.append((name, row, target))
+            last_old, last_new = position, target
+        for name, row, target in placed:
+            x1, y1, x2, y2 = row["box"]
+            width, height = x2 - x1, y2 - y1
+            if edge in ("north", "south"):
+                x = target - width / 2
+                y = y1 if edge == "south" else new_marks.die[3] - height
+            else:
+                y = target - height / 2
+                x = x1 if edge == "west" else new_marks.die[2] - width
+            pins.append({"name": name, "edge": edge, "layer": row["layer"],
+                         "shape": [f"{value:.3f}" for value in (x, y, width, height)]})
+    return pins
+
+
+def remap(args):
+    previous = read_plan(args.remap_from)
+    lef_sizes = read_lef_sizes(args.lef)
+    partition_die, partition_pins = read_def_pins(args.partition_def)
+    partition_pins = place_on_edges(partition_die, partition_pins)
+    partition_plan = {pin["name"]: {"box": pin["box"]} for pin in partition_pins}
+    old_marks = Landmarks(args.remap_top_def, args.remap_partition_def, args.partition, lef_sizes)
+    new_marks = Landmarks(args.top_def, args.partition_def, args.partition, lef_sizes)
+    top_pins = remap_top(previous[args.top], old_marks, new_marks, partition_plan)
+    top_die = new_marks.die
+
+    # Each level's pins keep their edge and order from the previous plan
+    for level, die, pins in ((args.partition, partition_die, partition_pins), (args.top, top_die, top_pins)):
+        boxed = []
+        for pin in pins:
+            x, y, width, height = (float(value) for value in pin["shape"])
+            boxed.append({"name": pin["name"], "box": [x, y, x + width, y + height]})
+        ordered = place_on_edges(die, boxed)
+        old_die = read_die(args.remap_partition_def if level == args.partition else args.remap_top_def)
+        old_ordered = place_on_edges(old_die, [{"name": name, "box": row["box"]} for name, row in previous[level].items()])
+        old_key = {pin["name"]: (pin["edge"], pin["order"]) for pin in old_ordered}
+        new_key = {pin["name"]: (pin["edge"], pin["order"]) for pin in ordered}
+        differ = sorted(name for name in set(old_key) | set(new_key) if old_key.get(name) != new_key.get(name))
+        print(f"pin_plan: {level}: {len(new_key)} pins, {len(differ)} differ in edge or order from {args.remap_from}"
+              + (f": {', '.join(differ[:8])}" if differ else ""))
+        if differ:
+            sys.exit(1)
+        for pin in ordered:
+            pin.update(next(item for item in pins if item["name"] == pin["name"]))
+        if level == args.partition:
+            partition_pins = ordered
+        else:
+            top_pins = ordered
+    write_plan(args.plan, f"{args.remap_from} on the floorplans {args.partition_def} and {args.top_def}",
+               [(args.partition, partition_pins), (args.top, top_pins)])
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--partition", required=True, help="partition name")
     parser.add_argument("--partition-def", required=True)
     parser.add_argument("--top", required=True, help="top name")
     parser.add_argument("--top-def", required=True)
-    parser.add_argument("--top-netlist", required=True)
+    parser.add_argument("--top-netlist")
     parser.add_argument("--lef", action="append", default=[], help="cell and macro LEF of the top's netlist")
-    parser.add_argument("--output", required=True)
+    parser.add_argument("--output")
     parser.add_argument("--plan", help="plan file of both levels, read by the floorplans")
     parser.add_argument("--plan-inputs", help="the DEFs named in the plan file's first line")
+    parser.add_argument("--remap-from", help="previous plan, whose pins are moved onto the floorplans given")
+    parser.add_argument("--remap-top-def", help="the top's DEF that the previous plan was made on")
+    parser.add_argument("--remap-partition-def", help="the partition's DEF that the previous plan was made on")
     args = parser.parse_args()
+    if args.remap_from:
+        if not (args.plan and args.remap_top_def and args.remap_partition_def):
+            sys.exit("pin_plan: --remap-from needs --plan, --remap-top-def and --remap-partition-def")
+        for path in [args.remap_from, args.remap_top_def, args.remap_partition_def, args.partition_def,
+                     args.top_def] + args.lef:
+            if not os.path.isfile(path):
+                sys.exit(f"pin_plan: {path} is missing")
+        remap(args)
+        return
+    if not (args.top_netlist and args.output):
+        sys.exit("pin_plan: --top-netlist and --output are needed")
     for path in [args.partition_def, args.top_def, args.top_netlist] + args.lef:
         if not os.path.isfile(path):
             sys.exit(f"pin_plan: {path} is missing")

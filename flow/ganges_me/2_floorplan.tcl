@@ -139,7 +139,9 @@ proc strap_centres {net} {
 # Four partitions stand in a row along the south edge with 20 um channels,
 # the die is twice as wide as it is high, and what is left above the
 # partitions is the top's stripe. Partition corners sit on the 0.48 um
-# column grid and on whole rows, so that their pins meet our tracks.
+# column grid and on whole rows, so that their pins meet our tracks. The
+# west, east and north margins are ten sites, since no ring runs there and
+# the supply is fed at the ends of the TopMetal2 straps.
 set partitions [instances_of me_search]
 if {[llength $partitions] != 4} {
     error "expected four partitions, found [llength $partitions]"
@@ -148,7 +150,7 @@ set partition_master [[lindex $partitions 0] getMaster]
 set partition_width [expr {[$partition_master getWidth] / double($dbu)}]
 set partition_height [expr {[$partition_master getHeight] / double($dbu)}]
 
-set margin 20.16
+set margin 4.80
 set bottom_margin 22.68
 set row_height 3.78
 set channel 20.0
@@ -160,8 +162,9 @@ foreach partition $partitions {
 }
 set die_width [snap_up [expr {[lindex $partition_x end] + $partition_width + $margin}] 0.01]
 set die_height [expr {$die_width / 2.0}]
-if {$die_width > 3742.0} {
-    error "die of $die_width x $die_height um is over 3742 x 1871 um"
+set max_area 6.5e6
+if {$die_width * $die_height > $max_area} {
+    error "die of $die_width x $die_height um is over [expr {$max_area / 1e6}] mm2"
 }
 # The core reaches five rows below the partitions, for the buffers of the
 # scan ports that the partitions' south pins face.
@@ -265,10 +268,13 @@ foreach sram $current_buffer {
     set x [snap_up [expr {$x + $sram_width + $sram_gap}] $site]
 }
 set north_west [expr {[[[lindex $current_buffer end] getBBox] xMax] / double($dbu)}]
-set x [expr {floor(($die_width - $margin - 2 * $sram_width - $sram_gap) / $site) * $site}]
+# The east pair is laid from the core's east edge, so that neither SRAM
+# overhangs it.
+set east_x [expr {floor(($die_width - $margin - $sram_width) / $site + 1e-6) * $site}]
+set x [expr {floor(($east_x - $sram_gap - $sram_width) / $site + 1e-6) * $site}]
 set north_east $x
 
-set slots [list [expr {$x + $sram_width / 2}] [expr {$die_width - $margin - $sram_width / 2}]]
+set slots [list [expr {$x + $sram_width / 2}] [expr {$east_x + $sram_width / 2}]]
 set best {}
 foreach order [list $dual_prime [lreverse $dual_prime]] {
     set length 0.0
@@ -281,9 +287,8 @@ foreach order [list $dual_prime [lreverse $dual_prime]] {
     }
 }
 set dual_prime [lindex $best 1]
-foreach sram $dual_prime {
+foreach sram $dual_prime x [list $x $east_x] {
     place_fixed $sram $x $sram_y
-    set x [snap_up [expr {$x + $sram_width + $sram_gap}] $site]
 }
 
 # ROWS
@@ -366,30 +371,36 @@ foreach left [lrange $partitions 0 end-1] right [lrange $partitions 1 end] {
 puts "ROWS $channel_rows rows in the channels under blockages"
 
 # PINS
-# Every signal pin stands where the pin plan of v1.0 puts it, because chip
+# Every signal pin stands where the pin plan puts it, because chip
 # integration builds on those pins. A port that the plan lacks, or a
-# planned pin that the netlist lacks, stops the floorplan.
+# planned pin that the netlist lacks, stops the floorplan. PLAN_PINS=none
+# leaves the pins unplaced, for a new plan on a new outline.
 set plan_file flow/pin_plan.tsv
+if {[info exists ::env(PLAN_PINS)] && $::env(PLAN_PINS) eq "none"} {
+    set plan_file ""
+}
 set plan {}
-set handle [open $plan_file]
-foreach line [split [read $handle] "\n"] {
-    if {$line eq "" || [string index $line 0] eq "#"} continue
-    lassign [split $line "\t"] plan_level name edge layer x y width height
-    if {$plan_level eq $level} {
-        dict set plan $name [list $layer $x $y $width $height]
+if {$plan_file ne ""} {
+    set handle [open $plan_file]
+    foreach line [split [read $handle] "\n"] {
+        if {$line eq "" || [string index $line 0] eq "#"} continue
+        lassign [split $line "\t"] plan_level name edge layer x y width height
+        if {$plan_level eq $level} {
+            dict set plan $name [list $layer $x $y $width $height]
+        }
     }
-}
-close $handle
+    close $handle
 
-foreach bterm [$block getBTerms] {
-    if {[$bterm getSigType] in {POWER GROUND}} continue
-    if {![dict exists $plan [$bterm getName]]} {
-        error "port [$bterm getName] is not in the pin plan $plan_file"
+    foreach bterm [$block getBTerms] {
+        if {[$bterm getSigType] in {POWER GROUND}} continue
+        if {![dict exists $plan [$bterm getName]]} {
+            error "port [$bterm getName] is not in the pin plan $plan_file"
+        }
     }
-}
-dict for {name shape} $plan {
-    if {[$block findBTerm $name] eq "NULL"} {
-        error "pin $name of the pin plan $plan_file is no port of $level"
+    dict for {name shape} $plan {
+        if {[$block findBTerm $name] eq "NULL"} {
+            error "pin $name of the pin plan $plan_file is no port of $level"
+        }
     }
 }
 
@@ -598,3 +609,6 @@ foreach net {VDD VSS} {
 close $report
 
 write_db $build/2_floorplan.odb
+if {$plan_file eq ""} {
+    write_def $build/2_floorplan.def
+}

@@ -13,13 +13,15 @@ set site 0.48
 set row 3.78
 
 # OUTLINE
-# The width is fixed by four partitions in a row of the top, and the height
-# follows from the cell area after scan and the growth of repair and tree.
-set die_width 909.6
+# Four partitions in a row set the top's width, and the 2:1 top of at most
+# 6.5 mm2 leaves each 883.68 um, a bank with its halos and two 36 um side
+# strips. The height follows from the cell area after scan and the growth
+# up to placement, spares included (1.13 measured on the previous outline).
+set die_width 883.68
 set margin_x 2.88
 set margin_y 3.78
 set target_utilization 0.62
-set growth 1.15
+set growth 1.14
 
 set synth_area [cell_area]
 set scan_growth 0.0
@@ -33,28 +35,36 @@ foreach inst [[ord::get_db_block] getInsts] {
 set final_area [expr {($synth_area + $scan_growth) * $growth}]
 
 # BANK STACK
-# Two face-to-face pairs from the south edge: the lower bank of a pair is
-# mirrored so that both banks open into the channel between them. A
-# channel-facing edge stands 2 um off a row edge, so that the channel keeps
-# whole rows and the grid's vias on the nearest rail leave room for access
-# to the bank pins.
+# Four banks stand one above the other from the south edge, all mirrored
+# (MX) so that their pins face north. Each of the lower three opens into a
+# channel of its own below the next bank, and the top bank into the band,
+# so the widest cut of wires between channels and band carries three banks'
+# traffic past the side strips rather than four. The first channel row
+# stands 2 um off the pin edge, so that the grid's vias on the nearest rail
+# leave room for access to the bank pins.
 set bank_master RM_IHPSG13_1P_256x64_c2_bm_bist
 set master [[ord::get_db] findMaster $bank_master]
 set bank_width [expr {[$master getWidth] / double($dbu)}]
 set bank_height [expr {[$master getHeight] / double($dbu)}]
 set halo 10.0
-set channel_rows 16
-set pair_gap 20.0
+set channel_rows 8
 
 set core_width [expr {$die_width - 2 * $margin_x}]
 set bank_x [expr {$margin_x + round(($core_width - $bank_width) / 2 / $site) * $site}]
 set clear 2.0
-set lower0 $margin_y
-set upper0 [expr {ceil(($lower0 + $bank_height + $clear) / $row) * $row + $channel_rows * $row + $clear}]
-set lower1_top [expr {ceil(($upper0 + 2 * $bank_height + $pair_gap + $clear) / $row) * $row}]
-set lower1 [expr {$lower1_top - $clear - $bank_height}]
-set upper1 [expr {$lower1_top + $channel_rows * $row + $clear}]
-set banks [list [list $lower0 MX] [list $upper0 R0] [list $lower1 MX] [list $upper1 R0]]
+set banks {}
+set channels {}
+set y $margin_y
+for {set index 0} {$index < 4} {incr index} {
+    lappend banks [list $y MX]
+    set channel_bottom [expr {ceil(($y + $bank_height + $clear) / $row) * $row}]
+    set channel_top [expr {$channel_bottom + $channel_rows * $row}]
+    if {$index < 3} {
+        lappend channels [list $channel_bottom $channel_top]
+    }
+    set y [expr {$channel_top + $halo}]
+}
+set stack_top [expr {[lindex $banks end 0] + $bank_height}]
 
 # Halo boxes: west, east and the closed side of each bank
 set halo_boxes {}
@@ -113,13 +123,15 @@ cut_rows -halo_width_x $halo -halo_width_y 1.0
 # TopMetal1 or up the side strips. The strips, their mouths into the band
 # and the channels, but for the read flops' rows, are kept free of the
 # band's logic by soft blockages.
-set stack_top [expr {$upper1 + $bank_height + $halo + $strip_mouth}]
-foreach box [list \
-    [list $margin_x $margin_y [expr {$bank_x - $halo}] $stack_top] \
-    [list [expr {$bank_x + $bank_width + $halo}] $margin_y [expr {$die_width - $margin_x}] $stack_top] \
-    [list $bank_x [expr {ceil(($lower0 + $bank_height + $clear) / $row) * $row + 2 * $row}] \
-        [expr {$bank_x + $bank_width}] [expr {$upper0 - $clear - 2 * $row}]] \
-    [list $bank_x [expr {$lower1_top + 2 * $row}] [expr {$bank_x + $bank_width}] [expr {$upper1 - $clear - 2 * $row}]]] {
+set mouth_top [expr {$stack_top + $halo + $strip_mouth}]
+set free_boxes [list \
+    [list $margin_x $margin_y [expr {$bank_x - $halo}] $mouth_top] \
+    [list [expr {$bank_x + $bank_width + $halo}] $margin_y [expr {$die_width - $margin_x}] $mouth_top]]
+foreach channel $channels {
+    lassign $channel bottom top
+    lappend free_boxes [list $bank_x [expr {$bottom + 2 * $row}] [expr {$bank_x + $bank_width}] $top]
+}
+foreach box $free_boxes {
     lassign $box x1 y1 x2 y2
     set blockage [odb::dbBlockage_create [ord::get_db_block] [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}] \
         [expr {round($x2 * $dbu)}] [expr {round($y2 * $dbu)}]]
@@ -185,45 +197,51 @@ foreach side [list $west $east] center [list $strip_west $strip_east] {
     }
 }
 
-# Each pin is held to the pin plan of v1.0, on which the top and chip
-# integration build. A pin that moved, or a port that the plan or the
-# netlist lacks, stops the floorplan.
+# Each pin is held to the pin plan, on which the top and chip integration
+# build. A pin that moved, or a port that the plan or the netlist lacks,
+# stops the floorplan. PLAN_PINS=none leaves the pins where the rule above
+# puts them, for a new plan on a new outline.
 set plan_file flow/pin_plan.tsv
-set plan {}
-set handle [open $plan_file]
-foreach line [split [read $handle] "\n"] {
-    if {$line eq "" || [string index $line 0] eq "#"} continue
-    lassign [split $line "\t"] plan_level name edge layer x y width height
-    if {$plan_level eq $level} {
-        dict set plan $name [list $layer $x $y $width $height]
-    }
+if {[info exists ::env(PLAN_PINS)] && $::env(PLAN_PINS) eq "none"} {
+    set plan_file ""
 }
-close $handle
-
-foreach bterm [[ord::get_db_block] getBTerms] {
-    if {[$bterm getSigType] in {POWER GROUND}} continue
-    set name [$bterm getName]
-    if {![dict exists $plan $name]} {
-        error "port $name is not in the pin plan $plan_file"
-    }
-    lassign [dict get $plan $name] layer x y width height
-    set wanted [lmap value [list $x $y [expr {$x + $width}] [expr {$y + $height}]] { expr {round($value * $dbu)} }]
-    set found {}
-    foreach bpin [$bterm getBPins] {
-        foreach box [$bpin getBoxes] {
-            lappend found [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+if {$plan_file ne ""} {
+    set plan {}
+    set handle [open $plan_file]
+    foreach line [split [read $handle] "\n"] {
+        if {$line eq "" || [string index $line 0] eq "#"} continue
+        lassign [split $line "\t"] plan_level name edge layer x y width height
+        if {$plan_level eq $level} {
+            dict set plan $name [list $layer $x $y $width $height]
         }
     }
-    if {$found ne [list [concat $layer $wanted]]} {
-        error "pin $name is placed at $found, the pin plan $plan_file wants $layer $wanted"
+    close $handle
+
+    foreach bterm [[ord::get_db_block] getBTerms] {
+        if {[$bterm getSigType] in {POWER GROUND}} continue
+        set name [$bterm getName]
+        if {![dict exists $plan $name]} {
+            error "port $name is not in the pin plan $plan_file"
+        }
+        lassign [dict get $plan $name] layer x y width height
+        set wanted [lmap value [list $x $y [expr {$x + $width}] [expr {$y + $height}]] { expr {round($value * $dbu)} }]
+        set found {}
+        foreach bpin [$bterm getBPins] {
+            foreach box [$bpin getBoxes] {
+                lappend found [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+            }
+        }
+        if {$found ne [list [concat $layer $wanted]]} {
+            error "pin $name is placed at $found, the pin plan $plan_file wants $layer $wanted"
+        }
     }
-}
-dict for {name shape} $plan {
-    if {[[ord::get_db_block] findBTerm $name] eq "NULL"} {
-        error "pin $name of the pin plan $plan_file is no port of $level"
+    dict for {name shape} $plan {
+        if {[[ord::get_db_block] findBTerm $name] eq "NULL"} {
+            error "pin $name of the pin plan $plan_file is no port of $level"
+        }
     }
+    puts "PINS [dict size $plan] where the pin plan has them"
 }
-puts "PINS [dict size $plan] where the pin plan has them"
 
 # SCAN FLIP-FLOPS
 # Swapped before the grid, whose global connection then joins the new cells
@@ -258,7 +276,7 @@ set row_dbu [expr {round($row * $dbu)}]
 foreach inst $bank_insts bank $banks {
     lassign $bank y orient
     if {$orient eq "MX"} {
-        set first [expr {int(ceil((($y + $bank_height) * $dbu) / double($row_dbu))) * $row_dbu}]
+        set first [expr {int(ceil((($y + $bank_height + $clear) * $dbu) / double($row_dbu))) * $row_dbu}]
         set rows [list [row_at $first] [row_at [expr {$first + $row_dbu}]]]
     } else {
         set last [expr {int(floor(($y * $dbu) / double($row_dbu))) * $row_dbu}]
@@ -365,4 +383,7 @@ foreach net {VDD VSS} {
 
 # SAVE
 write_db $build/2_floorplan.odb
+if {$plan_file eq ""} {
+    write_def $build/2_floorplan.def
+}
 report_stage 2_floorplan

@@ -60,8 +60,8 @@ proc ungated_tree_nets {root} {
     return $found
 }
 
-# The banks' clock pins leave the tree before it is built, and each pair
-# facing one channel gets a buffer of its own, hung on the ungated net of the
+# The banks' clock pins leave the tree before it is built, and the banks
+# facing one channel get a buffer of their own, hung on the ungated net of the
 # built tree that gives the advance closest to the aim at the slow corner.
 proc hang_sram_clocks {root aim} {
     set block [ord::get_db_block]
@@ -72,12 +72,31 @@ proc hang_sram_clocks {root aim} {
     }}} [srams]]
     set candidates [ungated_tree_nets $root]
 
+    # Clock pins less than 100 um apart face one channel
+    set groups {}
+    set group {}
+    foreach bank $banks {
+        set pin_y [lindex [[$bank findITerm A_CLK] getAvgXY] 2]
+        if {[llength $group] && $pin_y - $last_y > 100 * $dbu} {
+            lappend groups $group
+            set group {}
+        }
+        lappend group $bank
+        set last_y $pin_y
+    }
+    lappend groups $group
+
     set index 0
-    foreach {lower upper} $banks {
-        lassign [[$lower findITerm A_CLK] getAvgXY] ok x1 y1
-        lassign [[$upper findITerm A_CLK] getAvgXY] ok x2 y2
-        set x [expr {($x1 + $x2) / 2}]
-        set y [expr {($y1 + $y2) / 2}]
+    foreach group $groups {
+        set xs {}
+        set ys {}
+        foreach bank $group {
+            lassign [[$bank findITerm A_CLK] getAvgXY] ok pin_x pin_y
+            lappend xs $pin_x
+            lappend ys $pin_y
+        }
+        set x [expr {round([mean $xs])}]
+        set y [expr {round([mean $ys])}]
 
         set buffer [odb::dbInst_create $block $master sram_clock_buffer_$index]
         $buffer setLocation [expr {$x - [$master getWidth] / 2}] $y
@@ -85,31 +104,34 @@ proc hang_sram_clocks {root aim} {
         set net [odb::dbNet_create $block sram_clock_$index]
         $net setSigType CLOCK
         [$buffer findITerm X] connect $net
-        [$lower findITerm A_CLK] connect $net
-        [$upper findITerm A_CLK] connect $net
+        foreach bank $group {
+            [$bank findITerm A_CLK] connect $net
+        }
 
-        # Nearby taps with room for one more load, by their driver's arrival
-        set flops [mean [lmap flop [concat [read_flops $lower] [read_flops $upper]] { clock_arrival $flop/CLK slow }]]
+        # Taps within 900 um with room for one more load, by their driver's
+        # arrival. The lowest bank's clock pin lies about 500 um below the
+        # band, and the tree's nets there are few.
+        set flops [mean [lmap flop [concat {*}[lmap bank $group { read_flops $bank }]] { clock_arrival $flop/CLK slow }]]
         set ranked {}
         foreach candidate $candidates {
             lassign $candidate tap driver
             if {[llength [$tap getITerms]] > 8} continue
             lassign [$driver getLocation] dx dy
             set distance [expr {(abs($dx - $x) + abs($dy - $y)) / double($dbu)}]
-            if {$distance > 600} continue
+            if {$distance > 900} continue
             set guess [expr {$flops - [clock_arrival [$driver getName]/X slow] - 0.2 - $distance * 0.0005}]
             lappend ranked [list [expr {abs($guess - $aim)}] $tap]
         }
 
         if {![llength $ranked]} {
-            error "no tap of the tree within reach of [$lower getName]"
+            error "no tap of the tree within reach of [[lindex $group 0] getName]"
         }
         set best {}
         foreach entry [lrange [lsort -real -index 0 $ranked] 0 11] {
             set tap [lindex $entry 1]
             [$buffer findITerm A] connect $tap
             estimate_parasitics -placement
-            set advance [mean [list [sram_advance $lower slow] [sram_advance $upper slow]]]
+            set advance [mean [lmap bank $group { sram_advance $bank slow }]]
             if {![llength $best] || abs($advance - $aim) < abs([lindex $best 0] - $aim)} {
                 set best [list $advance $tap]
             }
@@ -128,11 +150,11 @@ proc hang_sram_clocks {root aim} {
                 -buffer_name $name -net_name $name \
                 -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]]
             estimate_parasitics -placement
-            set advance [mean [list [sram_advance $lower slow] [sram_advance $upper slow]]]
+            set advance [mean [lmap bank $group { sram_advance $bank slow }]]
         }
         set_dont_touch [concat [list [$buffer getName]] [lmap delay $delays { get_full_name $delay }]]
-        puts [format "SRAM CLOCK %s and %s on %s behind %d delay buffers, advance %.3f ns at slow" \
-            [$lower getName] [$upper getName] [$tap getName] [llength $delays] $advance]
+        puts [format "SRAM CLOCK %s on %s behind %d delay buffers, advance %.3f ns at slow" \
+            [join [lmap bank $group { $bank getName }] " and "] [$tap getName] [llength $delays] $advance]
         incr index
     }
     estimate_parasitics -placement
