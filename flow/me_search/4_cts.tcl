@@ -16,8 +16,11 @@ foreach sram [srams] {
 set spare_clocks [spare_flops_off_tree]
 
 # CLOCK TREE
-# The kit's fanout limit of 8 holds on clock nets too.
-clock_tree_synthesis -sink_clustering_size 8 -distance_between_buffers 160 -max_skew 0.15 \
+# The kit's fanout limit of 8 holds on clock nets too. Buffers every 160 um
+# gave the trunk to the read flops' clock gate, in the middle of the bank
+# stack, nine levels and the tree 2.3 ns of insertion delay; every 300 um
+# gives 1.7 ns, as on the earlier stack.
+clock_tree_synthesis -sink_clustering_size 8 -distance_between_buffers 300 -max_skew 0.15 \
     -no_gate_clones -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
 hang_spare_flops $spare_clocks
 
