@@ -17,13 +17,15 @@ report_corners 5_0_global
 # Nets from the channels run 0.5 to 1 mm past the banks, up to 2 ns slower
 # than placement foretold. Each round repairs on the routes, legalizes and
 # reroutes only what changed, until setup at the slow corner has the margin
-# that extraction and the late ECO take, or a round gains nothing.
+# that extraction and the late ECO take, or a round gains nothing. Loads
+# keep 10% below their limits, since the final extraction read an inverter
+# 5% over on a net that the global route had under.
 set setup_aim 0.3e-9
 set slow [sta::find_scene slow]
 set last [sta::worst_slack_scene $slow max]
 for {set round 1} {$round <= 8 && $last < $setup_aim} {incr round} {
     global_route -start_incremental
-    repair_design
+    repair_design -slew_margin 10 -cap_margin 10
     repair_timing -setup -setup_margin [expr {1e9 * $setup_aim}]
     repair_timing -hold -hold_margin 0.1
     detailed_placement
