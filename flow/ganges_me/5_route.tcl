@@ -110,10 +110,13 @@ report_corners 5_1_global_route
 # detailed routing took up to 0.1 ns of hold from the long input runs, and
 # flat timing, whose mean clock arrival takes in the partitions' earlier
 # registers, reads the top's input ports about 0.12 ns earlier at the fast
-# corner than the top's own timing does, so hold keeps 0.3 ns.
+# corner than the top's own timing does, so hold keeps 0.3 ns. Hold
+# repair may not take setup below 0.2 ns: without that bound it put a
+# 0.62 ns delay cell on req_ready's input net for a few picoseconds of hold,
+# which left the path 0.11 ns of setup where a buffer at the flop leaves 0.69.
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 0.2
-repair_timing -hold -hold_margin 0.3
+repair_timing -hold -hold_margin 0.3 -setup_margin 0.2
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental
