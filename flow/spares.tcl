@@ -52,7 +52,8 @@ proc spare_driver {net} {
     return NULL
 }
 
-# Clock net at the port, through the clock gates, buffers and inverters
+# Clock net at the port, through the clock gates, buffers, inverters and
+# delay cells
 proc spare_clock_root {net} {
     for {set step 0} {$step < 64 && $net ne "NULL"} {incr step} {
         if {[llength [$net getBTerms]]} {
@@ -66,7 +67,7 @@ proc spare_clock_root {net} {
         set master [[$inst getMaster] getName]
         if {[string match *gcp* $master]} {
             set net [[$inst findITerm CLK] getNet]
-        } elseif {[string match sg13g2_buf_* $master] || [string match sg13g2_inv_* $master]} {
+        } elseif {[regexp {^sg13g2_(buf|inv|dlygate)} $master]} {
             set net [[$inst findITerm A] getNet]
         } else {
             return NULL
@@ -428,18 +429,22 @@ proc spare_cluster {name x y clock reset} {
 }
 
 # CLOCKS OF THE SPARE FLOPS
-# The spare flops leave the clock while the tree is built and are hung on
-# it afterwards. As sinks, the partition's 40 spare flops gave its tree an
-# eleventh level, 0.38 ns of skew against 0.25 and 0.19 ns less setup slack
-# at the tree's stage. Each flop then joins the leaf of its own clock whose
-# nearest sink is nearest to it: a net that the tree's buffers alone drive
-# from the port, that clocks flops and nothing else, and that has room
-# under the fanout limit. A leaf takes the flops of one cluster only, and
-# the flop moves beside that sink. A clock buffer of the spares' own, fed
-# from the tree where room was, put them 0.6 ns off the registers' mean,
-# which sign-off fails for them as port registers (their reset comes from a
-# port). Where a clock has no such leaf, as the ring in the top, whose
-# leaves lie behind clock gates, the nearest net ahead of the gates serves.
+# The spare flops leave the clock while the tree is built, since as its
+# sinks the partition's 40 flops gave the tree an eleventh level and 0.38 ns
+# of skew against 0.25, and get a chain of clock cells of their cluster's
+# own afterwards.
+set spare_clock_buffer sg13g2_buf_2
+set spare_clock_inverter sg13g2_inv_2
+set spare_feed_buffer sg13g2_buf_8
+set spare_delay_cells {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd1_1 sg13g2_buf_2}
+set spare_neighbours 16
+set spare_clock_tolerance 0.025
+set spare_clock_reach 500.0
+set spare_feed_distance 80.0
+
+# A tap's wire is weighed against its arrival at 0.1 ns per 500 um
+set spare_wire_cost 0.0002
+
 proc spare_flops_off_tree {} {
     set roots {}
     foreach inst [spare_cells] {
@@ -454,100 +459,322 @@ proc spare_flops_off_tree {} {
     return $roots
 }
 
-# Port net behind a tree net, through buffers and inverters only
+# Port net behind a tree net, through buffers and inverters only, and
+# whether the net is inverted from it
 proc spare_tree_root {net} {
+    set inverted 0
     for {set step 0} {$step < 64 && $net ne "NULL"} {incr step} {
         if {[llength [$net getBTerms]]} {
-            return [$net getName]
+            return [list [$net getName] $inverted]
         }
         set driver [spare_driver $net]
         if {$driver eq "NULL"} {
-            return ""
+            return {}
         }
         set inst [$driver getInst]
         set master [[$inst getMaster] getName]
-        if {![string match sg13g2_buf_* $master] && ![string match sg13g2_inv_* $master]} {
-            return ""
+        if {[string match sg13g2_inv_* $master]} {
+            set inverted [expr {!$inverted}]
+        } elseif {![string match sg13g2_buf_* $master]} {
+            return {}
         }
         set net [[$inst findITerm A] getNet]
     }
-    return ""
+    return {}
 }
 
+proc spare_centre {inst} {
+    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+    set box [$inst getBBox]
+    list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+}
+
+proc spare_pin {iterm} {
+    return [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+}
+
+# Arrival of the clock's rising edge at a pin, midway between early and
+# late, as a rising edge there or, behind an inverter, a falling one
+proc spare_arrival {pin corner {edge r}} {
+    with_output_to_variable text [list report_arrival -scene $corner -digits 6 [get_pins $pin]]
+    set pattern [expr {$edge eq "r" ? {\(\S+ \^\) r (-?[0-9.]+):(-?[0-9.]+)} : {\(\S+ \^\) r \S+ f (-?[0-9.]+):(-?[0-9.]+)}}]
+    if {![regexp $pattern $text all early late]} {
+        return ""
+    }
+    expr {($early + $late) / 2}
+}
+
+# Middle of each cluster's gates
+proc spare_cluster_places {} {
+    set points {}
+    foreach inst [spare_cells] {
+        if {[[$inst getMaster] getName] eq $::spare_flop} continue
+        regexp {^(spare_.+?_[0-9]+)_} [$inst getName] all cluster
+        dict lappend points $cluster [spare_centre $inst]
+    }
+    set places {}
+    dict for {cluster list} $points {
+        dict set places $cluster [list [spare_mean $list 0] [spare_mean $list 1]]
+    }
+    return $places
+}
+
+# Clock pins of the registers as {pin x y}, by the port that clocks them
+proc spare_clocked_registers {} {
+    set registers {}
+    set roots {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        set master [$inst getMaster]
+        if {[string match spare_* [$inst getName]] || [$master isBlock] || [string match *gcp* [$master getName]]} continue
+        set clock [$inst findITerm CLK]
+        if {$clock eq "NULL" || [$clock getNet] eq "NULL"} continue
+        set net [$clock getNet]
+        if {![dict exists $roots $net]} {
+            set root [spare_clock_root $net]
+            dict set roots $net [expr {$root eq "NULL" ? "" : [$root getName]}]
+        }
+        set root [dict get $roots $net]
+        if {$root eq ""} continue
+        dict lappend registers $root [concat [list [$inst getName]/CLK] [spare_centre $inst]]
+    }
+    return $registers
+}
+
+proc spare_nearest {registers x y} {
+    set ranked [lmap register $registers {
+        lassign $register pin register_x register_y
+        list [expr {abs($register_x - $x) + abs($register_y - $y)}] $pin
+    }]
+    lmap entry [lrange [lsort -real -index 0 $ranked] 0 [expr {$::spare_neighbours - 1}]] { lindex $entry 1 }
+}
+
+proc spare_clock_cells {} {
+    lmap inst [[ord::get_db_block] getInsts] {
+        if {![regexp {^clock_(leaf|feed|delay)_spare_} [$inst getName]]} continue
+        set inst
+    }
+}
+
+# Each cluster's flops get a leaf cell of their own, placed in the
+# cluster. It is fed from the ungated net of the tree, with room under the
+# fanout limit and within reach, that brings the flops nearest to the mean
+# arrival of the cluster's neighbouring registers at the slow corner, less
+# what the extra load shifts that net's own sinks and a price on the new
+# wire. The best taps by a first guess are tried with the cells in place.
+# The leaf is an inverter where the tap is inverted, as in the ring's tree.
+#
+# Most registers of the columns and of the dual-prime stage sit behind
+# clock gates, and the ungated nets near such a cluster are few, full or up
+# to 0.5 ns early. Where the new wire would leave a tap's nearest pin by
+# more than the feed distance, a buffer of the cluster's own at that pin
+# carries it, so that the tap's sinks see one more pin only, and delay
+# cells ahead of that buffer take up what the tap leaves early. The feed's
+# net then arrives one cell ahead of the neighbours at the cluster, so a
+# later cluster may take it as its tap.
 proc hang_spare_flops {roots} {
     set block [ord::get_db_block]
     set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+    set corner [[lindex [sta::scenes] 0] name]
+    set registers [spare_clocked_registers]
+    set places [spare_cluster_places]
+    estimate_parasitics -placement
+
+    # Taps as {net driver_pin inverted points}
     set taps {}
     foreach net [$block getNets] {
         if {[$net getSigType] ne "CLOCK" || [llength [$net getBTerms]]} continue
         set driver [spare_driver $net]
-        if {$driver eq "NULL" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} continue
-        set root [spare_tree_root $net]
-        if {$root eq ""} continue
-        set leaf 1
-        set places {}
+        if {$driver eq "NULL"} continue
+        set macro 0
+        set points {}
         foreach iterm [$net getITerms] {
-            if {![$iterm isInputSignal]} continue
-            if {[[$iterm getMTerm] getName] ne "CLK" || [string match *gcp* [[[$iterm getInst] getMaster] getName]]} {
-                set leaf 0
+            if {[[[$iterm getInst] getMaster] isBlock]} {
+                set macro 1
             }
-            lappend places [lrange [[$iterm getInst] getLocation] 0 1]
+            lappend points [spare_centre [$iterm getInst]]
         }
-        dict lappend taps $root,[expr {$leaf ? "leaves" : "trunks"}] [list $net $places]
+        set root [spare_tree_root $net]
+        if {$macro || ![llength $root]} continue
+        lassign $root port inverted
+        dict lappend taps $port [list $net [spare_pin $driver] $inverted $points]
     }
 
-    set taken {}
+    set clusters {}
     dict for {name root} $roots {
-        set flop [$block findInst $name]
         regexp {^(spare_.+?_[0-9]+)_} $name all cluster
-        lassign [$flop getLocation] x y
-        set best NULL
-        set nearest 0
-        foreach tier {leaves trunks} {
-            foreach tap [expr {[dict exists $taps $root,$tier] ? [dict get $taps $root,$tier] : {}}] {
-                lassign $tap net places
-                if {[llength [$net getITerms]] > $::spare_fanout} continue
-                if {[dict exists $taken $net] && [dict get $taken $net] ne $cluster} continue
-                foreach place $places {
-                    lassign $place sink_x sink_y
-                    set distance [expr {abs($sink_x - $x) + abs($sink_y - $y)}]
-                    if {$best eq "NULL" || $distance < $nearest} {
-                        set best $net
-                        set nearest $distance
-                        set beside $place
-                    }
+        dict lappend clusters $cluster $name
+        dict set cluster_roots $cluster $root
+    }
+    dict for {cluster flops} $clusters {
+        set root [dict get $cluster_roots $cluster]
+        lassign [dict get $places $cluster] x y
+        set target [spare_mean_of [lmap pin [spare_nearest [dict get $registers $root] $x $y] {
+            set arrival [spare_arrival $pin $corner]
+            if {$arrival eq ""} continue
+            set arrival
+        }]]
+
+        # First guess: a cell takes about 0.1 ns, and the wire 0.3 ns a mm
+        set ranked {}
+        foreach tap [expr {[dict exists $taps $root] ? [dict get $taps $root] : {}}] {
+            lassign $tap tap_net pin inverted points
+            if {[llength [$tap_net getITerms]] > $::spare_fanout} continue
+            set distance {}
+            foreach point $points {
+                lassign $point point_x point_y
+                set span [expr {abs($point_x - $x) + abs($point_y - $y)}]
+                if {$distance eq "" || $span < $distance} {
+                    set distance $span
+                    set branch $point
                 }
             }
-            if {$best ne "NULL"} break
+            if {$distance > $::spare_clock_reach} continue
+            set arrival [spare_arrival $pin $corner [expr {$inverted ? "f" : "r"}]]
+            if {$arrival eq ""} continue
+            set guess [expr {$arrival + 0.1 * (1 + ($distance > $::spare_feed_distance)) + 0.0003 * $distance}]
+            set late [expr {max(0.0, $guess - $target)}]
+            lappend ranked [list [expr {5 * $late + $target - $guess + $::spare_wire_cost * $distance}] \
+                $tap_net $inverted $branch $distance]
         }
-        if {$best eq "NULL"} {
-            error "no net of the $root tree has room for $name"
+        if {![llength $ranked]} {
+            error "no net of the $root tree within $::spare_clock_reach um of $cluster has room"
         }
-        dict set taken $best $cluster
 
-        # The flop moves beside the leaf's nearest sink, so that its clock
-        # wire is as short as its neighbours' and it sees their arrival.
-        # Left where its cluster stands, wires of up to 870 um broke the
-        # clock slew limit and slowed the real sinks of the leaf.
-        [$flop findITerm CLK] connect $best
-        $flop setPlacementStatus PLACED
-        $flop setLocation {*}$beside
-        puts [format "SPARES %s on %s, moved %.0f um to its nearest sink" $name [$best getName] [expr {$nearest / double($dbu)}]]
+        # Trials
+        set trials [lrange [lsort -real -index 0 $ranked] 0 7]
+        set before {}
+        foreach trial $trials {
+            foreach iterm [[lindex $trial 1] getITerms] {
+                if {![$iterm isInputSignal]} continue
+                dict set before [spare_pin $iterm] [spare_arrival [spare_pin $iterm] $corner]
+            }
+        }
+        set best {}
+        foreach trial $trials {
+            lassign $trial - tap_net inverted branch distance
+            spare_chain $cluster $flops $tap_net $inverted $branch $distance
+            estimate_parasitics -placement
+            set arrival [spare_mean_of [lmap flop $flops { spare_arrival $flop/CLK $corner }]]
+            set shift 0.0
+            foreach iterm [$tap_net getITerms] {
+                set pin [spare_pin $iterm]
+                if {[dict exists $before $pin] && [dict get $before $pin] ne ""} {
+                    set shift [expr {max($shift, abs([spare_arrival $pin $corner] - [dict get $before $pin]))}]
+                }
+            }
+            set late [expr {max(0.0, $arrival - $target)}]
+            set score [expr {5 * $late + $target - $arrival + 4 * $shift + $::spare_wire_cost * $distance}]
+            if {![llength $best] || $score < [lindex $best 0]} {
+                set best [list $score $tap_net $inverted $branch $distance $shift]
+            }
+        }
+        lassign $best score tap_net inverted branch distance shift
+        lassign [spare_chain $cluster $flops $tap_net $inverted $branch $distance] leaf feed
+        estimate_parasitics -placement
+        set arrival [spare_mean_of [lmap flop $flops { spare_arrival $flop/CLK $corner }]]
+
+        # Delay cells at the head of the chain, each the longest that does
+        # not overshoot
+        set head [expr {$feed eq "NULL" ? $leaf : $feed}]
+        lassign [spare_centre $head] head_x head_y
+        set delays {}
+        while {$target - $arrival > $::spare_clock_tolerance && [llength $delays] < 4} {
+            set name clock_delay_${cluster}_[llength $delays]
+            set cell [insert_buffer -buffer_cell [lindex $::spare_delay_cells 0] -load_pins [list [$head getName]/A] \
+                -buffer_name $name -net_name $name -location [list $head_x $head_y]]
+            set inst [$block findInst [get_full_name $cell]]
+            foreach master $::spare_delay_cells {
+                $inst swapMaster [[ord::get_db] findMaster $master]
+                estimate_parasitics -placement
+                set arrival [spare_mean_of [lmap flop $flops { spare_arrival $flop/CLK $corner }]]
+                if {$arrival - $target < $::spare_clock_tolerance} break
+            }
+            lappend delays [$inst getName]
+        }
+        set cells [concat [list [$leaf getName]] $delays]
+        if {$feed ne "NULL"} {
+            lappend cells [$feed getName]
+            dict lappend taps $root [list [[$feed findITerm X] getNet] [spare_pin [$feed findITerm X]] $inverted \
+                [list $branch [spare_centre $leaf]]]
+        }
+        set_dont_touch [get_cells $cells]
+        puts [format "SPARES %s clocked from %s %.0f um away through %d cells, %.3f ns against its neighbours' %.3f ns, tap's sinks %.3f ns later" \
+            $cluster [$tap_net getName] $distance [llength $cells] $arrival $target $shift]
     }
+    estimate_parasitics -placement
 }
 
-# Spares are held where legalization put them, so later stages move none
+# A cluster's leaf and feed, built afresh on a tap. The leaf stands beside
+# the first flop and the feed, where the wire is long, at the branch.
+proc spare_chain {cluster flops tap_net inverted branch distance} {
+    set block [ord::get_db_block]
+    set db [ord::get_db]
+    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+    foreach name [list clock_leaf_$cluster clock_feed_$cluster] {
+        set inst [$block findInst $name]
+        if {$inst ne "NULL"} {
+            odb::dbInst_destroy $inst
+        }
+        set net [$block findNet [string map {_leaf_ _ _feed_ _feed_} $name]]
+        if {$net ne "NULL"} {
+            odb::dbNet_destroy $net
+        }
+    }
+
+    set first [$block findInst [lindex $flops 0]]
+    lassign [$first getLocation] flop_x flop_y
+    set leaf [odb::dbInst_create $block [$db findMaster [expr {$inverted ? $::spare_clock_inverter : $::spare_clock_buffer}]] \
+        clock_leaf_$cluster]
+    $leaf setLocation [expr {$flop_x + [[$first getMaster] getWidth]}] $flop_y
+    $leaf setPlacementStatus PLACED
+    set net [odb::dbNet_create $block clock_$cluster]
+    $net setSigType CLOCK
+    [spare_output $leaf] connect $net
+    foreach flop $flops {
+        [[$block findInst $flop] findITerm CLK] connect $net
+    }
+
+    if {$distance <= $::spare_feed_distance} {
+        [$leaf findITerm A] connect $tap_net
+        return [list $leaf NULL]
+    }
+    set feed [odb::dbInst_create $block [$db findMaster $::spare_feed_buffer] clock_feed_$cluster]
+    lassign $branch x y
+    $feed setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+    $feed setPlacementStatus PLACED
+    set feed_net [odb::dbNet_create $block clock_feed_$cluster]
+    $feed_net setSigType CLOCK
+    [$feed findITerm X] connect $feed_net
+    [$feed findITerm A] connect $tap_net
+    [$leaf findITerm A] connect $feed_net
+    return [list $leaf $feed]
+}
+
+proc spare_output {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
+        }
+    }
+    return NULL
+}
+
+# Spares and their clock cells are held where legalization put them, so
+# later stages move none
 proc hold_spares {} {
-    foreach inst [spare_cells] {
+    foreach inst [concat [spare_cells] [spare_clock_cells]] {
         $inst setPlacementStatus FIRM
     }
 }
 
 # REPORT
-# Clusters, cells by master and area, each cell with its place. A later
-# stage compares every spare with the placed record and fails on one that
-# is missing, resized or moved, or that lost its hold.
-proc report_spares {stage {record ""} {movable {}}} {
+# Clusters, cells by master and area, each cell and clock buffer with its
+# place, and each flop's distance from its cluster and clock arrival against
+# the cluster's neighbouring registers. A later stage compares every spare
+# and clock buffer with the record of an earlier one and fails on one that
+# is missing, resized or moved, or that lost its hold, and on a flop that
+# no clock port reaches.
+proc report_spares {stage {record ""}} {
     set block [ord::get_db_block]
     set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
     set spares [spare_cells]
@@ -587,6 +814,46 @@ proc report_spares {stage {record ""} {movable {}}} {
         }
     }
 
+    set clock_cells [spare_clock_cells]
+    foreach inst $clock_cells {
+        if {![$inst isDoNotTouch] || [$inst getPlacementStatus] ni {FIRM LOCKED}} {
+            lappend loose [$inst getName]
+        }
+    }
+
+    # Flops against their clusters
+    set corners [lmap scene [sta::scenes] { $scene name }]
+    set places [spare_cluster_places]
+    set registers [spare_clocked_registers]
+    set unclocked {}
+    set flops {}
+    foreach inst $spares {
+        if {[[$inst getMaster] getName] ne $::spare_flop} continue
+        regexp {^(spare_.+?_[0-9]+)_} [$inst getName] all cluster
+        lassign [spare_centre $inst] x y
+        lassign [dict get $places $cluster] cluster_x cluster_y
+        set distance [expr {abs($x - $cluster_x) + abs($y - $cluster_y)}]
+        set net [[$inst findITerm CLK] getNet]
+        set root [expr {$net eq "NULL" ? "NULL" : [spare_clock_root $net]}]
+        if {$root eq "NULL" || ![dict exists $registers [$root getName]]} {
+            lappend unclocked [$inst getName]
+            lappend flops [list [$inst getName] $distance none {}]
+            continue
+        }
+        set neighbours [spare_nearest [dict get $registers [$root getName]] $cluster_x $cluster_y]
+        set times {}
+        foreach corner $corners {
+            set arrival [spare_arrival [$inst getName]/CLK $corner]
+            set around [lmap pin $neighbours { spare_arrival $pin $corner }]
+            if {$arrival eq "" || "" in $around} {
+                lappend unclocked [$inst getName]
+                break
+            }
+            lappend times $corner [list $arrival [spare_mean_of $around]]
+        }
+        lappend flops [list [$inst getName] $distance [$net getName] $times]
+    }
+
     set missing {}
     set resized {}
     set moved {}
@@ -604,7 +871,7 @@ proc report_spares {stage {record ""} {movable {}}} {
                 lappend resized $name
             }
             lassign [$inst getLocation] now_x now_y
-            if {($now_x != $x || $now_y != $y) && $master ni $movable} {
+            if {$now_x != $x || $now_y != $y} {
                 lappend moved $name
             }
         }
@@ -626,6 +893,22 @@ proc report_spares {stage {record ""} {movable {}}} {
         puts $file "moved [llength $moved]"
     }
     puts $file "not_held [llength $loose]"
+    puts $file "unclocked_flops [llength $unclocked]"
+    set distances [lsort -real [lmap flop $flops { lindex $flop 1 }]]
+    if {[llength $distances]} {
+        puts $file [format "flop_distance_median_um %.1f" [lindex $distances [expr {[llength $distances] / 2}]]]
+        puts $file [format "flop_distance_max_um %.1f" [lindex $distances end]]
+    }
+    foreach corner $corners {
+        set offsets [lmap flop $flops {
+            if {![dict exists [lindex $flop 3] $corner]} continue
+            lassign [dict get [lindex $flop 3] $corner] arrival around
+            expr {abs($arrival - $around)}
+        }]
+        if {[llength $offsets]} {
+            puts $file [format "flop_offset_max_ns_%s %.3f" $corner [tcl::mathfunc::max {*}$offsets]]
+        }
+    }
     dict for {master count} [lsort -stride 2 $masters] {
         puts $file [format "master %-16s %4d %9.1f" $master $count [expr {$count * [master_area [[ord::get_db] findMaster $master]]}]]
     }
@@ -638,17 +921,26 @@ proc report_spares {stage {record ""} {movable {}}} {
             [dict get $clusters $cluster] [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] \
             [expr {$clock eq "NULL" ? "none" : [$clock getName]}] [expr {$reset eq "NULL" ? "none" : [$reset getName]}]]
     }
-    foreach name [lsort -dictionary [lmap inst $spares { $inst getName }]] {
+    foreach flop [lsort -dictionary -index 0 $flops] {
+        lassign $flop name distance net times
+        set line [format "flop %-32s %6.1f um from its cluster, clock %s" $name $distance $net]
+        dict for {corner pair} $times {
+            lassign $pair arrival around
+            append line [format ", %s %.3f ns against %.3f ns (%+.3f)" $corner $arrival $around [expr {$arrival - $around}]]
+        }
+        puts $file $line
+    }
+    foreach name [lsort -dictionary [lmap inst [concat $spares $clock_cells] { $inst getName }]] {
         set inst [$block findInst $name]
         lassign [$inst getLocation] x y
         puts $file "cell [$inst getName] [[$inst getMaster] getName] $x $y"
     }
     close $file
 
-    puts [format "SPARES %s: %d clusters, %d cells, %.0f um2, %d missing, %d resized, %d moved, %d not held, %d outputs in use" \
+    puts [format "SPARES %s: %d clusters, %d cells, %.0f um2, %d missing, %d resized, %d moved, %d not held, %d unclocked, %d outputs in use" \
         $stage [dict size $clusters] [llength $spares] $area [llength $missing] [llength $resized] [llength $moved] \
-        [llength $loose] [llength $used]]
-    set faults [concat $missing $resized $moved $loose]
+        [llength $loose] [llength $unclocked] [llength $used]]
+    set faults [concat $missing $resized $moved $loose $unclocked]
     if {[llength $faults]} {
         error "spares changed since placement: [lrange $faults 0 9]"
     }

@@ -81,8 +81,11 @@ repair_timing -setup -setup_margin 0.05
 # Setup repair can leave slews and loads over their limits again
 repair_design -slew_margin 15 -cap_margin 15
 detailed_placement
-improve_placement
+
+# The spares are held ahead of the wire-length pass, which would pull the
+# flops off their clusters toward their clock and reset pins.
 hold_spares
+improve_placement
 check_placement
 puts "PLACE placement and repair took [expr {[clock seconds] - $started}] s"
 

@@ -255,7 +255,7 @@ write_db $build/4_cts.odb
 # REPORTS
 estimate_parasitics -placement
 report_stage 4_cts
-report_spares 4_cts $build/reports/3_place.spares.txt $spare_flop
+report_spares 4_cts $build/reports/3_place.spares.txt
 report_corners 4_cts
 report_clocks 4_cts
 puts "CTS [exec cat $build/reports/4_cts.clock.txt]"

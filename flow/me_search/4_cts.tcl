@@ -45,5 +45,5 @@ check_placement -report_file_name $build/reports/4_cts.check.txt
 estimate_parasitics -placement
 write_db $build/4_cts.odb
 report_stage 4_cts
-report_spares 4_cts $build/reports/3_place.spares.txt $spare_flop
+report_spares 4_cts $build/reports/3_place.spares.txt
 report_corners 4_cts
