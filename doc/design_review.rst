@@ -276,8 +276,13 @@ passed at commit fadfb48, eleven of eleven, with the RTL's assertions on.
        mean of their five nearest registers, against the tree's skew bound of 0.15 ns, and
        a metal-only change can add no hold buffer but a spare.
      - moderate
-     - Each spare flop now joins a leaf of the tree and moves beside that
-       leaf's nearest sink, so it sees the same arrival as its neighbours.
-       The stage does not yet report each flop's arrival against them.
-     - r24: sign-off's clock checks pass at both levels (r27). A hold check
-       of a change that uses a spare flop is left to that change
+     - Each cluster's flops now get a leaf cell of their own in the
+       cluster, fed from the tree net that brings them nearest to the mean
+       arrival of their 16 nearest registers, and every stage reports each
+       flop's arrival against them. In the partition they are within
+       -0.081 to +0.213 ns at the slow corner and -0.037 to +0.075 ns at
+       the fast one.
+     - r29, the stage's spare report. Sign-off's clock checks passed at
+       both levels with the earlier clocking (r27) and were not rerun. A
+       hold check of a change that uses a spare flop is left to that
+       change

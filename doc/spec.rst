@@ -956,20 +956,61 @@ top, ``u_ring``'s flops are on ``ring_clk`` with the ring reset, and all
 others on ``clk`` with the core reset. The pass-through's registers have no
 reset, so its clusters take the core reset of the registers beside them.
 
-The flops are left out while the clock tree is built, because as its sinks
-the partition's 40 spare flops gave the tree an eleventh level and 0.38 ns
-of skew against 0.25 ns. Each flop then joins the leaf of its clock whose
-nearest sink is nearest to it, among the leaves that clock flops alone and
-have room under the fanout limit of eight, one cluster to a leaf, and
-moves beside that sink. Its clock wire is then as short as its
-neighbours', and it sees their arrival, so a change that uses it meets
-hold as they do. Left at their clusters on the same leaves, the flops took
-clock wires of up to 870 um, which broke the clock slew limit and slowed
-the leaves' own registers. Leaves with room are few, so a flop stands a
-median of about 300 um and at most about 900 um from its cluster, beside
-registers of some other region. The ring's leaves in the top all lie
-behind clock gates, so its spare flops take the nearest net ahead of the
-gates.
+The flops stay in their clusters, and the clock reaches them there. They
+are left out while the clock tree is built, because as its sinks the
+partition's 40 flops gave the tree an eleventh level and 0.38 ns of skew
+against 0.25 ns. After the tree, each cluster gets a chain of clock cells
+of its own:
+
+- a leaf cell beside the flops that drives both of them
+  (``sg13g2_buf_2``, or ``sg13g2_inv_2`` on an inverted net, as in the
+  ring's tree)
+- where the new wire would run more than 80 um from the tap, a feed
+  buffer (``sg13g2_buf_8``) at the tap's nearest pin, which carries the
+  wire, so that the tap's own sinks see one more pin only
+- delay cells (``sg13g2_dlygate4sd1_1`` to ``sd3_1``) at the head of the
+  chain, which take up what the tap leaves early
+
+The tap is an ungated net of the tree within 500 um that has room under the
+fanout limit of eight. The aim is the mean clock arrival of the 16
+registers of the flops' clock nearest to the cluster, at the slow corner.
+Eight taps, chosen by a first guess, are tried with the chain in place,
+and the one taken has the least sum of five times its lateness, its
+earliness, four times the shift that the new load gives the tap's own
+sinks, and 0.1 ns for each 500 um of new wire. Delay cells are then added
+until the flops are within 25 ps of the aim or later. A feed arrives one
+cell ahead of its cluster's neighbours, so a later cluster may take it as
+its tap. Most registers of the columns and of the dual-prime stage sit
+behind clock gates, and the ungated nets near those clusters are few,
+full or up to 0.5 ns early, which is what the feeds and delay cells are
+for.
+
+Earlier flows hung each flop on a leaf of the tree with room and moved it
+beside that leaf's sink. Leaves with room are few, so the partition's
+flops stood a median of 313 um and at most 873 um from their clusters,
+beyond the reach of the cluster's gates. Left at their clusters on those
+leaves, they took clock wires of up to 870 um, which broke the clock slew
+limit. The figures of the final stage are now:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - flop distance from its cluster, median and largest (um)
+     - flop arrival less its neighbours' mean, slow corner (ns)
+     - same, fast corner (ns)
+   * - partition
+     - 19.5 and 41.9
+     - -0.081 to +0.213
+     - -0.037 to +0.075
+   * - top, on the release's partition views
+     - 12.8 and 46.0
+     - -0.022 to +0.143
+     - -0.021 to +0.049
+
+The distance counts from the middle of the cluster's gates. In the top,
+the spares are held before the wire-length pass of placement, which pulled
+flops up to 343 um off their clusters toward their reset and clock pins.
 
 The spare flops are plain ``sg13g2_dfrbpq_1``, inserted after the scan
 chains are stitched, so no chain takes them and the chains keep their
@@ -980,14 +1021,21 @@ the change's record must state that loss of coverage.
 
 Every spare is named ``spare_REGION_N_CELL_I`` (for example
 ``spare_u_fill_1_nand4_1_0``) and every tie net ``spare_REGION_N_low_I``,
-so a change and the checks find them by name. The gates, the tie cells and
-the tie nets are marked dont_touch, so repair leaves them alone. The flops
-stay free, since they have no path that repair could work on. Every spare
-is held in place once placement has legalized it, and the flops once the
-tree stage has moved them. Each stage from placement on writes
+so a change and the checks find them by name. A cluster's clock cells are
+``clock_leaf_CLUSTER``, ``clock_feed_CLUSTER`` and
+``clock_delay_CLUSTER_I`` on the nets ``clock_CLUSTER`` and
+``clock_feed_CLUSTER`` (for example ``clock_leaf_spare_u_fill_1``). The
+gates, the tie cells, the tie nets and the clock cells are marked
+dont_touch, so repair leaves them alone. The flops stay free, since they
+have no path that repair could work on. Every spare is held in place once
+placement has legalized it, and the clock cells once the tree stage has
+legalized them. Each stage from placement on writes
 ``reports/STAGE.spares.txt`` with the clusters, the cells by master and
-their area, and every later stage fails if a spare is missing, resized or
-moved. The partition's ECO keeps cells that had no load
+their area, each flop's distance from its cluster and its clock arrival
+against the mean of its 16 neighbouring registers at each corner, and
+every spare and clock cell with its place. Every later stage fails if a
+spare or clock cell is missing, resized or moved, or a spare flop's clock
+reaches no clock port. The partition's ECO keeps cells that had no load
 in its start, so it leaves the spares as they are, and it fails on the same
 rule.
 

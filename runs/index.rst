@@ -318,3 +318,25 @@ the figure.
      - 0
      - \-
      - r27-release-1.2.rst
+   * - r29
+     - 84bf215
+     - me_search
+     - final stage, spare flops clocked inside their clusters
+     - 0.241
+     - 0
+     - 0.094 (fast)
+     - \-
+     - 0
+     - 544,786
+     - r29-spare-flops.rst
+   * - r29
+     - 84bf215
+     - ganges_me
+     - final stage on the release's partition views, gate fails on 3 slew violations
+     - 0.150
+     - 0
+     - 0.091 (fast)
+     - \-
+     - 0
+     - 726,043
+     - r29-spare-flops.rst

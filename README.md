@@ -169,10 +169,13 @@ Open:
 - The partition's last incremental global route is more crowded than
   v1.1's, in the west strip beside the upper bank pair (35 gcell edges
   short of free tracks), and routed with no violation (r24).
-- The top's spare flops stand beside the clock leaves that had room, a
-  median of 313 um from their clusters, and the bank registers of the
-  partition have no cluster in their channels (R19). A hold check of a
-  change that uses a spare flop is left to that change (R23).
+- The spare flops are clocked inside their clusters (r29). The partition
+  closes with them, but the top does not yet: its dual-prime clusters
+  arrive up to 0.08 ns after its latest register, and its routed slew
+  repair leaves 3 violations on a partition's scan outputs. The bank
+  registers of the partition have no cluster in their channels (R19). A
+  hold check of a change that uses a spare flop is left to that change
+  (R23).
 - The bank-read check runs in `make bench` only, because sign-off's design
   check refuses a bench that binds inside the design, so sign-off's draw
   still keeps the three skip-test mutants of `ms_token.sv:177`. Survivors
