@@ -710,12 +710,13 @@ proc spare_chain {cluster flops tap_net inverted branch distance} {
     set block [ord::get_db_block]
     set db [ord::get_db]
     set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
-    foreach name [list clock_leaf_$cluster clock_feed_$cluster] {
+    # A net never takes a cell's name, which a netlist can't hold
+    foreach {name net_name} [list clock_leaf_$cluster clock_$cluster clock_feed_$cluster clock_feed_net_$cluster] {
         set inst [$block findInst $name]
         if {$inst ne "NULL"} {
             odb::dbInst_destroy $inst
         }
-        set net [$block findNet [string map {_leaf_ _ _feed_ _feed_} $name]]
+        set net [$block findNet $net_name]
         if {$net ne "NULL"} {
             odb::dbNet_destroy $net
         }
@@ -742,7 +743,7 @@ proc spare_chain {cluster flops tap_net inverted branch distance} {
     lassign $branch x y
     $feed setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
     $feed setPlacementStatus PLACED
-    set feed_net [odb::dbNet_create $block clock_feed_$cluster]
+    set feed_net [odb::dbNet_create $block clock_feed_net_$cluster]
     $feed_net setSigType CLOCK
     [$feed findITerm X] connect $feed_net
     [$feed findITerm A] connect $tap_net

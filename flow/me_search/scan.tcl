@@ -178,3 +178,27 @@ proc stitch_scan_chains {chains} {
         puts "SCAN chain $chain: [llength $path] flip-flops, from [[lindex $path 0] getName] to [[lindex $path end] getName]"
     }
 }
+
+# Each chain's output buffer stands on the lowest row under its pin, so
+# that the top sees a driver at the partition's edge. The chain's last flop
+# may lie in a bank channel several hundred um away, and the buffer then
+# went with it.
+proc place_scan_outputs {chains} {
+    set block [ord::get_db_block]
+    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+    set lowest {}
+    foreach row [$block getRows] {
+        if {![llength $lowest] || [[$row getBBox] yMin] < [[$lowest getBBox] yMin]} {
+            set lowest $row
+        }
+    }
+    set site [[$lowest getSite] getWidth]
+    for {set chain 0} {$chain < $chains} {incr chain} {
+        set buffer [$block findInst "scan_out_buffer_$chain"]
+        set box [[$block findBTerm "scan_out\[$chain\]"] getBBox]
+        set x [expr {round((([$box xMin] + [$box xMax]) / 2.0 - [[$buffer getMaster] getWidth] / 2.0) / $site) * $site}]
+        $buffer setOrient [$lowest getOrient]
+        $buffer setLocation $x [[$lowest getBBox] yMin]
+        $buffer setPlacementStatus FIRM
+    }
+}
