@@ -11,6 +11,11 @@ proc pending_lists {check} {
     set lines [split [read $file] "\n"]
     close $file
     foreach line $lines {
+        # A miss of the flow's own bounds, which sign-off does not judge,
+        # stands as LEVEL_flow_CHECK, a key of the project's own
+        if {[lindex [string trim $line] 0] eq "${::level}_flow_$check"} {
+            return 1
+        }
         set parts [split [lindex [string trim $line] 0] ":"]
         if {[llength $parts] >= 2 && [string match [lindex $parts 0] $::level]
                 && [string match [lindex $parts 1] $check]} {

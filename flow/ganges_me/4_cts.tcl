@@ -227,8 +227,11 @@ repair_timing -hold -hold_margin 0.1
 # because the partitions' registers join the mean clock arrival that the
 # port delays count from. Input ports whose paths meet hold at the fast
 # corner by under 0.2 ns and setup by over 1 ns take a delay cell in place
-# of their port buffer, kept from later repairs.
+# of their port buffer, kept from later repairs. The delay cell's small gate
+# would break the antenna ratio of a long Metal5 wire from a west pin, and
+# antenna repair may not touch the kept port net, so a diode stands beside it.
 set delay_master [[ord::get_db] findMaster sg13g2_dlygate4sd1_1]
+set port_diode_master [[ord::get_db] findMaster sg13g2_antennanp]
 set delayed 0
 foreach bterm [$block getBTerms] {
     set net [$bterm getNet]
@@ -241,10 +244,17 @@ foreach bterm [$block getBTerms] {
     if {[get_property $output slack_min] < 0.2 && [get_property $output slack_max] > 1.0} {
         $buffer swapMaster $delay_master
         set_dont_touch [get_cells [$buffer getName]]
+        set diode [odb::dbInst_create $block $port_diode_master "input_diode_$delayed"]
+        $diode setLocation {*}[$buffer getLocation]
+        $diode setPlacementStatus PLACED
+        $net setDoNotTouch 0
+        [$diode findITerm A] connect $net
+        $net setDoNotTouch 1
         incr delayed
     }
 }
-puts "CTS $delayed input port buffers became delay cells"
+global_connect
+puts "CTS $delayed input port buffers became delay cells, each with a diode"
 detailed_placement
 hold_spares
 check_placement

@@ -110,13 +110,10 @@ report_corners 5_1_global_route
 # detailed routing took up to 0.1 ns of hold from the long input runs, and
 # flat timing, whose mean clock arrival takes in the partitions' earlier
 # registers, reads the top's input ports about 0.12 ns earlier at the fast
-# corner than the top's own timing does, so hold keeps 0.3 ns. Hold
-# repair may not take setup below 0.2 ns: without that bound it put a
-# 0.62 ns delay cell on req_ready's input net for a few picoseconds of hold,
-# which left the path 0.11 ns of setup where a buffer at the flop leaves 0.69.
+# corner than the top's own timing does, so hold keeps 0.3 ns.
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 0.2
-repair_timing -hold -hold_margin 0.3 -setup_margin 0.2
+repair_timing -hold -hold_margin 0.3
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental
@@ -146,10 +143,12 @@ write_def $build/5_route.def
 # bound, and detours of the routes can cost a long path its setup. Each
 # round buffers and repairs on the routes and routes only what changed.
 # Port buffers that drive a net over the bound get the strongest buffer
-# instead. Output port buffers placed far from their pins are left as they
+# instead, and from the third round any buffer does, since repair on the
+# global routes no longer sees the few misses that detours of the detailed
+# routes leave. Output port buffers placed far from their pins are left as they
 # are by repair_design, and the held input port buffers of the south edge
 # would take new buffers that find no room in the rows beside them.
-proc upsize_port_drivers {} {
+proc upsize_port_drivers {{any 0}} {
     set block [ord::get_db_block]
     with_output_to_variable report { report_check_types -max_slew -max_capacitance -violators }
     foreach {line name} [regexp -all -inline -line {^(\S+)\s+\S+\s+\S+\s+-\S+ \(VIOLATED\)$} $report] {
@@ -171,7 +170,7 @@ proc upsize_port_drivers {} {
             if {![string match sg13g2_buf_* [[$driver getMaster] getName]]} continue
             if {[llength [$net getBTerms]]} {
                 set master sg13g2_buf_16
-            } elseif {[$driver getPlacementStatus] eq "FIRM"} {
+            } elseif {[$driver getPlacementStatus] eq "FIRM" || $any} {
                 # A held buffer may move again to make room for its larger size
                 set master sg13g2_buf_8
                 if {[[$driver getMaster] getName] eq $master} continue
@@ -187,18 +186,70 @@ proc upsize_port_drivers {} {
 
 extract_corners 5_route
 set slow [sta::find_scene slow]
-for {set round 1} {$round <= 3} {incr round} {
+for {set round 1} {$round <= 4} {incr round} {
     set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
     set setup [expr {1e9 * [sta::worst_slack_scene $slow max]}]
     puts [format "ROUTE round %d: %d slew or capacitance violations, setup %.3f ns" $round $electrical $setup]
     if {$electrical == 0 && $setup >= 0} break
     global_route -start_incremental
-    upsize_port_drivers
+    upsize_port_drivers [expr {$round >= 3}]
     repair_design -slew_margin 10 -cap_margin 10
     upsize_port_drivers
     if {$setup < 0.05} {
         repair_timing -setup -setup_margin 0.05
     }
+    detailed_placement
+    global_route -end_incremental
+    detailed_route -output_drc $build/reports/5_route.drc -verbose 1
+    write_db $build/5_route.odb
+    write_def $build/5_route.def
+    extract_corners 5_route
+}
+
+# ANTENNAS ON KEPT NETS
+# Input port nets are kept from antenna repair, and a small gate at the end
+# of a long Metal5 wire from a pin can break the ratio once the routes are
+# done. Each such net gets a diode beside that gate, and only the changed
+# nets are routed again. Diodes put in ahead of routing, by every delay cell
+# or repair buffer on a port net (56 to 292 of them), left the routed slew
+# repair diverging.
+check_antennas -report_file $build/reports/5_route.antenna_before.txt
+set handle [open $build/reports/5_route.antenna_before.txt]
+set gates {}
+set net_name ""
+set pin_name ""
+foreach line [split [read $handle] "\n"] {
+    if {[regexp {^Net:\s+(\S+)} $line all name]} {
+        set net_name $name
+    } elseif {[regexp {^\s+Pin:\s+(\S+)} $line all name]} {
+        set pin_name $name
+    } elseif {[string match *VIOLATED* $line]} {
+        dict set gates $net_name $pin_name
+    }
+}
+close $handle
+dict for {net_name pin_name} $gates {
+    if {[$block findNet $net_name] eq "NULL" || [$block findInst [string range $pin_name 0 [string last / $pin_name]-1]] eq "NULL"} {
+        error "antenna violation on $net_name at $pin_name, found in no net or cell"
+    }
+}
+set route_diodes 0
+dict for {net_name pin_name} $gates {
+    set net [$block findNet $net_name]
+    set inst [$block findInst [string range $pin_name 0 [string last / $pin_name]-1]]
+    set diode [odb::dbInst_create $block $diode_master "route_diode_$route_diodes"]
+    $diode setLocation {*}[$inst getLocation]
+    $diode setPlacementStatus PLACED
+    set kept [$net isDoNotTouch]
+    $net setDoNotTouch 0
+    [$diode findITerm A] connect $net
+    $net setDoNotTouch $kept
+    incr route_diodes
+}
+puts "ROUTE $route_diodes diodes on nets that broke the antenna ratio"
+if {$route_diodes > 0} {
+    global_connect
+    global_route -start_incremental
     detailed_placement
     global_route -end_incremental
     detailed_route -output_drc $build/reports/5_route.drc -verbose 1
