@@ -12,7 +12,9 @@ of R1 to R17 is now part of the specification or the interface. Rows R18 to
 R23 come from a review of release 1.2's spare-cell plan and of the top's
 dual-prime change, by a reader who had no part in them. R20 was found on a
 trial build, and its fix moved the RTL hunk to the input of the ``dual_ok``
-register (r25).
+register (r25). Rows R24 to R31 come from a review of release 1.3's outline
+plan (specification, Outline) by a reader who had no part in it, who worked
+its cases against the plan's first full build.
 
 The covering tests are runs of the top-level testbench, given by name,
 and layout runs recorded in ``runs/``. Every bench run named in R1 to R17
@@ -282,7 +284,69 @@ passed at commit fadfb48, eleven of eleven, with the RTL's assertions on.
        flop's arrival against them. In the partition they are within
        -0.081 to +0.213 ns at the slow corner and -0.037 to +0.075 ns at
        the fast one.
-     - r29, the stage's spare report. Sign-off's clock checks passed at
-       both levels with the earlier clocking (r27) and were not rerun. A
-       hold check of a change that uses a spare flop is left to that
-       change
+     - r29, the stage's spare report, and sign-off's clock checks of
+       release 1.3 (r28). A hold check of a change that uses a spare flop
+       is left to that change
+   * - R24
+     - The plan divides v1.2's 601,465 um2 of top cells by the free stripe
+       and plans 53.0% against a bound of 55%. The plan's first top placed
+       627,566 um2, and the floorplan check failed at 55.3%.
+     - high
+     - The excess came from the first partition's 2.3 ns clock tree (R27).
+       With the tree at 1.7 ns the top placed at 54.7%, under the planned
+       55%, which the floorplan check holds. The margin is 0.3 points.
+     - r28, ``make check-floorplan``
+   * - R25
+     - The plan's first top stopped in global routing (``GRT-0232``), with
+       1,325 nets across x = 2721.6 um against 1,594 tracks, a cut at three
+       quarters of the width that the plan did not count.
+     - high
+     - The top's hold repair met 8,691 endpoints on that partition's late
+       clock, and its cells crowded the route. On the fixed partition the
+       top's global route left no gcell edge short, and the top routed with
+       no violation.
+     - r28
+   * - R26
+     - The three top configurations still fed the supply at v1.2's strap
+       ends (x = 3738.20 um, y up to 1823.48 um), half of them off the new
+       die, so the top's drop was not computed on its own straps.
+     - medium
+     - ``scripts/power_sources.py`` writes the points from the top's
+       floorplan report into all three, and ``make check-floorplan`` fails
+       when they differ (seen to fail on the old points).
+     - the floorplan check; sign-off's ir check of the top was part of its run in r28
+   * - R27
+     - The partition's tree on the new stack had 20 levels and 2.33 ns of
+       insertion delay against v1.2's 10 and 1.62 ns, which the plan did
+       not state and which moved the top's latency to 3.4 ns.
+     - medium
+     - Tree buffers 300 um apart give 11 levels and 1.70 ns after the tree
+       stage.
+     - r28
+   * - R28
+     - The plan cited a run r28 that had no record.
+     - low
+     - Written.
+     - r28
+   * - R29
+     - The specification kept the old plan's figures beside the new ones,
+       such as 600 pins on 904 um and a 0.310 mm stripe, and 200 north
+       pins at 2.5 um for a gap of 437 um.
+     - low
+     - The Partition and Top subsections give v1.3's figures. The plan's
+       tables stay, marked as the plan's, for the derivation of the
+       channels.
+     - specification, Floorplan
+   * - R30
+     - The east dual-prime SRAM overhung the core by 0.16 um, 4.64 um from
+       the die's edge.
+     - low
+     - The east pair is laid from the core's east edge.
+     - r28, ``make check-floorplan``
+   * - R31
+     - The floorplan check's 30 um gap between banks would pass a channel of
+       five rows.
+     - low
+     - The check holds each gap to eight rows, the 2 um clearance and the
+       10 um halo (42.24 um).
+     - ``make check-floorplan``

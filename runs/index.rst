@@ -340,3 +340,25 @@ the figure.
      - 0
      - 726,043
      - r29-spare-flops.rst
+   * - r28
+     - 716463d
+     - me_search
+     - sign-off on release 1.3's outline, SIGNOFF PASS (and me_search-eco)
+     - 0.316 / 0.136
+     - 0
+     - 0.103 / 0.102
+     - 80 to 290 gcell edges at global route, 0 after detailed routing
+     - 0
+     - 544,251
+     - r28-outline-1.3.rst
+   * - r28
+     - 716463d
+     - ganges_me
+     - final stage and sign-off, 29 checks passed, 2 mended and passed alone
+     - 0.121
+     - 0
+     - 0.091
+     - 0
+     - 0
+     - 742,218
+     - r28-outline-1.3.rst

@@ -1,18 +1,18 @@
 name,figure,value
 ganges_me,bench_mb_cycles,1192
-ganges_me,cell_area_um2,721730
-ganges_me,core_area_um2,6.8231e+06
-ganges_me,die_area_um2,6.99081e+06
-ganges_me,excepted_endpoints,1602
+ganges_me,cell_area_um2,742218
+ganges_me,core_area_um2,6.44159e+06
+ganges_me,die_area_um2,6.49729e+06
+ganges_me,excepted_endpoints,1594
 ganges_me,exceptions,12
-ganges_me,hold_slack_ns,0.094631
+ganges_me,hold_slack_ns,0.090568
 ganges_me,max_delays_ns,6.25
 ganges_me,period_ns,6.25
-ganges_me,power_mw,225.925
-ganges_me,setup_slack_ns,0.125125
-ganges_me,synth_cells,20844
-ganges_me,timed_endpoints,26347
-ganges_me,wire_length_um,4.51768e+06
+ganges_me,power_mw,233.77
+ganges_me,setup_slack_ns,0.120572
+ganges_me,synth_cells,20889
+ganges_me,timed_endpoints,26339
+ganges_me,wire_length_um,5.12798e+06
 ganges_me-eco,bench_mb_cycles,1192
 ganges_me-eco,cell_area_um2,721730
 ganges_me-eco,core_area_um2,6.8231e+06

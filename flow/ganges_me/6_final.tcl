@@ -13,6 +13,19 @@ filler_placement {sg13g2_fill_2 sg13g2_fill_1}
 global_connect
 check_placement
 
+# NET NAMES
+# Scan stitching moves a port onto a net of its own, and the tie net that
+# held the port low in the RTL keeps the port's name. In a netlist that
+# name would drive the port, so the tie net takes another.
+set block [ord::get_db_block]
+foreach bterm [$block getBTerms] {
+    set net [$block findNet [$bterm getName]]
+    if {$net ne "NULL" && [$bterm getNet] ne $net} {
+        $net rename "[$bterm getName]_tie"
+        puts "FINAL net [$bterm getName] renamed [$bterm getName]_tie, apart from its port"
+    }
+}
+
 # CHECKS
 drt::check_drc -output_file $build/reports/6_final.drc
 set antennas [check_antennas -report_file $build/reports/6_final.antenna.txt]

@@ -23,32 +23,31 @@ doc/integration.rst.
 
 ## Targets
 
-Measured by sign-off unless the row says otherwise. Release 1.2's figures
-come from the layouts built at commit cef43a0 (runs r24 to r27, recorded
-in runs/signoff.csv) and the release runs of r27 repeated them from a clean
-clone of 6f87287 (pulled to 1aa501e for the tops' record rows). Release 1.1's come from runs r19 to r22 (tag
-v1.1), and v1.0's from r14 to r17 (tag v1.0). Three figures are given for
-v1.2: the frozen design, after the partition's ECO, and after both ECOs
-(`ganges_me-eco2`, top rows only).
+Measured by sign-off unless the row says otherwise. Release 1.3's figures
+come from the layouts of commit 716463d with the top's final stage of this
+README's commit (runs r28 and r29, recorded in runs/signoff.csv); no release
+run from a clean clone was made for 1.3. Release 1.2's come from the
+layouts of commit cef43a0 (runs r24 to r27), repeated by release runs from a
+clean clone (r27), and can be rebuilt with `git checkout 1aa501e && make
+signoff`. For the partition two figures are given, frozen and after its
+ECO.
 
-| target | limit | v1.1, frozen / ECO | v1.2, frozen / partition ECO / both ECOs | run |
+| target | limit | v1.2 (frozen / partition ECO / both ECOs) | v1.3 | run |
 |---|---|---|---|---|
-| power, workload run at the typical corner | 12% under v1.0: at most 67.6 mW partition and 337.6 mW top | 44.27 / 44.55 mW partition, 226.67 / 227.77 mW top | 43.97 / 44.25 mW partition, 225.92 / 227.05 / 227.05 mW top | r27 |
-| core clock, setup at the slow corner | 6.25 ns (160 MHz) | +0.314 / +0.121 ns partition, +0.223 / +0.214 ns top | +0.295 / +0.134 ns partition, +0.125 / +0.125 / +0.125 ns top | r27 |
-| hold, every mode and corner | no negative slack | +0.114 / +0.114 ns partition, +0.044 / +0.044 ns top | +0.110 / +0.109 ns partition, +0.095 / +0.095 / +0.095 ns top | r27 |
-| flat timing over both levels, sign-off's parasitics | no negative slack | setup +0.202 / +0.121 ns, hold +0.044 / +0.044 ns | setup +0.296 / +0.132 / +0.132 ns, hold +0.095 / +0.095 / +0.095 ns | r27 |
-| ring clock and scan shift | 25 ns and 40 ns | shift setup +0.522 ns (the reset's 6.25 ns bound), hold +0.044 ns (top) | shift setup +2.233 ns (the reset's bound), hold +0.095 ns (top) | r27 |
-| throughput | 1,280 cycles per macroblock | 1,192 (workload) | 1,192 (workload), 1,208 (one 1080i field) | bench, r26 |
-| partition cells | about 27,000 | 26,443 / 26,998 synthesized | 26,443 / 26,998 synthesized, and 440 spares | r24, r27 |
-| top cells | about 22,000 | 20,839 synthesized | 20,844 synthesized (20,941 with the top's patch), and 902 spares | r24, r27 |
-| partition ECO | under 2% of the partition's cells | 519 added, 1 removed: 1.97% | 476 added, 2 removed: 1.81% | r24, r27 |
-| top ECO | spares only, Metal1 to Metal3 | \- | 4 spares, 16 nets, masks Metal1, Via1, Metal2, Via2, Metal3; 0 held elements differ | r25 |
-| partition utilization | 62% | 60.2% at placement | 61.0% at placement, 60.2% without the spares | check_floorplan |
+| outline | 2:1, at most 7 mm2; release goal 6.5 mm2 | 3739.20 x 1869.60 um (6.991 mm2), partition 909.60 x 1360.80 um | 3604.80 x 1802.40 um (6.497 mm2), partition 883.68 x 1394.82 um (1.233 mm2) | r28 |
+| partition utilization | 62% | 61.0% at placement | 61.7% at placement | check_floorplan |
+| stripe utilization | planned 55% at placement | 40.2% | 54.7% | check_floorplan |
+| core clock, setup at the slow corner | 6.25 ns (160 MHz) | +0.295 / +0.134 ns partition, +0.125 ns top | +0.316 / +0.136 ns partition, +0.121 ns top | r28 |
+| hold, every mode and corner | no negative slack | +0.110 / +0.109 partition, +0.095 top | +0.103 / +0.102 partition, +0.091 top | r28 |
+| flat timing over both levels | no negative slack | +0.296 / +0.132 / +0.132 ns setup, +0.095 hold (sign-off's parasitics) | +0.054 ns setup, +0.090 ns hold on the flow's extraction; not run on sign-off's | r28 |
+| power, workload at the typical corner | at most 67.6 mW partition, 337.6 mW top | 43.97 / 44.25 mW, top 225.92 mW | 44.96 / 45.22 mW, top 233.77 mW | r28 |
+| partition ECO | under 2% of cells | 1.81% | 495 added, 30 removed: 1.99% | r28 |
+| top metal-only ECO | spares only, Metal1 to Metal3 | 4 spares, 16 nets, 0 held elements differ | not made: see Status | r28 |
+| pins | each pin's edge and order as v1.2's | v1.0's plan | v1.2's plan moved onto the new edges, 0 differ in edge or order, 0 differ from the plan | check_floorplan, pin-plan |
 | channels between partitions | at most 30 um | 20.16 um | 20.16 um | check_floorplan |
-| outline | 2:1, at most 7 mm2 | 3739.20 x 1869.60 um (6.991 mm2), partition 909.60 x 1360.80 um | unchanged | r27 |
-| pins | v1.0's pin plan | every pin from flow/pin_plan.tsv, 0 differ | every pin from flow/pin_plan.tsv, 0 differ | check_floorplan, handoff |
-| static IR drop | 1.5% per rail in each level | 0.058% partition, 0.287% top | 0.060% partition, 0.231% / 0.299% / 0.299% top | r27 |
-| sign-off | SIGNOFF PASS | PASS at all four (release runs, r22) | PASS at all five as release runs from a clean clone | r27 |
+| spare flops | within their clusters | median 313 um away | median 19.5 um, at most 41.9 um (partition) | r29 |
+| DRC with the kit's extra rules | no marker | not run | partition and ECO partition pass (25 and 26 min); top not finished | r28 |
+| sign-off | SIGNOFF PASS | PASS at all five (release runs) | PASS at me_search and me_search-eco; ganges_me 29 checks passed, its 2 failures mended and passed alone; ganges_me-eco and -eco2 not run | r28 |
 
 The power rows count the banks as sign-off does, from the duty of each SRAM
 enable, on the workload run. Its picture of 8 by 3 macroblocks puts 41% of
@@ -129,65 +128,50 @@ steps that each runs.
 
 ## Status
 
-Release 1.2 adds spare cells to both levels and the top's metal-only ECO,
-with v1.1's pins, outlines and targets held. All five configurations pass
-sign-off as release runs from a clean clone (SIGNOFF PASS, run r27), with
-flat timing on the frozen design, after the partition's ECO and after both,
-and the own checks, and reproduce the figures of runs/signoff.csv and the
-work tree's layouts byte for byte. signoff/pending is empty. v1.2 is tagged
-on 1aa501e, v1.1 on 31aab2b and v1.0 on 66b4ad5.
+Release 1.3 takes the die from 6.991 to 6.497 mm2 (specification,
+Outline). It is not signed off and not released: the figures above are the
+work tree's, and the items below are open.
 
 Closed:
 
-- Spare cells in the base of both levels, by region of registers, with
-  inputs tied, outputs free and flops on their region's clock and reset,
-  held through repair, the tree and the partition's ECO (r24). The
-  partition's placement utilization is 61.0% with them (62% allowed).
-- The top's metal-only ECO on four spares of one cluster: no cell added,
-  removed, moved or resized, fill kept, only Metal1 to Metal3 and Via1 and
-  Via2 changed, 0 of 223,970 held elements differ, equivalent to the
-  patched RTL, sign-off PASS as `ganges_me-eco2` with a frozen check and
-  faults of its own (r25, r27).
-- The dual-prime switch at `BIAS_DP` 255 on the patched tree's bench, with
-  a change from 0 to 255 and back through `COMMIT` in mid-run and 254
-  still a bias (r23).
-- Two of the partition's surviving mutants killed by new stimuli, and the
-  bank enables held to the specification's skip rule by `make bench`
-  (r26).
-- Power on one 1080i field of the workload's content, against v1.0 and
-  v1.1 with the flow's own estimate (r26).
-- The shift SDC's reset exception has the reason that holds in test mode,
-  which the specification and the integration notes now require of the
-  test program.
-- Every v1.1 target at both levels on the new base and after both ECOs:
-  timing in both modes at every corner, flat timing, the power goals, the
-  pin plan (0 pins differ), outlines, channels, IR drop, the partition's
-  ECO under 2% (1.81%), mutants and coverage.
+- The outline plan, its candidate widths and a review of it (R24 to R31),
+  the partition's new bank stack, whose widest cut carries three banks'
+  wires, and the floorplan check's stripe utilization (r28).
+- The pin plan on the new edges from v1.2's, with every pin's edge and
+  order kept, and the plan written from the final DEFs equal to it.
+- Both partitions sign off (SIGNOFF PASS), with the partition's ECO at
+  1.99% of its cells, and both pass the kit's full DRC deck.
+- Spare flops clocked inside their clusters (r29).
+- The top routes with no router or antenna violation, and its floorplan,
+  pin and stripe checks pass.
+- The 1080i field case is written from settings and checksums in
+  tests/cases/field_1080i, and the top ECO's marker sorting has a planted
+  fault of its own.
 
 Open:
 
-- The partition's last incremental global route is more crowded than
-  v1.1's, in the west strip beside the upper bank pair (35 gcell edges
-  short of free tracks), and routed with no violation (r24).
-- The spare flops are clocked inside their clusters (r29). The partition
-  closes with them, but the top does not yet: its dual-prime clusters
-  arrive up to 0.08 ns after its latest register, and its routed slew
-  repair leaves 3 violations on a partition's scan outputs. The bank
-  registers of the partition have no cluster in their channels (R19). A
-  hold check of a change that uses a spare flop is left to that change
-  (R23).
-- The bank-read check runs in `make bench` only, because sign-off's design
-  check refuses a bench that binds inside the design, so sign-off's draw
-  still keeps the three skip-test mutants of `ms_token.sv:177`. Survivors
-  with their arguments are in doc/testbench.rst.
-- The 1080i case is written by make into build/cases rather than kept in
-  tests/cases, because of its size (9.5 MB). Its generator settings and the
-  checksums that make holds it to are kept in tests/cases/field_1080i.
-- The top's setup margin fell to 0.125 ns (v1.1: 0.223 ns), on the input
-  path from `req_ready`, while its hold rose to 0.095 ns. The partition's
-  ECO leaves 0.134 ns of setup. The power figures rest on
-  sign-off's treatment of the SRAM enables as independent (r19).
-- The kit's extra DRC rules were not run (main rules only, as a release of
-  this size does), and the stricter antenna deck (r08) was not repeated.
-  `make drc-full` and `make antenna-strict` run them on the four GDS files,
-  for well over an hour.
+- The top's metal-only ECO does not fit on the new base: the router put the
+  net that it cuts (the D input of `u_mode.dual_ok`) on Metal4, which the
+  change must leave as it is (`make eco2-layout` stops at the patch).
+  Trimming the old wire at the D pin, or another cut, is left to do, so
+  `ganges_me-eco2` has no layout, no sign-off and no full-deck DRC.
+- `ganges_me` was not signed off in one run: 29 checks passed, and its two
+  failures (a tie net named after a port, a fault that still gave v1.2's
+  pin place) were mended and passed alone. `ganges_me-eco`, flat timing on
+  sign-off's parasitics and the release runs from a clean clone were not
+  run. The top's full-deck DRC and the strict antenna deck were started or
+  not run at all.
+- Two stripe nets end at 0.74 ns of slew against the flow's own 0.6 ns
+  bound (the Liberty's 2.5 ns holds at sign-off), listed in
+  signoff/pending.
+- The top's setup margin is 0.121 ns. The cause of v1.2's loss on
+  `req_ready` (a 0.62 ns delay cell that hold repair put on its net) was
+  found and cured on v1.2's layout, but the cure disturbed v1.3's input
+  ports and was taken back; on v1.3 that path has 0.638 ns in the flow's
+  timing, and the margin is set by the write data of the SRAM that stages
+  partition 0's readout (r28).
+- The stripe sits at 54.7% against the planned 55%. The partition's last
+  global routes leave 80 to 290 gcell edges short of free tracks beside the
+  top bank, and it routes with no violation.
+- Earlier open items stand: the bank-read check runs in `make bench` only;
+  survivors with their arguments are in doc/testbench.rst.
