@@ -264,3 +264,9 @@ flat-timing``, the CI step) passed: setup 0.054 ns and hold 0.094 ns in the
 functional mode, hold 0.090 ns in shift. Flat timing on sign-off's
 parasitics was not run, because the top's sign-off folder was emptied by a
 second run that was stopped.
+
+The own checks on the final layouts of both levels, in the work tree:
+equivalence of each level's final netlist with its RTL (EQUIVALENT at
+both), the four-state run (PASS) and the scan flush of every chain (PASS,
+20 chains of the top, 4 of the partition). ``make check-floorplan`` passed
+23 of 23 and the supply points equal the floorplan report.
