@@ -40,15 +40,22 @@ $(ECO2_TOP)/1_synth.v: $(ECO2_TOP)/stamps/synth
 
 # PATCH
 # Spares and nets are found by query on the start; the patched layout has
-# the new connections and no wire on the nets to be routed anew.
+# the new connections and no wire on the nets to be routed anew. The trim
+# step then takes the stub to the moved D pin off the old net's wire, on
+# the free layers alone.
 $(ECO2_TOP)/stamps/patch: FORCE
 	@$(PYTHON) scripts/stamp.py $@ $(ECO2_START) $(ECO_PART)/views/me_search.lef flow/ganges_me_eco/patch.tcl \
-		--value '$(ENV_eco2)'
+		flow/ganges_me_eco/trim.py flow/ganges_me_eco/compare.py --value '$(ENV_eco2) $(ECO2_HELD)'
 
 $(ECO2_TOP)/3_patch.def: $(ECO2_TOP)/stamps/patch
 	@mkdir -p $(ECO2_TOP)/reports $(ECO2_TOP)/logs
+	@rm -f $@
 	$(ENV_eco2) $(PNR) flow/ganges_me_eco/patch.tcl 2>&1 | tee $(ECO2_TOP)/logs/3_patch.log; \
-		test $${PIPESTATUS[0]} -eq 0 || { rm -f $@; exit 1; }
+		test $${PIPESTATUS[0]} -eq 0
+	$(PYTHON) flow/ganges_me_eco/trim.py --input $(ECO2_TOP)/3_patch.cut.def --output $@.part \
+		--nets $(ECO2_TOP)/3_patch.nets $(addprefix --lef ,$(CELL_LEFS)) --held '$(ECO2_HELD)' \
+		--report $(ECO2_TOP)/reports/3_trim.txt
+	mv $@.part $@
 
 $(ECO2_TOP)/3_patch.nets: $(ECO2_TOP)/3_patch.def
 

@@ -112,8 +112,9 @@ for {set bit 0} {$bit < 8} {incr bit} {
 
 # CUT POINT
 # The register's D pin leaves the net of the dual-prime valid for the gated
-# net. That net then loses a pin, so it is routed anew and its old wire
-# must lie on Metal1 to Metal3.
+# net. That net keeps its wire but for the stub to the D pin, which the
+# trim step takes off on Metal1 to Metal3, and gains a branch to the spare
+# that takes the valid.
 proc low_only {net} {
     expr {![llength [lsearch -all -inline -not -regexp [layers_of $net] {^(Metal[123]|Via[12]|Cont)$}]]}
 }
@@ -124,6 +125,15 @@ if {$cut_net eq "NULL"} {
     error "u_mode.dual_ok has no D net"
 }
 puts "PATCH cut at [$cut_net getName] before u_mode.dual_ok/D, layers [layers_of $cut_net]"
+if {[llength [$cut_net getBTerms]]} {
+    error "[$cut_net getName] reaches a port, which the trim step does not take"
+}
+set valid_pins {}
+foreach iterm [$cut_net getITerms] {
+    if {$iterm ni $cut_loads} {
+        lappend valid_pins $iterm
+    }
+}
 
 # EQUAL NETS OF EACH BIAS BIT
 # Buffers and pairs of inverters pass the bit on, so every pin of those nets
@@ -364,8 +374,12 @@ foreach {role pattern inputs} $recipe {
         set iterm [$inst findITerm $pin]
         free_input $iterm
         if {$source eq "valid"} {
+            set tap [nearest_pin $valid_pins [location $inst]]
             $iterm connect $cut_net
-            reroute $cut_net
+            lappend branches $cut_net $iterm $tap
+            puts $report [format "tap valid %s %s/%s to %s/%s, %.1f um" [$cut_net getName] \
+                [[$tap getInst] getName] [[$tap getMTerm] getName] [$inst getName] $pin \
+                [distance [centre $tap] [centre $iterm]]]
         } elseif {[regexp {^bias(\d)$} $source all bit]} {
             set tap [nearest_pin $bias_pins($bit) [location $inst]]
             $iterm connect [$tap getNet]
@@ -385,7 +399,23 @@ foreach iterm $cut_loads {
     $iterm connect $gated
     puts $report "pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName] from [$cut_net getName] to [$gated getName]"
 }
-reroute $cut_net
+
+# The trim step cuts each moved pin out of the old wire and keeps what
+# joins the pins that stay: each given by its box and layer
+proc pin_line {word net iterm} {
+    set box [$iterm getBBox]
+    set mpin [lindex [[$iterm getMTerm] getMPins] 0]
+    set layer [[[lindex [$mpin getGeometry] 0] getTechLayer] getName]
+    format "%s %s %s/%s %s %d %d %d %d" $word [$net getName] [[$iterm getInst] getName] [[$iterm getMTerm] getName] \
+        $layer [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+}
+set trims {}
+foreach iterm $cut_loads {
+    lappend trims [pin_line trim $cut_net $iterm]
+}
+foreach iterm $valid_pins {
+    lappend trims [pin_line keep $cut_net $iterm]
+}
 
 # Nets routed anew lose their wire here, and the list tells the router
 # which nets to route whole and which to branch
@@ -400,6 +430,10 @@ set list [open $build/3_patch.nets w]
 foreach name [dict keys $rerouted] {
     puts $list "route [[$block findNet $name] getName]"
 }
+foreach line $trims {
+    puts $list $line
+    puts $report $line
+}
 foreach {net iterm tap} $branches {
     puts $list "branch [$net getName] [[$iterm getInst] getName] [[$iterm getMTerm] getName] [[$tap getInst] getName] [[$tap getMTerm] getName]"
     puts $report "branched [$net getName] layers [layers_of $net]"
@@ -407,5 +441,5 @@ foreach {net iterm tap} $branches {
 close $list
 close $report
 
-write_def $build/3_patch.def
+write_def $build/3_patch.cut.def
 puts "PATCH [exec cat $build/reports/3_patch.txt]"
