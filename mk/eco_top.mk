@@ -141,8 +141,13 @@ $(ECO2_TOP)/6_final.gds: $(ECO2_TOP)/stamps/gds
 	$(ECO2_GDS_STEP) 2>&1 | tee $(ECO2_TOP)/logs/6_gds.log; test $${PIPESTATUS[0]} -eq 0
 
 # PICTURE
-# The spares that the patch connected are circled on the whole top.
-eco2-picture: $(ECO2_TOP)/6_final.spares.png
+# The spares that the patch connected are circled on the whole top; the
+# record's copy is reduced to 32 colours.
+eco2-picture: runs/img/ganges_me_eco2.png
+
+runs/img/ganges_me_eco2.png: $(ECO2_TOP)/6_final.spares.png
+	@mkdir -p runs/img
+	magick $< -colors 32 PNG8:$@
 
 $(ECO2_TOP)/6_final.spares.png: $(ECO2_TOP)/6_final.def $(ECO2_TOP)/reports/3_patch.txt \
 		flow/ganges_me_eco/picture.tcl scripts/mark_cells.py
