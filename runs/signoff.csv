@@ -14,33 +14,33 @@ ganges_me,synth_cells,20889
 ganges_me,timed_endpoints,26339
 ganges_me,wire_length_um,5.12798e+06
 ganges_me-eco,bench_mb_cycles,1192
-ganges_me-eco,cell_area_um2,721730
-ganges_me-eco,core_area_um2,6.8231e+06
-ganges_me-eco,die_area_um2,6.99081e+06
-ganges_me-eco,excepted_endpoints,1602
+ganges_me-eco,cell_area_um2,742218
+ganges_me-eco,core_area_um2,6.44159e+06
+ganges_me-eco,die_area_um2,6.49729e+06
+ganges_me-eco,excepted_endpoints,1594
 ganges_me-eco,exceptions,12
-ganges_me-eco,hold_slack_ns,0.094631
+ganges_me-eco,hold_slack_ns,0.090568
 ganges_me-eco,max_delays_ns,6.25
 ganges_me-eco,period_ns,6.25
-ganges_me-eco,power_mw,227.048
-ganges_me-eco,setup_slack_ns,0.125125
-ganges_me-eco,synth_cells,20844
-ganges_me-eco,timed_endpoints,26347
-ganges_me-eco,wire_length_um,4.51768e+06
+ganges_me-eco,power_mw,234.829
+ganges_me-eco,setup_slack_ns,0.120572
+ganges_me-eco,synth_cells,20889
+ganges_me-eco,timed_endpoints,26339
+ganges_me-eco,wire_length_um,5.12798e+06
 ganges_me-eco2,bench_mb_cycles,1192
-ganges_me-eco2,cell_area_um2,721730
-ganges_me-eco2,core_area_um2,6.8231e+06
-ganges_me-eco2,die_area_um2,6.99081e+06
-ganges_me-eco2,excepted_endpoints,1602
+ganges_me-eco2,cell_area_um2,742218
+ganges_me-eco2,core_area_um2,6.44159e+06
+ganges_me-eco2,die_area_um2,6.49729e+06
+ganges_me-eco2,excepted_endpoints,1594
 ganges_me-eco2,exceptions,12
-ganges_me-eco2,hold_slack_ns,0.094631
+ganges_me-eco2,hold_slack_ns,0.090568
 ganges_me-eco2,max_delays_ns,6.25
 ganges_me-eco2,period_ns,6.25
-ganges_me-eco2,power_mw,227.049
-ganges_me-eco2,setup_slack_ns,0.1251
-ganges_me-eco2,synth_cells,20941
-ganges_me-eco2,timed_endpoints,26347
-ganges_me-eco2,wire_length_um,4.5191e+06
+ganges_me-eco2,power_mw,234.83
+ganges_me-eco2,setup_slack_ns,0.120572
+ganges_me-eco2,synth_cells,20961
+ganges_me-eco2,timed_endpoints,26339
+ganges_me-eco2,wire_length_um,5.1287e+06
 me_search,bench_mb_cycles,1192
 me_search,cell_area_um2,544251
 me_search,core_area_um2,1.2179e+06
