@@ -281,14 +281,20 @@ and Via2 may change. ``make eco2-layout`` runs the stages of
   over clusters whose tie nets climb above Metal3. It wires two ``nand4``
   (bits 0 to 3 and 4 to 7), an ``o21ai`` with the valid and an inverter,
   whose output takes the D pin.
+- The valid's net keeps its wire but for the stub that led to the D pin:
+  ``trim.py`` takes off the elements from the pin up to where the wire
+  meets the way to the net's other pins, or to its first element on Via3
+  or above, and fails unless those pins stay joined and the D pin is
+  free. On release 1.3's base that net reaches its other load over Metal4.
 - The router works in a scratch session in which every other net is a
-  special net. New nets, the valid's net and the tie nets that lose the
-  spare inputs are routed whole on Metal2 and Metal3, which needs their old
-  wire to lie there. A bias net keeps its wire, which runs on Metal4 and
-  Metal5, and gains a branch from the spare input to its nearest Metal2 or
-  Metal3 piece.
-- Only the changed nets' wire is spliced into the layout, which is then
-  checked whole (router rules, antennas, opens, unrouted nets).
+  special net. New nets and the tie nets that lose the spare inputs are
+  routed whole on Metal2 and Metal3, which needs their old wire to lie
+  there. The valid's net and each bias net keep their wire, which may run
+  on Metal4 and Metal5, and gain a branch from the spare input to their
+  nearest Metal2 or Metal3 piece.
+- Only the changed nets' wire is spliced into the layout, each branch
+  landing on its old wire's centre line, and the layout is then checked
+  whole (router rules, antennas, wiring faults, unrouted nets).
   ``compare.py`` fails on any difference from the start on Via3 to
   TopMetal2, on any added, removed, moved or resized cell, and on changed
   pins, supply wires or blockages.
@@ -307,27 +313,29 @@ the eco set.
    * - spare
      - master
      - function
-   * - ``spare_u_dual_prime_5_nand4_1_1``
+   * - ``spare_u_dual_prime_4_nand4_1_1``
      - ``sg13g2_nand4_1``
      - NAND of bias bits 0 to 3
-   * - ``spare_u_dual_prime_5_nand4_1_0``
+   * - ``spare_u_dual_prime_4_nand4_1_0``
      - ``sg13g2_nand4_1``
      - NAND of bias bits 4 to 7
-   * - ``spare_u_dual_prime_5_o21ai_1_0``
+   * - ``spare_u_dual_prime_4_o21ai_1_0``
      - ``sg13g2_o21ai_1``
      - valid and not all bits, inverted
-   * - ``spare_u_dual_prime_5_inv_2_1``
+   * - ``spare_u_dual_prime_4_inv_2_1``
      - ``sg13g2_inv_2``
      - drives the D pin of ``u_mode.dual_ok``
 
-Sixteen nets changed: the four new nets, the valid's net (``net23109``),
-three tie nets of the cluster, and the eight bias nets, each tapped 131 to
-142 um from the spare. The masks that change are Metal1, Via1, Metal2,
-Via2 and Metal3. Of 223,970 wire and via elements on the held layers (Via3
-to TopMetal2) none differs, and no cell was added, removed, moved or
-resized. The router left no violation on the whole top. The cells used are
-gates only, so scan coverage is unchanged, and the new gates lie between
-scan flops.
+Release 1.3's figures (r30): sixteen nets changed, the four new nets, the
+valid's net (``net27291``, which lost 4 of its 17 wire elements, all on
+Metal1 to Metal3, and gained a branch to a spare 93 um from its driver), three tie
+nets of the cluster, and the eight bias nets, each tapped 45 to 72 um from
+the spare. The masks that change are Metal1, Via1, Metal2, Via2 and
+Metal3. Of 330,596 wire and via elements on the held layers (Via3 to
+TopMetal2) none differs, and no cell was added, removed, moved or resized.
+The router left no violation on the whole top. The cells used are gates
+only, so scan coverage is unchanged, and the new gates lie between scan
+flops.
 
 Worst slack of the stage's own extraction, in ns, was the same before and
 after the ECO:
@@ -339,17 +347,17 @@ after the ECO:
      - setup
      - hold
    * - func, slow
-     - 0.114
-     - 0.538
+     - 0.054
+     - 0.548
    * - func, fast
-     - 1.661
-     - 0.185
+     - 1.710
+     - 0.124
    * - shift, slow
-     - 1.434
-     - 0.266
+     - 1.303
+     - 0.206
    * - shift, fast
-     - 4.336
-     - 0.098
+     - 4.325
+     - 0.090
 
 Supplies
 --------

@@ -362,3 +362,25 @@ the figure.
      - 0
      - 742,218
      - r28-outline-1.3.rst
+   * - r30
+     - b61fbad
+     - ganges_me-eco2
+     - the top's metal-only ECO on release 1.3's base, SIGNOFF PASS (and ganges_me-eco)
+     - 0.121
+     - 0
+     - 0.091
+     - \-
+     - 0 router violations, 0 wiring faults
+     - 742,218
+     - r30-release-1.3.rst
+   * - r30
+     - 3f75c3c
+     - all five configurations
+     - release runs from a clean clone, SIGNOFF PASS at all five
+     - 0.316 / 0.136 / 0.121 / 0.121 / 0.121
+     - 0
+     - 0.103 / 0.102 / 0.091 / 0.091 / 0.091
+     - 0
+     - 0 (sign-off); 2 full-deck markers on each top, listed
+     - \-
+     - r30-release-1.3.rst
