@@ -257,3 +257,26 @@ Own checks: equivalence EQUIVALENT for ``me_search`` (13 s),
 ``ganges_me`` (3 s) and the top after its ECO (3 s); four-state run PASS
 from all zeros and from unknowns; scan flush PASS on all 20 chains of the
 top; ``check_floorplan`` 23 of 23.
+
+Hand-off and CI
+---------------
+
+``make handoff`` on the release run's clone wrote the three sets
+(frozen, eco, eco2) in 11 min 33 s, each with its SHA256SUMS, sources
+and timing table. The eco2 set's timing of each hand-off SDC read alone,
+on the flow's extraction, beside sign-off's (ns)::
+
+    level      mode   corner     setup_ns   signoff_ns      hold_ns   signoff_ns
+    me_search  func   slow        0.0540     0.135864       0.3024     0.305146
+    me_search  func   fast        2.8487     2.859432       0.1004     0.102167
+    ganges_me  func   slow        0.0542     0.120572       0.5477     0.546128
+    ganges_me  func   fast        1.7174     1.722575       0.1239     0.129965
+    ganges_me  shift  fast        4.3249     4.337617       0.0901     0.090568
+
+``.ci/run`` on another clean clone of 3f75c3c, with an empty HOME, passed
+15 steps and failed none, in 16 min 60 s::
+
+    check-signoff-front: pass in 343 s
+    final-me_search: pass in 245 s
+    final-ganges_me: pass in 231 s
+    15 passed, 0 failed

@@ -24,30 +24,44 @@ doc/integration.rst.
 ## Targets
 
 Measured by sign-off unless the row says otherwise. Release 1.3's figures
-come from the layouts of commit 716463d with the top's final stage of this
-README's commit (runs r28 and r29, recorded in runs/signoff.csv); no release
-run from a clean clone was made for 1.3. Release 1.2's come from the
-layouts of commit cef43a0 (runs r24 to r27), repeated by release runs from a
-clean clone (r27), and can be rebuilt with `git checkout 1aa501e && make
-signoff`. For the partition two figures are given, frozen and after its
-ECO.
+come from the release run `make signoff SIGNOFF_FLAGS=--release` on a clean
+clone of commit 3f75c3c (r30); the commits after it change only records and
+documents. Its layouts equal those of the work tree in runs r28 to r30
+(the same DEF files), and its figures are those recorded in
+runs/signoff.csv. Release 1.2's come from the layouts of commit cef43a0
+(runs r24 to r27), repeated by release runs from a clean clone (r27), and
+can be rebuilt with `git checkout 1aa501e && make signoff`. For the
+partition two figures are given, frozen and after its ECO.
 
-| target | limit | v1.2 (frozen / partition ECO / both ECOs) | v1.3 | run |
+| target | limit | v1.2 (frozen / partition ECO / both ECOs) | v1.3 (frozen / partition ECO / both ECOs) | run |
 |---|---|---|---|---|
-| outline | 2:1, at most 7 mm2; release goal 6.5 mm2 | 3739.20 x 1869.60 um (6.991 mm2), partition 909.60 x 1360.80 um | 3604.80 x 1802.40 um (6.497 mm2), partition 883.68 x 1394.82 um (1.233 mm2) | r28 |
-| partition utilization | 62% | 61.0% at placement | 61.7% at placement | check_floorplan |
-| stripe utilization | planned 55% at placement | 40.2% | 54.7% | check_floorplan |
-| core clock, setup at the slow corner | 6.25 ns (160 MHz) | +0.295 / +0.134 ns partition, +0.125 ns top | +0.316 / +0.136 ns partition, +0.121 ns top | r28 |
-| hold, every mode and corner | no negative slack | +0.110 / +0.109 partition, +0.095 top | +0.103 / +0.102 partition, +0.091 top | r28 |
-| flat timing over both levels | no negative slack | +0.296 / +0.132 / +0.132 ns setup, +0.095 hold (sign-off's parasitics) | +0.054 ns setup, +0.090 ns hold on the flow's extraction; not run on sign-off's | r28 |
-| power, workload at the typical corner | at most 67.6 mW partition, 337.6 mW top | 43.97 / 44.25 mW, top 225.92 mW | 44.96 / 45.22 mW, top 233.77 mW | r28 |
-| partition ECO | under 2% of cells | 1.81% | 495 added, 30 removed: 1.99% | r28 |
-| top metal-only ECO | spares only, Metal1 to Metal3 | 4 spares, 16 nets, 0 held elements differ | not made: see Status | r28 |
+| outline | 2:1, at most 7 mm2; release goal 6.5 mm2 | 3739.20 x 1869.60 um (6.991 mm2), partition 909.60 x 1360.80 um | 3604.80 x 1802.40 um (6.497 mm2), partition 883.68 x 1394.82 um (1.233 mm2) | r28, r30 |
+| partition utilization | 62% | 61.0% at placement | 61.6% at placement | check_floorplan (r30) |
+| stripe utilization | planned 55% at placement | 40.2% | 54.7% | check_floorplan (r30) |
+| core clock, setup at the slow corner | 6.25 ns (160 MHz) | +0.295 / +0.134 ns partition, +0.125 ns top | +0.316 / +0.136 ns partition, +0.121 ns top (all three tops) | r30 |
+| hold, every mode and corner | no negative slack | +0.110 / +0.109 partition, +0.095 top | +0.103 / +0.102 partition, +0.091 top (all three tops) | r30 |
+| flat timing over both levels, sign-off's parasitics | no negative slack | +0.296 / +0.132 / +0.132 ns setup, +0.095 hold | +0.120 / +0.120 / +0.120 ns setup, +0.084 / +0.084 / +0.084 ns hold | r30 |
+| power, workload at the typical corner | at most 67.6 mW partition, 337.6 mW top | 43.97 / 44.25 mW, top 225.92 mW | 44.96 / 45.22 mW, top 233.77 / 234.83 / 234.83 mW | r30 |
+| static IR drop | within the specification's limit | passes | passes at all five configurations | r30 |
+| partition ECO | under 2% of cells | 1.81% | 495 added, 30 removed: 1.99% | r28, r30 |
+| top metal-only ECO | spares only, Metal1 to Metal3 | 4 spares, 16 nets, 0 held elements differ | 4 spares, 16 nets, 0 of 330,596 held elements differ, no cell added, removed, moved or resized | r30 |
 | pins | each pin's edge and order as v1.2's | v1.0's plan | v1.2's plan moved onto the new edges, 0 differ in edge or order, 0 differ from the plan | check_floorplan, pin-plan |
 | channels between partitions | at most 30 um | 20.16 um | 20.16 um | check_floorplan |
 | spare flops | within their clusters | median 313 um away | median 19.5 um, at most 41.9 um (partition) | r29 |
-| DRC with the kit's extra rules | no marker | not run | partition and ECO partition pass (25 and 26 min); top not finished | r28 |
-| sign-off | SIGNOFF PASS | PASS at all five (release runs) | PASS at me_search and me_search-eco; ganges_me 29 checks passed, its 2 failures mended and passed alone; ganges_me-eco and -eco2 not run | r28 |
+| DRC with the kit's extra rules | no marker | not run | sign-off's drc passes on all four hand-off GDS files; the kit's reports hold the same 2 markers on both tops (listed below) | r28, r30 |
+| strict antenna deck | ratio at most 10% over the limit | partition and top pass (r08) | 0 markers on all four hand-off GDS files | r30 |
+| sign-off | SIGNOFF PASS | PASS at all five (release runs) | PASS at all five (release runs from a clean clone) | r30 |
+
+Full-deck DRC: each hand-off GDS was checked by `make drc-full` (sign-off's
+drc with the kit's extra rules, `--only drc`). Sign-off's drc passed on all
+four. The kit's own reports of the frozen top and of the top after both
+ECOs hold the same two markers, which `scripts/drc_markers.py` counts and
+fails on; they stand here as listed items, not fixed:
+
+| rule | where | reason |
+|---|---|---|
+| M2.d, min. Metal2 area 0.144 um2 | (2775.74, 1412.505) to (2775.94, 1413.025), inside `u_search3` | The marker is the wire alone (0.104 um2). Merged with the Metal2 of its two vias, which overlap it, the shape is 0.1449 um2. The same shape in the other three partition instances and in the partition's own full-deck runs (frozen and ECO) gives no marker. |
+| M3.d, min. Metal3 area 0.144 um2 | (2667.76, 23.42) to (2668.465, 23.62), inside `u_search2` | As above: with its two vias' Metal3 the shape is 0.1529 um2, and the same shape elsewhere gives no marker. |
 
 The power rows count the banks as sign-off does, from the duty of each SRAM
 enable, on the workload run. Its picture of 8 by 3 macroblocks puts 41% of
@@ -58,11 +72,12 @@ flow's own estimate at the final stage gives the partition 156.83 mW
 69.63 mW, v1.1 49.82 mW). That estimate reads far more logic power than
 sign-off's, so only its ratios count.
 
-Spare cells (r24): 20 clusters of 22 cells in the partition (440 cells,
-6,133 um2) and 41 in the top (902 cells, 12,572 um2), counted apart from
-the function's cells in every stage's spare report and in the floorplan
-check. The top's ECO used four spares of one cluster and changed the masks
-Metal1, Via1, Metal2, Via2 and Metal3 alone (r25).
+Spare cells (r24, r28): 21 clusters of 22 cells in the partition (462
+cells, 6,439 um2) and 39 in the top (858 cells, 11,959 um2), counted apart
+from the function's cells in every stage's spare report and in the
+floorplan check. The top's ECO on release 1.3 used four spares of cluster
+`spare_u_dual_prime_4` and changed the masks Metal1, Via1, Metal2, Via2
+and Metal3 alone (r30).
 
 ## Test
 
@@ -81,8 +96,8 @@ stops on an unconstrained endpoint, an illegal placement, an open supply,
 an unrouted net, a router violation, a slew or capacitance violation, a
 spare cell that moved, changed or went, or negative slack that
 signoff/pending does not list. `.ci/run` installs the Debian packages and
-runs it. It was not rehearsed on a clean clone for release 1.2, but each
-of its steps passed in the work tree (r27).
+runs it. For release 1.3 it was rehearsed on a clean clone of commit
+3f75c3c with an empty HOME: 15 steps passed, 0 failed, in 17 minutes (r30).
 
 `make power-<level> STAGE=<stage> POWER_RUN=<run>` gives the flow's own
 power estimate of a stage on the activity of one bench run (SAIF from the
@@ -103,7 +118,8 @@ ECO and after both, on sign-off's parasitics, and the own checks.
 
 `make handoff` writes build/handoff/frozen/, build/handoff/eco/ and
 build/handoff/eco2/, each with one folder for `me_search` and one for
-`ganges_me`:
+`ganges_me` (for release 1.3 on the release run's clean clone, in 12
+minutes, r30):
 
 - GDS and LEF
 - Liberty at slow, typical and fast
@@ -129,49 +145,48 @@ steps that each runs.
 ## Status
 
 Release 1.3 takes the die from 6.991 to 6.497 mm2 (specification,
-Outline). It is not signed off and not released: the figures above are the
-work tree's, and the items below are open.
+Outline). It is signed off: `make signoff SIGNOFF_FLAGS=--release` on a
+clean clone of commit 3f75c3c gave SIGNOFF PASS at `me_search`,
+`me_search-eco`, `ganges_me`, `ganges_me-eco` and `ganges_me-eco2`, flat
+timing passed on the frozen design, after the partition's ECO and after
+both, and every own check passed (equivalence of both levels and of the
+top's ECO, four-state run, scan flush, floorplan check 23 of 23), in 51
+minutes (r30).
 
 Closed:
 
 - The outline plan, its candidate widths and a review of it (R24 to R31),
-  the partition's new bank stack, whose widest cut carries three banks'
-  wires, and the floorplan check's stripe utilization (r28).
+  the partition's new bank stack, and the floorplan check's stripe
+  utilization (r28).
 - The pin plan on the new edges from v1.2's, with every pin's edge and
   order kept, and the plan written from the final DEFs equal to it.
-- Both partitions sign off (SIGNOFF PASS), with the partition's ECO at
-  1.99% of its cells, and both pass the kit's full DRC deck.
+- Both ECOs on the new base: the partition's at 1.99% of its cells, and
+  the top's metal-only ECO, whose cut net now runs on Metal4: the patch
+  keeps that net's wire and takes off only the stub to the moved D pin
+  (r30).
 - Spare flops clocked inside their clusters (r29).
-- The top routes with no router or antenna violation, and its floorplan,
-  pin and stripe checks pass.
+- Full-deck DRC on the four hand-off GDS files through sign-off's drc, and
+  the strict antenna deck (r30).
 - The 1080i field case is written from settings and checksums in
-  tests/cases/field_1080i, and the top ECO's marker sorting has a planted
-  fault of its own.
+  tests/cases/field_1080i, and the top ECO's marker sorting and trim step
+  have planted faults of their own.
 
 Open:
 
-- The top's metal-only ECO does not fit on the new base: the router put the
-  net that it cuts (the D input of `u_mode.dual_ok`) on Metal4, which the
-  change must leave as it is (`make eco2-layout` stops at the patch).
-  Trimming the old wire at the D pin, or another cut, is left to do, so
-  `ganges_me-eco2` has no layout, no sign-off and no full-deck DRC.
-- `ganges_me` was not signed off in one run: 29 checks passed, and its two
-  failures (a tie net named after a port, a fault that still gave v1.2's
-  pin place) were mended and passed alone. `ganges_me-eco`, flat timing on
-  sign-off's parasitics and the release runs from a clean clone were not
-  run. The top's full-deck DRC and the strict antenna deck were started or
-  not run at all.
+- The two full-deck markers on both tops listed under Targets stand
+  unfixed; they lie in the signed-off partition's wiring, and `make
+  drc-full` fails on them.
 - Two stripe nets end at 0.74 ns of slew against the flow's own 0.6 ns
   bound (the Liberty's 2.5 ns holds at sign-off), listed in
-  signoff/pending.
-- The top's setup margin is 0.121 ns. The cause of v1.2's loss on
-  `req_ready` (a 0.62 ns delay cell that hold repair put on its net) was
-  found and cured on v1.2's layout, but the cure disturbed v1.3's input
-  ports and was taken back; on v1.3 that path has 0.638 ns in the flow's
-  timing, and the margin is set by the write data of the SRAM that stages
-  partition 0's readout (r28).
+  signoff/pending as a project row.
+- The top's setup margin is 0.121 ns (v1.2 0.125 ns). The cause of v1.2's
+  loss on `req_ready` (a 0.62 ns delay cell that hold repair put on its
+  net) was found and cured on v1.2's layout, but the cure disturbed v1.3's
+  input ports and was taken back; on v1.3 that path has 0.638 ns in the
+  flow's timing, and the margin is set by the write data of the SRAM that
+  stages partition 0's readout (r28).
 - The stripe sits at 54.7% against the planned 55%. The partition's last
   global routes leave 80 to 290 gcell edges short of free tracks beside the
   top bank, and it routes with no violation.
 - Earlier open items stand: the bank-read check runs in `make bench` only;
-  survivors with their arguments are in doc/testbench.rst.
+  mutant survivors with their arguments are in doc/testbench.rst.
