@@ -79,6 +79,16 @@ net27291 leads to the cut pin alone on a free layer``.
 
 ``make equivalence-ganges_me_eco2``: EQUIVALENT (exit 0, 3 s).
 
+The floorplan check's two new items of release 1.3 were also seen to
+fail: with ``tests/faults/floorplan_plan.patch`` (stripe planned at 50%,
+bank channels at twelve rows) applied in a ``git archive`` copy of 0f2875a,
+on the work tree's placed DEF files, ``check_floorplan`` gave 21 of 23 and
+exit 1::
+
+    FAIL  me_search:macro_orientation  ... u_banks.g_bank\[1\].u_bank.u_sram leaves 42.42 um above
+        u_banks.g_bank\[0\].u_bank.u_sram, under the 57 um of a channel; ...
+    FAIL  ganges_me:stripe_utilization  54.7% of 1134856 um2 free stripe ... (planned at most 50%)
+
 Sign-off of both ECO tops (work tree)
 -------------------------------------
 
