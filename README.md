@@ -42,7 +42,7 @@ partition two figures are given, frozen and after its ECO.
 | hold, every mode and corner | no negative slack | +0.110 / +0.109 partition, +0.095 top | +0.103 / +0.102 partition, +0.091 top (all three tops) | r30 |
 | flat timing over both levels, sign-off's parasitics | no negative slack | +0.296 / +0.132 / +0.132 ns setup, +0.095 hold | +0.120 / +0.120 / +0.120 ns setup, +0.084 / +0.084 / +0.084 ns hold | r30 |
 | power, workload at the typical corner | at most 67.6 mW partition, 337.6 mW top | 43.97 / 44.25 mW, top 225.92 mW | 44.96 / 45.22 mW, top 233.77 / 234.83 / 234.83 mW | r30 |
-| static IR drop | within the specification's limit | passes | passes at all five configurations | r30 |
+| static IR drop, worst rail | 1.5% per rail in each level | passes at all five (the figures were not kept in the record) | 0.064% / 0.066% partition, 0.300% / 0.300% / 0.300% top (VDD) | r30 |
 | partition ECO | under 2% of cells | 1.81% | 495 added, 30 removed: 1.99% | r28, r30 |
 | top metal-only ECO | spares only, Metal1 to Metal3 | 4 spares, 16 nets, 0 held elements differ | 4 spares, 16 nets, 0 of 330,596 held elements differ, no cell added, removed, moved or resized | r30 |
 | pins | each pin's edge and order as v1.2's | v1.0's plan | v1.2's plan moved onto the new edges, 0 differ in edge or order, 0 differ from the plan | check_floorplan, pin-plan |
