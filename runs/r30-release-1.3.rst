@@ -237,6 +237,10 @@ runs/signoff.csv and passed. The layouts' DEF files equal the work tree's.
      - 234.83
      - 20,961 cells synthesized (20,889 frozen)
 
+Static IR drop, worst rail (VDD), against 1.5% a rail: me_search 0.064%
+(0.772 mV), me_search-eco 0.066%, ganges_me 0.300% (3.60 mV), both ECO tops
+0.300%.
+
 Flat timing on sign-off's netlists and parasitics, worst slack in ns:
 
 .. list-table::
