@@ -49,7 +49,7 @@ partition two figures are given, frozen and after its ECO.
 | channels between partitions | at most 30 um | 20.16 um | 20.16 um | check_floorplan |
 | spare flops | within their clusters | median 313 um away | median 19.5 um, at most 41.9 um (partition) | r29 |
 | DRC with the kit's extra rules | no marker | not run | sign-off's drc passes on all four hand-off GDS files; the kit's reports hold the same 2 markers on both tops (listed below) | r28, r30 |
-| strict antenna deck | ratio at most 10% over the limit | partition and top pass (r08) | 0 markers on all four hand-off GDS files | r30 |
+| strict antenna deck | ratio at most 10% over the limit | not run (last run on v1.0, r08) | 0 markers on all four hand-off GDS files | r30 |
 | sign-off | SIGNOFF PASS | PASS at all five (release runs) | PASS at all five (release runs from a clean clone) | r30 |
 
 Full-deck DRC: each hand-off GDS was checked by `make drc-full` (sign-off's
