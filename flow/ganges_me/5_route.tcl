@@ -208,6 +208,42 @@ for {set round 1} {$round <= 4} {incr round} {
     extract_corners 5_route
 }
 
+# LAST REPAIRS ON THE ROUTES
+# South port chains and repair buffers in the fences (flow/ganges_me/5_route_eco.tcl)
+source flow/ganges_me/5_route_eco.tcl
+set partition_box [[lindex $partitions 0] getBBox]
+set stripe_y 1e9
+set foot_y -1e9
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box yMin] >= [$partition_box yMax]} {
+        set stripe_y [expr {min($stripe_y, [$box yMin] / double($dbu))}]
+    } elseif {[$box yMax] <= [$partition_box yMin]} {
+        set foot_y [expr {max($foot_y, [$box yMin] / double($dbu))}]
+    }
+}
+global_route -start_incremental
+set eco_nets [concat [repair_port_chains $stripe_y $foot_y [$partition_box yMin]] [release_region_buffers]]
+set eco_routed 0
+foreach net [lsort -unique $eco_nets] {
+    if {[$block findNet [$net getName]] eq "NULL"} continue
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+    incr eco_routed
+}
+global_route -end_incremental
+if {$eco_routed} {
+    detailed_route -output_drc $build/reports/5_route.drc -verbose 1
+    write_db $build/5_route.odb
+    write_def $build/5_route.def
+    extract_corners 5_route
+}
+puts "ROUTE ECO $eco_routed nets routed again"
+set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+puts [format "ROUTE after the last repairs: %d slew or capacitance violations, setup %.3f ns" \
+    $electrical [expr {1e9 * [sta::worst_slack_scene $slow max]}]]
+
 # ANTENNAS ON KEPT NETS
 # Input port nets are kept from antenna repair, and a small gate at the end
 # of a long Metal5 wire from a pin can break the ratio once the routes are
