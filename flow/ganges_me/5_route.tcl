@@ -209,7 +209,7 @@ for {set round 1} {$round <= 4} {incr round} {
 }
 
 # LAST REPAIRS ON THE ROUTES
-# South port chains and repair buffers in the fences (flow/ganges_me/5_route_eco.tcl)
+# South port chains, and regions over fences (flow/ganges_me/5_route_eco.tcl)
 source flow/ganges_me/5_route_eco.tcl
 set partition_box [[lindex $partitions 0] getBBox]
 set stripe_y 1e9
@@ -223,7 +223,7 @@ foreach row [$block getRows] {
     }
 }
 global_route -start_incremental
-set eco_nets [concat [repair_port_chains $stripe_y $foot_y [$partition_box yMin]] [release_region_buffers]]
+set eco_nets [concat [repair_port_chains $stripe_y $foot_y [$partition_box yMin]] [clip_regions]]
 set eco_routed 0
 foreach net [lsort -unique $eco_nets] {
     if {[$block findNet [$net getName]] eq "NULL"} continue

@@ -17,11 +17,13 @@
 # path's hold margin. A partition pin gets its antenna diode beside it.
 # Every other cell is locked while the new ones are legalized.
 #
-# Region buffers. Repair buffers join the group of the register that they
-# serve. The memory test stages' regions lie partly over the exclusive
-# pass-through fences, and a buffer of a stage's group placed in that part
-# breaks the fence (19 hold buffers on the first routed top). Such buffers
-# leave the group and are legalized out of the fence.
+# Regions over fences. The memory test stages' regions lie partly over the
+# exclusive pass-through fences, and sign-off's placement check takes a cell
+# of a stage's group in that part to break the fence: on release 1.4's
+# first routed top 19 hold buffers stood there, and with those moved, 8
+# cells, the stages' registers among them. Each such region is clipped off
+# the fence, grows downward by whole rows to keep its area, and the cells
+# outside it are legalized into it.
 
 set ::repeater_pattern {^sg13g2_(buf|inv)_[0-9]+$}
 
@@ -236,29 +238,75 @@ proc repair_port_chains {stripe_y foot_y partition_bottom} {
     return $changed
 }
 
-# Takes repair buffers that lie in an exclusive region of another group out
-# of their own group and legalizes them. Returns the nets to route again.
-proc release_region_buffers {} {
+# Clips each inclusive region where it lies over an exclusive one, and
+# legalizes the members of its group that the clipped region no longer
+# holds. Returns the nets to route again.
+proc clip_regions {} {
     set block [ord::get_db_block]
+    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
     set fences {}
     foreach region [$block getRegions] {
         if {[$region getRegionType] eq "EXCLUSIVE"} {
             lappend fences {*}[$region getBoundaries]
         }
     }
+    set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
     set moved {}
     foreach group [$block getGroups] {
         set region [$group getRegion]
         if {$region eq "NULL" || [$region getRegionType] ne "INCLUSIVE"} continue
-        foreach inst [$group getInsts] {
-            if {[[$inst getMaster] isSequential]} continue
-            lassign [$inst getLocation] x y
-            foreach box $fences {
-                if {$x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]} {
-                    $group removeInst $inst
-                    lappend moved $inst
-                    break
+        set clipped 0
+        set boxes {}
+        foreach box [$region getBoundaries] {
+            lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x1 y1 x2 y2
+            foreach fence $fences {
+                if {$x2 <= [$fence xMin] || $x1 >= [$fence xMax] || $y2 <= [$fence yMin] || $y1 >= [$fence yMax]} continue
+                if {$x1 < [$fence xMin] && $x2 <= [$fence xMax]} {
+                    set x2 [$fence xMin]
+                } elseif {$x1 >= [$fence xMin] && $x2 > [$fence xMax]} {
+                    set x1 [$fence xMax]
+                } else {
+                    error "region [$region getName] holds the fence at [$fence xMin] to [$fence xMax] inside it"
                 }
+                set clipped 1
+            }
+            # The box grows downward by whole rows to keep its area, since
+            # other cells share the region and the moved ones need room
+            set old_area [expr {double([$box xMax] - [$box xMin]) * ([$box yMax] - [$box yMin])}]
+            set rows [expr {int(ceil($old_area / ($x2 - $x1) / $row_height - 1e-9))}]
+            set y1 [expr {$y2 - $rows * $row_height}]
+            lappend boxes [list $x1 $y1 $x2 $y2]
+        }
+        if {!$clipped} continue
+        # A region's boxes stay as made, so the region and its group are
+        # made again under the same names with the clipped boxes
+        set name [$region getName]
+        set group_name [$group getName]
+        set members [$group getInsts]
+        odb::dbGroup_destroy $group
+        odb::dbRegion_destroy $region
+        set region [odb::dbRegion_create $block $name]
+        $region setRegionType INCLUSIVE
+        foreach box $boxes {
+            odb::dbBox_create $region {*}$box
+            puts [format "ROUTE ECO region %s clipped to (%.2f, %.2f) to (%.2f, %.2f) um" $name \
+                {*}[lmap value $box { expr {$value / double($dbu)} }]]
+        }
+        set group [odb::dbGroup_create $region $group_name]
+        foreach inst $members {
+            $group addInst $inst
+        }
+        foreach inst $members {
+            set cell [$inst getBBox]
+            set inside 0
+            foreach box $boxes {
+                lassign $box x1 y1 x2 y2
+                if {[$cell xMin] >= $x1 && [$cell xMax] <= $x2 && [$cell yMin] >= $y1 && [$cell yMax] <= $y2} {
+                    set inside 1
+                }
+            }
+            if {!$inside} {
+                lappend moved $inst
             }
         }
     }
@@ -274,6 +322,6 @@ proc release_region_buffers {} {
             }
         }
     }
-    puts "ROUTE ECO [llength $moved] repair buffers taken out of exclusive fences"
+    puts "ROUTE ECO [llength $moved] cells moved into their clipped regions"
     return $changed
 }
