@@ -60,3 +60,24 @@ ci:
 		echo "=== $$step $$result"; \
 	done
 	@! grep -q ' fail ' $(CHECKS)/ci.txt
+
+# MEMORY TEST PATHS
+# For the run record: the memory test's worst write path (to the SRAMs'
+# A_BIST_* pins) and read path (to the compare registers behind the flops
+# that capture A_DOUT) of each level, setup at the slow corner and hold at
+# the fast one, on the final layout and the flow's own extraction. The
+# script stops when it finds no such pin or path.
+.PHONY: test-paths
+TEST_PATH_RUNS = $(foreach level,$(LEVELS),$(foreach corner,slow fast,$(level):$(corner)))
+
+test-paths: $(foreach level,$(LEVELS),build/$(level)/6_final.odb)
+	@mkdir -p $(CHECKS)
+	@rm -f $(CHECKS)/test_paths.txt
+	@$(foreach run,$(TEST_PATH_RUNS),$(call TEST_PATH_RUN,$(word 1,$(subst :, ,$(run))),$(word 2,$(subst :, ,$(run)))) &&) true
+	@cat $(foreach run,$(TEST_PATH_RUNS),build/$(word 1,$(subst :, ,$(run)))/reports/test_paths_$(word 2,$(subst :, ,$(run))).txt) \
+		| awk 'NR == 1 || $$1 != "level"' | tee $(CHECKS)/test_paths.txt
+
+TEST_PATH_RUN = { $(ENV_$(1)) THREADS=$(STAGE_THREADS) CORNER=$(2) ODB=build/$(1)/6_final.odb \
+	SPEF=build/$(1)/6_final.$(2).spef REPORT=build/$(1)/reports/test_paths_$(2).txt \
+	$(PNR) flow/test_paths.tcl > build/$(1)/logs/test_paths_$(2).log 2>&1 || \
+	{ tail -5 build/$(1)/logs/test_paths_$(2).log; false; }; }
