@@ -265,6 +265,13 @@ moved.
 Metal-only ECO of the top
 -------------------------
 
+On release 1.4's base this ECO has no layout: the router leaves a marker on
+its changed nets with each of the three spare clusters of least new wire and
+each router setting tried (record r34; signoff/pending,
+``ganges_me_eco2_flow_routing``), so ``make handoff`` writes no eco2 set for
+release 1.4 and the eco set stands. The method below is release 1.3's, and
+the spare table and figures after it are that release's (r30).
+
 The second ECO takes dual-prime out of the mode decision while the core's
 ``BIAS_DP`` holds 255, as if no dual-prime vector were valid. The patch
 ``eco/dual_prime_off.patch`` changes one register input of

@@ -441,3 +441,14 @@ the figure.
      - 0 (router)
      - 734,670
      - r33-release-1.4.rst
+   * - r34
+     - f2bf47d
+     - ganges_me
+     - the route's last repairs; record and release runs on the release clone, SIGNOFF PASS
+     - 0.049
+     - 0
+     - 0.075
+     - 0
+     - 0 (full deck)
+     - 734,126
+     - r34-top-closure-1.4.rst

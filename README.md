@@ -29,9 +29,9 @@ doc/integration.rst and the figures of every release doc/releases.rst.
 ## Targets
 
 The figures are release 1.4's, measured by sign-off unless the row says
-otherwise, on the layouts of commit 5a5a63e. Sign-off's figures come from
-`make signoff SIGNOFF_FLAGS=--release` on a clean clone of commit 87e7a06
-and the runs after it in that clone (r33); the commits after 5a5a63e
+otherwise, on the layouts of commit f2bf47d. Sign-off's figures come from
+`make signoff SIGNOFF_FLAGS=--record` on a clean clone of f2bf47d and the
+release run after it in that clone (r34); the commits after f2bf47d
 change no stage's input. Figures split by slashes are those of the frozen
 design and after the partition's ECO. Release 1.3's figures and how to
 rebuild it (`git checkout 3f75c3c && make signoff`) are in
@@ -40,20 +40,23 @@ doc/releases.rst.
 | target | limit | v1.4 | run |
 |---|---|---|---|
 | outline | 2:1, at most 7 mm2; release goal derived, 6.567 mm2 | 3624.00 x 1812.00 um (6.567 mm2), partition 888.48 x 1402.38 um (1.246 mm2, goal 1.270) | r33 |
-| partition utilization | 62% | 61.4% at placement | check_floorplan (r33) |
-| stripe utilization | planned 55% at placement | 55.7%, open (derivation 54.4%) | check_floorplan (r33) |
-| core clock, setup at the slow corner | 6.25 ns (160 MHz) | +0.141 / +0.141 ns partition; top -0.577 ns on one scan input path, open | r33 |
-| hold, every mode and corner | no negative slack | +0.094 / +0.094 ns partition, +0.079 ns top (after the partition's ECO) | r33 |
-| power, workload at the typical corner | at most 67.6 mW partition, 337.6 mW top | 45.76 / 46.04 mW partition, 237.77 mW top (after the partition's ECO) | r33 |
-| static IR drop, workload, worst rail | 1.5% per rail in each level | 0.133% / 0.134% partition (VDD); top 0.298% VDD, 0.279% VSS (sign-off's ir alone, rewritten supply points) | r33 |
-| power and static IR drop during a memory test (own check) | 1.5% per rail | partition 47.06 mW, VDD 0.120%, VSS 0.052%; top not run | power-test (r33) |
+| partition utilization | 62% | 61.4% at placement | check_floorplan (r34) |
+| stripe utilization | planned 55% at placement | 55.7%, open (derivation 54.4%) | check_floorplan (r34) |
+| core clock, setup at the slow corner | 6.25 ns (160 MHz) | +0.141 / +0.141 ns partition, +0.049 / +0.049 ns top | r34 |
+| hold, every mode and corner | no negative slack | +0.094 / +0.094 ns partition, +0.075 / +0.075 ns top | r34 |
+| flat timing on sign-off's parasitics | no negative slack | setup +0.119 / +0.086 ns, hold +0.034 / +0.035 ns; after both ECOs not run (no layout) | r34 |
+| power, workload at the typical corner | at most 67.6 mW partition, 337.6 mW top | 45.76 / 46.04 mW partition, 236.66 / 237.79 mW top | r34 |
+| static IR drop, workload, worst rail | 1.5% per rail in each level | partition 0.133% / 0.134% (VDD); top 0.298% VDD, 0.279% VSS / 0.299%, 0.280% | r33, r34 |
+| power and static IR drop during a memory test (own check, first test's activity) | 1.5% per rail | partition 47.06 mW, VDD 0.120%, VSS 0.052%; top 226.79 mW, VDD 0.256%, VSS 0.251% | power-test (r33, r34) |
 | memory test | every address of all 20 SRAMs, March C-, two backgrounds | 5,133 clk cycles (32.08 us) from the accepted start to done; stuck-at, transition, address-decoder and idempotent coupling faults flagged in the faulty SRAM alone at both levels | make bench (r33) |
+| memory test paths (flow's extraction) | no negative slack | write +1.437 / +0.137 ns partition, +0.679 / +0.214 ns top; read +1.362 / +0.164 ns partition, +1.465 / +0.227 ns top (setup at slow / hold at fast) | test-paths (r34) |
 | partition ECO | under 2% of cells | 1.99% | r33 |
-| top metal-only ECO | spares only, Metal1 to Metal3 | open: two router markers on changed nets | r33 |
+| top metal-only ECO | spares only, Metal1 to Metal3 | open: the router leaves a marker on a changed net | r34 |
 | pins | each pin's edge and order as v1.3's | 0 of 612 and 755 earlier pins differ, six new partition pins beside the token pins, 0 differ from the plan | check_floorplan, pin-plan |
 | channels between partitions | at most 30 um | 20.16 um | check_floorplan |
-| DRC with the kit's extra rules | no marker | partition: sign-off's drc passes (1,938 s); top: see Status | r33 |
-| sign-off | SIGNOFF PASS | `me_search` and `me_search-eco` SIGNOFF PASS with `--release` (31 and 32 checks); tops not signed off | r33 |
+| DRC with the kit's extra rules | no marker | sign-off's drc passes on the frozen partition (r33), the ECO partition and the top (r34); the eco set's top GDS not run | drc-full |
+| strict antenna deck (own count) | ratio at most 10% over the rule | 0 markers on the frozen partition, the ECO partition and the top | antenna-strict (r34) |
+| sign-off | SIGNOFF PASS | `me_search`, `me_search-eco`, `ganges_me` and `ganges_me-eco` SIGNOFF PASS with `--release` (31, 32, 32 and 33 checks, record within 2%); `ganges_me-eco2` fails, no layout | r34 |
 
 
 ## Test
@@ -74,8 +77,15 @@ an unrouted net, a router violation, a slew or capacitance violation, a
 spare cell that moved, changed or went, or negative slack that
 signoff/pending does not list. `.ci/run` installs the Debian packages and
 runs it. For release 1.4 it was rehearsed on a clean clone of commit
-e24ed32 with an empty HOME: 15 steps passed, 0 failed, in 28 minutes on
-a loaded machine (r33); the commits after it change only documents.
+4252892 with an empty HOME and six sign-off jobs: 15 steps passed, 0
+failed, in 27 minutes beside the release clone's runs (r34); the commits
+after it change only documents.
+
+Own checks outside `make ci`: `make drc-full` (sign-off's drc with the
+kit's extra rules), `make antenna-strict` (the kit's antenna deck with a
+diode counted only on its own net), `make power-test-<level>` (power and
+static IR drop on a memory test's activity) and `make test-paths` (the
+memory test's worst write and read paths).
 
 `make power-<level> STAGE=<stage> POWER_RUN=<run>` gives the flow's own
 power estimate of a stage on the activity of one bench run (SAIF from the
@@ -122,11 +132,10 @@ steps that each runs.
 
 ## Status
 
-Release 1.4 is not signed off. The memory test's RTL, testbench,
-specification and outline are done, and the partition passes every
-sign-off check; the top misses setup on one path and its metal-only ECO
-has no layout. The figures come from the layouts of commit 5a5a63e and the
-runs on the release clone of commit 87e7a06 and later (r33).
+Release 1.4 is signed off at both partition configurations and both top
+configurations without the top's metal-only ECO, which has no layout on
+release 1.4's base. The figures come from the layouts of commit f2bf47d
+and the runs on its release clone (r34).
 
 Closed:
 
@@ -145,28 +154,32 @@ Closed:
 - The outline derived again (M4): 888.48 um partitions, die 6.567 mm2.
 - The pin plan with the six new pins, every earlier pin's edge and order
   kept.
-- The partition: `me_search` and `me_search-eco` SIGNOFF PASS in release
-  runs on the release clone after their figures were recorded, full-deck
-  DRC of the frozen partition passes, the ECO at 1.99%.
-- The partition's power and static IR drop during a memory test, on the
-  netlist's activity: 47.06 mW, VDD 0.120%, VSS 0.052%.
+- The top closes: the route's last repairs take the buffer chains off the
+  south scan inputs that missed setup and clip the test stages' regions
+  off the pass-through fences (r34). `ganges_me` and `ganges_me-eco`
+  SIGNOFF PASS, setup +0.049 ns, hold +0.075 ns; flat timing passes
+  before and after the partition's ECO.
+- The partition: `me_search` and `me_search-eco` SIGNOFF PASS, the ECO at
+  1.99%.
+- Power and static IR drop during a memory test at both levels (own
+  check): partition 47.06 mW, top 226.79 mW, at most 0.256% per rail.
+- Full-deck DRC (sign-off's drc with the kit's extra rules) of the frozen
+  and ECO partitions and of the top, and the strict antenna deck on all
+  three, with no marker.
 
 Open (signoff/pending lists each):
 
-- The top's setup in func at slow is 0.577 ns short on the path from
-  `scan_in[17]` up the channel between partitions 1 and 2 to
-  `u_thru.stage_middle[138]`; the routed repair's fourth round lost it
-  (0.063 ns after the third).
-- 19 hold buffers stand outside the regions that hold the ring node's and
-  the test stages' registers, which sign-off's placement check fails.
-- The top's metal-only ECO leaves two router markers on its changed nets,
-  so `ganges_me-eco2` has no layout; doc/integration.rst still gives
-  release 1.3's ECO.
-- The stripe holds 55.7% at placement against the planned 55%.
+- The top's metal-only ECO: on release 1.4's base the router leaves
+  markers on its changed nets with each of the three spare clusters of
+  least new wire and each router setting tried (r34), so `ganges_me-eco2`, flat timing after
+  both ECOs and the hand-off's eco2 set have no layout. doc/integration.rst
+  gives release 1.3's ECO.
+- The stripe holds 55.7% at placement against the planned 55%; a
+  placement at 54.3% was not kept for its timing, and the next candidate
+  outline (6.602 mm2) was not tried.
 - Five stripe nets end between 0.60 and 0.97 ns of slew against the
-  flow's own 0.6 ns bound (Liberty 2.5 ns).
-- Not run for release 1.4: the top's power during a memory test, full-deck DRC of the ECO partition and the
-  tops, the strict antenna deck, the hand-off and a release run that
-  passes the record check at the top.
+  flow's own 0.6 ns bound (Liberty 2.5 ns): the router detoured each one
+  by 1 to 2 mm at the mouth of the channel between partitions 2 and 3.
+- Full-deck DRC of the eco set's top GDS was not run.
 - Earlier open items stand: the bank-read check runs in `make bench`
   only; mutant survivors with their arguments are in doc/testbench.rst.
