@@ -240,6 +240,26 @@ equal to the clone's in KLayout's layout diff (their bytes differ).
   partition (503 s), the ECO partition (499 s) and the top (1,855 s).
 - Flat timing on the flow's parasitics: setup +0.046 ns, hold +0.046 ns.
 
+Hand-off
+--------
+
+``make handoff-frozen handoff-eco`` on the release clone wrote the frozen
+and eco sets in 6 min 56 s, each with its SHA256SUMS, sources and timing
+table; the pin plan written from each set's DEFs equals the committed one.
+The eco2 set was not written (no layout). The eco set's timing of each
+hand-off SDC read alone, on the flow's extraction, beside sign-off's
+(ns)::
+
+    level      mode   corner     setup_ns   signoff_ns      hold_ns   signoff_ns
+    me_search  func   slow        0.0462      0.14091       0.2713     0.280779
+    me_search  func   fast        2.5527     2.561214       0.0923     0.093909
+    ganges_me  func   slow        0.0158     0.048688       0.3759     0.351678
+    ganges_me  func   fast        1.6615     1.666641       0.1342     0.137955
+    ganges_me  shift  fast        3.8971     3.885662       0.0562     0.074605
+
+As in release 1.3 (r30), the flow's extraction reads the partition's
+setup about 0.09 ns under sign-off's.
+
 CI
 --
 

@@ -17,7 +17,8 @@ started and read over the register ring (registers `MBIST_CTRL` to
 `MBIST_FAIL2`). Two late ECOs follow the frozen design: the partition's
 best-candidate compare prefers the smaller vector on equal cost, and a
 metal-only ECO of the top, on its spare cells, lets rate control switch
-dual-prime off with a `BIAS_DP` of 255.
+dual-prime off with a `BIAS_DP` of 255 (built on release 1.3; on release
+1.4's base it has no layout yet, see Status).
 
 ![Routed top level](runs/img/ganges_me_route.png)
 
@@ -106,8 +107,9 @@ ECO and after both, on sign-off's parasitics, and the own checks.
 
 `make handoff` writes build/handoff/frozen/, build/handoff/eco/ and
 build/handoff/eco2/, each with one folder for `me_search` and one for
-`ganges_me` (release 1.3's took 12 minutes, r30; release 1.4's hand-off
-was not run):
+`ganges_me`. For release 1.4 `make handoff-frozen handoff-eco` wrote the
+first two on the release clone in 7 minutes (r34); the eco2 set has no
+layout to take:
 
 - GDS and LEF
 - Liberty at slow, typical and fast
