@@ -131,6 +131,7 @@ second cluster (``spare_u_fill_2``)               664
 third cluster (``spare_u_mode_3``), with Metal1   the same Spacing
 branch of bit 5 moved 10 um along its net         three Shorts between branches
 NAND inputs in the order of their taps            the same two
+net3301 a kept net in place of held wire          two Shorts net3301 / branch of bit 5
 ================================================  =====================================
 
 The Spacing lies between the Metal2 pad of the branch's Via2 at (1685.28,
