@@ -1,8 +1,4 @@
 # MEMORY TEST PATHS
-# The worst setup or hold path of the memory test at one corner, in func:
-# the write side ends at the SRAMs' test pins (A_BIST_*), the read side at
-# the compare registers behind the flops that capture A_DOUT. One corner is
-# loaded, with the given layout's netlist and parasitics.
 source flow/common.tcl
 if {$level eq "ganges_me"} {
     source flow/ganges_me/stage.tcl
@@ -17,6 +13,8 @@ read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
 read_spef $::env(SPEF)
 
+# Write side at the SRAMs' test pins, read side at the compare registers
+# behind the flops that capture A_DOUT
 set block [ord::get_db_block]
 set write_pins {}
 set read_pins {}

@@ -1,29 +1,4 @@
 # LAST REPAIRS ON THE ROUTES
-# Two faults that the routed repair rounds leave, mended on the routed
-# database with only the changed nets routed again.
-#
-# Port chains. The rows below the partitions are three rows high and open
-# only in windows beside the partitions' south pins, and the channels hold
-# no rows. A repair buffer that finds no room there is legalized into
-# another window, up to 1.7 mm away, and the next round strings more along
-# the way: on release 1.4's first routed top, scan_in[17] reached its first
-# flop through 17 buffers over 5 mm of the south rows (0.58 ns short of
-# setup) and partition 2's scan_in[0] its pin through seven (0.04 ns short).
-# Each south input port whose path misses setup at the slow corner loses its
-# chain of buffers and inverter pairs up to its first real load. A new port
-# buffer stands beside the pin; if the load lies in the stripe, a second
-# buffer stands at the mouth of the channel, the wire between the two
-# climbs the channel alone, and a delay cell beside the load keeps the
-# path's hold margin. A partition pin gets its antenna diode beside it.
-# Every other cell is locked while the new ones are legalized.
-#
-# Regions over fences. The memory test stages' regions lie partly over the
-# exclusive pass-through fences, and sign-off's placement check takes a cell
-# of a stage's group in that part to break the fence: on release 1.4's
-# first routed top 19 hold buffers stood there, and with those moved, 8
-# cells, the stages' registers among them. Each such region is clipped off
-# the fence, grows downward by whole rows to keep its area, and the cells
-# outside it are legalized into it.
 
 set ::repeater_pattern {^sg13g2_(buf|inv)_[0-9]+$}
 
@@ -59,10 +34,9 @@ proc port_chain {bterm} {
     list $cells $diodes $sinks
 }
 
-# Opens a short placement blockage of the rows below the partitions over a
-# pin: the blockages between the windows cover the foot of each channel,
-# where the top's own ports stand, so those ports' buffers had no room
-# beside their pins.
+# The blockages between the windows cover the foot of each channel, where
+# the top's own ports stand, so a short one over the pin is opened for the
+# port's buffer
 proc open_foot {pin_x partition_bottom} {
     set block [ord::get_db_block]
     set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
@@ -83,13 +57,6 @@ proc new_cell {master name x y} {
     $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
     $inst setPlacementStatus PLACED
     return $inst
-}
-
-proc connect_kept {iterm net} {
-    set kept [$net isDoNotTouch]
-    $net setDoNotTouch 0
-    $iterm connect $net
-    $net setDoNotTouch $kept
 }
 
 # Legalizes the given cells with every other cell locked
@@ -113,10 +80,17 @@ proc cell_centre {inst} {
     list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
 }
 
-# Mends the chains of south input ports that miss setup at the slow corner.
-# stripe_y is the height of the stripe's lowest row, foot_y that of the
-# highest row below the partitions, partition_bottom the partitions' lower
-# edge in database units. Returns the nets to route again.
+# SOUTH PORT CHAINS
+# The rows below the partitions are three rows high and open only in
+# windows beside the partitions' south pins, and the channels hold none.
+# Repair buffers that find no room there are legalized into far windows,
+# and the next round strings more along the way (scan_in[17] went through
+# 17 buffers over 5 mm, r34). A south input port whose path misses setup
+# loses that chain. A new port buffer stands beside the pin, and a load in
+# the stripe is reached through a buffer at the channel's mouth and a delay
+# cell beside the load, which keeps the hold margin of input ports. The
+# arguments are the stripe's lowest row, the highest row below the
+# partitions (both in um) and the partitions' lower edge in database units.
 proc repair_port_chains {stripe_y foot_y partition_bottom} {
     set block [ord::get_db_block]
     set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
@@ -185,10 +159,9 @@ proc repair_port_chains {stripe_y foot_y partition_bottom} {
             [$mouth findITerm A] connect $wire
             set mouth_net [odb::dbNet_create $block "eco_mouth_wire_$name"]
             [$mouth findITerm X] connect $mouth_net
-            # The mended path keeps the hold margin that the flow gives input
-            # ports (0.3 ns, for flat timing's earlier reading of them): on
-            # the first mended top, flat timing read scan_in[17]'s new path
-            # 0.03 ns short of hold at the fast corner without this cell.
+            # Without this cell flat timing read the mended scan_in[17] path
+            # 0.03 ns short of hold at fast, since it takes the top's inputs
+            # earlier than the top's own timing does
             lassign [cell_centre $sink_inst] sink_x sink_y
             set delay [new_cell sg13g2_dlygate4sd3_1 "eco_hold_$name" $sink_x $sink_y]
             [$delay findITerm A] connect $mouth_net
@@ -238,9 +211,13 @@ proc repair_port_chains {stripe_y foot_y partition_bottom} {
     return $changed
 }
 
-# Clips each inclusive region where it lies over an exclusive one, and
-# legalizes the members of its group that the clipped region no longer
-# holds. Returns the nets to route again.
+# REGIONS OVER FENCES
+# The test stages' regions lie partly over the exclusive pass-through
+# fences, and sign-off's placement check fails a cell of a stage's group in
+# that part (19 hold buffers and, once they were moved, 8 cells with the
+# stages' registers, r34). Such a region is clipped off the fence and grows
+# downward by whole rows to keep its area, and its cells outside are
+# legalized into it.
 proc clip_regions {} {
     set block [ord::get_db_block]
     set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
@@ -270,16 +247,14 @@ proc clip_regions {} {
                 }
                 set clipped 1
             }
-            # The box grows downward by whole rows to keep its area, since
-            # other cells share the region and the moved ones need room
+            # Other cells share the region, so the box keeps its area
             set old_area [expr {double([$box xMax] - [$box xMin]) * ([$box yMax] - [$box yMin])}]
             set rows [expr {int(ceil($old_area / ($x2 - $x1) / $row_height - 1e-9))}]
             set y1 [expr {$y2 - $rows * $row_height}]
             lappend boxes [list $x1 $y1 $x2 $y2]
         }
         if {!$clipped} continue
-        # A region's boxes stay as made, so the region and its group are
-        # made again under the same names with the clipped boxes
+        # A region's boxes can't be changed, so region and group are made anew
         set name [$region getName]
         set group_name [$group getName]
         set members [$group getInsts]
