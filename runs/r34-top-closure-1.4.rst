@@ -132,6 +132,7 @@ third cluster (``spare_u_mode_3``), with Metal1   the same Spacing
 branch of bit 5 moved 10 um along its net         three Shorts between branches
 NAND inputs in the order of their taps            the same two
 net3301 a kept net in place of held wire          two Shorts net3301 / branch of bit 5
+obstruction over the marker, branch routed again  two Shorts with other held nets
 ================================================  =====================================
 
 The Spacing lies between the Metal2 pad of the branch's Via2 at (1685.28,
@@ -267,3 +268,7 @@ CI
 ``.ci/run`` on a clean clone of 4252892 with an empty HOME and six
 sign-off jobs, beside the release clone's runs: 15 passed, 0 failed, in
 27 minutes.
+
+After the release run, the route stage lost an unused procedure and some
+comment lines (commit after b8cfac9). Run again in the work tree, it gave
+the same final DEF (sha256 d1019189...).

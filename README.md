@@ -32,8 +32,9 @@ doc/integration.rst and the figures of every release doc/releases.rst.
 The figures are release 1.4's, measured by sign-off unless the row says
 otherwise, on the layouts of commit f2bf47d. Sign-off's figures come from
 `make signoff SIGNOFF_FLAGS=--record` on a clean clone of f2bf47d and the
-release run after it in that clone (r34); the commits after f2bf47d
-change no stage's input. Figures split by slashes are those of the frozen
+release run after it in that clone (r34). The commits after f2bf47d change
+documents, records, comments and one unused procedure of the route stage,
+which run again gave the same final DEF. Figures split by slashes are those of the frozen
 design and after the partition's ECO. Release 1.3's figures and how to
 rebuild it (`git checkout 3f75c3c && make signoff`) are in
 doc/releases.rst.
