@@ -270,5 +270,5 @@ sign-off jobs, beside the release clone's runs: 15 passed, 0 failed, in
 27 minutes.
 
 After the release run, the route stage lost an unused procedure and some
-comment lines (commit after b8cfac9). Run again in the work tree, it gave
+comment lines (6521d5c). Run again in the work tree, it gave
 the same final DEF (sha256 d1019189...).
