@@ -14,7 +14,7 @@ Causes
 
 ``scan_in[17]``'s path crossed 5 mm of the rows below the partitions
 through 17 buffers before it climbed the channel between partitions 1
-and 2 to its first flop. Those rows are three sites high, open only in
+and 2 to its first flop. Those rows are three rows high, open only in
 windows beside the partitions' south pins, and the foot of that channel,
 where the top's own scan and ring ports stand, lay between two windows.
 The port buffer found no room there and was legalized 850 um away, and
@@ -62,8 +62,9 @@ Every change before routing drew the routed repair anew, and its rounds
 went the wrong way: the detailed routes read 0.5 ns worse than the global
 routes (+0.123 to -0.460 ns in the second run), and each round's slew
 repair strung buffers where detours had lengthened nets (a fill input
-through 18 cells, 12 of them ``buf_16`` on nets of 20 to 35 fF). The first run's placement held the
-stripe at 54.3%, under the planned 55%, but was not kept for its timing.
+through 18 cells, 12 of them ``buf_16`` on nets of 20 to 35 fF). The first
+run's placement held the stripe at 54.3%, under the planned 55%, but was
+not kept for its timing.
 
 Last repairs on the routes
 --------------------------
@@ -83,8 +84,14 @@ every other cell locked and only the changed nets routed again:
   takes the top's inputs about 0.12 ns earlier than the top's own timing.
   A partition pin gets its diode beside it.
 - Each inclusive region over an exclusive fence is clipped off it and
-  grows downward by a row to keep its area; its cells outside are
+  grows downward by a row to keep its area, and its cells outside are
   legalized into it.
+
+The stage mends only paths that miss setup. The diodes of the partitions'
+other south inputs (``scan_en`` and the other scan inputs among them)
+still stand above the partitions' north edge, so those nets still climb a
+channel. They meet timing, and moving the diodes in the floorplan redraws
+the whole routed repair (the attempts above).
 
 ::
 
@@ -123,12 +130,12 @@ session left markers on changed nets every time:
 ================================================  =====================================
 route                                             markers on changed nets
 ================================================  =====================================
-nearest cluster (``spare_u_dual_prime_4``)        Metal Spacing net3301 / branch of bias
+least new wire (``spare_u_dual_prime_4``)         Metal Spacing net3301 / branch of bias
                                                   bit 5; Short eco_dual_on / a branch
 other router seeds (1), wires off the track grid  the same two
 Metal1 opened to the route                        the Spacing alone
-second cluster (``spare_u_fill_2``)               664
-third cluster (``spare_u_mode_3``), with Metal1   the same Spacing
+next cluster (``spare_u_fill_2``)                 664
+third cluster (``spare_u_mode_3``), Metal1 open    the same Spacing
 branch of bit 5 moved 10 um along its net         three Shorts between branches
 NAND inputs in the order of their taps            the same two
 net3301 a kept net in place of held wire          two Shorts net3301 / branch of bit 5

@@ -183,6 +183,9 @@ Open (signoff/pending lists each):
 - Five stripe nets end between 0.60 and 0.97 ns of slew against the
   flow's own 0.6 ns bound (Liberty 2.5 ns): the router detoured each one
   by 1 to 2 mm at the mouth of the channel between partitions 2 and 3.
+- The antenna diodes of the partitions' south inputs stand above their
+  north edge, so those nets climb a channel; the route's last repairs
+  mend only the paths that missed setup (r34).
 - Full-deck DRC of the eco set's top GDS was not run.
 - Earlier open items stand: the bank-read check runs in `make bench`
   only; mutant survivors with their arguments are in doc/testbench.rst.
