@@ -34,9 +34,9 @@ otherwise, on the layouts of commit f2bf47d. Sign-off's figures come from
 `make signoff SIGNOFF_FLAGS=--record` on a clean clone of f2bf47d and the
 release run after it in that clone (r34). The commits after f2bf47d change
 documents, records, comments and one unused procedure of the route stage,
-which run again gave the same final DEF. Figures split by slashes are those of the frozen
-design and after the partition's ECO. Release 1.3's figures and how to
-rebuild it (`git checkout 3f75c3c && make signoff`) are in
+which run again gave the same final DEF. Figures split by slashes are those
+of the frozen design and after the partition's ECO. Release 1.3's figures
+and how to rebuild it (`git checkout 3f75c3c && make signoff`) are in
 doc/releases.rst.
 
 | target | limit | v1.4 | run |
@@ -51,7 +51,7 @@ doc/releases.rst.
 | static IR drop, workload, worst rail | 1.5% per rail in each level | partition 0.133% / 0.134% (VDD); top 0.298% VDD, 0.279% VSS / 0.299%, 0.280% | r33, r34 |
 | power and static IR drop during a memory test (own check, first test's activity) | 1.5% per rail | partition 47.06 mW, VDD 0.120%, VSS 0.052%; top 226.79 mW, VDD 0.256%, VSS 0.251% | power-test (r33, r34) |
 | memory test | every address of all 20 SRAMs, March C-, two backgrounds | 5,133 clk cycles (32.08 us) from the accepted start to done; stuck-at, transition, address-decoder and idempotent coupling faults flagged in the faulty SRAM alone at both levels | make bench (r33) |
-| memory test paths (flow's extraction) | no negative slack | write +1.437 / +0.137 ns partition, +0.679 / +0.214 ns top; read +1.362 / +0.164 ns partition, +1.465 / +0.227 ns top (setup at slow / hold at fast) | test-paths (r34) |
+| memory test paths, frozen design (flow's extraction) | no negative slack | setup at slow: write +1.437 ns partition, +0.679 ns top, read +1.362 and +1.465 ns; hold at fast: write +0.137 and +0.214 ns, read +0.164 and +0.227 ns | test-paths (r34) |
 | partition ECO | under 2% of cells | 1.99% | r33 |
 | top metal-only ECO | spares only, Metal1 to Metal3 | open: the router leaves a marker on a changed net | r34 |
 | pins | each pin's edge and order as v1.3's | 0 of 612 and 755 earlier pins differ, six new partition pins beside the token pins, 0 differ from the plan | check_floorplan, pin-plan |
