@@ -274,7 +274,8 @@ CI
 
 ``.ci/run`` on a clean clone of 4252892 with an empty HOME and six
 sign-off jobs, beside the release clone's runs: 15 passed, 0 failed, in
-27 minutes.
+27 minutes. Again on a clean clone of 1e5a447, after the route stage's
+cleanup, with twelve sign-off jobs: 15 passed, 0 failed, in 19 minutes.
 
 After the release run, the route stage lost an unused procedure and some
 comment lines (6521d5c). Run again in the work tree, it gave
