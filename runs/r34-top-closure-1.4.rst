@@ -243,8 +243,10 @@ equal to the clone's in KLayout's layout diff (their bytes differ).
 - Full-deck DRC, sign-off's drc with the kit's extra rules (``make
   drc-full``): ``PASS drc 3 of 3`` on the top (3,741 s) and on the ECO
   partition (842 s); the frozen partition passed in r33 and its GDS did
-  not change. The eco set's top GDS, which merges the ECO partition into
-  the same top, was not run.
+  not change. Sign-off's notes on the top's run: the partition and the
+  SRAMs are black boxes there, and density was not checked. The eco set's
+  top GDS was not run; it differs from the frozen top's only inside the
+  partition's black box.
 - Strict antenna deck (``make antenna-strict``): 0 markers on the frozen
   partition (503 s), the ECO partition (499 s) and the top (1,855 s).
 - Flat timing on the flow's parasitics: setup +0.046 ns, hold +0.046 ns.

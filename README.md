@@ -185,6 +185,8 @@ Open (signoff/pending lists each):
 - The antenna diodes of the partitions' south inputs stand above their
   north edge, so those nets climb a channel; the route's last repairs
   mend only the paths that missed setup (r34).
-- Full-deck DRC of the eco set's top GDS was not run.
+- Full-deck DRC of the eco set's top GDS was not run (it differs from the
+  frozen top's only inside the partition, which the top's drc takes as a
+  black box), and the top's full-deck run did not check density.
 - Earlier open items stand: the bank-read check runs in `make bench`
   only; mutant survivors with their arguments are in doc/testbench.rst.
