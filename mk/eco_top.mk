@@ -13,7 +13,10 @@ ECO2_HELD = Via3 Metal4 Via4 Metal5 TopVia1 TopMetal1 TopVia2 TopMetal2
 ECO2_RTL = $(addprefix $(ECO2_TREE)/,$(RTL_COMMON) $(sort $(wildcard rtl/top/*.sv)))
 ECO2_PARTITION_LIB = $(ECO_PART)/views/me_search_slow.lib
 
-ENV_eco2 = LEVEL=ganges_me BUILD=$(ECO2_TOP) PLATFORM=$(PLATFORM) THREADS=$(ECO_THREADS) \
+# Nets wholly on the free layers within this many microns of the change's
+# pins are routed again with it
+ECO2_FREE_MARGIN = 10
+ENV_eco2 = LEVEL=ganges_me BUILD=$(ECO2_TOP) PLATFORM=$(PLATFORM) THREADS=$(ECO_THREADS) FREE_MARGIN=$(ECO2_FREE_MARGIN) \
 	MACROS="$(MACROS_ganges_me)" PARTITION_LEF=$(ECO_PART)/views/me_search.lef \
 	PARTITION_VIEWS=$(ECO_PART)/views ECO_START=$(ECO2_START)
 ENV_eco2_synth = LEVEL=ganges_me BUILD=$(ECO2_TOP) SDC=$(SDC_ganges_me) SDC_SCAN_FREE=1 \
@@ -87,12 +90,13 @@ ECO2_COMPARE = $(PYTHON) flow/ganges_me_eco/compare.py --start $(ECO2_START) --f
 
 $(ECO2_TOP)/stamps/final: $(ECO2_TOP)/4_route.def FORCE
 	@$(PYTHON) scripts/stamp.py $@ $(ECO2_START) $(ECO2_TOP)/3_patch.def $(ECO2_TOP)/3_patch.nets \
-		$(ECO2_TOP)/4_route.def $(ECO2_TOP)/4_route.branches flow/ganges_me_eco/splice.py \
+		$(ECO2_TOP)/4_route.def $(ECO2_TOP)/4_route.branches $(ECO2_TOP)/4_route.freed flow/ganges_me_eco/splice.py \
 		flow/ganges_me_eco/final.tcl flow/ganges_me_eco/compare.py --value '$(ENV_eco2) $(ECO2_HELD)'
 
 $(ECO2_TOP)/6_final.def: $(ECO2_TOP)/stamps/final
 	$(PYTHON) flow/ganges_me_eco/splice.py --patched $(ECO2_TOP)/3_patch.def --routed $(ECO2_TOP)/4_route.def \
-		--nets $(ECO2_TOP)/3_patch.nets --branches $(ECO2_TOP)/4_route.branches --output $(ECO2_TOP)/5_splice.def
+		--nets $(ECO2_TOP)/3_patch.nets --branches $(ECO2_TOP)/4_route.branches --freed $(ECO2_TOP)/4_route.freed \
+		--output $(ECO2_TOP)/5_splice.def
 	$(ENV_eco2) $(PNR) flow/ganges_me_eco/final.tcl 2>&1 | tee $(ECO2_TOP)/logs/6_final.log; \
 		test $${PIPESTATUS[0]} -eq 0 || { rm -f $@; exit 1; }
 	$(ECO2_COMPARE) || { rm -f $@; exit 1; }

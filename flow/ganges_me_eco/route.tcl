@@ -124,6 +124,89 @@ dict for {name input} $branches {
         [[lindex $piece 1] getName] {*}[lmap value [lrange $piece 2 3] { expr {$value / 1000.0} }]]
 }
 
+# FREED NETS
+# Metal3 is over two thirds full around the change, so nine branches and
+# the new gates' nets cannot cross it on the tracks that held wire leaves.
+# A signal net whose wire lies wholly on Metal1 to Metal3, and wholly inside
+# the change's area, is routed anew with them: its masks are the change's
+# own, its pins are those of cells that stay, and the stage takes its whole
+# wire from this session. The area is the box of the changed nets' pins,
+# grown by the margin. Clock nets and nets with a port stay held.
+set margin [expr {round($::env(FREE_MARGIN) * [[ord::get_db_tech] getDbUnitsPerMicron])}]
+set area {}
+proc take_box {box} {
+    global area
+    set corners [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    if {![llength $area]} {
+        set area $corners
+        return
+    }
+    lassign $area x1 y1 x2 y2
+    set area [list [expr {min($x1, [lindex $corners 0])}] [expr {min($y1, [lindex $corners 1])}] \
+        [expr {max($x2, [lindex $corners 2])}] [expr {max($y2, [lindex $corners 3])}]]
+}
+set changed [dict keys $routed]
+dict for {name input} $branches {
+    lappend changed [lindex $input end]
+}
+foreach name $changed {
+    set net [$block findNet $name]
+    foreach iterm [$net getITerms] {
+        take_box [$iterm getBBox]
+    }
+    foreach bterm [$net getBTerms] {
+        take_box [$bterm getBBox]
+    }
+}
+lassign $area x1 y1 x2 y2
+set area [list [expr {$x1 - $margin}] [expr {$y1 - $margin}] [expr {$x2 + $margin}] [expr {$y2 + $margin}]]
+lassign $area x1 y1 x2 y2
+puts [format "ROUTE change's area (%.3f, %.3f) (%.3f, %.3f) um" {*}[lmap value $area { expr {$value / 1000.0} }]]
+
+proc free_to_route {net} {
+    global area
+    lassign $area x1 y1 x2 y2
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+        return 0
+    }
+    set shapes [odb::dbWireShapeItr]
+    set shape [odb::dbShape]
+    $shapes begin $wire
+    while {[$shapes next $shape]} {
+        if {[$shape isVia]} {
+            set layers [lmap box [[$shape getTechVia] getBoxes] { [$box getTechLayer] getName }]
+        } else {
+            set layers [list [[$shape getTechLayer] getName]]
+        }
+        foreach layer $layers {
+            if {$layer ni {Metal1 Metal2 Metal3 Via1 Via2}} {
+                return 0
+            }
+        }
+        if {[$shape xMin] < $x1 || [$shape yMin] < $y1 || [$shape xMax] > $x2 || [$shape yMax] > $y2} {
+            return 0
+        }
+    }
+    return 1
+}
+
+set freed {}
+foreach net [$block getNets] {
+    if {[$net isSpecial] || [dict exists $routed [$net getName]] || [dict exists $parent [$net getName]]} continue
+    if {[$net getSigType] ne "SIGNAL" || [llength [$net getBTerms]] || [string match clknet* [$net getName]]} continue
+    if {![free_to_route $net]} continue
+    odb::dbWire_destroy [$net getWire]
+    dict set routed [$net getName] 1
+    lappend freed [$net getName]
+}
+puts "ROUTE [llength $freed] nets freed inside the change's area"
+set file [open $build/4_route.freed w]
+foreach name $freed {
+    puts $file $name
+}
+close $file
+
 set held_nets 0
 set held_shapes 0
 foreach net [$block getNets] {
@@ -135,10 +218,12 @@ foreach net [$block getNets] {
 puts "ROUTE $held_nets nets held with $held_shapes shapes in [expr {[clock seconds] - $started}] s"
 
 # ROUTE
-# Metal1 to Metal3 alone, every layer above held
-set_routing_layers -signal Metal2-Metal3
-global_route -verbose -congestion_report_file $build/reports/4_route.congestion.rpt
-detailed_route -output_drc $build/reports/4_route.drc -bottom_routing_layer Metal2 -top_routing_layer Metal3 -verbose 1
+# Metal1 to Metal3 alone, every layer above held. The global route may end
+# with a track or two short at the spare cluster; the detailed route's
+# markers judge the result.
+set_routing_layers -signal Metal1-Metal3
+global_route -allow_congestion -verbose -congestion_report_file $build/reports/4_route.congestion.rpt
+detailed_route -output_drc $build/reports/4_route.drc -bottom_routing_layer Metal1 -top_routing_layer Metal3 -verbose 1
 puts "ROUTE took [expr {[clock seconds] - $started}] s"
 
 # Where a held bias net's wire meets its own pins, the router marks a short

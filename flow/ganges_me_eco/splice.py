@@ -87,39 +87,93 @@ def pin_places(lines):
     return places
 
 
+# A via line of a wiring: its lower layer, point and via
+VIA = re.compile(r"^\s*(?:\+ ROUTED|NEW) (\S+) \( (-?\d+) (-?\d+) \) (\S+)\s*;?\s*$")
+VIA_NAME = re.compile(r"^Via(\d)_")
+
+
+def via_points(lines):
+    """(layer, point) of each via's two metals"""
+    points = []
+    for line in lines:
+        match = VIA.match(line.rstrip("\n"))
+        if not match:
+            continue
+        layer, x, y, via = match.groups()
+        name = VIA_NAME.match(via)
+        if not name:
+            continue
+        lower = int(name.group(1))
+        for metal in (lower, lower + 1):
+            points.append((f"Metal{metal}", (int(x), int(y))))
+    return points
+
+
+def nearest_on(segment, point):
+    """Nearest point of a straight segment's centre line"""
+    _, _, _, a, b = segment
+    x = min(max(point[0], min(a[0], b[0])), max(a[0], b[0]))
+    y = min(max(point[1], min(a[1], b[1])), max(a[1], b[1]))
+    return (x, y)
+
+
 # The router ends a branch anywhere on its pin's box, which is a square of
-# the old wire under the piece's centre. A straight end inside the box, in
-# line with the centre, is taken to the centre, where it meets the old
-# wire's centre line; a branch segment that then lies along an old segment
-# of its layer adds no metal and is left out, since its via meets that
-# segment. Either way the branch joins the old wire where its own wire runs,
-# and not at a stray point beside it.
+# the old wire around the point of the piece nearest the spare, and the old
+# wire's centre line need not pass through the branch's last point: the
+# piece may be a patch, or lie a few nanometres off the router's track. The
+# branch is kept as routed. Where none of its points inside the box lies on
+# a centre line or via of the old wire on the pin's layer, a joint is drawn
+# from the nearest of them to the nearest point of the old wire, so that the
+# wiring joins by its paths and not by overlapping metal alone. A branch
+# segment that lies along an old segment of its layer adds no metal and is
+# left out; its ends lie on that segment, which then joins the branch.
 def land_branch(name, branch_lines, old_lines, place):
     layer, centre, half_x, half_y = place
-    old_segments = [segment for segment in map(segment_of, old_lines) if segment]
+    old_segments = [segment for segment in map(segment_of, old_lines) if segment and segment[2] == layer]
+    old_points = [point for via_layer, point in via_points(old_lines) if via_layer == layer]
     landed = []
     notes = []
+    ends = []
+    along = False
     for line in branch_lines:
         segment = segment_of(line)
         if segment and segment[2] == layer:
-            indent, keyword, _, a, b = segment
-            ends = []
-            for point in (a, b):
-                inside = abs(point[0] - centre[0]) <= half_x and abs(point[1] - centre[1]) <= half_y
-                in_line = (a[1] == b[1] == centre[1]) or (a[0] == b[0] == centre[0])
-                if inside and point != centre:
-                    if not in_line:
-                        sys.exit(f"splice: the branch of {name} ends at {point} inside its pin, out of line with {centre}")
-                    notes.append(f"branch of {name}: end {point} taken to {centre}")
-                    point = centre
-                ends.append(point)
-            a, b = ends
-            moved = (indent, keyword, layer, a, b)
-            if any(contains(old, moved) for old in old_segments):
-                notes.append(f"branch of {name}: {layer} {a} {b} runs along the old wire, left out")
+            if any(contains(old, segment) for old in old_segments):
+                notes.append(f"branch of {name}: {layer} {segment[3]} {segment[4]} runs along the old wire, left out")
+                along = True
                 continue
-            line = f"{indent}{keyword} {layer} ( {a[0]} {a[1]} ) ( {b[0]} {b[1]} )\n"
+            ends.extend([segment[3], segment[4]])
         landed.append(line)
+    # The branch's points at a segment left out lie on the old wire's path
+    if along:
+        return landed, notes
+    ends.extend(point for via_layer, point in via_points(branch_lines) if via_layer == layer)
+    inside = [point for point in ends
+              if abs(point[0] - centre[0]) <= half_x and abs(point[1] - centre[1]) <= half_y]
+    if not inside:
+        sys.exit(f"splice: the branch of {name} has no point inside its pin's box around {centre}")
+
+    best = None
+    for point in inside:
+        targets = [nearest_on(old, point) for old in old_segments] + old_points
+        for target in targets:
+            gap = abs(target[0] - point[0]) + abs(target[1] - point[1])
+            if best is None or gap < best[0]:
+                best = (gap, point, target)
+    if best is None:
+        sys.exit(f"splice: the old wire of {name} has no path on {layer}")
+    gap, point, target = best
+    if gap:
+        # A patch reaches at most about a micron past its path's end; the
+        # final check on the whole layout judges the joint's metal
+        if gap > 1000:
+            sys.exit(f"splice: the branch of {name} ends {gap} nm from the old wire's path")
+        indent = re.match(r"^(\s*)", landed[-1]).group(1) if landed else "      "
+        corner = (target[0], point[1])
+        for a, b in ((point, corner), (corner, target)):
+            if a != b:
+                landed.append(f"{indent}NEW {layer} ( {a[0]} {a[1]} ) ( {b[0]} {b[1]} )\n")
+        notes.append(f"branch of {name}: joint on {layer} from {point} to the old wire at {target}, {gap} nm")
     return landed, notes
 
 
@@ -129,6 +183,7 @@ def main():
     parser.add_argument("--routed", required=True, help="DEF of the scratch session")
     parser.add_argument("--nets", required=True, help="the patch's list of nets to route and to branch")
     parser.add_argument("--branches", required=True, help="the router's branch net of each branched net")
+    parser.add_argument("--freed", required=True, help="nets on the free layers that the router routed anew")
     parser.add_argument("--output", required=True)
     args = parser.parse_args()
 
@@ -143,6 +198,14 @@ def main():
             words = line.split()
             if len(words) == 2:
                 branched[words[0]] = words[1]
+    freed = []
+    with open(args.freed) as handle:
+        for line in handle:
+            words = line.split()
+            if len(words) == 1:
+                freed.append(words[0])
+            elif words:
+                sys.exit(f"splice: unparsed line in {args.freed}: {line.strip()}")
 
     with open(args.patched) as handle:
         patched = handle.readlines()
@@ -160,9 +223,11 @@ def main():
     # A routed net takes its whole wire from the scratch layout, a branched
     # net keeps its own and gains that of its branch
     replaced = {}
-    for name in routed_nets:
+    for name in routed_nets + freed:
         head, _ = split_statement(lines_of(patched, patched_at, name))
         _, wiring = split_statement(lines_of(scratch, scratch_at, name))
+        if name in freed and not wiring:
+            sys.exit(f"splice: the freed net {name} has no wire in the scratch layout")
         replaced[name] = head + wiring
     places = pin_places(scratch)
     for name, branch in branched.items():
@@ -196,7 +261,8 @@ def main():
         output.append(line)
     with open(args.output, "w") as handle:
         handle.writelines(output)
-    print(f"SPLICE {len(routed_nets)} nets routed anew, {len(branched)} branched, into {args.output}")
+    print(f"SPLICE {len(routed_nets)} nets routed anew, {len(branched)} branched, {len(freed)} freed nets routed again,"
+          f" into {args.output}")
 
 
 if __name__ == "__main__":
