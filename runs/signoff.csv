@@ -28,7 +28,19 @@ ganges_me-eco,synth_cells,21447
 ganges_me-eco,timed_endpoints,27777
 ganges_me-eco,wire_length_um,5.05353e+06
 ganges_me-eco2,bench_mb_cycles,1192
+ganges_me-eco2,cell_area_um2,734126
+ganges_me-eco2,core_area_um2,6.51698e+06
+ganges_me-eco2,die_area_um2,6.56669e+06
+ganges_me-eco2,excepted_endpoints,1900
+ganges_me-eco2,exceptions,13
+ganges_me-eco2,hold_slack_ns,0.074582
+ganges_me-eco2,max_delays_ns,11.5
+ganges_me-eco2,period_ns,6.25
+ganges_me-eco2,power_mw,237.799
+ganges_me-eco2,setup_slack_ns,0.048616
 ganges_me-eco2,synth_cells,21421
+ganges_me-eco2,timed_endpoints,27777
+ganges_me-eco2,wire_length_um,5.0549e+06
 me_search,bench_mb_cycles,1192
 me_search,cell_area_um2,555361
 me_search,core_area_um2,1.23124e+06
