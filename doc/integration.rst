@@ -265,13 +265,6 @@ moved.
 Metal-only ECO of the top
 -------------------------
 
-On release 1.4's base this ECO has no layout: the router leaves a marker on
-its changed nets with each of the three spare clusters of least new wire and
-each router setting tried (record r34; signoff/pending,
-``ganges_me_eco2_flow_routing``), so ``make handoff`` writes no eco2 set for
-release 1.4 and the eco set stands. The method below is release 1.3's, and
-the spare table and figures after it are that release's (r30).
-
 The second ECO takes dual-prime out of the mode decision while the core's
 ``BIAS_DP`` holds 255, as if no dual-prime vector were valid. The patch
 ``eco/dual_prime_off.patch`` changes one register input of
@@ -295,13 +288,18 @@ and Via2 may change. ``make eco2-layout`` runs the stages of
   free. On release 1.3's base that net reaches its other load over Metal4.
 - The router works in a scratch session in which every other net is a
   special net. New nets and the tie nets that lose the spare inputs are
-  routed whole on Metal2 and Metal3, which needs their old wire to lie
+  routed whole on Metal1 to Metal3, which needs their old wire to lie
   there. The valid's net and each bias net keep their wire, which may run
   on Metal4 and Metal5, and gain a branch from the spare input to their
-  nearest Metal2 or Metal3 piece.
-- Only the changed nets' wire is spliced into the layout, each branch
-  landing on its old wire's centre line, and the layout is then checked
-  whole (router rules, antennas, wiring faults, unrouted nets).
+  nearest Metal2 or Metal3 piece. Every other signal net whose wire lies
+  wholly on Metal1 to Metal3 and within 10 um of the change's pins is
+  routed again with them (no clock net and no net with a port): around
+  release 1.4's cluster Metal3 is 60 to 88% used, and without them the
+  router left markers on the branches (r34, r35).
+- The changed nets' wire is spliced into the layout. A branch keeps the
+  router's wire, and where it meets its old wire by metal but not on the
+  old wire's path, the splice adds a joint to that path. The layout is then
+  checked whole (router rules, antennas, wiring faults, unrouted nets).
   ``compare.py`` fails on any difference from the start on Via3 to
   TopMetal2, on any added, removed, moved or resized cell, and on changed
   pins, supply wires or blockages.
@@ -333,16 +331,19 @@ the eco set.
      - ``sg13g2_inv_2``
      - drives the D pin of ``u_mode.dual_ok``
 
-Release 1.3's figures (r30): sixteen nets changed, the four new nets, the
-valid's net (``net27291``, which lost 4 of its 17 wire elements, all on
-Metal1 to Metal3, and gained a branch to a spare 93 um from its driver), three tie
-nets of the cluster, and the eight bias nets, each tapped 45 to 72 um from
-the spare. The masks that change are Metal1, Via1, Metal2, Via2 and
-Metal3. Of 330,596 wire and via elements on the held layers (Via3 to
-TopMetal2) none differs, and no cell was added, removed, moved or resized.
-The router left no violation on the whole top. The cells used are gates
-only, so scan coverage is unchanged, and the new gates lie between scan
-flops.
+Release 1.4's figures (r35): the cluster is the one of least new wire,
+``spare_u_dual_prime_4`` at (1747.0, 1706.4) um, 857 um of new wire
+estimated. The eight bias nets are tapped 47 to 80 um from the spares and
+the valid's net (``net34229``, which lost 6 of its 40 wire elements, all on
+Metal1 to Metal3) 99 um. The branches came out 61 to 148 um long and the
+new gates' nets 19 to 150 um. 272 nets differ from the start: the four new
+nets, three tie nets of the cluster, the nine tapped nets and the nets of
+the change's area that were routed again. The masks that change are
+Metal1, Via1, Metal2, Via2 and Metal3. Of 365,642 wire and via elements on
+the held layers (Via3 to TopMetal2) none differs, and no cell was added,
+removed, moved or resized. The router left no violation on the whole top,
+and check_wiring found no fault. The cells used are gates only, so scan
+coverage is unchanged.
 
 Worst slack of the stage's own extraction, in ns, was the same before and
 after the ECO:
@@ -354,17 +355,20 @@ after the ECO:
      - setup
      - hold
    * - func, slow
-     - 0.054
-     - 0.548
+     - 0.033
+     - 0.376
    * - func, fast
-     - 1.710
-     - 0.124
+     - 1.679
+     - 0.134
    * - shift, slow
-     - 1.303
-     - 0.206
+     - 0.778
+     - 0.254
    * - shift, fast
-     - 4.325
-     - 0.090
+     - 3.897
+     - 0.056
+
+Release 1.3's ECO (r30) used the same cluster and changed sixteen nets,
+routed on Metal2 and Metal3 alone.
 
 Supplies
 --------
