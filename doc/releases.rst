@@ -1,7 +1,7 @@
 Releases
 ========
 
-ganges-me has had four releases of the same design: four placements of the
+ganges-me has had five releases of the same design: four placements of the
 hardened search partition ``me_search`` under the top ``ganges_me``, with
 the partition's late ECO and, from release 1.2, the top's metal-only ECO on
 its spare cells. Each release passed sign-off at every configuration in
@@ -42,13 +42,19 @@ commits are those of the release runs.
      - 3f75c3c
      - die from 6.991 to 6.497 mm2, spare flops clocked in their clusters
      - r28 to r30, r32
+   * - 1.4
+     - 620ba60
+     - memory test of all 20 SRAMs, die 6.567 mm2; figures in the README
+     - r31, r33 to r35
 
 Release 1.0's ``me_search``, ``ganges_me`` and ``me_search-eco`` passed
 their release runs at 3184c0a and ``ganges_me-eco`` at 66b4ad5, which
 changes only runs/ and the README (r17). Release 1.2's layouts were built
 at cef43a0, and its release runs started from 6f87287 and were pulled to
 1aa501e before the tops, which adds only the tops' rows of
-runs/signoff.csv (r27). The layouts of every release run equal those of
+runs/signoff.csv (r27). Release 1.4's layouts were built at a501c37; its
+release runs started from 620ba60, which adds only the top metal-only
+ECO's rows of runs/signoff.csv and drops its pending row (r35). The layouts of every release run equal those of
 the work tree.
 
 Release 1.3

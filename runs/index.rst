@@ -452,3 +452,14 @@ the figure.
      - 0 (full deck)
      - 734,126
      - r34-top-closure-1.4.rst
+   * - r35
+     - a501c37
+     - ganges_me-eco2
+     - the top's metal-only ECO with the nets of its area routed again; record and release runs on a clean clone, SIGNOFF PASS
+     - 0.049
+     - 0
+     - 0.075
+     - 0
+     - 0 (router, sign-off)
+     - 734,126
+     - r35-top-metal-eco-1.4.rst

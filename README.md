@@ -17,8 +17,7 @@ started and read over the register ring (registers `MBIST_CTRL` to
 `MBIST_FAIL2`). Two late ECOs follow the frozen design: the partition's
 best-candidate compare prefers the smaller vector on equal cost, and a
 metal-only ECO of the top, on its spare cells, lets rate control switch
-dual-prime off with a `BIAS_DP` of 255 (built on release 1.3; on release
-1.4's base it has no layout yet, see Status).
+dual-prime off with a `BIAS_DP` of 255.
 
 ![Routed top level](runs/img/ganges_me_route.png)
 
@@ -30,12 +29,15 @@ doc/integration.rst and the figures of every release doc/releases.rst.
 ## Targets
 
 The figures are release 1.4's, measured by sign-off unless the row says
-otherwise, on the layouts of commit f2bf47d. Sign-off's figures come from
-`make signoff SIGNOFF_FLAGS=--record` on a clean clone of f2bf47d and the
-release run after it in that clone (r34). The commits after f2bf47d change
-documents, records, comments and one unused procedure of the route stage,
-which run again gave the same final DEF. Figures split by slashes are those
-of the frozen design and after the partition's ECO. Release 1.3's figures
+otherwise. The partitions, the frozen top and the partition's ECO are the
+layouts of commit f2bf47d (r34); the top's metal-only ECO is that of
+a501c37, whose layouts of the other four equal f2bf47d's byte for byte.
+Sign-off's figures come from `make signoff SIGNOFF_FLAGS=--record` on a
+clean clone of a501c37 and the release run in that clone at 620ba60, which
+adds only the ECO's figures to runs/signoff.csv (r35). The commits after it
+change documents and records. Figures split by slashes are those of the
+frozen design, after the partition's ECO and, where a third is given,
+after both ECOs. Release 1.3's figures
 and how to rebuild it (`git checkout 3f75c3c && make signoff`) are in
 doc/releases.rst.
 
@@ -44,21 +46,21 @@ doc/releases.rst.
 | outline | 2:1, at most 7 mm2; release goal derived, 6.567 mm2 | 3624.00 x 1812.00 um (6.567 mm2), partition 888.48 x 1402.38 um (1.246 mm2, goal 1.270) | r33 |
 | partition utilization | 62% | 61.4% at placement | check_floorplan (r34) |
 | stripe utilization | planned 55% at placement | 55.7%, open (derivation 54.4%) | check_floorplan (r34) |
-| core clock, setup at the slow corner | 6.25 ns (160 MHz) | +0.141 / +0.141 ns partition, +0.049 / +0.049 ns top | r34 |
-| hold, every mode and corner | no negative slack | +0.094 / +0.094 ns partition, +0.075 / +0.075 ns top | r34 |
-| flat timing on sign-off's parasitics | no negative slack | setup +0.119 / +0.086 ns, hold +0.034 / +0.035 ns; after both ECOs not run (no layout) | r34 |
-| power, workload at the typical corner | at most 67.6 mW partition, 337.6 mW top | 45.76 / 46.04 mW partition, 236.66 / 237.79 mW top | r34 |
-| static IR drop, workload, worst rail | 1.5% per rail in each level | partition 0.133% / 0.134% (VDD); top 0.298% VDD, 0.279% VSS / 0.299%, 0.280% | r33, r34 |
+| core clock, setup at the slow corner | 6.25 ns (160 MHz) | +0.141 / +0.141 ns partition, +0.049 / +0.049 / +0.049 ns top | r34, r35 |
+| hold, every mode and corner | no negative slack | +0.094 / +0.094 ns partition, +0.075 / +0.075 / +0.075 ns top | r34, r35 |
+| flat timing on sign-off's parasitics | no negative slack | setup +0.119 / +0.086 / +0.086 ns, hold +0.034 / +0.035 / +0.035 ns | r35 |
+| power, workload at the typical corner | at most 67.6 mW partition, 337.6 mW top | 45.76 / 46.04 mW partition, 236.66 / 237.79 / 237.80 mW top | r34, r35 |
+| static IR drop, workload, worst rail | 1.5% per rail in each level | partition 0.133% / 0.134% (VDD); top 0.298% VDD, 0.279% VSS / 0.299%, 0.280% / 0.299%, 0.280% | r33, r34, r35 |
 | power and static IR drop during a memory test (own check, first test's activity) | 1.5% per rail | partition 47.06 mW, VDD 0.120%, VSS 0.052%; top 226.79 mW, VDD 0.256%, VSS 0.251% | power-test (r33, r34) |
 | memory test | every address of all 20 SRAMs, March C-, two backgrounds | 5,133 clk cycles (32.08 us) from the accepted start to done; stuck-at, transition, address-decoder and idempotent coupling faults flagged in the faulty SRAM alone at both levels | make bench (r33) |
 | memory test paths, frozen design (flow's extraction) | no negative slack | setup at slow: write +1.437 ns partition, +0.679 ns top, read +1.362 and +1.465 ns; hold at fast: write +0.137 and +0.214 ns, read +0.164 and +0.227 ns | test-paths (r34) |
 | partition ECO | under 2% of cells | 1.99% | r33 |
-| top metal-only ECO | spares only, Metal1 to Metal3 | open: the router leaves a marker on a changed net | r34 |
+| top metal-only ECO | spares only, Metal1 to Metal3 | 4 spares; 272 nets changed on Metal1 to Metal3 (the change's nets and 269 nets of its area routed again), 0 of 365,642 held elements differ, equivalent to the patched RTL | r35 |
 | pins | each pin's edge and order as v1.3's | 0 of 612 and 755 earlier pins differ, six new partition pins beside the token pins, 0 differ from the plan | check_floorplan, pin-plan |
 | channels between partitions | at most 30 um | 20.16 um | check_floorplan |
-| DRC with the kit's extra rules | no marker | sign-off's drc passes on the frozen partition (r33), the ECO partition and the top (r34); the eco set's top GDS not run | drc-full |
-| strict antenna deck (own count) | ratio at most 10% over the rule | 0 markers on the frozen partition, the ECO partition and the top | antenna-strict (r34) |
-| sign-off | SIGNOFF PASS | `me_search`, `me_search-eco`, `ganges_me` and `ganges_me-eco` SIGNOFF PASS with `--release` (31, 32, 32 and 33 checks, record within 2%); `ganges_me-eco2` fails, no layout | r34 |
+| DRC with the kit's extra rules | no marker | sign-off's drc passes on the frozen partition (r33), the ECO partition and the top (r34) and the top after both ECOs (r35); the eco set's top GDS not run apart | drc-full |
+| strict antenna deck (own count) | ratio at most 10% over the rule | 0 markers on the frozen partition, the ECO partition, the top and the top after both ECOs | antenna-strict (r34, r35) |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS with `--release` at all five: `me_search` (31 checks), `me_search-eco` (32), `ganges_me` (32), `ganges_me-eco` (33), `ganges_me-eco2` (33), record within 2% | r35 |
 
 
 ## Test
@@ -107,9 +109,8 @@ ECO and after both, on sign-off's parasitics, and the own checks.
 
 `make handoff` writes build/handoff/frozen/, build/handoff/eco/ and
 build/handoff/eco2/, each with one folder for `me_search` and one for
-`ganges_me`. For release 1.4 `make handoff-frozen handoff-eco` wrote the
-first two on the release clone in 7 minutes (r34); the eco2 set has no
-layout to take:
+`ganges_me`. For release 1.4 it wrote all three on the release clone in
+11 minutes (r35):
 
 - GDS and LEF
 - Liberty at slow, typical and fast
@@ -134,10 +135,11 @@ steps that each runs.
 
 ## Status
 
-Release 1.4 is signed off at both partition configurations and both top
-configurations without the top's metal-only ECO, which has no layout on
-release 1.4's base. The figures come from the layouts of commit f2bf47d
-and the runs on its release clone (r34).
+Release 1.4 is signed off: `make signoff SIGNOFF_FLAGS=--release` on a
+clean clone gave SIGNOFF PASS at all five configurations, flat timing
+passed three times and every own check passed (r35, commit 620ba60, tag
+v1.4). Two targets that the plan sets below sign-off's bars stay open
+(below).
 
 Closed:
 
@@ -166,16 +168,19 @@ Closed:
 - Power and static IR drop during a memory test at both levels (own
   check): partition 47.06 mW, top 226.79 mW, at most 0.256% per rail.
 - Full-deck DRC (sign-off's drc with the kit's extra rules) of the frozen
-  and ECO partitions and of the top, and the strict antenna deck on all
-  three, with no marker.
+  and ECO partitions, of the top and of the top after both ECOs, and the
+  strict antenna deck on all four, with no marker.
+- The top's metal-only ECO on release 1.4's base (r35): Metal3 around the
+  spare cluster is 60 to 88% used, so the route stage now routes the nets
+  that lie wholly on Metal1 to Metal3 within 10 um of the change again
+  with it. No held element, cell or section changed; equivalent to the
+  patched RTL; `ganges_me-eco2` SIGNOFF PASS; flat timing after both ECOs
+  passes. The stage's comparison report
+  (build/eco2/ganges_me/reports/6_final.compare.txt) names all 272
+  changed nets.
 
-Open (signoff/pending lists each):
+Open (signoff/pending lists the first two):
 
-- The top's metal-only ECO: on release 1.4's base the router leaves
-  markers on its changed nets with each of the three spare clusters of
-  least new wire and each router setting tried (r34), so `ganges_me-eco2`, flat timing after
-  both ECOs and the hand-off's eco2 set have no layout. doc/integration.rst
-  gives release 1.3's ECO.
 - The stripe holds 55.7% at placement against the planned 55%; a
   placement at 54.3% was not kept for its timing, and the next candidate
   outline (6.602 mm2) was not tried.
@@ -185,8 +190,9 @@ Open (signoff/pending lists each):
 - The antenna diodes of the partitions' south inputs stand above their
   north edge, so those nets climb a channel; the route's last repairs
   mend only the paths that missed setup (r34).
-- Full-deck DRC of the eco set's top GDS was not run (it differs from the
-  frozen top's only inside the partition, which the top's drc takes as a
-  black box), and the top's full-deck run did not check density.
+- Full-deck DRC of the eco set's top GDS was not run apart (it differs
+  from the frozen top's only inside the partition, which the top's drc
+  takes as a black box), and the tops' full-deck runs did not check
+  density.
 - Earlier open items stand: the bank-read check runs in `make bench`
   only; mutant survivors with their arguments are in doc/testbench.rst.
