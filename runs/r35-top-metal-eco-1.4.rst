@@ -188,6 +188,14 @@ sign-off's (ns)::
     shift  slow    0.7789 0.787677  0.2541  0.309618
     shift  fast    3.8971 3.885662  0.0562  0.074582
 
+CI
+--
+
+``.ci/run`` on a clean clone of d6bb2c9 with HOME unset to a folder that
+does not exist (the script makes its own): 15 passed, 0 failed, in
+1,194 s. A first attempt with the whole environment cleared stopped at
+``bench`` (``PDK_ROOT`` unset) and was not counted.
+
 Not run
 -------
 

@@ -81,8 +81,8 @@ an unrouted net, a router violation, a slew or capacitance violation, a
 spare cell that moved, changed or went, or negative slack that
 signoff/pending does not list. `.ci/run` installs the Debian packages and
 runs it. For release 1.4 it was rehearsed on a clean clone of commit
-1e5a447 with an empty HOME: 15 steps passed, 0 failed, in 19 minutes
-(r34); the commits after it change only documents.
+d6bb2c9 with an empty HOME: 15 steps passed, 0 failed, in 20 minutes
+(r35); the commits after it change only documents and records.
 
 Own checks outside `make ci`: `make drc-full` (sign-off's drc with the
 kit's extra rules), `make antenna-strict` (the kit's antenna deck with a
