@@ -191,8 +191,8 @@ sign-off's (ns)::
 CI
 --
 
-``.ci/run`` on a clean clone of d6bb2c9 with HOME unset to a folder that
-does not exist (the script makes its own): 15 passed, 0 failed, in
+``.ci/run`` on a clean clone of d6bb2c9, started with HOME naming a folder
+that does not exist (the script makes an empty one of its own): 15 passed, 0 failed, in
 1,194 s. A first attempt with the whole environment cleared stopped at
 ``bench`` (``PDK_ROOT`` unset) and was not counted.
 
