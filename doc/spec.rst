@@ -447,9 +447,14 @@ count goes to ``count_next`` while ``complete`` is set, and to
 ``count_this`` otherwise. A count equal to H sets ``complete``.
 
 The fetch unit starts a new field after its last request of the old field
-and after the new field's ``cur_sof`` beat was accepted. If ``complete`` is
-set at that point, ``count_this`` takes ``count_next`` and ``complete``
-becomes ``count_next == H``. In either case ``count_next`` is then cleared.
+and after the new field's ``cur_sof`` beat has been written into the
+current-macroblock buffer. If ``complete`` is set at that point,
+``count_this`` takes ``count_next`` and ``complete`` becomes
+``count_next == H``. In either case ``count_next`` is then cleared.
+
+Until the first field after a core reset starts, an arriving count goes to
+``count_this`` and sets no ``complete``. That start takes nothing from
+``count_next``, and sets ``complete`` when ``count_this`` equals its H.
 
 A field A request may be issued only when every line y that it names has
 ``16 count_this > y``, or when ``complete`` is set. Field B requests are not
