@@ -312,7 +312,8 @@ write to the same line.
 The encoder may start the next frame's field A, and its counts, while we
 still search the old one. The specification's gate keeps those counts apart.
 The encoder must not be more than one field ahead, so no count of the field
-after next arrives before we have started the next field.
+after next arrives before the first request of the next field has been
+taken.
 
 ``ffrow_ready`` is high whenever the core is out of reset and holds a
 configuration.
@@ -320,7 +321,10 @@ configuration.
 A core reset clears the gate. The encoder must therefore present its
 latest count again once ``ffrow_ready`` rises after a core reset, even when
 it has no new row to report, or the field in progress could never be
-fetched again.
+fetched again. After a core reset the source sends the second field of the
+frame whose field A the encoder is writing or has written last, and every
+count accepted before that field's ``cur_sof``, the repeated one included,
+is of that field A.
 
 Pass-through
 ------------
@@ -480,7 +484,7 @@ by a read of our registers. A packet is two valid bytes in consecutive
 cycles, a header ``{write, address[6:0]}`` and a data byte. The node owns
 addresses 0x20 to 0x2f. A write packet to one of them stores the data byte
 and leaves unchanged. A read packet leaves with the register's value in its
-data byte.
+data byte. Packets may follow one another with no idle cycle.
 
 .. list-table::
    :header-rows: 1
@@ -519,7 +523,8 @@ data byte.
      - ``COMMIT``
      - 0
      - 0
-     - write 1: send the configuration to the core
+     - a write with bit 0 set sends the configuration to the core, whatever
+       its other bits
    * - 0x26
      - ``STATUS``
      - 1:0
@@ -556,10 +561,12 @@ The configuration reaches the core through a four-phase handshake whose
 data register has no reset. The core takes a new configuration at the next
 ``cur_sof``.
 
+Bits outside a register's listed bits read as 0 and ignore writes.
 Addresses 0x2c to 0x2f read as 0 and ignore writes. ``COMMIT`` and
 ``MBIST_CTRL`` read as 0. The memory test's registers are described under
 Memory test below.
-A write of 1 to ``COMMIT`` starts a transfer of ``WIDTH``, ``HEIGHT``,
+A write to ``COMMIT`` with bit 0 set starts a transfer, whatever its other
+bits, of ``WIDTH``, ``HEIGHT``,
 ``FLAGS``, ``BIAS_16X8`` and ``BIAS_DP`` as they are at that moment, and is
 ignored while ``STATUS`` bit 0 is set, so software waits for bit 0 to clear
 before it commits again. Bit 0 is set from the ``COMMIT`` until the core's
@@ -927,10 +934,11 @@ The memory controller must:
 - tell the frames apart by order, since a request names no frame. The
   requests of one reference field come in raster order of macroblock row
   (``16 row = field line + 16 - window line``) and strip, so a request whose
-  row and strip are lower than those of the previous request of the same
-  reference field belongs to the next field. Field A of that next field is
-  the next frame's first field, and field B is the second field that we
-  searched last.
+  row and strip are not higher than those of the previous request of the
+  same reference field belongs to the next field. Field A of that next
+  field is the next frame's first field, and field B is the second field
+  that we searched last. The first field after our core reset is of the
+  frame that the source sends then (First-field row count).
 
 The first-field encoder must:
 

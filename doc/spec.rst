@@ -458,7 +458,8 @@ Until the first field after a core reset starts, an arriving count goes to
 
 A field A request may be issued only when every line y that it names has
 ``16 count_this > y``, or when ``complete`` is set. Field B requests are not
-gated.
+gated, but the field B request of each strip follows its field A request,
+so it waits behind one that waits for a count.
 
 Clocks and modes
 ----------------
@@ -1488,15 +1489,19 @@ those flags missing for one or two ``ring_clk`` cycles, until it sees done
 fall and clears its copies. Software therefore reads the flags before it
 resets the core, as the production sequence does.
 
-The ring keeps its start request high until it sees the core's
-acknowledge, about three ``ring_clk`` cycles after the core accepts the
-start. A core reset in that time ends the test and clears the acknowledge,
-so after the reset's release the core finds the request still high and
-accepts it again, and a second test runs. We keep this, because a core
-that ignored a request found high after its release would also lose a
-start written during the reset, which the interface promises to run.
-``MBIST_STATUS`` bit 0 shows the second test, and the core reset that
-follows it ends it like any other.
+The ring keeps its start request high until it sees the core's acknowledge.
+Its synchronizer samples the acknowledge at the first ``ring_clk`` edge
+after the core accepts the start, and the request falls two ``ring_clk``
+edges later. A core reset that begins before that first edge ends the test
+and clears the acknowledge, so after the reset's release the core finds the
+request still high, accepts it again, and a second test runs. A core reset
+that begins later gives a second test only if it is released before the
+request's fall has crossed into the core, so a second test after a core
+reset in the crossing may or may not run. We keep this, because a core that
+ignored a request found high after its release would also lose a start
+written during the reset, which the interface promises to run.
+``MBIST_STATUS`` bit 0 shows a second test, and the core reset that follows
+it ends it like any other.
 
 Faults detected
 ~~~~~~~~~~~~~~~
