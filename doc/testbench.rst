@@ -14,8 +14,9 @@ as its last line only when every check held and every expected result
 arrived, and otherwise ``BENCH FAIL`` and an error. The script also binds
 the bank-read checker, the memory port monitors and the SRAM fault injector
 (below) into the macros and the partitions, adds the three memory test runs
-with faults and a run of the bias case alone, and passes a run only with
-the closing notes of the checker and the monitors.
+with faults, a run of the bias case alone and three runs of the row-count
+gate, and passes a run only with the closing notes of the checker and the
+monitors.
 
 Models
 ------
@@ -90,6 +91,11 @@ The memory controller tells which field a request belongs to from the
 request itself. Its window line and field line give the macroblock row
 (``16 row = field line + 16 - window line``), and a (row, strip) pair lower
 than the last one of the same reference field starts the next field.
+
+A run can go on with a second case once every result of the first is out.
+The models then start again at field 0 of the second case, the frame store
+forgets the fields it kept, and the second case's results are expected from
+the start of the run.
 
 Checks
 ------
@@ -227,6 +233,42 @@ directed case to the runs above. So the bias case has no sign-off run of
 its own. Its frame 0 is the first field of ``core_config``, with every
 result checked, before that run's core reset, and the bench script still
 runs it alone as ``bias``.
+
+The first field after a reset has three runs of its own in the bench
+script, because sign-off's twelve runs leave no room for them. In each the
+encoder's count that covers field A is taken before the field's ``cur_sof``
+beat is offered, and the source then waits a number of cycles that the seed
+sets. A field whose results are not all out within 3000 cycles per
+macroblock and 20,000 more ends the run with an error that gives the strip
+requests taken in that time.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - case
+     - what it adds
+   * - ``one_row``
+     - one_row (3 by 1)
+     - Power-up. Count 1 of the only row is taken, and the field's beats
+       follow 1 to 200 cycles later.
+   * - ``one_row_reset``
+     - edges, then one_row
+     - The edges field (H = 2) to its end. H = 1 is then committed and the
+       next frame's count 1 is taken. A core reset of 8 cycles follows, the
+       encoder presents 1 again, and the field follows 20 to 300 cycles
+       later.
+   * - ``complete_reset``
+     - reset, frames 0, 0 again and 1
+     - A core reset of 8 cycles after two results of frame 0, whose field A
+       is complete. The encoder presents H again, and frame 0 follows again
+       50 to 300 cycles later. Frame 1's counts must all be taken during
+       that search, and frame 1 must then match.
+
+Each of the three failed on the top before the gate's rule for the first
+field after a reset. ``one_row`` and ``one_row_reset`` got no strip request
+after the marker and 0 of 3 results, and in ``complete_reset`` frame 0 matched
+but frame 1 got no request and 0 of 8 results.
 
 Outside the sign-off runs, ``field_1080i`` searches one whole 1080i field
 (120 by 34 macroblocks) of the workload's mixed content. Its case holds

@@ -273,6 +273,14 @@ def case_ties(rng):
     return config, scene, SCENARIO_PLAIN, 0
 
 
+# One macroblock row, so that the first row count is also the last
+def case_one_row(rng):
+    config = Config(width=3, height=1)
+    scene = Scene(config, 1, rng)
+    scene.build_frame(mixed_plants(rng, config, 0, MIXED))
+    return config, scene, SCENARIO_PLAIN, 0
+
+
 CASES = {
     "workload": case_workload,
     "edges": case_edges,
@@ -281,6 +289,7 @@ CASES = {
     "bias": case_bias,
     "reset": case_reset,
     "ties": case_ties,
+    "one_row": case_one_row,
 }
 
 

@@ -38,11 +38,14 @@ if [ -f design.json ]; then
 fi
 # The memory tests with faults reach into the SRAM models, which sign-off's
 # bench may not do, so only this script runs them. It also runs the bias
-# case alone, which sign-off's runs search as the first frame of core_config.
+# case alone, which sign-off's runs search as the first frame of core_config,
+# and the row-count gate's runs after a reset, for which sign-off's twelve
+# runs have no room.
 if [ -n "${RUNS:-}" ]; then
   IFS=";" read -r -a runs <<< "$RUNS"
 else
-  runs+=("+test=bias" "+test=memory_faults" "+test=memory_last" "+test=memory_bits")
+  runs+=("+test=bias" "+test=memory_faults" "+test=memory_last" "+test=memory_bits"
+         "+test=one_row" "+test=one_row_reset" "+test=complete_reset")
 fi
 
 # The bank-read checker, the memory port monitors and the fault injector bind

@@ -42,7 +42,10 @@ module ganges_me_tb;
   string case_folder = "tests/cases";
   string case_name = "workload";
   string test_name = "workload";
+  string next_case = "";           // searched after every field of the first case
+  int next_results = 0;
   logic [31:0] params [0:15];
+  logic [31:0] next_params [0:15];
   int width;
   int height;
   int second_bottom;
@@ -586,6 +589,147 @@ module ganges_me_tb;
     wait_configured("configuration fetched after the core reset");
   endtask
 
+  // FIRST FIELD AFTER A RESET
+  // Row counts that arrive before the first field after a reset starts
+  // belong to that field, a count equal to its H included.
+  task automatic wait_count(input int field, input int value, input string what);
+    int waited;
+    waited = 0;
+    while (!(encoder_latest_field == field && encoder_latest_value == value) && waited < 20000) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (!(encoder_latest_field == field && encoder_latest_value == value)) begin
+      scenario_failures++;
+      $display("ERROR cycle %0d: %s: count %0d of field %0d not taken, latest %0d of field %0d", cycle, what, value,
+               field, encoder_latest_value, encoder_latest_field);
+    end
+    else begin
+      $display("NOTE cycle %0d: %s: count %0d of field %0d taken", cycle, what, value, field);
+    end
+  endtask
+
+  task automatic wait_count_again(input string what);
+    int waited;
+    waited = 0;
+    while (!count_since_reset && waited < 20000) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (!count_since_reset) begin
+      scenario_failures++;
+      $display("ERROR cycle %0d: %s: no count taken after the core reset", cycle, what);
+    end
+    else begin
+      $display("NOTE cycle %0d: %s: count %0d of field %0d taken", cycle, what, encoder_latest_value,
+               encoder_latest_field);
+    end
+  endtask
+
+  // The source offers the field's cur_sof beat after the count, later by a
+  // number of cycles that the seed sets
+  task automatic release_source(input int least, input int spread);
+    int delay;
+    delay = least + (seed * 7919) % spread;
+    wait_cycles(delay);
+    $display("NOTE cycle %0d: source released %0d cycles after the count", cycle, delay);
+    current_release = 99;
+  endtask
+
+  // The run ends here when a field's results do not come within 3000
+  // cycles per macroblock and 20,000 more
+  task automatic wait_results(input int count, input string what);
+    int first;
+    int strips;
+    int limit;
+    int waited;
+    first = results_seen;
+    strips = u_memory.strips_accepted;
+    limit = count * 3000 + 20000;
+    waited = 0;
+    while (results_seen < first + count && waited < limit) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (results_seen < first + count) begin
+      $display("ERROR cycle %0d: %s: %0d of %0d results within %0d cycles, %0d strip requests taken then",
+               cycle, what, results_seen - first, count, limit, u_memory.strips_accepted - strips);
+      $display("BENCH FAIL");
+      $error("%s: results missing", what);
+      $finish;
+    end
+    $display("NOTE cycle %0d: %s: %0d results after %0d cycles, %0d strip requests", cycle, what, count, waited,
+             u_memory.strips_accepted - strips);
+  endtask
+
+  // The next case, once every result of this one is out. The models start
+  // again at its field 0.
+  task automatic switch_case();
+    @(negedge clk);
+    case_name = next_case;
+    next_case = "";
+    load_case();
+    resume_field = 0;
+    u_encoder.reload();
+    u_frame_store.reload();
+    u_memory.reload();
+    u_current.reload();
+    u_results.reload();
+  endtask
+
+  // Power-up with one macroblock row, whose count is taken before the
+  // field's first beat is offered
+  task automatic one_row_run();
+    wait_count(0, height, "count of the only row");
+    release_source(1, 200);
+    wait_results(macroblocks, "field of one row after power-up");
+  endtask
+
+  // A field of two rows to its end, then one of one row whose count is
+  // taken before a core reset and presented again after it
+  task automatic one_row_reset_run();
+    wait (results_seen >= macroblocks);
+    encoder_release = -1;
+    current_release = -1;
+    wait_cycles(100);
+    switch_case();
+    configure();
+    wait_configured("configuration of one row");
+    encoder_release = 99;
+    wait_count(0, height, "count of the next frame's row");
+    wait_cycles(50);
+    $display("NOTE cycle %0d: core reset with the count of the next frame's row taken", cycle);
+    core_reset(8);
+    wait_count_again("row count after the core reset");
+    release_source(20, 281);
+    wait_results(macroblocks, "field of one row after a core reset");
+  endtask
+
+  // A core reset with field A complete. Frame 0 is searched again on the
+  // count presented again, and frame 1's counts arrive during that search.
+  task automatic complete_reset_run();
+    wait (results_seen >= 2);
+    wait_count(0, height, "frame 0's last count");
+    if (results_seen >= macroblocks) begin
+      scenario_failures++;
+      $display("ERROR cycle %0d: frame 0 ended before the core reset", cycle);
+    end
+    $display("NOTE cycle %0d: core reset after %0d results, frame 0's field A complete", cycle, results_seen);
+    resume_field = 0;
+    current_release = -1;
+    core_reset(8);
+    wait_count_again("row count after the core reset");
+    release_source(50, 251);
+    encoder_release = 99;
+    wait_results(macroblocks, "frame 0 again");
+    if (!(encoder_latest_field == 1 && encoder_latest_value == height)) begin
+      scenario_failures++;
+      $display("ERROR cycle %0d: frame 1's counts not all taken while frame 0 was searched, latest %0d of field %0d",
+               cycle, encoder_latest_value, encoder_latest_field);
+    end
+    wait_results(macroblocks, "frame 1");
+  endtask
+
   // MEMORY TEST WITH TRAFFIC
   // Field 0 with a result and a request waiting at the start, field 1 with
   // fill beats in flight and a core reset during the test, then field 1
@@ -789,6 +933,11 @@ module ganges_me_tb;
       "core_config": case_name = "bias";
       "memory_test": case_name = "reset";
       "memory_faults", "memory_last", "memory_bits": case_name = "ties";
+      "one_row_reset": begin
+        case_name = "edges";
+        next_case = "one_row";
+      end
+      "complete_reset": case_name = "reset";
       default: case_name = test_name;
     endcase
     void'($value$plusargs("case=%s", case_name));
@@ -817,6 +966,16 @@ module ganges_me_tb;
       $display("BENCH FAIL: case %s could not be read", case_name);
       $error("case %s could not be read", case_name);
       $finish;
+    end
+    if (next_case != "") begin
+      for (int k = 0; k < 16; k++) next_params[k] = 32'd0;
+      $readmemh({case_folder, "/", next_case, "/params.hex"}, next_params);
+      next_results = next_params[0] * next_params[1] * next_params[5];
+      if (next_results < 1) begin
+        $display("BENCH FAIL: case %s could not be read", next_case);
+        $error("case %s could not be read", next_case);
+        $finish;
+      end
     end
   endtask
 
@@ -849,6 +1008,8 @@ module ganges_me_tb;
         schedule[2] = 1;
         memory_tests = 4;
       end
+      "one_row": current_release = -1;
+      "complete_reset": encoder_release = 0;
       "memory_faults": memory_tests = 32;
       "memory_last": memory_tests = 16;
       "memory_bits": memory_tests = 8;
@@ -862,7 +1023,7 @@ module ganges_me_tb;
 
   initial begin
     wait (macroblocks > 0);
-    watchdog_cycles = 64'(field_count) * 64'(macroblocks) * 3000 + 60000;
+    watchdog_cycles = (64'(field_count) * 64'(macroblocks) + 64'(next_results)) * 3000 + 60000;
     if (test_name == "frames") watchdog_cycles += 64'(gap_cycles);
     watchdog_cycles += 64'(memory_tests) * 8000;
     wait (cycle >= watchdog_cycles);
@@ -901,6 +1062,9 @@ module ganges_me_tb;
       "ring_reset": ring_reset_run();
       "core_config": core_config_run();
       "memory_test": memory_test_run();
+      "one_row": one_row_run();
+      "one_row_reset": one_row_reset_run();
+      "complete_reset": complete_reset_run();
       default: ;
     endcase
 

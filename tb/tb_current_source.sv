@@ -68,6 +68,15 @@ module tb_current_source (
     return pixels;
   endfunction
 
+  // NEXT CASE
+  task automatic reload();
+    case_name = ganges_me_tb.case_name;
+    $readmemh({ganges_me_tb.case_folder, "/", case_name, "/second.hex"}, second);
+    field = 0;
+    beat = 0;
+    pause = 0;
+  endtask
+
   // A stall of the source is a run of cycles without valid. Mode 2 adds long
   // ones that empty the estimator's current buffer.
   function automatic int next_pause();

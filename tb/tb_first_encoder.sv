@@ -95,6 +95,24 @@ module tb_first_encoder (
     return pixels;
   endfunction
 
+  // NEXT CASE
+  // Taken once every field of the case before is written and its counts
+  // are taken
+  task automatic reload();
+    if (writing || count_field.size() > 0) begin
+      failures++;
+      $display("ERROR cycle %0d: first-field encoder: next case while field %0d is written or counted", now, field);
+    end
+    case_name = ganges_me_tb.case_name;
+    $readmemh({ganges_me_tb.case_folder, "/", case_name, "/first.hex"}, first);
+    field = 0;
+    beat = 0;
+    writing = 1'b0;
+    gap_start = -1;
+    latest_field = -1;
+    latest_value = 0;
+  endtask
+
   always @(posedge clk) begin
     logic [143:0] word;
     if (!seeded) begin

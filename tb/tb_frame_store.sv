@@ -24,6 +24,13 @@ module tb_frame_store (
     for (int k = 0; k < (1 << 19); k++) written[k] = -1;
   end
 
+  // The next case numbers its fields from 0 again
+  task automatic reload();
+    field = -1;
+    beat = 0;
+    for (int k = 0; k < (1 << 19); k++) written[k] = -1;
+  endtask
+
   // The pass-through has no reset, so its first three outputs are whatever
   // its stages powered up with. Writes count from the fourth edge.
   always @(posedge clk) begin

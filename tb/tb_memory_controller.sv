@@ -81,6 +81,7 @@ module tb_memory_controller (
 
   initial verbose = $test$plusargs("verbose");
   int last_epoch = 0;
+  int strips_accepted = 0;
 
   initial begin
     track[0] = 0;
@@ -156,6 +157,7 @@ module tb_memory_controller (
     end
 
     // Request within the field and the window
+    strips_accepted++;
     if (request[13:0] != 14'd0) fail($sformatf("strip request %h has bits 13:0 set", request));
     if (lines < 1 || lines > 49 || window_line + lines > 49) begin
       fail($sformatf("request %h: %0d lines from window line %0d", request, lines, window_line));
@@ -208,6 +210,17 @@ module tb_memory_controller (
       queue_data.push_back(line_pixels(reference, k, field_line + i, strip));
       queue_time.push_back(ready_time);
     end
+  endtask
+
+  // NEXT CASE
+  task automatic reload();
+    if (queue_tag.size() > 0) fail($sformatf("next case with %0d beats queued", queue_tag.size()));
+    case_name = ganges_me_tb.case_name;
+    $readmemh({ganges_me_tb.case_folder, "/", case_name, "/second.hex"}, second);
+    track[0] = 0;
+    track[1] = 0;
+    last_key[0] = -1;
+    last_key[1] = -1;
   endtask
 
   // HANDSHAKES

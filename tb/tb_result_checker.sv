@@ -25,6 +25,7 @@ module tb_result_checker (
   logic [63:0] expect_words [0:4095];
   string case_name;
   int macroblocks;
+  int case_fields;
   int throughput_failures = 0;
 
   initial begin
@@ -37,8 +38,24 @@ module tb_result_checker (
     case_name = ganges_me_tb.case_name;
     $readmemh({ganges_me_tb.case_folder, "/", case_name, "/expect.hex"}, expect_words);
     macroblocks = width * height;
-    results_expected = field_count * macroblocks;
+    case_fields = field_count;
+    results_expected = field_count * macroblocks + ganges_me_tb.next_results;
   end
+
+  // NEXT CASE
+  // Its results were expected from the start, so that nothing waiting for
+  // the last result takes the first case's last for it
+  task automatic reload();
+    if (position != case_fields * macroblocks) begin
+      failures++;
+      $display("ERROR cycle %0d: next case after %0d of %0d results", cycle, position, case_fields * macroblocks);
+    end
+    case_name = ganges_me_tb.case_name;
+    $readmemh({ganges_me_tb.case_folder, "/", case_name, "/expect.hex"}, expect_words);
+    macroblocks = width * height;
+    case_fields = field_count;
+    position = 0;
+  endtask
 
   // RANDOM
   logic [31:0] state = 32'h1f83_d9ab;
