@@ -160,7 +160,8 @@ macroblock each. The buffer is read by the broadcast on the edge after a
 search or refine token is registered, and a beat is written only on an edge
 that no token reads, so an accepted beat may wait a few cycles before it is
 written. ``cur_ready`` is low while all four slots are taken. It may also be
-low for a few cycles while earlier beats wait for a free edge. No accepted
+low for up to 1,056 cycles with a slot free, while earlier beats wait for an
+edge that no token reads. No accepted
 beat is lost. A slot is freed after the last read of its macroblock, which
 is the dual-prime evaluation during the next macroblock period.
 
