@@ -68,6 +68,11 @@ for box in $boxes; do
   esac
 done
 stages=${STAGES:-$folder/stages}
+# The top's layout is synthesized from its RTL before the row-count gate's
+# repair, and the current RTL's synthesis (mk/repair.mk) gives the hints
+if [ "$level" = ganges_me ] && [ -z "${STAGES:-}" ]; then
+  stages=build/repair/ganges_me/stages
+fi
 
 # A layout older than its RTL fails for that reason alone
 newer=$(for file in $rtl; do [ "$file" -nt "$netlist" ] && echo "$file"; done || true)
