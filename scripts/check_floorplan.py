@@ -298,12 +298,24 @@ class Design:
 
 # RESULTS
 # A miss that signoff/pending lists as LEVEL_floorplan_CHECK, a key of the
-# project's own, is reported as pending and does not fail the run
-def pending_keys(path=os.path.join("signoff", "pending")):
+# project's own, is reported as pending and does not fail the run, but only
+# up to the figure that the row's reason states. A check without a pattern
+# here can't be pending.
+PENDING_FIGURES = {
+    "stripe_utilization": r"holds (\d+\.\d)% of its free area",
+}
+
+
+def pending_rows(path=os.path.join("signoff", "pending")):
     if not os.path.exists(path):
-        return set()
+        return {}
+    rows = {}
     with open(path) as handle:
-        return {line.split()[0] for line in handle if line.strip() and not line.startswith("#")}
+        for line in handle:
+            if line.strip() and not line.startswith("#"):
+                key, _, reason = line.strip().partition(" ")
+                rows[key] = reason.strip()
+    return rows
 
 
 class Results:
@@ -311,15 +323,28 @@ class Results:
         self.passed = 0
         self.failed = 0
         self.pending = 0
-        self.pending_keys = pending_keys()
+        self.pending_rows = pending_rows()
 
-    def report(self, level, check, ok, text):
+    def report(self, level, check, ok, text, value=None):
+        key = f"{level}_floorplan_{check}"
         if ok:
             self.passed += 1
             status = "PASS"
-        elif f"{level}_floorplan_{check}" in self.pending_keys:
-            self.pending += 1
-            status = "OPEN"
+        elif key in self.pending_rows:
+            figure = re.search(PENDING_FIGURES.get(check, r"(?!)"), self.pending_rows[key])
+            if figure is None or value is None:
+                status = "FAIL"
+                text += ", and the pending row states no figure that this check holds"
+            elif round(value, 1) > float(figure.group(1)):
+                status = "FAIL"
+                text += f", above the pending row's {figure.group(1)}%"
+            else:
+                status = "OPEN"
+                text += f", pending up to {figure.group(1)}%"
+            if status == "OPEN":
+                self.pending += 1
+            else:
+                self.failed += 1
         else:
             self.failed += 1
             status = "FAIL"
@@ -601,7 +626,8 @@ def check_stripe(results, level, design, sizes):
     results.report(level, "stripe_utilization", 0 < utilization <= STRIPE_PLAN_PCT,
                    f"{utilization:.1f}% of {free:.0f} um2 free stripe ({top - bottom:.2f} um high, SRAMs and "
                    f"their {halo:g} um halos out), {100.0 * spares / free:.1f}% of it spares and "
-                   f"{100.0 * (cells - spares) / free:.1f}% the top's own cells (planned at most {STRIPE_PLAN_PCT:.0f}%)")
+                   f"{100.0 * (cells - spares) / free:.1f}% the top's own cells (planned at most {STRIPE_PLAN_PCT:.0f}%)",
+                   value=utilization)
 
 
 def pin_side(design, pin):
