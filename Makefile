@@ -14,6 +14,12 @@ RTL_COMMON = rtl/me_pkg.sv $(sort $(wildcard rtl/common/*.sv))
 RTL_me_search = $(RTL_COMMON) $(sort $(wildcard rtl/search/*.sv))
 RTL_ganges_me = $(RTL_COMMON) $(sort $(wildcard rtl/top/*.sv)) $(BLOCK_RTL_ganges_me)
 
+# The top's layout is synthesized from its RTL before the row-count gate's
+# repair (mk/repair.mk), which a scripted stage then takes into the routed
+# database.
+LAYOUT_RTL_me_search = $(RTL_me_search)
+LAYOUT_RTL_ganges_me = $(patsubst rtl/top/me_fetch.sv,$(BASE_GATE),$(RTL_ganges_me))
+
 SDC_me_search ?= constraints/me_search.func.sdc
 SDC_ganges_me ?= constraints/ganges_me.func.sdc
 
@@ -40,6 +46,7 @@ include tools/checks.mk
 -include mk/eco.mk
 -include mk/eco_layout.mk
 -include mk/eco_top.mk
+-include mk/repair.mk
 -include mk/power.mk
 
 .PHONY: all place views FORCE $(foreach level,$(LEVELS),synth-$(level) floorplan-$(level) place-$(level))
@@ -56,14 +63,14 @@ views: $(VIEWS)/me_search.lef
 define LEVEL_STAGES
 B_$(1) = build/$(1)
 ENV_$(1) = LEVEL=$(1) BUILD=build/$(1) SDC=$$(SDC_$(1)) SDC_SCAN_FREE=1 MACROS="$$(MACROS_$(1))" RESETS="$$(RESETS_$(1))" \
-	BLOCKS="$$(BLOCKS_$(1))" BLOCK_LIBS="$$(BLOCK_LIBS_$(1))" RTL="$$(RTL_$(1))"
+	BLOCKS="$$(BLOCKS_$(1))" BLOCK_LIBS="$$(BLOCK_LIBS_$(1))" RTL="$$(LAYOUT_RTL_$(1))"
 
 synth-$(1): build/$(1)/1_synth.v
 floorplan-$(1): build/$(1)/2_floorplan.odb
 place-$(1): build/$(1)/3_place.odb
 
 build/$(1)/stamps/synth: FORCE
-	@$$(PYTHON) scripts/stamp.py $$@ $$(RTL_$(1)) $$(SDC_$(1)) $$(BLOCK_LIBS_$(1)) $$(SYNTH_SCRIPT) \
+	@$$(PYTHON) scripts/stamp.py $$@ $$(LAYOUT_RTL_$(1)) $$(SDC_$(1)) $$(BLOCK_LIBS_$(1)) $$(SYNTH_SCRIPT) \
 		--value '$$(ENV_$(1))'
 
 build/$(1)/1_synth.v: build/$(1)/stamps/synth

@@ -19,6 +19,11 @@ GDS_STEP_ganges_me = $(KLAYOUT) -b -r flow/ganges_me/gds.py -rd def=build/ganges
 	-rd out=build/ganges_me/6_final.gds -rd map=$(PLATFORM)/sg13g2.map \
 	-rd lefs="$(LEFS_ganges_me)" -rd gds="$(GDS_ganges_me)"
 
+# The top's final stage starts from the repair of its row-count gate
+# (mk/repair.mk) on the routed database.
+FINAL_START_me_search = 5_route
+FINAL_START_ganges_me = 5_repair
+
 # BACK-END STAGES OF ONE LEVEL
 # Clock tree, routing and finish, each redone when the content of its
 # inputs changes; the GDS follows the final DEF.
@@ -40,7 +45,8 @@ build/$(1)/4_cts.odb: build/$(1)/stamps/cts
 
 build/$(1)/stamps/route: build/$(1)/4_cts.odb FORCE
 	@$$(PYTHON) scripts/stamp.py $$@ build/$(1)/4_cts.odb $$(SDC_$(1)) $$(BLOCK_LIBS_$(1)) \
-		flow/common.tcl flow/spares.tcl $$(wildcard flow/$(1)/5_*.tcl flow/$(1)/5_*.py flow/$(1)/backend.tcl flow/$(1)/stage.tcl flow/$(1)/flow.sdc flow/$(1)/scan.tcl) \
+		flow/common.tcl flow/spares.tcl $$(filter-out %/5_repair.tcl,$$(wildcard flow/$(1)/5_*.tcl flow/$(1)/5_*.py)) \
+		$$(wildcard flow/$(1)/backend.tcl flow/$(1)/stage.tcl flow/$(1)/flow.sdc flow/$(1)/scan.tcl) \
 		--value '$$(ENV_$(1))'
 
 build/$(1)/5_route.odb: build/$(1)/stamps/route
@@ -48,8 +54,8 @@ build/$(1)/5_route.odb: build/$(1)/stamps/route
 	$$(ENV_$(1)) THREADS=$$(ROUTE_THREADS) $$(PNR) flow/$(1)/5_route.tcl 2>&1 | tee build/$(1)/logs/5_route.log; \
 		test $$$${PIPESTATUS[0]} -eq 0
 
-build/$(1)/stamps/final: build/$(1)/5_route.odb FORCE
-	@$$(PYTHON) scripts/stamp.py $$@ build/$(1)/5_route.odb $$(SDC_$(1)) $$(BLOCK_LIBS_$(1)) \
+build/$(1)/stamps/final: build/$(1)/$(FINAL_START_$(1)).odb FORCE
+	@$$(PYTHON) scripts/stamp.py $$@ build/$(1)/$(FINAL_START_$(1)).odb $$(SDC_$(1)) $$(BLOCK_LIBS_$(1)) \
 		flow/common.tcl flow/gate.tcl flow/spares.tcl $$(filter-out %/6_views.tcl,$$(wildcard flow/$(1)/6_*.tcl flow/$(1)/6_*.py)) \
 		$$(wildcard flow/$(1)/backend.tcl flow/$(1)/stage.tcl flow/$(1)/flow.sdc flow/$(1)/scan.tcl) \
 		--value '$$(ENV_$(1))'

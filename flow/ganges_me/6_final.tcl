@@ -4,7 +4,7 @@ source flow/spares.tcl
 
 set ::clock_tree_built 1
 read_timing {slow fast}
-read_top_stage 5_route
+read_top_stage 5_repair
 set_propagated_clock [all_clocks]
 
 # FILL
