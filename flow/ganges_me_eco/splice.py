@@ -117,6 +117,125 @@ def nearest_on(segment, point):
     return (x, y)
 
 
+# CONTACT BEFORE THE BOX
+# In the scratch session the old wire is special wire of the branch's own
+# net, so the router may run over it on the way to the pin's box. Such a
+# branch joins the old wire twice, which leaves a loop and overlapping metal.
+# It is cut back to the shortest path from the spare's pin to its first
+# point on the old wire's paths, and every piece past that point goes.
+RECT = re.compile(r"^\s*(?:\+ ROUTED|NEW) (\S+) \( (-?\d+) (-?\d+) \) RECT ")
+
+
+def on_segment(point, segment):
+    _, _, _, a, b = segment
+    return nearest_on(segment, point) == point and (a[0] == b[0] or a[1] == b[1])
+
+
+def crossings(segment, old):
+    """Points of an old segment of the same layer on a branch segment"""
+    _, _, layer, a, b = segment
+    _, _, _, c, d = old
+    points = [point for point in (c, d) if on_segment(point, segment)]
+    if a[1] == b[1] and c[0] == d[0] and min(c[1], d[1]) <= a[1] <= max(c[1], d[1]):
+        points.append((c[0], a[1]))
+    if a[0] == b[0] and c[1] == d[1] and min(c[0], d[0]) <= a[0] <= max(c[0], d[0]):
+        points.append((a[0], c[1]))
+    if a[1] == b[1] == c[1] or a[0] == b[0] == c[0]:
+        points.extend(point for point in (a, b) if on_segment(point, old))
+    return [point for point in points if on_segment(point, segment)]
+
+
+def cut_at_contact(name, branch_lines, old_lines, place):
+    layer_of_box, centre, half_x, half_y = place
+    segments = [segment for segment in map(segment_of, branch_lines) if segment]
+    old_segments = [segment for segment in map(segment_of, old_lines) if segment]
+    old_vias = set(via_points(old_lines))
+    vias = []
+    for line in branch_lines:
+        match = VIA.match(line.rstrip("\n"))
+        if match and VIA_NAME.match(match.group(4)):
+            lower = int(VIA_NAME.match(match.group(4)).group(1))
+            vias.append((lower, (int(match.group(2)), int(match.group(3))), line))
+
+    def touches(layer, point):
+        return (layer, point) in old_vias or any(
+            old[2] == layer and on_segment(point, old) for old in old_segments)
+
+    # Nodes of each segment: its ends, the vias on it and the old wire's
+    # points on it
+    edges = {}
+
+    def join(first, second, length):
+        edges.setdefault(first, []).append((second, length))
+        edges.setdefault(second, []).append((first, length))
+
+    for segment in segments:
+        _, _, layer, a, b = segment
+        points = {a, b}
+        points.update(point for lower, point, _ in vias
+                      if f"Metal{lower}" == layer or f"Metal{lower + 1}" == layer)
+        points = {point for point in points if on_segment(point, segment)}
+        for old in old_segments:
+            if old[2] == layer:
+                points.update(crossings(segment, old))
+        ordered = sorted(points)
+        for first, second in zip(ordered, ordered[1:]):
+            join((layer, first), (layer, second), abs(first[0] - second[0]) + abs(first[1] - second[1]))
+    for lower, point, _ in vias:
+        join((f"Metal{lower}", point), (f"Metal{lower + 1}", point), 0)
+
+    starts = [(f"Metal{lower}", point) for lower, point, _ in vias if lower == 1]
+    if not starts:
+        return None
+    distance = {start: 0 for start in starts}
+    before = {}
+    done = set()
+    contact = None
+    while True:
+        open_nodes = [node for node in distance if node not in done]
+        if not open_nodes:
+            break
+        node = min(open_nodes, key=lambda item: (distance[item], item))
+        done.add(node)
+        if node[0] != "Metal1" and touches(*node):
+            contact = node
+            break
+        for other, length in edges.get(node, []):
+            if other not in distance or distance[node] + length < distance[other]:
+                distance[other] = distance[node] + length
+                before[other] = node
+    if contact is None:
+        return None
+    contact_layer, contact_point = contact
+    if contact_layer == layer_of_box and abs(contact_point[0] - centre[0]) <= half_x \
+            and abs(contact_point[1] - centre[1]) <= half_y:
+        return None
+
+    path = [contact]
+    while path[-1] in before:
+        path.append(before[path[-1]])
+    indent = re.match(r"^(\s*)", branch_lines[0]).group(1)
+    kept = []
+    points_kept = set()
+    for first, second in zip(path, path[1:]):
+        points_kept.update([first, second])
+        if first[0] == second[0] and first[1] != second[1]:
+            kept.append(f"{indent}NEW {first[0]} ( {second[1][0]} {second[1][1]} ) ( {first[1][0]} {first[1][1]} )\n")
+    for lower, via_point, line in vias:
+        if (f"Metal{lower}", via_point) in points_kept and (f"Metal{lower + 1}", via_point) in points_kept:
+            kept.append(line)
+    for line in branch_lines:
+        match = RECT.match(line)
+        if match:
+            anchor = (int(match.group(2)), int(match.group(3)))
+            if any(node[0] == match.group(1) and abs(node[1][0] - anchor[0]) + abs(node[1][1] - anchor[1]) <= 300
+                   for node in points_kept):
+                kept.append(line)
+    note = (f"branch of {name}: cut back to its first point on the old wire, {contact_layer} {contact_point}, "
+            f"{len(branch_lines)} wiring lines before and {len(kept)} after")
+    return kept, [note]
+
+
 # The router ends a branch anywhere on its pin's box, which is a square of
 # the old wire around the point of the piece nearest the spare, and the old
 # wire's centre line need not pass through the branch's last point: the
@@ -238,7 +357,11 @@ def main():
         if branch not in places:
             sys.exit(f"splice: the scratch layout has no pin {branch}")
         added[0] = added[0].replace("+ ROUTED", "NEW", 1)
-        added, notes = land_branch(name, added, wiring, places[branch])
+        cut = cut_at_contact(name, added, wiring, places[branch])
+        if cut:
+            added, notes = cut
+        else:
+            added, notes = land_branch(name, added, wiring, places[branch])
         for note in notes:
             print(f"SPLICE {note}")
         if not added:
