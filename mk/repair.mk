@@ -81,3 +81,16 @@ build/ganges_me/5_repair.odb: build/ganges_me/stamps/repair
 	@mkdir -p build/ganges_me/reports build/ganges_me/logs
 	$(ENV_repair) THREADS=$(STAGE_THREADS) $(PNR) flow/ganges_me/5_repair.tcl 2>&1 | \
 		tee build/ganges_me/logs/5_repair.log; test $${PIPESTATUS[0]} -eq 0 || { rm -f $@; exit 1; }
+
+# PICTURE
+# The cells that the repair added are circled on the routed top.
+.PHONY: repair-picture
+repair-picture: runs/img/ganges_me_repair.png
+
+runs/img/ganges_me_repair.png: build/ganges_me/6_final.def build/ganges_me/reports/5_repair.txt \
+		flow/ganges_me/picture.tcl scripts/mark_cells.py
+	@mkdir -p runs/img build/ganges_me/logs
+	DEF=build/ganges_me/6_final.def IMAGE=build/ganges_me/6_final.repair.png $(PICTURE) flow/ganges_me/picture.tcl \
+		> build/ganges_me/logs/repair_picture.log 2>&1
+	$(PYTHON) scripts/mark_cells.py build/ganges_me/6_final.def build/ganges_me/reports/5_repair.txt \
+		build/ganges_me/6_final.repair.png $@
