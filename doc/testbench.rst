@@ -198,17 +198,19 @@ Runs
        ``STATUS`` bit 0 reads 0, and frame 1 starts on the configuration
        that the core holds. A new transfer follows and must complete.
    * - ``core_config``
-     - bias, frame 0 twice
+     - bias, frame 0 twice, then one_row
      - Frame 0 checks the mode biases and ``second_bottom`` 0 from the
        first configuration. Then a core reset alone, just after a
        ``COMMIT`` of the same configuration, so that it meets the transfer
        under way. The encoder has already written the
        repeated frame's field A and sent all its counts, so that frame can
-       start only through the count that the encoder presents again, exactly
-       once. The core must fetch the configuration again on its own, and
-       the repeated frame must match it. Seven beats without ``cur_sof``
-       are offered after each core reset, power-up included, and must be
-       dropped.
+       start only through the count that the encoder presents again. The
+       core must fetch the configuration again on its own, and the
+       repeated frame must match it. The run then goes on as the second
+       half of ``one_row_reset`` below, with a core reset that follows a
+       field start. The encoder must present exactly one count again after
+       each of the two resets. Seven beats without ``cur_sof`` are offered
+       after each core reset, power-up included, and must be dropped.
    * - ``memory_test``
      - reset, frames 0, 1 and 1 again
      - Writes beside ``MBIST_CTRL``, and a 0 in its bit 0, must start
@@ -235,12 +237,13 @@ result checked, before that run's core reset, and the bench script still
 runs it alone as ``bias``.
 
 The first field after a reset has three runs of its own in the bench
-script, because sign-off's twelve runs leave no room for them. In each the
-encoder's count that covers field A is taken before the field's ``cur_sof``
-beat is offered, and the source then waits a number of cycles that the seed
-sets. A field whose results are not all out within 3000 cycles per
-macroblock and 20,000 more ends the run with an error that gives the strip
-requests taken in that time.
+script, because sign-off's twelve runs leave no room for them. Only the
+second half of ``one_row_reset`` is also part of a sign-off run, at the end
+of ``core_config``. In each the encoder's count that covers field A is
+taken before the field's ``cur_sof`` beat is offered, and the source then
+waits a number of cycles that the seed sets. A field whose results are not
+all out within 3000 cycles per macroblock and 20,000 more ends the run with
+an error that gives the strip requests taken in that time.
 
 .. list-table::
    :header-rows: 1
@@ -268,7 +271,10 @@ requests taken in that time.
 Each of the three failed on the top before the gate's rule for the first
 field after a reset. ``one_row`` and ``one_row_reset`` got no strip request
 after the marker and 0 of 3 results, and in ``complete_reset`` frame 0 matched
-but frame 1 got no request and 0 of 8 results.
+but frame 1 got no request and 0 of 8 results. The mutant in which
+``u_fetch.started`` is never reset passed the eleven sign-off runs until
+``core_config`` took the one_row field, and now fails there with no strip
+request and 0 of 3 results.
 
 Outside the sign-off runs, ``field_1080i`` searches one whole 1080i field
 (120 by 34 macroblocks) of the workload's mixed content. Its case holds

@@ -587,6 +587,9 @@ module ganges_me_tb;
     rst_n = 1'b1;
     read_after_core_reset();
     wait_configured("configuration fetched after the core reset");
+
+    // One row after a second core reset
+    one_row_after_core_reset();
   endtask
 
   // FIRST FIELD AFTER A RESET
@@ -685,10 +688,11 @@ module ganges_me_tb;
     wait_results(macroblocks, "field of one row after power-up");
   endtask
 
-  // A field of two rows to its end, then one of one row whose count is
-  // taken before a core reset and presented again after it
-  task automatic one_row_reset_run();
-    wait (results_seen >= macroblocks);
+  // Once every result of the case is out (edges in one_row_reset, bias in
+  // core_config), a field of one row whose count is taken before a core
+  // reset and presented again after it
+  task automatic one_row_after_core_reset();
+    wait (results_seen >= results_expected - next_results);
     encoder_release = -1;
     current_release = -1;
     wait_cycles(100);
@@ -930,7 +934,10 @@ module ganges_me_tb;
       "workload", "singles": case_name = "workload";
       "backpressure": case_name = "workload";
       "core_reset", "ring_reset": case_name = "reset";
-      "core_config": case_name = "bias";
+      "core_config": begin
+        case_name = "bias";
+        next_case = "one_row";
+      end
       "memory_test": case_name = "reset";
       "memory_faults", "memory_last", "memory_bits": case_name = "ties";
       "one_row_reset": begin
@@ -1063,7 +1070,7 @@ module ganges_me_tb;
       "core_config": core_config_run();
       "memory_test": memory_test_run();
       "one_row": one_row_run();
-      "one_row_reset": one_row_reset_run();
+      "one_row_reset": one_row_after_core_reset();
       "complete_reset": complete_reset_run();
       default: ;
     endcase
@@ -1081,10 +1088,12 @@ module ganges_me_tb;
       u_results.report_throughput(throughput_limit);
     end
 
-    // The repeated frame resumed through exactly one count presented again
-    if (test_name == "core_config" && encoder_resent != 1) begin
+    // The repeated frame and the row after the second reset each resumed
+    // through one count presented again. The encoder presents at most one
+    // per core reset, so a total of 2 means exactly one after each.
+    if (test_name == "core_config" && encoder_resent != 2) begin
       scenario_failures++;
-      $display("ERROR end: the encoder presented %0d counts again after the core reset, expected 1", encoder_resent);
+      $display("ERROR end: the encoder presented %0d counts again after the two core resets, expected 2", encoder_resent);
     end
 
     failures = encoder_failures + store_failures + memory_failures + current_failures
