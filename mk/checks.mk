@@ -45,8 +45,10 @@ check-floorplan: place
 # CONTINUOUS INTEGRATION
 # Every step runs even after one fails, and build/checks/ci.txt keeps a
 # line for each, which .ci/run counts. Each step is a make of its own, so
-# the top's stages see the partition views that the step before wrote.
-CI_STEPS ?= bench eco-bench eco2-bench check-signoff-front final-me_search views final-ganges_me early check-floorplan \
+# the top's stages see the partition views that the step before wrote. The
+# front checks follow the top's layout, whose repair stage writes a file
+# that the top's configuration includes.
+CI_STEPS ?= bench eco-bench eco2-bench final-me_search views final-ganges_me check-signoff-front early check-floorplan \
 	equivalence fourstate scanflush flat-timing
 
 ci:

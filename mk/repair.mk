@@ -94,3 +94,11 @@ runs/img/ganges_me_repair.png: build/ganges_me/6_final.def build/ganges_me/repor
 		> build/ganges_me/logs/repair_picture.log 2>&1
 	$(PYTHON) scripts/mark_cells.py build/ganges_me/6_final.def build/ganges_me/reports/5_repair.txt \
 		build/ganges_me/6_final.repair.png $@
+
+# SIGN-OFF CONFIGURATION
+# The top's configuration includes the frozen list that the stage writes,
+# so every sign-off run of the top, the front and early checks included,
+# waits for it.
+build/ganges_me/5_repair.frozen.toml: build/ganges_me/5_repair.odb
+
+front-ganges_me early-ganges_me: build/ganges_me/5_repair.frozen.toml
