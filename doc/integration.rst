@@ -228,6 +228,34 @@ is the same, but every view of the hand-off is new and must be taken
 again. The stripe registers that the pin plan names for the partitions'
 best outputs are now ``u_mode.g_best[p].captured``.
 
+Row-count gate repair
+---------------------
+
+Release 1.5 repairs the top's first-field row-count gate: counts that
+arrive after a core reset and before the first field starts now count for
+that field (specification, First-field row count). Ports, pins, outline,
+port budgets and the partition are unchanged. The top's netlist, DEF,
+GDS, SPEF and Liberty are new in all three hand-off sets.
+
+The repair is a scripted stage (``flow/ganges_me/5_repair.tcl``) on
+release 1.4's routed top, which make rebuilds from the RTL before the
+repair (``eco/gate_before_repair.patch`` on a copy of
+``rtl/top/me_fetch.sv``). The current RTL is synthesized on its own, and
+the cone work takes the changed cones of the fetch unit's registers into
+the routed netlist with a proof. The new register ``u_fetch.started``
+stands beside ``u_fetch.complete``, shares its clock, reset and scan
+enable, and sits just ahead of it in its scan chain, so that chain is one
+flop longer. The stage places the new cells among the locked cells of the
+start, repairs slew and timing on them alone, stops on any cell of the
+start that moved or changed, and routes the touched nets again. Sign-off's
+frozen check compares the final top with the routed start.
+
+Release 1.5's figures (r36): 57 cells added (49 of the cones, the new
+register and seven buffers of the slew repair) and 39 removed, all at
+x = 420 to 770 um in the stripe's west part, and 177 nets routed again. In
+the flow's own timing, setup at slow went from +0.033 to +0.023 ns and
+hold at fast stayed at +0.134 ns.
+
 ECO
 ---
 
@@ -331,19 +359,18 @@ the eco set.
      - ``sg13g2_inv_2``
      - drives the D pin of ``u_mode.dual_ok``
 
-Release 1.4's figures (r35): the cluster is the one of least new wire,
+Release 1.5's figures (r36): the cluster is the one of least new wire,
 ``spare_u_dual_prime_4`` at (1747.0, 1706.4) um, 857 um of new wire
 estimated. The eight bias nets are tapped 47 to 80 um from the spares and
-the valid's net (``net34229``, which lost 6 of its 40 wire elements, all on
-Metal1 to Metal3) 99 um. The branches came out 61 to 148 um long and the
-new gates' nets 19 to 150 um. 272 nets differ from the start: the four new
-nets, three tie nets of the cluster, the nine tapped nets and the nets of
-the change's area that were routed again. The masks that change are
-Metal1, Via1, Metal2, Via2 and Metal3. Of 365,642 wire and via elements on
-the held layers (Via3 to TopMetal2) none differs, and no cell was added,
-removed, moved or resized. The router left no violation on the whole top,
-and check_wiring found no fault. The cells used are gates only, so scan
-coverage is unchanged.
+the valid's net (``net34229``) 99 um. The branch of bias bit 5 met its
+old wire 30 um before its pin's box and was cut back to that point. 271
+nets differ from the start: the four new nets, three tie nets of the
+cluster, the nine tapped nets and the nets of the change's area that were
+routed again. The masks that change are Metal1, Via1, Metal2, Via2 and
+Metal3. Of 366,315 wire and via elements on the held layers (Via3 to
+TopMetal2) none differs, and no cell was added, removed, moved or resized.
+The router left no violation on the whole top, and check_wiring found no
+fault. The cells used are gates only, so scan coverage is unchanged.
 
 Worst slack of the stage's own extraction, in ns, was the same before and
 after the ECO:
@@ -355,10 +382,10 @@ after the ECO:
      - setup
      - hold
    * - func, slow
-     - 0.033
+     - 0.023
      - 0.376
    * - func, fast
-     - 1.679
+     - 1.678
      - 0.134
    * - shift, slow
      - 0.778

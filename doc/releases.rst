@@ -1,7 +1,7 @@
 Releases
 ========
 
-ganges-me has had five releases of the same design: four placements of the
+ganges-me has had six releases of the same design: four placements of the
 hardened search partition ``me_search`` under the top ``ganges_me``, with
 the partition's late ECO and, from release 1.2, the top's metal-only ECO on
 its spare cells. Each release passed sign-off at every configuration in
@@ -44,8 +44,12 @@ commits are those of the release runs.
      - r28 to r30, r32
    * - 1.4
      - 620ba60
-     - memory test of all 20 SRAMs, die 6.567 mm2; figures in the README
+     - memory test of all 20 SRAMs, die 6.567 mm2
      - r31, r33 to r35
+   * - 1.5
+     - 1752be0
+     - the top's row-count gate repaired on release 1.4's routed top; figures in the README
+     - r36
 
 Release 1.0's ``me_search``, ``ganges_me`` and ``me_search-eco`` passed
 their release runs at 3184c0a and ``ganges_me-eco`` at 66b4ad5, which
@@ -54,8 +58,74 @@ at cef43a0, and its release runs started from 6f87287 and were pulled to
 1aa501e before the tops, which adds only the tops' rows of
 runs/signoff.csv (r27). Release 1.4's layouts were built at a501c37; its
 release runs started from 620ba60, which adds only the top metal-only
-ECO's rows of runs/signoff.csv and drops its pending row (r35). The layouts of every release run equal those of
-the work tree.
+ECO's rows of runs/signoff.csv and drops its pending row (r35). Release
+1.5's layouts were built at 00433c1; its release runs started from
+1752be0, which adds the record's figures to runs/signoff.csv, a
+run of the bench and the order of CI's steps (r36). The layouts of every
+release run equal those of the work tree.
+
+Release 1.4
+-----------
+
+Release 1.4 adds a memory test of all 20 SRAMs (March C-, two
+backgrounds), started and read over the register ring, on a die of
+6.567 mm2. The partitions, the frozen top and the partition's ECO are the
+layouts of f2bf47d (r34), the top's metal-only ECO that of a501c37 (r35).
+Figures come from the record and release runs on a clean clone of a501c37
+and 620ba60 (r35). Where three figures are given, they are the frozen
+design, after the partition's ECO and after both ECOs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - limit
+     - v1.4
+     - run
+   * - outline
+     - 2:1, at most 7 mm2, release goal 6.567 mm2
+     - 3624.00 x 1812.00 um (6.567 mm2), partition 888.48 x 1402.38 um
+       (1.246 mm2)
+     - r33
+   * - stripe utilization
+     - planned 55% at placement
+     - 55.7%, open
+     - r34
+   * - core clock, setup at slow
+     - 6.25 ns (160 MHz)
+     - +0.141 / +0.141 ns partition, +0.049 / +0.049 / +0.049 ns top
+     - r34, r35
+   * - hold, every mode and corner
+     - no negative slack
+     - +0.094 / +0.094 ns partition, +0.075 / +0.075 / +0.075 ns top
+     - r34, r35
+   * - flat timing, sign-off's parasitics
+     - no negative slack
+     - setup +0.119 / +0.086 / +0.086 ns, hold +0.034 / +0.035 / +0.035 ns
+     - r35
+   * - power, workload at typical
+     - at most 67.6 mW partition, 337.6 mW top
+     - 45.76 / 46.04 mW partition, 236.66 / 237.79 / 237.80 mW top
+     - r34, r35
+   * - static IR drop, worst rail
+     - 1.5% per rail in each level
+     - 0.133% / 0.134% partition, 0.298% / 0.299% / 0.299% top (VDD)
+     - r33 to r35
+   * - partition ECO
+     - under 2% of cells
+     - 1.99%
+     - r33
+   * - top metal-only ECO
+     - spares only, Metal1 to Metal3
+     - 4 spares, 272 nets, 0 of 365,642 held elements differ
+     - r35
+   * - sign-off
+     - SIGNOFF PASS
+     - PASS at all five configurations
+     - r35
+
+Release 1.4's row-count gate loses counts taken after a core reset before
+the first field starts (r36), which release 1.5 repairs.
 
 Release 1.3
 -----------

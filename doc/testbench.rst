@@ -580,6 +580,33 @@ stopped the run first, it was run again with ``+verilator+noassert``.
 Surviving mutants
 -----------------
 
+Release 1.5's release runs passed every bar, with release 1.4's figures
+at the frozen levels:
+
+.. list-table::
+   :header-rows: 1
+
+   * - configuration
+     - all mutants
+     - control mutants
+   * - ``me_search``, ``me_search-eco``
+     - 93.3% (28 of 30)
+     - 70% (14 of 20)
+   * - ``ganges_me``, ``ganges_me-eco``
+     - 90% (27 of 30)
+     - 85% (17 of 20)
+   * - ``ganges_me-eco2``
+     - 86.7% (26 of 30)
+     - 85% (17 of 20)
+
+In the first run of release 1.5, ``ganges_me-eco2``'s draw held
+``me_fetch.sv:107`` (``u_fetch.started`` never reset) and failed its bar
+at 83.3% (25 of 30). Only the bench script's row-count runs caught it, so
+``core_config`` now ends with ``one_row_reset``'s second half, which fails
+on it. The same draw's ``ms_best.sv:245`` (ECO tree, one bit of
+``candidate_cost`` stuck at 1 in the tie compare of lane 2 of partition
+2) survives, and no run or argument covers it yet.
+
 Release 1.4's draws, with the memory test, were taken with ``signoff run
 --only mutants`` on the RTL with the ring's hold on new starts. Both pass:
 

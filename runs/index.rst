@@ -463,3 +463,25 @@ the figure.
      - 0 (router, sign-off)
      - 734,126
      - r35-top-metal-eco-1.4.rst
+   * - r36
+     - cbc2eea
+     - ganges_me
+     - new run of the repaired RTL, global route after repair (12 gcell edges over), routed rounds to -20.269 ns with it let through; not kept
+     - -20.269
+     - \-
+     - \-
+     - 12
+     - \-
+     - \-
+     - r36-row-count-gate-1.5.rst
+   * - r36
+     - 00433c1
+     - ganges_me, ganges_me-eco2
+     - the row-count gate's repair on release 1.4's routed top, the metal-only ECO on it; record and release runs on a clean clone
+     - 0.040
+     - 0
+     - 0.075
+     - 0
+     - 0 (router, sign-off)
+     - 734,366
+     - r36-row-count-gate-1.5.rst

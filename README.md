@@ -17,7 +17,10 @@ started and read over the register ring (registers `MBIST_CTRL` to
 `MBIST_FAIL2`). Two late ECOs follow the frozen design: the partition's
 best-candidate compare prefers the smaller vector on equal cost, and a
 metal-only ECO of the top, on its spare cells, lets rate control switch
-dual-prime off with a `BIAS_DP` of 255.
+dual-prime off with a `BIAS_DP` of 255. Release 1.5 repairs the top's
+first-field row-count gate, which lost counts taken after a core reset
+before the first field started, as a scripted stage on release 1.4's
+routed top.
 
 ![Routed top level](runs/img/ganges_me_route.png)
 
@@ -28,39 +31,39 @@ doc/integration.rst and the figures of every release doc/releases.rst.
 
 ## Targets
 
-The figures are release 1.4's, measured by sign-off unless the row says
-otherwise. The partitions, the frozen top and the partition's ECO are the
-layouts of commit f2bf47d (r34); the top's metal-only ECO is that of
-a501c37, whose layouts of the other four equal f2bf47d's byte for byte.
-Sign-off's figures come from `make signoff SIGNOFF_FLAGS=--record` on a
-clean clone of a501c37 and the release run in that clone at 620ba60, which
-adds only the ECO's figures to runs/signoff.csv (r35). The commits after it
-change documents and records. Figures split by slashes are those of the
-frozen design, after the partition's ECO and, where a third is given,
-after both ECOs. Release 1.3's figures
-and how to rebuild it (`git checkout 3f75c3c && make signoff`) are in
+The figures are release 1.5's, measured by sign-off unless the row says
+otherwise. Sign-off's figures come from `make signoff SIGNOFF_FLAGS=--record`
+on a clean clone of 00433c1 and the release run in that clone at 1752be0,
+which adds the record's figures to runs/signoff.csv and a run of the bench
+(r36). The commits after it change documents and records. All layouts of
+the release clone equal those of the work tree byte for byte (DEF). The
+partitions and the partition's ECO are release 1.4's. Figures split by
+slashes are those of the frozen design, after the partition's ECO and,
+where a third is given, after both ECOs. Earlier releases' figures and how
+to rebuild them (`git checkout 620ba60 && make signoff` for 1.4) are in
 doc/releases.rst.
 
-| target | limit | v1.4 | run |
+| target | limit | v1.5 | run |
 |---|---|---|---|
 | outline | 2:1, at most 7 mm2; release goal derived, 6.567 mm2 | 3624.00 x 1812.00 um (6.567 mm2), partition 888.48 x 1402.38 um (1.246 mm2, goal 1.270) | r33 |
 | partition utilization | 62% | 61.4% at placement | check_floorplan (r34) |
-| stripe utilization | planned 55% at placement | 55.7%, open (derivation 54.4%) | check_floorplan (r34) |
-| core clock, setup at the slow corner | 6.25 ns (160 MHz) | +0.141 / +0.141 ns partition, +0.049 / +0.049 / +0.049 ns top | r34, r35 |
-| hold, every mode and corner | no negative slack | +0.094 / +0.094 ns partition, +0.075 / +0.075 / +0.075 ns top | r34, r35 |
-| flat timing on sign-off's parasitics | no negative slack | setup +0.119 / +0.086 / +0.086 ns, hold +0.034 / +0.035 / +0.035 ns | r35 |
-| power, workload at the typical corner | at most 67.6 mW partition, 337.6 mW top | 45.76 / 46.04 mW partition, 236.66 / 237.79 / 237.80 mW top | r34, r35 |
-| static IR drop, workload, worst rail | 1.5% per rail in each level | partition 0.133% / 0.134% (VDD); top 0.298% VDD, 0.279% VSS / 0.299%, 0.280% / 0.299%, 0.280% | r33, r34, r35 |
-| power and static IR drop during a memory test (own check, first test's activity) | 1.5% per rail | partition 47.06 mW, VDD 0.120%, VSS 0.052%; top 226.79 mW, VDD 0.256%, VSS 0.251% | power-test (r33, r34) |
+| stripe utilization | planned 55% at placement | 55.7%, open (release 1.4's placement; derivation 54.4%) | check_floorplan (r36) |
+| core clock, setup at the slow corner | 6.25 ns (160 MHz) | +0.141 / +0.141 ns partition, +0.040 / +0.040 / +0.040 ns top | r36 |
+| hold, every mode and corner | no negative slack | +0.094 / +0.094 ns partition, +0.075 / +0.075 / +0.075 ns top | r36 |
+| flat timing on sign-off's parasitics | no negative slack | setup +0.115 / +0.082 / +0.082 ns, hold +0.038 / +0.039 / +0.039 ns | r36 |
+| power, workload at the typical corner | at most 67.6 mW partition, 337.6 mW top | 45.76 / 46.04 mW partition, 236.68 / 237.82 / 237.82 mW top | r36 |
+| static IR drop, workload, worst rail | 1.5% per rail in each level | partition 0.133% / 0.134% (VDD); top 0.298% VDD, 0.279% VSS / 0.299%, 0.280% / 0.299%, 0.280% | r36 |
+| power and static IR drop during a memory test (own check, first test's activity) | 1.5% per rail | partition 47.06 mW, VDD 0.120%, VSS 0.052%; top 226.81 mW, VDD 0.256%, VSS 0.251% | power-test (r36) |
 | memory test | every address of all 20 SRAMs, March C-, two backgrounds | 5,133 clk cycles (32.08 us) from the accepted start to done; stuck-at, transition, address-decoder and idempotent coupling faults flagged in the faulty SRAM alone at both levels | make bench (r33) |
-| memory test paths, frozen design (flow's extraction) | no negative slack | setup at slow: write +1.437 ns partition, +0.679 ns top, read +1.362 and +1.465 ns; hold at fast: write +0.137 and +0.214 ns, read +0.164 and +0.227 ns | test-paths (r34) |
+| memory test paths, frozen design (flow's extraction) | no negative slack | setup at slow: write +1.437 ns partition, +0.677 ns top, read +1.362 and +1.463 ns; hold at fast: write +0.137 and +0.214 ns, read +0.164 and +0.227 ns | test-paths (r36) |
 | partition ECO | under 2% of cells | 1.99% | r33 |
-| top metal-only ECO | spares only, Metal1 to Metal3 | 4 spares; 272 nets changed on Metal1 to Metal3 (the change's nets and 269 nets of its area routed again), 0 of 365,642 held elements differ, equivalent to the patched RTL | r35 |
+| row-count gate repair | on the routed top, no cell of it moved | 57 cells added, 39 removed, 0 moved, 205 nets routed again; frozen check passes; equivalent to the current RTL, not to the RTL before it | r36 |
+| top metal-only ECO | spares only, Metal1 to Metal3 | 4 spares; 271 nets changed on Metal1 to Metal3 (the change's nets and 269 nets of its area routed again), 0 of 366,315 held elements differ, equivalent to the patched RTL | r36 |
 | pins | each pin's edge and order as v1.3's | 0 of 612 and 755 earlier pins differ, six new partition pins beside the token pins, 0 differ from the plan | check_floorplan, pin-plan |
 | channels between partitions | at most 30 um | 20.16 um | check_floorplan |
 | DRC with the kit's extra rules | no marker | sign-off's drc passes on the frozen partition (r33), the ECO partition and the top (r34) and the top after both ECOs (r35); the eco set's top GDS not run apart | drc-full |
-| strict antenna deck (own count) | ratio at most 10% over the rule | 0 markers on the frozen partition, the ECO partition, the top and the top after both ECOs | antenna-strict (r34, r35) |
-| sign-off | SIGNOFF PASS | SIGNOFF PASS with `--release` at all five: `me_search` (31 checks), `me_search-eco` (32), `ganges_me` (32), `ganges_me-eco` (33), `ganges_me-eco2` (33), record within 2% | r35 |
+| strict antenna deck (own count) | ratio at most 10% over the rule | 0 markers on the frozen partition and the ECO partition (r34), the repaired top and the top after both ECOs (r36) | antenna-strict (r34, r36) |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS with `--release` at all five: `me_search` (31 checks), `me_search-eco` (32), `ganges_me` (33), `ganges_me-eco` (33), `ganges_me-eco2` (33), record within 2% | r36 |
 
 
 ## Test
@@ -69,17 +72,18 @@ doc/releases.rst.
 
 This runs the testbench with the bank-read check, the ECO's testbench on
 the patched copy, the testbench on a second copy that also takes the top's
-dual-prime patch (`make eco2-bench`), the sign-off front checks of both
-levels (lock, design and bench, and mutants), the flow of both levels at
-full size through detailed routing to the final database, the early
-sign-off on each placed layout, scripts/check_floorplan.py, the
+dual-prime patch (`make eco2-bench`), the flow of both levels at full size
+through detailed routing and the top's row-count gate repair to the final
+database, the sign-off front checks of both levels (lock, design and
+bench, and mutants), the early sign-off on each placed layout, scripts/check_floorplan.py, the
 equivalence of each level's last netlist with its RTL, the four-state
 simulation, the scan flush through every chain and flat timing over both
 levels on the flow's per-corner extraction. The final stage of each level
 stops on an unconstrained endpoint, an illegal placement, an open supply,
-an unrouted net, a router violation, a slew or capacitance violation, a
-spare cell that moved, changed or went, or negative slack that
-signoff/pending does not list. `.ci/run` installs the Debian packages and
+an unrouted net, a router violation, a capacitance violation, a spare
+cell that moved, changed or went, negative slack that signoff/pending does
+not list, or nets over the flow's slew bound beyond the count and slew
+that the pending row states. `.ci/run` installs the Debian packages and
 runs it. For release 1.4 it was rehearsed on a clean clone of commit
 d6bb2c9 with an empty HOME: 15 steps passed, 0 failed, in 20 minutes
 (r35); the commits after it change only documents and records.
@@ -96,7 +100,9 @@ RTL, the workload by default, `field_1080i` for one 1080i field). It serves
 to compare layouts. Its logic and flop figures are far above sign-off's,
 because only register outputs carry simulated activity.
 
-`make signoff` rebuilds every level to GDS, applies the partition's ECO to
+`make signoff` rebuilds every level to GDS (the top from its RTL before
+the row-count gate's repair, then the repair stage on its routed
+database), applies the partition's ECO to
 the frozen partition's final database and the top's metal-only ECO to the
 top as the ECO partition sees it, runs `signoff run` on all five
 configurations (`me_search`, `ganges_me`, `me_search-eco`, `ganges_me-eco`,
@@ -135,14 +141,29 @@ steps that each runs.
 
 ## Status
 
-Release 1.4 is signed off: `make signoff SIGNOFF_FLAGS=--release` on a
+Release 1.5 is signed off: `make signoff SIGNOFF_FLAGS=--release` on a
 clean clone gave SIGNOFF PASS at all five configurations, flat timing
-passed three times and every own check passed (r35, commit 620ba60, tag
-v1.4). Two targets that the plan sets below sign-off's bars stay open
+passed three times and every own check passed (r36, commit 1752be0, tag
+v1.5). Two targets that the plan sets below sign-off's bars stay open
 (below).
 
 Closed:
 
+- The row-count gate after a core reset (r36): counts taken before the
+  first field starts count for that field (specification, First-field row
+  count). Three bench runs failed before the repair and pass, and
+  `core_config` also runs the one-row case after a second core reset. The
+  repair is a scripted stage on release 1.4's routed top, which make
+  rebuilds from the RTL before it (`eco/gate_before_repair.patch`): 57
+  cells added and 39 removed, no cell of the start moved (sign-off's
+  frozen check), equivalent to the current RTL. A new run of the top from
+  the repaired RTL overflowed after its repairs and its routed repair
+  diverged, and was not kept.
+- Pending rows hold only their own figures: the final gate waives at most
+  the 5 nets at up to 0.97 ns that the slew row states and never a
+  capacitance violation, and the floorplan check holds the stripe row to
+  its 55.7%. Each was seen to fail on a planted fault, which sign-off
+  plants again.
 - The memory test (specification, Memory test; interface, registers
   `MBIST_CTRL` to `MBIST_FAIL2` and ports `bist_*`), reviewed before the
   RTL (design review R32 to R42 and M1 to M4), with the ring's hold on a
@@ -151,7 +172,7 @@ Closed:
   classes in a bank of each partition and in each of the top's SRAMs, the
   fault at a bank's last address read in the first ring cycle that shows
   done at eight phases (M2), starts in mid-traffic (M3), each reset alone,
-  and the exact test time. `make bench` passes 15 of 15; mutants pass at
+  and the exact test time. `make bench` passes 18 of 18; mutants pass at
   both levels (partition control 70%, on its bar).
 - Both SRAM clock pins hang on one advanced net at both levels, and the
   flow stops when they are apart (M1, seen to fail on a planted fault).
@@ -161,22 +182,23 @@ Closed:
 - The top closes: the route's last repairs take the buffer chains off the
   south scan inputs that missed setup and clip the test stages' regions
   off the pass-through fences (r34). `ganges_me` and `ganges_me-eco`
-  SIGNOFF PASS, setup +0.049 ns, hold +0.075 ns; flat timing passes
-  before and after the partition's ECO.
+  SIGNOFF PASS, setup +0.040 ns, hold +0.075 ns with the gate's repair;
+  flat timing passes before and after the partition's ECO (r36).
 - The partition: `me_search` and `me_search-eco` SIGNOFF PASS, the ECO at
   1.99%.
 - Power and static IR drop during a memory test at both levels (own
-  check): partition 47.06 mW, top 226.79 mW, at most 0.256% per rail.
+  check): partition 47.06 mW, top 226.81 mW, at most 0.256% per rail
+  (r36).
 - Full-deck DRC (sign-off's drc with the kit's extra rules) of the frozen
   and ECO partitions, of the top and of the top after both ECOs, and the
   strict antenna deck on all four, with no marker.
-- The top's metal-only ECO on release 1.4's base (r35): Metal3 around the
-  spare cluster is 60 to 88% used, so the route stage now routes the nets
-  that lie wholly on Metal1 to Metal3 within 10 um of the change again
-  with it. No held element, cell or section changed; equivalent to the
-  patched RTL; `ganges_me-eco2` SIGNOFF PASS; flat timing after both ECOs
-  passes. The stage's comparison report
-  (build/eco2/ganges_me/reports/6_final.compare.txt) names all 272
+- The top's metal-only ECO on the repaired top (r35, r36): the route
+  stage routes the nets that lie wholly on Metal1 to Metal3 within 10 um
+  of the change again with it, and the splice cuts a branch back to its
+  first point on its old wire. No held element, cell or section changed;
+  equivalent to the patched RTL; `ganges_me-eco2` SIGNOFF PASS; flat
+  timing after both ECOs passes. The stage's comparison report
+  (build/eco2/ganges_me/reports/6_final.compare.txt) names all 271
   changed nets.
 
 Open (signoff/pending lists the first two):
@@ -194,5 +216,13 @@ Open (signoff/pending lists the first two):
   from the frozen top's only inside the partition, which the top's drc
   takes as a black box), and the tops' full-deck runs did not check
   density.
+- The three row-count runs stand in the bench script alone, since
+  sign-off's bench takes twelve runs and the ECO configurations use all
+  twelve; sign-off's bench reaches the one-row case only through
+  `core_config`. In `ganges_me-eco2`'s draw the mutant `ms_best.sv:245`
+  (a bit of the ECO's tie compare) survives with no test or argument yet.
+- The model's own test (`model/test_model.py`) fails on the case
+  `field_1080i`, whose stimuli are built into build/ and not committed,
+  and CI does not run it.
 - Earlier open items stand: the bank-read check runs in `make bench`
   only; mutant survivors with their arguments are in doc/testbench.rst.
