@@ -427,7 +427,7 @@ Field A is written through our pass-through while we search it, and
 ``ffrow_count`` tells how many of its macroblock rows are written. The
 count carries no field identity, and the first-field encoder starts the next
 frame's count while our last rows still read the old field. The gate
-therefore keeps three registers (all 0 after a core reset):
+therefore keeps four registers (all 0 after a core reset):
 
 .. list-table::
    :header-rows: 1
@@ -440,6 +440,8 @@ therefore keeps three registers (all 0 after a core reset):
      - that field A is written in full
    * - ``count_next``
      - rows of the following field A, counted while ``complete`` is set
+   * - ``started``
+     - a field has started since the last core reset
 
 A count is acted on three cycles after it is accepted, because the last
 write of its row may still be in the pass-through until then. An arriving
@@ -452,8 +454,8 @@ current-macroblock buffer. If ``complete`` is set at that point,
 ``count_this`` takes ``count_next`` and ``complete`` becomes
 ``count_next == H``. In either case ``count_next`` is then cleared.
 
-Until the first field after a core reset starts, an arriving count goes to
-``count_this`` and sets no ``complete``. That start takes nothing from
+Until the first field after a core reset starts (``started`` clear), an
+arriving count goes to ``count_this`` and sets no ``complete``. That start takes nothing from
 ``count_next``, and sets ``complete`` when ``count_this`` equals its H.
 
 A field A request may be issued only when every line y that it names has

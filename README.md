@@ -115,8 +115,8 @@ ECO and after both, on sign-off's parasitics, and the own checks.
 
 `make handoff` writes build/handoff/frozen/, build/handoff/eco/ and
 build/handoff/eco2/, each with one folder for `me_search` and one for
-`ganges_me`. For release 1.4 it wrote all three on the release clone in
-11 minutes (r35):
+`ganges_me`. For release 1.5 it wrote all three on the release clone in
+12 minutes (r36):
 
 - GDS and LEF
 - Liberty at slow, typical and fast
