@@ -84,9 +84,9 @@ an unrouted net, a router violation, a capacitance violation, a spare
 cell that moved, changed or went, negative slack that signoff/pending does
 not list, or nets over the flow's slew bound beyond the count and slew
 that the pending row states. `.ci/run` installs the Debian packages and
-runs it. For release 1.4 it was rehearsed on a clean clone of commit
-d6bb2c9 with an empty HOME: 15 steps passed, 0 failed, in 20 minutes
-(r35); the commits after it change only documents and records.
+runs it. For release 1.5 it was rehearsed on a clean clone of commit
+1752be0 with an empty HOME: 15 steps passed, 0 failed, in 24 minutes
+(r36); the commits after it change only documents and records.
 
 Own checks outside `make ci`: `make drc-full` (sign-off's drc with the
 kit's extra rules), `make antenna-strict` (the kit's antenna deck with a
