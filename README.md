@@ -61,7 +61,7 @@ doc/releases.rst.
 | top metal-only ECO | spares only, Metal1 to Metal3 | 4 spares; 271 nets changed on Metal1 to Metal3 (the change's nets and 269 nets of its area routed again), 0 of 366,315 held elements differ, equivalent to the patched RTL | r36 |
 | pins | each pin's edge and order as v1.3's | 0 of 612 and 755 earlier pins differ, six new partition pins beside the token pins, 0 differ from the plan | check_floorplan, pin-plan |
 | channels between partitions | at most 30 um | 20.16 um | check_floorplan |
-| DRC with the kit's extra rules | no marker | sign-off's drc passes on the frozen partition (r33), the ECO partition and the top (r34) and the top after both ECOs (r35); the eco set's top GDS not run apart | drc-full |
+| DRC with the kit's extra rules | no marker | sign-off's drc passes on the frozen partition (r33) and the ECO partition (r34); on the repaired top and the top after both ECOs the run was not finished when r36 landed (release 1.4's tops passed, r34, r35); the eco set's top GDS not run apart | drc-full |
 | strict antenna deck (own count) | ratio at most 10% over the rule | 0 markers on the frozen partition and the ECO partition (r34), the repaired top and the top after both ECOs (r36) | antenna-strict (r34, r36) |
 | sign-off | SIGNOFF PASS | SIGNOFF PASS with `--release` at all five: `me_search` (31 checks), `me_search-eco` (32), `ganges_me` (33), `ganges_me-eco` (33), `ganges_me-eco2` (33), record within 2% | r36 |
 
@@ -190,8 +190,8 @@ Closed:
   check): partition 47.06 mW, top 226.81 mW, at most 0.256% per rail
   (r36).
 - Full-deck DRC (sign-off's drc with the kit's extra rules) of the frozen
-  and ECO partitions, of the top and of the top after both ECOs, and the
-  strict antenna deck on all four, with no marker.
+  and ECO partitions (r33, r34), and the strict antenna deck on both
+  partitions and on the repaired tops (r36), with no marker.
 - The top's metal-only ECO on the repaired top (r35, r36): the route
   stage routes the nets that lie wholly on Metal1 to Metal3 within 10 um
   of the change again with it, and the splice cuts a branch back to its
@@ -212,6 +212,9 @@ Open (signoff/pending lists the first two):
 - The antenna diodes of the partitions' south inputs stand above their
   north edge, so those nets climb a channel; the route's last repairs
   mend only the paths that missed setup (r34).
+- Full-deck DRC of the repaired top and of the top after both ECOs was
+  started on the release clone and had not finished when r36 landed
+  (sign-off's own drc passed on all three tops).
 - Full-deck DRC of the eco set's top GDS was not run apart (it differs
   from the frozen top's only inside the partition, which the top's drc
   takes as a black box), and the tops' full-deck runs did not check
