@@ -199,7 +199,7 @@ on stamped layouts::
      - 86.7% (26 of 30) / 85% (17 of 20)
 
 The worst setup path of the flat run on the frozen design is the
-partitions' ``rst_n`` into a spare flop of partition 0, as in v1.4. Own
+partitions' ``rst_n`` into a spare flop of partition 0. Own
 checks on the work tree's layouts, which equal the clone's: the memory
 test's paths (write +0.677 ns at slow, +0.214 ns at fast for the top),
 power and IR during the first memory test (226.81 mW, VDD 0.256%, VSS
