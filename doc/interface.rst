@@ -158,12 +158,12 @@ beat 0 of the first macroblock of a field.
 The top stores the beats in its current buffer, which has four slots of one
 macroblock each. The buffer is read by the broadcast on the edge after a
 search or refine token is registered, and a beat is written only on an edge
-that no token reads, so an accepted beat may wait a few cycles before it is
-written. ``cur_ready`` is low while all four slots are taken. It may also be
-low for up to 1,056 cycles with a slot free, while earlier beats wait for an
-edge that no token reads. No accepted
-beat is lost. A slot is freed after the last read of its macroblock, which
-is the dual-prime evaluation during the next macroblock period.
+that no token reads, so an accepted beat may wait before it is written.
+``cur_ready`` is low while all four slots are taken. It may also be low for
+up to 1,056 cycles with a slot free, while earlier beats wait for an edge
+that no token reads. No accepted beat is lost. A slot is freed after the
+last read of its macroblock, which is the dual-prime evaluation during the
+next macroblock period.
 
 The core applies the configuration that it holds when the ``cur_sof`` beat
 is accepted to the whole field that this beat starts.
