@@ -252,7 +252,7 @@ frozen check compares the final top with the routed start.
 
 Release 1.5's figures (r36): 57 cells added (49 of the cones, the new
 register and seven buffers of the slew repair) and 39 removed, all at
-x = 420 to 770 um in the stripe's west part, and 177 nets routed again. In
+x = 420 to 770 um in the stripe's west part, and 205 nets routed again. In
 the flow's own timing, setup at slow went from +0.033 to +0.023 ns and
 hold at fast stayed at +0.134 ns.
 

@@ -82,8 +82,8 @@ Slew repair on the new cells' nets took them off:
      - 57 / 39
    * - nets routed again
      - \-
-     - 154
-     - 177
+     - 154 listed by the stage
+     - 205 in sign-off's frozen check
    * - setup, slow (ns)
      - +0.033
      - +0.028
