@@ -42,13 +42,24 @@ check-floorplan: place
 	$(PYTHON) scripts/power_sources.py --check build/ganges_me/reports/2_floorplan.txt \
 		signoff/ganges_me.base.toml signoff/ganges_me_eco.toml signoff/ganges_me_eco2.base.toml
 
+# MODEL
+# The model's own test under the Debian Python, to which .ci/run gives pytest
+# and numpy. It writes the field_1080i case anew into its scratch folder and
+# compares every file with tests/cases/field_1080i/SHA256SUMS.
+.PHONY: model-test
+MODEL_TEST_PYTHON ?= /usr/bin/python3
+
+model-test:
+	@rm -rf $(CHECKS)/model_test && mkdir -p $(CHECKS)
+	cd model && $(MODEL_TEST_PYTHON) -m pytest -q -p no:cacheprovider --basetemp=$(CURDIR)/$(CHECKS)/model_test test_model.py
+
 # CONTINUOUS INTEGRATION
 # Every step runs even after one fails, and build/checks/ci.txt keeps a
 # line for each, which .ci/run counts. Each step is a make of its own, so
 # the top's stages see the partition views that the step before wrote. The
 # front checks follow the top's layout, whose repair stage writes a file
 # that the top's configuration includes.
-CI_STEPS ?= bench eco-bench eco2-bench final-me_search views final-ganges_me check-signoff-front early check-floorplan \
+CI_STEPS ?= model-test bench eco-bench eco2-bench final-me_search views final-ganges_me check-signoff-front early check-floorplan \
 	equivalence fourstate scanflush flat-timing
 
 ci:

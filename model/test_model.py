@@ -1,3 +1,6 @@
+import hashlib
+import subprocess
+import sys
 from pathlib import Path
 
 import numpy as np
@@ -231,9 +234,29 @@ def read_fields(path, count, lines, pixels):
     return values.reshape(count, lines, pixels)
 
 
+# Cases too large to keep: tests/cases holds their generator's settings and
+# the checksum of every file that it writes.
+WRITTEN_CASES = {"field_1080i": "gen_field_1080i.py"}
+
+
+def check_written_case(folder, generator, out):
+    subprocess.run([sys.executable, str(Path(__file__).resolve().parent / generator),
+                    "--settings", str(folder / "settings.json"), "--out", str(out)], check=True)
+    sums = {}
+    for line in (folder / "SHA256SUMS").read_text().splitlines():
+        digest, file_name = line.split()
+        sums[file_name] = digest
+    assert sorted(path.name for path in out.iterdir()) == sorted(sums)
+    for file_name, digest in sums.items():
+        assert hashlib.sha256((out / file_name).read_bytes()).hexdigest() == digest, file_name
+
+
 @pytest.mark.parametrize("name", sorted(path.name for path in CASES_DIRECTORY.iterdir()))
-def test_case_files_match_model(name):
+def test_case_files_match_model(name, tmp_path):
     folder = CASES_DIRECTORY / name
+    if name in WRITTEN_CASES:
+        check_written_case(folder, WRITTEN_CASES[name], tmp_path / name)
+        return
     width, height, second_bottom, bias_16x8, bias_dp, frames, columns = read_hex(folder / "params.hex")[:7]
     lines = BLOCK * height
     pixels = BLOCK * width

@@ -70,7 +70,9 @@ doc/releases.rst.
 
     make ci
 
-This runs the testbench with the bank-read check, the ECO's testbench on
+This runs the model's own test (`model/test_model.py`, which also writes
+the `field_1080i` case anew and checks it against its checksums), the
+testbench with the bank-read check, the ECO's testbench on
 the patched copy, the testbench on a second copy that also takes the top's
 dual-prime patch (`make eco2-bench`), the flow of both levels at full size
 through detailed routing and the top's row-count gate repair to the final
@@ -86,7 +88,8 @@ not list, or nets over the flow's slew bound beyond the count and slew
 that the pending row states. `.ci/run` installs the Debian packages and
 runs it. For release 1.5 it was rehearsed on a clean clone of commit
 1752be0 with an empty HOME: 15 steps passed, 0 failed, in 24 minutes
-(r36); the commits after it change only documents and records.
+(r36). The model's test joined it after the release; it is not yet
+rehearsed on a clean clone.
 
 Own checks outside `make ci`: `make drc-full` (sign-off's drc with the
 kit's extra rules), `make antenna-strict` (the kit's antenna deck with a
@@ -224,8 +227,5 @@ Open (signoff/pending lists the first two):
   twelve; sign-off's bench reaches the one-row case only through
   `core_config`. In `ganges_me-eco2`'s draw the mutant `ms_best.sv:245`
   (a bit of the ECO's tie compare) survives with no test or argument yet.
-- The model's own test (`model/test_model.py`) fails on the case
-  `field_1080i`, whose stimuli are built into build/ and not committed,
-  and CI does not run it.
 - Earlier open items stand: the bank-read check runs in `make bench`
   only; mutant survivors with their arguments are in doc/testbench.rst.
