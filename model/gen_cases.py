@@ -5,8 +5,8 @@ from pathlib import Path
 
 import numpy as np
 
-from ganges_model import (BLOCK, NEIGHBOURS, Config, Details, estimate_field, in_range, inside, predict,
-                          search_partition, unpack)
+from ganges_model import (BLOCK, MODE_16X8, NEIGHBOURS, TIE_RULES, Config, Details, estimate_field, in_range, inside,
+                          predict, search_partition, unpack)
 from pictures import Plant, Scene, dual_vectors, edge_vector, random_vector, small_noise, to_pixels
 
 SEED = 20261221
@@ -265,12 +265,122 @@ def case_reset(rng):
     return config, scene, SCENARIO_RESET, 3
 
 
+# Rows 0 and 1 of the ties case are flat, so every lane ties there and the
+# 16x16 mode wins. Each block below takes its upper half from field A and
+# its lower half from field B, where partition 2 finds the lower half at
+# cost 0 at two vectors. The later one in scan order is the shorter, so
+# only vector 1 of these blocks tells the tie rules apart. The first tie
+# lies across partition 2's two groups, the second within one group.
+FLAT_ROWS = 2
+LOWER_TIES = {(1, 2): True, (1, 3): False}
+
+
+def scan_key(dx, dy, columns):
+    # group, then dy, then column, from partition 2's first column
+    group, column = divmod(dx + 2 * columns, columns)
+    return group, dy, column
+
+
+def overlaps(one, other):
+    top, left, bottom, right = one
+    return not (bottom <= other[0] or other[2] <= top or right <= other[1] or other[3] <= left)
+
+
+def textured_vector(rng, x0, y0, config, attempts=400):
+    # Whole-pel vector whose block lies below the flat rows
+    columns = config.columns
+    for _ in range(attempts):
+        dx = int(rng.integers(-2 * columns, 2 * columns))
+        dy = int(rng.integers(-16, 17))
+        if inside(2 * dx, 2 * dy, x0, y0, config) and y0 + dy >= BLOCK * FLAT_ROWS:
+            return 2 * dx, 2 * dy
+    raise SystemExit(f"no textured vector at ({x0}, {y0})")
+
+
+def lower_tie(rng, field_b, mbx, mby, config, across, taken):
+    # Every pair that fits is listed and one is drawn, because random draws
+    # rarely find room beside the boxes of an earlier tie
+    columns = config.columns
+    x0 = BLOCK * mbx
+    y0 = BLOCK * mby
+    candidates = [(dx, dy) for dx in range(-2 * columns, 0) for dy in range(-16, 17)
+                  if inside(2 * dx, 2 * dy, x0, y0, config) and y0 + dy + BLOCK // 2 >= BLOCK * FLAT_ROWS]
+    pairs = []
+    for first in candidates:
+        for later in candidates:
+            if scan_key(*later, columns) <= scan_key(*first, columns):
+                continue
+            if (scan_key(*later, columns)[0] != scan_key(*first, columns)[0]) != across:
+                continue
+            if abs(later[0]) + abs(later[1]) >= abs(first[0]) + abs(first[1]):
+                continue
+            boxes = [(y0 + dy + BLOCK // 2, x0 + dx, y0 + dy + BLOCK, x0 + dx + BLOCK) for dx, dy in (first, later)]
+            if overlaps(*boxes) or any(overlaps(box, other) for box in boxes for other in taken):
+                continue
+            pairs.append((first, later, boxes))
+    if not pairs:
+        raise SystemExit(f"no room for a lower-half tie at ({mbx}, {mby})")
+    first, later, boxes = pairs[int(rng.integers(0, len(pairs)))]
+    top, left, bottom, right = boxes[0]
+    block = field_b[top:bottom, left:right].copy()
+    top, left, bottom, right = boxes[1]
+    field_b[top:bottom, left:right] = block
+    taken += boxes
+    return (2 * first[0], 2 * first[1]), (2 * later[0], 2 * later[1])
+
+
 def case_ties(rng):
-    config = Config(width=2, height=2)
-    everything = (0, 0, BLOCK * config.height, BLOCK * config.width)
-    scene = Scene(config, 1, rng, flat_zones=(everything,))
-    scene.build_frame({(mbx, mby): Plant("flat") for mby in range(2) for mbx in range(2)})
+    config = Config(width=2, height=5)
+    flat = (0, 0, BLOCK * FLAT_ROWS, BLOCK * config.width)
+    scene = Scene(config, 1, rng, flat_zones=(flat,))
+    plants = {(mbx, mby): Plant("flat") for mby in range(FLAT_ROWS) for mbx in range(config.width)}
+
+    # lower-half ties in field B, before the frame reads it
+    taken = []
+    scene.lower_ties = {}
+    for (mbx, mby), across in LOWER_TIES.items():
+        first, later = lower_tie(rng, scene.second[0], mbx, mby, config, across, taken)
+        scene.lower_ties[(mbx, mby)] = first, later
+        upper = textured_vector(rng, BLOCK * mbx, BLOCK * mby, config)
+        plants[(mbx, mby)] = Plant("split", field_upper=0, v_upper=upper, field_lower=1, v_lower=first, noise=0)
+
+    # Plain copies of field A elsewhere. Field B is left out, since it holds
+    # each tie's lower half twice.
+    for mby in range(FLAT_ROWS, config.height):
+        for mbx in range(config.width):
+            if (mbx, mby) not in plants:
+                v = textured_vector(rng, BLOCK * mbx, BLOCK * mby, config)
+                plants[(mbx, mby)] = Plant("copy", field=0, v=v, noise=1)
+
+    scene.build_frame(plants)
     return config, scene, SCENARIO_PLAIN, 0
+
+
+def check_ties(config, scene):
+    # Vector 1 must differ between the rules in the tie blocks alone, where
+    # it must be partition 2's planned pair, and nothing else may differ there
+    words = {}
+    details = []
+    for rule in TIE_RULES:
+        words[rule] = run_model(replace(config, tie_rule=rule), scene, details if rule == "first" else None)
+    ties = {mby * config.width + mbx: (mbx, mby) for mbx, mby in scene.lower_ties}
+    shown = []
+    for index, (word_first, word_small) in enumerate(zip(words["first"], words["small_vector"])):
+        first = unpack(word_first)
+        small = unpack(word_small)
+        differ = sorted(key for key in first if first[key] != small[key])
+        if index not in ties:
+            if "vector1" in differ:
+                sys.exit(f"ties: macroblock {index} differs in vector 1 between the tie rules")
+            continue
+        mbx, mby = ties[index]
+        planned_first, planned_later = scene.lower_ties[(mbx, mby)]
+        lower_cost = details[index].partitions[2][2].cost
+        if (differ != ["vector1"] or first["mode"] != MODE_16X8 or first["select1"] != 1
+                or (first["vector1"], small["vector1"]) != (planned_first, planned_later) or lower_cost & 1 << 11):
+            sys.exit(f"ties: block ({mbx}, {mby}) shows no lower-half tie of partition 2 in vector 1 alone")
+        shown.append(f"({mbx}, {mby}) {planned_first} to {planned_later} at cost {lower_cost}")
+    return shown
 
 
 # One macroblock row, so that the first row count is also the last
@@ -376,6 +486,8 @@ def main():
             sys.exit("ties case shows no tie rule difference")
         if name == "bias" and bias == 0:
             sys.exit("bias case shows no mode change from the biases")
+        if name == "ties":
+            print(f"ties: partition 2's lower-half ties change vector 1 alone, {', '.join(check_ties(config, scene))}")
         if name == "odd":
             print(f"odd: {check_odd(config, scene)} of {len(MOVING_PLANTS)} moving blocks carry their best")
     print(f"generated {len(CASES)} cases in {time.time() - start:.1f} s")
