@@ -156,11 +156,11 @@ Runs
      - workload
      - Every fill beat alone, so the sequencer needs a pause for each.
        Prints ``FIGURE mb_cycles`` and fails above 1280.
-   * - ``edges``, ``odd``, ``ties``
+   * - ``edges``, ``odd``
      - the case of that name, ``odd`` over two frames
-     - Masking at the picture edges, an odd width and equal costs. In the
-       second frame of ``odd`` three top-row blocks are the vertical
-       half-pel prediction from the line that window line 15 still holds
+     - Masking at the picture edges and an odd width. In the second
+       frame of ``odd`` three top-row blocks are the vertical half-pel
+       prediction from the line that window line 15 still holds
        from the first frame (field line -1, by the slot rule of the window
        fetch), so a lane that admitted a neighbour above the field would
        find it at cost 0. Seven more copy field B at diagonal half-pel
@@ -170,6 +170,19 @@ Runs
        row 1 copies the four pixels left of the field that the window holds
        there (the last strip of row 0, one macroblock row lower), where
        partition 0's masked first column reads.
+   * - ``ties``
+     - ties (2 by 5)
+     - Equal costs. Rows 0 and 1 are flat in every field, so every lane
+       ties there and 16x16 wins, with the first candidate in scan order
+       under the frozen rule and the shortest under ``small_vector``. In
+       the blocks (1, 2) and (1, 3) the upper half copies field A and the
+       lower half copies field B, which holds that lower half at two
+       vectors of partition 2 at cost 0. The later one in scan order is the
+       shorter, across the two column groups at (1, 2) and within one group
+       at (1, 3). 16x8 wins both at cost 0, so the two rules give different
+       vector 1 in these blocks and in no other. The other four blocks of
+       rows 2 to 4 copy field A. ``model/gen_cases.py`` prints both vector
+       pairs and stops when the rules no longer differ in this way.
    * - ``frames``
      - frames, three frames
      - The encoder restarts its count at frame 1 while our last row of
@@ -605,7 +618,36 @@ at 83.3% (25 of 30). Only the bench script's row-count runs caught it, so
 ``core_config`` now ends with ``one_row_reset``'s second half, which fails
 on it. The same draw's ``ms_best.sv:245`` (ECO tree, one bit of
 ``candidate_cost`` stuck at 1 in the tie compare of lane 2 of partition
-2) survives, and no run or argument covers it yet.
+2) survived too. With it a lower-half tie of partition 2 at a cost below
+2048 keeps the first candidate, and no run showed such a tie at the
+results, because every block of ``ties`` was flat and took the 16x16
+mode. The case now has two 16x8 blocks with that tie at cost 0 (see
+Runs). ``signoff run --only mutants`` on commit a42529b catches the
+mutant in ``ties`` in the draws of both ECO configurations, and gives
+these figures:
+
+.. list-table::
+   :header-rows: 1
+
+   * - configuration
+     - all mutants
+     - control mutants
+   * - ``me_search``
+     - 93.3% (28 of 30)
+     - 70% (14 of 20)
+   * - ``ganges_me-eco``
+     - 90% (27 of 30)
+     - 85% (17 of 20)
+   * - ``ganges_me-eco2``
+     - 90% (27 of 30)
+     - 85% (17 of 20)
+
+The two ECO draws each take 470 s and keep the same six survivors.
+``ms_best.sv:254`` among them is the frozen top's ``ms_best.sv:240``,
+moved by the tie rule's patch, and the notes below describe the other
+five. The frozen top's draw was not taken on that commit, because its
+configuration includes the repair stage's
+``build/ganges_me/5_repair.frozen.toml``, which only the layout writes.
 
 Release 1.4's draws, with the memory test, were taken with ``signoff run
 --only mutants`` on the RTL with the ring's hold on new starts. Both pass:
