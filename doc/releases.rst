@@ -1,12 +1,13 @@
 Releases
 ========
 
-ganges-me has had six releases of the same design: four placements of the
+ganges-me has had seven releases of the same design: four placements of the
 hardened search partition ``me_search`` under the top ``ganges_me``, with
 the partition's late ECO and, from release 1.2, the top's metal-only ECO on
 its spare cells. Each release passed sign-off at every configuration in
-release runs from a clean clone. The README gives the figures of the
-current release, and this document keeps those of every release.
+release runs from a clean clone, release 1.5.1 in a copy of release 1.5's.
+The README gives the figures of the current release, and this document
+keeps those of every release.
 
 Rebuilding a release
 --------------------
@@ -50,6 +51,10 @@ commits are those of the release runs.
      - 1752be0
      - the top's row-count gate repaired on release 1.4's routed top; figures in the README
      - r36
+   * - 1.5.1
+     - 49765e6
+     - release 1.5's layouts, with lower-half ties of partition 2 in the bench's ties case and the model's test in CI; figures in the README
+     - r37
 
 Release 1.0's ``me_search``, ``ganges_me`` and ``me_search-eco`` passed
 their release runs at 3184c0a and ``ganges_me-eco`` at 66b4ad5, which
@@ -61,8 +66,10 @@ release runs started from 620ba60, which adds only the top metal-only
 ECO's rows of runs/signoff.csv and drops its pending row (r35). Release
 1.5's layouts were built at 00433c1; its release runs started from
 1752be0, which adds the record's figures to runs/signoff.csv, a
-run of the bench and the order of CI's steps (r36). The layouts of every
-release run equal those of the work tree.
+run of the bench and the order of CI's steps (r36). Release 1.5.1's
+release runs reused release 1.5's layouts, whose stamps were unchanged at
+49765e6 (r37). The layouts of every release run equal those of the work
+tree.
 
 Release 1.4
 -----------

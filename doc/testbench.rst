@@ -593,8 +593,7 @@ stopped the run first, it was run again with ``+verilator+noassert``.
 Surviving mutants
 -----------------
 
-Release 1.5's release runs passed every bar, with release 1.4's figures
-at the frozen levels:
+Release 1.5.1's release runs (r37) passed every bar:
 
 .. list-table::
    :header-rows: 1
@@ -605,49 +604,35 @@ at the frozen levels:
    * - ``me_search``, ``me_search-eco``
      - 93.3% (28 of 30)
      - 70% (14 of 20)
-   * - ``ganges_me``, ``ganges_me-eco``
-     - 90% (27 of 30)
-     - 85% (17 of 20)
-   * - ``ganges_me-eco2``
+   * - ``ganges_me``
      - 86.7% (26 of 30)
      - 85% (17 of 20)
+   * - ``ganges_me-eco``, ``ganges_me-eco2``
+     - 90% (27 of 30)
+     - 85% (17 of 20)
+
+The three top draws share six survivors. ``ms_best.sv:254`` of the ECO
+trees is the frozen top's ``ms_best.sv:240``, moved by the tie rule's
+patch, and the notes below describe the other five. The frozen top's draw
+also holds ``me_sram_64x64.sv:23`` (``enable & ~write`` stuck at 1 in the
+read data of ``u_current.u_right``), which passes every run. Sign-off sets
+such a mutant aside when it proves that only a RAM's idle pins or unused
+reads change. It did so in release 1.5's run (27 of 30) and in both ECO
+draws of r37, but in r37's frozen draw that proof stopped unfinished, and
+an unfinished proof leaves a survivor.
 
 In the first run of release 1.5, ``ganges_me-eco2``'s draw held
 ``me_fetch.sv:107`` (``u_fetch.started`` never reset) and failed its bar
 at 83.3% (25 of 30). Only the bench script's row-count runs caught it, so
 ``core_config`` now ends with ``one_row_reset``'s second half, which fails
-on it. The same draw's ``ms_best.sv:245`` (ECO tree, one bit of
-``candidate_cost`` stuck at 1 in the tie compare of lane 2 of partition
-2) survived too. With it a lower-half tie of partition 2 at a cost below
-2048 keeps the first candidate, and no run showed such a tie at the
-results, because every block of ``ties`` was flat and took the 16x16
-mode. The case now has two 16x8 blocks with that tie at cost 0 (see
-Runs). ``signoff run --only mutants`` on commit a42529b catches the
-mutant in ``ties`` in the draws of both ECO configurations, and gives
-these figures:
-
-.. list-table::
-   :header-rows: 1
-
-   * - configuration
-     - all mutants
-     - control mutants
-   * - ``me_search``
-     - 93.3% (28 of 30)
-     - 70% (14 of 20)
-   * - ``ganges_me-eco``
-     - 90% (27 of 30)
-     - 85% (17 of 20)
-   * - ``ganges_me-eco2``
-     - 90% (27 of 30)
-     - 85% (17 of 20)
-
-The two ECO draws each take 470 s and keep the same six survivors.
-``ms_best.sv:254`` among them is the frozen top's ``ms_best.sv:240``,
-moved by the tie rule's patch, and the notes below describe the other
-five. The frozen top's draw was not taken on that commit, because its
-configuration includes the repair stage's
-``build/ganges_me/5_repair.frozen.toml``, which only the layout writes.
+on it. The same draw's ``ms_best.sv:245`` (ECO tree, bit 11 of lane 2's
+``candidate_cost`` stuck at 1 in the tie compare of partition 2) survived
+in release 1.5 (86.7%, 26 of 30). With it a lower-half tie of partition 2
+at a cost below 2048 keeps the first candidate, and no run showed such a
+tie at the results, because every block of ``ties`` was flat and took the
+16x16 mode. The case now has two 16x8 blocks with that tie at cost 0 (see
+Runs), and ``ties`` catches the mutant in the draws of both top ECO
+configurations.
 
 Release 1.4's draws, with the memory test, were taken with ``signoff run
 --only mutants`` on the RTL with the ring's hold on new starts. Both pass:

@@ -485,3 +485,14 @@ the figure.
      - 0 (router, sign-off)
      - 734,366
      - r36-row-count-gate-1.5.rst
+   * - r37
+     - 49765e6
+     - ganges_me, ganges_me-eco2
+     - release 1.5's layouts: full-deck DRC of the repaired tops, release runs with the new ties case, SIGNOFF PASS
+     - 0.040
+     - 0
+     - 0.075
+     - 0
+     - 0 (full deck)
+     - 734,366
+     - r37-ties-full-drc-1.5.1.rst

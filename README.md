@@ -20,7 +20,7 @@ metal-only ECO of the top, on its spare cells, lets rate control switch
 dual-prime off with a `BIAS_DP` of 255. Release 1.5 repairs the top's
 first-field row-count gate, which lost counts taken after a core reset
 before the first field started, as a scripted stage on release 1.4's
-routed top.
+routed top. Release 1.5.1 keeps those layouts and extends the bench.
 
 ![Routed top level](runs/img/ganges_me_route.png)
 
@@ -31,11 +31,13 @@ doc/integration.rst and the figures of every release doc/releases.rst.
 
 ## Targets
 
-The figures are release 1.5's, measured by sign-off unless the row says
-otherwise. Sign-off's figures come from `make signoff SIGNOFF_FLAGS=--record`
-on a clean clone of 00433c1 and the release run in that clone at 1752be0,
-which adds the record's figures to runs/signoff.csv and a run of the bench
-(r36). The commits after it change documents and records. All layouts of
+The figures are release 1.5.1's, measured by sign-off unless the row says
+otherwise. Its layouts are release 1.5's, and sign-off's figures come from
+`make signoff SIGNOFF_FLAGS=--record` on a clean clone of 00433c1 and the
+release run in that clone at 1752be0 (r36). Release 1.5.1's release run at
+49765e6, on a copy of that clone whose layout stamps were unchanged, gave
+the same figures but for the bench's coverage and mutants (r37). The
+commits after it change documents and records. All layouts of
 the release clone equal those of the work tree byte for byte (DEF). The
 partitions and the partition's ECO are release 1.4's. Figures split by
 slashes are those of the frozen design, after the partition's ECO and,
@@ -43,7 +45,7 @@ where a third is given, after both ECOs. Earlier releases' figures and how
 to rebuild them (`git checkout 620ba60 && make signoff` for 1.4) are in
 doc/releases.rst.
 
-| target | limit | v1.5 | run |
+| target | limit | v1.5.1 | run |
 |---|---|---|---|
 | outline | 2:1, at most 7 mm2; release goal derived, 6.567 mm2 | 3624.00 x 1812.00 um (6.567 mm2), partition 888.48 x 1402.38 um (1.246 mm2, goal 1.270) | r33 |
 | partition utilization | 62% | 61.4% at placement | check_floorplan (r34) |
@@ -61,9 +63,9 @@ doc/releases.rst.
 | top metal-only ECO | spares only, Metal1 to Metal3 | 4 spares; 271 nets changed on Metal1 to Metal3 (the change's nets and 269 nets of its area routed again), 0 of 366,315 held elements differ, equivalent to the patched RTL | r36 |
 | pins | each pin's edge and order as v1.3's | 0 of 612 and 755 earlier pins differ, six new partition pins beside the token pins, 0 differ from the plan | check_floorplan, pin-plan |
 | channels between partitions | at most 30 um | 20.16 um | check_floorplan |
-| DRC with the kit's extra rules | no marker | sign-off's drc passes on the frozen partition (r33) and the ECO partition (r34); on the repaired top and the top after both ECOs the run was not finished when r36 landed (release 1.4's tops passed, r34, r35); the eco set's top GDS not run apart | drc-full |
+| DRC with the kit's extra rules | no marker | sign-off's drc passes on the frozen partition (r33), the ECO partition (r34), the repaired top and the top after both ECOs (r37); the eco set's top GDS not run apart | drc-full (r33, r34, r37) |
 | strict antenna deck (own count) | ratio at most 10% over the rule | 0 markers on the frozen partition and the ECO partition (r34), the repaired top and the top after both ECOs (r36) | antenna-strict (r34, r36) |
-| sign-off | SIGNOFF PASS | SIGNOFF PASS with `--release` at all five: `me_search` (31 checks), `me_search-eco` (32), `ganges_me` (33), `ganges_me-eco` (33), `ganges_me-eco2` (33), record within 2% | r36 |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS with `--release` at all five: `me_search` (31 checks), `me_search-eco` (32), `ganges_me` (33), `ganges_me-eco` (33), `ganges_me-eco2` (33), record within 2% | r36, r37 |
 
 
 ## Test
@@ -144,14 +146,23 @@ steps that each runs.
 
 ## Status
 
-Release 1.5 is signed off: `make signoff SIGNOFF_FLAGS=--release` on a
-clean clone gave SIGNOFF PASS at all five configurations, flat timing
-passed three times and every own check passed (r36, commit 1752be0, tag
-v1.5). Two targets that the plan sets below sign-off's bars stay open
-(below).
+Release 1.5.1 is signed off: `make signoff SIGNOFF_FLAGS=--release` gave
+SIGNOFF PASS at all five configurations, and flat timing and the own
+checks that it runs passed (r37, commit 49765e6, tag v1.5.1, on release
+1.5's layouts of r36, tag v1.5). Two targets that the plan sets below
+sign-off's bars stay open (below).
 
 Closed:
 
+- The bench's `ties` case holds lower-half ties of partition 2 at cost 0
+  in two 16x8 blocks, where the two tie rules give different vectors
+  (r37). It catches `ms_best.sv:245` (a bit of the ECO's tie compare),
+  which survived in release 1.5's `ganges_me-eco2` draw, and the draw now
+  passes at 90%.
+- The model's own test writes the `field_1080i` case anew and checks it
+  against its checksums, and CI runs it (`make model-test`).
+- Full-deck DRC (sign-off's drc with the kit's extra rules) of the
+  repaired top and of the top after both ECOs, with no marker (r37).
 - The row-count gate after a core reset (r36): counts taken before the
   first field starts count for that field (specification, First-field row
   count). Three bench runs failed before the repair and pass, and
@@ -215,9 +226,6 @@ Open (signoff/pending lists the first two):
 - The antenna diodes of the partitions' south inputs stand above their
   north edge, so those nets climb a channel; the route's last repairs
   mend only the paths that missed setup (r34).
-- Full-deck DRC of the repaired top and of the top after both ECOs was
-  started on the release clone and had not finished when r36 landed
-  (sign-off's own drc passed on all three tops).
 - Full-deck DRC of the eco set's top GDS was not run apart (it differs
   from the frozen top's only inside the partition, which the top's drc
   takes as a black box), and the tops' full-deck runs did not check
@@ -225,7 +233,10 @@ Open (signoff/pending lists the first two):
 - The three row-count runs stand in the bench script alone, since
   sign-off's bench takes twelve runs and the ECO configurations use all
   twelve; sign-off's bench reaches the one-row case only through
-  `core_config`. In `ganges_me-eco2`'s draw the mutant `ms_best.sv:245`
-  (a bit of the ECO's tie compare) survives with no test or argument yet.
+  `core_config`.
+- In r37's draw of the frozen top, `me_sram_64x64.sv:23` (a read enable of
+  a current-buffer SRAM stuck at 1) passes every run, and sign-off's proof
+  that only unused reads change stopped unfinished, so it counts as a
+  survivor (86.7%, bar 85%). Release 1.5's run had set it aside.
 - Earlier open items stand: the bank-read check runs in `make bench`
   only; mutant survivors with their arguments are in doc/testbench.rst.
