@@ -65,8 +65,9 @@ taken as black boxes and that density was not checked.
 Sign-off
 --------
 
-The release clone of r36 was copied, pulled to 49765e6 and every layout
-step found its stamps unchanged, so the layouts are release 1.5's.
+The release clone of r36 was copied and pulled to 49765e6. The layout
+steps wrote the ECO trees again for the new case and ran no stage, so
+every DEF and GDS is release 1.5's (file dates of the night of r36).
 ``make signoff SIGNOFF_FLAGS=--release`` took 48 minutes::
 
     SIGNOFF PASS me_search: 31 passed; not applicable: frozen, rebuilt, levels
@@ -114,8 +115,8 @@ counts such a mutant as a survivor. The draw passes at 86.7% (bar 85%).
 CI
 --
 
-``.ci/run`` on a clean clone of 49765e6 with an empty HOME: see the
-README for its result.
+``.ci/run`` on a clean clone of 49765e6 with an empty HOME passed 16 of 16
+steps in 1508 s, ``model-test`` first (36 passed in 45 s).
 
 Not run
 -------

@@ -88,10 +88,9 @@ an unrouted net, a router violation, a capacitance violation, a spare
 cell that moved, changed or went, negative slack that signoff/pending does
 not list, or nets over the flow's slew bound beyond the count and slew
 that the pending row states. `.ci/run` installs the Debian packages and
-runs it. For release 1.5 it was rehearsed on a clean clone of commit
-1752be0 with an empty HOME: 15 steps passed, 0 failed, in 24 minutes
-(r36). The model's test joined it after the release; it is not yet
-rehearsed on a clean clone.
+runs it. For release 1.5.1 it was rehearsed on a clean clone of commit
+49765e6 with an empty HOME: 16 steps passed, 0 failed, in 25 minutes
+(r37).
 
 Own checks outside `make ci`: `make drc-full` (sign-off's drc with the
 kit's extra rules), `make antenna-strict` (the kit's antenna deck with a
